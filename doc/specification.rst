@@ -1,0 +1,256 @@
+Zipaquira-DRU specification
+===========================
+
+The disparity refinement unit (DRU) sits behind the disparity matcher of a
+stereo-vision processor. It takes the matcher's stream of rectified left and
+right pixels with one integer winner disparity for each pixel, recomputes
+adaptive-support-weight costs at the winner and at both neighbors, checks the
+winner, fits a subpixel offset and corrects it against pixel locking. For
+every pixel it returns a 7.4 fixed-point disparity, a valid bit and an 8-bit
+normalized cost. The block is one flat level, ``dru``, in IHP SG13G2 with
+eleven single-port SRAMs. What is seen at the ports, the configuration map
+and the exact arithmetic are in the interface document; this document covers
+the structure, the schedule and the budgets.
+
+Rates
+-----
+
+The core clock runs at 118.8 MHz (8.417 ns), twice the sensors' pixel clock.
+A 1280x800 frame at 45 fps gives 825 line periods of
+118.8 MHz / (45 x 825) = 3,200 cycles, of which 800 carry pixels, so a line
+of 1,280 pixels may take at most 2.5 cycles a pixel.
+
+Every pixel takes two read cycles on the five right-row memories, and a write
+of the newest right row's completed 64-bit word adds one cycle every eight
+pixels, so a line averages 2.125 cycles a pixel (2,720 cycles for 1,280
+pixels) plus a flush of at most 12 cycles at the line end.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``dru_input``
+     - skid buffer with registered ``in_ready``, beat decode, frame and line position, configuration writes
+   * - ``dru_config``
+     - weight table, ring shifts, truncation, threshold, fit mode, correction table
+   * - ``dru_left_buffer``
+     - four left-row SRAMs, word assembly, read-then-write of the oldest row, left window registers
+   * - ``dru_winner_buffer``
+     - two winner-row SRAMs, delay of the winners by two rows, prefetch of the center row
+   * - ``dru_right_buffer``
+     - five right-row SRAMs, word assembly, write slots, two reads for each pixel, bypass of words not yet written, capture registers and a 16-byte column funnel for each SRAM
+   * - ``dru_window_select``
+     - clamped right word addresses, funnel selects for each window column, left window edge control, row selects for both images, edge flag
+   * - ``dru_scheduler``
+     - pixel slots, window-complete test, output credits, line and frame flush, configuration admission
+   * - ``dru_cost``
+     - weights, truncated differences, weighted sums over two cycles
+   * - ``dru_refine``
+     - winner check, normalized cost division, threshold, subpixel fit, correction table, output word
+   * - ``dru_output``
+     - asynchronous FIFO into ``clk_out`` (16 entries, Gray pointers), output register
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated
+only through ``dru_sram_512x32``, ``dru_sram_256x64``, ``dru_clock_gate``
+(``sg13g2_slgcp_1``), ``dru_sync`` and ``dru_reset_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro
+     - count
+     - content
+   * - L0 to L3
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 4
+     - left rows c-2 to c+1, four pixels a word; row c+2 comes from the input
+   * - R0 to R4
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 5
+     - right rows c-2 to c+2, eight pixels a word
+   * - W0, W1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2
+     - winners and winner valid bits of rows c and c+1, four a word
+
+Each memory holds 2,048 pixels of a row, which bounds the line length. The
+roles rotate by one memory at every line. The newest row ``c + 2`` is written
+into the memory that held the oldest row, word by word, and a left or winner
+word of the oldest row is read before the newest row's word is written at
+the same address. The nine right window columns span at most two 64-bit
+words (read A and read B) for a window of 5 or 7 columns. At 9 columns the
+11 right columns span three words for two of the eight alignments, which
+breaks the line rate, so ``WINDOW_WIDTH`` is 7. Words of the newest right row
+that are still being assembled or wait for their write slot are read from
+bypass registers.
+
+The BIST ports are tied off and ``A_DLY`` is tied to 1. At the slow corner
+the clock-to-``A_DOUT`` delay is 6.38 ns (512x32) and 5.15 ns (256x64) of the
+8.417 ns period, so ``A_DOUT`` goes straight into a register beside the
+pins. Read data holds between reads, so a word is captured once, in the
+cycle after its read.
+
+Pipeline
+--------
+
+A pixel is launched once its own window is complete and the output FIFO has
+room for it after all pixels in flight. Once launched it moves one stage a
+cycle and never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles of ``clk_core``
+   * - input register, word assembly, window-complete test
+     - 2
+   * - wait behind the line-end burst (the last word's write is deferred)
+     - 8
+   * - right reads A and B, capture at the pins, funnel
+     - 4
+   * - row selection (window valid)
+     - 1
+   * - weights and differences, two halves
+     - 2
+   * - products, sum trees, accumulation
+     - 3
+   * - division and subpixel fit in parallel
+     - 4
+   * - correction table, output word, FIFO write
+     - 2
+   * - pointer synchronization in three stages, output register, transfer (up to 60 ns)
+     - 7
+   * - total
+     - 33
+   * - margin against the bound of 36
+     - 3
+
+The worst case is the end of a line, where up to five pixels complete with
+the ``in_eol`` beat and the last of them waits four slots of two cycles.
+
+Window interface
+~~~~~~~~~~~~~~~~
+
+``dru_window_select`` presents one window to ``dru_cost`` for each launched
+pixel, in raster order of the center rows, with a one-cycle ``window_valid``
+at least two cycles apart. The window registers hold their value until the
+next ``window_valid``, so ``dru_cost`` reads half of the taps in each of the
+two following cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - content
+   * - ``window_valid``
+     - 1
+     - a new window is in the registers
+   * - ``window_left``
+     - 5 x 7 x 8
+     - left taps ``Lt(dy, dx)``, row index ``dy + 2``, column index ``dx + 3``
+   * - ``window_right``
+     - 5 x 9 x 8
+     - right taps ``Rt(dy, k)``, row index ``dy + 2``, column index ``k``
+   * - ``window_disp``, ``window_disp_valid``
+     - 7, 1
+     - winner and its valid bit
+   * - ``window_edge``
+     - 1
+     - the pixel lies outside the refined area (base revision)
+   * - ``window_sof``, ``window_eol``, ``window_eof``
+     - 1 each
+     - output markers of the pixel
+
+``dru_cost`` presents ``C_-1``, ``C_0``, ``C_+1`` and ``S`` with the passed
+fields a fixed number of cycles later, and ``dru_refine`` writes the output
+word into the FIFO a fixed number of cycles after that, together no more than
+11 cycles after ``window_valid``. ``dru_refine`` raises ``refine_done`` with
+every result that it completes, whether or not the FIFO takes it, so that the
+scheduler's count of pixels in flight falls by one.
+
+Credits
+~~~~~~~
+
+The scheduler launches a pixel only when the pixels in flight plus the FIFO
+occupancy seen in the core domain are fewer than 16. The occupancy is the
+write pointer less the synchronized read pointer, so an entry is freed only
+once its read is known in the core domain. A pixel that is dropped during an
+output reset still raises ``refine_done`` and so returns its credit.
+
+Window selection and the ECO
+----------------------------
+
+Every right SRAM has capture registers for its two 64-bit words and a
+16-byte funnel that can place any captured byte in any of the nine window
+columns. In the base revision column ``k`` takes byte ``(o + k) mod 16`` of
+the pair, with ``o = (x - d - r - 1) mod 8``, and the word addresses are
+clamped to the line's first and last words, so no unwritten word is read.
+Out-of-image rows and out-of-image left columns select zero. Every funnel
+column, every left edge tap and every window row has its own select register
+in ``dru_window_select``, and the synthesis script keeps these registers
+apart. The ECO revision then changes only their decode, so that out-of-image
+taps select the nearest edge pixel, and clears the edge flag.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty setup / hold
+     - domain
+   * - ``clk_core``
+     - 8.417 ns
+     - 0.25 / 0.05 ns
+     - everything but the read side of the FIFO
+   * - ``clk_out``
+     - 10.0 ns, asynchronous to ``clk_core``
+     - 0.30 / 0.05 ns
+     - FIFO read side, output register
+
+Each domain has its own reset, asserted asynchronously and released through
+``dru_reset_sync``. The other domain learns of a reset through a two-stage
+synchronizer of its level, which acts as a synchronous clear there: it empties
+the FIFO side of that domain and blocks its reads or writes. The Gray
+pointers cross through three stages, one more than the reset copy, so a
+pointer cleared by a reset never arrives before the clear that matches it.
+In the core domain the output reset copy also sets a drop flag, which
+discards refined results until the next result that carries ``out_sof``.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and
+``scan_en`` are 1, both clocks run at 40 ns from the tester, clock gates are
+forced open by ``scan_en``, and the reset synchronizers pass the reset port
+through under ``scan_mode``. Full scan uses eight chains, chains 0 to 6 on
+``clk_core`` and chain 7 on ``clk_out``, so no chain crosses a domain and no
+lockup latch is needed. No chain ends on a synchronizer's first stage.
+
+Port budgets
+------------
+
+The matcher link has input and output delays of 5.47 ns, which leaves
+8.417 - 5.47 = 2.95 ns, or 2.70 ns after the setup uncertainty, from the west
+pins to the first register and from the ``in_ready`` register to its pin.
+Every ``in_`` input is registered in the west corridor with no logic ahead of
+it. The output link has 4.5 ns budgets on the 10 ns clock, which leaves
+5.2 ns after uncertainty, and is registered at the east pins. Scan pins have
+16 ns budgets on the 40 ns shift clock. Port delays count from the mean
+clock arrival at the registers.
+
+Size
+----
+
+At ``WINDOW_WIDTH`` = 7 the unit is planned at about 31,000 cells. The
+eleven macros take 944,222 um2. The core is sized from the first synthesis as
+(macro area + cell area) / 0.52 at an aspect of 1.5:1, and the floorplan
+document derives the outline and channels.
