@@ -1,0 +1,72 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and
+again later from a reading of the plan alone. Each finding below was shown
+with a concrete failing case. The table gives the fix that the specification
+now carries and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Costs of 3000, 1000 and 1000 give an offset of +8 sixteenths, which a signed 4-bit field reads as -8, so the result is one pixel low. A flat window divides 0 by 0 in both fits.
+     - serious
+     - The offset is rounded half away from zero, saturated to -8 to +7, and 0 when the fit's denominator is 0 or less.
+     - model self-check; bench run ``fits`` (flat windows, ties against both neighbors, saturation)
+   * - DR-2
+     - At x = 0 and d = 20 the right word addresses wrap to words that a 1,280-pixel line never writes, and no change of funnel selects can replicate column 0, so the ECO would have to reach the address logic.
+     - serious
+     - Right word addresses are clamped to the line in the base revision, every funnel can place any byte in any column, and the left edge taps and row selects are muxes with their own select registers in ``dru_window_select``. Invalid pixels have defined fields, which the bench compares.
+     - bench run ``edges`` (x <= d - 5, the last columns at d = 0 and 1, first and last rows); the ECO's cell count (not built yet)
+   * - DR-3
+     - In the ECO revision pixel (H-2, 0) completes its window at (H-1, 3) but leaves after (H-3, N-1), about 2,700 cycles later, so rows H-2 and H-1 cannot meet the latency bound in raster order.
+     - serious
+     - The latency figure covers every pixel whose window completes. The base revision does not refine rows H-2 and H-1. The ECO revision will report the miss and list it.
+     - bench latency check in every run with the output ready; ECO workload (not built yet)
+   * - DR-4
+     - Up to five pixels complete with the ``in_eol`` beat, and the first budget left 33 to 34 of 36 cycles for the last of them.
+     - minor
+     - The last word's write is deferred behind the burst and the crossing is budgeted at 7 cycles, for a designed total of 33.
+     - bench latency check of every pixel, runs ``workload`` and ``edges``
+   * - DR-5
+     - A configuration beat right after ``in_eof``, applied at once, changes the tables for the bottom-row flush, and a write between a pixel's two halves mixes two tables.
+     - serious
+     - A configuration beat after ``in_eof`` waits with ``in_ready`` low until the frame's last result is in the FIFO, and one inside a frame is dropped.
+     - bench run ``config``
+   * - DR-6
+     - About 338 nets cross an 80 um channel mouth with about 245 usable tracks, so global routing overflows in the right-row channels.
+     - serious
+     - Each right SRAM's funnel sits in its channel, so 72 bits leave each SRAM, and channels A and B are 150 um wide. The floorplan document keeps a track budget for every mouth.
+     - congestion of the first global route, in the run records
+   * - DR-7
+     - If credits return only on FIFO writes, pixels dropped during an output reset never return theirs, and a second output reset stalls the core.
+     - minor
+     - Credits count pixels in flight, which fall at every refined result whether written or dropped, plus the FIFO occupancy from the synchronized read pointer.
+     - bench run ``reset_out`` (two output resets, then 1,280-pixel lines at the line rate)
+   * - DR-8
+     - Hold on the 256x64 SRAM data inputs needs up to 1.05 ns at the slow corner and 0.41 ns at the fast one, while the early clock branch gives about 0.8 and 0.35 ns, so slack at about 640 inputs is near zero at both corners.
+     - minor
+     - The early offset is stated for each corner from the tree as built, and the channels keep room for a delay cell on every SRAM input.
+     - hold slack on SRAM inputs at both corners in the sign-off timing (not run yet)
+   * - DR-9
+     - In the base revision window column k takes byte o + k, so select bit 0 is equal for columns 0, 2, 4, 6 and 8. Synthesis merges the equal registers and the first mux level, and an ECO that needs an even byte in one column and an odd byte in another cannot be made by select decode.
+     - serious
+     - Every funnel column of every SRAM, every left edge tap and every window row has its own select register, and the synthesis script keeps registers apart.
+     - count of select registers in the synthesized netlist (not automated yet)
+   * - DR-10
+     - An asynchronous reset copy clears the FIFO's core-side pointer between ``clk_core`` edges while the scheduler is running, and a synchronized copy can arrive after the cleared write pointer, which sends a stale entry to the frame writer.
+     - serious
+     - Each reset reaches the other domain through a two-stage synchronizer of its level, used as a synchronous clear that blocks reads or writes, and the pointers cross through three stages, so the clear always arrives first.
+     - bench runs ``reset_core`` and ``reset_out`` (every result after the reset compared)
+   * - DR-11
+     - The plan did not say whether a core reset keeps the configuration. A cleared weight table makes every weight sum 0 and every normalized cost 255 in all later frames.
+     - serious
+     - A core reset returns every configuration register to its stated reset value, and software must reload its own tables.
+     - bench run ``reset_core`` (a frame after the reset without a reload and one with a reload)
