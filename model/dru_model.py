@@ -345,7 +345,7 @@ class Frame:
         data = np.array(rows, dtype=np.int64)
         return data[..., 0], data[..., 1], data[..., 2], data[..., 3]
 
-    def results(self, revision, count=None):
+    def results(self, revision, count=None, trace=None):
         rows = self.rows
         if self.line:
             rows = rows + [self.line + [(0, 0, 0, 0)] * (self.width - len(self.line))]
@@ -353,6 +353,8 @@ class Frame:
         fields = refine(left, right, disp, disp_valid, self.config, revision)
         height, width = left.shape
         total = height * width if count is None else count
+        if trace is not None:
+            trace.append((self.config, fields, total))
         records = []
         for position in range(total):
             y, x = divmod(position, width)
@@ -383,8 +385,12 @@ class Frame:
         return count
 
 
-def run(records, revision="base"):
-    """Expected output records for a list of stimulus records."""
+def run(records, revision="base", trace=None):
+    """Expected output records for a list of stimulus records.
+
+    With a trace list, every refined frame appends its configuration, its
+    fields and the number of results that it delivers.
+    """
     if revision not in REVISIONS:
         raise ValueError(revision)
     config = Config()
@@ -404,7 +410,7 @@ def run(records, revision="base"):
                 finished = None
             frame.add(record)
             if record.eof:
-                expected.extend(frame.results(revision))
+                expected.extend(frame.results(revision, trace=trace))
                 if frame.output_cut:
                     expected.append(Cut())
                     frame.marked = True
@@ -414,7 +420,7 @@ def run(records, revision="base"):
             if frame is not None:
                 count = frame.complete_prefix()
                 if count:
-                    expected.extend(frame.results(revision, count))
+                    expected.extend(frame.results(revision, count, trace))
                     expected.append(Cut())
             elif finished is not None and not finished.marked:
                 expected.append(Cut())
