@@ -1,0 +1,53 @@
+# gatesyn tools/synth.tcl OUT_DIR THREADS SDC TOP SOURCES..
+lassign $argv out threads sdc top
+set sources [lrange $argv 4 end]
+
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+set_thread_count $threads
+
+# slow corner cells first, then the SRAMs
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# wires from the technology, not from a wire load model
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# cells left to later steps or to nothing
+# clock gates are instantiated in the RTL, scan flops come from the scan swap after the floorplan, delay cells from
+# hold repair, and the drive-2 reset flop is barred by the platform
+set_dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI}
+
+# registers stay as written
+# merging equal registers would fold the per-column select registers that the functional ECO changes
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out/stages
+
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_design_area > $out/area.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 -digits 3 > $out/paths.txt
+report_check_types -violators > $out/electrical.txt
+report_memories > $out/memories.txt
+report_self_check > $out/self_check.txt
+write_register_record $out/registers.tsv
+write_netlist $out/$top.v

@@ -1,0 +1,22 @@
+# synthesis, layout, simulation and equivalence commands, with pinned thread counts
+
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+EQUIV_THREADS := 8
+SIM_THREADS := 4
+
+# synthesis: $(call SYNTH,OUT_DIR) SDC TOP SOURCES..
+SYNTH = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS)
+
+# one layout stage: $(PNR) LOG SCRIPT
+PNR = laypnr -exit -no_splash -threads $(PNR_THREADS) -log
+
+# reference of the RTL for equivalence, and the check itself
+REFERENCE = gatesyn ref --threads $(SYNTH_THREADS)
+EQUIV = eqcheck --config
+
+# testbench
+SIM = poppy sim --threads $(SIM_THREADS)
+
+# printed into the content stamps, so that a new tool build reruns its stages
+TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
