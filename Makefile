@@ -1,0 +1,184 @@
+include tools/tools.mk
+
+DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/dru.toml
+BUILD ?= build/dru
+TOP := dru
+
+FUNC_SDC := constraints/dru_func.sdc
+SHIFT_SDC := constraints/dru_shift.sdc
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# design description
+design = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+RTL := $(call design,["files"])
+CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
+BENCH_TOP := $(call design,["bench"]["top"])
+BENCH_FILES := $(call design,["bench"]["files"])
+BENCH_DATA := $(call design,["bench"]["data"])
+
+# slow corner views, for the equivalence check
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# simulation models of the cells and macros that the RTL instantiates
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+
+include tools/eqcheck.mk
+
+.PHONY: all versions synth floorplan scan pdn place equiv equiv-synth early bench sim check-floorplan ci signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+versions:
+	@$(TOOL_VERSIONS); signoff --version
+
+# content stamps
+# The checkout is laid anew each session while build/ stays, so stages follow the content of their inputs, not their
+# dates. A stamp holds the tool versions, the settings and the md5 of every input, and is rewritten only when that
+# text changes.
+STAMPS := $(BUILD)/stamps
+
+define stamp
+	@mkdir -p $(@D)
+	@{ $(TOOL_VERSIONS); echo '$(1)'; md5sum $(filter-out FORCE,$^); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(STAMPS)/synth: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,top=$(TOP))
+
+$(NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call SYNTH,$(SYNTH_DIR)) $(FUNC_SDC) $(TOP) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+
+synth: $(NETLIST)
+
+# layout stages
+# Each stage script reads its inputs and writes its database in RESULTS_DIR.
+FLOW_STAGES := floorplan scan_swap pdn place
+FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
+
+define layout
+	mkdir -p $(BUILD)/logs
+	DESIGN_NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) THREADS=$(PNR_THREADS) $(PNR) $(BUILD)/logs/$(1).log flow/$(2).tcl > /dev/null \
+	  || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+	test -s $@
+endef
+
+$(STAMPS)/floorplan: $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON) tools/tools.mk FORCE
+	$(call stamp)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	rm -f $@
+	$(call layout,2_floorplan,floorplan)
+
+$(STAMPS)/scan: $(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/3_scan.odb: $(STAMPS)/scan
+	rm -f $@
+	$(call layout,3_scan,scan_swap)
+
+$(STAMPS)/pdn: $(BUILD)/3_scan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/4_pdn.odb: $(STAMPS)/pdn
+	rm -f $@
+	$(call layout,4_pdn,pdn)
+
+$(STAMPS)/place: $(BUILD)/4_pdn.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/5_place.odb $(BUILD)/5_place.def &: $(STAMPS)/place
+	rm -f $(BUILD)/5_place.odb $(BUILD)/5_place.def
+	$(call layout,5_place,place)
+	test -s $(BUILD)/5_place.def
+
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+place: $(BUILD)/5_place.odb $(BUILD)/5_place.def
+
+check-floorplan: $(BUILD)/5_place.def
+	RESULTS_DIR=$(BUILD) python3 flow/check_floorplan.py
+
+# equivalence
+# The placed netlist has scan: it is compared with shift off, without the chain outputs that the RTL ties low.
+PLACED_NETLIST := $(BUILD)/equiv/5_place.v
+
+$(PLACED_NETLIST): $(BUILD)/5_place.odb tools/placed_netlist.tcl
+	mkdir -p $(@D)
+	DATABASE=$(BUILD)/5_place.odb NETLIST_OUT=$@ $(PNR) $(BUILD)/logs/5_place_netlist.log tools/placed_netlist.tcl > /dev/null
+
+$(STAMPS)/equiv: $(RTL) $(PLACED_NETLIST) $(NETLIST) tools/eqcheck.mk tools/strip_ports.py FORCE
+	$(call stamp,$(SLOW_LIBS))
+
+$(BUILD)/equiv/placed.pass: $(STAMPS)/equiv
+	$(call equiv_check,placed,$(PLACED_NETLIST),scan_out,scan_en: 0)
+	touch $@
+
+$(STAMPS)/equiv-synth: $(RTL) $(NETLIST) tools/eqcheck.mk tools/strip_ports.py FORCE
+	$(call stamp,$(SLOW_LIBS))
+
+$(BUILD)/equiv/synth.pass: $(STAMPS)/equiv-synth
+	$(call equiv_check,synth,$(NETLIST),,)
+	touch $@
+
+equiv: $(BUILD)/equiv/placed.pass
+equiv-synth: $(BUILD)/equiv/synth.pass
+
+# sign-off checks
+SIGNOFF_FILES := $(SIGNOFF_CONFIG) $(wildcard signoff/*.limits.toml signoff/pending) $(DESIGN_JSON)
+
+$(STAMPS)/early: $(BUILD)/5_place.def $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/early.pass: $(STAMPS)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def
+	touch $@
+
+early: $(BUILD)/early.pass
+
+$(STAMPS)/bench: $(RTL) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev/null) $(SIGNOFF_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/bench.pass: $(STAMPS)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	touch $@
+
+bench: $(BUILD)/bench.pass
+
+# the testbench alone, for quick work: make sim TEST=random SEED=3
+TEST ?= workload
+SEED ?= 1
+
+sim:
+	$(SIM) -DFUNCTIONAL $(SIM_MODELS) $(RTL) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) +test=$(TEST)
+
+# continuous integration
+CI_STEPS := bench synth place check-floorplan early equiv
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# full sign-off, outside CI
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD) build/signoff
