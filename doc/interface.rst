@@ -236,13 +236,9 @@ The right window has 9 columns, ``k`` = 0 to 8, at right column
 ``x - d - r - 1 + k``, so that the tap ``dx`` compared at disparity ``d + e``
 (``e`` = -1, 0, 1) uses right column ``k = dx + r + 1 - e``.
 
-Tap values (base revision). A left tap whose row ``c + dy`` or column
-``x + dx`` falls outside the image reads 0. A right tap whose row falls
-outside the image reads 0. A right tap inside the image rows at column ``q``
-reads ``Rp(c + dy, 8 * clamp(floor(q / 8), 0, w) + (q mod 8))``, with
-``w = floor((N - 1) / 8)`` the line's last 8-pixel word, ``Rp(y, i) = R(y, i)``
-for ``i < N`` and 0 for the padding of the last word. For a right column inside
-the line this is ``R(c + dy, q)``.
+Tap values (base revision). A left or right tap whose row or column falls
+outside the image reads 0. Inside the image a left tap reads
+``L(c + dy, x + dx)`` and a right tap at column ``q`` reads ``R(c + dy, q)``.
 
 Tap values (ECO revision). Every row and column is taken to the nearest edge
 of the image: ``L(clamp(c + dy, 0, H - 1), clamp(x + dx, 0, N - 1))`` and

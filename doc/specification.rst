@@ -194,7 +194,10 @@ Every right SRAM has capture registers for its two 64-bit words and a
 columns. In the base revision column ``k`` takes byte ``(o + k) mod 16`` of
 the pair, with ``o = (x - d - r - 1) mod 8``, and the word addresses are
 clamped to the line's first and last words, so no unwritten word is read.
-Out-of-image rows and out-of-image left columns select zero. Every funnel
+Out-of-image rows and out-of-image columns of both images select zero. A
+right column left of the image would otherwise read a byte of the line's
+first word that may not have arrived when the window completes, for pixels
+up to column 3. Every funnel
 column, every left edge tap and every window row has its own select register
 in ``dru_window_select``, and the synthesis script keeps these registers
 apart. The ECO revision then changes only their decode, so that out-of-image

@@ -104,10 +104,10 @@ check("base left tap above row 0", int(base_left[1, 3, 0, 1]), 0)
 check("base left tap left of column 0", int(base_left[2, 0, 0, 1]), 0)
 check("eco left tap clamps to (0, 0)", int(eco_left[1, 0, 0, 1]), 1)
 check("eco left tap clamps to (4, 20)", int(eco_left[4, 6, 4, 19]), 10 * 4 + 20 + 1)
-check("base right column -4 reads word 0 byte 4", int(base_right[2, 0, 2, 0]), right[2, 4])
+check("base right column -4 reads 0", int(base_right[2, 0, 2, 0]), 0)
 check("eco right column -4 reads column 0", int(eco_right[2, 0, 2, 0]), right[2, 0])
-check("base right column 23 reads padding", int(base_right[2, 7, 2, 20]), 0)
-check("base right column 24 reads column 16", int(base_right[2, 8, 2, 20]), right[2, 16])
+check("base right column 23 reads 0", int(base_right[2, 7, 2, 20]), 0)
+check("base right column 24 reads 0", int(base_right[2, 8, 2, 20]), 0)
 check("base right column 20 reads column 20", int(base_right[2, 4, 2, 20]), right[2, 20])
 check("eco right column 24 reads column 20", int(eco_right[2, 8, 2, 20]), right[2, 20])
 check("base right tap above row 0", int(base_right[0, 4, 0, 10]), 0)
@@ -159,7 +159,6 @@ check("idle word", f"{m.encode_stimulus(m.Idle(300)):08x}", "3000012c")
 # the vectorized model against a per-pixel reading of the rules
 def pixel_fields(left, right, disp, disp_valid, config, revision, c, x):
     height, width = left.shape
-    last_word = (width - 1) // 8
 
     def left_tap(y, column):
         if revision == "eco":
@@ -171,10 +170,9 @@ def pixel_fields(left, right, disp, disp_valid, config, revision, c, x):
     def right_tap(y, q):
         if revision == "eco":
             return int(right[min(max(y, 0), height - 1), min(max(q, 0), width - 1)])
-        if not 0 <= y < height:
-            return 0
-        column = 8 * min(max(q // 8, 0), last_word) + q % 8
-        return int(right[y, column]) if column < width else 0
+        if 0 <= y < height and 0 <= q < width:
+            return int(right[y, q])
+        return 0
 
     d = int(disp[c, x])
     center = int(left[c, x])

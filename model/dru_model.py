@@ -205,25 +205,20 @@ def right_taps(right, disp, revision):
     right = right.astype(np.int64)
     rows = np.arange(height)[:, None]
     columns = np.arange(width)[None, :]
-    last_word = (width - 1) // 8
-    padded = np.zeros((height, 8 * (last_word + 1)), dtype=np.int64)
-    padded[:, :width] = right
     taps = np.empty((WINDOW_ROWS, RIGHT_COLUMNS, height, width), dtype=np.int64)
     for k in range(RIGHT_COLUMNS):
         q = columns - disp.astype(np.int64) - RADIUS - 1 + k
-        if revision == "eco":
-            source_column = np.clip(q, 0, width - 1)
-        else:
-            source_column = 8 * np.clip(q // 8, 0, last_word) + q % 8
+        inside_column = (q >= 0) & (q < width)
+        source_column = np.clip(q, 0, width - 1)
         for row in range(WINDOW_ROWS):
             source_row = rows + row - 2
-            inside = (source_row >= 0) & (source_row < height)
+            inside = (source_row >= 0) & (source_row < height) & inside_column
             source_row = np.clip(source_row, 0, height - 1)
             source_row = np.broadcast_to(source_row, (height, width))
             if revision == "eco":
                 taps[row, k] = right[source_row, source_column]
             else:
-                taps[row, k] = np.where(inside, padded[source_row, source_column], 0)
+                taps[row, k] = np.where(inside, right[source_row, source_column], 0)
     return taps
 
 
