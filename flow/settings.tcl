@@ -1,0 +1,85 @@
+# kit
+set pdk_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $pdk_lib_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk_lib_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set lef_files [list $tech_lef $cell_lef]
+set liberty_files [list $pdk_lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend lef_files $pdk_lib_dir/sg13g2_sram/lef/$master.lef
+  lappend liberty_files $pdk_lib_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set rc_script $platform_dir/setRC.tcl
+set site CoreSite
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# run
+set design dru
+set netlist $::env(DESIGN_NETLIST)
+set sdc_file $::env(SDC_FILE)
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $results_dir/reports
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+set channel_left 80.0
+set channel_winner 80.0
+set channel_right 150.0
+set back_gap 20.0
+set macro_halo 10.0
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 2.0
+set ring_clearance 2.0
+set mouth_depth 40.0
+set signal_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+# tracks on the cells' pin grid rather than the LEF pitches
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# macro plan: label, block, master, row, orientation
+set macro_plan {
+  L0 u_left_buffer   RM_IHPSG13_1P_512x32_c2_bm_bist 0 R0
+  L1 u_left_buffer   RM_IHPSG13_1P_512x32_c2_bm_bist 1 MX
+  L2 u_left_buffer   RM_IHPSG13_1P_512x32_c2_bm_bist 2 R0
+  L3 u_left_buffer   RM_IHPSG13_1P_512x32_c2_bm_bist 3 MX
+  W0 u_winner_buffer RM_IHPSG13_1P_512x32_c2_bm_bist 0 R0
+  W1 u_winner_buffer RM_IHPSG13_1P_512x32_c2_bm_bist 1 MX
+  R0 u_right_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist 0 R0
+  R1 u_right_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist 1 MX
+  R2 u_right_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist 2 R0
+  R3 u_right_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist 3 MX
+  R4 u_right_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist 4 R0
+}
+
+# pins
+set west_pins {in_*}
+set east_pins {out_*}
+
+# power grid
+set rail_width 0.44
+# Metal5 straps run midway between two rails, where the rails' via stacks to TopMetal1 leave room
+set strap_width 1.0
+set strap_spacing 2.78
+set strap_pitch 75.6
+set strap_offset 39.19
+set stripe_width 4.0
+set stripe_spacing 4.0
+set stripe_pitch 75.6
+set stripe_offset 18.9
+set sram_strap_width 2.0
+set sram_strap_spacing 5.5
+set sram_strap_pitch 15.0
+set sram_strap_offset 3.0
+
+# placement
+set place_density 0.60
+set scan_chains 8
+set scan_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_out}
+set scan_stripe 40.0
+set sync_first_patterns {{\.stage\[0\]} {\.first($|\$)}}
