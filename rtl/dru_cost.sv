@@ -37,8 +37,8 @@ module dru_cost
   localparam int PAIRED_UNITS = UNITS - 1;
   localparam int CENTER_ROW = WINDOW_ROWS / 2;
   localparam int DISPARITIES = 3;
-  localparam int GROUP_SIZE = 3;
-  localparam int GROUP_GROWTH = 2;
+  localparam int GROUP_SIZE = 6;
+  localparam int GROUP_GROWTH = 3;
   localparam int GROUPS = (UNITS + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int DIFFERENCE_BITS = 8;
   localparam int PRODUCT_BITS = WEIGHT_BITS + DIFFERENCE_BITS;
