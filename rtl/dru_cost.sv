@@ -312,4 +312,7 @@ module dru_cost
     end
   end
 
+  // both halves read the window, so windows come two cycles apart at least
+  assert property (@(posedge clk) disable iff (!rst_n) window_valid |=> !window_valid);
+
 endmodule
