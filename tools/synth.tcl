@@ -2,22 +2,31 @@
 lassign $argv out threads sdc top
 set sources [lrange $argv 4 end]
 
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the views that sign-off times with: the platform's, and the kit's where the platform has none
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+proc view {platform kit kind file} {
+  if {[file exists $platform/$kind/$file]} {
+    return $platform/$kind/$file
+  }
+  return $kit/$kind/$file
+}
 
 set_thread_count $threads
 
 # slow corner cells first, then the SRAMs
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty [view $platform $kit lib ${macro}_slow_1p08V_125C.lib]
 }
 
 # wires from the technology, not from a wire load model
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
-  read_lef $kit/sg13g2_sram/lef/$macro.lef
+  read_lef [view $platform $kit lef $macro.lef]
 }
 
 # cells left to later steps or to nothing
@@ -46,6 +55,10 @@ report_cell_usage > $out/cells.txt
 report_design_area > $out/area.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 -digits 3 > $out/paths.txt
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  report_checks -to [all_registers -clock $name -data_pins] -path_count 5 -digits 3 > $out/paths_$name.txt
+}
 report_check_types -violators > $out/electrical.txt
 report_memories > $out/memories.txt
 report_self_check > $out/self_check.txt
