@@ -48,7 +48,7 @@
   "model": "model/dru_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/dru_func.sdc", "constraints/dru_shift.sdc"]},
+  "flow": {"config": null, "sdc": ["constraints/dru_func.sdc"]},
   "goal": {"figure": "bench_line_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
