@@ -58,19 +58,23 @@ module dru
 
   // pixel stream
   logic                   pixel_take;
-  logic [7:0]             pixel_left;
-  logic [7:0]             pixel_right;
-  logic [6:0]             pixel_disp;
-  logic                   pixel_disp_valid;
-  logic [COLUMN_BITS-1:0] pixel_column;
   logic                   pixel_sof;
   logic                   pixel_eol;
   logic                   pixel_eof;
   logic                   pixel_early;
   logic                   pixel_second_row;
-  logic [1:0]             pixel_left_memory;
-  logic [2:0]             pixel_right_memory;
   logic [COLUMN_BITS-1:0] last_column;
+  logic                   stream_take;
+  logic [7:0]             stream_left;
+  logic [7:0]             stream_right;
+  logic [6:0]             stream_disp;
+  logic                   stream_disp_valid;
+  logic [COLUMN_BITS-1:0] stream_column;
+  logic                   stream_sof;
+  logic                   stream_eol;
+  logic                   stream_early;
+  logic [1:0]             stream_left_memory;
+  logic [2:0]             stream_right_memory;
 
   // configuration
   logic                          config_write;
@@ -97,6 +101,7 @@ module dru
   logic                   due_word;
   logic                   center_active;
   logic [COLUMN_BITS-1:0] center_column;
+  logic [COLUMN_BITS-1:0] center_remaining;
   logic [6:0]             center_disp;
   logic                   center_disp_valid;
   logic [1:0]             center_left;
@@ -158,38 +163,42 @@ module dru
   logic [FIFO_POINTER_BITS-1:0] occupancy;
 
   dru_input u_input (
-    .clk                (clk_core),
-    .rst_n              (core_rst_n),
-    .in_valid           (in_valid),
-    .in_ready           (in_ready),
-    .in_left            (in_left),
-    .in_right           (in_right),
-    .in_disp            (in_disp),
-    .in_disp_valid      (in_disp_valid),
-    .in_sof             (in_sof),
-    .in_eol             (in_eol),
-    .in_eof             (in_eof),
-    .in_config          (in_config),
-    .beat_credit        (beat_credit),
-    .reads_done         (reads_done),
-    .drained            (drained),
-    .pixel_take         (pixel_take),
-    .pixel_left         (pixel_left),
-    .pixel_right        (pixel_right),
-    .pixel_disp         (pixel_disp),
-    .pixel_disp_valid   (pixel_disp_valid),
-    .pixel_column       (pixel_column),
-    .pixel_sof          (pixel_sof),
-    .pixel_eol          (pixel_eol),
-    .pixel_eof          (pixel_eof),
-    .pixel_early        (pixel_early),
-    .pixel_second_row   (pixel_second_row),
-    .pixel_left_memory  (pixel_left_memory),
-    .pixel_right_memory (pixel_right_memory),
-    .last_column        (last_column),
-    .config_write       (config_write),
-    .config_address     (config_address),
-    .config_data        (config_data)
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .in_valid            (in_valid),
+    .in_ready            (in_ready),
+    .in_left             (in_left),
+    .in_right            (in_right),
+    .in_disp             (in_disp),
+    .in_disp_valid       (in_disp_valid),
+    .in_sof              (in_sof),
+    .in_eol              (in_eol),
+    .in_eof              (in_eof),
+    .in_config           (in_config),
+    .beat_credit         (beat_credit),
+    .reads_done          (reads_done),
+    .drained             (drained),
+    .pixel_take          (pixel_take),
+    .pixel_sof           (pixel_sof),
+    .pixel_eol           (pixel_eol),
+    .pixel_eof           (pixel_eof),
+    .pixel_early         (pixel_early),
+    .pixel_second_row    (pixel_second_row),
+    .last_column         (last_column),
+    .stream_take         (stream_take),
+    .stream_left         (stream_left),
+    .stream_right        (stream_right),
+    .stream_disp         (stream_disp),
+    .stream_disp_valid   (stream_disp_valid),
+    .stream_column       (stream_column),
+    .stream_sof          (stream_sof),
+    .stream_eol          (stream_eol),
+    .stream_early        (stream_early),
+    .stream_left_memory  (stream_left_memory),
+    .stream_right_memory (stream_right_memory),
+    .config_write        (config_write),
+    .config_address      (config_address),
+    .config_data         (config_data)
   );
 
   dru_config u_config (
@@ -233,6 +242,7 @@ module dru
     .due_word             (due_word),
     .center_active        (center_active),
     .center_column        (center_column),
+    .center_remaining     (center_remaining),
     .center_disp          (center_disp),
     .center_disp_valid    (center_disp_valid),
     .center_left          (center_left),
@@ -247,12 +257,12 @@ module dru
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
-    .pixel_take           (pixel_take),
-    .pixel_eol            (pixel_eol),
-    .pixel_disp           (pixel_disp),
-    .pixel_disp_valid     (pixel_disp_valid),
-    .pixel_column         (pixel_column),
-    .pixel_left_memory    (pixel_left_memory),
+    .pixel_take           (stream_take),
+    .pixel_eol            (stream_eol),
+    .pixel_disp           (stream_disp),
+    .pixel_disp_valid     (stream_disp_valid),
+    .pixel_column         (stream_column),
+    .pixel_left_memory    (stream_left_memory),
     .center_active        (center_active),
     .center_left          (center_left),
     .activate             (activate),
@@ -268,7 +278,10 @@ module dru
     .rst_n              (core_rst_n),
     .launch             (launch),
     .read_b             (read_b),
+    .activate           (activate),
+    .advance            (advance),
     .center_column      (center_column),
+    .center_remaining   (center_remaining),
     .center_disp        (center_disp),
     .center_disp_valid  (center_disp_valid),
     .last_column        (last_column),
@@ -311,11 +324,11 @@ module dru
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .pixel_take        (pixel_take),
-    .pixel_eol         (pixel_eol),
-    .pixel_left        (pixel_left),
-    .pixel_column      (pixel_column),
-    .pixel_left_memory (pixel_left_memory),
+    .pixel_take        (stream_take),
+    .pixel_eol         (stream_eol),
+    .pixel_left        (stream_left),
+    .pixel_column      (stream_column),
+    .pixel_left_memory (stream_left_memory),
     .center_active     (center_active),
     .center_left       (center_left),
     .row_start         (activate | advance),
@@ -337,12 +350,13 @@ module dru
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .pixel_take         (pixel_take),
-    .pixel_sof          (pixel_sof),
-    .pixel_eol          (pixel_eol),
-    .pixel_right        (pixel_right),
-    .pixel_column       (pixel_column),
-    .pixel_right_memory (pixel_right_memory),
+    .pixel_take         (stream_take),
+    .pixel_sof          (stream_sof),
+    .pixel_eol          (stream_eol),
+    .pixel_early        (stream_early),
+    .pixel_right        (stream_right),
+    .pixel_column       (stream_column),
+    .pixel_right_memory (stream_right_memory),
     .launch             (launch),
     .read_b             (read_b),
     .write_grant        (write_grant),
@@ -350,7 +364,6 @@ module dru
     .read_b_address     (read_b_address),
     .due_word           (due_word),
     .due_all            (advance),
-    .center_active      (center_active),
     .write_request      (write_request),
     .lookup_a           (lookup_a),
     .lookup_b           (lookup_b),

@@ -21,21 +21,27 @@ module dru_input
   input  logic                   reads_done,
   input  logic                   drained,
 
-  // pixel stream
+  // pixel beats as they are taken, for the scheduler
   output logic                   pixel_take,
-  output logic [7:0]             pixel_left,
-  output logic [7:0]             pixel_right,
-  output logic [6:0]             pixel_disp,
-  output logic                   pixel_disp_valid,
-  output logic [COLUMN_BITS-1:0] pixel_column,
   output logic                   pixel_sof,
   output logic                   pixel_eol,
   output logic                   pixel_eof,
   output logic                   pixel_early,
   output logic                   pixel_second_row,
-  output logic [1:0]             pixel_left_memory,
-  output logic [2:0]             pixel_right_memory,
   output logic [COLUMN_BITS-1:0] last_column,
+
+  // the same beats one cycle later, for the line buffers
+  output logic                   stream_take,
+  output logic [7:0]             stream_left,
+  output logic [7:0]             stream_right,
+  output logic [6:0]             stream_disp,
+  output logic                   stream_disp_valid,
+  output logic [COLUMN_BITS-1:0] stream_column,
+  output logic                   stream_sof,
+  output logic                   stream_eol,
+  output logic                   stream_early,
+  output logic [1:0]             stream_left_memory,
+  output logic [2:0]             stream_right_memory,
 
   // configuration
   output logic                   config_write,
@@ -100,6 +106,9 @@ module dru_input
   logic                   frame_start;
   logic                   consume;
   logic                   apply;
+  logic [COLUMN_BITS-1:0] pixel_column;
+  logic [1:0]             pixel_left_memory;
+  logic [2:0]             pixel_right_memory;
 
   assign frame_start = !in_frame & head.sof & !head.config_beat;
 
@@ -119,10 +128,6 @@ module dru_input
 
   assign apply = consume & head.config_beat & !in_frame;
   assign pixel_take = consume & !head.config_beat & (in_frame | head.sof);
-  assign pixel_left = head.left;
-  assign pixel_right = head.right;
-  assign pixel_disp = head.disp;
-  assign pixel_disp_valid = head.disp_valid;
   assign pixel_sof = frame_start;
   assign pixel_eol = head.eol;
   assign pixel_eof = head.eof;
@@ -163,6 +168,35 @@ module dru_input
       end else begin
         column <= pixel_column + 1'b1;
       end
+    end
+  end
+
+  // the line buffers lie across the die, so their beats leave from registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_take <= 1'b0;
+      stream_left <= '0;
+      stream_right <= '0;
+      stream_disp <= '0;
+      stream_disp_valid <= 1'b0;
+      stream_column <= '0;
+      stream_sof <= 1'b0;
+      stream_eol <= 1'b0;
+      stream_early <= 1'b0;
+      stream_left_memory <= '0;
+      stream_right_memory <= '0;
+    end else begin
+      stream_take <= pixel_take;
+      stream_left <= head.left;
+      stream_right <= head.right;
+      stream_disp <= head.disp;
+      stream_disp_valid <= head.disp_valid;
+      stream_column <= pixel_column;
+      stream_sof <= pixel_sof;
+      stream_eol <= pixel_eol;
+      stream_early <= pixel_early;
+      stream_left_memory <= pixel_left_memory;
+      stream_right_memory <= pixel_right_memory;
     end
   end
 

@@ -9,6 +9,7 @@ module dru_right_buffer
   input  logic                                          pixel_take,
   input  logic                                          pixel_sof,
   input  logic                                          pixel_eol,
+  input  logic                                          pixel_early,
   input  logic [7:0]                                    pixel_right,
   input  logic [COLUMN_BITS-1:0]                        pixel_column,
   input  logic [2:0]                                    pixel_right_memory,
@@ -21,7 +22,6 @@ module dru_right_buffer
   input  logic [7:0]                                    read_b_address,
   input  logic                                          due_word,
   input  logic                                          due_all,
-  input  logic                                          center_active,
   output logic                                          write_request,
 
   // newest row
@@ -116,6 +116,19 @@ module dru_right_buffer
     end
   end
 
+  // a word is due for its write slot at once in rows 0 and 1, which have no reads, and in later rows once
+  // the launches have passed it (mid-line, marked a cycle late since its beat arrives here a cycle late) or the
+  // center row has moved on
+  logic due_word_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_word_late <= 1'b0;
+    end else begin
+      due_word_late <= due_word;
+    end
+  end
+
   // write slots go to the oldest due word
   always_comb begin
     for (int i = 0; i < RECENT; i++) begin
@@ -131,7 +144,7 @@ module dru_right_buffer
     end
     for (int i = 0; i < RECENT; i++) begin
       marked_tag[i] = recent_tag[i];
-      marked_tag[i].due = recent_tag[i].due | due_all | (i == 0 && due_word);
+      marked_tag[i].due = recent_tag[i].due | due_all | (i == 0 && due_word_late);
       marked_tag[i].issued = recent_tag[i].issued | (write_grant & chosen[i]);
     end
   end
@@ -145,7 +158,7 @@ module dru_right_buffer
       recent_tag <= '0;
     end else if (word_end) begin
       recent_tag[0].valid <= 1'b1;
-      recent_tag[0].due <= !center_active;
+      recent_tag[0].due <= pixel_early;
       recent_tag[0].issued <= 1'b0;
       recent_tag[0].memory <= pixel_right_memory;
       recent_tag[0].address <= pixel_column[10:3];

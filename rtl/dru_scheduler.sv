@@ -41,6 +41,7 @@ module dru_scheduler
   // center row and its next pixel
   output logic                         center_active,
   output logic [COLUMN_BITS-1:0]       center_column,
+  output logic [COLUMN_BITS-1:0]       center_remaining,
   output logic [6:0]                   center_disp,
   output logic                         center_disp_valid,
   output logic [1:0]                   center_left,
@@ -61,7 +62,7 @@ module dru_scheduler
   logic [COLUMN_BITS-1:0] newest_columns;
   logic                   newest_complete;
   logic [3:0]             next_columns;
-  logic [COLUMN_BITS-1:0] target;
+  logic [COLUMN_BITS:0]   target;
   logic                   candidate_valid;
   logic                   candidate_last;
   logic                   candidate_due;
@@ -73,11 +74,12 @@ module dru_scheduler
   assign center_disp_valid = winner_current[center_column[1:0]][7];
 
   // window-complete target and flags of the next pixel, one cycle behind it
+  // A target past the line end is left as it is, since the row's last beat sets newest_complete.
   logic [COLUMN_BITS:0] reach;
-  logic [COLUMN_BITS:0] write_point;
+  logic [COLUMN_BITS:0] reach_far;
 
-  assign reach = {1'b0, center_column} + (COLUMN_BITS + 1)'(WINDOW_RADIUS) + (COLUMN_BITS + 1)'(center_disp == '0);
-  assign write_point = {1'b0, center_column} + (COLUMN_BITS + 1)'(2 * WINDOW_RADIUS);
+  assign reach = {1'b0, center_column} + (COLUMN_BITS + 1)'(WINDOW_RADIUS);
+  assign reach_far = {1'b0, center_column} + (COLUMN_BITS + 1)'(WINDOW_RADIUS + 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,10 +88,10 @@ module dru_scheduler
       candidate_last <= 1'b0;
       candidate_due <= 1'b0;
     end else begin
-      target <= reach > {1'b0, last_column} ? last_column : reach[COLUMN_BITS-1:0];
+      target <= center_disp == '0 ? reach_far : reach;
       candidate_valid <= center_active & winner_current_valid;
-      candidate_last <= center_column == last_column;
-      candidate_due <= center_column[2:0] == 3'd4 & write_point <= {1'b0, last_column};
+      candidate_last <= center_remaining == '0;
+      candidate_due <= center_column[2:0] == 3'd4 & center_remaining >= COLUMN_BITS'(2 * WINDOW_RADIUS);
     end
   end
 
@@ -99,7 +101,7 @@ module dru_scheduler
   logic credit_ok;
   logic counted_take;
 
-  assign complete = newest_complete | newest_columns > target;
+  assign complete = newest_complete | {1'b0, newest_columns} > target;
   assign credits_used = {1'b0, in_flight} + {1'b0, occupancy};
   assign credit_ok = credits_used < 6'(FIFO_DEPTH);
   assign write_grant = !busy & write_request;
@@ -126,6 +128,7 @@ module dru_scheduler
       input_ended <= 1'b0;
       center_active <= 1'b0;
       center_column <= '0;
+      center_remaining <= '0;
       center_left <= '0;
       center_right <= '0;
       top_out2 <= 1'b0;
@@ -147,6 +150,7 @@ module dru_scheduler
       if (activate) begin
         center_active <= 1'b1;
         center_column <= '0;
+        center_remaining <= last_column;
         center_left <= '0;
         center_right <= '0;
         top_out2 <= 1'b1;
@@ -158,6 +162,7 @@ module dru_scheduler
         next_columns <= '0;
       end else if (advance) begin
         center_column <= '0;
+        center_remaining <= last_column;
         center_left <= center_left + 2'd1;
         center_right <= center_right == 3'd4 ? 3'd0 : center_right + 3'd1;
         top_out2 <= top_out1;
@@ -174,6 +179,7 @@ module dru_scheduler
       end else begin
         if (launch) begin
           center_column <= center_column + 1'b1;
+          center_remaining <= center_remaining - 1'b1;
         end
         if (counted_take & !newest_complete) begin
           newest_columns <= newest_columns + 1'b1;

@@ -7,7 +7,10 @@ module dru_window_select
   // candidate pixel from the scheduler
   input  logic                                      launch,
   input  logic                                      read_b,
+  input  logic                                      activate,
+  input  logic                                      advance,
   input  logic [COLUMN_BITS-1:0]                    center_column,
+  input  logic [COLUMN_BITS-1:0]                    center_remaining,
   input  logic [6:0]                                center_disp,
   input  logic                                      center_disp_valid,
   input  logic [COLUMN_BITS-1:0]                    last_column,
@@ -68,8 +71,10 @@ module dru_window_select
 
   typedef struct packed {
     logic [7:0]             word_a;
+    logic                   below_line;
+    logic                   beyond_line;
+    logic signed [12:0]     start_column;
     logic [7:0]             word_b;
-    logic [2:0]             offset;
     logic [3:0]             left_outside;
     logic [3:0]             right_inside;
     logic                   left_read;
@@ -91,80 +96,104 @@ module dru_window_select
     logic                   bottom_out2;
   } pixel_t;
 
-  // candidate geometry
-  logic signed [12:0]         start_column;
-  logic signed [9:0]          start_word;
-  logic signed [9:0]          end_word;
-  logic signed [9:0]          last_word;
-  logic signed [12:0]         line_length;
-  logic signed [12:0]         columns_left;
-  logic [COLUMN_BITS:0]       feed_column;
-  pixel_t                     candidate_next;
-  pixel_t                     candidate;
-  pixel_t                     stage1;
-  pixel_t                     stage2;
-  logic                       valid1;
-  logic                       valid2;
-  logic                       valid3;
-  logic                       valid4;
+  // column of window column 0 less the winner, and the start beyond which word A clamps to the last word,
+  // both without the winner and kept by increments, so that the candidate takes one subtraction
+  logic signed [12:0] start_base;
+  logic signed [12:0] high_base;
+  logic signed [12:0] end_base;
+  logic signed [12:0] row_high_base;
+  logic signed [12:0] line_end;
+  logic signed [12:0] line_inside;
+  logic [7:0]         last_word;
 
-  assign start_column = signed'({2'b00, center_column}) - signed'({6'd0, center_disp}) - 13'sd4;
-  assign start_word = start_column[12:3];
-  assign end_word = start_word + 10'sd1;
-  assign last_word = signed'({2'b00, last_column[COLUMN_BITS-1:3]});
-  assign line_length = signed'({2'b00, last_column}) + 13'sd1;
-  assign columns_left = line_length - start_column;
-  assign feed_column = {1'b0, center_column} + (COLUMN_BITS + 1)'(WINDOW_RADIUS);
+  assign last_word = last_column[COLUMN_BITS-1:3];
+  assign row_high_base = -13'sd12 - signed'({2'b00, last_word, 3'b000});
+  assign line_end = signed'({2'b00, last_column});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_base <= '0;
+      high_base <= '0;
+      end_base <= '0;
+    end else if (activate | advance) begin
+      start_base <= -13'sd4;
+      high_base <= row_high_base;
+      end_base <= row_high_base + 13'sd8;
+    end else if (launch) begin
+      start_base <= start_base + 13'sd1;
+      high_base <= high_base + 13'sd1;
+      end_base <= end_base + 13'sd1;
+    end
+  end
+
+  // the last start column whose window lies inside the line, constant within a frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_inside <= '0;
+    end else begin
+      line_inside <= line_end - 13'sd8;
+    end
+  end
+
+  // winner above a base
+  function automatic logic disp_above(logic [6:0] disp, logic signed [12:0] base);
+    if (base < 0) begin
+      return 1'b1;
+    end else if (base > 13'sd126) begin
+      return 1'b0;
+    end else begin
+      return disp > base[6:0];
+    end
+  endfunction
+
+  // candidate geometry
+  logic signed [12:0] start_column;
+  logic               below_line;
+  logic               beyond_line;
+  logic               end_beyond;
+  pixel_t             candidate_next;
+  pixel_t             candidate;
+  pixel_t             stage1;
+  pixel_t             stage1_derived;
+  pixel_t             stage2;
+  logic               valid1;
+  logic               valid2;
+  logic               valid3;
+  logic               valid4;
+
+  assign start_column = start_base - signed'({6'd0, center_disp});
+  assign below_line = disp_above(center_disp, start_base);
+  assign beyond_line = !disp_above(center_disp, high_base);
+  assign end_beyond = !disp_above(center_disp, end_base);
 
   always_comb begin
     candidate_next = '0;
 
-    // right words clamped to the line
-    if (start_word < 0) begin
+    // right word A, clamped to the line
+    if (below_line) begin
       candidate_next.word_a = '0;
-    end else if (start_word > last_word) begin
-      candidate_next.word_a = last_word[7:0];
+    end else if (beyond_line) begin
+      candidate_next.word_a = last_word;
     end else begin
-      candidate_next.word_a = start_word[7:0];
+      candidate_next.word_a = start_column[10:3];
     end
-    if (end_word < 0) begin
-      candidate_next.word_b = '0;
-    end else if (end_word > last_word) begin
-      candidate_next.word_b = last_word[7:0];
-    end else begin
-      candidate_next.word_b = end_word[7:0];
-    end
-    candidate_next.offset = start_column[2:0];
-
-    // window columns outside the image, as distances from the first column
-    if (start_column >= 0) begin
-      candidate_next.left_outside = '0;
-    end else if (start_column <= -13'sd9) begin
-      candidate_next.left_outside = COLUMNS_ALL;
-    end else begin
-      candidate_next.left_outside = 4'(-start_column);
-    end
-    if (columns_left <= 0) begin
-      candidate_next.right_inside = '0;
-    end else if (columns_left >= 13'sd9) begin
-      candidate_next.right_inside = COLUMNS_ALL;
-    end else begin
-      candidate_next.right_inside = columns_left[3:0];
-    end
+    candidate_next.below_line = below_line;
+    candidate_next.beyond_line = end_beyond;
+    candidate_next.start_column = start_column;
 
     // left words, one read for every fourth column and the line start
     candidate_next.line_start = center_column == '0;
-    candidate_next.feed_outside = feed_column > {1'b0, last_column};
-    candidate_next.left_read = candidate_next.line_start | (feed_column[1:0] == 2'd0 & !candidate_next.feed_outside);
-    candidate_next.left_word = candidate_next.line_start ? 9'd0 : feed_column[10:2];
-    candidate_next.feed_byte = feed_column[1:0];
+    candidate_next.feed_outside = center_remaining < COLUMN_BITS'(WINDOW_RADIUS);
+    candidate_next.left_read = candidate_next.line_start | (center_column[1:0] == 2'd1 & !candidate_next.feed_outside);
+    candidate_next.left_word = candidate_next.line_start ? 9'd0 : center_column[10:2] + 9'(center_column[1:0] != 2'd0);
+    candidate_next.feed_byte = center_column[1:0] + 2'(WINDOW_RADIUS);
     candidate_next.column_inner = center_column >= COLUMN_BITS'(WINDOW_RADIUS) & !candidate_next.feed_outside;
 
     // pixel fields and markers
     candidate_next.disp = center_disp;
     candidate_next.disp_valid = center_disp_valid;
     candidate_next.sof = top_out1 & candidate_next.line_start;
-    candidate_next.eol = center_column == last_column;
+    candidate_next.eol = center_remaining == '0;
     candidate_next.eof = bottom_out1 & candidate_next.eol;
     candidate_next.center_left = center_left;
     candidate_next.center_right = center_right;
@@ -183,6 +212,33 @@ module dru_window_select
     end
   end
 
+  // word B and the window columns outside the image, from the launched pixel
+  always_comb begin
+    stage1_derived = stage1;
+    if (stage1.below_line) begin
+      stage1_derived.word_b = '0;
+    end else if (stage1.beyond_line) begin
+      stage1_derived.word_b = last_word;
+    end else begin
+      stage1_derived.word_b = stage1.word_a + 8'd1;
+    end
+
+    if (stage1.start_column >= 0) begin
+      stage1_derived.left_outside = '0;
+    end else if (stage1.start_column < -13'sd8) begin
+      stage1_derived.left_outside = COLUMNS_ALL;
+    end else begin
+      stage1_derived.left_outside = 4'(-stage1.start_column[3:0]);
+    end
+    if (stage1.start_column > line_end) begin
+      stage1_derived.right_inside = '0;
+    end else if (stage1.start_column <= line_inside) begin
+      stage1_derived.right_inside = COLUMNS_ALL;
+    end else begin
+      stage1_derived.right_inside = last_column[3:0] + 4'd1 - stage1.start_column[3:0];
+    end
+  end
+
   // launched pixel, held through its read B cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,7 +252,7 @@ module dru_window_select
       if (!read_b) begin
         stage1 <= candidate;
       end
-      stage2 <= stage1;
+      stage2 <= stage1_derived;
       valid1 <= launch;
       valid2 <= valid1;
       valid3 <= valid2;
@@ -206,7 +262,7 @@ module dru_window_select
 
   // memory addresses
   assign read_a_address = candidate.word_a;
-  assign read_b_address = stage1.word_b;
+  assign read_b_address = stage1_derived.word_b;
   assign left_read = valid1 & stage1.left_read;
   assign left_read_word = stage1.left_word;
 
@@ -228,7 +284,7 @@ module dru_window_select
 
   always_comb begin
     for (int k = 0; k < RIGHT_COLUMNS; k++) begin
-      column_select[k][3:0] = {1'b0, stage2.offset} + 4'(k);
+      column_select[k][3:0] = {1'b0, stage2.start_column[2:0]} + 4'(k);
       column_select[k][4] = 4'(k) < stage2.left_outside | 4'(k) >= stage2.right_inside;
     end
 

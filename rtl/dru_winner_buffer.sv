@@ -72,6 +72,7 @@ module dru_winner_buffer
   end
 
   // prefetch of the center row, one word ahead, then the first word of the next row
+  logic       write_issue;
   logic [8:0] fetch_word;
   logic       fetch_next_row;
   logic       fetch_issue;
@@ -84,11 +85,13 @@ module dru_winner_buffer
 
   assign last_word = last_column[10:2];
   assign fetch_memory = center_left[0] ^ fetch_next_row;
+  // a pending write goes first, since the next word may complete right behind it
   assign fetch_issue = center_active
                      & !next_valid
                      & !read_issued
                      & !capture
-                     & (!fetch_next_row | fetch_word == '0);
+                     & (!fetch_next_row | fetch_word == '0)
+                     & !write_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,7 +122,6 @@ module dru_winner_buffer
   logic [1:0] center_distance;
   logic       fetched;
   logic       write_allowed;
-  logic       write_issue;
 
   assign center_distance = complete_center - center_left;
   assign fetched = complete_address < fetch_word;
@@ -127,7 +129,7 @@ module dru_winner_buffer
                        | center_distance == 2'd3
                        | (center_distance == 2'd0 & (fetch_next_row | fetched))
                        | (center_distance == 2'd1 & fetch_next_row & fetched);
-  assign write_issue = complete_pending & write_allowed & !fetch_issue;
+  assign write_issue = complete_pending & write_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
