@@ -51,7 +51,7 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# boustrophedon over horizontal stripes, bottom up, so each chain starts near its south pins
+# boustrophedon over horizontal stripes, bottom up
 proc stripe_order {insts stripe} {
   set keyed {}
   foreach inst $insts {
@@ -101,8 +101,12 @@ foreach clock [lsort -unique $scan_clocks] {
   set start 0
   for {set part 0} {$part < $count} {incr part} {
     set end [expr {($part + 1) * $total / $count}]
-    set slab [lmap item [lrange $flops $start [expr {$end - 1}]] { lindex $item 1 }]
-    lappend chains($clock) [safe_tail [stripe_order $slab $stripe_dbu]]
+    # up the west half of the slab and down the east half, so both ends lie near the south pins
+    set middle [expr {($start + $end) / 2}]
+    set west [lmap item [lrange $flops $start [expr {$middle - 1}]] { lindex $item 1 }]
+    set east [lmap item [lrange $flops $middle [expr {$end - 1}]] { lindex $item 1 }]
+    set chain [concat [stripe_order $west $stripe_dbu] [lreverse [stripe_order $east $stripe_dbu]]]
+    lappend chains($clock) [safe_tail $chain]
     set start $end
   }
 }

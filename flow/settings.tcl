@@ -78,8 +78,11 @@ set sram_strap_pitch 15.0
 set sram_strap_offset 3.0
 
 # placement
-set place_density 0.60
+set place_density 0.50
 set scan_chains 8
 set scan_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_out}
 set scan_stripe 40.0
 set sync_first_patterns {{\.stage\[0\]} {\.first($|\$)}}
+
+# routing
+set route_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
