@@ -276,6 +276,7 @@ module dru
   dru_window_select u_window_select (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .launch             (launch),
     .read_b             (read_b),
     .activate           (activate),

@@ -3,6 +3,7 @@ module dru_window_select
 (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      scan_en,
 
   // candidate pixel from the scheduler
   input  logic                                      launch,
@@ -240,18 +241,31 @@ module dru_window_select
   end
 
   // launched pixel, held through its read B cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stage_clock;
+
+  dru_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (!read_b),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= '0;
+    end else begin
+      stage1 <= candidate;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage2 <= '0;
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       valid4 <= 1'b0;
     end else begin
-      if (!read_b) begin
-        stage1 <= candidate;
-      end
       stage2 <= stage1_derived;
       valid1 <= launch;
       valid2 <= valid1;
@@ -322,7 +336,16 @@ module dru_window_select
   end
 
   // select registers, one for every funnel column, edge tap and row
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic select_clock;
+
+  dru_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (valid2),
+    .test_enable (scan_en),
+    .gated_clk   (select_clock)
+  );
+
+  always_ff @(posedge select_clock or negedge rst_n) begin
     if (!rst_n) begin
       funnel_select <= '0;
       bypass_select <= '0;
@@ -332,7 +355,7 @@ module dru_window_select
       left_feed_select <= '0;
       left_start_select <= '0;
       feed_byte <= '0;
-    end else if (valid2) begin
+    end else begin
       for (int i = 0; i < WINDOW_ROWS; i++) begin
         for (int k = 0; k < RIGHT_COLUMNS; k++) begin
           funnel_select[i][k] <= column_select[k];
@@ -362,7 +385,7 @@ module dru_window_select
   logic       held_eol;
   logic       held_eof;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge select_clock or negedge rst_n) begin
     if (!rst_n) begin
       held_disp <= '0;
       held_disp_valid <= 1'b0;
@@ -370,7 +393,7 @@ module dru_window_select
       held_sof <= 1'b0;
       held_eol <= 1'b0;
       held_eof <= 1'b0;
-    end else if (valid2) begin
+    end else begin
       held_disp <= stage2.disp;
       held_disp_valid <= stage2.disp_valid;
       held_edge <= edge_next;
