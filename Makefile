@@ -29,7 +29,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(call macro_view,lib/$(macro)_slow_1p08V_125C.lib))
 
 # simulation models of the cells and macros that the RTL instantiates
-SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
@@ -170,7 +170,7 @@ TEST ?= workload
 SEED ?= 1
 
 sim:
-	$(SIM) -DFUNCTIONAL $(SIM_MODELS) $(RTL) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) +test=$(TEST)
+	$(SIM) -DFUNCTIONAL -nospecify $(SIM_MODELS) $(RTL) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) +test=$(TEST)
 
 # continuous integration
 CI_STEPS := bench synth place check-floorplan early equiv

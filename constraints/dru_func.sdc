@@ -70,6 +70,9 @@ set_max_delay -ignore_clock_latency 8.417 -from [get_clocks clk_out] -to [get_cl
 set_false_path -hold -from [get_clocks clk_out] -to [get_clocks clk_core]
 
 # scan pins
-# the chains carry tester data only in shift mode, where these pins have their budgets, so they are not timed here
-set_false_path -from [get_ports scan_in[*]]
-set_false_path -to [get_ports scan_out[*]]
+# the chains carry tester data only in shift mode, where these pins have their budgets; in functional operation
+# scan_in is held and scan_out is not read, so their paths are only bounded, by one core period, with no hold check
+set_max_delay -ignore_clock_latency 8.417 -from [get_ports scan_in[*]]
+set_false_path -hold -from [get_ports scan_in[*]]
+set_max_delay -ignore_clock_latency 8.417 -to [get_ports scan_out[*]]
+set_false_path -hold -to [get_ports scan_out[*]]
