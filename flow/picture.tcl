@@ -8,7 +8,7 @@ read_def $def_file
 
 file mkdir [file dirname $image_file]
 # cells and macros without the supply wiring
-save_image -width 1000 \
+save_image -width 700 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -1,0 +1,486 @@
+Floorplan and placement
+=======================
+
+The block is one flat level in IHP SG13G2 with eleven single-port SRAMs that
+take 61% of the synthesized area. Four left-row memories line the west edge
+in two facing pairs with the matcher's input corridor between them, five
+right-row memories form a column on the east edge, and the two winner-row
+memories sit at the north of the central region. The cost datapath fills the
+middle, and the output stage sits under the right column beside the frame
+writer's pins.
+
+.. image:: images/placed.png
+   :alt: placed design, SRAMs in green, standard cells in grey, keep-outs hatched
+
+The layout stages are plain OpenROAD Tcl in ``flow/``, one script a stage,
+each reading the database of the stage before and writing its own into the
+results folder. Their settings are in ``flow/settings.tcl``, grouped by
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - writes
+   * - floorplan, macros, pins, keep-outs
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``, ``2_floorplan.def``
+   * - scan flop swap
+     - ``flow/scan_swap.tcl``
+     - ``3_scan.odb``
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``4_pdn.odb``
+   * - placement, scan stitching, repair
+     - ``flow/place.tcl``
+     - ``5_place.odb``, ``5_place.def``, ``reports/5_place_*.rpt``
+   * - early global route and channel budget
+     - ``flow/congestion.tcl``
+     - ``reports/5_place_channels.rpt``, ``reports/5_place_route.rpt``
+   * - floorplan and scan check
+     - ``flow/check_floorplan.py``
+     - exit status
+   * - picture
+     - ``flow/picture.tcl``
+     - ``doc/images/placed.png``
+
+Every stage takes the synthesized netlist from ``DESIGN_NETLIST``, the
+functional constraints from ``SDC_FILE`` and the results folder from
+``RESULTS_DIR``, and ``THREADS`` (8 by default) for its thread count. The
+Makefile runs them in order through the place-and-route tool named in
+``tools/`` (``make place``, then ``make check-floorplan``). The later stages
+will follow the same numbering: ``6_cts``, ``7_route``, ``8_fill`` and
+``9_final``.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist as (macro area + cell area)
+/ 0.52 at a width of 1.5 times its height. The width is rounded down to the
+0.48 um site and the height up to whole 3.78 um rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - macro area (6 x 416.64 x 191.34 + 5 x 784.48 x 118.78)
+     - 944,222 um2
+   * - standard-cell area of the synthesized netlist (43,540 cells)
+     - 600,405 um2
+   * - core area needed at 0.52
+     - 2,970,437 um2
+   * - core
+     - 2,110.56 x 1,409.94 um (4,397 sites, 373 rows)
+   * - utilization at start
+     - 0.519
+   * - die
+     - 2,143.20 x 1,447.74 um
+
+The margin between core and die holds the supply ring: 2 um from the core,
+two 5 um ring wires 2 um apart, and 2 um to the die edge, 16 um in all. It is
+rounded up to the grid of the rows, to 16.32 um (34 sites) on the west and
+east sides and 18.90 um (5 rows) on the south and north sides, so that the
+rows and the cells' pin grid start on the tracks.
+
+Macros
+------
+
+Every SRAM brings all its signal pins out on Metal2 along its bottom edge and
+blocks Metal1 to Metal4. Every macro is placed R0 (pins south) or MX (pins
+north), so its Metal4 supply bars stay upright and the Metal5 straps of the
+grid cross them. Two macros that share a channel face each other across it,
+and no pin row faces the back of another macro. The macros are found by
+query on their master and on the ``g_row`` index of their instance name, so
+flattened or renamed hierarchy does not matter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - label
+     - instance
+     - orientation
+     - lower left (um)
+     - rule
+   * - L0
+     - ``u_left_buffer.g_row[0]``
+     - R0
+     - 16.74, 1237.32
+     - west edge, north edge
+   * - L1
+     - ``u_left_buffer.g_row[1]``
+     - MX
+     - 16.74, 965.58
+     - left channel below L0
+   * - L2
+     - ``u_left_buffer.g_row[2]``
+     - R0
+     - 16.74, 290.64
+     - left channel above L3
+   * - L3
+     - ``u_left_buffer.g_row[3]``
+     - MX
+     - 16.74, 18.90
+     - west edge, south edge
+   * - W0
+     - ``u_winner_buffer.g_row[0]``
+     - R0
+     - 679.62, 1237.32
+     - centred in the central region, north edge
+   * - W1
+     - ``u_winner_buffer.g_row[1]``
+     - MX
+     - 679.62, 965.58
+     - winner channel below W0
+   * - R0
+     - ``u_right_buffer.g_row[0]``
+     - R0
+     - 1342.02, 1309.98
+     - east edge, north edge
+   * - R1
+     - ``u_right_buffer.g_row[1]``
+     - MX
+     - 1342.02, 1041.18
+     - channel A below R0
+   * - R2
+     - ``u_right_buffer.g_row[2]``
+     - R0
+     - 1342.02, 902.16
+     - back to back with R1
+   * - R3
+     - ``u_right_buffer.g_row[3]``
+     - MX
+     - 1342.02, 633.36
+     - channel B below R2
+   * - R4
+     - ``u_right_buffer.g_row[4]``
+     - R0
+     - 1342.02, 494.34
+     - back to back with R3, pins toward the refinement region
+
+Positions are planned on the 0.48 um and 0.42 um track grid from the core's
+edges. OpenROAD's macro placement then moves each macro by less than one
+track so that some of its pins land on tracks, and the script moves a macro
+back by one track where that would take it past the core edge. The listed
+positions are the results, all on the 0.005 um manufacturing grid.
+
+The left column is 4 x 191.34 + 2 x 80.40 = 926.16 um of macros and
+channels, which leaves a corridor of 483.60 um between L1 and L2 for the
+input registers and the 30 pins of the matcher link. The right column is
+5 x 118.78 + 2 x 150.02 + 2 x 20.24 = 934.42 um tall and leaves 475.44 um
+under R4 for refinement, the output FIFO and the frame writer's pins. The
+20 um between the backs of R1 and R2, and of R3 and R4, is twice the halo, so
+no row is left between them. The central region between the left and right
+columns is 908.64 um wide. The winner pair is centred in it, which leaves
+246 um on each side for the mouths of the upper left channel and channel A.
+Each of these corridors must be at least as wide as channel A, and the
+floorplan script stops if it is not.
+
+Halos, keep-outs and channels
+-----------------------------
+
+Rows are cut 10 um around every macro. The strip keeps cells and rails off
+the SRAM edge, so every Metal2 pin stub has about 24 Metal3 tracks
+(10 / 0.42) in which to turn along the channel before the first row.
+
+A soft placement blockage covers each channel mouth, from the macro edge
+through the halo and 40 um beyond, across the whole height of the channel.
+The placer keeps logic out of it, while legalization and later buffering may
+still use it. In 40 um Metal2 and Metal4 offer about 112 vertical tracks at
+their route adjustments, enough to turn a quarter of the fullest mouth's nets
+north or south before the first cells, while the rest run on through the rows
+on Metal3 and Metal5. The winner channel is open at both ends and has a
+keep-out at each.
+
+Each mouth is budgeted against the nets that cross it. A net crosses a mouth
+when it has a pin inside the channel or on one of its two SRAMs and a pin
+outside, on that side. Usable tracks are the Metal3 tracks across the mouth
+at the global route adjustment of 0.5, plus the Metal5 tracks that no supply
+strap covers at 0.15. At 150.02 um that is 357 x 0.5 + 348 x 0.85 = 474
+tracks. The figures below come from ``reports/5_place_channels.rpt`` of the
+placed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - mouth
+     - width (um)
+     - nets
+     - Metal3 tracks
+     - Metal5 tracks free of straps
+     - usable
+     - share
+   * - L0 / L1
+     - east
+     - 80.40
+     - 116
+     - 191
+     - 187
+     - 254
+     - 46%
+   * - L2 / L3
+     - east
+     - 80.40
+     - 85
+     - 191
+     - 184
+     - 251
+     - 34%
+   * - W0 / W1
+     - west
+     - 80.40
+     - 72
+     - 191
+     - 187
+     - 254
+     - 28%
+   * - W0 / W1
+     - east
+     - 80.40
+     - 5
+     - 191
+     - 175
+     - 244
+     - 2%
+   * - R0 / R1 (A)
+     - west
+     - 150.02
+     - 266
+     - 357
+     - 348
+     - 474
+     - 56%
+   * - R2 / R3 (B)
+     - west
+     - 150.02
+     - 434
+     - 357
+     - 348
+     - 474
+     - 92%
+
+The left and winner channels carry two 512x32 SRAMs each, 9 address, 32 data
+in, 32 data out and 3 control pins apiece, with their capture registers in
+the channel, so at most about 150 nets leave them. At 80 um they would stay
+under 60% of their usable tracks even if every one of those nets crossed.
+Channels A and B are 150 um wide, as the design review set them. Both carry
+more than the review's estimate of about 230 nets, and channel B, nearer the
+cost datapath, carries the most. Each funnel output feeds the row selection
+of all five window rows, so the repair buffers split many of them into two
+crossing nets, and the placer puts parts of the 16-to-1 funnel trees outside
+the channel.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span (um)
+   * - ``in_*`` (30)
+     - west
+     - Metal3
+     - 491.98 to 955.58, the input corridor between L2 and L1 less the halos
+   * - ``out_*`` (25)
+     - east
+     - Metal3
+     - 28.90 to 484.34, under R4
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south
+     - Metal2
+     - slot i of eight equal slots from 442.96 (east of L3) to 2,116.88
+   * - ``clk_core``, ``rst_core_n``, ``scan_mode``, ``scan_en``
+     - south
+     - Metal2
+     - 60 um either side of the middle of the central region
+   * - ``clk_out``, ``rst_out_n``
+     - south
+     - Metal2
+     - 60 um either side of the middle of the right column
+
+The scan slots follow the chains, which are cut from west to east, so every
+chain's two pins lie near its own flops, and chain 7 on ``clk_out`` has its
+pins under the output stage.
+
+Layers and tracks
+-----------------
+
+Signals route on Metal2 to Metal5, and Metal1 carries only the cells' pins
+and the rails. TopMetal1 carries the supply stripes, and TopMetal2 is left to
+the chip. The tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and
+0.42 um in y from the die origin, the grid of the standard cells' pins (the
+site is 0.48 um wide and a row is 9 x 0.42 um tall). The global route
+adjustments are 0.5 on Metal2 and Metal3 and 0.15 on Metal4 and Metal5.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - layer
+     - width (um)
+     - pitch and place
+   * - ring
+     - Metal5 north and south, TopMetal1 east and west
+     - 5.0, 2.0 apart
+     - 2 um outside the core
+   * - rails
+     - Metal1
+     - 0.44
+     - every row boundary
+   * - core straps
+     - Metal5
+     - 1.0
+     - VDD and VSS 3.78 um apart, every 75.6 um
+   * - stripes, block pins
+     - TopMetal1
+     - 4.0
+     - VDD and VSS 8 um apart, every 75.6 um
+   * - SRAM straps
+     - Metal5
+     - 2.0
+     - VDD and VSS 7.5 um apart, every 15 um over each SRAM
+
+The rails reach the TopMetal1 stripes through stacked vias. The core straps
+run midway between two rails, 1.39 um clear of each. A strap centred on a
+rail, or a midway strap of 1.5 um that comes within 1.14 um of the rails,
+left the rails near it without vias, and the grid generator stopped on them. Over
+each SRAM a macro grid of Metal5 straps crosses the upright Metal4 bars of
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` and joins them with vias, and the
+stripes pass over it. The ``VDD!`` bars of the periphery run only 38.8 um up
+from the pin edge, so the 15 um pitch gives each of them at least two
+crossings. ``VDD!`` and ``VDDARRAY!`` join the ``VDD`` net and ``VSS!`` joins
+``VSS``. The Metal5 straps take 9 of the 357 Metal5 tracks at a 150 um
+mouth.
+
+With the stripes as the feed, OpenROAD's static analysis of the placed design
+at an estimated 105 mW (slow corner, input activity 0.1) gives a worst drop
+of 13.6 mV on ``VDD`` (1.3%) and 11.4 mV on ``VSS`` (1.1%), both in the dense
+cost logic between two stripes. This is an estimate before the clock tree and
+the workload's activity, against the limit of 3% that the block shares with
+the chip.
+
+Scan
+----
+
+After the floorplan every flip-flop is replaced by its scan twin of the same
+drive (``sg13g2_dfrbpq_N`` by ``sg13g2_sdfrbpq_N``, ``sg13g2_dfrbp_N`` by
+``sg13g2_sdfrbp_N``) under its own name, and every scan enable is tied to
+``scan_en``. This runs before the power grid is built. After global placement
+the scan flops are traced to their clock port through clock gates and
+buffers, and stitched in eight chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 6
+     - ``clk_core``
+     - 695 or 696
+   * - 7
+     - ``clk_out``
+     - 58
+
+The ``clk_core`` flops are cut by x into seven slabs of equal count. Within a
+slab a chain runs up the west half in horizontal stripes of 40 um, turning at
+the end of each stripe, and back down the east half, so that it starts and
+ends near its pins on the south edge. A chain never ends on a synchronizer's
+first stage (``dru_sync``'s ``stage[0]`` or ``dru_reset_sync``'s ``first``).
+Where one would, the last flop of the chain that is not one is moved to the
+end. The scan enable gets its own buffer tree in placement, since
+the functional constraints hold it at 0.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.50, with the
+constraints of the functional mode. The chains are stitched, a buffer is put
+on every port, and the design is repaired for slew, capacitance and fanout
+and legalized. The density was chosen from one placement at each value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target density
+     - global route overflow (tracks, gcell edges)
+     - ``clk_core`` setup slack (ns)
+   * - 0.45
+     - 37, 34
+     - 0.291
+   * - 0.50
+     - 19, 15
+     - 0.452
+   * - 0.55
+     - 42, 39
+     - 0.507
+   * - 0.60
+     - 57, 53
+     - 0.527
+
+Results
+-------
+
+The placed design, with ideal clocks at the slow corner (1.08 V, 125 C) and
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - instances after repair
+     - 48,586 (775 repair buffers, 75 port buffers)
+   * - utilization after repair (cells and macros over the core)
+     - 56%
+   * - global placement overflow
+     - 0.098
+   * - ``clk_core`` worst setup slack
+     - +0.452 ns, an L2 read into ``u_left_buffer.g_row[2].word``
+   * - ``clk_core`` worst hold slack
+     - -0.478 ns, ``A_DIN`` hold of a 256x64 SRAM
+   * - ``clk_out`` worst setup and hold slack
+     - +2.922 ns, +0.485 ns
+   * - matcher inputs, worst setup slack
+     - +2.12 ns
+   * - early global route
+     - 19 tracks over on 15 gcell edges, the tightest area at 103% of capacity
+
+The hold misses are the SRAM input holds of up to 0.98 ns at the slow
+corner, which the early SRAM clock branch and hold repair behind the clock
+tree are to close. Global routing is a later stage, so its overflow here is
+only an early reading of the mouths.
+
+Checks
+------
+
+``flow/check_floorplan.py`` holds the placed DEF, the floorplan DEF and the
+settings to the targets of the requirements. It fails on any of:
+
+- a start utilization more than 0.01 from 0.52, a core aspect more than
+  0.02 from 1.5, or a core margin narrower than the ring
+- a macro in another orientation than planned or than R0 and MX, off the
+  manufacturing grid, outside the core, overlapping another, off its edge or
+  channel spacing, or with its pin row facing the back of another macro
+- a channel mouth without a soft keep-out, or a standard cell inside a halo
+- an ``in_`` pin off the west edge or outside the corridor, an ``out_`` pin
+  off the east edge or above R4, or a clock, reset or scan pin off the south
+  edge
+- chains other than 0 to 6 on ``clk_core`` and 7 on ``clk_out``, a chain that
+  branches, breaks or ends on a synchronizer's first stage, ``clk_core``
+  chains whose lengths differ by more than one, or a scan flop in no chain
+- a signal layer, pin or wire above Metal5, or a supply shape above
+  TopMetal1
+
+With ``--self-test`` it also runs on five damaged copies of the placed DEF (a
+pin moved to the east edge, L1 turned to R0, the keep-outs removed, chain 0
+ending on a synchronizer, a pin on TopMetal2) and fails unless each of them
+is caught.
