@@ -162,7 +162,8 @@ module dru_output
       read_pointer <= '0;
       read_gray <= '0;
     end else if (!core_running) begin
-      out_valid <= 1'b0;
+      // a result already offered stays until it is taken
+      out_valid <= out_valid && !out_ready;
       read_pointer <= '0;
       read_gray <= '0;
     end else if (read_enable) begin
