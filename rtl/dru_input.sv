@@ -112,7 +112,7 @@ module dru_input
 
   assign frame_start = !in_frame & head.sof & !head.config_beat;
 
-  // beat decode: configuration waits for a drained pipeline, a new frame for free line buffers
+  // configuration waits for a drained pipeline and a new frame for free line buffers
   always_comb begin
     consume = 1'b0;
     if (head_valid) begin

@@ -116,9 +116,8 @@ module dru_right_buffer
     end
   end
 
-  // a word is due for its write slot at once in rows 0 and 1, which have no reads, and in later rows once
-  // the launches have passed it (mid-line, marked a cycle late since its beat arrives here a cycle late) or the
-  // center row has moved on
+  // words of rows 0 and 1 are due at once, later ones when the launches pass them (a cycle late, like the
+  // beats) or when the center row moves on
   logic due_word_late;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -74,7 +74,7 @@ module dru_scheduler
   assign center_disp_valid = winner_current[center_column[1:0]][7];
 
   // window-complete target and flags of the next pixel, one cycle behind it
-  // A target past the line end is left as it is, since the row's last beat sets newest_complete.
+  // a target past the line end stays as it is, since the row's last beat sets newest_complete
   logic [COLUMN_BITS:0] reach;
   logic [COLUMN_BITS:0] reach_far;
 

@@ -97,8 +97,8 @@ module dru_window_select
     logic                   bottom_out2;
   } pixel_t;
 
-  // column of window column 0 less the winner, and the start beyond which word A clamps to the last word,
-  // both without the winner and kept by increments, so that the candidate takes one subtraction
+  // x - 4 and the start beyond which word A clamps to the last word, kept by increments so that the
+  // candidate takes one subtraction and compares the winner with both in parallel
   logic signed [12:0] start_base;
   logic signed [12:0] high_base;
   logic signed [12:0] end_base;
