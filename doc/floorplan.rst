@@ -310,8 +310,11 @@ pins under the output stage.
 Layers and tracks
 -----------------
 
-Signals route on Metal2 to Metal5, and Metal1 carries only the cells' pins
-and the rails. TopMetal1 carries the supply stripes, and TopMetal2 is left to
+The technology and cell LEFs are the OpenROAD platform's for IHP SG13G2,
+which sign-off reads the layout with. The kit's own technology LEF names its
+TopMetal1 via rule differently, and a DEF written with it cannot be read
+there. Signals route on Metal2 to Metal5, and Metal1 carries only the cells'
+pins and the rails. TopMetal1 carries the supply stripes, and TopMetal2 is left to
 the chip. The tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and
 0.42 um in y from the die origin, the grid of the standard cells' pins (the
 site is 0.48 um wide and a row is 9 x 0.42 um tall). The global route

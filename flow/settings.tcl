@@ -1,8 +1,9 @@
 # kit
 set pdk_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $pdk_lib_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $pdk_lib_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# the platform's technology LEF, as sign-off reads it; the kit's names its top via rules otherwise
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set lef_files [list $tech_lef $cell_lef]
 set liberty_files [list $pdk_lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
