@@ -89,13 +89,12 @@ module dru_input
   // skid buffer
   beat_t [DEPTH-1:0] queue;
   logic [1:0]        queue_count;
+  logic              queued;
   logic              arrival;
   beat_t             head;
-  logic              head_valid;
 
   assign arrival = pin_valid & pin_offered;
-  assign head = queue_count != '0 ? queue[0] : pin_beat;
-  assign head_valid = queue_count != '0 | arrival;
+  assign head = queued ? queue[0] : pin_beat;
 
   // frame position
   logic                   in_frame;
@@ -110,21 +109,29 @@ module dru_input
   logic [1:0]             pixel_left_memory;
   logic [2:0]             pixel_right_memory;
 
-  assign frame_start = !in_frame & head.sof & !head.config_beat;
-
   // configuration waits for a drained pipeline and a new frame for free line buffers
-  always_comb begin
-    consume = 1'b0;
-    if (head_valid) begin
-      if (head.config_beat) begin
-        consume = in_frame | drained;
-      end else if (frame_start) begin
-        consume = reads_done;
-      end else begin
-        consume = 1'b1;
-      end
+  function automatic logic admitted(beat_t beat, logic in_frame, logic drained, logic reads_done);
+    if (beat.config_beat) begin
+      return in_frame | drained;
+    end else if (!in_frame & beat.sof) begin
+      return reads_done;
+    end else begin
+      return 1'b1;
     end
-  end
+  endfunction
+
+  // both possible heads are decoded at once and the queue state picks one late
+  logic queue_consume;
+  logic pin_consume;
+  logic queue_start;
+  logic pin_start;
+
+  assign queue_consume = admitted(queue[0], in_frame, drained, reads_done);
+  assign pin_consume = arrival & admitted(pin_beat, in_frame, drained, reads_done);
+  assign queue_start = !in_frame & queue[0].sof & !queue[0].config_beat;
+  assign pin_start = !in_frame & pin_beat.sof & !pin_beat.config_beat;
+  assign consume = queued ? queue_consume : pin_consume;
+  assign frame_start = queued ? queue_start : pin_start;
 
   assign apply = consume & head.config_beat & !in_frame;
   assign pixel_take = consume & !head.config_beat & (in_frame | head.sof);
@@ -205,15 +212,17 @@ module dru_input
   logic       pop;
   logic [1:0] queue_next_count;
 
-  assign pop = queue_count != '0 & consume;
-  assign push = arrival & (queue_count != '0 | !consume);
+  assign pop = queued & consume;
+  assign push = arrival & (queued | !consume);
   assign queue_next_count = queue_count + 2'(push) - 2'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queued <= 1'b0;
     end else begin
       queue_count <= queue_next_count;
+      queued <= queue_next_count != '0;
     end
   end
 
