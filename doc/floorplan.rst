@@ -272,6 +272,11 @@ of all five window rows, so the repair buffers split many of them into two
 crossing nets, and the placer puts parts of the 16-to-1 funnel trees outside
 the channel.
 
+After placement the rows of channel A are 31% and those of channel B 45%
+full (of 784.48 x 130.02 um each between the halos). A hold delay cell
+(``sg13g2_dlygate4sd3_1``, 16.3 um2) on each of the 2 x 75 SRAM inputs of a
+channel takes 2,450 um2, or 2.4% of its rows.
+
 Pins
 ----
 
