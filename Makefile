@@ -66,7 +66,7 @@ $(NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(call SYNTH,$(SYNTH_DIR)) $(FUNC_SDC) $(TOP) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
 
 synth: $(NETLIST)
 
@@ -178,8 +178,11 @@ CI_STEPS := bench synth place check-floorplan early equiv
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# full sign-off, outside CI
-signoff: place
+# full sign-off, outside CI, on the routed database and GDS that the configuration's [files] names
+FINAL_DEF := $(BUILD)/6_final.def
+FINAL_GDS := $(BUILD)/6_final.gds
+
+signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:
