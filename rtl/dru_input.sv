@@ -110,7 +110,7 @@ module dru_input
   logic [2:0]             pixel_right_memory;
 
   // configuration waits for a drained pipeline and a new frame for free line buffers
-  function automatic logic admitted(beat_t beat, logic in_frame, logic drained, logic reads_done);
+  function automatic logic admitted(beat_t beat);
     if (beat.config_beat) begin
       return in_frame | drained;
     end else if (!in_frame & beat.sof) begin
@@ -126,8 +126,8 @@ module dru_input
   logic queue_start;
   logic pin_start;
 
-  assign queue_consume = admitted(queue[0], in_frame, drained, reads_done);
-  assign pin_consume = arrival & admitted(pin_beat, in_frame, drained, reads_done);
+  assign queue_consume = admitted(queue[0]);
+  assign pin_consume = arrival & admitted(pin_beat);
   assign queue_start = !in_frame & queue[0].sof & !queue[0].config_beat;
   assign pin_start = !in_frame & pin_beat.sof & !pin_beat.config_beat;
   assign consume = queued ? queue_consume : pin_consume;
