@@ -35,7 +35,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 
 include tools/eqcheck.mk
 
-.PHONY: all versions synth floorplan scan pdn place equiv equiv-synth early bench sim check-floorplan ci signoff clean FORCE
+.PHONY: all versions synth floorplan scan pdn place equiv equiv-synth early bench mutants sim check-floorplan ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -165,6 +165,13 @@ $(BUILD)/bench.pass: $(STAMPS)/bench
 
 bench: $(BUILD)/bench.pass
 
+# mutants, on the same inputs as the testbench runs
+$(BUILD)/mutants.pass: $(STAMPS)/bench
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	touch $@
+
+mutants: $(BUILD)/mutants.pass
+
 # the testbench alone, for quick work: make sim TEST=random SEED=3
 TEST ?= workload
 SEED ?= 1
@@ -173,7 +180,7 @@ sim:
 	$(SIM) -DFUNCTIONAL -nospecify $(SIM_MODELS) $(RTL) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) +test=$(TEST)
 
 # continuous integration
-CI_STEPS := bench synth place check-floorplan early equiv
+CI_STEPS := bench mutants synth place check-floorplan early equiv
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -52,7 +52,7 @@ set_output_delay {*}$out_outside -max 16.0 $out_outputs
 set_output_delay {*}$out_outside -min 0.0 $out_outputs
 
 # clk_core to clk_out
-# the tester's two clocks keep no fixed phase, so the functional crossings between registers keep the bound of
+# the tester's two clocks are taken as unrelated, so the functional crossings between registers keep the bound of
 # functional mode, one clk_out period with no hold check; tester pins are timed against their own clock
 set_max_delay -ignore_clock_latency 10.0 -from [all_registers -clock clk_core] -to [all_registers -clock clk_out]
 set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock clk_out]
