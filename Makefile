@@ -179,6 +179,9 @@ SEED ?= 1
 sim:
 	$(SIM) -DFUNCTIONAL -nospecify $(SIM_MODELS) $(RTL) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) +test=$(TEST)
 
+# scan shift and reset state simulations
+include tools/checks.mk
+
 # continuous integration
 CI_STEPS := bench mutants synth place check-floorplan early equiv
 
