@@ -92,3 +92,67 @@ progress has been received, so the next ``out_sof`` always belongs to the
 following frame. For a frame cut by a core reset the model writes the results
 of the pixels whose windows were complete before the reset, which is the
 longest prefix the design can deliver.
+
+Scan and reset checks
+---------------------
+
+Two short simulations cover what the sign-off testbench runs do not: the
+shift through every scan chain of a gate netlist, and the state of the control
+outputs after reset from an unknown start. Both use the kit's cell and SRAM
+models without their timing. Each has a self-test that must see the check fail
+on a damaged copy made in ``build/checks/``.
+
+``make scan-shift`` takes the placed netlist, or any later one given as
+``SCAN_NETLIST``. ``tests/scan_chains.py`` first traces each chain from
+``scan_in[i]`` to ``scan_out[i]`` by following every scan data pin back
+through buffers and inverters. The trace fails on a chain that is broken,
+forks, loops, ends at another port or leaves its clock (chains 0 to 6 on
+``clk_core``, chain 7 on ``clk_out``), on a flop that is on no chain, and on a
+scan enable that does not come from ``scan_en``. The testbench
+``scan_shift_tb`` then holds ``scan_mode`` and ``scan_en`` at 1, pulses both
+resets, runs both clocks at 40 ns with ``clk_out`` 10 ns behind, and shifts
+all eight chains at once for 2L + 128 cycles, where L is the longest chain.
+The pattern is a one and then a zero walking across the chains for 64 cycles
+each, followed by a different 32-bit LFSR sequence in each chain. Every bit
+must come out of its ``scan_out`` exactly the traced length later, inverted
+if the chain holds an odd number of inverters. A failing chain is reported
+with the shift count after which the pattern does come out, if any.
+
+``make reset-state`` runs ``reset_state_tb`` on the RTL and on the synthesized
+netlist. Both resets are asserted 1 ns after the start, before the first clock
+edge, and held until the fifth falling edge of ``clk_core``. ``rst_core_n`` is
+released first and ``rst_out_n`` seven output cycles later, while both clocks
+run at their functional periods and the inputs stay idle (``in_valid`` at 0,
+``out_ready`` at 1, ``scan_mode`` and ``scan_en`` at 0). From four cycles
+after its own reset ends until 400 core cycles after the release of
+``rst_out_n``, every control output is sampled on each falling edge of its
+clock and must be 0 or 1. These are ``in_ready`` and ``scan_out`` on
+``clk_core``, and ``out_valid``, ``out_sof``, ``out_eol``, ``out_eof`` and
+``out_disp_valid`` on ``clk_out``.
+
+.. list-table:: Self-tests
+   :header-rows: 1
+
+   * - target
+     - damaged copy
+     - expected result
+   * - ``scan-shift-selftest``
+     - scan data pin of the middle flop of chain 3 cut
+     - trace and shift fail at chain 3
+   * - ``scan-shift-selftest``
+     - scan data pins of the middle flops of chains 2 and 7 swapped
+     - trace and shift fail at chain 2, which crosses into ``clk_out``
+   * - ``scan-shift-selftest``
+     - one to three buffers ahead of the clock pin of every second flop
+     - trace and shift pass with the intact lengths
+   * - ``reset-state-selftest``
+     - ``out_sof`` register of ``dru_output`` without reset
+     - ``out_sof`` unknown
+   * - ``reset-state-selftest``
+     - ``queue_count`` register of ``dru_input`` without reset
+     - ``in_ready`` unknown
+
+The clock buffer copy stands in for a clock tree: a flop clocked a few
+buffers later than the flop ahead of it on its chain must still take the old
+value, which a simulator with a delta-cycle race on the kit's flop primitives
+would not.
