@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import re
 import sys
 from pathlib import Path
 
@@ -63,12 +64,16 @@ left, right, disp, valid = flat_frame()
 fields = m.refine(left, right, disp, valid, m.Config(), "base")
 pixel = (2, 9)
 check("flat window costs", [int(fields[k][pixel]) for k in ("cost_minus", "cost_center", "cost_plus")], [0, 0, 0])
-check("flat window weight sum 15 + 8 x 15 + 16 x 7 + 10 x 3", int(fields["weight_sum"][pixel]), 277)
+ring_taps = [sum(1 for dy in range(-2, 3) for dx in range(-m.RADIUS, m.RADIUS + 1) if max(abs(dx), abs(dy)) == ring)
+             for ring in range(4)]
+check("flat window weight sum over the rings", int(fields["weight_sum"][pixel]),
+      sum(count * (15 >> shift) for count, shift in zip(ring_taps, (0, 0, 1, 2))))
 check("flat window ncost", int(fields["ncost"][pixel]), 0)
 check("flat window offset", int(fields["offset"][pixel]), 0)
 check("flat window output", int(fields["out_disp"][pixel]), 80)
 check("flat window valid", int(fields["valid"][pixel]), 1)
-check("column 8 outside the right image", int(fields["valid"][2, 8]), 0)
+check("last column outside the right image", int(fields["valid"][2, 5 + m.RADIUS]), 0)
+check("first column inside the right image", int(fields["valid"][2, 6 + m.RADIUS]), 1)
 check("row 1 outside the refined area", int(fields["valid"][1, 9]), 0)
 check("flat window valid everywhere in eco",
       int(m.refine(left, right, disp, valid, m.Config(), "eco")["valid"].min()), 1)
@@ -85,7 +90,7 @@ check("zero weight sum invalid at threshold 254",
 
 # winner check
 shifted = right.copy()
-shifted[:, 1] = 40
+shifted[:, 4 - m.RADIUS] = 40
 fields = m.refine(left, shifted, disp, valid, m.Config(), "base")
 check("worse center cost fails the winner", int(fields["valid"][2, 9]), 0)
 
@@ -100,18 +105,19 @@ base_left = m.left_taps(left, "base")
 eco_left = m.left_taps(left, "eco")
 base_right = m.right_taps(right, disp, "base")
 eco_right = m.right_taps(right, disp, "eco")
-check("base left tap above row 0", int(base_left[1, 3, 0, 1]), 0)
+R = m.RADIUS
+LAST = m.RIGHT_COLUMNS - 1
+check("base left tap above row 0", int(base_left[1, R, 0, 1]), 0)
 check("base left tap left of column 0", int(base_left[2, 0, 0, 1]), 0)
 check("eco left tap clamps to (0, 0)", int(eco_left[1, 0, 0, 1]), 1)
-check("eco left tap clamps to (4, 20)", int(eco_left[4, 6, 4, 19]), 10 * 4 + 20 + 1)
-check("base right column -4 reads 0", int(base_right[2, 0, 2, 0]), 0)
-check("eco right column -4 reads column 0", int(eco_right[2, 0, 2, 0]), right[2, 0])
-check("base right column 23 reads 0", int(base_right[2, 7, 2, 20]), 0)
-check("base right column 24 reads 0", int(base_right[2, 8, 2, 20]), 0)
-check("base right column 20 reads column 20", int(base_right[2, 4, 2, 20]), right[2, 20])
-check("eco right column 24 reads column 20", int(eco_right[2, 8, 2, 20]), right[2, 20])
+check("eco left tap clamps to (4, 20)", int(eco_left[4, m.WINDOW_WIDTH - 1, 4, 19]), 10 * 4 + 20 + 1)
+check("base right column left of 0 reads 0", int(base_right[2, 0, 2, 0]), 0)
+check("eco right column left of 0 reads column 0", int(eco_right[2, 0, 2, 0]), right[2, 0])
+check("base right column past the line reads 0", int(base_right[2, LAST, 2, 20]), 0)
+check("base right column 20 reads column 20", int(base_right[2, R + 1, 2, 20]), right[2, 20])
+check("eco right column past the line reads column 20", int(eco_right[2, LAST, 2, 20]), right[2, 20])
 check("base right tap above row 0", int(base_right[0, 4, 0, 10]), 0)
-check("eco right tap clamps to row 0", int(eco_right[0, 4, 0, 10]), right[0, 10 - 2 - 4 + 4])
+check("eco right tap clamps to row 0", int(eco_right[0, 4, 0, 10]), right[0, 10 - 2 - R - 1 + 4])
 
 # configuration admission and resets
 left, right, disp, valid = flat_frame()
@@ -137,10 +143,10 @@ check("cut frame used the loaded table", expected[2 * 16 + 9 - 16].disp, 83)
 check("cut marker after the prefix", isinstance(expected[32], m.Cut), True)
 check("frame after the reset uses reset values", expected[33 + 2 * 16 + 9].disp, 80)
 
-disp[1, 7] = 0
+disp[1, 10 - m.RADIUS] = 0
 stimulus = frame_beats(left, right, disp, valid, stop=(3, 10)) + [m.CoreReset()]
-check("window complete rule with d = 0", len(m.run(stimulus)), 16 + 7 + 1)
-check("no results before the first window", m.run(frame_beats(left, right, disp, valid, stop=(2, 2)) + [m.CoreReset()]), [])
+check("window complete rule with d = 0", len(m.run(stimulus)), 16 + 10 - m.RADIUS + 1)
+check("no results before the first window", m.run(frame_beats(left, right, disp, valid, stop=(2, m.RADIUS - 1)) + [m.CoreReset()]), [])
 
 stimulus = frame[:40] + [m.OutputReset()] + frame[40:] + frame
 expected = m.run(stimulus)
@@ -179,12 +185,12 @@ def pixel_fields(left, right, disp, disp_valid, config, revision, c, x):
     costs = {-1: 0, 0: 0, 1: 0}
     weight_sum = 0
     for dy in range(-2, 3):
-        for dx in range(-3, 4):
+        for dx in range(-m.RADIUS, m.RADIUS + 1):
             tap = left_tap(c + dy, x + dx)
             weight = config.weight[abs(tap - center) >> 3] >> config.ring_shift[max(abs(dx), abs(dy))]
             weight_sum += weight
             for e in (-1, 0, 1):
-                q = x - d - 4 + dx + 4 - e
+                q = x + dx - d - e
                 costs[e] += weight * min(abs(tap - right_tap(c + dy, q)), config.truncation)
     return costs[-1], costs[0], costs[1], weight_sum
 
@@ -207,6 +213,11 @@ for revision in m.REVISIONS:
             if got != pixel_fields(left, right, disp, disp_valid, config, revision, c, x):
                 mismatches += 1
     check(f"per-pixel sums, {revision} revision", mismatches, 0)
+
+# the window width agrees with the RTL package
+package = (Path(__file__).resolve().parent.parent / "rtl" / "dru_pkg.sv").read_text()
+match = re.search(r"WINDOW_WIDTH\s*=\s*(\d+)", package)
+check("window width of the RTL package", int(match.group(1)) if match else None, m.WINDOW_WIDTH)
 
 print(f"{len(failures)} failed" if failures else "all checks passed")
 sys.exit(1 if failures else 0)

@@ -6,7 +6,7 @@ from dataclasses import dataclass
 import numpy as np
 
 REVISIONS = ("base", "eco")
-RADIUS = 3
+RADIUS = 2
 WINDOW_WIDTH = 2 * RADIUS + 1
 WINDOW_ROWS = 5
 RIGHT_COLUMNS = WINDOW_WIDTH + 2
@@ -188,7 +188,7 @@ class Config:
 # window taps
 
 def left_taps(left, revision):
-    """Left taps as an array [dy + 2, dx + 3, row, column]."""
+    """Left taps as an array [dy + 2, dx + RADIUS, row, column]."""
     height, width = left.shape
     mode = "edge" if revision == "eco" else "constant"
     padded = np.pad(left.astype(np.int64), ((2, 2), (RADIUS, RADIUS)), mode=mode)

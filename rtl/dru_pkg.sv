@@ -1,7 +1,7 @@
 package dru_pkg;
 
   // window geometry
-  localparam int WINDOW_WIDTH = 7;
+  localparam int WINDOW_WIDTH = 5;
   localparam int WINDOW_RADIUS = (WINDOW_WIDTH - 1) / 2;
   localparam int WINDOW_ROWS = 5;
   localparam int RIGHT_COLUMNS = WINDOW_WIDTH + 2;
