@@ -229,10 +229,10 @@ every row and ``out_eof`` the result of pixel (H-1, N-1).
 Refinement
 ----------
 
-The window has ``WINDOW_WIDTH`` = 7 columns (radius ``r`` = 3) and 5 rows.
+The window has ``WINDOW_WIDTH`` = 5 columns (radius ``r`` = 2) and 5 rows.
 For the pixel at row ``c`` and column ``x`` with winner ``d``, the taps are
 at row offsets ``dy`` from -2 to 2 and column offsets ``dx`` from -r to r.
-The right window has 9 columns, ``k`` = 0 to 8, at right column
+The right window has 7 columns, ``k`` = 0 to 6, at right column
 ``x - d - r - 1 + k``, so that the tap ``dx`` compared at disparity ``d + e``
 (``e`` = -1, 0, 1) uses right column ``k = dx + r + 1 - e``.
 
@@ -253,7 +253,7 @@ With ``Lt(dy, dx)`` the left tap, ``Lc = L(c, x)`` the center pixel and
 * for each ``e``, the truncated difference
   ``t_e = min(|Lt(dy, dx) - Rt(dy, dx + r + 1 - e)|, truncation)``.
 
-Over the 35 taps the unit sums ``C_e = sum(wt * t_e)`` for ``e`` = -1, 0, 1
+Over the 25 taps the unit sums ``C_e = sum(wt * t_e)`` for ``e`` = -1, 0, 1
 (18 bits each) and the weight sum ``S = sum(wt)`` (10 bits).
 
 The normalized cost is ``ncost = floor(C_0 / S)``, or 255 when ``S`` = 0. It

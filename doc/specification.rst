@@ -85,10 +85,11 @@ Each memory holds 2,048 pixels of a row, which bounds the line length. The
 roles rotate by one memory at every line. The newest row ``c + 2`` is written
 into the memory that held the oldest row, word by word, and a left or winner
 word of the oldest row is read before the newest row's word is written at
-the same address. The nine right window columns span at most two 64-bit
-words (read A and read B) for a window of 5 or 7 columns. At 9 columns the
-11 right columns span three words for two of the eight alignments, which
-breaks the line rate, so ``WINDOW_WIDTH`` is 7. Words of the newest right row
+the same address. The seven right window columns span at most two 64-bit
+words (read A and read B). A window of 7 columns (nine right columns) would
+also fit in two words, and one of 9 columns would span three words for two
+of the eight alignments, which breaks the line rate. ``WINDOW_WIDTH`` is 5,
+which the size section explains. Words of the newest right row
 that are still being assembled or wait for their write slot are read from
 bypass registers.
 
@@ -133,8 +134,9 @@ cycle and never stalls.
    * - margin against the bound of 36
      - 3
 
-The worst case is the end of a line, where up to five pixels complete with
-the ``in_eol`` beat and the last of them waits four slots of two cycles.
+The worst case is the end of a line, where up to ``r + 2`` pixels (four at a
+width of 5) complete with the ``in_eol`` beat and the last of them waits
+behind the others, two cycles each.
 
 Window interface
 ~~~~~~~~~~~~~~~~
@@ -155,10 +157,10 @@ two following cycles.
      - 1
      - a new window is in the registers
    * - ``window_left``
-     - 5 x 7 x 8
-     - left taps ``Lt(dy, dx)``, row index ``dy + 2``, column index ``dx + 3``
+     - 5 x 5 x 8
+     - left taps ``Lt(dy, dx)``, row index ``dy + 2``, column index ``dx + r``
    * - ``window_right``
-     - 5 x 9 x 8
+     - 5 x 7 x 8
      - right taps ``Rt(dy, k)``, row index ``dy + 2``, column index ``k``
    * - ``window_disp``, ``window_disp_valid``
      - 7, 1
@@ -190,7 +192,7 @@ Window selection and the ECO
 ----------------------------
 
 Every right SRAM has capture registers for its two 64-bit words and a
-16-byte funnel that can place any captured byte in any of the nine window
+16-byte funnel that can place any captured byte in any of the seven window
 columns. In the base revision column ``k`` takes byte ``(o + k) mod 16`` of
 the pair, with ``o = (x - d - r - 1) mod 8``, and the word addresses are
 clamped to the line's first and last words, so no unwritten word is read.
@@ -253,7 +255,13 @@ clock arrival at the registers.
 Size
 ----
 
-At ``WINDOW_WIDTH`` = 7 the unit is planned at about 31,000 cells. The
-eleven macros take 944,222 um2. The core is sized from the first synthesis as
-(macro area + cell area) / 0.52 at an aspect of 1.5:1, and the floorplan
-document derives the outline and channels.
+The requirements plan the unit at about 31,000 cells and accept a window of
+5 to 9 columns after trial synthesis. The first synthesis of the complete RTL
+gave 43,540 cells at a width of 7 and 34,253 at a width of 5, of which about
+4,600 are registers, so the width is 5. Most of the difference lies in the
+cost unit (each tap needs a weight table lookup, four absolute differences,
+three truncations and three products) and in the funnels of the right rows.
+The planned size is therefore corrected to about 34,000 cells at the first
+synthesis. The eleven macros take 944,222 um2. The core is sized from the
+first synthesis as (macro area + cell area) / 0.52 at an aspect of 1.5:1,
+and the floorplan document derives the outline and channels.
