@@ -67,8 +67,16 @@ module dru_window_select
   localparam logic [1:0] FEED_NEW = 2'd0;
   localparam logic [1:0] FEED_ZERO = 2'd1;
 
+  // right column 0 lies at x - d - START_OFFSET, and the last one RIGHT_SPAN columns further
+  localparam int START_OFFSET = WINDOW_RADIUS + 1;
+  localparam logic signed [12:0] START_FIRST = 13'(-START_OFFSET);
+  localparam logic signed [12:0] RIGHT_SPAN = 13'(RIGHT_COLUMNS - 1);
+
   // a window column beyond this count reads nothing of the image
   localparam logic [3:0] COLUMNS_ALL = 4'(RIGHT_COLUMNS);
+
+  // the left feed column x + r starts a new word at this column phase
+  localparam logic [1:0] FEED_PHASE = 2'(4 - WINDOW_RADIUS % 4);
 
   typedef struct packed {
     logic [7:0]             word_a;
@@ -97,7 +105,7 @@ module dru_window_select
     logic                   bottom_out2;
   } pixel_t;
 
-  // x - 4 and the start beyond which word A clamps to the last word, kept by increments so that the
+  // x - r - 1 and the start beyond which word A clamps to the last word, kept by increments so that the
   // candidate takes one subtraction and compares the winner with both in parallel
   logic signed [12:0] start_base;
   logic signed [12:0] high_base;
@@ -108,7 +116,7 @@ module dru_window_select
   logic [7:0]         last_word;
 
   assign last_word = last_column[COLUMN_BITS-1:3];
-  assign row_high_base = -13'sd12 - signed'({2'b00, last_word, 3'b000});
+  assign row_high_base = START_FIRST - 13'sd8 - signed'({2'b00, last_word, 3'b000});
   assign line_end = signed'({2'b00, last_column});
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -117,7 +125,7 @@ module dru_window_select
       high_base <= '0;
       end_base <= '0;
     end else if (activate | advance) begin
-      start_base <= -13'sd4;
+      start_base <= START_FIRST;
       high_base <= row_high_base;
       end_base <= row_high_base + 13'sd8;
     end else if (launch) begin
@@ -132,7 +140,7 @@ module dru_window_select
     if (!rst_n) begin
       line_inside <= '0;
     end else begin
-      line_inside <= line_end - 13'sd8;
+      line_inside <= line_end - RIGHT_SPAN;
     end
   end
 
@@ -152,6 +160,7 @@ module dru_window_select
   logic               below_line;
   logic               beyond_line;
   logic               end_beyond;
+  logic [COLUMN_BITS:0] feed_column;
   pixel_t             candidate_next;
   pixel_t             candidate;
   pixel_t             stage1;
@@ -163,6 +172,7 @@ module dru_window_select
   logic               valid4;
 
   assign start_column = start_base - signed'({6'd0, center_disp});
+  assign feed_column = {1'b0, center_column} + (COLUMN_BITS + 1)'(WINDOW_RADIUS);
   assign below_line = disp_above(center_disp, start_base);
   assign beyond_line = !disp_above(center_disp, high_base);
   assign end_beyond = !disp_above(center_disp, end_base);
@@ -185,9 +195,9 @@ module dru_window_select
     // left words, one read for every fourth column and the line start
     candidate_next.line_start = center_column == '0;
     candidate_next.feed_outside = center_remaining < COLUMN_BITS'(WINDOW_RADIUS);
-    candidate_next.left_read = candidate_next.line_start | (center_column[1:0] == 2'd1 & !candidate_next.feed_outside);
-    candidate_next.left_word = candidate_next.line_start ? 9'd0 : center_column[10:2] + 9'(center_column[1:0] != 2'd0);
-    candidate_next.feed_byte = center_column[1:0] + 2'(WINDOW_RADIUS);
+    candidate_next.left_read = candidate_next.line_start | (center_column[1:0] == FEED_PHASE & !candidate_next.feed_outside);
+    candidate_next.left_word = feed_column[COLUMN_BITS-1:2];
+    candidate_next.feed_byte = feed_column[1:0];
     candidate_next.column_inner = center_column >= COLUMN_BITS'(WINDOW_RADIUS) & !candidate_next.feed_outside;
 
     // pixel fields and markers
@@ -226,7 +236,7 @@ module dru_window_select
 
     if (stage1.start_column >= 0) begin
       stage1_derived.left_outside = '0;
-    end else if (stage1.start_column < -13'sd8) begin
+    end else if (stage1.start_column < -RIGHT_SPAN) begin
       stage1_derived.left_outside = COLUMNS_ALL;
     end else begin
       stage1_derived.left_outside = 4'(-stage1.start_column[3:0]);
