@@ -52,10 +52,13 @@ module dru_scheduler
   output logic                         bottom_out2
 );
 
-  // the input may run this many columns ahead of the next pixel to launch
-  localparam int LEAD = 5;
+  // the input may run this many columns ahead of the next pixel to launch, which is what a window at d = 0 needs
+  localparam int LEAD = WINDOW_RADIUS + 2;
   localparam logic [3:0] CREDIT_START = 4'(LEAD + 1);
   localparam logic [3:0] CREDIT_FULL = 4'd15;
+
+  // a right word is due once the pixel that its last column completes has launched
+  localparam logic [2:0] DUE_PHASE = 3'(7 - WINDOW_RADIUS);
 
   logic                   frame_active;
   logic                   input_ended;
@@ -91,7 +94,7 @@ module dru_scheduler
       target <= center_disp == '0 ? reach_far : reach;
       candidate_valid <= center_active & winner_current_valid;
       candidate_last <= center_remaining == '0;
-      candidate_due <= center_column[2:0] == 3'd4 & center_remaining >= COLUMN_BITS'(2 * WINDOW_RADIUS);
+      candidate_due <= center_column[2:0] == DUE_PHASE & center_remaining > COLUMN_BITS'(LEAD);
     end
   end
 
