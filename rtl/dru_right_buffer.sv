@@ -326,8 +326,9 @@ module dru_right_buffer
     end
   end
 
-  // the newest row reads the bypass while its word B is one of the three youngest
-  assign use_bypass = |match_b;
+  // the newest row reads the bypass while word A or B is one of the three youngest; a window that ends inside
+  // word A may leave word B not yet started, and then word B is never selected
+  assign use_bypass = |match_a | |match_b;
 
   logic [63:0] bypass_a;
   logic [63:0] bypass_b;
