@@ -78,6 +78,12 @@ module dru_window_select
   // the left feed column x + r starts a new word at this column phase
   localparam logic [1:0] FEED_PHASE = 2'(4 - WINDOW_RADIUS % 4);
 
+  // the right columns must fit in two words at every alignment, and the left columns 0 to r of a line start in
+  // its first word, which holds for odd widths of 3 to 7
+  if (WINDOW_WIDTH % 2 == 0 || WINDOW_WIDTH < 3 || RIGHT_COLUMNS > 9) begin : g_width_check
+    $error("a window width of %0d is not supported", WINDOW_WIDTH);
+  end
+
   typedef struct packed {
     logic [7:0]             word_a;
     logic                   below_line;
@@ -156,23 +162,23 @@ module dru_window_select
   endfunction
 
   // candidate geometry
-  logic signed [12:0] start_column;
-  logic               below_line;
-  logic               beyond_line;
-  logic               end_beyond;
-  logic [COLUMN_BITS:0] feed_column;
-  pixel_t             candidate_next;
-  pixel_t             candidate;
-  pixel_t             stage1;
-  pixel_t             stage1_derived;
-  pixel_t             stage2;
-  logic               valid1;
-  logic               valid2;
-  logic               valid3;
-  logic               valid4;
+  logic signed [12:0]     start_column;
+  logic                   below_line;
+  logic                   beyond_line;
+  logic                   end_beyond;
+  logic [COLUMN_BITS-1:0] feed_column;
+  pixel_t                 candidate_next;
+  pixel_t                 candidate;
+  pixel_t                 stage1;
+  pixel_t                 stage1_derived;
+  pixel_t                 stage2;
+  logic                   valid1;
+  logic                   valid2;
+  logic                   valid3;
+  logic                   valid4;
 
   assign start_column = start_base - signed'({6'd0, center_disp});
-  assign feed_column = {1'b0, center_column} + (COLUMN_BITS + 1)'(WINDOW_RADIUS);
+  assign feed_column = center_column + COLUMN_BITS'(WINDOW_RADIUS);
   assign below_line = disp_above(center_disp, start_base);
   assign beyond_line = !disp_above(center_disp, high_base);
   assign end_beyond = !disp_above(center_disp, end_base);
