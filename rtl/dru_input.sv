@@ -110,11 +110,12 @@ module dru_input
   logic [2:0]             pixel_right_memory;
 
   // configuration waits for a drained pipeline and a new frame for free line buffers
-  function automatic logic admitted(beat_t beat);
+  // frame state is passed in, so that a continuous assignment sees it change
+  function automatic logic admitted(beat_t beat, logic frame_open, logic frame_drained, logic frame_read);
     if (beat.config_beat) begin
-      return in_frame | drained;
-    end else if (!in_frame & beat.sof) begin
-      return reads_done;
+      return frame_open | frame_drained;
+    end else if (!frame_open & beat.sof) begin
+      return frame_read;
     end else begin
       return 1'b1;
     end
@@ -126,8 +127,8 @@ module dru_input
   logic queue_start;
   logic pin_start;
 
-  assign queue_consume = admitted(queue[0]);
-  assign pin_consume = arrival & admitted(pin_beat);
+  assign queue_consume = admitted(queue[0], in_frame, drained, reads_done);
+  assign pin_consume = arrival & admitted(pin_beat, in_frame, drained, reads_done);
   assign queue_start = !in_frame & queue[0].sof & !queue[0].config_beat;
   assign pin_start = !in_frame & pin_beat.sof & !pin_beat.config_beat;
   assign consume = queued ? queue_consume : pin_consume;
