@@ -248,7 +248,8 @@ With ``Lt(dy, dx)`` the left tap, ``Lc = L(c, x)`` the center pixel and
 ``Rt(dy, k)`` the right tap, each tap has
 
 * the weight index ``idx = |Lt(dy, dx) - Lc| >> 3`` (0 to 31),
-* the ring ``max(|dx|, |dy|)`` (0 to 3),
+* the ring ``max(|dx|, |dy|)`` (0 to 2 at a width of 5, so ``ring_shift[3]``
+  is held but has no effect),
 * the weight ``wt = weight[idx] >> ring_shift[ring]`` (0 to 15),
 * for each ``e``, the truncated difference
   ``t_e = min(|Lt(dy, dx) - Rt(dy, dx + r + 1 - e)|, truncation)``.

@@ -199,7 +199,7 @@ clamped to the line's first and last words, so no unwritten word is read.
 Out-of-image rows and out-of-image columns of both images select zero. A
 right column left of the image would otherwise read a byte of the line's
 first word that may not have arrived when the window completes, for pixels
-up to column 3. Every funnel
+up to column ``r + 2``. Every funnel
 column, every left edge tap and every window row has its own select register
 in ``dru_window_select``, and the synthesis script keeps these registers
 apart. The ECO revision then changes only their decode, so that out-of-image
@@ -257,8 +257,8 @@ Size
 
 The requirements plan the unit at about 31,000 cells and accept a window of
 5 to 9 columns after trial synthesis. The first synthesis of the complete RTL
-gave 43,540 cells at a width of 7 and 34,253 at a width of 5, of which about
-4,600 are registers, so the width is 5. Most of the difference lies in the
+gave 43,540 cells at a width of 7 and 33,168 at a width of 5, of which
+4,657 are registers, so the width is 5. Most of the difference lies in the
 cost unit (each tap needs a weight table lookup, four absolute differences,
 three truncations and three products) and in the funnels of the right rows.
 The planned size is therefore corrected to about 34,000 cells at the first
