@@ -177,13 +177,13 @@ TEST ?= workload
 SEED ?= 1
 
 sim:
-	$(SIM) -DFUNCTIONAL -nospecify $(SIM_MODELS) $(RTL) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) +test=$(TEST)
+	$(SIM) -DFUNCTIONAL -nospecify $(SIM_MODELS) $(RTL) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) +test=$(TEST) +seed=$(SEED)
 
 # scan shift and reset state simulations
 include tools/checks.mk
 
 # continuous integration
-CI_STEPS := bench mutants synth place check-floorplan early equiv
+CI_STEPS := bench mutants synth place check-floorplan early equiv reset-state scan-shift
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
