@@ -70,6 +70,7 @@ module dru_refine
   logic fit_high;
   logic [REMAINDER_BITS-1:0] fit_remainder;
   logic [MAGNITUDE_BITS-1:0] fit_denominator;
+  logic [MAGNITUDE_BITS+2:0] fit_denominator_six;
 
   logic signed [REMAINDER_BITS:0] remainder_second;
   logic signed [REMAINDER_BITS:0] remainder_fourth;
@@ -162,19 +163,22 @@ module dru_refine
       fit_high <= 1'b0;
       fit_remainder <= '0;
       fit_denominator <= '0;
+      fit_denominator_six <= '0;
     end else begin
       fit_positive <= !denominator[DENOMINATOR_BITS-1] && denominator != '0;
       fit_saturated <= !fit_eighth[FIT_BITS-1];
       fit_high <= !fit_fourth[FIT_BITS-1];
       fit_remainder <= fit_fourth[FIT_BITS-1] ? fit_first[REMAINDER_BITS-1:0] : fit_fourth[REMAINDER_BITS-1:0];
       fit_denominator <= denominator_magnitude;
+      fit_denominator_six <= {denominator_magnitude, 2'b0} + {1'b0, denominator_magnitude, 1'b0};
     end
   end
 
   // last two quotient bits against 2e, 4e and 6e, then saturation and sign
   assign remainder_second = $signed({1'b0, fit_remainder}) - $signed({3'b0, fit_denominator, 1'b0});
   assign remainder_fourth = $signed({1'b0, fit_remainder}) - $signed({2'b0, fit_denominator, 2'b0});
-  assign remainder_sixth = remainder_fourth - $signed({3'b0, fit_denominator, 1'b0});
+  // 6e comes from the stage before, so the three compares run side by side
+  assign remainder_sixth = $signed({1'b0, fit_remainder}) - $signed({1'b0, fit_denominator_six});
   assign fit_quotient[2] = fit_high;
   assign fit_quotient[1] = !remainder_fourth[REMAINDER_BITS];
   assign fit_quotient[0] = remainder_fourth[REMAINDER_BITS] ? !remainder_second[REMAINDER_BITS] : !remainder_sixth[REMAINDER_BITS];
