@@ -78,6 +78,7 @@ module dru_cost
   endfunction
 
   logic second_half;
+  logic [UNITS-1:0] unit_second;
   logic tap_valid;
   logic tap_second;
   logic group_valid;
@@ -112,9 +113,12 @@ module dru_cost
   logic field_eof;
 
   // half sequence
+  // each tap unit has its own copy of the half select, since one register
+  // driving every tap mux was the slowest net of the unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_half <= 1'b0;
+      unit_second <= '0;
       tap_valid <= 1'b0;
       tap_second <= 1'b0;
       group_valid <= 1'b0;
@@ -122,6 +126,7 @@ module dru_cost
       cost_valid <= 1'b0;
     end else begin
       second_half <= window_valid;
+      unit_second <= {UNITS{window_valid}};
       tap_valid <= window_valid || second_half;
       tap_second <= second_half;
       group_valid <= tap_valid;
@@ -180,9 +185,9 @@ module dru_cost
     logic [WEIGHT_BITS-1:0] table_weight;
 
     if (u < PAIRED_UNITS) begin : paired
-      assign left_tap = second_half ? window_left[SECOND_ROW][SECOND_COLUMN] : window_left[FIRST_ROW][FIRST_COLUMN];
+      assign left_tap = unit_second[u] ? window_left[SECOND_ROW][SECOND_COLUMN] : window_left[FIRST_ROW][FIRST_COLUMN];
       for (genvar j = 0; j < DISPARITIES; j++) begin : disparity
-        assign right_tap[j] = second_half ? window_right[SECOND_ROW][SECOND_COLUMN + 2 - j] : window_right[FIRST_ROW][FIRST_COLUMN + 2 - j];
+        assign right_tap[j] = unit_second[u] ? window_right[SECOND_ROW][SECOND_COLUMN + 2 - j] : window_right[FIRST_ROW][FIRST_COLUMN + 2 - j];
       end
       assign unit_weight[u] = table_weight >> ring_shift[RING];
     end else begin : center
@@ -190,7 +195,7 @@ module dru_cost
       for (genvar j = 0; j < DISPARITIES; j++) begin : disparity
         assign right_tap[j] = window_right[FIRST_ROW][FIRST_COLUMN + 2 - j];
       end
-      assign unit_weight[u] = second_half ? '0 : table_weight >> ring_shift[RING];
+      assign unit_weight[u] = unit_second[u] ? '0 : table_weight >> ring_shift[RING];
     end
 
     assign center_distance = distance(left_tap, window_left[CENTER_ROW][WINDOW_RADIUS]);
