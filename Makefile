@@ -35,7 +35,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 
 include tools/eqcheck.mk
 
-.PHONY: all versions synth floorplan scan pdn place equiv equiv-synth early bench mutants sim check-floorplan ci signoff clean FORCE
+.PHONY: all versions synth floorplan scan pdn place equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -116,6 +116,10 @@ scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb $(BUILD)/5_place.def
 
+# the window select registers that the functional ECO changes stay apart through synthesis
+check-selects: $(NETLIST)
+	python3 tests/check_selects.py $(NETLIST) --self-test
+
 check-floorplan: $(BUILD)/5_place.def
 	RESULTS_DIR=$(BUILD) python3 flow/check_floorplan.py
 
@@ -183,7 +187,7 @@ sim:
 include tools/checks.mk
 
 # continuous integration
-CI_STEPS := bench mutants synth place check-floorplan early equiv reset-state scan-shift
+CI_STEPS := bench mutants synth check-selects place check-floorplan early equiv reset-state scan-shift
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

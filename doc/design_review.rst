@@ -59,7 +59,7 @@ now carries and the test or run that covers it.
      - In the base revision window column k takes byte o + k, so select bit 0 is equal for columns 0, 2, 4, 6 and 8. Synthesis merges the equal registers and the first mux level, and an ECO that needs an even byte in one column and an odd byte in another cannot be made by select decode.
      - serious
      - Every funnel column of every SRAM, every left edge tap and every window row has its own select register, and the synthesis script keeps registers apart.
-     - count of select registers in the synthesized netlist (not automated yet)
+     - ``tests/check_selects.py`` in CI: every select register is a flip-flop of its own whose output drives logic in the synthesized netlist
    * - DR-10
      - An asynchronous reset copy clears the FIFO's core-side pointer between ``clk_core`` edges while the scheduler is running, and a synchronized copy can arrive after the cleared write pointer, which sends a stale entry to the frame writer.
      - serious
