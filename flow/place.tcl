@@ -12,7 +12,45 @@ set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SRAM registers in their channels
+# Global placement took whole rows of capture registers into the next channel or the central region, and their wires
+# then overflowed the core's east edge. Each SRAM's own registers and clock gates are held in the channel that its pins
+# face while the cells are spread, and set free again for legalization and repair.
+array set channel_width [list u_left_buffer $channel_left u_winner_buffer $channel_winner u_right_buffer $channel_right]
+set channel_regions {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  if {![regexp {^(u_\w+)\.g_row\[(\d+)\]\.} [string map {\\ ""} [$macro getName]] -> group row]} continue
+  set box [$macro getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set depth [expr {round(($channel_width($group) - 2 * $macro_halo) * $dbu)}]
+  if {[$macro getOrient] eq "MX"} {
+    set y0 [expr {[$box yMax] + $halo}]
+    set y1 [expr {$y0 + $depth}]
+  } else {
+    set y1 [expr {[$box yMin] - $halo}]
+    set y0 [expr {$y1 - $depth}]
+  }
+  # facing macros share one region
+  set key "[$box xMin] [expr {round(double($y0) / $dbu)}]"
+  if {![info exists channel_group($key)]} {
+    set region [odb::dbRegion_create $block "${group}_row${row}_channel"]
+    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+    set channel_group($key) [odb::dbGroup_create $region "${group}_row${row}_channel"]
+    lappend channel_regions $region
+  }
+  set prefix "$group.g_row\[$row\]."
+  foreach inst [$block getInsts] {
+    if {$inst ne $macro && [string first $prefix [string map {\\ ""} [$inst getName]]] == 0} {
+      $channel_group($key) addInst $inst
+    }
+  }
+}
+
 global_placement -timing_driven -density $place_density
+
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region $channel_regions { odb::dbRegion_destroy $region }
 
 # scan chains by location
 proc clock_root {iterm} {
