@@ -11,7 +11,13 @@ foreach master $sram_masters {
   lappend lef_files $pdk_lib_dir/sg13g2_sram/lef/$master.lef
   lappend liberty_files $pdk_lib_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
+# the kit has the SRAMs' fast view at -55 C only
+set fast_liberty_files [list $pdk_lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_liberty_files $pdk_lib_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
 set rc_script $platform_dir/setRC.tcl
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set site CoreSite
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -85,5 +91,25 @@ set scan_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core 
 set scan_stripe 40.0
 set sync_first_patterns {{\.stage\[0\]} {\.first($|\$)}}
 
+# clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set sram_tree_buffers {sg13g2_buf_16}
+set sram_clock_pin A_CLK
+set sram_clock_net clk_core_sram
+set hold_margin 0.1
+
 # routing
-set route_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# the platform's own reserve: with half of Metal3 held back, the nets of the channel B mouth overflowed the rest
+set route_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05}
+set route_setup_margin 0.05
+set route_setup_allowance 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set top_routing_layer Metal5
+
+# fill
+# decap cells break the kit's rule M1.b, so the rows get plain fill cells only
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

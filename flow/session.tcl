@@ -1,0 +1,206 @@
+proc read_stage {database {tree_built 1}} {
+  global liberty_files fast_liberty_files sdc_file rc_script dont_use_cells signal_layers
+  define_corners slow fast
+  foreach lib $liberty_files { read_liberty -corner slow $lib }
+  foreach lib $fast_liberty_files { read_liberty -corner fast $lib }
+  read_db $database
+  set ::clock_tree_built $tree_built
+  read_sdc $sdc_file
+  source $rc_script
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers
+}
+
+# the timer reads the extracted wires from SPEF
+proc extract_wires {spef_file} {
+  global extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef_file
+  read_spef $spef_file
+}
+
+# clock arrival at a pin, midway between early and late, as the port budgets take it
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# registers of the matcher and frame writer links
+proc port_registers {clock} {
+  global west_pins east_pins sram_masters
+  set ports [get_ports [concat $west_pins $east_pins]]
+  set inputs [lmap port $ports { expr {[get_property $port direction] eq "input" ? $port : [continue]} }]
+  set outputs [lmap port $ports { expr {[get_property $port direction] eq "output" ? $port : [continue]} }]
+  set pins {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+      [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    if {[get_full_name $cell] eq "" || [get_property $cell ref_name] in $sram_masters} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+      with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
+      if {[string first "($clock ^)" $text] >= 0} { lappend pins [get_full_name $pin] }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# slack, clocks and SRAM branch of a stage, at both corners
+proc report_stage {stage} {
+  global reports_dir sram_masters sram_clock_pin
+  set summary [open $reports_dir/${stage}_summary.rpt w]
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 -corner $corner]
+      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+      puts $summary [format "%-5s %-4s worst slack %s  tns %.3f" $corner $delay \
+        [expr {$slack eq "none" ? $slack : [format %.3f $slack]}] [total_negative_slack -corner $corner -$delay]]
+    }
+  }
+
+  foreach clock {clk_core clk_out} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ni $sram_masters} { lappend pins $pin }
+    }
+    foreach corner {slow fast} {
+      set arrivals {}
+      foreach pin $pins {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+      }
+      puts $summary [format "%-8s %-5s %d registers, arrival %.3f to %.3f, skew %.3f" $clock $corner \
+        [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    }
+    set registers [port_registers $clock]
+    foreach corner {slow fast} {
+      set average [mean_clock_arrival $clock $corner]
+      set worst 0.0
+      foreach pin $registers {
+        set arrival [clock_arrival [get_pins $pin] $corner]
+        if {$arrival ne "" && abs($arrival - $average) > abs($worst)} { set worst [expr {$arrival - $average}] }
+      }
+      puts $summary [format "%-8s %-5s mean register arrival %.3f  port registers %d, farthest %+.3f from the mean" \
+        $clock $corner $average [llength $registers] $worst]
+    }
+  }
+
+  set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+  set sram_pins [get_pins -of_objects $srams -filter "name == $sram_clock_pin"]
+  foreach corner {slow fast} {
+    set arrivals [lmap pin $sram_pins { clock_arrival $pin $corner }]
+    set average [mean_clock_arrival clk_core $corner]
+    puts $summary [format "sram     %-5s arrival %.3f to %.3f, mean %.3f, %.3f ahead of the registers" $corner \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals] \
+      [expr {$average - [mean $arrivals]}]]
+  }
+
+  set data_pins [get_pins -of_objects $srams -filter "direction == input"]
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -to $data_pins -sort_by_slack -group_path_count 1 -corner $corner]
+    if {[llength $paths]} {
+      puts $summary [format "sram     %-5s worst hold slack at inputs %.3f" $corner [get_property [lindex $paths 0] slack]]
+    }
+  }
+  close $summary
+
+  set file $reports_dir/${stage}_summary.rpt
+  tee -file $file -append -quiet report_design_area
+  foreach corner {slow fast} {
+    set stream [open $file a]
+    puts $stream "\n$corner corner"
+    close $stream
+    tee -file $file -append -quiet "report_clock_latency -corner $corner -digits 3"
+    tee -file $file -append -quiet "report_clock_skew -corner $corner -digits 3"
+  }
+  report_checks -path_delay max -group_path_count 5 -corner slow -fields {slew capacitance fanout} -digits 3 \
+    > $reports_dir/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -corner fast -digits 3 > $reports_dir/${stage}_hold.rpt
+  report_checks -path_delay min -group_path_count 5 -corner slow -digits 3 >> $reports_dir/${stage}_hold.rpt
+}
+
+# nets that the global routes take across each channel mouth, against its tracks
+proc report_mouths {segment_file report_file} {
+  global macro_halo route_adjustments track_pitch_y
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+
+  set mouths {}
+  foreach upper $macros {
+    if {[$upper getOrient] ne "R0"} continue
+    set top [$upper getBBox]
+    set lower ""
+    foreach candidate $macros {
+      set box [$candidate getBBox]
+      if {[$candidate getOrient] ne "MX" || [$box yMax] > [$top yMin]} continue
+      if {[$box xMax] <= [$top xMin] || [$box xMin] >= [$top xMax]} continue
+      if {$lower eq "" || [$box yMax] > [[$lower getBBox] yMax]} { set lower $candidate }
+    }
+    if {$lower eq ""} continue
+    set bottom [$lower getBBox]
+    set x0 [expr {max([$top xMin], [$bottom xMin])}]
+    set x1 [expr {min([$top xMax], [$bottom xMax])}]
+    set name [regsub {\.u_sram\.u_macro$} [string map {\\ ""} [$upper getName]] ""]
+    set offset [expr {round($macro_halo / 2 * $dbu)}]
+    if {$x0 > [$core xMin] + $dbu} {
+      lappend mouths [list $name west [expr {$x0 - $offset}] [$bottom yMax] [$top yMin]]
+    }
+    if {$x1 < [$core xMax] - $dbu} {
+      lappend mouths [list $name east [expr {$x1 + $offset}] [$bottom yMax] [$top yMin]]
+    }
+  }
+
+  set stream [open $segment_file]
+  set net ""
+  while {[gets $stream line] >= 0} {
+    set words [split [string trim $line]]
+    if {[llength $words] == 1} {
+      if {$words ni {( )}} { set net $words }
+      continue
+    }
+    if {[llength $words] != 6} continue
+    lassign $words xa ya layer xb yb other
+    if {$layer ne $other || $ya != $yb || $xa == $xb} continue
+    foreach mouth $mouths {
+      lassign $mouth name side x y0 y1
+      if {$ya > $y0 && $ya < $y1 && min($xa, $xb) < $x && max($xa, $xb) > $x} {
+        dict set crossing "$name $side" $layer $net 1
+      }
+    }
+  }
+  close $stream
+
+  set report [open $report_file w]
+  puts $report [format "%-28s %-5s %7s %7s %7s %7s %7s" channel mouth width Metal3 Metal5 usable share]
+  foreach mouth $mouths {
+    lassign $mouth name side x y0 y1
+    set tracks [expr {($y1 - $y0) / round($track_pitch_y * $dbu)}]
+    set usable [expr {int($tracks * (2 - [dict get $route_adjustments Metal3] - [dict get $route_adjustments Metal5]))}]
+    set counts {}
+    foreach layer {Metal3 Metal5} {
+      lappend counts [expr {[dict exists $crossing "$name $side" $layer] ? [dict size [dict get $crossing "$name $side" $layer]] : 0}]
+    }
+    puts $report [format "%-28s %-5s %7.1f %7d %7d %7d %6.0f%%" $name $side [expr {double($y1 - $y0) / $dbu}] \
+      {*}$counts $usable [expr {100.0 * [tcl::mathop::+ {*}$counts] / $usable}]]
+  }
+  close $report
+}
+
+# tracks over capacity in a congestion report of the global router
+proc congestion {report_file} {
+  if {![file exists $report_file]} { return 0 }
+  set stream [open $report_file]
+  set text [read $stream]
+  close $stream
+  set total 0
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} $text] { incr total $tracks }
+  return $total
+}
