@@ -35,7 +35,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 
 include tools/eqcheck.mk
 
-.PHONY: all versions synth floorplan scan pdn place equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff clean FORCE
+.PHONY: all versions synth floorplan scan pdn place cts route eco fill final gds routed-picture equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -72,8 +72,8 @@ synth: $(NETLIST)
 
 # layout stages
 # Each stage script reads its inputs and writes its database in RESULTS_DIR.
-FLOW_STAGES := floorplan scan_swap pdn place
-FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
+FLOW_STAGES := floorplan scan_swap pdn place cts route timing_eco fill final
+FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
 
 define layout
 	mkdir -p $(BUILD)/logs
@@ -111,10 +111,69 @@ $(BUILD)/5_place.odb $(BUILD)/5_place.def &: $(STAMPS)/place
 	$(call layout,5_place,place)
 	test -s $(BUILD)/5_place.def
 
+# clock tree, routing, timing ECO, fill and final database
+$(STAMPS)/cts: $(BUILD)/5_place.odb $(FUNC_SDC) flow/cts.tcl flow/session.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/6_cts.odb: $(STAMPS)/cts
+	rm -f $@
+	$(call layout,6_cts,cts)
+
+$(STAMPS)/route: $(BUILD)/6_cts.odb $(FUNC_SDC) flow/route.tcl flow/session.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/7_route.odb: $(STAMPS)/route
+	rm -f $@
+	$(call layout,7_route,route)
+
+$(STAMPS)/eco: $(BUILD)/7_route.odb $(FUNC_SDC) flow/timing_eco.tcl flow/session.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/7_eco.odb: $(STAMPS)/eco
+	rm -f $@
+	$(call layout,7_eco,timing_eco)
+
+$(STAMPS)/fill: $(BUILD)/7_eco.odb flow/fill.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/8_fill.odb: $(STAMPS)/fill
+	rm -f $@
+	$(call layout,8_fill,fill)
+
+$(STAMPS)/final: $(BUILD)/8_fill.odb $(FUNC_SDC) flow/final.tcl flow/session.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v &: $(STAMPS)/final
+	rm -f $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v
+	$(call layout,9_final,final)
+	test -s $(BUILD)/9_final.def && test -s $(BUILD)/9_final.v
+
+# GDS, from the final DEF with the kit's layouts of the cells and SRAMs
+PYTHON_EXE ?= python3
+
+$(STAMPS)/gds: $(BUILD)/9_final.def flow/gds.py flow/settings.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/9_final.gds: $(STAMPS)/gds
+	rm -f $@
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/9_final.def $@ > $(BUILD)/logs/9_final_gds.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/9_final_gds.log; exit 1; }
+
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb $(BUILD)/5_place.def
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
+fill: $(BUILD)/8_fill.odb
+final: $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v
+gds: $(BUILD)/9_final.gds
+
+# picture of the routed layout, drawn by OpenROAD from the final DEF
+routed-picture: $(BUILD)/9_final.def
+	DESIGN_NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) PICTURE_DEF=$< PICTURE_FILE=doc/images/routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(PNR_THREADS) flow/picture.tcl
 
 # the window select registers that the functional ECO changes stay apart through synthesis
 check-selects: $(NETLIST)
@@ -193,8 +252,8 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # full sign-off, outside CI, on the routed database and GDS that the configuration's [files] names
-FINAL_DEF := $(BUILD)/6_final.def
-FINAL_GDS := $(BUILD)/6_final.gds
+FINAL_DEF := $(BUILD)/9_final.def
+FINAL_GDS := $(BUILD)/9_final.gds
 
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG)
