@@ -1,0 +1,176 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+file mkdir $reports_dir
+
+set part $::env(TARGETS_PART)
+if {$part ni {floorplan final slow fast}} {
+  error "TARGETS_PART is $part, not floorplan, final, slow or fast"
+}
+set figures [open $reports_dir/targets_$part.txt w]
+
+proc figure {args} {
+  puts $::figures [join $args \t]
+}
+
+proc checked {value what} {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "$what is '$value', not a figure"
+  }
+  return $value
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# outline and utilization
+if {$part in {floorplan final}} {
+  set stage [dict get {floorplan 2_floorplan final 9_final} $part]
+  read_db $results_dir/$stage.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  foreach {name box} [list die [$block getDieArea] core [$block getCoreArea]] {
+    set width [expr {[$box dx] / double($dbu)}]
+    set height [expr {[$box dy] / double($dbu)}]
+    figure outline $name width_um $width
+    figure outline $name height_um $height
+    figure outline $name area_um2 [expr {$width * $height}]
+    figure outline $name aspect [expr {$width / $height}]
+  }
+
+  # fill cells are left out, as they only cover what the rows leave free
+  set cells 0
+  set cell_area 0.0
+  set macros 0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER" && [$master getName] ni $fill_cells} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  if {$cells == 0 || $macros != [llength $macro_plan] / 5} {
+    error "$stage.odb has $cells cells and $macros macros"
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+  figure utilization $part cells $cells
+  figure utilization $part cell_area_um2 $cell_area
+  figure utilization $part macros $macros
+  figure utilization $part macro_area_um2 $macro_area
+  figure utilization $part utilization [expr {($cell_area + $macro_area) / $core_area}]
+  close $figures
+  exit
+}
+
+# one corner in the session
+set corner $part
+define_corners $corner
+foreach library [expr {$corner eq "slow" ? $liberty_files : $fast_liberty_files}] {
+  read_liberty $library
+}
+read_db $results_dir/9_final.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+set spef_file $results_dir/targets_$corner.spef
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
+
+set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+if {[llength $srams] != [llength $macro_plan] / 5} {
+  error "found [llength $srams] SRAMs"
+}
+
+# clock arrival midway between early and late, as the port budgets take it
+proc arrival {pin} {
+  set name [get_full_name $pin]
+  set early [checked [get_property $pin arrival_min_rise] "early arrival at $name"]
+  set late [checked [get_property $pin arrival_max_rise] "late arrival at $name"]
+  return [expr {($early + $late) / 2.0}]
+}
+
+# insertion delay and skew at the register clock pins
+foreach clock {clk_core clk_out} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} continue
+    lappend arrivals [arrival $pin]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no register clock pins of $clock"
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set register_mean($clock) [mean $arrivals]
+  figure insertion $clock $corner registers [llength $arrivals]
+  figure insertion $clock $corner min_ns $earliest
+  figure insertion $clock $corner mean_ns $register_mean($clock)
+  figure insertion $clock $corner max_ns $latest
+  figure insertion $clock $corner skew_ns [expr {$latest - $earliest}]
+}
+
+# early branch to the SRAM clock pins
+set sram_arrivals [lmap pin [get_pins -of_objects $srams -filter "name == $sram_clock_pin"] { arrival $pin }]
+if {[llength $sram_arrivals] != [llength $srams]} {
+  error "[llength $sram_arrivals] SRAM clock pins for [llength $srams] SRAMs"
+}
+figure branch clk_core $corner srams [llength $sram_arrivals]
+figure branch clk_core $corner min_ns [tcl::mathfunc::min {*}$sram_arrivals]
+figure branch clk_core $corner mean_ns [mean $sram_arrivals]
+figure branch clk_core $corner max_ns [tcl::mathfunc::max {*}$sram_arrivals]
+figure branch clk_core $corner offset_ns [expr {$register_mean(clk_core) - [mean $sram_arrivals]}]
+figure branch clk_core $corner least_offset_ns \
+  [expr {$register_mean(clk_core) - [tcl::mathfunc::max {*}$sram_arrivals]}]
+
+# hold at the SRAM inputs
+# The byte masks are tied high and have no timing path, so a family whose every pin hangs on a tie cell is reported
+# as tied rather than timed.
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+set all_family_pins {}
+foreach family {A_ADDR A_DIN A_MEN A_WEN A_REN A_BM} {
+  set pins [lmap pin $sram_inputs {
+    expr {[regsub {\[\d+\]$} [get_property $pin name] ""] eq $family ? $pin : [continue]}
+  }]
+  if {[llength $pins] == 0} {
+    error "no SRAM input pins $family"
+  }
+  set paths [find_timing_paths -path_delay min -to $pins -sort_by_slack -group_path_count 1]
+  if {[llength $paths]} {
+    lappend all_family_pins {*}$pins
+    figure sram_hold $family $corner slack_ns [checked [get_property [lindex $paths 0] slack] "hold slack at $family"]
+    continue
+  }
+  foreach pin $pins {
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1 || ![string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      error "[get_full_name $pin] has no hold path and no tie cell"
+    }
+  }
+  figure sram_hold $family $corner slack_ns tied
+}
+set paths [find_timing_paths -path_delay min -to $all_family_pins -sort_by_slack -group_path_count 1]
+figure sram_hold all $corner slack_ns [checked [get_property [lindex $paths 0] slack] "hold slack at the SRAM inputs"]
+figure sram_hold all $corner endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+
+# setup and hold by capturing clock
+foreach clock {clk_core clk_out} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -to [get_clocks $clock] -sort_by_slack -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no $check paths captured by $clock"
+    }
+    set path [lindex $paths 0]
+    figure slack $clock $corner ${check}_ns [checked [get_property $path slack] "$check slack of $clock"]
+    figure slack $clock $corner ${check}_endpoint [get_full_name [get_property $path endpoint]]
+  }
+}
+close $figures
