@@ -73,7 +73,7 @@ synth: $(NETLIST)
 # layout stages
 # Each stage script reads its inputs and writes its database in RESULTS_DIR.
 FLOW_STAGES := floorplan scan_swap pdn place cts route timing_eco fill final
-FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
+FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl flow/abstract.tcl flow/views.tcl flow/report_targets.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
 
 define layout
 	mkdir -p $(BUILD)/logs
@@ -251,11 +251,61 @@ CI_STEPS := bench mutants synth check-selects place check-floorplan early equiv 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
+# hand-off views of the final database
+# Each corner's timing view and parasitics come from a session with only that corner's libraries loaded, so that no
+# other corner's delays reach its view.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+.PHONY: views targets-report
+
+$(STAMPS)/views: $(BUILD)/9_final.odb $(FUNC_SDC) flow/views.tcl flow/abstract.tcl flow/settings.tcl FORCE
+	$(call stamp)
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: export VIEW_CORNER = $*
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views
+	rm -f $(VIEWS)/$(TOP)_$*.lib $(VIEWS)/$(TOP)_$*.spef
+	$(call layout,views_$*,views)
+	test -s $(VIEWS)/$(TOP)_$*.lib && test -s $(VIEWS)/$(TOP)_$*.spef
+
+$(VIEWS)/$(TOP).lef: $(STAMPS)/views
+	rm -f $@
+	$(call layout,views_abstract,abstract)
+
+$(VIEWS)/$(TOP).v: $(BUILD)/9_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+
+$(BUILD)/views.pass: $(VIEW_FILES) tests/check_views.py
+	python3 tests/check_views.py $(VIEWS) $(BUILD)/9_final.v --self-test
+	touch $@
+
+views: $(BUILD)/views.pass
+
+# targets that sign-off does not measure, from the floorplan and final databases and one session for each corner
+TARGET_PARTS := floorplan final slow fast
+
+$(STAMPS)/targets: $(BUILD)/2_floorplan.odb $(BUILD)/9_final.odb $(FUNC_SDC) flow/report_targets.tcl flow/settings.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/reports/targets_%.txt: export TARGETS_PART = $*
+$(BUILD)/reports/targets_%.txt: $(STAMPS)/targets
+	rm -f $@
+	$(call layout,targets_$*,report_targets)
+
+$(BUILD)/reports/targets.rpt: $(TARGET_PARTS:%=$(BUILD)/reports/targets_%.txt) tests/targets_report.py
+	python3 tests/targets_report.py $(@D) --database $(BUILD)/9_final.odb
+
+targets-report: $(BUILD)/reports/targets.rpt
+	@cat $<
+
 # full sign-off, outside CI, on the routed database and GDS that the configuration's [files] names
 FINAL_DEF := $(BUILD)/9_final.def
 FINAL_GDS := $(BUILD)/9_final.gds
 
-signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:
