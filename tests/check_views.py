@@ -192,7 +192,7 @@ def report(faults, ports):
         print(f"  {fault}")
     if len(faults) > 20:
         print(f"  and {len(faults) - 20} more")
-    print(f"views complete, {ports} ports in each" if not faults else f"{len(faults)} faults in the views")
+    print(f"views complete, {ports} ports in each" if not faults else f"{len(faults)} fault(s) in the views")
     return 1 if faults else 0
 
 
