@@ -28,15 +28,20 @@ Views
      - ``make final``
      - the final gate netlist with scan
    * - SPEF
-     - ``make signoff``
-     - parasitics of the sign-off extraction for each corner
+     - ``make views``
+     - parasitics for each corner
    * - SDC
      - committed
      - ``constraints/dru_func.sdc`` and ``constraints/dru_shift.sdc``
 
 The Liberty views are written from an SDC without ``set_driving_cell``, so
-that the clock port's driver is not counted into every arc. The ``views``
-target, and so the LEF and Liberty views, are not written yet.
+that the clock port's driver is not counted into every arc. Each corner's
+view is written in a session with only that corner loaded. The Liberty
+views leave out the exceptions written with ``-to`` (the scan output and
+crossing bounds), and the fast corner's SRAM timing is the kit's -55 C view,
+since the kit has none at -40 C. The SPEF files of ``make views`` come from
+the platform's single extraction model and are alike at every corner; the
+sign-off command extracts its own minimum and maximum parasitics.
 
 Placement and pins
 ------------------
