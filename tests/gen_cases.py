@@ -424,18 +424,21 @@ def statistics(name, records, expected, trace):
     return line + "  " + " ".join(f"{key} {value}" for key, value in counts.items())
 
 
-def generate(folder, revision, show):
+def generate(folder, revision, show, expect_only=False):
     folder.mkdir(parents=True, exist_ok=True)
+    header = HEADER if revision == "base" else HEADER.replace("gen_cases.py", f"gen_cases.py --revision {revision}")
     written = []
     for name, build in RUNS.items():
         records = build()
         trace = []
         expected = m.run(records, revision, trace)
-        stimulus = folder / f"{name}.stim.hex"
         result = folder / f"{name}.expect.hex"
-        m.write_hex(stimulus, [m.encode_stimulus(r) for r in records], HEADER)
-        m.write_hex(result, [m.encode_expected(r) for r in expected], HEADER)
-        written += [stimulus.name, result.name]
+        m.write_hex(result, [m.encode_expected(r) for r in expected], header)
+        written.append(result.name)
+        if not expect_only:
+            stimulus = folder / f"{name}.stim.hex"
+            m.write_hex(stimulus, [m.encode_stimulus(r) for r in records], header)
+            written.append(stimulus.name)
         if show:
             print(statistics(name, records, expected, trace))
     return written
@@ -447,15 +450,17 @@ def main():
                         help="regenerate into a temporary folder and compare with the committed cases")
     parser.add_argument("--revision", choices=m.REVISIONS, default="base")
     parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--expect-only", action="store_true",
+                        help="write only the expected results, for a revision that reads the base stimulus")
     parser.add_argument("--stats", action="store_true", help="print the size and coverage of each run")
     args = parser.parse_args()
 
     if not args.check:
-        generate(args.out, args.revision, args.stats)
+        generate(args.out, args.revision, args.stats, args.expect_only)
         return 0
 
     with tempfile.TemporaryDirectory() as scratch:
-        names = generate(Path(scratch), args.revision, args.stats)
+        names = generate(Path(scratch), args.revision, args.stats, args.expect_only)
         stale = [n for n in names
                  if not (args.out / n).is_file() or not filecmp.cmp(Path(scratch) / n, args.out / n, shallow=False)]
     for name in stale:
