@@ -1,0 +1,589 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] session.tcl]
+set_thread_count $threads
+file mkdir $reports_dir
+
+read_stage $::env(BASE_DATABASE)
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+extract_wires $results_dir/9_final_base.spef
+report_stage eco_base
+
+proc places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set places [$inst getName] "[$inst getLocation] [$inst getOrient]"
+  }
+  return $places
+}
+set base_places [places $block]
+
+# cell functions
+# Each output function of the Liberty view becomes a Tcl expression over the input pins, so that the patched netlist
+# and the base database can be simulated on the same random values. The width is large because an equality of two
+# 11-bit words (the bypass lookup) holds once in 2,048 patterns.
+set width 16384
+set mask [expr {(1 << $width) - 1}]
+
+proc cell_kind {master} {
+  global cell_kind cell_output cell_function
+  if {[info exists cell_kind($master)]} {
+    return $cell_kind($master)
+  }
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  set cell_kind($master) physical
+  set cell_output($master) {}
+  if {$cell ne "" && ([get_property $cell is_sequential] || [get_property $cell is_memory])} {
+    set cell_kind($master) state
+  } elseif {$cell ne ""} {
+    foreach pin [get_lib_pins -quiet */$master/*] {
+      set function [get_property $pin function]
+      if {[get_property $pin direction] ne "output" || $function eq ""} continue
+      set name [get_property $pin name]
+      if {$function eq "1"} {
+        set text {$mask}
+      } else {
+        set text "([string map {! ~ * & + |} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$\0}]]) & \$mask"
+      }
+      set cell_function($master,$name) $text
+      lappend cell_output($master) $name
+      set cell_kind($master) logic
+    }
+  }
+  return $cell_kind($master)
+}
+
+proc evaluate {master pin values} {
+  set mask $::mask
+  dict with values {}
+  expr $::cell_function($master,$pin)
+}
+
+# random value of a register output, port or macro pin, the same in both designs
+proc leaf_value {key} {
+  global leaf_value width
+  if {![info exists leaf_value($key)]} {
+    set value 0
+    for {set i 0} {$i < $width} {incr i 32} {
+      set value [expr {($value << 32) | int(rand() * 4294967296.0)}]
+    }
+    set leaf_value($key) $value
+  }
+  return $leaf_value($key)
+}
+expr {srand(1)}
+
+# patched netlist
+proc read_netlist {file} {
+  global new_master new_pins new_driver
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  regsub -all {/\*.*?\*/|//[^\n]*} $text {} text
+  foreach statement [split $text ";"] {
+    if {![regexp {^\s*([A-Za-z]\w*)\s+(\\\S+|[\w$\[\].]+)\s*\((.*)\)\s*$} $statement -> master name body]} continue
+    if {$master in {module input output inout wire assign}} continue
+    set name [string trimleft $name \\]
+    set pins {}
+    foreach {match port connection} [regexp -all -inline {\.(\w+)\s*\(\s*(\{[^\}]*\}|\\\S+|[^\s()]*)\s*\)} $body] {
+      # a bus pin takes a list of nets, the most significant bit first
+      set nets [lmap net [split [string trim $connection "{} "] ","] { string trim $net " \\" }]
+      set bit [llength $nets]
+      foreach net $nets {
+        incr bit -1
+        set pin [expr {[string match "\{*" $connection] ? "$port\[$bit\]" : $port}]
+        if {$net eq ""} continue
+        lappend pins $pin $net
+        cell_kind $master
+        if {$pin in $::cell_output($master) || ($::cell_kind($master) eq "state" && [pin_is_output $master $pin])} {
+          set new_driver($net) [list $name $pin]
+        }
+      }
+    }
+    set new_master($name) $master
+    set new_pins($name) $pins
+  }
+}
+
+proc pin_is_output {master pin} {
+  global pin_output
+  if {![info exists pin_output($master,$pin)]} {
+    set port [lindex [get_lib_pins -quiet */$master/$pin] 0]
+    set pin_output($master,$pin) [expr {$port ne "" && [get_property $port direction] eq "output"}]
+  }
+  return $pin_output($master,$pin)
+}
+
+proc new_value {net} {
+  global new_value new_driver new_master new_pins
+  if {[info exists new_value($net)]} {
+    return $new_value($net)
+  }
+  if {![info exists new_driver($net)]} {
+    set value [leaf_value port/$net]
+  } else {
+    lassign $new_driver($net) inst pin
+    set master $new_master($inst)
+    if {[cell_kind $master] ne "logic"} {
+      set value [leaf_value $inst/$pin]
+    } else {
+      set values {}
+      foreach {input source} $new_pins($inst) {
+        if {$input ni $::cell_output($master)} { dict set values $input [new_value $source] }
+      }
+      set value [evaluate $master $pin $values]
+    }
+  }
+  set new_value($net) $value
+}
+
+# base database
+# Every net that is simulated becomes a candidate that the new logic may reuse.
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+proc is_load {iterm} {
+  expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"}
+}
+
+proc base_value {net} {
+  global base_value candidates
+  set name [$net getName]
+  if {[info exists base_value($name)]} {
+    return $base_value($name)
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set port [$net get1stBTerm]
+    set value [leaf_value [expr {$port eq "NULL" ? "open/$name" : "port/[$port getName]"}]]
+  } else {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    if {[cell_kind $master] ne "logic"} {
+      set value [leaf_value [plain [$inst getName]]/$pin]
+    } else {
+      set values {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set source [$iterm getNet]
+        dict set values [[$iterm getMTerm] getName] [expr {$source eq "NULL" ? 0 : [base_value $source]}]
+      }
+      set value [evaluate $master $pin $values]
+    }
+  }
+  lappend candidates($value) $net
+  set base_value($name) $value
+}
+
+read_netlist $::env(DESIGN_NETLIST)
+
+# changed, missing and dead registers
+set changed {}
+set missing {}
+foreach name [lsort [array names new_master]] {
+  set master $new_master($name)
+  if {[cell_kind $master] ne "state" || ![dict exists $new_pins($name) D]} continue
+  set register($name) 1
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend missing $name
+    continue
+  }
+  set base_net [[$inst findITerm D] getNet]
+  if {[new_value [dict get $new_pins($name) D]] != [base_value $base_net]} {
+    lappend changed $inst
+  }
+}
+if {[llength $missing]} {
+  error "the patched netlist has [llength $missing] registers that the base lacks, such as [lindex $missing 0]"
+}
+
+set dead {}
+foreach inst [$block getInsts] {
+  if {[cell_kind [[$inst getMaster] getName]] eq "state" && [$inst findITerm D] ne "NULL"
+      && ![info exists register([plain [$inst getName]])]} {
+    lappend dead $inst
+  }
+}
+puts "eco: [llength $changed] registers change their next state, [llength $dead] registers are dead"
+
+# worst paths into the changed registers, as slack at both corners
+set changed_pins [get_pins [lmap inst $changed { string cat [$inst getName] /D }]]
+
+proc changed_paths {file} {
+  global changed_pins
+  set slacks {}
+  file delete -force $file
+  foreach {delay corner} {max slow min slow min fast} {
+    set path [find_timing_paths -to $changed_pins -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+    lappend slacks [format %.3f [get_property [lindex $path 0] slack]]
+    report_checks -to $changed_pins -path_delay $delay -corner $corner -digits 3 >> $file
+  }
+  return $slacks
+}
+set base_slacks [changed_paths $reports_dir/eco_base_changed.rpt]
+
+# places
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_place {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [center [$driver getInst]]
+  }
+  set box [[$net get1stBTerm] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[is_load $iterm]} { incr count }
+  }
+  return $count
+}
+
+proc touch {net} {
+  set ::touched([$net getName]) 1
+}
+
+proc new_cell {master place} {
+  global block eco_cell
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_[array size eco_cell]]
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+  set eco_cell([$inst getName]) $inst
+}
+
+proc new_net {} {
+  global block net_count
+  odb::dbNet_create $block eco_net_[incr net_count]
+}
+set net_count 0
+set reused {}
+
+# constants
+# A constant input takes a tie cell that the old logic leaves without loads, or one that the ECO added nearby, and
+# a new one otherwise, so that no tie net runs far.
+set tie_cells {0 {sg13g2_tielo L_LO} 1 {sg13g2_tiehi L_HI}}
+set tie_reach [expr {60 * $dbu}]
+set tie_fanout 6
+set ties {}
+
+proc tie_net {value place} {
+  global tie_cells tie_reach tie_fanout ties
+  lassign [dict get $tie_cells [expr {$value != 0}]] master pin
+  foreach inst $ties {
+    if {[[$inst getMaster] getName] ne $master || [distance [center $inst] $place] > $tie_reach} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {[loads $net] < $tie_fanout} {
+      return $net
+    }
+  }
+  set inst [new_cell $master $place]
+  set net [new_net]
+  [$inst findITerm $pin] connect $net
+  lappend ties $inst
+  return $net
+}
+
+# A net that the random values set to 1, or to 0, fewer times than this is built from its driver, since a base net
+# that agrees with it on so few values may still differ.
+set evidence 8
+
+proc seldom {value} {
+  set ones 0
+  foreach digit [split [format %llx $value] ""] {
+    incr ones [string map {0 0 1 1 2 1 3 2 4 1 5 2 6 2 7 3 8 1 9 2 a 2 b 3 c 2 d 3 e 3 f 4} $digit]
+  }
+  expr {min($ones, $::width - $ones)}
+}
+
+# new logic
+# A net of the patched netlist is taken from the nearest base net with the same values, and built from its driver
+# otherwise.
+proc realize {net place} {
+  global mapped mask candidates new_driver new_master new_pins cell_output
+  set value [new_value $net]
+  if {[info exists new_driver($net)] && [llength $new_pins([lindex $new_driver($net) 0])] == 2} {
+    return [tie_net $value $place]
+  }
+  if {[info exists mapped($net)]} {
+    return $mapped($net)
+  }
+  if {[info exists candidates($value)] && [seldom $value] >= $::evidence} {
+    set best ""
+    foreach candidate $candidates($value) {
+      if {[$candidate getFirstOutput] eq "NULL" && [$candidate get1stBTerm] eq "NULL"} continue
+      set length [distance [driver_place $candidate] $place]
+      if {$best eq "" || $length < $shortest} {
+        set best $candidate
+        set shortest $length
+      }
+    }
+    if {$best ne ""} {
+      touch $best
+      lappend ::reused [$best getName]
+      return [set mapped($net) $best]
+    }
+  }
+  if {![info exists new_driver($net)] || [cell_kind $new_master([lindex $new_driver($net) 0])] ne "logic"} {
+    error "no base net carries $net of the patched netlist"
+  }
+  lassign $new_driver($net) name pin
+  set master $new_master($name)
+  set inst [new_cell $master $place]
+  set output [new_net]
+  [$inst findITerm $pin] connect $output
+  set mapped($net) $output
+  foreach {input source} $new_pins($name) {
+    if {$input ni $cell_output($master)} {
+      [$inst findITerm $input] connect [realize $source $place]
+    }
+  }
+  return $output
+}
+
+# dead gates, with the antenna diodes on their outputs
+proc sweep {names} {
+  global block eco_cell
+  while {[llength $names]} {
+    set net [$block findNet [lindex $names end]]
+    set names [lrange $names 0 end-1]
+    if {$net eq "NULL" || [loads $net] > 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $net
+      }
+      continue
+    }
+    set inst [$driver getInst]
+    if {[cell_kind [[$inst getMaster] getName]] ne "logic" || [info exists eco_cell([$inst getName])]} continue
+    set inputs {}
+    set outputs {}
+    set live 0
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $other
+        incr live [loads $other]
+      } else {
+        lappend inputs $other
+      }
+    }
+    if {$live} continue
+    foreach other $inputs {
+      touch $other
+      lappend names [$other getName]
+    }
+    odb::dbInst_destroy $inst
+    foreach other $outputs {
+      foreach iterm [$other getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $other
+    }
+  }
+}
+
+global_route -start_incremental
+remove_fillers
+
+# old next state off, then tie cells left without loads become spares
+set sweep {}
+foreach inst $changed {
+  set iterm [$inst findITerm D]
+  set net [$iterm getNet]
+  $iterm disconnect
+  touch $net
+  lappend sweep [$net getName]
+}
+foreach name [lsort -unique $sweep] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {[loads $net] == 0 && $driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+    lappend ties [$driver getInst]
+  }
+}
+
+foreach inst $changed {
+  set iterm [$inst findITerm D]
+  $iterm connect [realize [dict get $new_pins([plain [$inst getName]]) D] [center $inst]]
+  touch [$iterm getNet]
+}
+
+sweep $sweep
+
+# dead registers leave their scan chains
+foreach inst $dead {
+  set is_dead([$inst getName]) 1
+}
+
+proc chain_source {inst} {
+  set net [[$inst findITerm SCD] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [info exists ::is_dead([[$driver getInst] getName])]} {
+    return [chain_source [$driver getInst]]
+  }
+  return $net
+}
+
+foreach inst $dead {
+  set output [[$inst findITerm Q] getNet]
+  set scan_in [chain_source $inst]
+  foreach iterm [$output getITerms] {
+    if {![is_load $iterm] || [info exists is_dead([[$iterm getInst] getName])]} continue
+    if {[[$iterm getMTerm] getName] ne "SCD"} {
+      error "dead register [$inst getName] still drives [[$iterm getInst] getName]"
+    }
+    $iterm disconnect
+    $iterm connect $scan_in
+    touch $scan_in
+  }
+  foreach port [$output getBTerms] {
+    $port disconnect
+    $port connect $scan_in
+    touch $scan_in
+  }
+}
+
+set sweep {}
+foreach inst $dead {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      touch $net
+      lappend sweep [$net getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+sweep $sweep
+
+# places of the new cells, drawn to the pins that they connect
+for {set round 0} {$round < 20} {incr round} {
+  foreach name [array names eco_cell] {
+    set inst $eco_cell($name)
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        lassign [center [$other getInst]] px py
+        incr x $px
+        incr y $py
+        incr count
+      }
+    }
+    if {$count} {
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+    }
+  }
+}
+
+# legal places for the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists eco_cell([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+foreach name [array names touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_stage eco_global
+set setup_slack [worst_slack -max -corner slow]
+set hold_slack [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+puts [format "eco: setup slack %.3f ns, hold slack %.3f ns on the global routes" $setup_slack $hold_slack]
+
+# antennas and detailed route
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_route -output_drc $reports_dir/eco_route_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+check_antennas -report_file $reports_dir/eco_route_antenna.rpt
+
+# fill and final checks
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports_dir/9_final_antenna.rpt
+drt::check_drc -output_file $reports_dir/9_final_drc.rpt
+
+write_db $results_dir/9_final.odb
+write_def $results_dir/9_final.def
+write_verilog -remove_cells $fill_cells $results_dir/9_final.v
+
+extract_wires $results_dir/9_final.spef
+report_stage 9_final
+
+# record
+set final_slacks [changed_paths $reports_dir/9_final_changed.rpt]
+set final_places [places $block]
+set added {}
+set moved {}
+set masters {}
+dict for {name place} $final_places {
+  if {![dict exists $base_places $name]} {
+    lappend added $name
+    dict incr masters [[[$block findInst $name] getMaster] getName]
+  } elseif {[dict get $base_places $name] ne $place} {
+    lappend moved $name
+  }
+}
+set removed [lmap name [dict keys $base_places] { expr {[dict exists $final_places $name] ? [continue] : [plain $name]} }]
+
+set record [open $reports_dir/eco_cells.rpt w]
+puts $record "registers with a new next state  [llength $changed]"
+puts $record "dead registers removed           [llength $dead]"
+puts $record "base nets reused                 [llength [lsort -unique $reused]]"
+puts $record "cells added                      [llength $added]"
+puts $record "cells moved                      [llength $moved]"
+puts $record "cells removed                    [llength $removed]"
+foreach master [lsort [dict keys $masters]] {
+  puts $record [format "  added %-26s %4d" $master [dict get $masters $master]]
+}
+puts $record [format "changed registers, slack before  setup %s  hold slow %s  hold fast %s" {*}$base_slacks]
+puts $record [format "changed registers, slack after   setup %s  hold slow %s  hold fast %s" {*}$final_slacks]
+close $record
+
+set stream [open $reports_dir/eco_removed.txt w]
+puts $stream [join [lsort $removed] \n]
+close $stream
+puts "eco: [llength $added] cells added, [llength $moved] moved, [llength $removed] removed"
