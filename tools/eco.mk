@@ -1,0 +1,82 @@
+# functional ECO (edge replication) on the routed base database
+
+ECO_BUILD := build/dru_eco
+ECO_DESIGN := designs/dru_eco.json
+ECO_CONFIG := signoff/dru_eco.toml
+ECO_BASE ?= build/dru/9_final.odb
+ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_SOURCES := $(wildcard rtl/*.sv) tb/dru_tb.sv
+ECO_COPIES := $(addprefix $(ECO_BUILD)/,$(ECO_SOURCES))
+ECO_PATCHES := eco/dru_window_select.patch eco/dru_tb.patch
+
+.PHONY: eco-rtl eco-synth eco-final eco-gds eco-equiv eco-equiv-run eco-bench eco-frozen eco-signoff
+
+# patched copies of the RTL and the testbench
+$(ECO_COPIES) &: $(ECO_SOURCES) $(ECO_PATCHES)
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	mkdir -p $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	cp $(filter rtl/%,$(ECO_SOURCES)) $(ECO_BUILD)/rtl/
+	cp tb/dru_tb.sv $(ECO_BUILD)/tb/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_BUILD) < $$patch || exit 1; done
+
+eco-rtl: $(ECO_COPIES)
+
+eco-equiv-run:
+	$(call equiv_check,final,$(BUILD)/9_final.v,scan_out,scan_en: 0)
+
+# The ECO's synthesis and equivalence check run in a make of the ECO's design, whose own rules for its build folder
+# would clash with the ones below.
+ifneq ($(BUILD),$(ECO_BUILD))
+
+# synthesis of the patched RTL
+$(ECO_NETLIST): $(ECO_COPIES) FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+
+eco-synth: $(ECO_NETLIST)
+
+# layout
+$(ECO_STAMPS)/final: $(ECO_BASE) $(ECO_NETLIST) $(FUNC_SDC) flow/eco_functional.tcl flow/settings.tcl flow/session.tcl tools/tools.mk FORCE
+	$(call stamp)
+
+$(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v &: $(ECO_STAMPS)/final
+	rm -f $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v
+	mkdir -p $(ECO_BUILD)/logs
+	BASE_DATABASE=$(ECO_BASE) DESIGN_NETLIST=$(ECO_NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) \
+	  $(PNR) $(ECO_BUILD)/logs/9_final.log flow/eco_functional.tcl > /dev/null \
+	  || { tail -30 $(ECO_BUILD)/logs/9_final.log; exit 1; }
+	test -s $(ECO_BUILD)/9_final.def && test -s $(ECO_BUILD)/9_final.v
+
+eco-final: $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v
+
+$(ECO_STAMPS)/gds: $(ECO_BUILD)/9_final.def flow/gds.py flow/settings.tcl FORCE
+	$(call stamp)
+
+$(ECO_BUILD)/9_final.gds: $(ECO_STAMPS)/gds
+	rm -f $@
+	$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/9_final.def $@ > $(ECO_BUILD)/logs/9_final_gds.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/logs/9_final_gds.log; exit 1; }
+
+eco-gds: $(ECO_BUILD)/9_final.gds
+
+# equivalence of the final netlist with the patched RTL, with shift off and without the chain outputs
+$(ECO_STAMPS)/equiv: $(ECO_COPIES) $(ECO_BUILD)/9_final.v $(ECO_NETLIST) tools/eqcheck.mk tools/strip_ports.py FORCE
+	$(call stamp,$(SLOW_LIBS))
+
+$(ECO_BUILD)/equiv/final.pass: $(ECO_STAMPS)/equiv
+	$(MAKE) --no-print-directory eco-equiv-run BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+	touch $@
+
+eco-equiv: $(ECO_BUILD)/equiv/final.pass
+
+# sign-off of the ECO revision
+eco-bench: $(ECO_COPIES)
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/dru_eco-bench
+
+eco-frozen: $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_NETLIST)
+	signoff run $(ECO_CONFIG) --only frozen,equiv --out build/signoff/dru_eco-frozen
+
+eco-signoff: $(ECO_NETLIST) $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.gds
+	signoff run $(ECO_CONFIG) --out build/signoff/dru_eco
+
+endif
