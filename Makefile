@@ -245,6 +245,9 @@ sim:
 # scan shift and reset state simulations
 include tools/checks.mk
 
+# functional ECO
+include tools/eco.mk
+
 # continuous integration
 CI_STEPS := bench mutants synth check-selects place check-floorplan early equiv reset-state scan-shift
 
