@@ -10,7 +10,7 @@ ECO_SOURCES := $(wildcard rtl/*.sv) tb/dru_tb.sv
 ECO_COPIES := $(addprefix $(ECO_BUILD)/,$(ECO_SOURCES))
 ECO_PATCHES := eco/dru_window_select.patch eco/dru_tb.patch
 
-.PHONY: eco-rtl eco-synth eco-final eco-gds eco-equiv eco-equiv-run eco-bench eco-frozen eco-signoff
+.PHONY: eco-rtl eco-synth eco-final eco-gds eco-equiv eco-equiv-run eco-except eco-bench eco-frozen eco-signoff
 
 # patched copies of the RTL and the testbench
 $(ECO_COPIES) &: $(ECO_SOURCES) $(ECO_PATCHES)
@@ -68,6 +68,10 @@ $(ECO_BUILD)/equiv/final.pass: $(ECO_STAMPS)/equiv
 	touch $@
 
 eco-equiv: $(ECO_BUILD)/equiv/final.pass
+
+# The cells that the ECO removes follow the base database, and its frozen check takes them from this copy.
+eco-except: $(ECO_BUILD)/9_final.odb
+	cp $(ECO_BUILD)/reports/eco_removed.toml signoff/dru_eco_removed.toml
 
 # sign-off of the ECO revision
 eco-bench: $(ECO_COPIES)
