@@ -515,13 +515,24 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# slew, capacitance and fanout of the new nets, with every base cell kept as it is
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells eco_*]
+# slew, capacitance and fanout of the new and reused nets
+# Every other net and every base cell is held, because the placement estimates of the routed base see slew misses
+# that its extracted wires do not have.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [expr {![info exists eco_cell([$inst getName])]}]
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch [expr {![info exists touched([$net getName])] && ![string match eco_net_* [$net getName]]}]
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
-unset_dont_touch [get_cells *]
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
