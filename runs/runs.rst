@@ -58,3 +58,23 @@ the global router's final count of tracks over capacity.
      -
      - 1,567,175
      - place_channels.rst
+   * - functional ECO, electrical repair on every net
+     - 9b076bf
+     - final, GDS (ECO)
+     - +0.633
+     - 0
+     - +0.081 (fast)
+     -
+     - 0
+     - 1,600,572
+     - eco_edge_replication.rst
+   * - functional ECO, edge replication
+     - 7883ea0
+     - final, GDS (ECO)
+     - +0.778
+     - 0
+     - +0.082 (fast)
+     -
+     - 0
+     - 1,600,463
+     - eco_edge_replication.rst
