@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the slow corner
-with 5% derates; before the clock tree it uses ideal clocks. Overflow is
-the global router's final count of tracks over capacity.
+with 5% derates; before the clock tree it uses ideal clocks. Hold is the
+worse of the two corners once both are timed. Overflow is the global
+router's final count of tracks over capacity.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +59,76 @@ the global router's final count of tracks over capacity.
      -
      - 1,567,175
      - place_channels.rst
+   * - clock tree, root buffer distance 200 um, width 7
+     - 931b38f
+     - clock tree
+     - +0.14
+     - not recorded
+     - -0.04
+     -
+     -
+     - not recorded
+     - cts_sram_branch.rst
+   * - clock tree, no root buffer distance, width 7
+     - 931b38f
+     - clock tree
+     - +0.22
+     - not recorded
+     - +0.03
+     -
+     -
+     - not recorded
+     - cts_sram_branch.rst
+   * - global route after the clock tree, width 7
+     - 931b38f
+     - global route
+     - +0.616
+     - 0
+     - -0.111 (fast)
+     - 1,753
+     -
+     - 1,687,836
+     - route_channel_mouths.rst
+   * - SRAM registers held in their channels, width 7
+     - 2b83188
+     - global route
+     - +0.940
+     - 0
+     - -0.084 (fast)
+     - 57
+     -
+     - 1,688,612
+     - route_channel_mouths.rst
+   * - global route, width 5
+     - 2b83188
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 224
+     -
+     - not recorded
+     - route_channel_mouths.rst
+   * - Metal3 reserve 0.15, width 5
+     - 2b83188
+     - detailed route
+     - +1.077
+     - 0
+     - +0.055 (fast)
+     - 2
+     - 0
+     - 1,587,294
+     - route_channel_mouths.rst
+   * - platform reserve 0.05, final database, width 5
+     - 8d1f02f
+     - final, GDS
+     - +0.778
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 1,599,879
+     - route_channel_mouths.rst
    * - functional ECO, electrical repair on every net
      - 9b076bf
      - final, GDS (ECO)
@@ -78,3 +149,13 @@ the global router's final count of tracks over capacity.
      - 0
      - 1,600,463
      - eco_edge_replication.rst
+   * - first sign-off of the final layout
+     - 8d1f02f
+     - sign-off
+     - +0.972
+     - 0
+     - -0.037 (shift, fast)
+     - 0
+     - 0
+     - 1,599,879
+     - signoff_first_layout.rst
