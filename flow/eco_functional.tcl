@@ -417,10 +417,11 @@ foreach inst $changed {
   touch $net
   lappend sweep [$net getName]
 }
+set tie_masters [lmap {value cell} $tie_cells { lindex $cell 0 }]
 foreach name [lsort -unique $sweep] {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
-  if {[loads $net] == 0 && $driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+  if {[loads $net] == 0 && $driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tie_masters} {
     lappend ties [$driver getInst]
   }
 }
