@@ -204,3 +204,40 @@ proc congestion {report_file} {
   foreach {match tracks} [regexp -all -inline {congestion:(\d+)} $text] { incr total $tracks }
   return $total
 }
+
+# repair of a routed database: the wires of every net at a new, moved or resized cell are routed again
+proc repair_routed {block setup_missed hold_missed stage} {
+  global hold_margin antenna_diode antenna_margin reports_dir top_routing_layer
+  if {!$setup_missed && !$hold_missed} {
+    return
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental
+  if {$setup_missed} { repair_timing -setup -setup_margin 0 }
+  if {$hold_missed} { repair_timing -hold -hold_margin $hold_margin }
+  detailed_placement
+  check_placement -verbose
+
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "$stage: $changed cells added, moved or resized"
+
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc $reports_dir/${stage}_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+  check_antennas -report_file $reports_dir/${stage}_antenna.rpt
+}

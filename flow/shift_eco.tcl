@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] session.tcl]
+set_thread_count $threads
+file mkdir $reports_dir
+
+# scan shift constraints
+# the earlier stages repair functional timing only, so hold in scan shift is checked and repaired here
+set sdc_file [file join [file dirname [info script]] .. constraints dru_shift.sdc]
+read_stage $results_dir/7_eco.odb
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+extract_wires $results_dir/7_shift_start.spef
+set hold_before [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+puts "7_shift: worst hold in scan shift before repair [format %.3f $hold_before] ns"
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports_dir/7_shift_start_hold.rpt
+
+repair_routed $block 0 [expr {$hold_before < 0}] 7_shift
+
+write_db $results_dir/7_shift.odb
+
+extract_wires $results_dir/7_shift.spef
+set hold_after [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+set setup_after [worst_slack -max -corner slow]
+puts "7_shift: worst hold in scan shift [format %.3f $hold_after] ns, worst setup [format %.3f $setup_after] ns"
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports_dir/7_shift_hold.rpt
