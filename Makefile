@@ -72,7 +72,7 @@ synth: $(NETLIST)
 
 # layout stages
 # Each stage script reads its inputs and writes its database in RESULTS_DIR.
-FLOW_STAGES := floorplan scan_swap pdn place cts route timing_eco fill final
+FLOW_STAGES := floorplan scan_swap pdn place cts route timing_eco shift_eco fill final
 FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl flow/abstract.tcl flow/views.tcl flow/report_targets.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
 
 define layout
@@ -133,7 +133,14 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco
 	rm -f $@
 	$(call layout,7_eco,timing_eco)
 
-$(STAMPS)/fill: $(BUILD)/7_eco.odb flow/fill.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/shift: $(BUILD)/7_eco.odb $(SHIFT_SDC) flow/shift_eco.tcl flow/session.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/7_shift.odb: $(STAMPS)/shift
+	rm -f $@
+	$(call layout,7_shift,shift_eco)
+
+$(STAMPS)/fill: $(BUILD)/7_shift.odb flow/fill.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 $(BUILD)/8_fill.odb: $(STAMPS)/fill
@@ -166,6 +173,7 @@ place: $(BUILD)/5_place.odb $(BUILD)/5_place.def
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
+shift-eco: $(BUILD)/7_shift.odb
 fill: $(BUILD)/8_fill.odb
 final: $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v
 gds: $(BUILD)/9_final.gds
