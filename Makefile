@@ -35,7 +35,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 
 include tools/eqcheck.mk
 
-.PHONY: all versions synth floorplan scan pdn place cts route eco fill final gds routed-picture equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff clean FORCE
+.PHONY: all versions synth floorplan scan pdn place cts route eco fill final gds routed-picture equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff signoff-base signoff-scripts clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -316,8 +316,14 @@ targets-report: $(BUILD)/reports/targets.rpt
 FINAL_DEF := $(BUILD)/9_final.def
 FINAL_GDS := $(BUILD)/9_final.gds
 
-signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
+# the whole sign-off of both revisions, then the project's own checks of what the command does not measure
+signoff: signoff-base eco-signoff signoff-scripts
+
+signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG)
+
+signoff-scripts: targets-report reset-state
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
 
 clean:
 	rm -rf $(BUILD) build/signoff

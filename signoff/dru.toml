@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/dru/synth/dru.v"
-def = "build/dru/6_final.def"
-gds = "build/dru/6_final.gds"
+def = "build/dru/9_final.def"
+gds = "build/dru/9_final.gds"
 
 [[mode]]
 name = "func"
