@@ -453,7 +453,9 @@ foreach inst $dead {
   set scan_in [chain_source $inst]
   foreach iterm [$output getITerms] {
     if {![is_load $iterm] || [info exists is_dead([[$iterm getInst] getName])]} continue
-    if {[[$iterm getMTerm] getName] ne "SCD"} {
+    # a hold buffer of the scan path stays in the chain, fed from the chain's source
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "SCD" && ![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
       error "dead register [$inst getName] still drives [[$iterm getInst] getName]"
     }
     $iterm disconnect
