@@ -50,8 +50,10 @@ functional constraints from ``SDC_FILE`` and the results folder from
 ``RESULTS_DIR``, and ``THREADS`` (8 by default) for its thread count. The
 Makefile runs them in order through the place-and-route tool named in
 ``tools/`` (``make place``, then ``make check-floorplan``). The later stages
-will follow the same numbering: ``6_cts``, ``7_route``, ``8_fill`` and
-``9_final``.
+follow the same numbering: ``6_cts`` (clock tree and repair), ``7_route``
+(routing and antennas), ``7_eco`` (timing repair on the routed database),
+``7_shift`` (hold repair in scan shift), ``8_fill`` and ``9_final``, and
+``make gds`` merges the GDS.
 
 Outline
 -------
@@ -67,16 +69,16 @@ The core is sized from the synthesized netlist as (macro area + cell area)
      - value
    * - macro area (6 x 416.64 x 191.34 + 5 x 784.48 x 118.78)
      - 944,222 um2
-   * - standard-cell area of the synthesized netlist (43,540 cells)
-     - 600,405 um2
+   * - standard-cell area of the synthesized netlist (33,494 cells)
+     - 503,253 um2
    * - core area needed at 0.52
-     - 2,970,437 um2
+     - 2,783,606 um2
    * - core
-     - 2,110.56 x 1,409.94 um (4,397 sites, 373 rows)
+     - 2,043.36 x 1,364.58 um (4,257 sites, 361 rows)
    * - utilization at start
      - 0.519
    * - die
-     - 2,143.20 x 1,447.74 um
+     - 2,076.00 x 1,402.38 um
 
 The margin between core and die holds the supply ring: 2 um from the core,
 two 5 um ring wires 2 um apart, and 2 um to the die edge, 16 um in all. It is
@@ -196,10 +198,13 @@ keep-out at each.
 Each mouth is budgeted against the nets that cross it. A net crosses a mouth
 when it has a pin inside the channel or on one of its two SRAMs and a pin
 outside, on that side. Usable tracks are the Metal3 tracks across the mouth
-at the global route adjustment of 0.5, plus the Metal5 tracks that no supply
-strap covers at 0.15. At 150.02 um that is 357 x 0.5 + 348 x 0.85 = 474
-tracks. The figures below come from ``reports/5_place_channels.rpt`` of the
-placed design.
+plus the Metal5 tracks that no supply strap covers, both less the global
+route reserve. The floorplan first held back 0.5 of Metal2 and Metal3 and
+0.15 of Metal4 and Metal5, which left 474 usable tracks at 150.02 um, and
+the channel B mouth then overflowed. Routing now holds back the platform's
+own 0.05 on every layer, which gives 678 tracks there. The figures below
+are the routed design's, counted on its global route by layer
+(``reports/7_route_mouths.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -207,59 +212,52 @@ placed design.
    * - channel
      - mouth
      - width (um)
-     - nets
-     - Metal3 tracks
-     - Metal5 tracks free of straps
+     - nets on Metal3
+     - nets on Metal5
      - usable
      - share
    * - L0 / L1
      - east
-     - 80.40
-     - 116
-     - 191
-     - 187
-     - 254
-     - 46%
+     - 80.4
+     - 35
+     - 46
+     - 362
+     - 22%
    * - L2 / L3
      - east
-     - 80.40
-     - 85
-     - 191
-     - 184
-     - 251
-     - 34%
+     - 80.4
+     - 30
+     - 42
+     - 362
+     - 20%
    * - W0 / W1
      - west
-     - 80.40
-     - 72
-     - 191
-     - 187
-     - 254
-     - 28%
+     - 80.4
+     - 70
+     - 69
+     - 362
+     - 38%
    * - W0 / W1
      - east
-     - 80.40
-     - 5
-     - 191
-     - 175
-     - 244
-     - 2%
+     - 80.4
+     - 26
+     - 41
+     - 362
+     - 19%
    * - R0 / R1 (A)
      - west
-     - 150.02
-     - 266
-     - 357
-     - 348
-     - 474
-     - 56%
+     - 150.0
+     - 244
+     - 240
+     - 678
+     - 71%
    * - R2 / R3 (B)
      - west
-     - 150.02
-     - 434
-     - 357
-     - 348
-     - 474
-     - 92%
+     - 150.0
+     - 241
+     - 258
+     - 678
+     - 74%
 
 The left and winner channels carry two 512x32 SRAMs each, 9 address, 32 data
 in, 32 data out and 3 control pins apiece, with their capture registers in
@@ -323,7 +321,7 @@ pins and the rails. TopMetal1 carries the supply stripes, and TopMetal2 is left 
 the chip. The tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and
 0.42 um in y from the die origin, the grid of the standard cells' pins (the
 site is 0.48 um wide and a row is 9 x 0.42 um tall). The global route
-adjustments are 0.5 on Metal2 and Metal3 and 0.15 on Metal4 and Metal5.
+reserve of the global route is 0.05 on every layer, the platform's own.
 
 Power grid
 ----------
