@@ -24,12 +24,12 @@ now carries and the test or run that covers it.
      - At x = 0 and d = 20 the right word addresses wrap to words that a 1,280-pixel line never writes, and no change of funnel selects can replicate column 0, so the ECO would have to reach the address logic.
      - serious
      - Right word addresses are clamped to the line in the base revision, every funnel can place any byte in any column, and the left edge taps and row selects are muxes with their own select registers in ``dru_window_select``. Invalid pixels have defined fields, which the bench compares.
-     - bench run ``edges`` (x <= d - 5, the last columns at d = 0 and 1, first and last rows); the ECO's cell count (not built yet)
+     - bench run ``edges`` (x <= d - 5, the last columns at d = 0 and 1, first and last rows) in both revisions; the ECO adds 170 cells and moves none (run record of the ECO)
    * - DR-3
      - In the ECO revision pixel (H-2, 0) completes its window at (H-1, 3) but leaves after (H-3, N-1), about 2,700 cycles later, so rows H-2 and H-1 cannot meet the latency bound in raster order.
      - serious
      - The latency figure covers every pixel whose window completes. The base revision does not refine rows H-2 and H-1. The ECO revision will report the miss and list it.
-     - bench latency check in every run with the output ready; ECO workload (not built yet)
+     - bench latency check in every run with the output ready; in the ECO revision six runs report rows H-2 and H-1 at up to 5,305 cycles, listed in signoff/pending
    * - DR-4
      - Up to five pixels complete with the ``in_eol`` beat, and the first budget left 33 to 34 of 36 cycles for the last of them.
      - minor
@@ -44,7 +44,7 @@ now carries and the test or run that covers it.
      - About 338 nets cross an 80 um channel mouth with about 245 usable tracks, so global routing overflows in the right-row channels.
      - serious
      - Each right SRAM's funnel sits in its channel, so 72 bits leave each SRAM, and channels A and B are 150 um wide. The floorplan document keeps a track budget for every mouth.
-     - congestion of the first global route, in the run records
+     - channel budget and overflow of every global route, in the run records; the routed design has no overflow, and channel B's mouth uses 74% of its tracks with about 500 nets
    * - DR-7
      - If credits return only on FIFO writes, pixels dropped during an output reset never return theirs, and a second output reset stalls the core.
      - minor
@@ -54,7 +54,7 @@ now carries and the test or run that covers it.
      - Hold on the 256x64 SRAM data inputs needs up to 1.05 ns at the slow corner and 0.41 ns at the fast one, while the early clock branch gives about 0.8 and 0.35 ns, so slack at about 640 inputs is near zero at both corners.
      - minor
      - The early offset is stated for each corner from the tree as built, and the channels keep room for a delay cell on every SRAM input.
-     - hold slack on SRAM inputs at both corners in the sign-off timing (not run yet)
+     - ``make targets-report``: the SRAM clock pins lead the registers by 0.55 ns (slow) and 0.23 ns (fast) as built, and hold slack on SRAM inputs is +0.437 ns (slow) and +0.146 ns (fast)
    * - DR-9
      - In the base revision window column k takes byte o + k, so select bit 0 is equal for columns 0, 2, 4, 6 and 8. Synthesis merges the equal registers and the first mux level, and an ECO that needs an even byte in one column and an odd byte in another cannot be made by select decode.
      - serious

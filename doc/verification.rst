@@ -93,6 +93,18 @@ following frame. For a frame cut by a core reset the model writes the results
 of the pixels whose windows were complete before the reset, which is the
 longest prefix the design can deliver.
 
+ECO revision
+------------
+
+The edge-replication revision is verified with the same stimulus. The
+generator writes its expected results into ``tests/cases/eco/``
+(``python3 tests/gen_cases.py --revision eco``), and the testbench runs with
+``+revision=eco``, under which rows H-2 and H-1 complete their windows with
+the frame's last row. Every result of every run matches the model. The runs
+with the output ready fail on the latency of those two rows, which the
+raster order forces (DR-3), and the miss is listed with its figures in
+``signoff/pending``.
+
 Scan and reset checks
 ---------------------
 
