@@ -231,7 +231,7 @@ $(STAMPS)/bench: $(RTL) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev
 	$(call stamp)
 
 $(BUILD)/bench.pass: $(STAMPS)/bench
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
 	touch $@
 
 bench: $(BUILD)/bench.pass
