@@ -159,3 +159,13 @@ router's final count of tracks over capacity.
      - 0
      - 1,599,879
      - signoff_first_layout.rst
+   * - scan shift hold stage and whole sign-off, base
+     - 2f258db
+     - sign-off, all checks passed
+     - +0.972
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 1,599,879
+     - signoff_base.rst

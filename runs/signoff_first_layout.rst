@@ -22,7 +22,7 @@ synchronizer on ``clk_core``. The shift constraints time that port on
 ``clk_out`` and keep the hold check into the ``clk_core`` register, while
 the functional constraints put a bound and no hold check on it. The flow
 repairs hold in functional mode only, so it never saw this path. The
-constraints are left to their owner.
+constraints were not changed; the next run repaired the path in the layout.
 
 .. list-table::
    :header-rows: 1
