@@ -9,49 +9,63 @@ returns a 7.4 fixed-point disparity, a valid bit and a normalized cost for
 every pixel. It is one flat block, `dru`, in IHP SG13G2 with eleven SRAMs,
 at 118.8 MHz for a 1280x800 stereo pair at 45 fps.
 
-![placed design](doc/images/placed.png)
+![routed design](doc/images/routed.png)
 
 ## Targets and results
 
-Figures are from the commit and run named in each row. Timing at placement
-uses ideal clocks and placement parasitics at the slow corner (1.08 V,
-125 C) with 5% derates; it is no sign-off figure.
+Figures of the base revision come from the whole sign-off run on the final
+database of commit 2f258db (`signoff run signoff/dru.toml --record`, kept in
+runs/signoff.csv and runs/signoff_base.rst), and those of the ECO revision
+from `signoff run signoff/dru_eco.toml` on the same base at commit 1c8bbbd.
 
-| target | requirement | measured | source |
+| target | requirement | base revision | ECO revision |
 |---|---|---|---|
-| line rate, 1,280-pixel line | at most 3,200 `clk_core` cycles | 2,720 | testbench `workload`, commit 669dc20 |
-| latency, last window pixel to output | at most 36 `clk_core` cycles | 28 | testbench, every run, commit 669dc20 |
-| size | about 31,000 cells | 33,505 cells, 4,693 registers | `make synth`, commit 669dc20 |
-| `clk_core` 8.417 ns, setup | met with OCV at the slow corner | +0.085 ns at placement | `make place`, commit 669dc20 |
-| `clk_out` 10.0 ns, setup | met with OCV at the slow corner | +3.24 ns at placement | `make place`, commit 669dc20 |
-| hold, slow and fast corners | met | not measured (no clock tree yet) | |
-| matcher and output link budgets | 5.47 ns and 4.5 ns | met at placement | `make place`, commit 669dc20 |
-| scan shift 25 MHz | met | chains of 657 (7) and 58 flops shift clean | `make scan-shift`, commit 669dc20 |
-| outline | about 1.5:1 at 52% starting utilization | see doc/floorplan.rst | `make floorplan` |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set, checked by `make check-floorplan` | CI |
-| static IR drop | 3% per rail | not measured | |
-| sign-off | SIGNOFF PASS | not run (no routed layout yet) | |
+| `clk_core` 8.417 ns, setup, slow corner with OCV | met | +0.972 ns | +0.971 ns |
+| hold, slow and fast corners, both modes | met | +0.122 ns | +0.122 ns |
+| `clk_out` 10 ns and scan shift 40 ns | met | met (slack check passed) | met |
+| matcher link 5.47 ns, output link 4.5 ns | met | met, port registers within 46 ps of the mean | met |
+| line rate, 1,280-pixel line | at most 3,200 cycles | 2,720 | not measured (run stops on the latency miss) |
+| latency | at most 36 cycles | 28 | rows 0 to H-3: 28; rows H-2 and H-1: up to 5,305 (open, DR-3) |
+| static IR drop | 3% per rail | 0.045% VDD, 0.051% VSS | not run (needs the workload) |
+| power on the workload | | 62.8 mW | not run |
+| DRC, LVS, antennas | clean | clean | clean |
+| size | about 31,000 cells | 33,494 cells | 33,438 cells |
+| ECO cells added or moved | at most 300 | | 170 added, 0 moved |
+| outline | about 1.5:1, 52% at start | die 2,076.00 x 1,402.38 um (2.91 mm2), core 1.497:1, 51.9% at start, 57.4% at the end | frozen |
 
 ## Status
 
-Closed: the specification (doc/), the bit-exact reference model and its
-cases, the RTL at full size, the self-checking testbench with all eight runs
-passing in the simulator and under the sign-off command's bench check,
-mutants and coverage above their bars, constraints for both modes, and the
-flow through placement with scan stitched into eight chains, proved equal to
-the RTL and passing the early constraint check.
+The base revision passed every check of its whole sign-off run at commit
+2f258db except the record check, which failed only on its own stale pending
+row; the row was removed and the figures recorded (commit 1c8bbbd). A second
+whole run on that configuration was started but its verdict is not in this
+repository, so the base is not yet claimed as SIGNOFF PASS.
 
-Open: clock tree, routing, GDS and the full sign-off run; hold at both
-corners; static IR drop; the ECO revision. Every sign-off check that cannot
-pass yet is listed with its reason in signoff/pending.
+The ECO revision (edge replication) is built as a patch in eco/ and a script
+on the routed base database. It is equivalent to the patched RTL and passes
+the frozen, slack, electrical, routing, DRC and LVS checks, but it is not
+signed off: in raster order rows H-2 and H-1 cannot leave within 36 cycles
+of their windows' last pixel (DR-3), so six testbench runs fail on latency,
+and coverage, mutants, gate simulation, power and drop, which need passing
+runs, did not run. Each item stands in signoff/pending with its figure.
+
+RTL freeze is declared at commit 1c8bbbd. From there on an RTL change needs
+a reason from a report, a review or a failing test.
+
+The locked limits plan 62,000 cells, twice the requirements' figure; the
+specification holds the design to its corrected plan, and signoff/pending
+lists the difference.
 
 ## Building
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks, synthesis, the layout flow
-through placement, the floorplan check, the early constraint check, the
-equivalence of the placed netlist with the RTL, the four-state reset check
-and the scan shift simulation. `make signoff` runs the whole sign-off.
+through placement, the window select check, the floorplan check, the early
+constraint check, the equivalence of the placed netlist with the RTL, the
+four-state reset check and the scan shift simulation. `make signoff` builds
+both revisions to GDS, the hand-off views (`make views`) and runs the whole
+sign-off of each, the targets report, the reset check and the scan shift of
+the final netlist.
 
 The project needs the sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in tools/README.rst,
@@ -68,5 +82,6 @@ OpenROAD, KLayout and the IHP SG13G2 PDK with its SRAMs. The build folder is
 | flow/ | layout stages and settings |
 | tools/ | everything that names the tools |
 | signoff/ | sign-off configuration, locked limits, open items |
-| doc/ | specification, interface, floorplan, verification plan, design review |
+| doc/ | specification, interface, integration notes, floorplan, verification plan, design review |
+| eco/, designs/ | the ECO revision's patches and design description |
 | runs/ | run table and run records |
