@@ -216,3 +216,20 @@ drop, routing, antennas, crossings, gate simulation, coverage and mutants of
 step, because none was needed on this base. The list of removed cells
 follows the base database, so a new base needs ``make eco-final
 eco-except`` before the frozen check.
+
+Rerun on the base with the scan shift hold stage
+------------------------------------------------
+
+The base's scan shift hold stage (commit 3e260a6) put a hold buffer behind
+``u_window_select.candidate[22]``, one of the registers that the ECO
+removes, and the script stopped on it. Such a buffer now takes the chain's
+source as its input (commit d67eb72), and the rerun gave::
+
+    eco: 170 cells added, 0 moved, 82 removed
+
+The figures above are those of the first base. The whole ECO sign-off on the
+current base (commit 1c8bbbd) passed frozen (7 of 7), equiv, rtl, slack,
+electrical, routing, antenna, DRC and LVS, with ``eco_cells_added_moved``
+at 170 and setup slack +0.971 ns. The bench, and the checks that need its
+runs to pass (coverage, mutants, gate simulation, power and drop), stop on
+the latency of rows H-2 and H-1 and are listed in ``signoff/pending``.
