@@ -169,3 +169,13 @@ router's final count of tracks over capacity.
      - 0
      - 1,599,879
      - signoff_base.rst
+   * - confirming whole sign-off, base
+     - 1c8bbbd
+     - SIGNOFF PASS
+     - +0.972
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 1,599,879
+     - signoff_base.rst

@@ -53,3 +53,9 @@ The row was removed (commit 1c8bbbd)::
 The drop is read at the block's own TopMetal1 pins, which feed the whole
 grid, so it says little about the chip's share of the 3% (the integration
 notes cover that).
+
+A second whole run with the row removed (configuration of commit 1c8bbbd,
+same final database) ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dru: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -35,11 +35,11 @@ from `signoff run signoff/dru_eco.toml` on the same base at commit 1c8bbbd.
 
 ## Status
 
-The base revision passed every check of its whole sign-off run at commit
-2f258db except the record check, which failed only on its own stale pending
-row; the row was removed and the figures recorded (commit 1c8bbbd). A second
-whole run on that configuration was started but its verdict is not in this
-repository, so the base is not yet claimed as SIGNOFF PASS.
+The base revision is signed off: a whole run of `signoff/dru.toml` on the
+final database of commit 2f258db, with the configuration and recorded
+figures of commit 1c8bbbd, ended in SIGNOFF PASS (30 checks passed; frozen,
+rebuilt, levels and faults not applicable). The run before it had failed only
+on the record check's stale pending row (runs/signoff_base.rst).
 
 The ECO revision (edge replication) is built as a patch in eco/ and a script
 on the routed base database. It is equivalent to the patched RTL and passes
