@@ -179,3 +179,13 @@ router's final count of tracks over capacity.
      - 0
      - 1,599,879
      - signoff_base.rst
+   * - whole sign-off, ECO revision on the current base
+     - 1c8bbbd
+     - SIGNOFF FAIL, latency miss of rows H-2 and H-1 listed
+     - +0.971
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 170 cells added
+     - eco_edge_replication.rst
