@@ -33,7 +33,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 .PHONY: all versions synth floorplan scan pdn place cts route eco fill final gds routed-picture equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff signoff-base signoff-scripts clean FORCE
 .DELETE_ON_ERROR:
@@ -198,14 +198,14 @@ $(PLACED_NETLIST): $(BUILD)/5_place.odb tools/placed_netlist.tcl
 	mkdir -p $(@D)
 	DATABASE=$(BUILD)/5_place.odb NETLIST_OUT=$@ $(PNR) $(BUILD)/logs/5_place_netlist.log tools/placed_netlist.tcl > /dev/null
 
-$(STAMPS)/equiv: $(RTL) $(PLACED_NETLIST) $(NETLIST) tools/eqcheck.mk tools/strip_ports.py FORCE
+$(STAMPS)/equiv: $(RTL) $(PLACED_NETLIST) $(NETLIST) tools/equivalence.mk tools/strip_ports.py FORCE
 	$(call stamp,$(SLOW_LIBS))
 
 $(BUILD)/equiv/placed.pass: $(STAMPS)/equiv
 	$(call equiv_check,placed,$(PLACED_NETLIST),scan_out,scan_en: 0)
 	touch $@
 
-$(STAMPS)/equiv-synth: $(RTL) $(NETLIST) tools/eqcheck.mk tools/strip_ports.py FORCE
+$(STAMPS)/equiv-synth: $(RTL) $(NETLIST) tools/equivalence.mk tools/strip_ports.py FORCE
 	$(call stamp,$(SLOW_LIBS))
 
 $(BUILD)/equiv/synth.pass: $(STAMPS)/equiv-synth

@@ -60,7 +60,7 @@ $(ECO_BUILD)/9_final.gds: $(ECO_STAMPS)/gds
 eco-gds: $(ECO_BUILD)/9_final.gds
 
 # equivalence of the final netlist with the patched RTL, with shift off and without the chain outputs
-$(ECO_STAMPS)/equiv: $(ECO_COPIES) $(ECO_BUILD)/9_final.v $(ECO_NETLIST) tools/eqcheck.mk tools/strip_ports.py FORCE
+$(ECO_STAMPS)/equiv: $(ECO_COPIES) $(ECO_BUILD)/9_final.v $(ECO_NETLIST) tools/equivalence.mk tools/strip_ports.py FORCE
 	$(call stamp,$(SLOW_LIBS))
 
 $(ECO_BUILD)/equiv/final.pass: $(ECO_STAMPS)/equiv
