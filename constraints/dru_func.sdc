@@ -58,8 +58,8 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_out_n]
 set_false_path -hold -from [get_ports rst_out_n]
 
 # clk_core to clk_out
-# the Gray write pointer and the core reset copy enter synchronizers, and FIFO words are read only after their pointer
-# has crossed, so these paths are bounded by one clk_out period and have no hold check
+# the core reset copy enters a synchronizer, and FIFO words are read only after the write pointer that covers them has
+# crossed, so these paths are bounded by one clk_out period and have no hold check
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_clocks clk_out]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_out]
 
@@ -68,6 +68,14 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_out]
 # and have no hold check
 set_max_delay -ignore_clock_latency 8.417 -from [get_clocks clk_out] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_out] -to [get_clocks clk_core]
+
+# Gray pointers
+# a synchronizer may sample a Gray pointer only one change at a time, so the bits of each pointer must not skew by more
+# than the period of the faster clock; both pointers are bounded by the clk_core period of 8.417 ns, the smaller of the
+# two, which keeps the spread of their bits' arrivals under either period (these bounds are narrower than the
+# clock-to-clock bounds above and take precedence for these cells)
+set_max_delay -ignore_clock_latency 8.417 -from [get_cells {u_output.write_gray*}] -to [get_cells {u_output.u_write_pointer_sync.stage*}]
+set_max_delay -ignore_clock_latency 8.417 -from [get_cells {u_output.read_gray*}] -to [get_cells {u_output.u_read_pointer_sync.stage*}]
 
 # scan pins
 # the chains carry tester data only in shift mode, where these pins have their budgets; in functional operation

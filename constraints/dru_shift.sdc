@@ -61,3 +61,9 @@ set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -c
 # the same for the read pointer and the output reset copy, one clk_core period with no hold check
 set_max_delay -ignore_clock_latency 8.417 -from [all_registers -clock clk_out] -to [all_registers -clock clk_core]
 set_false_path -hold -from [all_registers -clock clk_out] -to [all_registers -clock clk_core]
+
+# Gray pointers
+# as in functional mode: the bits of each pointer are bounded by the clk_core period of 8.417 ns, the smaller of the two
+# functional periods, so that their spread stays under either period and a synchronizer sees one change at a time
+set_max_delay -ignore_clock_latency 8.417 -from [get_cells {u_output.write_gray*}] -to [get_cells {u_output.u_write_pointer_sync.stage*}]
+set_max_delay -ignore_clock_latency 8.417 -from [get_cells {u_output.read_gray*}] -to [get_cells {u_output.u_read_pointer_sync.stage*}]

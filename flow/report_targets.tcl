@@ -173,4 +173,38 @@ foreach clock {clk_core clk_out} {
     figure slack $clock $corner ${check}_endpoint [get_full_name [get_property $path endpoint]]
   }
 }
+# clock-domain crossings against their bounds in the functional constraints
+# Each group's worst arrival is its bound less its worst slack; the spread is that of the latest arrival at each
+# endpoint, which for a Gray pointer is the skew between its bits.
+foreach {group from to bound} {
+  write_pointer u_output.write_gray* u_output.u_write_pointer_sync.stage* 8.417
+  read_pointer u_output.read_gray* u_output.u_read_pointer_sync.stage* 8.417
+  fifo_words u_output.storage* * 10.0
+} {
+  set from_cells [get_cells $from]
+  if {[llength $from_cells] == 0} {
+    error "no cells $from for the crossing group $group"
+  }
+  set from_pins [get_pins -of_objects $from_cells -filter "direction == output"]
+  if {$to eq "*"} {
+    set paths [find_timing_paths -path_delay max -from $from_pins -to [get_clocks clk_out] -endpoint_path_count 1 \
+      -group_path_count 100000 -sort_by_slack]
+  } else {
+    set to_cells [get_cells $to]
+    if {[llength $to_cells] == 0} {
+      error "no cells $to for the crossing group $group"
+    }
+    set paths [find_timing_paths -path_delay max -from $from_pins -to $to_cells -endpoint_path_count 1 \
+      -group_path_count 100000 -sort_by_slack]
+  }
+  if {[llength $paths] == 0} {
+    error "no timed paths in the crossing group $group"
+  }
+  set arrivals [lmap path $paths { expr {$bound - [checked [get_property $path slack] "slack in $group"]} }]
+  figure crossing $group $corner bound_ns $bound
+  figure crossing $group $corner endpoints [llength $paths]
+  figure crossing $group $corner worst_arrival_ns [tcl::mathfunc::max {*}$arrivals]
+  figure crossing $group $corner spread_ns [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  figure crossing $group $corner worst_endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+}
 close $figures

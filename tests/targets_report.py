@@ -15,6 +15,7 @@ PARTS = ("floorplan", "final", "slow", "fast")
 CORNERS = ("slow", "fast")
 CLOCKS = ("clk_core", "clk_out")
 SRAM_FAMILIES = ("A_ADDR", "A_DIN", "A_MEN", "A_WEN", "A_REN", "A_BM")
+CROSSING_GROUPS = ("write_pointer", "read_pointer", "fifo_words")
 
 
 class Missing(Exception):
@@ -120,6 +121,20 @@ def render(figures, database):
                 f"{number(figures, 'slack', clock, corner, 'hold_ns'):7.3f}  "
                 f"{text(figures, 'slack', clock, corner, 'setup_endpoint')} / "
                 f"{text(figures, 'slack', clock, corner, 'hold_endpoint')}"
+            )
+
+    lines += ["", "clock-domain crossings: worst arrival (bound less worst slack) against the bound, and the spread of the",
+              "latest arrivals over the group's endpoints (for a Gray pointer, the skew between its bits)",
+              "group          corner  endpoints   bound   worst  spread  worst endpoint"]
+    for group in CROSSING_GROUPS:
+        for corner in CORNERS:
+            bound = number(figures, "crossing", group, corner, "bound_ns")
+            worst = number(figures, "crossing", group, corner, "worst_arrival_ns")
+            lines.append(
+                f"{group:14s} {corner:6s} {number(figures, 'crossing', group, corner, 'endpoints'):10.0f} "
+                f"{bound:7.3f} {worst:7.3f} {number(figures, 'crossing', group, corner, 'spread_ns'):7.3f}  "
+                f"{text(figures, 'crossing', group, corner, 'worst_endpoint')}"
+                + ("" if worst <= bound else "  OVER THE BOUND")
             )
     return "\n".join(lines) + "\n"
 
