@@ -3,11 +3,11 @@
 CHECKS_DIR := build/checks
 SIM_CHECK = $(SIM) -DFUNCTIONAL -nospecify $(SIM_MODELS)
 
-.PHONY: scan-shift scan-shift-selftest reset-state reset-state-rtl reset-state-synth reset-state-selftest
+.PHONY: scan-shift scan-shift-selftest reset-state reset-state-rtl reset-state-synth reset-state-final reset-state-selftest
 
 # scan chains
 SCAN_NETLIST ?= $(PLACED_NETLIST)
-SCAN_DIR = $(CHECKS_DIR)/scan/$(basename $(notdir $(SCAN_NETLIST)))
+SCAN_DIR ?= $(CHECKS_DIR)/scan/$(basename $(notdir $(SCAN_NETLIST)))
 SCAN_CLOCKS := $(subst $(space),$(comma),$(strip $(shell sed -n 's/^set scan_clocks {\(.*\)}/\1/p' flow/settings.tcl)))
 SCAN_CHAINS = python3 tests/scan_chains.py $(1) --liberty $(SLOW_LIBS) --clocks $(SCAN_CLOCKS)
 
@@ -58,6 +58,10 @@ define reset_state
 endef
 
 reset-state: reset-state-rtl reset-state-synth
+
+# the final netlist, with its scan flops, clock tree and repair buffers, shift held off
+reset-state-final: $(BUILD)/9_final.v tb/reset_state_tb.sv
+	$(call reset_state,$(BUILD)/9_final.v,$(CHECKS_DIR)/reset/final.log)
 
 reset-state-rtl: $(RTL) tb/reset_state_tb.sv
 	$(call reset_state,$(RTL),$(CHECKS_DIR)/reset/rtl.log)

@@ -10,7 +10,8 @@ ECO_SOURCES := $(wildcard rtl/*.sv) tb/dru_tb.sv
 ECO_COPIES := $(addprefix $(ECO_BUILD)/,$(ECO_SOURCES))
 ECO_PATCHES := eco/dru_window_select.patch eco/dru_tb.patch
 
-.PHONY: eco-rtl eco-synth eco-final eco-gds eco-equiv eco-equiv-run eco-except eco-bench eco-frozen eco-signoff
+.PHONY: eco-rtl eco-synth eco-final eco-gds eco-equiv eco-equiv-run eco-except eco-bench eco-frozen eco-signoff \
+  eco-signoff-scripts eco-targets-report eco-reset-state eco-scan-shift
 
 # patched copies of the RTL and the testbench
 $(ECO_COPIES) &: $(ECO_SOURCES) $(ECO_PATCHES)
@@ -82,5 +83,38 @@ eco-frozen: $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_NETLIST)
 
 eco-signoff: $(ECO_NETLIST) $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.gds
 	signoff run $(ECO_CONFIG) --out build/signoff/dru_eco
+
+# the project's own scripts on the ECO revision: targets report of its final database, four-state reset check of the
+# patched RTL and of its final netlist, and scan shift through its chains
+eco-signoff-scripts: eco-targets-report eco-reset-state eco-scan-shift
+
+# The ECO keeps the base floorplan, so the floorplan part of its targets report is the base's.
+$(ECO_STAMPS)/targets: $(ECO_BUILD)/9_final.odb $(FUNC_SDC) flow/report_targets.tcl flow/settings.tcl FORCE
+	$(call stamp)
+
+$(ECO_BUILD)/reports/targets_floorplan.txt: $(BUILD)/reports/targets_floorplan.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_BUILD)/reports/targets_%.txt: $(ECO_STAMPS)/targets
+	rm -f $@
+	mkdir -p $(ECO_BUILD)/logs
+	TARGETS_PART=$* DESIGN_NETLIST=$(ECO_NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) \
+	  $(PNR) $(ECO_BUILD)/logs/targets_$*.log flow/report_targets.tcl > /dev/null \
+	  || { tail -30 $(ECO_BUILD)/logs/targets_$*.log; exit 1; }
+	test -s $@
+
+$(ECO_BUILD)/reports/targets.rpt: $(TARGET_PARTS:%=$(ECO_BUILD)/reports/targets_%.txt) tests/targets_report.py
+	python3 tests/targets_report.py $(@D) --database $(ECO_BUILD)/9_final.odb
+
+eco-targets-report: $(ECO_BUILD)/reports/targets.rpt
+	@cat $<
+
+eco-reset-state: $(ECO_COPIES) $(ECO_BUILD)/9_final.v tb/reset_state_tb.sv
+	$(call reset_state,$(filter $(ECO_BUILD)/rtl/%,$(ECO_COPIES)),$(CHECKS_DIR)/reset/eco_rtl.log)
+	$(call reset_state,$(ECO_BUILD)/9_final.v,$(CHECKS_DIR)/reset/eco_final.log)
+
+eco-scan-shift: $(ECO_BUILD)/9_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_BUILD)/9_final.v SCAN_DIR=$(CHECKS_DIR)/scan/eco_9_final
 
 endif
