@@ -319,10 +319,11 @@ FINAL_GDS := $(BUILD)/9_final.gds
 # the whole sign-off of both revisions, then the project's own checks of what the command does not measure
 signoff: signoff-base eco-signoff signoff-scripts
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-scripts: targets-report reset-state
+signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
 
 clean:
