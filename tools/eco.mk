@@ -11,7 +11,7 @@ ECO_COPIES := $(addprefix $(ECO_BUILD)/,$(ECO_SOURCES))
 ECO_PATCHES := eco/dru_window_select.patch eco/dru_tb.patch
 
 .PHONY: eco-rtl eco-synth eco-final eco-gds eco-equiv eco-equiv-run eco-except eco-bench eco-frozen eco-signoff \
-  eco-signoff-scripts eco-targets-report eco-reset-state eco-scan-shift
+  eco-signoff-scripts eco-targets-report eco-reset-state eco-scan-shift eco-grid eco-grid-selftest
 
 # patched copies of the RTL and the testbench
 $(ECO_COPIES) &: $(ECO_SOURCES) $(ECO_PATCHES)
@@ -86,7 +86,22 @@ eco-signoff: $(ECO_NETLIST) $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.gds
 
 # the project's own scripts on the ECO revision: targets report of its final database, four-state reset check of the
 # patched RTL and of its final netlist, and scan shift through its chains
-eco-signoff-scripts: eco-targets-report eco-reset-state eco-scan-shift
+eco-signoff-scripts: eco-targets-report eco-reset-state eco-scan-shift eco-grid eco-grid-selftest
+
+# the supply nets' special wiring of the ECO's final DEF against the base's
+eco-grid: $(BUILD)/9_final.def $(ECO_BUILD)/9_final.def tests/check_grid.py
+	python3 tests/check_grid.py compare $(BUILD)/9_final.def $(ECO_BUILD)/9_final.def
+
+# a copy of the ECO's DEF with one Metal5 strap removed must fail
+eco-grid-selftest: $(BUILD)/9_final.def $(ECO_BUILD)/9_final.def tests/check_grid.py
+	mkdir -p $(CHECKS_DIR)/grid
+	python3 tests/check_grid.py damage $(ECO_BUILD)/9_final.def $(CHECKS_DIR)/grid/one_strap_removed.def
+	if python3 tests/check_grid.py compare $(BUILD)/9_final.def $(CHECKS_DIR)/grid/one_strap_removed.def \
+	  > $(CHECKS_DIR)/grid/one_strap_removed.log; then echo "eco-grid-selftest: the check passed"; exit 1; fi
+	grep -E '^FAULT|^GRID' $(CHECKS_DIR)/grid/one_strap_removed.log
+	grep -qx 'GRID FAIL' $(CHECKS_DIR)/grid/one_strap_removed.log
+	rm -f $(CHECKS_DIR)/grid/one_strap_removed.def
+	@echo "eco-grid-selftest: the copy with one strap removed failed"
 
 # The ECO keeps the base floorplan, so the floorplan part of its targets report is the base's.
 $(ECO_STAMPS)/targets: $(ECO_BUILD)/9_final.odb $(FUNC_SDC) flow/report_targets.tcl flow/settings.tcl FORCE
