@@ -26,10 +26,10 @@ now carries and the test or run that covers it.
      - Right word addresses are clamped to the line in the base revision, every funnel can place any byte in any column, and the left edge taps and row selects are muxes with their own select registers in ``dru_window_select``. Invalid pixels have defined fields, which the bench compares.
      - bench run ``edges`` (x <= d - 5, the last columns at d = 0 and 1, first and last rows) in both revisions; the ECO adds 170 cells and moves none (run record of the ECO)
    * - DR-3
-     - In the ECO revision pixel (H-2, 0) completes its window at (H-1, 3) but leaves after (H-3, N-1), about 2,700 cycles later, so rows H-2 and H-1 cannot meet the latency bound in raster order.
+     - In the ECO revision pixel (H-2, 0) completes its window at (H-1, 3) but leaves after (H-3, N-1), whose window needs (H-1, N-1), so rows H-2 and H-1 cannot meet the latency bound in raster order. At the frozen ports no schedule brings row H-2 under N-4 cycles (1,276 at N = 1,280) or row H-1 under N-4 + 1.188 (N + 1) cycles (2,798).
      - serious
-     - The latency figure covers every pixel whose window completes. The base revision does not refine rows H-2 and H-1. The ECO revision will report the miss and list it.
-     - bench latency check in every run with the output ready; in the ECO revision six runs report rows H-2 and H-1 at up to 5,305 cycles, listed in signoff/pending
+     - No fix within the frozen ports. The latency figure covers every pixel whose window completes. The base revision does not refine rows H-2 and H-1. The ECO revision reports the miss and lists it. The specification derives the bound (section Latency of the last two rows in the ECO revision); at this design's rates it is about 2,712 cycles for row H-2 and 5,272 for row H-1.
+     - bench latency check in every run with the output ready; the ECO workload run measures 2,745 cycles on row H-2 and 5,305 on row H-1 (28 on the other rows), and six runs fail on it, listed in signoff/pending
    * - DR-4
      - Up to five pixels complete with the ``in_eol`` beat, and the first budget left 33 to 34 of 36 cycles for the last of them.
      - minor

@@ -205,6 +205,57 @@ in ``dru_window_select``, and the synthesis script keeps these registers
 apart. The ECO revision then changes only their decode, so that out-of-image
 taps select the nearest edge pixel, and clears the edge flag.
 
+Latency of the last two rows in the ECO revision
+------------------------------------------------
+
+With edge replication every pixel of rows H-2 and H-1 is refined, and its
+window is complete once its last column has arrived in row H-1. The output
+stream stays in raster order, so these rows cannot meet the 36-cycle bound
+with the frozen ports, whatever the schedule.
+
+Pixel (H-2, 0) completes its window at (H-1, 3) in the worst case (a winner
+of 0 needs one more right column). It leaves after pixel (H-3, N-1), whose
+window needs pixel (H-1, N-1), the last of the frame. The matcher link
+carries at most one beat a cycle, so (H-1, N-1) arrives at least N-4 cycles
+after (H-1, 3), and (H-2, 0) leaves later still. Pixel (H-1, 0) completes at
+the same beat and leaves after the N + 1 results from (H-3, N-1) to
+(H-2, N-1). The output link carries at most one result every 10 ns, or
+1.188 core cycles, so (H-1, 0) waits at least N-4 + 1.188 (N + 1) cycles.
+
+This design accepts a line at 2.125 cycles a pixel and refines at two cycles
+a pixel, because every pixel takes two read cycles on the right rows. At that
+rate the bounds become about 2.125 (N-4) and 2.125 (N-4) + 2N cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - bound at the ports, any schedule
+     - bound at this design's rates
+     - measured
+   * - 0 to H-3
+     - 36 (met)
+     - 33 (pipeline)
+     - 28
+   * - H-2
+     - N-4 (1,276 at N = 1,280)
+     - 2.125 (N-4) (2,712)
+     - 2,745
+   * - H-1
+     - N-4 + 1.188 (N + 1) (2,798)
+     - 2.125 (N-4) + 2N (5,272)
+     - 5,305
+
+The measured figures are the bench's workload run on the ECO revision
+(1,280-pixel lines, output link ready), which prints them as
+``latency_row_h2_cycles`` and ``latency_row_h1_cycles``. They exceed the
+design's own bound by the pipeline's 33 cycles. A design that accepted a
+pixel every cycle would still miss the bound by a factor of 35 on row H-2.
+Meeting it needs a change at the ports (an output order that sends rows H-2
+and H-1 as soon as the frame's last row arrives, or a latency bound counted
+from the frame's last pixel for these two rows), which the requirements do
+not allow for the ECO.
+
 Clocks, resets and modes
 ------------------------
 
