@@ -528,7 +528,7 @@ foreach net [$block getNets] {
   $net setDoNotTouch [expr {![info exists touched([$net getName])] && ![string match eco_net_* [$net getName]]}]
 }
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $cap_margin
 detailed_placement
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0

@@ -213,7 +213,7 @@ set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $cap_margin
 set_case_analysis 0 $test_ports
 global_connect
 

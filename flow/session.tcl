@@ -206,9 +206,9 @@ proc congestion {report_file} {
 }
 
 # repair of a routed database: the wires of every net at a new, moved or resized cell are routed again
-proc repair_routed {block setup_missed hold_missed stage} {
-  global hold_margin antenna_diode antenna_margin reports_dir top_routing_layer
-  if {!$setup_missed && !$hold_missed} {
+proc repair_routed {block setup_missed hold_missed electrical stage} {
+  global hold_margin cap_margin antenna_diode antenna_margin reports_dir top_routing_layer
+  if {!$setup_missed && !$hold_missed && !$electrical} {
     return
   }
   set before {}
@@ -216,6 +216,7 @@ proc repair_routed {block setup_missed hold_missed stage} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   global_route -start_incremental
+  if {$electrical} { repair_design -cap_margin $cap_margin }
   if {$setup_missed} { repair_timing -setup -setup_margin 0 }
   if {$hold_missed} { repair_timing -hold -hold_margin $hold_margin }
   detailed_placement

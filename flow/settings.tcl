@@ -101,6 +101,11 @@ set sram_clock_pin A_CLK
 set sram_clock_net clk_core_sram
 set hold_margin 0.1
 
+# electrical repair
+# sign-off's slow corner takes 1.12 times the nominal wire capacitance that the flow estimates and extracts, so
+# repairs hold every net to 85% of its driver's capacitance limit
+set cap_margin 15
+
 # routing
 # the platform's own reserve: with half of Metal3 held back, the nets of the channel B mouth overflowed the rest
 set route_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05}

@@ -17,7 +17,7 @@ set hold_before [expr {min([worst_slack -min -corner slow], [worst_slack -min -c
 puts "7_shift: worst hold in scan shift before repair [format %.3f $hold_before] ns"
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports_dir/7_shift_start_hold.rpt
 
-repair_routed $block 0 [expr {$hold_before < 0}] 7_shift
+repair_routed $block 0 [expr {$hold_before < 0}] 0 7_shift
 
 write_db $results_dir/7_shift.odb
 

@@ -14,7 +14,7 @@ report_stage 7_eco_start
 
 set setup_missed [expr {[worst_slack -max -corner slow] < 0}]
 set hold_missed [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
-repair_routed $block $setup_missed $hold_missed 7_eco
+repair_routed $block $setup_missed $hold_missed 1 7_eco
 
 write_db $results_dir/7_eco.odb
 
