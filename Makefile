@@ -73,7 +73,7 @@ synth: $(NETLIST)
 # layout stages
 # Each stage script reads its inputs and writes its database in RESULTS_DIR.
 FLOW_STAGES := floorplan scan_swap pdn place cts route timing_eco shift_eco fill final
-FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl flow/abstract.tcl flow/views.tcl flow/report_targets.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
+FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl flow/abstract.tcl flow/views.tcl flow/handoff_sdc.tcl flow/report_targets.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
 
 define layout
 	mkdir -p $(BUILD)/logs
