@@ -151,6 +151,8 @@ foreach clock [lsort -unique $scan_clocks] {
 
 set chain_index 0
 set next_of_clock {}
+set scan_out_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 foreach clock $scan_clocks {
   set position [expr {[dict exists $next_of_clock $clock] ? [dict get $next_of_clock $clock] : 0}]
   dict set next_of_clock $clock [expr {$position + 1}]
@@ -173,6 +175,20 @@ foreach clock $scan_clocks {
     }
   }
 
+  # the chain's last flop reaches scan_out through an AND with scan_mode
+  # The last flop may hold data without a reset, so the gate keeps scan_out at 0 in functional operation, as the
+  # RTL's tie does, and no unknown or toggling value leaves the block there.
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain_index"]
+  set pin_box [$scan_out getBBox]
+  set core [$block getCoreArea]
+  $gate setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$scan_out_gate_master getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$scan_out_gate_master getHeight])}]
+  $gate setPlacementStatus PLACED
+  odb::dbITerm_connect [$gate findITerm A] $net
+  odb::dbITerm_connect [$gate findITerm B] $scan_mode_net
+  set gate_net [odb::dbNet_create $block "scan_out_gated\[$chain_index\]"]
+  odb::dbITerm_connect [$gate findITerm X] $gate_net
+
   # the RTL ties scan_out low, through a port buffer or a tie cell
   set port_net [$scan_out getNet]
   set driver ""
@@ -183,10 +199,10 @@ foreach clock $scan_clocks {
   }
   set driver_inst [expr {$driver eq "" ? "" : [$driver getInst]}]
   if {$driver_inst ne "" && [string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
-    odb::dbITerm_connect [$driver_inst findITerm A] $net
+    odb::dbITerm_connect [$driver_inst findITerm A] $gate_net
   } else {
     $scan_out disconnect
-    $scan_out connect $net
+    $scan_out connect $gate_net
   }
   puts [format "chain %d on %s: %d flops, ends at %s" $chain_index $clock [llength $chain] \
     [[lindex $chain end] getName]]

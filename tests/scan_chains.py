@@ -107,6 +107,16 @@ class Cell:
             return source, 1
         return None
 
+    # two inputs, function A&B: returns both input names
+    def conjunction(self):
+        if len(self.inputs) != 2 or len(self.outputs) != 1:
+            return None
+        function = re.sub(r"[()]", "", self.functions.get(self.outputs[0], ""))
+        first, second = self.inputs
+        if function in (first + "*" + second, second + "*" + first, first + "&" + second, second + "&" + first):
+            return first, second
+        return None
+
 
 def read_liberty(paths):
     cells = {}
@@ -248,12 +258,13 @@ class Tracer:
                     else:
                         self.loads[net].append((instance, pin))
         self.flops = [instance for instance in netlist.instances if cells[instance.master].flop]
+        self.test_mode = "scan_mode" if "scan_mode" in netlist.inputs else None
 
     def net_of(self, instance, pin):
         bits = instance.pins.get(pin, [])
         return bits[0] if len(bits) == 1 else None
 
-    # back through buffers and inverters, and through clock gates where asked
+    # back through buffers and inverters, through an AND with the test mode port, and through clock gates where asked
     def source(self, net, through_gates=False):
         parity = 0
         for _ in range(256):
@@ -264,9 +275,16 @@ class Tracer:
                 return "port", pin, parity
             cell = self.cells[driver.master]
             follower = cell.follower()
+            conjunction = cell.conjunction()
             if follower:
                 net = self.net_of(driver, follower[0])
                 parity ^= follower[1]
+            elif conjunction and self.test_mode is not None:
+                data = [name for name in conjunction
+                        if self.source(self.net_of(driver, name))[:2] != ("port", self.test_mode)]
+                if len(data) != 1:
+                    return driver, pin, parity
+                net = self.net_of(driver, data[0])
             elif through_gates and cell.gate and cell.gate_clock:
                 net = self.net_of(driver, cell.gate_clock)
             else:
