@@ -119,7 +119,9 @@ $(ECO_BUILD)/reports/targets_%.txt: $(ECO_STAMPS)/targets
 	  || { tail -30 $(ECO_BUILD)/logs/targets_$*.log; exit 1; }
 	test -s $@
 
-$(ECO_BUILD)/reports/targets.rpt: $(TARGET_PARTS:%=$(ECO_BUILD)/reports/targets_%.txt) tests/targets_report.py
+ECO_TARGET_PARTS := floorplan final slow fast
+
+$(ECO_BUILD)/reports/targets.rpt: $(ECO_TARGET_PARTS:%=$(ECO_BUILD)/reports/targets_%.txt) tests/targets_report.py
 	python3 tests/targets_report.py $(@D) --database $(ECO_BUILD)/9_final.odb
 
 eco-targets-report: $(ECO_BUILD)/reports/targets.rpt
