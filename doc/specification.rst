@@ -312,7 +312,10 @@ gave 43,540 cells at a width of 7 and 33,168 at a width of 5, of which
 4,657 are registers, so the width is 5. Most of the difference lies in the
 cost unit (each tap needs a weight table lookup, four absolute differences,
 three truncations and three products) and in the funnels of the right rows.
-The planned size is therefore corrected to about 34,000 cells at the first
-synthesis. The eleven macros take 944,222 um2. The core is sized from the
+The planned size is therefore corrected to about 33,500 cells, which the
+frozen RTL gives (33,494 cells in the floorplan). The targets report measures
+it. The sign-off limits hold a separate cells setting of 62,000, twice the
+estimate on purpose, against which sign-off caps synthesis at 1.5 times; it
+leaves room for synthesis settings and is not the size target. The eleven macros take 944,222 um2. The core is sized from the
 first synthesis as (macro area + cell area) / 0.52 at an aspect of 1.5:1,
 and the floorplan document derives the outline and channels.

@@ -15,6 +15,7 @@ PARTS = ("floorplan", "final", "slow", "fast")
 CORNERS = ("slow", "fast")
 CLOCKS = ("clk_core", "clk_out")
 SRAM_FAMILIES = ("A_ADDR", "A_DIN", "A_MEN", "A_WEN", "A_REN", "A_BM")
+SIZE_PLAN = 33500
 CROSSING_GROUPS = ("write_pointer", "read_pointer", "fifo_words")
 
 
@@ -86,6 +87,10 @@ def render(figures, database):
             f"{number(figures, 'utilization', stage, '', 'macro_area_um2'):12,.0f} "
             f"{number(figures, 'utilization', stage, '', 'utilization'):12.3f}"
         )
+
+    cells = number(figures, "utilization", "floorplan", "", "cells")
+    lines += ["", f"size: {cells:,.0f} cells in the floorplan, against the specification's plan of about "
+                  f"{SIZE_PLAN:,} at a window of 5 columns"]
 
     lines += ["", "insertion delay at the register clock pins, midway between early and late arrival",
               "clock     corner  registers     min    mean     max    skew"]
