@@ -79,8 +79,7 @@ set_max_delay -ignore_clock_latency 8.417 -from [get_cells {u_output.read_gray*}
 
 # scan pins
 # the chains carry tester data only in shift mode, where these pins have their budgets; in functional operation
-# scan_in is held and scan_out is not read, so their paths are only bounded, by one core period, with no hold check
+# scan_in is held, so its paths are only bounded, by one core period, with no hold check
+# scan_out is gated by scan_mode, held at 0 here, so it has no path in this mode
 set_max_delay -ignore_clock_latency 8.417 -from [get_ports scan_in[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
-set_max_delay -ignore_clock_latency 8.417 -to [get_ports scan_out[*]]
-set_false_path -hold -to [get_ports scan_out[*]]
