@@ -93,6 +93,12 @@ following frame. For a frame cut by a core reset the model writes the results
 of the pixels whose windows were complete before the reset, which is the
 longest prefix the design can deliver.
 
+A run always finishes its stimulus and compares every result. Every failure
+is counted and the first ten are printed, and the figures are printed before
+the verdict, so a run that fails still reports its latency and line rate.
+Only the watchdog (20,000 cycles without progress) and the run's cycle limit
+end a run early.
+
 ECO revision
 ------------
 
@@ -103,7 +109,10 @@ generator writes its expected results into ``tests/cases/eco/``
 the frame's last row. Every result of every run matches the model. The runs
 with the output ready fail on the latency of those two rows, which the
 raster order forces (DR-3), and the miss is listed with its figures in
-``signoff/pending``.
+``signoff/pending``. Under ``+revision=eco`` the workload run also prints the
+worst latency of row H-2, of row H-1 and of the other rows as
+``FIGURE latency_row_h2_cycles``, ``latency_row_h1_cycles`` and
+``latency_other_rows_cycles`` (2,745, 5,305 and 28 cycles).
 
 Scan and reset checks
 ---------------------
@@ -117,7 +126,8 @@ on a damaged copy made in ``build/checks/``.
 ``make scan-shift`` takes the placed netlist, or any later one given as
 ``SCAN_NETLIST``. ``tests/scan_chains.py`` first traces each chain from
 ``scan_in[i]`` to ``scan_out[i]`` by following every scan data pin back
-through buffers and inverters. The trace fails on a chain that is broken,
+through buffers and inverters, and through the AND gate with ``scan_mode``
+that keeps each ``scan_out`` at 0 in functional operation. The trace fails on a chain that is broken,
 forks, loops, ends at another port or leaves its clock (chains 0 to 6 on
 ``clk_core``, chain 7 on ``clk_out``), on a flop that is on no chain, and on a
 scan enable that does not come from ``scan_en``. The testbench
@@ -131,7 +141,7 @@ if the chain holds an odd number of inverters. A failing chain is reported
 with the shift count after which the pattern does come out, if any.
 
 ``make reset-state`` runs ``reset_state_tb`` on the RTL and on the synthesized
-netlist. Both resets are asserted 1 ns after the start, before the first clock
+netlist, and ``make reset-state-final`` on the final netlist. Both resets are asserted 1 ns after the start, before the first clock
 edge, and held until the fifth falling edge of ``clk_core``. ``rst_core_n`` is
 released first and ``rst_out_n`` seven output cycles later, while both clocks
 run at their functional periods and the inputs stay idle (``in_valid`` at 0,
@@ -141,6 +151,16 @@ after its own reset ends until 400 core cycles after the release of
 clock and must be 0 or 1. These are ``in_ready`` and ``scan_out`` on
 ``clk_core``, and ``out_valid``, ``out_sof``, ``out_eol``, ``out_eof`` and
 ``out_disp_valid`` on ``clk_out``.
+
+``make signoff`` runs the scan shift and the reset check on the final netlist
+of each revision, and the ECO's own scripts (``make eco-signoff-scripts``)
+also run the reset check on the patched RTL and the targets report on the
+ECO's final database. The specification freezes the power grid for the ECO.
+Its sign-off configuration freezes TopVia1 and TopMetal1, which carry only
+the grid, and ``make eco-grid`` compares the special wiring of the supply
+nets (Metal1 rails, via stacks, Metal5 straps over the logic and the SRAMs,
+TopMetal1 straps) of the ECO's final DEF with the base's, statement by
+statement.
 
 .. list-table:: Self-tests
    :header-rows: 1
@@ -163,6 +183,9 @@ clock and must be 0 or 1. These are ``in_ready`` and ``scan_out`` on
    * - ``reset-state-selftest``
      - ``queue_count`` register of ``dru_input`` without reset
      - ``in_ready`` unknown
+   * - ``eco-grid-selftest``
+     - one Metal5 strap removed from a copy of the ECO's final DEF
+     - the grid comparison fails on that strap
 
 The clock buffer copy stands in for a clock tree: a flop clocked a few
 buffers later than the flop ahead of it on its chain must still take the old
