@@ -263,34 +263,52 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # hand-off views of the final database
-# Each corner's timing view and parasitics come from a session with only that corner's libraries loaded, so that no
-# other corner's delays reach its view.
+# Each corner's timing views and parasitics come from a session with only that corner's libraries loaded, so that no
+# other corner's delays reach its views.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 
 .PHONY: views targets-report
 
-$(STAMPS)/views: $(BUILD)/9_final.odb $(FUNC_SDC) flow/views.tcl flow/abstract.tcl flow/settings.tcl FORCE
+$(STAMPS)/views: $(BUILD)/9_final.odb $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl flow/abstract.tcl flow/settings.tcl FORCE
 	$(call stamp)
 
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: export VIEW_CORNER = $*
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views
-	rm -f $(VIEWS)/$(TOP)_$*.lib $(VIEWS)/$(TOP)_$*.spef
-	$(call layout,views_$*,views)
-	test -s $(VIEWS)/$(TOP)_$*.lib && test -s $(VIEWS)/$(TOP)_$*.spef
+$(STAMPS)/view-copies: $(BUILD)/9_final.v $(BUILD)/9_final.gds FORCE
+	$(call stamp)
+
+# timing views and parasitics
+$(VIEWS)/$(TOP)_func_%.lib $(VIEWS)/$(TOP)_%.spef: export VIEW_CORNER = $*
+$(VIEWS)/$(TOP)_func_%.lib $(VIEWS)/$(TOP)_%.spef: export VIEW_MODE = func
+$(VIEWS)/$(TOP)_func_%.lib $(VIEWS)/$(TOP)_%.spef: export VIEW_SDC = $(FUNC_SDC)
+$(VIEWS)/$(TOP)_func_%.lib $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views
+	rm -f $(VIEWS)/$(TOP)_func_$*.lib $(VIEWS)/$(TOP)_$*.spef
+	$(call layout,views_func_$*,views)
+	test -s $(VIEWS)/$(TOP)_func_$*.lib && test -s $(VIEWS)/$(TOP)_$*.spef
+
+$(VIEWS)/$(TOP)_shift_%.lib: export VIEW_CORNER = $*
+$(VIEWS)/$(TOP)_shift_%.lib: export VIEW_MODE = shift
+$(VIEWS)/$(TOP)_shift_%.lib: export VIEW_SDC = $(SHIFT_SDC)
+$(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef
+	rm -f $@
+	$(call layout,views_shift_$*,views)
 
 $(VIEWS)/$(TOP).lef: $(STAMPS)/views
 	rm -f $@
 	$(call layout,views_abstract,abstract)
 
-$(VIEWS)/$(TOP).v: $(BUILD)/9_final.v
-	mkdir -p $(@D)
-	cp $< $@
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds &: $(STAMPS)/view-copies
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/9_final.v $(VIEWS)/$(TOP).v
+	cp $(BUILD)/9_final.gds $(VIEWS)/$(TOP).gds
 
-VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%_$(corner).lib))
 
 $(BUILD)/views.pass: $(VIEW_FILES) tests/check_views.py
-	python3 tests/check_views.py $(VIEWS) $(BUILD)/9_final.v --self-test
+	python3 tests/check_views.py $(VIEWS) $(BUILD)/9_final.v --gds $(BUILD)/9_final.gds --self-test
+	$(call SCAN_CHAINS,trace $(VIEWS)/$(TOP).v) > $(BUILD)/reports/views_chains.txt || { cat $(BUILD)/reports/views_chains.txt; exit 1; }
+	tail -2 $(BUILD)/reports/views_chains.txt
 	touch $@
 
 views: $(BUILD)/views.pass

@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
-"""Check the hand-off views of the block against the ports of its final netlist.
-
-Every view must exist and be non-empty. Each Liberty view must describe the
-cell of the block at its own corner's voltage and temperature and carry every
-port bit with the netlist's direction. The LEF abstract and each SPEF must
-list every port bit as well.
-"""
+"""Check the hand-off views of the block against its final netlist and database."""
 import argparse
+import filecmp
+import hashlib
+import os
 import re
 import shutil
+import struct
+import subprocess
 import sys
 import tempfile
 from pathlib import Path
@@ -18,12 +17,25 @@ CORNERS = {
     "typical": (1.20, 25.0),
     "fast": (1.32, -40.0),
 }
+MODES = ("func", "shift")
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout"}
 SPEF_DIRECTIONS = {"I": "input", "O": "output", "B": "inout"}
+SUPPLIES = {"VDD": "power", "VSS": "ground"}
+SUPPLY_LAYER = "TopMetal1"
+CHIP_LAYER = "TopMetal2"
+SESSION_SECONDS = 900
 
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);")
 GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
 ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^;\"]*)\"?\s*;")
+SESSION_PROBLEM = re.compile(r"\b(error|warning)\b|invalid command|unknown|not found", re.I)
+
+
+def view_files(views, top):
+    files = [views / f"{top}.gds", views / f"{top}.lef", views / f"{top}.v"]
+    files += [views / f"{top}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+    files += [views / f"{top}_{corner}.spef" for corner in CORNERS]
+    return files
 
 
 def netlist_ports(path, top):
@@ -95,26 +107,41 @@ def liberty_cell(path, top):
     return nominal, cells, pins
 
 
-def lef_pins(path, top):
+def lef_macro(path, top):
+    """Pins of the macro with their direction, use and layers, and the layers of its obstructions."""
     pins = {}
+    obstructions = set()
     inside = False
     pin = None
+    in_obstruction = False
     for line in path.read_text().splitlines():
-        words = line.split()
+        words = line.replace(";", " ").split()
         if not words:
             continue
         if words[:2] == ["MACRO", top]:
             inside = True
-        elif inside and words[:2] == ["END", top]:
+        elif not inside:
+            continue
+        elif words[:2] == ["END", top]:
             break
-        elif inside and words[0] == "PIN":
+        elif words[0] == "PIN":
             pin = words[1].replace("\\", "")
-            pins[pin] = None
-        elif inside and pin and words[0] == "DIRECTION":
-            pins[pin] = words[1].lower()
-        elif inside and pin and len(words) == 2 and words[0] == "END" and words[1].replace("\\", "") == pin:
+            pins[pin] = {"direction": None, "use": None, "layers": set()}
+        elif words[0] == "OBS":
+            in_obstruction = True
+        elif pin and len(words) == 2 and words[0] == "END" and words[1].replace("\\", "") == pin:
             pin = None
-    return pins
+        elif in_obstruction and words == ["END"]:
+            in_obstruction = False
+        elif pin and words[0] == "DIRECTION":
+            pins[pin]["direction"] = words[1].lower()
+        elif pin and words[0] == "USE":
+            pins[pin]["use"] = words[1].lower()
+        elif words[0] == "LAYER" and pin:
+            pins[pin]["layers"].add(words[1])
+        elif words[0] == "LAYER" and in_obstruction:
+            obstructions.add(words[1])
+    return pins, obstructions
 
 
 def spef_ports(path):
@@ -133,6 +160,31 @@ def spef_ports(path):
     return ports
 
 
+GDS_CACHE = {}
+
+
+def gds_top_cells(path):
+    """Cells of a GDS stream that no other cell references."""
+    key = os.path.realpath(path)
+    if key in GDS_CACHE:
+        return GDS_CACHE[key]
+    defined, referenced = set(), set()
+    data = path.read_bytes()
+    position = 0
+    while position + 4 <= len(data):
+        length, record = struct.unpack_from(">HH", data, position)
+        if length < 4:
+            raise ValueError(f"{path.name}: broken record at byte {position}")
+        if record in (0x0606, 0x1206):
+            name = data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace")
+            (defined if record == 0x0606 else referenced).add(name)
+        elif record == 0x0400:
+            break
+        position += length
+    GDS_CACHE[key] = sorted(defined - referenced)
+    return GDS_CACHE[key]
+
+
 def compare(label, expected, found):
     """Missing port bits and direction mismatches of one view."""
     faults = []
@@ -144,47 +196,118 @@ def compare(label, expected, found):
     return faults
 
 
-def check(views, netlist, top):
+def run_sta(script, folder):
+    """Output of a timing session, or the reason it could not run."""
+    sta = shutil.which("sta")
+    if sta is None:
+        return None, "no sta on PATH"
+    path = Path(folder) / "session.tcl"
+    path.write_text(script)
+    try:
+        result = subprocess.run([sta, "-no_init", "-no_splash", "-exit", str(path)], capture_output=True, text=True,
+                                timeout=SESSION_SECONDS)
+    except subprocess.TimeoutExpired:
+        return None, f"timing session ran past {SESSION_SECONDS} s"
+    output = result.stdout + result.stderr
+    if result.returncode != 0:
+        return output, f"timing session ended with status {result.returncode}"
+    return output, None
+
+
+def tcl_word(value):
+    return "{" + str(value) + "}"
+
+
+SESSION_CACHE = {}
+
+
+def check_liberty_reading(views, top):
+    """Problems that a timing session prints while reading each Liberty view alone."""
     faults = []
-    files = [views / f"{top}.lef", views / f"{top}.v"]
-    files += [views / f"{top}_{corner}.lib" for corner in CORNERS]
-    files += [views / f"{top}_{corner}.spef" for corner in CORNERS]
-    for path in files:
+    for mode in MODES:
+        for corner in CORNERS:
+            path = views / f"{top}_{mode}_{corner}.lib"
+            key = hashlib.sha1(path.read_bytes()).hexdigest()
+            if key not in SESSION_CACHE:
+                script = "\n".join([f"read_liberty {tcl_word(path)}", 'puts "check_views: read"', ""])
+                with tempfile.TemporaryDirectory() as folder:
+                    output, failure = run_sta(script, folder)
+                problems = [failure] if failure else []
+                problems += [line.strip() for line in (output or "").splitlines() if SESSION_PROBLEM.search(line)]
+                if output is not None and "check_views: read" not in output:
+                    problems.append("not read to the end")
+                SESSION_CACHE[key] = problems
+            faults += [f"{path.name}: {problem}" for problem in SESSION_CACHE[key]]
+    return faults
+
+
+def check(views, netlist, top, final_gds, log=print):
+    faults = []
+    for path in view_files(views, top):
         if not path.is_file() or path.stat().st_size == 0:
             faults.append(f"{path.name}: missing or empty")
     if faults:
-        return report(faults, 0)
+        return faults
 
     ports = netlist_ports(netlist, top)
     if not ports:
-        return report([f"{netlist}: no ports of module {top}"], 0)
+        return [f"{netlist}: no ports of module {top}"]
 
-    for corner, (voltage, temperature) in CORNERS.items():
-        path = views / f"{top}_{corner}.lib"
-        nominal, cells, pins = liberty_cell(path, top)
-        if cells != [top]:
-            faults.append(f"{path.name}: cells {cells}, expected only {top}")
-        if nominal.get("nom_voltage") != voltage or nominal.get("nom_temperature") != temperature:
-            faults.append(f"{path.name}: nominal {nominal}, expected {voltage} V and {temperature} C")
-        faults += compare(path.name, ports, pins)
-        faults += [f"{path.name}: pin {name} is not a port of the netlist" for name in pins if name not in ports]
-        print(f"{path.name:20s} {len(pins):4d} pins of {len(ports)} ports")
+    path = views / f"{top}.v"
+    if not filecmp.cmp(path, netlist, shallow=False):
+        faults.append(f"{path.name}: differs from {netlist}")
+
+    path = views / f"{top}.gds"
+    if final_gds and not filecmp.cmp(path, final_gds, shallow=False):
+        faults.append(f"{path.name}: differs from {final_gds}")
+    try:
+        tops = gds_top_cells(path)
+        if tops != [top]:
+            faults.append(f"{path.name}: top cells {tops}, expected only {top}")
+        log(f"{path.name:22s} top cell {', '.join(tops)}")
+    except ValueError as error:
+        faults.append(str(error))
+
+    for mode in MODES:
+        for corner, (voltage, temperature) in CORNERS.items():
+            path = views / f"{top}_{mode}_{corner}.lib"
+            nominal, cells, pins = liberty_cell(path, top)
+            if cells != [top]:
+                faults.append(f"{path.name}: cells {cells}, expected only {top}")
+            if nominal.get("nom_voltage") != voltage or nominal.get("nom_temperature") != temperature:
+                faults.append(f"{path.name}: nominal {nominal}, expected {voltage} V and {temperature} C")
+            faults += compare(path.name, ports, pins)
+            faults += [f"{path.name}: pin {name} is not a port of the netlist" for name in pins if name not in ports]
+            log(f"{path.name:22s} {len(pins):4d} pins of {len(ports)} ports")
+    faults += check_liberty_reading(views, top)
 
     path = views / f"{top}.lef"
-    pins = lef_pins(path, top)
-    faults += compare(path.name, ports, pins)
-    print(f"{path.name:20s} {len(pins):4d} pins, {len(pins) - len(ports)} of them supplies")
+    pins, obstructions = lef_macro(path, top)
+    faults += compare(path.name, ports, {name: pin["direction"] for name, pin in pins.items()})
+    for name, use in SUPPLIES.items():
+        pin = pins.get(name)
+        if pin is None:
+            faults.append(f"{path.name}: supply pin {name} missing")
+            continue
+        if pin["use"] != use:
+            faults.append(f"{path.name}: supply pin {name} has use {pin['use']}, expected {use}")
+        if pin["layers"] != {SUPPLY_LAYER}:
+            faults.append(f"{path.name}: supply pin {name} lies on {sorted(pin['layers'])}, expected {SUPPLY_LAYER} alone")
+    extra = [name for name in pins if name not in ports and name not in SUPPLIES]
+    faults += [f"{path.name}: pin {name} is neither a port nor a supply" for name in extra]
+    if not obstructions:
+        faults.append(f"{path.name}: no obstructions")
+    if CHIP_LAYER in obstructions or any(CHIP_LAYER in pin["layers"] for pin in pins.values()):
+        faults.append(f"{path.name}: {CHIP_LAYER} is used, but it belongs to the chip")
+    supplies = ", ".join(f"{name} on {'/'.join(sorted(pins[name]['layers']))}" for name in SUPPLIES if name in pins)
+    log(f"{path.name:22s} {len(pins):4d} pins ({supplies}), obstructions on {len(obstructions)} layers")
 
     for corner in CORNERS:
         path = views / f"{top}_{corner}.spef"
         found = spef_ports(path)
         faults += compare(path.name, ports, found)
-        print(f"{path.name:20s} {len(found):4d} ports")
-
-    path = views / f"{top}.v"
-    if netlist_ports(path, top) != ports:
-        faults.append(f"{path.name}: ports differ from {netlist}")
-    return report(faults, len(ports))
+        log(f"{path.name:22s} {len(found):4d} ports")
+    return faults
 
 
 def report(faults, ports):
@@ -193,25 +316,69 @@ def report(faults, ports):
     if len(faults) > 20:
         print(f"  and {len(faults) - 20} more")
     print(f"views complete, {ports} ports in each" if not faults else f"{len(faults)} fault(s) in the views")
-    return 1 if faults else 0
 
 
-def pin_removed_copy(views, folder, top):
-    """A copy of the views whose slow Liberty view lacks the group of one pin."""
+# damaged copies for the self-test: the copy keeps links to the views that stay intact
+
+def damaged_copy(views, folder, name, change):
     copy = Path(folder) / "views"
-    shutil.copytree(views, copy, ignore=lambda directory, names: [name for name in names if name.endswith(".spef")])
-    for spef in views.glob("*.spef"):
-        (copy / spef.name).symlink_to(spef.resolve())
-    path = copy / f"{top}_slow.lib"
-    lines = path.read_text().splitlines(keepends=True)
-    start = next(index for index, line in enumerate(lines) if re.match(r'^\s*pin\s*\(\s*"?in_left\[3\]"?\s*\)', line))
+    copy.mkdir()
+    for path in views.iterdir():
+        if path.name == name:
+            (copy / name).write_text(change(path.read_text()))
+        else:
+            (copy / path.name).symlink_to(path.resolve())
+    return copy
+
+
+def without_pin(text, pin):
+    lines = text.splitlines(keepends=True)
+    pattern = re.compile(rf'^\s*pin\s*\(\s*"?{re.escape(pin)}"?\s*\)')
+    start = next(index for index, line in enumerate(lines) if pattern.match(line))
     depth = 0
     for end in range(start, len(lines)):
         depth += lines[end].count("{") - lines[end].count("}")
         if depth == 0:
             break
-    path.write_text("".join(lines[:start] + lines[end + 1:]))
-    return copy
+    return "".join(lines[:start] + lines[end + 1:])
+
+
+def supply_moved(text, supply, layer):
+    inside = False
+    lines = []
+    for line in text.splitlines(keepends=True):
+        words = line.split()
+        if words[:2] == ["PIN", supply]:
+            inside = True
+        elif words[:2] == ["END", supply]:
+            inside = False
+        elif inside and words[:1] == ["LAYER"]:
+            line = line.replace(SUPPLY_LAYER, layer)
+        lines.append(line)
+    return "".join(lines)
+
+
+def self_test(args):
+    top = args.top
+    cases = [
+        (f"{top}_func_slow.lib", "slow functional Liberty view without in_left[3]",
+         lambda text: without_pin(text, "in_left[3]")),
+        (f"{top}.lef", "abstract with VDD on Metal5", lambda text: supply_moved(text, "VDD", "Metal5")),
+    ]
+    failed = 0
+    for name, title, change in cases:
+        with tempfile.TemporaryDirectory() as folder:
+            copy = damaged_copy(args.views, folder, name, change)
+            faults = check(copy, args.netlist, top, args.gds, log=lambda line: None)
+        own = [fault for fault in faults if name in fault]
+        for fault in own[:3]:
+            print(f"  {fault}")
+        if own and len(own) == len(faults):
+            print(f"self-test: the {title} failed as it must")
+        else:
+            failed += 1
+            print(f"self-test: the {title} gave {len(own)} fault(s) of {name} and {len(faults) - len(own)} other(s)")
+    return failed
 
 
 def main():
@@ -219,18 +386,20 @@ def main():
     parser.add_argument("views", type=Path)
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--top", default="dru")
-    parser.add_argument("--self-test", action="store_true", help="also show that a copy without one Liberty pin fails")
+    parser.add_argument("--gds", type=Path, help="the final GDS, which the GDS view must equal")
+    parser.add_argument("--self-test", action="store_true", help="also show that damaged copies of the views fail")
     args = parser.parse_args()
     if not args.netlist.is_file():
         sys.exit(f"check_views: no netlist {args.netlist}")
-    status = check(args.views, args.netlist, args.top)
-    if args.self_test:
-        with tempfile.TemporaryDirectory() as folder:
-            print("self-test on a copy whose slow Liberty view lacks in_left[3]:")
-            if check(pin_removed_copy(args.views, folder, args.top), args.netlist, args.top) == 0:
-                print("self-test: the copy passed")
-                return 1
-        print("self-test: the copy failed as it must")
+
+    faults = check(args.views, args.netlist, args.top, args.gds)
+    report(faults, len(netlist_ports(args.netlist, args.top)))
+    status = 1 if faults else 0
+    if args.self_test and not faults:
+        if self_test(args):
+            status = 1
+    elif args.self_test:
+        print("self-test: not run, since the views fail")
     return status
 
 
