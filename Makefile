@@ -268,10 +268,12 @@ ci: $(CI_STEPS)
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
+mode_sdc = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
 
 .PHONY: views targets-report
 
-$(STAMPS)/views: $(BUILD)/9_final.odb $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl flow/abstract.tcl flow/settings.tcl FORCE
+$(STAMPS)/views: $(BUILD)/9_final.odb $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl \
+  flow/settings.tcl FORCE
 	$(call stamp)
 
 $(STAMPS)/view-copies: $(BUILD)/9_final.v $(BUILD)/9_final.gds FORCE
@@ -293,6 +295,13 @@ $(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef
 	rm -f $@
 	$(call layout,views_shift_$*,views)
 
+# constraints of each mode, with the reference pins resolved on this database
+$(VIEWS)/$(TOP)_%.sdc: export VIEW_MODE = $*
+$(VIEWS)/$(TOP)_%.sdc: export VIEW_SDC = $(call mode_sdc,$*)
+$(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/views $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
+	rm -f $@
+	$(call layout,views_sdc_$*,handoff_sdc)
+
 $(VIEWS)/$(TOP).lef: $(STAMPS)/views
 	rm -f $@
 	$(call layout,views_abstract,abstract)
@@ -303,10 +312,16 @@ $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds &: $(STAMPS)/view-copies
 	cp $(BUILD)/9_final.gds $(VIEWS)/$(TOP).gds
 
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%_$(corner).lib))
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%_$(corner).lib)) \
+  $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%.sdc)
+
+# The constraints are read back with the cells' slow libraries in a timing session without the sign-off installation.
+VIEW_LIBRARIES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 $(BUILD)/views.pass: $(VIEW_FILES) tests/check_views.py
-	python3 tests/check_views.py $(VIEWS) $(BUILD)/9_final.v --gds $(BUILD)/9_final.gds --self-test
+	python3 tests/check_views.py $(VIEWS) $(BUILD)/9_final.v --gds $(BUILD)/9_final.gds --figures $(BUILD)/reports \
+	  --liberty $(VIEW_LIBRARIES) --self-test
 	$(call SCAN_CHAINS,trace $(VIEWS)/$(TOP).v) > $(BUILD)/reports/views_chains.txt || { cat $(BUILD)/reports/views_chains.txt; exit 1; }
 	tail -2 $(BUILD)/reports/views_chains.txt
 	touch $@
