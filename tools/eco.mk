@@ -11,7 +11,7 @@ ECO_COPIES := $(addprefix $(ECO_BUILD)/,$(ECO_SOURCES))
 ECO_PATCHES := eco/dru_window_select.patch eco/dru_tb.patch
 
 .PHONY: eco-rtl eco-synth eco-final eco-gds eco-equiv eco-equiv-run eco-except eco-bench eco-frozen eco-signoff \
-  eco-signoff-scripts eco-targets-report eco-reset-state eco-scan-shift eco-grid eco-grid-selftest
+  eco-signoff-scripts eco-targets-report eco-reset-state eco-scan-shift eco-grid eco-grid-selftest eco-views
 
 # patched copies of the RTL and the testbench
 $(ECO_COPIES) &: $(ECO_SOURCES) $(ECO_PATCHES)
@@ -59,6 +59,12 @@ $(ECO_BUILD)/9_final.gds: $(ECO_STAMPS)/gds
 	  || { tail -30 $(ECO_BUILD)/logs/9_final_gds.log; exit 1; }
 
 eco-gds: $(ECO_BUILD)/9_final.gds
+
+# hand-off views
+# The views rules of the Makefile run on the ECO's build folder. Its final database, DEF, netlist and GDS come from the
+# rules above, so that make is told not to remake them there.
+eco-views: $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v $(ECO_BUILD)/9_final.gds
+	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) $(addprefix -o ,$^)
 
 # equivalence of the final netlist with the patched RTL, with shift off and without the chain outputs
 $(ECO_STAMPS)/equiv: $(ECO_COPIES) $(ECO_BUILD)/9_final.v $(ECO_NETLIST) tools/equivalence.mk tools/strip_ports.py FORCE
