@@ -319,10 +319,13 @@ VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
 VIEW_LIBRARIES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
+# files of earlier view names are removed, since the chip takes the whole folder
 $(BUILD)/views.pass: $(VIEW_FILES) tests/check_views.py
+	rm -f $(filter-out $(VIEW_FILES),$(wildcard $(VIEWS)/*))
 	python3 tests/check_views.py $(VIEWS) $(BUILD)/9_final.v --gds $(BUILD)/9_final.gds --figures $(BUILD)/reports \
 	  --liberty $(VIEW_LIBRARIES) --self-test
-	$(call SCAN_CHAINS,trace $(VIEWS)/$(TOP).v) > $(BUILD)/reports/views_chains.txt || { cat $(BUILD)/reports/views_chains.txt; exit 1; }
+	$(call SCAN_CHAINS,trace $(VIEWS)/$(TOP).v) > $(BUILD)/reports/views_chains.txt \
+	  || { cat $(BUILD)/reports/views_chains.txt; exit 1; }
 	tail -2 $(BUILD)/reports/views_chains.txt
 	touch $@
 

@@ -63,6 +63,8 @@ close $stream
 # slack with the project constraints, which the copy must reproduce in a plain timing session
 set figures [open $reports_dir/handoff_sdc_$mode.txt w]
 foreach corner {slow typical fast} {
-  puts $figures [format "%s setup %.4f hold %.4f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  set setup [worst_slack -max -corner $corner]
+  set hold [worst_slack -min -corner $corner]
+  puts $figures [format "%s setup %.4f hold %.4f" $corner $setup $hold]
 }
 close $figures

@@ -241,7 +241,9 @@ def sdc_session(sdc, netlist, spef, libraries, top):
         f"read_spef {tcl_word(spef)}",
         f"read_sdc {tcl_word(sdc)}",
         'puts "check_views: read"',
-        'foreach clock [all_clocks] { puts "check_views: clock [get_name $clock] [get_property $clock is_propagated]" }',
+        "foreach clock [all_clocks] {",
+        '  puts "check_views: clock [get_name $clock] [get_property $clock is_propagated]"',
+        "}",
         'puts "check_views: slack [worst_slack -max] [worst_slack -min]"',
         "",
     ])
@@ -343,6 +345,8 @@ def check(views, netlist, top, libraries, figures_dir, final_gds, log=print):
     for path in view_files(views, top):
         if not path.is_file() or path.stat().st_size == 0:
             faults.append(f"{path.name}: missing or empty")
+    names = {path.name for path in view_files(views, top)}
+    faults += [f"{path.name}: not a view" for path in sorted(views.iterdir()) if path.name not in names]
     if faults:
         return faults
 
@@ -389,7 +393,8 @@ def check(views, netlist, top, libraries, figures_dir, final_gds, log=print):
         if pin["use"] != use:
             faults.append(f"{path.name}: supply pin {name} has use {pin['use']}, expected {use}")
         if pin["layers"] != {SUPPLY_LAYER}:
-            faults.append(f"{path.name}: supply pin {name} lies on {sorted(pin['layers'])}, expected {SUPPLY_LAYER} alone")
+            faults.append(f"{path.name}: supply pin {name} lies on {sorted(pin['layers'])}, "
+                          f"expected {SUPPLY_LAYER} alone")
     extra = [name for name in pins if name not in ports and name not in SUPPLIES]
     faults += [f"{path.name}: pin {name} is neither a port nor a supply" for name in extra]
     if not obstructions:
@@ -427,6 +432,8 @@ def damaged_copy(views, folder, name, change):
             (copy / name).write_text(change(path.read_text()))
         else:
             (copy / path.name).symlink_to(path.resolve())
+    if not (views / name).exists():
+        (copy / name).write_text(change(""))
     return copy
 
 
@@ -476,6 +483,8 @@ def self_test(args):
         (f"{top}.lef", "abstract with VDD on Metal5", lambda text: supply_moved(text, "VDD", "Metal5")),
         (f"{top}_func.sdc", "functional constraints that source the sign-off helper", helper_sourced),
         (f"{top}_shift.sdc", "shift constraints whose reference pin is missing", reference_missing),
+        (f"{top}_slow.lib", "folder with a timing view of an earlier name",
+         lambda text: f"library ({top}_slow) {{\n}}\n"),
     ]
     failed = 0
     for name, title, change in cases:
