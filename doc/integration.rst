@@ -73,10 +73,12 @@ SDC is read in ``sta`` with the slow cells, the netlist and the slow SPEF.
 The check fails on an error or a warning, a ``source`` line or a clock that
 is not propagated, and the worst setup and hold slack must be within 2 ps of
 the slack that the project constraints give on the final database. The scan
-chains of the netlist are traced as well. The check's self-test shows that
-damaged copies fail: a Liberty view without one pin, a LEF with ``VDD`` on
-Metal5, an SDC that still sources the helper and one that names a missing
-reference pin.
+chains of the netlist are traced as well. Files of earlier view names are
+removed before the check, and any other file in the folder fails it. The
+check's self-test shows that damaged copies fail: a Liberty view without one
+pin, a LEF with ``VDD`` on Metal5, an SDC that still sources the helper, one
+that names a missing reference pin, and a folder with a file of an earlier
+name.
 
 Exceptions in the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
