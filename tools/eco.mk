@@ -87,7 +87,7 @@ eco-bench: $(ECO_COPIES)
 eco-frozen: $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_NETLIST)
 	signoff run $(ECO_CONFIG) --only frozen,equiv --out build/signoff/dru_eco-frozen
 
-eco-signoff: $(ECO_NETLIST) $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.gds
+eco-signoff: $(ECO_NETLIST) $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.gds eco-views
 	signoff run $(ECO_CONFIG) --out build/signoff/dru_eco $(SIGNOFF_FLAGS)
 
 # the project's own scripts on the ECO revision: targets report of its final database, four-state reset check of the
