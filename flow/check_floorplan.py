@@ -426,6 +426,27 @@ class Checker:
                     return net
             return None
 
+        def driven_by_port(net, port):
+            for _ in range(16):
+                drivers = [(name, pin) for name, pin in design["nets"].get(net, [])
+                           if name == "PIN" or direction(name, pin) == "OUTPUT"]
+                if len(drivers) != 1:
+                    return False
+                name, pin = drivers[0]
+                if name == "PIN":
+                    return pin == port
+                if not is_buffer(name):
+                    return False
+                net = pin_net[name].get("A")
+            return False
+
+        # the scan_out gate: an AND whose other input is scan_mode
+        def is_mode_gate(instance, pin):
+            if not components[instance]["master"].startswith("sg13g2_and2_"):
+                return False
+            other = {"A": "B", "B": "A"}.get(pin)
+            return other is not None and driven_by_port(pin_net[instance].get(other), "scan_mode")
+
         def scan_loads(net):
             found, pending, seen = [], [net], set()
             while pending:
@@ -440,6 +461,8 @@ class Checker:
                     elif pin == "SCD":
                         found.append((instance, pin))
                     elif is_buffer(instance) and direction(instance, pin) == "INPUT":
+                        pending.append(output_net(instance))
+                    elif is_mode_gate(instance, pin):
                         pending.append(output_net(instance))
             return found
 
