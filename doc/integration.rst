@@ -130,21 +130,47 @@ synchronizer. The chip times scan shift with the shift views and
 Placement and pins
 ------------------
 
-The block is a rectangle of about 1.5:1, whose size the floorplan document
-derives. Pins are placed by edge: the matcher link on the west edge between
-the two pairs of left-row SRAMs, the frame writer link on the east edge
-below the right-row SRAMs, and clocks, resets and scan pins on the south
-edge. The matcher sits across the die, so its pins should face the block's
-west edge directly. Signals inside the block use Metal1 to Metal5.
-TopMetal2 is left to the chip and may cross the block.
+The block is a rectangle of 2,076.00 x 1,402.38 um, whose size the floorplan
+document derives. Signals inside the block use Metal1 to Metal5, and
+TopMetal2 is left to the chip and may cross the block. The matcher sits
+across the die, so its pins should face the block's west edge directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+   * - matcher link, ``in_*`` and ``in_ready`` (30)
+     - west, between the two pairs of left-row SRAMs
+     - Metal3
+   * - frame writer link, ``out_*`` and ``out_ready`` (25)
+     - east, below the right-row SRAMs
+     - Metal3
+   * - ``clk_core``, ``rst_core_n``, ``scan_mode``, ``scan_en``
+     - south, middle of the central region
+     - Metal2
+   * - ``clk_out``, ``rst_out_n``
+     - south, middle of the right column
+     - Metal2
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south, one slot per chain from west to east
+     - Metal2
+   * - ``VDD``, ``VSS`` (29 stripes each)
+     - over the block
+     - TopMetal1
 
 Power
 -----
 
-The supply pins are the TopMetal1 stripes of ``VDD`` and ``VSS``. The chip
-connects them from TopMetal2. The block's share of the static IR drop limit
-of 3% per rail must be agreed with the chip, since the drops of the two
-levels add. The block is measured at its own TopMetal1 pins.
+The supply pins are the block's TopMetal1 stripes of ``VDD`` and ``VSS``.
+The chip feeds them from its TopMetal2 grid with TopVia2 cuts wherever its
+stripes cross them, as a macro grid with ``add_pdn_connect`` does. With every
+pin stripe held at the ideal supply, the block's static drop on the workload
+is 0.059% on ``VDD`` and 0.058% on ``VSS`` (0.70 mV) at 62.7 mW, typical
+corner. The drops of the two levels add, so the chip's grid and bumps may
+take up to 2.94% per rail at the block's pins. The ECO revision's drop was
+not measured (see the open items).
 
 Clocks and resets
 -----------------
@@ -152,10 +178,41 @@ Clocks and resets
 ``clk_core`` (118.8 MHz) and ``clk_out`` (100 MHz) are asynchronous to each
 other and need no phase relation. Inside the block every crossing goes
 through the output FIFO with Gray pointers or through a reset synchronizer,
-so the chip needs no timing exception between them beyond the bounded
-crossings in the block's SDC. Each reset may be asserted at any time. A core
-reset must stay asserted for at least one ``clk_out`` period (10 ns), so that
-the output domain sees it.
+so the chip needs no timing exception between them beyond what the views
+section lists. The insertion delays below are from the base revision's
+targets report, midway between early and late arrival. The ECO revision's
+differ by 3 ps at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - slow, min / mean / max (ns)
+     - fast, min / mean / max (ns)
+   * - ``clk_core`` registers (4,635)
+     - 1.436 / 1.516 / 1.569
+     - 0.640 / 0.670 / 0.708
+   * - ``clk_core`` SRAM branch (11 SRAMs)
+     - 0.880 / 0.907 / 1.005
+     - 0.397 / 0.411 / 0.482
+   * - ``clk_out`` registers (58)
+     - 0.496 / 0.501 / 0.504
+     - 0.215 / 0.216 / 0.217
+
+The SRAM clock pins lead the registers by 0.61 ns (slow) and 0.26 ns (fast)
+on average, which gives the SRAM read path time. Sign-off's clock arrival
+figure of ``clk_core`` is 1.627, 1.051 and 0.715 ns at the slow, typical and
+fast corners, and its clock skew is 0.136 ns.
+
+Each reset may be asserted at any time, and is released inside the block
+through its own synchronizer. A core reset must stay asserted for at least
+one ``clk_out`` period (10 ns), so that the output domain sees it. While
+``rst_core_n`` is low, ``in_ready`` is 0, and while ``rst_out_n`` is low,
+``out_valid`` is 0. After a core reset the configuration holds its reset
+values, so software must load the tables again through the matcher link
+before the next frame, and the block waits for the next ``in_sof``. An
+output reset leaves the core running and drops its results until the next
+``out_sof``.
 
 Port budgets
 ------------
@@ -163,41 +220,91 @@ Port budgets
 .. list-table::
    :header-rows: 1
 
-   * - interface
+   * - mode
+     - interface
      - input delay
      - output delay
      - inside the block
-   * - matcher link, ``clk_core``
+   * - ``func``
+     - matcher link, ``clk_core`` 8.417 ns
      - 5.47 ns
      - 5.47 ns
      - 2.95 ns, registered at the pins
-   * - frame writer link, ``clk_out``
+   * - ``func``
+     - frame writer link, ``clk_out`` 10 ns
      - 4.5 ns
      - 4.5 ns
      - 5.5 ns, registered at the pins
-   * - scan, 40 ns tester clock
+   * - ``shift``
+     - every pin, tester clocks of 40 ns
      - 16 ns
      - 16 ns
      - 24 ns
 
 Delays count from the mean clock arrival at the block's port registers, so
 the chip's budget ends at the block's clock pin plus the block's mean
-insertion delay, which the timing views contain.
+insertion delay, which the timing views contain. The port registers lie
+within 66 ps of that mean.
 
 Test
 ----
 
-``scan_mode`` and ``scan_en`` are held at 0 in functional operation. In scan
-shift both are 1, both clocks run at 40 ns from the tester, every clock gate
-is open and the reset synchronizers pass the reset pins through. Eight
-chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
-``clk_core`` and chain 7 on ``clk_out``, so no chain crosses a clock domain.
-The SRAMs are not on the chains and their BIST ports are tied off.
+.. list-table::
+   :header-rows: 1
 
-Configuration
--------------
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+     - resets
+   * - functional
+     - 0
+     - 0
+     - ``clk_core`` 8.417 ns, ``clk_out`` 10 ns
+     - through the reset synchronizers
+   * - scan shift
+     - 1
+     - 1
+     - both 40 ns from the tester
+     - ``scan_mode`` passes each reset pin around its synchronizer, and the tester holds both resets steady while it shifts
+   * - capture
+     - 1
+     - 0
+     - both from the tester
+     - as in shift
 
-Software loads the configuration through the matcher link between frames
-(the interface document gives the map). Every core reset returns the
-configuration to its reset values, so the tables must be loaded again after
-each one.
+The clock gates take ``scan_en`` as their test enable, so every gate is open
+in shift and follows its functional enable in capture. Eight chains run from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 are on ``clk_core`` and chain 7 is on
+``clk_out``, so no chain crosses a clock domain. The base revision's chains
+hold 662, 662, 662, 662, 662, 662, 663 and 58 flops, and the ECO revision's
+662, 660, 661, 662, 662, 662, 663 and 58, since the ECO removes three
+registers. Each ``scan_out`` is the AND of its chain's last flop and
+``scan_mode``, so it is 0 in functional operation.
+
+The SRAMs are not on the chains. Their BIST ports are tied inactive
+(``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs at 0),
+their byte masks ``A_BM`` are tied to all ones, and ``A_DLY`` is tied to 1.
+The chip has no access to them.
+
+Revisions
+---------
+
+The base revision and the ECO revision (edge replication) have the same
+ports, pins, outline, supply pins, clock tree and power grid. They differ
+only in the results of pixels whose window reaches past the image edge, which
+the interface document gives, and in the chain lengths above. The chip can
+take either folder of views without other changes.
+
+Open items
+----------
+
+* The ECO revision is not signed off. Rows H-2 and H-1 leave up to 2,745 and
+  5,305 cycles after their windows complete, against 36 (design review DR-3).
+  No schedule at the frozen ports can meet the bound, as the specification
+  derives. Its power and drop are not measured, because sign-off takes the
+  activity only from a passing workload run.
+* The fast corner's SRAM timing is the kit's -55 C view.
+* The SPEF files are alike at every corner.
+* Sign-off's DRC leaves density to the chip, which must fill the block's area
+  with the rest of the die.
