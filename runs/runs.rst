@@ -189,3 +189,83 @@ router's final count of tracks over capacity.
      - 0
      - 170 cells added
      - eco_edge_replication.rst
+   * - CI from a fresh clone, empty HOME, its own build folder (5 min 02 s)
+     - dbf9631
+     - CI passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rebuild, first whole sign-off, base
+     - d1080d0
+     - SIGNOFF FAIL, electrical (stopped)
+     - +0.909
+     - 0
+     - +0.140 (fast)
+     - 0
+     - not run
+     - 1,598,221
+     - electrical_sram_outputs.rst
+   * - capacitance margin, electrical and slack only
+     - 99ebaca
+     - electrical and slack passed
+     - +1.473
+     - 0
+     - +0.120
+     - 0
+     - not run
+     -
+     - electrical_sram_outputs.rst
+   * - reset check of the final netlist
+     - 6bd708d
+     - RESET STATE FAIL (scan_out)
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_state_final.rst
+   * - scan_out gated with scan_mode, whole sign-off, base
+     - e7adf63
+     - SIGNOFF FAIL, exceptions (stopped)
+     - +1.357 (flow)
+     - 0
+     - +0.140 (flow)
+     - 0
+     - not run
+     -
+     - signoff_closure.rst
+   * - closure whole sign-off, base
+     - 55e4c96
+     - SIGNOFF PASS
+     - +1.481
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 1,593,507
+     - signoff_closure.rst
+   * - closure whole sign-off, ECO revision
+     - 55e4c96
+     - SIGNOFF FAIL, goals row missing; rest open on DR-3
+     - +1.480
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 174 cells added
+     - signoff_closure.rst
+   * - CI from a fresh clone after the scan_out gate, empty HOME, own build folder (4 min 34 s)
+     - d1ff86e
+     - CI passed (the run of 611881e had failed check-floorplan)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
