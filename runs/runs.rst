@@ -269,3 +269,13 @@ router's final count of tracks over capacity.
      -
      -
      -
+   * - release 1.0, fresh clone, make -j2 signoff and both release runs (58 min 44 s)
+     - 9ca3e9b
+     - base SIGNOFF PASS (release); ECO SIGNOFF OPEN, release bars fail on its listed items
+     - +1.481
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 1,593,507
+     - release_1_0.rst

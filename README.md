@@ -13,11 +13,13 @@ at 118.8 MHz for a 1280x800 stereo pair at 45 fps.
 
 ## Targets and results
 
-Figures come from the closure runs of commit 55e4c96: both revisions were
-rebuilt from an empty build folder and each had a whole sign-off
-(`signoff run signoff/dru.toml --record` and `signoff run
-signoff/dru_eco.toml --record`, figures in runs/signoff.csv and
-runs/signoff_closure.rst). The targets report and the bench give the rest.
+Figures come from the release 1.0 run of commit 9ca3e9b (tag `v1.0`): a
+fresh clone with an empty build folder, `make -j2 signoff`, then
+`signoff run signoff/dru.toml --release` and the same for the ECO revision
+(runs/release_1_0.rst). Its sign-off figures and final layouts are equal to
+those of the closure runs of commit 55e4c96 (runs/signoff_closure.rst), and
+the base figures are recorded in runs/signoff.csv. The targets report and
+the bench give the rest.
 
 | target | requirement | base revision | ECO revision |
 |---|---|---|---|
@@ -38,13 +40,17 @@ runs/signoff_closure.rst). The targets report and the bench give the rest.
 
 ## Status
 
-The base revision is signed off: the whole sign-off of `signoff/dru.toml` on
-the rebuild of commit 55e4c96 ended in SIGNOFF PASS (29 checks passed;
-frozen, rebuilt, levels, faults and record not applicable, the figures
-being recorded by that run), with the outline goal of the locked limits.
-The project's own scripts pass on both revisions' final netlists and
+Release 1.0 is commit 9ca3e9b, tagged `v1.0`. In its release run the base
+revision ended in SIGNOFF PASS both in `make signoff` and with `--release`
+(30 checks passed; frozen, rebuilt, levels and faults not applicable),
+with the outline goal of the locked limits. The base revision is signed
+off. The project's own scripts pass on both revisions' final netlists and
 databases: scan shift through all eight chains, the four-state reset check,
-the targets report, and for the ECO the grid comparison with the base.
+the targets report, the hand-off views check, and for the ECO the grid
+comparison with the base. Both revisions' hand-off views (GDS, LEF, netlist,
+Liberty and SPEF at three corners, self-contained SDC of each mode) are
+built by `make views` and `make eco-views`, and doc/integration.rst gives the
+chip what it needs to use them.
 
 The ECO revision (edge replication) is built as a patch in eco/ and a script
 on the routed base database. It is equivalent to the patched RTL and passes
@@ -55,9 +61,10 @@ under 1,276 and 2,798 cycles, and this design measures 2,745 and 5,305
 (specification, section Latency of the last two rows in the ECO revision).
 Six bench runs fail on it on the RTL and on both netlists, and coverage,
 mutants, power and drop need those runs to pass. Each item stands in
-signoff/pending with its figure. The closure run ended in SIGNOFF FAIL only
-because the line-rate goal had no pending row (sign-off takes bench figures
-only from a passing run); the row was added in commit 611881e.
+signoff/pending with its figure. In the release run `make signoff` gave
+SIGNOFF OPEN for the ECO revision (24 checks passed, nothing failing but
+those items), and `--release` SIGNOFF FAIL, whose failing bars are exactly
+those items.
 
 RTL freeze is declared at commit 1c8bbbd. From there on an RTL change needs
 a reason from a report, a review or a failing test.
