@@ -219,6 +219,16 @@ router's final count of tracks over capacity.
      - not run
      -
      - electrical_sram_outputs.rst
+   * - capacitance margin, whole sign-off of base and ECO (stopped after 23 base checks passed)
+     - 99ebaca
+     - stopped: the reset check of the final netlist failed
+     - +1.426 (flow)
+     - 0
+     - +0.140 (flow)
+     - 0
+     - not run
+     -
+     - signoff_closure.rst
    * - reset check of the final netlist
      - 6bd708d
      - RESET STATE FAIL (scan_out)

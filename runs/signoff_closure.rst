@@ -2,11 +2,19 @@ Closure sign-off of both revisions from an empty build folder
 =============================================================
 
 Both revisions were rebuilt from an empty build folder and signed off as a
-whole. Four runs of each were started. The first two ended on a failure of
-their own class and were stopped to save the rest of the run (their records
-are the capacitance repair and the reset check of the final netlist); the
-third failed its exceptions check, and the fourth is the closure run, at
-commit 55e4c96.
+whole. Four runs of each were started, and the first three were stopped
+before DRC and LVS had finished:
+
+* The first base run (commit d1080d0) failed electrical (record: capacitance
+  at the SRAM outputs). The first ECO run, on that base, failed the same
+  check and showed its gate-level runs failing only on latency with 0
+  mismatches.
+* The second runs (commit 99ebaca) passed every check that finished, 23 for
+  the base, but were stopped when the reset check of the final netlist
+  failed and the scan_out gate changed the layout (record: reset check of
+  the final netlist).
+* The third runs (commit e7adf63) failed the exceptions check, below.
+* The fourth runs are the closure runs, at commit 55e4c96.
 
 Third run (commit e7adf63)::
 
