@@ -8,6 +8,11 @@ TOP := dru
 FUNC_SDC := constraints/dru_func.sdc
 SHIFT_SDC := constraints/dru_shift.sdc
 
+# a speed grade's own flow settings, read after flow/settings.tcl; none for the 118.8 MHz revisions
+GRADE_SETTINGS ?=
+export GRADE_SETTINGS
+PICTURE_FILE ?= doc/images/routed.png
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -73,7 +78,7 @@ synth: $(NETLIST)
 # layout stages
 # Each stage script reads its inputs and writes its database in RESULTS_DIR.
 FLOW_STAGES := floorplan scan_swap pdn place cts route timing_eco shift_eco fill final
-FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl flow/abstract.tcl flow/views.tcl flow/handoff_sdc.tcl flow/report_targets.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
+FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl flow/abstract.tcl flow/views.tcl flow/handoff_sdc.tcl flow/report_targets.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg)) $(GRADE_SETTINGS)
 
 define layout
 	mkdir -p $(BUILD)/logs
@@ -180,7 +185,7 @@ gds: $(BUILD)/9_final.gds
 
 # picture of the routed layout, drawn by OpenROAD from the final DEF
 routed-picture: $(BUILD)/9_final.def
-	DESIGN_NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) PICTURE_DEF=$< PICTURE_FILE=doc/images/routed.png \
+	DESIGN_NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) PICTURE_DEF=$< PICTURE_FILE=$(PICTURE_FILE) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(PNR_THREADS) flow/picture.tcl
 
 # the window select registers that the functional ECO changes stay apart through synthesis
@@ -361,6 +366,14 @@ signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 
 signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
+
+# the 60 fps speed grade (158.4 MHz), built and signed off as a revision of its own: make 60fps-final, 60fps-signoff-base
+GRADE_60FPS := BUILD=build/dru_60fps DESIGN_JSON=designs/dru_60fps.json SIGNOFF_CONFIG=signoff/dru_60fps.toml \
+  FUNC_SDC=constraints/dru_60fps_func.sdc SHIFT_SDC=constraints/dru_60fps_shift.sdc GRADE_SETTINGS=flow/grades/dru_60fps.tcl \
+  PICTURE_FILE=doc/images/routed_60fps.png
+
+60fps-%: FORCE
+	$(MAKE) --no-print-directory $* $(GRADE_60FPS)
 
 clean:
 	rm -rf $(BUILD) build/signoff

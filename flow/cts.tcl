@@ -38,6 +38,23 @@ $sram_net setSigType CLOCK
 clock_tree_synthesis -clk_nets [$sram_net getName] -root_buf $cts_root_buffer -buf_list $sram_tree_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
+# register tree delay
+# Where the SRAM read paths need more lead than the early branch gives, a chain at the register tree's root delays
+# every register, and no SRAM, by the same amount.
+set link 0
+foreach cell $register_root_delay {
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] ne "sram_clock_root"} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell $cell -net $port_net -load_pins $loads -location $root_location \
+    -buffer_name register_clock_delay_$link -net_name clk_core_delay_$link
+  [[$block findNet clk_core_delay_$link] setSigType CLOCK]
+  incr link
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $sdc_file

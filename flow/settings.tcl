@@ -100,6 +100,8 @@ set sram_tree_buffers {sg13g2_buf_16}
 set sram_clock_pin A_CLK
 set sram_clock_net clk_core_sram
 set hold_margin 0.1
+# cells in series ahead of the register tree, which add to the SRAM branch's lead
+set register_root_delay {}
 
 # electrical repair
 # sign-off's slow corner takes 1.12 times the nominal wire capacitance that the flow estimates and extracts, so
@@ -118,3 +120,9 @@ set top_routing_layer Metal5
 # fill
 # decap cells break the kit's rule M1.b, so the rows get plain fill cells only
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# speed grade
+# a grade's own settings, read after the shared ones; the 118.8 MHz revisions have none
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
