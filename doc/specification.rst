@@ -291,6 +291,67 @@ through under ``scan_mode``. Full scan uses eight chains, chains 0 to 6 on
 ``clk_core`` and chain 7 on ``clk_out``, so no chain crosses a domain and no
 lockup latch is needed. No chain ends on a synchronizer's first stage.
 
+60 fps speed grade
+~~~~~~~~~~~~~~~~~~
+
+The revision ``dru_60fps`` runs the same RTL with ``clk_core`` at 158.4 MHz
+(6.313 ns), twice the sensors' 79.2 MHz pixel clock at 60 frames a second with
+the same blanking. The uncertainties, ``clk_out``, the output link, the scan
+shift budgets, the outline and the pins are those of the 118.8 MHz grade. The
+matcher link's delays are 65% of the core period (4.104 ns). At the slow
+corner a cycle leaves 6.063 ns after the setup uncertainty, and the 5% late
+and early derates apply to every path that does not share its clock.
+
+The budgets below are for the slow corner. Each names what carries it, and
+the layout is judged against them at placement and at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - budget
+     - carried by
+   * - SRAM read to its capture register
+     - The 512x32 access is 6.38 ns, or 6.70 ns late-derated, and wire and
+       setup add about 0.15 ns, so the read needs 0.8 ns more than a cycle.
+       The 256x64 read (5.15 ns) fits with 0.5 ns to spare.
+     - The SRAM branch's lead over the register tree, at least 1.0 ns at
+       the slow corner as derated (0.95 of the register insertion less 1.05
+       of the SRAM branch's). A delay cell at the register tree's root adds
+       to the lead that the branch gives by itself (0.51 ns least in
+       release 1.0). Capture registers stay in their SRAM's channel.
+   * - register to SRAM address, data and enables
+     - The SRAM's setup is up to 0.97 ns. With a lead of about 1.2 ns and
+       0.4 ns from clock to output, 3.5 ns remain for logic and wire.
+     - Placement, with the address and write registers held in the channel
+       that the SRAM's pins face. At the fast corner the lead is smaller and
+       the registers launch after the SRAM clock, so hold gains from it.
+   * - west input to first register, and ``in_ready``
+     - 6.313 - 4.104 - 0.25 = 1.959 ns from pin to register, with no logic.
+       Release 1.0 used about 1.2 ns of it.
+     - Placement of the input registers and the ``in_ready`` register in the
+       west corridor.
+   * - reset release fan-out
+     - The released core reset reaches about 4,700 registers within a cycle
+       less clock to output and recovery, about 5.4 ns.
+     - The buffer tree of electrical repair at placement.
+   * - refine stage fit compares, cost to denominator and divisor
+     - About 55 endpoints had less slack than the 2.104 ns that the shorter
+       period takes away.
+     - Synthesis at 6.313 ns and repair at placement. A register in the
+       refine stage only if the routed timing shows that no layout closes.
+   * - cost unit sums (``unit_second``, left window registers, tap weights)
+     - 324 endpoints, the worst at +1.643 ns in the release 1.0 sign-off, so
+       about 0.46 ns short by subtraction.
+     - Synthesis at the new period, timing-driven placement and repair. An
+       RTL register in the cost unit (latency 28 to 29 of 36 cycles) only if
+       a report shows a path that no layout closes.
+   * - output FIFO crossing
+     - The Gray pointers are bounded by 6.313 ns, and the spread of their
+       bits must stay under it (0.90 ns worst arrival in release 1.0). FIFO
+       words keep 10 ns.
+     - Placement of the FIFO at the east edge, with no change.
+
 Port budgets
 ------------
 
