@@ -41,17 +41,23 @@ clock_tree_synthesis -clk_nets [$sram_net getName] -root_buf $cts_root_buffer -b
 # register tree delay
 # Where the SRAM read paths need more lead than the early branch gives, a chain at the register tree's root delays
 # every register, and no SRAM, by the same amount.
+set sram_root ""
+foreach iterm [$sram_net getITerms] {
+  if {[$iterm isOutputSignal]} { set sram_root [$iterm getInst] }
+}
 set link 0
 foreach cell $register_root_delay {
   set loads {}
+  set load_iterms {}
   foreach iterm [$port_net getITerms] {
-    if {[[$iterm getInst] getName] ne "sram_clock_root"} {
+    if {[$iterm getInst] ne $sram_root} {
       lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend load_iterms $iterm
     }
   }
   insert_buffer -buffer_cell $cell -net $port_net -load_pins $loads -location $root_location \
     -buffer_name register_clock_delay_$link -net_name clk_core_delay_$link
-  [[$block findNet clk_core_delay_$link] setSigType CLOCK]
+  [[lindex $load_iterms 0] getNet] setSigType CLOCK
   incr link
 }
 
