@@ -357,23 +357,31 @@ targets-report: $(BUILD)/reports/targets.rpt
 FINAL_DEF := $(BUILD)/9_final.def
 FINAL_GDS := $(BUILD)/9_final.gds
 
-# the whole sign-off of both revisions, then the project's own checks of what the command does not measure
-signoff: signoff-base eco-signoff signoff-scripts
+# the whole sign-off of every revision, then the project's own checks of what the command does not measure
+signoff: signoff-base eco-signoff signoff-60fps signoff-scripts
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts
+signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts signoff-scripts-60fps
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
 
 # the 60 fps speed grade (158.4 MHz), built and signed off as a revision of its own: make 60fps-final, 60fps-signoff-base
 GRADE_60FPS := BUILD=build/dru_60fps DESIGN_JSON=designs/dru_60fps.json SIGNOFF_CONFIG=signoff/dru_60fps.toml \
   FUNC_SDC=constraints/dru_60fps_func.sdc SHIFT_SDC=constraints/dru_60fps_shift.sdc GRADE_SETTINGS=flow/grades/dru_60fps.tcl \
-  PICTURE_FILE=doc/images/routed_60fps.png
+  PICTURE_FILE=doc/images/routed_60fps.png CHECKS_DIR=build/dru_60fps/checks
 
 60fps-%: FORCE
 	$(MAKE) --no-print-directory $* $(GRADE_60FPS)
+
+.PHONY: signoff-60fps signoff-scripts-60fps
+
+signoff-60fps: 60fps-signoff-base
+
+# targets report, four-state reset check of the grade's synthesis and final netlists, scan shift of its final netlist
+signoff-scripts-60fps: 60fps-targets-report 60fps-reset-state-synth 60fps-reset-state-final
+	$(MAKE) --no-print-directory scan-shift $(GRADE_60FPS) SCAN_NETLIST=build/dru_60fps/9_final.v
 
 clean:
 	rm -rf $(BUILD) build/signoff
