@@ -45,6 +45,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# module borders kept through synthesis, none by default
+# Each kept module is built in place with the timing of the whole design, and no logic crosses its ports.
+if {[info exists env(SYNTH_KEEP)] && $env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy -in_place {*}$env(SYNTH_KEEP)
+}
+
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 

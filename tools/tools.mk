@@ -5,6 +5,10 @@ PNR_THREADS := 8
 EQUIV_THREADS := 8
 SIM_THREADS := 4
 
+# modules whose borders synthesis keeps, none by default: make synth SYNTH_KEEP=dru_cost
+SYNTH_KEEP ?=
+export SYNTH_KEEP
+
 # synthesis: $(call SYNTH,OUT_DIR) SDC TOP SOURCES..
 SYNTH = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS)
 
@@ -19,4 +23,5 @@ EQUIV = eqcheck --config
 SIM = poppy sim --threads $(SIM_THREADS)
 
 # printed into the content stamps, so that a new tool build reruns its stages
-TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
+# A kept module list is printed too, so that setting it reruns synthesis and the stages after it.
+TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version$(if $(SYNTH_KEEP),; echo 'kept modules: $(SYNTH_KEEP)')
