@@ -289,3 +289,13 @@ router's final count of tracks over capacity.
      - 0
      - 1,593,507
      - release_1_0.rst
+   * - 60 fps synthesis with the cost unit's border kept (SYNTH_KEEP=dru_cost), sign-off RTL check
+     - 07aae58
+     - synthesis and floorplan; RTL check leaves 79 of 16,444 points on random cycles, as the flat netlist does
+     - -0.023 (estimate)
+     -
+     -
+     -
+     -
+     - 1,451,474
+     - equivalence_cost_center.rst
