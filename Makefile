@@ -11,6 +11,9 @@ SHIFT_SDC := constraints/dru_shift.sdc
 # a speed grade's own flow settings, read after flow/settings.tcl; none for the 118.8 MHz revisions
 GRADE_SETTINGS ?=
 export GRADE_SETTINGS
+# the floorplan DEF whose pins a grade keeps
+PIN_REFERENCE ?=
+export PIN_REFERENCE
 PICTURE_FILE ?= doc/images/routed.png
 
 comma := ,
@@ -87,7 +90,7 @@ define layout
 	test -s $@
 endef
 
-$(STAMPS)/floorplan: $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON) tools/tools.mk FORCE
+$(STAMPS)/floorplan: $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON) $(PIN_REFERENCE) tools/tools.mk FORCE
 	$(call stamp)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -370,14 +373,17 @@ signoff-scripts: targets-report reset-state reset-state-final eco-signoff-script
 # the 60 fps speed grade (158.4 MHz), built and signed off as a revision of its own: make 60fps-final, 60fps-signoff-base
 GRADE_60FPS := BUILD=build/dru_60fps DESIGN_JSON=designs/dru_60fps.json SIGNOFF_CONFIG=signoff/dru_60fps.toml \
   FUNC_SDC=constraints/dru_60fps_func.sdc SHIFT_SDC=constraints/dru_60fps_shift.sdc GRADE_SETTINGS=flow/grades/dru_60fps.tcl \
-  PICTURE_FILE=doc/images/routed_60fps.png CHECKS_DIR=build/dru_60fps/checks
+  PICTURE_FILE=doc/images/routed_60fps.png CHECKS_DIR=build/dru_60fps/checks PIN_REFERENCE=$(BUILD)/2_floorplan.def
 
+# the grade keeps the outline and pins of the base revision's floorplan
 60fps-%: FORCE
+	$(MAKE) --no-print-directory $(BUILD)/2_floorplan.odb
 	$(MAKE) --no-print-directory $* $(GRADE_60FPS)
 
 .PHONY: signoff-60fps signoff-scripts-60fps
 
-signoff-60fps: 60fps-signoff-base
+# the grade keeps the base revision's outline and pins, which its sign-off compares with the base's final DEF
+signoff-60fps: $(FINAL_DEF) 60fps-signoff-base
 
 # targets report, four-state reset check of the grade's synthesis and final netlists, scan shift of its final netlist
 signoff-scripts-60fps: 60fps-targets-report 60fps-reset-state-synth 60fps-reset-state-final

@@ -42,6 +42,11 @@ set row_height [expr {double([$site_object getHeight]) / $dbu}]
 set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 
+# a grade that keeps a released outline names its core size
+if {[llength $core_size]} {
+  lassign $core_size core_width core_height
+}
+
 # the margin holds the supply ring, on the site and row grid
 set ring_margin [expr {$ring_offset + 2 * $ring_width + $ring_spacing + $ring_clearance}]
 set core_x0 [snap_up $ring_margin $site_width]
@@ -206,7 +211,25 @@ set out_middle [expr {$right_x + $width(R4) / 2.0}]
 set_io_pin_constraint -pin_names [get_ports {clk_out rst_out_n}] \
   -region bottom:[expr {$out_middle - 60}]-[expr {$out_middle + 60}]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# a grade that keeps a released outline takes every pin from the released floorplan
+if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
+  set stream [open $::env(PIN_REFERENCE)]
+  regexp {\nPINS \d+ ;(.*)\nEND PINS} [read $stream] -> pins_section
+  close $stream
+  set copied 0
+  foreach {- name layer left bottom right top pin_x pin_y} [regexp -all -inline \
+    {\n    - (\S+) \+ NET [^\n]*\n      \+ PORT\n        \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n        \+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
+    $pins_section] {
+    place_pin -pin_name $name -layer $layer -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -pin_size [list [expr {double($right - $left) / $dbu}] [expr {double($top - $bottom) / $dbu}]]
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    error "$copied pins in $::env(PIN_REFERENCE), [llength [$block getBTerms]] ports in the design"
+  }
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 write_db $results_dir/2_floorplan.odb
 write_def $results_dir/2_floorplan.def

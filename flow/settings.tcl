@@ -32,6 +32,7 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # floorplan
 set core_utilization 0.52
 set core_aspect 1.5
+set core_size {}
 set channel_left 80.0
 set channel_winner 80.0
 set channel_right 150.0

@@ -26,6 +26,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are added after the floorplan, and the functional netlist is compared with shift off"
 
+# the outline and pins of the released 118.8 MHz grade, which the chip's floorplan keeps
+[frozen]
+start = "build/dru/9_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 60 fps grade keeps the outline and pins of the released base so that the chip's floorplan does not change; macro placement, grid, placement and clock tree are built again for the 6.313 ns period"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
