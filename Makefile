@@ -323,15 +323,19 @@ VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%_$(corner).lib)) \
   $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%.sdc)
 
-# The constraints are read back with the cells' slow libraries in a timing session without the sign-off installation.
-VIEW_LIBRARIES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# Each mode's constraints are read back at every corner, in a timing session with only that corner's cell and SRAM
+# libraries and without the sign-off installation. The kit has the SRAMs' fast view at -55 C only.
+corner_libraries = --liberty $(1) $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(2).lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(3).lib)
+VIEW_LIBRARIES := $(call corner_libraries,slow,slow_1p08V_125C,slow_1p08V_125C) \
+  $(call corner_libraries,typical,typ_1p20V_25C,typ_1p20V_25C) \
+  $(call corner_libraries,fast,fast_1p32V_m40C,fast_1p32V_m55C)
 
 # files of earlier view names are removed, since the chip takes the whole folder
 $(BUILD)/views.pass: $(VIEW_FILES) tests/check_views.py
 	rm -f $(filter-out $(VIEW_FILES),$(wildcard $(VIEWS)/*))
-	python3 tests/check_views.py $(VIEWS) $(BUILD)/9_final.v --gds $(BUILD)/9_final.gds --figures $(BUILD)/reports \
-	  --liberty $(VIEW_LIBRARIES) --self-test
+	python3 tests/check_views.py $(VIEWS) $(BUILD)/9_final.v --gds $(BUILD)/9_final.gds \
+	  $(foreach mode,$(VIEW_MODES),--constraints $(mode) $(call mode_sdc,$(mode))) $(VIEW_LIBRARIES) --self-test
 	$(call SCAN_CHAINS,trace $(VIEWS)/$(TOP).v) > $(BUILD)/reports/views_chains.txt \
 	  || { cat $(BUILD)/reports/views_chains.txt; exit 1; }
 	tail -2 $(BUILD)/reports/views_chains.txt

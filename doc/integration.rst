@@ -34,7 +34,7 @@ revision (edge replication). The two folders hold the same files.
    * - ``dru_CORNER.spef``
      - parasitics
    * - ``dru_func.sdc``, ``dru_shift.sdc``
-     - the block's constraints of each mode, with the reference pins resolved
+     - the block's constraints of each mode, as plain SDC
 
 CORNER is ``slow`` (1.08 V, 125 C), ``typical`` (1.20 V, 25 C) or ``fast``
 (1.32 V, -40 C). The fast corner's SRAM timing is the kit's -55 C view,
@@ -54,31 +54,39 @@ a trial placement of the base revision's LEF in an empty chip showed.
 
 The block's constraints count the port delays from the register clock pin
 nearest the mean clock arrival, which a helper of the sign-off installation
-finds on the routed database. The hand-off constraints are a copy written on
-the final database with all three corners loaded and the clocks propagated.
-In the copy, each call of the helper is replaced by the options that it
-returned there, ``-clock`` with the clock's name and ``-reference_pin`` with
-the clock pin of one register. The helper is not sourced, and the clocks are
-propagated unless the reader sets ``::clock_tree_built`` to 0.
-The reference pins differ between the revisions and between builds, so the
-constraints must be taken from the same folder as the netlist and the SPEF.
-The copy reads in a plain timing session with only the cells' Liberty files,
-the netlist, the SPEF and itself.
+finds on the routed database. The hand-off constraints are plain SDC, written
+on the final database with all three corners loaded. They hold SDC commands
+with their values only, without Tcl variables, expressions, conditions, list
+expansion or sourced files. Each port delay gives its clock with ``-clock``
+and the clock pin of one register with ``-reference_pin``, and the clocks are
+propagated. The comments of the block's constraints are kept with the
+commands that they explain. Some register names contain ``$`` (for example
+``u_right_buffer.g_assembly[0].value[3]$_DFF_P_/CLK``), and such names stand
+in braces, where Tcl substitutes nothing. The reference pins differ between
+the revisions and between builds, so the constraints must be taken from the
+same folder as the netlist and the SPEF.
 
 ``tests/check_views.py`` checks each folder against the final netlist. Every
 Liberty view, the LEF and every SPEF must carry every port bit with its
 direction, the LEF must have both supply pins on TopMetal1 alone and leave
-TopMetal2 free, and the GDS and netlist must equal the signed-off files. Each
-SDC is read in ``sta`` with the slow cells, the netlist and the slow SPEF.
-The check fails on an error or a warning, a ``source`` line or a clock that
-is not propagated, and the worst setup and hold slack must be within 2 ps of
-the slack that the project constraints give on the final database. The scan
-chains of the netlist are traced as well. Files of earlier view names are
-removed before the check, and any other file in the folder fails it. The
-check's self-test shows that damaged copies fail: a Liberty view without one
-pin, a LEF with ``VDD`` on Metal5, an SDC that still sources the helper, one
-that names a missing reference pin, and a folder with a file of an earlier
-name.
+TopMetal2 free, and the GDS and netlist must equal the signed-off files. Every
+command of an SDC, also inside brackets, must be an SDC command, and a Tcl
+variable, ``{*}`` or ``::clock_tree_built`` fails the check. Each SDC is then
+read in ``sta`` at each corner, in a session with only that corner's cell and
+SRAM libraries, the netlist and the corner's SPEF. A session with the block's
+constraints and all three corners gives the reference. The check fails on an
+error or a warning, on a clock that is not propagated, on a port or endpoint
+that ``check_setup`` finds unconstrained where the block's constraints
+constrain it, and on any endpoint, or the paths from any input or to any
+output, whose worst setup or hold slack differs from the reference by more
+than 2 ps. The scan chains of the netlist are traced as well. Files of
+earlier view names are removed before the check, and any other file in the
+folder fails it. The check's self-test shows that damaged copies fail: a
+Liberty view without one pin, a LEF with ``VDD`` on Metal5, SDC files that
+source the helper, hold the core period in a Tcl variable, propagate the
+clocks under an ``if``, expand the load with ``{*}``, set
+``::clock_tree_built``, lack the output load or name a missing reference
+pin, and a folder with a file of an earlier name.
 
 Exceptions in the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Check the hand-off views of the block against its final netlist and database."""
 import argparse
+import concurrent.futures
 import filecmp
 import hashlib
 import os
@@ -24,19 +25,36 @@ SUPPLIES = {"VDD": "power", "VSS": "ground"}
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 
-# the plain timing session reads back the slow corner
-SESSION_CORNER = "slow"
+# each mode's constraints are read back at every corner, in sessions side by side
 SESSION_SECONDS = 900
+SESSION_WORKERS = 3
 SLACK_TOLERANCE = 0.002
 
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);")
 GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
 ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^;\"]*)\"?\s*;")
-SOURCE_COMMAND = re.compile(r"(^|[;\[{])\s*source\s")
 ARRIVAL_HELPER = re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b")
-REFERENCE_PIN = re.compile(r"-reference_pin\s+\{([^}]*)\}")
+REFERENCE_PIN = re.compile(r"-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]")
 SESSION_PROBLEM = re.compile(r"\b(error|warning)\b|invalid command|unknown|not found", re.I)
+ENDPOINT_ROW = re.compile(r"^(\S+) \(.*\)\s+\S+\s+\S+\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
+PATH_GROUP = re.compile(r"^(\S+) group (\S+)$")
+SETUP_WARNING = re.compile(r"^Warning: There (?:is|are) \d+ (.+?)\.?$")
 
+# the commands of SDC 2.1 that a hand-off copy may hold: constraints, then object queries
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "group_path", "set_clock_gating_check", "set_clock_groups",
+    "set_clock_latency", "set_clock_sense", "set_clock_transition", "set_clock_uncertainty", "set_data_check",
+    "set_disable_timing", "set_false_path", "set_ideal_latency", "set_ideal_network", "set_ideal_transition",
+    "set_input_delay", "set_max_delay", "set_max_time_borrow", "set_min_delay", "set_min_pulse_width",
+    "set_multicycle_path", "set_output_delay", "set_propagated_clock", "set_case_analysis", "set_drive",
+    "set_driving_cell", "set_fanout_load", "set_input_transition", "set_load", "set_logic_dc", "set_logic_one",
+    "set_logic_zero", "set_max_area", "set_max_capacitance", "set_max_fanout", "set_max_transition",
+    "set_min_capacitance", "set_operating_conditions", "set_port_fanout_number", "set_resistance",
+    "set_timing_derate", "set_units", "set_wire_load_min_block_size", "set_wire_load_mode", "set_wire_load_model",
+    "set_wire_load_selection_group",
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "get_cells", "get_clocks",
+    "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports",
+}
 
 def view_files(views, top):
     files = [views / f"{top}.gds", views / f"{top}.lef", views / f"{top}.v"]
@@ -227,96 +245,328 @@ def tcl_word(value):
 
 
 SESSION_CACHE = {}
+BUS_INDEX = re.compile(r"^(\*|\d+(:\d+)?)$")
 
 
-def sdc_session(sdc, netlist, spef, libraries, top):
-    """Problems printed while the constraints are read, and the clocks and slack that follow."""
-    key = (hashlib.sha1(sdc.read_bytes()).hexdigest(), os.path.realpath(netlist), os.path.realpath(spef))
+def tcl_scan(text):
+    """Command names, variable reads and list expansions of a Tcl script, each with its line number."""
+    found = []
+
+    def line(at):
+        return text.count("\n", 0, at) + 1
+
+    def braced(at):
+        depth = 0
+        start = at
+        while at < len(text):
+            if text[at] == "\\":
+                at += 2
+                continue
+            depth += {"{": 1, "}": -1}.get(text[at], 0)
+            at += 1
+            if depth == 0:
+                return at
+        found.append(("parse", line(start), "a brace that is not closed"))
+        return at
+
+    def substitution(at):
+        if text[at] == "[":
+            return script(at + 1, "]") + 1
+        if re.match(r"[\w:{(]", text[at + 1:at + 2]):
+            found.append(("variable", line(at), None))
+        return at + 1
+
+    def word(at, close):
+        start = at
+        if text.startswith("{*}", at) and at + 3 < len(text) and not text[at + 3].isspace():
+            found.append(("expansion", line(at), None))
+            at += 3
+        if text[at] == "{":
+            end = braced(at)
+            return end, text[at + 1:end - 1]
+        literal = True
+        quoted = text[at] == '"'
+        at += quoted
+        while at < len(text):
+            if quoted and text[at] == '"':
+                return at + 1, None
+            if not quoted and (text[at].isspace() or text[at] == ";" or text[at] == close):
+                break
+            if text.startswith("\\\n", at) and not quoted:
+                break
+            if text[at] == "\\":
+                at += 2
+                literal = False
+            elif text[at] in "$[":
+                at = substitution(at)
+                literal = False
+            else:
+                at += 1
+        return at, text[start:at] if literal else None
+
+    def script(at, close):
+        while at < len(text):
+            while at < len(text) and (text[at].isspace() or text[at] == ";"):
+                at += 1
+            if at >= len(text) or text[at] == close:
+                return at
+            if text[at] == "#":
+                while at < len(text) and text[at] != "\n":
+                    at += 2 if text[at] == "\\" else 1
+                continue
+            first = True
+            while True:
+                while at < len(text) and (text[at] in " \t" or text.startswith("\\\n", at)):
+                    at += 2 if text[at] == "\\" else 1
+                if at >= len(text) or text[at] in "\n;" or text[at] == close:
+                    break
+                begin = at
+                at, literal = word(at, close)
+                if first:
+                    found.append(("command", line(begin), literal if literal is not None else text[begin:at]))
+                    first = False
+        if close:
+            found.append(("parse", line(at), f"no closing {close}"))
+        return at
+
+    script(0, None)
+    return found
+
+
+def plain_faults(label, text):
+    """Everything in a hand-off SDC that is not a plain SDC command with values."""
+    faults = []
+    lines = text.splitlines()
+    if not lines or not re.match(r"^# generated by flow/\S+", lines[0]):
+        faults.append(f"{label}: first line does not name the script that generated it")
+    for kind, number, detail in tcl_scan(text):
+        source = lines[number - 1].strip() if number <= len(lines) else ""
+        if kind == "command" and detail not in SDC_COMMANDS and not BUS_INDEX.match(detail):
+            faults.append(f"{label}: line {number}: {detail} is not an SDC command")
+        elif kind == "variable":
+            faults.append(f"{label}: line {number} reads a Tcl variable: {source}")
+        elif kind == "expansion":
+            faults.append(f"{label}: line {number} expands a list with {{*}}: {source}")
+        elif kind == "parse":
+            faults.append(f"{label}: line {number}: {detail}")
+    for number, line in enumerate(lines, 1):
+        if "clock_tree_built" in line:
+            faults.append(f"{label}: line {number} names ::clock_tree_built: {line.strip()}")
+        elif ARRIVAL_HELPER.search(line):
+            faults.append(f"{label}: line {number} names the sign-off helper: {line.strip()}")
+    if not REFERENCE_PIN.search(text):
+        faults.append(f"{label}: no resolved reference pin")
+    return faults
+
+
+# Both kinds of session print the same figures, in sections that begin with '@@': check_setup's lists, then for each
+# corner the worst slack, and the worst slack of every endpoint and of the paths from every input and to every
+# output, for max and min.
+TIMING_FIGURES = """\
+with_output_to_variable setup_check { check_setup -verbose }
+puts "@@ check_setup\\n$setup_check"
+foreach {corner option} {%s} {
+  puts "@@ corner $corner"
+  puts [format "@@ slack setup %%.4f hold %%.4f" [worst_slack -max {*}$option] [worst_slack -min {*}$option]]
+  foreach side {max min} {
+    with_output_to_variable text [list report_checks {*}$option -path_delay $side -format end \\
+      -group_path_count 100000 -endpoint_path_count 1 -digits 4]
+    puts "@@ endpoints $side\\n$text"
+    foreach {direction ports} [list from [all_inputs] to [all_outputs]] {
+      foreach port $ports {
+        with_output_to_variable text [list report_checks {*}$option -path_delay $side -$direction $port \\
+          -format end -digits 4]
+        puts "@@ $direction [get_full_name $port] $side\\n$text"
+      }
+    }
+  }
+}
+puts "@@ end"
+"""
+
+
+def timing_figures(text):
+    """Problems printed outside the figures' sections, and the figures."""
+    figures = {"clocks": {}, "references": set(), "check_setup": {}, "corners": {}, "end": False}
+    problems = []
+    section, corner, key, group, category = None, None, None, None, None
+    for line in text.splitlines():
+        words = line.split()
+        if line.startswith("@@ "):
+            section = words[1]
+            if section == "corner":
+                corner = figures["corners"].setdefault(words[2], {"slack": None, "endpoints": {}, "ports": {}})
+            elif section == "slack":
+                corner["slack"] = (float(words[3]), float(words[5]))
+            elif section == "clock":
+                figures["clocks"][words[2]] = words[3] == "1"
+            elif section == "reference":
+                figures["references"].add(line.split(",", 1)[1])
+            elif section in ("from", "to"):
+                key = (section, words[2], words[3])
+                corner["ports"][key] = None
+                group = None
+            elif section == "endpoints":
+                key = words[2]
+                group = None
+            elif section == "end":
+                figures["end"] = True
+            continue
+        if section == "check_setup":
+            warning = SETUP_WARNING.match(line)
+            if warning:
+                category = re.sub(r"(\w+?)s\b", r"\1", warning.group(1))
+                figures["check_setup"].setdefault(category, set())
+            elif words and category:
+                figures["check_setup"][category].add(words[0])
+            continue
+        if section in ("endpoints", "from", "to"):
+            heading = PATH_GROUP.match(line)
+            row = ENDPOINT_ROW.match(line)
+            if heading:
+                group = f"{heading.group(1)} {heading.group(2)}"
+            elif row and section == "endpoints":
+                corner["endpoints"][(key, group, row.group(1))] = float(row.group(2))
+            elif row:
+                slack = float(row.group(2))
+                corner["ports"][key] = slack if corner["ports"][key] is None else min(slack, corner["ports"][key])
+            elif re.match(r"^(Error|Warning)\b", line):
+                problems.append(line.strip())
+            continue
+        if SESSION_PROBLEM.search(line):
+            problems.append(line.strip())
+    return problems, figures
+
+
+def sdc_session(sdc, netlist, spefs, libraries, top):
+    """Problems printed while the constraints are read and timed, and the figures that follow. With several corners
+    the session stands for the flow's, which chooses the reference pins with every corner loaded."""
+    key = (hashlib.sha1(sdc.read_bytes()).hexdigest(), os.path.realpath(netlist),
+           tuple((corner, os.path.realpath(spef), *libraries[corner]) for corner, spef in spefs.items()))
     if key in SESSION_CACHE:
         return SESSION_CACHE[key]
-    script = "\n".join([
-        *(f"read_liberty {tcl_word(library)}" for library in libraries),
-        f"read_verilog {tcl_word(netlist)}",
-        f"link_design {top}",
-        f"read_spef {tcl_word(spef)}",
+    several = len(spefs) > 1
+    lines = [f"define_corners {' '.join(spefs)}"] if several else []
+    for corner in spefs:
+        option = f"-corner {corner} " if several else ""
+        lines += [f"read_liberty {option}{tcl_word(library)}" for library in libraries[corner]]
+    lines += [f"read_verilog {tcl_word(netlist)}", f"link_design {top}"]
+    for corner, spef in spefs.items():
+        option = f"-corner {corner} " if several else ""
+        lines.append(f"read_spef {option}{tcl_word(spef)}")
+    if several:
+        lines.append("set ::clock_tree_built 1")
+    lines += [
+        'puts "@@ sdc"',
         f"read_sdc {tcl_word(sdc)}",
-        'puts "check_views: read"',
+        'puts "@@ read"',
         "foreach clock [all_clocks] {",
-        '  puts "check_views: clock [get_name $clock] [get_property $clock is_propagated]"',
+        '  puts "@@ clock [get_name $clock] [get_property $clock is_propagated]"',
         "}",
-        'puts "check_views: slack [worst_slack -max] [worst_slack -min]"',
-        "",
-    ])
+    ]
+    if several:
+        lines.append('foreach name [array names ::clock_arrival::chosen] { puts "@@ reference $name" }')
+    corners = " ".join(f"{corner} {{-corner {corner}}}" if several else f"{corner} {{}}" for corner in spefs)
+    lines.append(TIMING_FIGURES % corners)
     with tempfile.TemporaryDirectory() as folder:
-        output, failure = run_sta(script, folder)
-    problems = [failure] if failure else []
-    clocks, slack = {}, None
-    for line in (output or "").splitlines():
-        if line.startswith("check_views: clock "):
-            name, propagated = line.split()[2:4]
-            clocks[name] = propagated == "1"
-        elif line.startswith("check_views: slack "):
-            try:
-                slack = tuple(float(value) for value in line.split()[2:4])
-            except ValueError:
-                problems.append(f"unparsed slack: {line.strip()}")
-        elif SESSION_PROBLEM.search(line):
-            problems.append(line.strip())
-    if output is not None and "check_views: read" not in output:
+        output, failure = run_sta("\n".join(lines), folder)
+    problems, figures = timing_figures(output or "")
+    if failure:
+        problems.insert(0, failure)
+    if output is not None and "@@ read" not in output:
         problems.append("the constraints were not read to the end")
-    SESSION_CACHE[key] = (problems, clocks, slack)
+    elif output is not None and not figures["end"]:
+        problems.append("the session stopped before its figures were complete")
+    SESSION_CACHE[key] = (problems, figures)
     return SESSION_CACHE[key]
 
 
-def reference_figures(path):
-    """Worst setup and hold slack of each corner with the project constraints, as the generator measured them."""
-    figures = {}
-    for line in path.read_text().splitlines():
-        match = re.match(r"^(\w+) setup (\S+) hold (\S+)$", line)
-        if match:
-            figures[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-    return figures
-
-
-def check_constraints(views, top, libraries, figures_dir, log):
+def compare_timing(label, expected, found):
+    """Differences between one corner's figures of the project constraints and those of the copy, and the largest."""
     faults = []
+    largest = 0.0
+    if found["slack"] is None:
+        return [f"{label}: no worst slack"], largest
+    for kind, value, wanted in zip(("setup", "hold"), found["slack"], expected["slack"]):
+        if abs(value - wanted) > SLACK_TOLERANCE:
+            faults.append(f"{label}: worst {kind} slack {value:.4f} ns, the project constraints give {wanted:.4f} ns")
+    for noun, table in (("endpoint", "endpoints"), ("port path", "ports")):
+        wanted, got = expected[table], found[table]
+        missing = [key for key in wanted if wanted[key] is not None and got.get(key) is None]
+        extra = [key for key in got if got[key] is not None and wanted.get(key) is None]
+        differing = []
+        for key in wanted:
+            if wanted[key] is not None and got.get(key) is not None:
+                difference = abs(wanted[key] - got[key])
+                largest = max(largest, difference)
+                if difference > SLACK_TOLERANCE:
+                    differing.append(key)
+        for keys, what in ((missing, "timed by the project constraints only"), (extra, "timed by the copy only"),
+                           (differing, f"more than {SLACK_TOLERANCE * 1000:.0f} ps apart")):
+            if keys:
+                first = keys[0]
+                example = f"{' '.join(str(part) for part in first)}: {wanted.get(first)} against {got.get(first)}"
+                faults.append(f"{label}: {len(keys)} {noun}(s) {what}, such as {example}")
+    return faults, largest
+
+
+def check_constraints(views, top, libraries, constraints, log):
+    faults = []
+    spefs = {corner: views / f"{top}_{corner}.spef" for corner in CORNERS}
+    netlist = views / f"{top}.v"
+    sessions = {}
+    with concurrent.futures.ThreadPoolExecutor(SESSION_WORKERS) as pool:
+        for mode in MODES:
+            path = views / f"{top}_{mode}.sdc"
+            own = plain_faults(path.name, path.read_text())
+            faults += own
+            # a copy that is not plain SDC fails without a timing session
+            if own:
+                continue
+            sessions[(mode, None)] = pool.submit(sdc_session, constraints[mode], netlist, spefs, libraries, top)
+            for corner in CORNERS:
+                sessions[(mode, corner)] = pool.submit(sdc_session, path, netlist, {corner: spefs[corner]},
+                                                       libraries, top)
+        results = {key: future.result() for key, future in sessions.items()}
+
     for mode in MODES:
-        path = views / f"{top}_{mode}.sdc"
-        lines = path.read_text().splitlines()
-        label = path.name
-        if not lines or not re.match(r"^# generated by flow/\S+", lines[0]):
-            faults.append(f"{label}: first line does not name the script that generated it")
-        for number, line in enumerate(lines, 1):
-            code = line.split("#", 1)[0] if line.lstrip().startswith("#") else line
-            if SOURCE_COMMAND.search(code):
-                faults.append(f"{label}: line {number} sources a file: {line.strip()}")
-            if ARRIVAL_HELPER.search(code):
-                faults.append(f"{label}: line {number} calls the sign-off helper: {line.strip()}")
-        references = REFERENCE_PIN.findall("\n".join(lines))
-        if not references:
-            faults.append(f"{label}: no resolved reference pin")
-
-        problems, clocks, slack = sdc_session(path, views / f"{top}.v", views / f"{top}_{SESSION_CORNER}.spef",
-                                              libraries, top)
-        faults += [f"{label}: {problem}" for problem in problems]
-        if not clocks:
-            faults.append(f"{label}: no clock in the timing session")
-        faults += [f"{label}: clock {name} is not propagated" for name, propagated in clocks.items() if not propagated]
-
-        figures_file = figures_dir / f"handoff_sdc_{mode}.txt"
-        if not figures_file.is_file():
-            faults.append(f"{label}: no slack of the project constraints in {figures_file}")
+        if (mode, None) not in results:
             continue
-        expected = reference_figures(figures_file).get(SESSION_CORNER)
-        if expected is None:
-            faults.append(f"{label}: no {SESSION_CORNER} slack in {figures_file}")
-        elif slack is not None:
-            for kind, found, wanted in zip(("setup", "hold"), slack, expected):
-                if abs(found - wanted) > SLACK_TOLERANCE:
-                    faults.append(f"{label}: {kind} slack {found:.4f} ns, the project constraints give {wanted:.4f} ns")
-            log(f"{label:22s} {len(references)} reference pins, {len(clocks)} propagated clocks, "
-                f"{SESSION_CORNER} setup {slack[0]:+.4f} hold {slack[1]:+.4f} ns "
-                f"(project constraints {expected[0]:+.4f} {expected[1]:+.4f})")
+        path = views / f"{top}_{mode}.sdc"
+        problems, project = results[(mode, None)]
+        if project["corners"].keys() != set(CORNERS) or not project["end"]:
+            faults.append(f"{path.name}: the project constraints {constraints[mode]} gave no figures at every corner "
+                          f"({'; '.join(problems[:2])})")
+            continue
+        references = set(REFERENCE_PIN.findall(path.read_text()))
+        if references != project["references"]:
+            faults.append(f"{path.name}: reference pins {sorted(references)}, the project constraints choose "
+                          f"{sorted(project['references'])}")
+        for corner in CORNERS:
+            label = f"{path.name} at {corner}"
+            problems, copy = results[(mode, corner)]
+            faults += [f"{label}: {problem}" for problem in problems]
+            if not copy["clocks"]:
+                faults.append(f"{label}: no clock in the timing session")
+            faults += [f"{label}: clock {name} is not propagated" for name, propagated in copy["clocks"].items()
+                       if not propagated]
+            for category, names in copy["check_setup"].items():
+                new = sorted(names - project["check_setup"].get(category, set()))
+                if new:
+                    faults.append(f"{label}: {len(new)} {category} that the project constraints constrain, "
+                                  f"such as {', '.join(new[:3])}")
+            if corner not in copy["corners"]:
+                faults.append(f"{label}: no figures")
+                continue
+            expected, found = project["corners"][corner], copy["corners"][corner]
+            more, largest = compare_timing(label, expected, found)
+            faults += more
+            if found["slack"] is None:
+                continue
+            paths = sum(value is not None for value in found["ports"].values())
+            log(f"{label:24s} {len(found['endpoints']):5d} endpoints, {paths:3d} port paths, "
+                f"setup {found['slack'][0]:+.4f} hold {found['slack'][1]:+.4f} ns, "
+                f"largest difference from the project constraints {largest * 1000:.1f} ps")
     return faults
 
 
@@ -340,7 +590,7 @@ def check_liberty_reading(views, top):
     return faults
 
 
-def check(views, netlist, top, libraries, figures_dir, final_gds, log=print):
+def check(views, netlist, top, libraries, constraints, final_gds, log=print):
     faults = []
     for path in view_files(views, top):
         if not path.is_file() or path.stat().st_size == 0:
@@ -410,7 +660,7 @@ def check(views, netlist, top, libraries, figures_dir, final_gds, log=print):
         faults += compare(path.name, ports, found)
         log(f"{path.name:22s} {len(found):4d} ports")
 
-    faults += check_constraints(views, top, libraries, figures_dir, log)
+    faults += check_constraints(views, top, libraries, constraints, log)
     return faults
 
 
@@ -469,6 +719,29 @@ def helper_sourced(text):
     return "".join(lines[:1] + ["source /opt/signoff/sdc.tcl\n"] + lines[1:])
 
 
+def period_variable(text):
+    period = re.search(r"-period (\S+)", text).group(1)
+    header, rest = text.split("\n", 1)
+    return f"{header}\nset period {period}\n" + rest.replace(f"-period {period}", "-period $period", 1)
+
+
+def propagation_condition(text):
+    return text.replace("set_propagated_clock [all_clocks]", "if {1} {\n  set_propagated_clock [all_clocks]\n}", 1)
+
+
+def load_expanded(text):
+    return re.sub(r"^set_load ", "set_load {*}", text, count=1, flags=re.M)
+
+
+def tree_flag(text):
+    line = "set_propagated_clock [all_clocks]"
+    return text.replace(line, f"set ::clock_tree_built 1\n{line}", 1)
+
+
+def load_dropped(text):
+    return re.sub(r"^set_load .*\n", "", text, count=1, flags=re.M)
+
+
 def reference_missing(text):
     pin = REFERENCE_PIN.search(text).group(1)
     instance, _, name = pin.rpartition("/")
@@ -482,6 +755,11 @@ def self_test(args):
          lambda text: without_pin(text, "in_left[3]")),
         (f"{top}.lef", "abstract with VDD on Metal5", lambda text: supply_moved(text, "VDD", "Metal5")),
         (f"{top}_func.sdc", "functional constraints that source the sign-off helper", helper_sourced),
+        (f"{top}_func.sdc", "functional constraints with the core period in a Tcl variable", period_variable),
+        (f"{top}_shift.sdc", "shift constraints that propagate the clocks under an if", propagation_condition),
+        (f"{top}_func.sdc", "functional constraints that expand the load with {*}", load_expanded),
+        (f"{top}_shift.sdc", "shift constraints that set ::clock_tree_built", tree_flag),
+        (f"{top}_func.sdc", "functional constraints without the output load", load_dropped),
         (f"{top}_shift.sdc", "shift constraints whose reference pin is missing", reference_missing),
         (f"{top}_slow.lib", "folder with a timing view of an earlier name",
          lambda text: f"library ({top}_slow) {{\n}}\n"),
@@ -490,7 +768,7 @@ def self_test(args):
     for name, title, change in cases:
         with tempfile.TemporaryDirectory() as folder:
             copy = damaged_copy(args.views, folder, name, change)
-            faults = check(copy, args.netlist, top, args.liberty, args.figures, args.gds, log=lambda line: None)
+            faults = check(copy, args.netlist, top, args.liberty, args.constraints, args.gds, log=lambda line: None)
         own = [fault for fault in faults if name in fault]
         for fault in own[:3]:
             print(f"  {fault}")
@@ -507,19 +785,29 @@ def main():
     parser.add_argument("views", type=Path)
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--top", default="dru")
-    parser.add_argument("--figures", type=Path, required=True,
-                        help="folder with the slack that the project constraints give, handoff_sdc_MODE.txt")
-    parser.add_argument("--liberty", nargs="+", required=True, help="the cells' and SRAMs' slow Liberty files")
+    parser.add_argument("--constraints", nargs=2, action="append", required=True, metavar=("MODE", "SDC"),
+                        help="a mode and the project constraints from which its copy was written, once for each mode")
+    parser.add_argument("--liberty", nargs="+", action="append", required=True, metavar=("CORNER", "FILE"),
+                        help="a corner and its cells' and SRAMs' Liberty files, once for each corner")
     parser.add_argument("--gds", type=Path, help="the final GDS, which the GDS view must equal")
     parser.add_argument("--self-test", action="store_true", help="also show that damaged copies of the views fail")
     args = parser.parse_args()
     if not args.netlist.is_file():
         sys.exit(f"check_views: no netlist {args.netlist}")
-    missing = [library for library in args.liberty if not Path(library).is_file()]
-    if missing:
-        sys.exit(f"check_views: no Liberty file {missing[0]}")
+    libraries = {corner: files for corner, *files in args.liberty}
+    for corner in CORNERS:
+        if not libraries.get(corner):
+            sys.exit(f"check_views: no Liberty files of the {corner} corner")
+        missing = [library for library in libraries[corner] if not Path(library).is_file()]
+        if missing:
+            sys.exit(f"check_views: no Liberty file {missing[0]}")
+    args.liberty = libraries
+    args.constraints = {mode: Path(sdc) for mode, sdc in args.constraints}
+    for mode in MODES:
+        if not args.constraints.get(mode, Path()).is_file():
+            sys.exit(f"check_views: no project constraints of the {mode} mode")
 
-    faults = check(args.views, args.netlist, args.top, args.liberty, args.figures, args.gds)
+    faults = check(args.views, args.netlist, args.top, args.liberty, args.constraints, args.gds)
     report(faults, len(netlist_ports(args.netlist, args.top)))
     status = 1 if faults else 0
     if args.self_test and not faults:
