@@ -70,9 +70,13 @@ if {$part in {floorplan final}} {
 }
 
 # one corner in the session
+# The cells are timed with the platform's copies of their libraries, as in the layout sessions and sign-off.
 set corner $part
 define_corners $corner
 foreach library [expr {$corner eq "slow" ? $liberty_files : $fast_liberty_files}] {
+  if {[string match sg13g2_stdcell_* [file tail $library]]} {
+    set library $platform_dir/lib/[file tail $library]
+  }
   read_liberty $library
 }
 read_db $results_dir/9_final.odb
@@ -175,12 +179,15 @@ foreach clock {clk_core clk_out} {
 }
 # clock-domain crossings against their bounds in the functional constraints
 # Each group's worst arrival is its bound less its worst slack; the spread is that of the latest arrival at each
-# endpoint, which for a Gray pointer is the skew between its bits.
-foreach {group from to bound} {
-  write_pointer u_output.write_gray* u_output.u_write_pointer_sync.stage* 8.417
-  read_pointer u_output.read_gray* u_output.u_read_pointer_sync.stage* 8.417
-  fifo_words u_output.storage* * 10.0
-} {
+# endpoint, which for a Gray pointer is the skew between its bits. The constraints bound the pointers by the clk_core
+# period and the FIFO words by the clk_out period, so the bounds are read from the clocks of the SDC in the session.
+set core_period [checked [get_property [get_clocks clk_core] period] "clk_core period"]
+set out_period [checked [get_property [get_clocks clk_out] period] "clk_out period"]
+foreach {group from to bound} [list \
+  write_pointer u_output.write_gray* u_output.u_write_pointer_sync.stage* $core_period \
+  read_pointer u_output.read_gray* u_output.u_read_pointer_sync.stage* $core_period \
+  fifo_words u_output.storage* * $out_period \
+] {
   set from_cells [get_cells $from]
   if {[llength $from_cells] == 0} {
     error "no cells $from for the crossing group $group"

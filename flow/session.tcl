@@ -1,8 +1,19 @@
+# timing libraries
+# The sessions read the platform's copies of the cell libraries, as sign-off does. The kit's own give many input pins
+# a capacitance range, whose top the timer takes on late paths and whose bottom on early ones, which cost up to
+# 0.29 ns of setup slack on a path against sign-off. The SRAMs keep the kit's views.
+proc timing_libraries {files} {
+  global platform_dir
+  lmap file $files {
+    expr {[string match sg13g2_stdcell_* [file tail $file]] ? "$platform_dir/lib/[file tail $file]" : $file}
+  }
+}
+
 proc read_stage {database {tree_built 1}} {
   global liberty_files fast_liberty_files sdc_file rc_script dont_use_cells signal_layers
   define_corners slow fast
-  foreach lib $liberty_files { read_liberty -corner slow $lib }
-  foreach lib $fast_liberty_files { read_liberty -corner fast $lib }
+  foreach lib [timing_libraries $liberty_files] { read_liberty -corner slow $lib }
+  foreach lib [timing_libraries $fast_liberty_files] { read_liberty -corner fast $lib }
   read_db $database
   set ::clock_tree_built $tree_built
   read_sdc $sdc_file
