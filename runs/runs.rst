@@ -299,3 +299,13 @@ router's final count of tracks over capacity.
      -
      - 1,451,474
      - equivalence_cost_center.rst
+   * - plain hand-off SDC, base views read back at three corners, 4 threads (read-back slack)
+     - d7db895
+     - views check passed, self-test 10 of 10
+     - +1.358
+     - 0
+     - +0.132
+     -
+     -
+     -
+     - handoff_sdc_plain.rst
