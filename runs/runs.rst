@@ -309,3 +309,13 @@ router's final count of tracks over capacity.
      -
      -
      - handoff_sdc_plain.rst
+   * - flow sessions on the platform's cell libraries, base rebuilt from the clock tree in build/f3, sign-off timing check
+     - f3c6909
+     - final; sign-off timing passed (--only timing), flow within 2 ps of it
+     - +1.436
+     - 0
+     - +0.130
+     - 0
+     - not run
+     - 1,592,589
+     - flow_timing_agreement.rst
