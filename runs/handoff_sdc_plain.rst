@@ -114,6 +114,7 @@ few picoseconds (2.6 ps on one SRAM read path at the slow corner), which was
 not followed further. A chip timer may treat the reference pin either way.
 
 The eco-views and 60 fps views were not built. The ECO revision uses the same
-rules. The grade's two SDC files were resolved once against the base database,
+rules. A build of the grade at commit 5161912 with four threads stopped in
+global routing, where 34 edges overflowed by one track, before its views. The grade's two SDC files were resolved once against the base database,
 which gave a core period of 6.313 ns and a matcher budget of 4.104 ns as plain
 numbers, but they were not read back or compared.
