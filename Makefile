@@ -281,7 +281,7 @@ mode_sdc = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
 .PHONY: views targets-report
 
 $(STAMPS)/views: $(BUILD)/9_final.odb $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl flow/abstract.tcl flow/handoff_sdc.tcl \
-  flow/settings.tcl FORCE
+  flow/settings.tcl flow/session.tcl $(GRADE_SETTINGS) FORCE
 	$(call stamp)
 
 $(STAMPS)/view-copies: $(BUILD)/9_final.v $(BUILD)/9_final.gds FORCE
@@ -346,7 +346,8 @@ views: $(BUILD)/views.pass
 # targets that sign-off does not measure, from the floorplan and final databases and one session for each corner
 TARGET_PARTS := floorplan final slow fast
 
-$(STAMPS)/targets: $(BUILD)/2_floorplan.odb $(BUILD)/9_final.odb $(FUNC_SDC) flow/report_targets.tcl flow/settings.tcl FORCE
+$(STAMPS)/targets: $(BUILD)/2_floorplan.odb $(BUILD)/9_final.odb $(FUNC_SDC) flow/report_targets.tcl flow/settings.tcl \
+  flow/session.tcl $(GRADE_SETTINGS) FORCE
 	$(call stamp)
 
 $(BUILD)/reports/targets_%.txt: export TARGETS_PART = $*

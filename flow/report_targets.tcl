@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] session.tcl]
 set_thread_count $threads
 file mkdir $reports_dir
 
@@ -70,13 +71,9 @@ if {$part in {floorplan final}} {
 }
 
 # one corner in the session
-# The cells are timed with the platform's copies of their libraries, as in the layout sessions and sign-off.
 set corner $part
 define_corners $corner
 foreach library [expr {$corner eq "slow" ? $liberty_files : $fast_liberty_files}] {
-  if {[string match sg13g2_stdcell_* [file tail $library]]} {
-    set library $platform_dir/lib/[file tail $library]
-  }
   read_liberty $library
 }
 read_db $results_dir/9_final.odb
@@ -84,10 +81,12 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 set spef_file $results_dir/targets_$corner.spef
+restore_cut_resistances
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef_file
-read_spef $spef_file
-file delete $spef_file
+set corner_file [corner_spef $spef_file $corner]
+read_spef $corner_file
+file delete $spef_file $corner_file
 
 set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 if {[llength $srams] != [llength $macro_plan] / 5} {

@@ -1,19 +1,8 @@
-# timing libraries
-# The sessions read the platform's copies of the cell libraries, as sign-off does. The kit's own give many input pins
-# a capacitance range, whose top the timer takes on late paths and whose bottom on early ones, which cost up to
-# 0.29 ns of setup slack on a path against sign-off. The SRAMs keep the kit's views.
-proc timing_libraries {files} {
-  global platform_dir
-  lmap file $files {
-    expr {[string match sg13g2_stdcell_* [file tail $file]] ? "$platform_dir/lib/[file tail $file]" : $file}
-  }
-}
-
 proc read_stage {database {tree_built 1}} {
   global liberty_files fast_liberty_files sdc_file rc_script dont_use_cells signal_layers
   define_corners slow fast
-  foreach lib [timing_libraries $liberty_files] { read_liberty -corner slow $lib }
-  foreach lib [timing_libraries $fast_liberty_files] { read_liberty -corner fast $lib }
+  foreach lib $liberty_files { read_liberty -corner slow $lib }
+  foreach lib $fast_liberty_files { read_liberty -corner fast $lib }
   read_db $database
   set ::clock_tree_built $tree_built
   read_sdc $sdc_file
@@ -22,12 +11,61 @@ proc read_stage {database {tree_built 1}} {
   set_routing_layers -signal $signal_layers
 }
 
-# the timer reads the extracted wires from SPEF
+# extraction
+# The platform's RC script gives vias a tenth of the technology LEF's resistance, which suits only the estimates, so
+# the LEF's cut resistances are set again before extraction. The rules hold one nominal model, and each corner reads
+# the wires with its capacitance scaled (capacitance_scale), as sign-off times its maximum and minimum RC.
+proc restore_cut_resistances {} {
+  global tech_lef
+  set stream [open $tech_lef]
+  set text [read $stream]
+  close $stream
+  set tech [ord::get_db_tech]
+  set restored 0
+  foreach {- name body} [regexp -all -inline {\nLAYER (\S+?)\n(.*?)\nEND \1\n} $text] {
+    if {[regexp {TYPE\s+CUT} $body] && [regexp {\n\s*RESISTANCE ([0-9.]+) ;} $body -> ohms]} {
+      [$tech findLayer $name] setResistance $ohms
+      incr restored
+    }
+  }
+  if {$restored == 0} {
+    error "no cut resistance in $tech_lef"
+  }
+}
+
+# a copy of an extracted SPEF whose capacitance unit carries the corner's scale
+proc corner_spef {spef_file corner} {
+  global capacitance_scale
+  set target [file rootname $spef_file]_$corner.spef
+  set source [open $spef_file]
+  set stream [open $target w]
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT ([0-9.]+) (\S+)} $line -> value unit]} {
+      puts $stream "*C_UNIT [expr {$value * [dict get $capacitance_scale $corner]}] $unit"
+      set scaled 1
+      break
+    }
+    puts $stream $line
+  }
+  fcopy $source $stream
+  close $source
+  close $stream
+  if {!$scaled} {
+    error "no *C_UNIT in $spef_file"
+  }
+  return $target
+}
+
+# the timer reads the extracted wires from SPEF, each corner its own copy
 proc extract_wires {spef_file} {
   global extraction_rules
+  restore_cut_resistances
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $spef_file
-  read_spef $spef_file
+  foreach corner {slow fast} {
+    read_spef -corner $corner [corner_spef $spef_file $corner]
+  }
 }
 
 # clock arrival at a pin, midway between early and late, as the port budgets take it

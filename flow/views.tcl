@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] session.tcl]
 set_thread_count $threads
 
 set corner $::env(VIEW_CORNER)
@@ -13,7 +14,7 @@ switch $corner {
   slow { set corner_libraries $liberty_files }
   fast { set corner_libraries $fast_liberty_files }
   typical {
-    set corner_libraries [list $pdk_lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+    set corner_libraries [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
     foreach master $sram_masters {
       lappend corner_libraries $pdk_lib_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
     }
@@ -40,12 +41,15 @@ foreach line $sdc_lines {
 close $stream
 
 # parasitics
-# The platform's extraction rules hold a single model, so the three corners' SPEF files carry the same wires. The
-# functional session extracts them and the shift session reads its corner's file.
+# The functional session extracts the corner's wires, and the shift session reads its corner's file.
 set spef_file $views_dir/${design}_$corner.spef
 if {$mode eq "func"} {
+  restore_cut_resistances
   extract_parasitics -ext_model_file $extraction_rules
-  write_spef $spef_file
+  set nominal_file $results_dir/view_constraints/${design}_nominal_$corner.spef
+  write_spef $nominal_file
+  file rename -force [corner_spef $nominal_file $corner] $spef_file
+  file delete $nominal_file
 }
 read_spef $spef_file
 
