@@ -110,7 +110,7 @@ eco-grid-selftest: $(BUILD)/9_final.def $(ECO_BUILD)/9_final.def tests/check_gri
 	@echo "eco-grid-selftest: the copy with one strap removed failed"
 
 # The ECO keeps the base floorplan, so the floorplan part of its targets report is the base's.
-$(ECO_STAMPS)/targets: $(ECO_BUILD)/9_final.odb $(FUNC_SDC) flow/report_targets.tcl flow/settings.tcl FORCE
+$(ECO_STAMPS)/targets: $(ECO_BUILD)/9_final.odb $(FUNC_SDC) flow/report_targets.tcl flow/settings.tcl flow/session.tcl FORCE
 	$(call stamp)
 
 $(ECO_BUILD)/reports/targets_floorplan.txt: $(BUILD)/reports/targets_floorplan.txt
