@@ -265,7 +265,8 @@ include tools/checks.mk
 include tools/eco.mk
 
 # continuous integration
-CI_STEPS := bench mutants synth check-selects place check-floorplan early equiv reset-state scan-shift
+CI_STEPS := bench mutants synth check-selects place check-floorplan early equiv reset-state scan-shift \
+  60fps-check-floorplan 60fps-early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
