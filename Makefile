@@ -265,8 +265,7 @@ include tools/checks.mk
 include tools/eco.mk
 
 # continuous integration
-CI_STEPS := bench mutants synth check-selects place check-floorplan early equiv reset-state scan-shift \
-  60fps-check-floorplan 60fps-early
+CI_STEPS := bench mutants synth check-selects place check-floorplan early equiv reset-state scan-shift ci-60fps
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -381,18 +380,22 @@ GRADE_60FPS := BUILD=build/dru_60fps DESIGN_JSON=designs/dru_60fps.json SIGNOFF_
   FUNC_SDC=constraints/dru_60fps_func.sdc SHIFT_SDC=constraints/dru_60fps_shift.sdc GRADE_SETTINGS=flow/grades/dru_60fps.tcl \
   PICTURE_FILE=doc/images/routed_60fps.png CHECKS_DIR=build/dru_60fps/checks PIN_REFERENCE=$(BUILD)/2_floorplan.def
 
-# the grade keeps the outline and pins of the base revision's floorplan
-60fps-%: FORCE
-	$(MAKE) --no-print-directory $(BUILD)/2_floorplan.odb
+# The grade keeps the outline and pins of the base revision's floorplan. Each target is one make of its own on the
+# grade's build folder, so two of them must not run side by side.
+60fps-%: $(BUILD)/2_floorplan.odb FORCE
 	$(MAKE) --no-print-directory $* $(GRADE_60FPS)
 
-.PHONY: signoff-60fps signoff-scripts-60fps
+.PHONY: signoff-60fps signoff-scripts-60fps ci-60fps
+
+ci-60fps: $(BUILD)/2_floorplan.odb
+	$(MAKE) --no-print-directory check-floorplan early $(GRADE_60FPS)
 
 # the grade keeps the base revision's outline and pins, which its sign-off compares with the base's final DEF
 signoff-60fps: $(FINAL_DEF) 60fps-signoff-base
 
 # targets report, four-state reset check of the grade's synthesis and final netlists, scan shift of its final netlist
-signoff-scripts-60fps: 60fps-targets-report 60fps-reset-state-synth 60fps-reset-state-final
+signoff-scripts-60fps: signoff-60fps
+	$(MAKE) --no-print-directory targets-report reset-state-synth reset-state-final $(GRADE_60FPS)
 	$(MAKE) --no-print-directory scan-shift $(GRADE_60FPS) SCAN_NETLIST=build/dru_60fps/9_final.v
 
 clean:
