@@ -366,7 +366,8 @@ FINAL_DEF := $(BUILD)/9_final.def
 FINAL_GDS := $(BUILD)/9_final.gds
 
 # the whole sign-off of every revision, then the project's own checks of what the command does not measure
-signoff: signoff-base eco-signoff signoff-60fps signoff-scripts
+signoff: signoff-base eco-signoff signoff-60fps
+	$(MAKE) --no-print-directory signoff-scripts
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
@@ -394,7 +395,7 @@ ci-60fps: $(BUILD)/2_floorplan.odb
 signoff-60fps: $(FINAL_DEF) 60fps-signoff-base
 
 # targets report, four-state reset check of the grade's synthesis and final netlists, scan shift of its final netlist
-signoff-scripts-60fps: signoff-60fps
+signoff-scripts-60fps: $(BUILD)/2_floorplan.odb
 	$(MAKE) --no-print-directory targets-report reset-state-synth reset-state-final $(GRADE_60FPS)
 	$(MAKE) --no-print-directory scan-shift $(GRADE_60FPS) SCAN_NETLIST=build/dru_60fps/9_final.v
 
