@@ -70,3 +70,32 @@ now carries and the test or run that covers it.
      - serious
      - A core reset returns every configuration register to its stated reset value, and software must reload its own tables.
      - bench run ``reset_core`` (a frame after the reset without a reload and one with a reload)
+
+Release 1.0 was reviewed again for the next speed grade. Its findings apply
+to every revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-12
+     - The hand-off SDCs used Tcl variables, ``if`` and ``{*}``, and set ``::clock_tree_built`` in the reader's session, so a chip's timer that reads them as constraints fails or times without the port delays.
+     - serious
+     - Each mode's hand-off SDC is written with SDC commands and resolved values only, and read back at all three corners.
+     - ``tests/check_views.py`` in ``make views`` for each revision: text check, read-back at each corner with every endpoint and port path compared, and a self-test with a Tcl variable, an ``if``, ``{*}`` and ``::clock_tree_built`` (run record of the plain hand-off SDC)
+   * - DR-13
+     - Sign-off's RTL check leaves 175 compare points of the cost unit on random cycles rather than a proof.
+     - minor
+     - None that the check can use: keeping the cost unit's border through synthesis left the same points undecided, since the check flattens both designs. The project's own equivalence check proves the netlists.
+     - run record of the sign-off RTL check of the cost sums
+   * - DR-14
+     - The flow's timing and sign-off's disagreed by 0.29 ns on ``u_cost.group_cost[29]``, and by up to 0.27 ns the other way once the libraries were aligned, so the layout repaired against timing that was not sign-off's.
+     - serious
+     - Every stage reads the platform's cell libraries, and extraction takes the technology LEF's cut resistances and the corner's capacitance scale, as sign-off does.
+     - run record of the flow's timing against sign-off: endpoint slacks of the flow within +0.018 and -0.111 ns of sign-off's, median -0.009 ns
+

@@ -11,8 +11,10 @@ Views
 
 Each revision is handed to the chip as one folder of views, all made from
 its final database: ``make views`` writes ``build/dru/views`` for the base
-revision, and ``make eco-views`` writes ``build/dru_eco/views`` for the ECO
-revision (edge replication). The two folders hold the same files.
+revision, ``make eco-views`` writes ``build/dru_eco/views`` for the ECO
+revision (edge replication), and ``make 60fps-views`` writes
+``build/dru_60fps/views`` for the 60 fps grade. The three folders hold the
+same files.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +45,11 @@ with only its corner's libraries loaded, because with several corners loaded
 the fast view takes the slow clock-to-output and hides hold misses at the
 top. The views are written from the mode's constraints without
 ``set_driving_cell``, so that the clock port's driver is not counted into
-every arc. The SPEF files come from the platform's single extraction model
-and are alike at every corner. The sign-off command extracts its own minimum
-and maximum parasitics.
+every arc. The SPEF files come from the platform's single, nominal extraction
+model, with the technology LEF's via resistances. The slow file carries the
+model's capacitance times 1.12 and the fast file times 0.88, the same
+scaling that the sign-off command takes for its maximum and minimum RC, and
+the typical file the nominal capacitance.
 
 The LEF's obstruction on TopMetal1 covers the supply pins too. OpenROAD's
 grid generator still places its TopVia2 cuts on them from the TopMetal2
@@ -175,9 +179,9 @@ The supply pins are the block's TopMetal1 stripes of ``VDD`` and ``VSS``.
 The chip feeds them from its TopMetal2 grid with TopVia2 cuts wherever its
 stripes cross them, as a macro grid with ``add_pdn_connect`` does. With every
 pin stripe held at the ideal supply, the block's static drop on the workload
-is 0.059% on ``VDD`` and 0.058% on ``VSS`` (0.70 mV) at 62.7 mW, typical
-corner. The drops of the two levels add, so the chip's grid and bumps may
-take up to 2.94% per rail at the block's pins. The ECO revision's drop was
+is 0.065% on ``VDD`` (0.78 mV) and 0.052% on ``VSS`` (0.63 mV) at
+63.0 mW, typical corner. The drops of the two levels add, so the chip's grid
+and bumps may take up to 2.93% per rail at the block's pins. The ECO revision's drop was
 not measured (see the open items).
 
 Clocks and resets
@@ -189,7 +193,7 @@ through the output FIFO with Gray pointers or through a reset synchronizer,
 so the chip needs no timing exception between them beyond what the views
 section lists. The insertion delays below are from the base revision's
 targets report, midway between early and late arrival. The ECO revision's
-differ by 3 ps at most.
+differ by 3 ps at most, and the 60 fps grade's are in its own section.
 
 .. list-table::
    :header-rows: 1
@@ -198,19 +202,19 @@ differ by 3 ps at most.
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
    * - ``clk_core`` registers (4,635)
-     - 1.436 / 1.516 / 1.569
-     - 0.640 / 0.670 / 0.708
+     - 1.383 / 1.479 / 1.594
+     - 0.613 / 0.655 / 0.726
    * - ``clk_core`` SRAM branch (11 SRAMs)
-     - 0.880 / 0.907 / 1.005
-     - 0.397 / 0.411 / 0.482
+     - 0.930 / 0.944 / 0.986
+     - 0.419 / 0.429 / 0.449
    * - ``clk_out`` registers (58)
-     - 0.496 / 0.501 / 0.504
-     - 0.215 / 0.216 / 0.217
+     - 0.484 / 0.490 / 0.493
+     - 0.205 / 0.211 / 0.213
 
-The SRAM clock pins lead the registers by 0.61 ns (slow) and 0.26 ns (fast)
+The SRAM clock pins lead the registers by 0.54 ns (slow) and 0.23 ns (fast)
 on average, which gives the SRAM read path time. Sign-off's clock arrival
-figure of ``clk_core`` is 1.627, 1.051 and 0.715 ns at the slow, typical and
-fast corners, and its clock skew is 0.136 ns.
+figure of ``clk_core`` is 1.472, 0.951 and 0.653 ns at the slow, typical and
+fast corners, and its clock skew is 0.213 ns.
 
 Each reset may be asserted at any time, and is released inside the block
 through its own synchronizer. A core reset must stay asserted for at least
@@ -252,7 +256,7 @@ Port budgets
 Delays count from the mean clock arrival at the block's port registers, so
 the chip's budget ends at the block's clock pin plus the block's mean
 insertion delay, which the timing views contain. The port registers lie
-within 66 ps of that mean.
+within 100 ps of that mean.
 
 Test
 ----
@@ -304,6 +308,65 @@ only in the results of pixels whose window reaches past the image edge, which
 the interface document gives, and in the chain lengths above. The chip can
 take either folder of views without other changes.
 
+60 fps grade
+------------
+
+The revision ``dru_60fps`` is the same design with ``clk_core`` at
+158.4 MHz (6.313 ns), for a stereo pair at 60 frames a second. Its ports,
+pins, outline, supply pins, scan chains and test settings are those of the
+base revision, and its sign-off compares the ports, pins, pin order and
+outline with the base's final database. Its power grid, macro placement,
+placement and clock tree are its own. Its views are written by
+``make 60fps-views`` into ``build/dru_60fps/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base revision
+     - 60 fps grade
+   * - ``clk_core`` period
+     - 8.417 ns
+     - 6.313 ns
+   * - matcher link, input and output delay
+     - 5.47 ns
+     - 4.104 ns (65% of the period), 1.96 ns left in the block after uncertainty
+   * - ``clk_core`` registers, slow, min / mean / max
+     - 1.383 / 1.479 / 1.594 ns
+     - 2.158 / 2.216 / 2.294 ns
+   * - ``clk_core`` registers, fast, min / mean / max
+     - 0.613 / 0.655 / 0.726 ns
+     - 0.927 / 0.959 / 0.994 ns
+   * - SRAM branch, slow / fast, mean
+     - 0.944 / 0.429 ns
+     - 0.911 / 0.417 ns
+   * - SRAM lead over the registers, slow / fast, mean
+     - 0.54 / 0.23 ns
+     - 1.31 / 0.54 ns
+   * - ``clk_out`` registers, slow / fast, mean
+     - 0.490 / 0.211 ns
+     - 0.531 / 0.224 ns
+   * - power on the workload, typical corner
+     - 63.0 mW
+     - 84.8 mW
+   * - static drop, ``VDD`` / ``VSS``
+     - 0.065% / 0.052%
+     - 0.060% / 0.056%
+   * - latency, output link ready
+     - 28 core cycles
+     - 30 core cycles
+
+A delay cell at the root of the register tree gives the SRAM reads their
+longer lead, since the 512x32 SRAM's read access at the slow corner exceeds
+the period. The register insertion delay is therefore 0.74 ns longer than in
+the base revision at the slow corner. Port delays count from the mean
+register arrival in both, so the chip's budgets to the block's pins do not
+change with it, but a chip that balances its own clock to the block must
+take the grade's insertion delay from the grade's views. The output link and
+``clk_out`` are unchanged. The latency is two core cycles longer because the
+FIFO crossing to the 100 MHz ``clk_out`` takes more of the faster core
+cycles. The functional mode of the test table runs ``clk_core`` at 6.313 ns.
+
 Open items
 ----------
 
@@ -313,6 +376,5 @@ Open items
   derives. Its power and drop are not measured, because sign-off takes the
   activity only from a passing workload run.
 * The fast corner's SRAM timing is the kit's -55 C view.
-* The SPEF files are alike at every corner.
 * Sign-off's DRC leaves density to the chip, which must fill the block's area
   with the rest of the die.

@@ -191,3 +191,36 @@ The clock buffer copy stands in for a clock tree: a flop clocked a few
 buffers later than the flop ahead of it on its chain must still take the old
 value, which a simulator with a delta-cycle race on the kit's flop primitives
 would not.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check passes on the base revision and the 60 fps grade,
+but its notes list mutants that no run of the testbench kills. The
+testbench is held as released, so these stand as known weaknesses of the
+testbench rather than as new tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - class
+     - change
+   * - 8
+     - all
+     - the test enable of the clock gate of ``u_cost``'s tap registers stuck at 1
+   * - 31
+     - all
+     - ``u_cost.unit_second[12]`` inverted in the selection of ``unit_weight``
+   * - 100
+     - control
+     - ``word_end`` stuck at 1 in the update of ``u_winner_buffer.complete_center``
+   * - 108
+     - control
+     - ``u_scheduler.busy`` never reset
+   * - 109
+     - control
+     - ``pixel_take`` inverted in the update of ``u_right_buffer.assembly_memory``
+   * - 112
+     - control
+     - ``!fetch_issue`` inverted in the update of ``u_winner_buffer.fetch_word``

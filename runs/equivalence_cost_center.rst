@@ -126,6 +126,15 @@ The two extra registers are ``u_config.ring_shift[7:6]``, which the flat
 build removes and which stay as drivers of the kept module's port. The 60
 fps grade keeps its flat synthesis.
 
+On the routed netlists the count is higher again. The whole sign-offs of
+the flow of a66e26b (the run of the 1.1 release candidate) left 172 of
+16,444 points of the base, 173 of 16,435 of the ECO revision and 175 of
+16,444 of the 60 fps grade on random cycles, each list led by
+``u_cost.cost_center``, with no difference found. The layout's repair
+resizes and buffers the cost sums, and the prover then meets the same limit
+on the totals as on the base's release netlist. The 79 points above hold for
+the floorplan netlist only.
+
 Not run: layout past the floorplan for the kept netlist, its gate-level
 testbench runs, and any other sign-off check on either netlist. The refine
 point ``u_refine.fit_saturated`` was not looked into.

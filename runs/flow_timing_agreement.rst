@@ -188,13 +188,74 @@ input ``in_disp[5]`` to ``u_input.pin_beat[21]``. At the slow corner the
 flow reads hold 40 ps below sign-off, at an SRAM data input. The router
 reported no violations and the global route no overflow.
 
+Every stage on the platform's libraries
+---------------------------------------
+
+The floorplan, scan, power grid and placement stages and the hand-off views
+then took the same libraries, from the shared settings, so that placement
+and its repairs see what sign-off sees. The base rebuilt so (build/new/dru,
+before the extraction change below) gave +1.088 ns in the flow's final
+report and +0.876 ns in sign-off's timing check, now with the flow 0.21 ns
+optimistic. The worst path, ``u_cost.unit_second[5]`` to
+``u_cost.tap_weight[20]``, was 0.1 ns later in sign-off at its launch clock
+and 0.09 ns later along its data. The clock buffer ``clkbuf_2_1__f_clk_core``
+alone took 0.247 ns in sign-off and 0.173 ns in the flow on the same load.
+
+Two things in the flow's extraction made the difference. The platform's RC
+script sets the via resistances at a tenth of the technology LEF's (2 ohm
+against 20 ohm for Via1 to Via4), which serves the estimates, and the
+database keeps these values into extraction. Sign-off extracts with the
+LEF's cut resistances. Sign-off also times the slow corner with the nominal
+rules' capacitance times 1.12 and the fast corner with 0.88, where the flow
+took the nominal values at both.
+
+The final database of that base was extracted three ways and each SPEF read
+into the flow's slow session. The same session with sign-off's own SPEF is
+the reference. The 933 endpoints with less than 2 ns of slack in the
+reference were compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's extraction
+     - worst slack (ns)
+     - flow less reference, median (ns)
+     - smallest (ns)
+     - largest (ns)
+   * - sign-off's SPEF (reference)
+     - +0.875
+     -
+     -
+     -
+   * - RC script's vias, nominal capacitance (as built)
+     - +1.088
+     - +0.088
+     - -0.033
+     - +0.265
+   * - LEF's vias, nominal capacitance
+     - +1.057
+     - +0.082
+     - -0.007
+     - +0.234
+   * - LEF's vias, capacitance times 1.12
+     - +0.771
+     - -0.009
+     - -0.111
+     - +0.018
+
+Commit a66e26b takes the last: the extraction in every stage, the targets
+report and the views sets the LEF's cut resistances first, and each corner
+reads a copy of the nominal SPEF whose capacitance unit carries its scale
+(1.12 slow, 1.0 typical, 0.88 fast). The flow is then at most 18 ps
+optimistic on these endpoints and up to 111 ps pessimistic. The pessimism is
+kept. It sits on nets with much coupling, where the flow's SPEF carries
+about 5% more capacitance than sign-off's (median over all nets), and a
+margin there costs only repair on paths that already meet the clock. The
+hand-off SPEF views now differ by corner.
+
 What was not run
 ----------------
 
-Only sign-off's timing check ran on the rebuilt base. Its GDS, DRC, LVS and
-the rest of the whole sign-off were not run, nor was the targets report
-through make. The ECO revision, whose script times with the same sessions,
-and the 60 fps grade were not rebuilt. The floorplan, scan, power grid and
-placement stages and the hand-off views still read the kit's cell libraries
-from the shared settings, so placement and its repairs still see the
-capacitance ranges.
+On the scratch builds of this record only sign-off's timing check ran. The
+base, ECO and 60 fps revisions were then rebuilt from the flow of a66e26b and
+signed off whole, as their run records give.

@@ -319,3 +319,53 @@ router's final count of tracks over capacity.
      - not run
      - 1,592,589
      - flow_timing_agreement.rst
+   * - 60 fps grade, first layout, density 0.50
+     - 1646713
+     - global route; one gcell edge beside a Metal5 strap one track over its adjusted capacity, routing not started
+     - +0.203 (global route)
+     - 0
+     - +0.069
+     - 1
+     -
+     -
+     - grade_60fps_closure.rst
+   * - 60 fps grade, density 0.46, core sized from its own synthesis (outline not the released one)
+     - 3b380ea
+     - final; sign-off slack and electrical passed
+     - +0.411
+     - 0
+     - +0.142
+     - 0
+     -
+     -
+     - grade_60fps_closure.rst
+   * - 60 fps grade, base core and pins, density 0.42
+     - 658c1b4
+     - whole sign-off stopped before DRC when the flow changed, every check up to LVS passed
+     - +0.249
+     - 0
+     - +0.099
+     - 0
+     - not run
+     -
+     - grade_60fps_closure.rst
+   * - every stage on the platform's libraries, three extractions compared on the base (build/new)
+     - a66e26b
+     - final; sign-off slack passed; flow within +0.018 and -0.111 ns of sign-off on 933 endpoints
+     - +0.876
+     - 0
+     - +0.120
+     - 0
+     -
+     -
+     - flow_timing_agreement.rst
+   * - 60 fps grade on the flow of a66e26b (build/new)
+     - a66e26b
+     - final; sign-off slack and electrical passed, flow 74 ps under sign-off
+     - +0.086
+     - 0
+     - +0.141
+     - 0
+     -
+     - 1,595,160
+     - grade_60fps_closure.rst
