@@ -57,7 +57,7 @@ stripes of a macro grid with ``add_pdn_connect`` between the two layers, as
 a trial placement of the base revision's LEF in an empty chip showed.
 
 The block's constraints count the port delays from the register clock pin
-nearest the mean clock arrival, which a helper of the sign-off installation
+nearest the mean clock arrival, which a procedure of the sign-off installation
 finds on the routed database. The hand-off constraints are plain SDC, written
 on the final database with all three corners loaded. They hold SDC commands
 with their values only, without Tcl variables, expressions, conditions, list
@@ -87,7 +87,7 @@ than 2 ps. The scan chains of the netlist are traced as well. Files of
 earlier view names are removed before the check, and any other file in the
 folder fails it. The check's self-test shows that damaged copies fail: a
 Liberty view without one pin, a LEF with ``VDD`` on Metal5, SDC files that
-source the helper, hold the core period in a Tcl variable, propagate the
+source that procedure, hold the core period in a Tcl variable, propagate the
 clocks under an ``if``, expand the load with ``{*}``, set
 ``::clock_tree_built``, lack the output load or name a missing reference
 pin, and a folder with a file of an earlier name.

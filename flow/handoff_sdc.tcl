@@ -26,7 +26,7 @@ read_sdc $mode_sdc
 # plain copy
 # The project constraints run a second time in a safe interpreter in which every SDC command only records its words.
 # Variables, expressions and conditions are thus resolved by Tcl itself, and the copy holds only the commands that
-# this session ran, with their values. The sign-off helper's calls are answered by this session.
+# this session ran, with their values. The sign-off procedure's calls are answered by this session.
 set sdc_commands {
   create_clock create_generated_clock set_clock_groups set_clock_latency set_clock_transition set_clock_uncertainty
   set_propagated_clock set_case_analysis set_disable_timing set_driving_cell set_drive set_input_transition set_load
@@ -100,7 +100,7 @@ $resolver eval {
   }
 }
 
-# Commands are written in paragraphs with their comments. A paragraph that runs no SDC command, such as the helper's
+# Commands are written in paragraphs with their comments. A paragraph that runs no SDC command, such as the procedure's
 # source line or the settings of variables, is left out, and so is every comment on the flow's ::clock_tree_built.
 set stream [open $mode_sdc]
 set lines [split [read -nonewline $stream] \n]

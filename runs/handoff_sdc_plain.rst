@@ -2,9 +2,9 @@ Plain hand-off SDC, read back at three corners
 ==============================================
 
 The hand-off SDC of each mode was a text copy of the project constraints in
-which each call of the sign-off helper was replaced by the options it had
+which each call of the sign-off procedure was replaced by the options it had
 returned. The copy therefore kept the Tcl of the project constraints: the
-variables that hold the port lists and the helper's options, ``{*}``, and the
+variables that hold the port lists and the procedure's options, ``{*}``, and the
 two ``if`` blocks on ``::clock_tree_built``, whose default the copy changed to
 1 in the reader's session. A chip's timer reads an SDC as constraints and not
 as a program, so such a file cannot be handed off. The check read the copy at
@@ -19,11 +19,11 @@ An excerpt of the release's ``dru_func.sdc``::
 
 The view script now runs the project constraints a second time, in a safe
 Tcl interpreter in which every SDC command and object query only records its
-words, and the helper's calls are answered by the session with all three
+words, and the procedure's calls are answered by the session with all three
 corners loaded. Tcl thus resolves the variables, expressions and conditions,
 and the copy holds only the SDC commands that ran, with their values. The
 comments stay with the commands that they explain, and paragraphs that run no
-SDC command (the helper's ``source`` line, the settings of variables) are
+SDC command (the procedure's ``source`` line, the settings of variables) are
 left out. The same excerpt now reads::
 
     set_propagated_clock [all_clocks]

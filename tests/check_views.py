@@ -33,7 +33,7 @@ SLACK_TOLERANCE = 0.002
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);")
 GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
 ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^;\"]*)\"?\s*;")
-ARRIVAL_HELPER = re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b")
+ARRIVAL_PROCEDURE = re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b")
 REFERENCE_PIN = re.compile(r"-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]")
 SESSION_PROBLEM = re.compile(r"\b(error|warning)\b|invalid command|unknown|not found", re.I)
 ENDPOINT_ROW = re.compile(r"^(\S+) \(.*\)\s+\S+\s+\S+\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
@@ -352,8 +352,8 @@ def plain_faults(label, text):
     for number, line in enumerate(lines, 1):
         if "clock_tree_built" in line:
             faults.append(f"{label}: line {number} names ::clock_tree_built: {line.strip()}")
-        elif ARRIVAL_HELPER.search(line):
-            faults.append(f"{label}: line {number} names the sign-off helper: {line.strip()}")
+        elif ARRIVAL_PROCEDURE.search(line):
+            faults.append(f"{label}: line {number} names the sign-off procedure: {line.strip()}")
     if not REFERENCE_PIN.search(text):
         faults.append(f"{label}: no resolved reference pin")
     return faults
@@ -714,7 +714,7 @@ def supply_moved(text, supply, layer):
     return "".join(lines)
 
 
-def helper_sourced(text):
+def procedure_sourced(text):
     lines = text.splitlines(keepends=True)
     return "".join(lines[:1] + ["source /opt/signoff/sdc.tcl\n"] + lines[1:])
 
@@ -754,7 +754,7 @@ def self_test(args):
         (f"{top}_func_slow.lib", "slow functional Liberty view without in_left[3]",
          lambda text: without_pin(text, "in_left[3]")),
         (f"{top}.lef", "abstract with VDD on Metal5", lambda text: supply_moved(text, "VDD", "Metal5")),
-        (f"{top}_func.sdc", "functional constraints that source the sign-off helper", helper_sourced),
+        (f"{top}_func.sdc", "functional constraints that source the sign-off procedure", procedure_sourced),
         (f"{top}_func.sdc", "functional constraints with the core period in a Tcl variable", period_variable),
         (f"{top}_shift.sdc", "shift constraints that propagate the clocks under an if", propagation_condition),
         (f"{top}_func.sdc", "functional constraints that expand the load with {*}", load_expanded),
