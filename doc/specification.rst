@@ -302,6 +302,11 @@ matcher link's delays are 65% of the core period (4.104 ns). At the slow
 corner a cycle leaves 6.063 ns after the setup uncertainty, and the 5% late
 and early derates apply to every path that does not share its clock.
 
+The pipeline is unchanged, so the core side of the latency stays at the
+base's cycles. The FIFO crossing to the 100 MHz ``clk_out`` takes more of the
+faster core cycles, and the latency measured with the output link ready is
+30 core cycles, against 28 in the base revision and the bound of 36.
+
 The budgets below are for the slow corner. Each names what carries it, and
 the layout is judged against them at placement and at global route.
 
