@@ -369,3 +369,43 @@ router's final count of tracks over capacity.
      -
      - 1,595,160
      - grade_60fps_closure.rst
+   * - whole sign-off of the three revisions on the flow of a66e26b, make -j3 signoff with --record
+     - 7793be3
+     - base SIGNOFF PASS (29 checks), 60 fps SIGNOFF PASS (30 checks); ECO SIGNOFF FAIL on frozen, its list of removed cells being stale
+     - +0.876 / +0.086
+     - 0
+     - +0.120 / +0.141
+     - 0
+     - 0
+     - 1,597,533 / 1,595,160
+     - grade_60fps_closure.rst
+   * - ECO revision again, with its list of removed cells regenerated, --record
+     - 0166ffe
+     - SIGNOFF OPEN (23 checks passed), open only on its listed items; 173 cells added, 0 moved, 71 removed
+     - +0.875
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 173 cells added
+     - release_1_1.rst
+   * - CI from a fresh clone, empty HOME, own build folder (6 min 13 s)
+     - 1950d16
+     - CI passed, 11 steps, the 60 fps grade's floorplan and early checks among them
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 1.1, fresh clone, make -j3 signoff and the three release runs (72 min)
+     - 1950d16
+     - base and 60 fps SIGNOFF PASS (release); ECO SIGNOFF OPEN, release bars fail on its listed items
+     - +0.876 / +0.086
+     - 0
+     - +0.120 / +0.141
+     - 0
+     - 0
+     - 1,597,533 / 1,595,160
+     - release_1_1.rst

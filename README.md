@@ -18,9 +18,11 @@ at 118.8 MHz for a 1280x800 stereo pair at 45 fps.
 Release 1.1 adds the 60 fps speed grade, `dru_60fps`, with `clk_core` at
 158.4 MHz (6.313 ns) in the same outline and pins. Its layout is drawn at
 the top of this page ([doc/images/routed_60fps.png](doc/images/routed_60fps.png)).
-The figures below come from the whole sign-off runs of the flow of commit
-a66e26b (`make -j3 signoff`, then the ECO revision again once its list of
-removed cells followed the rebuilt base), and are recorded in
+The figures below come from the release 1.1 run of commit 1950d16 (tag
+`v1.1`): a fresh clone with an empty build folder, `make -j3 signoff`, then
+`signoff run signoff/NAME.toml --release` for each revision (run record
+Release 1.1 run). Its layouts and sign-off figures are equal to those of the
+whole sign-off runs of the flow of a66e26b, which are recorded in
 runs/signoff.csv. The targets report and the bench give the rest.
 
 | target | requirement | base revision | ECO revision | 60 fps grade |
@@ -44,10 +46,12 @@ runs/signoff.csv. The targets report and the bench give the rest.
 
 ## Status
 
-The base revision and the 60 fps grade are signed off: each ended in
-SIGNOFF PASS in the whole sign-off (30 checks passed for the grade, 29 for
-the base). The ECO revision ended in SIGNOFF OPEN, open on its listed items
-only. Release 1.0 is commit 9ca3e9b, tagged `v1.0`. The project's own scripts pass on all three final netlists and
+Release 1.1 is commit 1950d16, tagged `v1.1`. In its release run the base
+revision and the 60 fps grade ended in SIGNOFF PASS both in `make signoff`
+and with `--release` (30 and 31 checks passed), and are signed off. The ECO
+revision ended in SIGNOFF OPEN in `make signoff` (24 checks passed), and its
+`--release` run failed on exactly its listed items. Release 1.0 is commit
+9ca3e9b, tagged `v1.0`. The project's own scripts pass on all three final netlists and
 databases: scan shift through all eight chains, the four-state reset check,
 the targets report, the hand-off views check, and for the ECO the grid
 comparison with the base.
