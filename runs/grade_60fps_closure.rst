@@ -117,6 +117,14 @@ under sign-off, as the record of the flow's timing against sign-off
 explains. A whole sign-off of the layout of 658c1b4 passed every check up to
 LVS and was stopped before DRC when the flow changed.
 
+The layout of a66e26b passed the whole sign-off in ``make -j3 signoff``
+(SIGNOFF PASS, 30 checks, figures recorded) and again in the release 1.1 run
+from a fresh clone, with ``--release`` (31 checks, the record check among
+them). The targets report of that layout gives the SRAM lead as 1.305 ns
+(mean) and 1.243 ns (least) at the slow corner and 0.541 ns at the fast
+one, register insertion delays of 2.216 and 0.959 ns (mean), and the Gray
+pointers' worst arrival as 0.848 ns against their bound of 6.313 ns.
+
 What was not run
 ----------------
 
