@@ -71,8 +71,8 @@ now carries and the test or run that covers it.
      - A core reset returns every configuration register to its stated reset value, and software must reload its own tables.
      - bench run ``reset_core`` (a frame after the reset without a reload and one with a reload)
 
-Release 1.0 was reviewed again for the next speed grade. Its findings apply
-to every revision.
+Three further findings concern release 1.0, found while the next speed grade
+was planned. They apply to every revision.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,8 @@ region stayed one track over its adjusted capacity::
         bbox = (568.8000, 345.6000) - (576.0000, 352.8000) on Layer -
 
 The edge lies at a Metal5 strap (x = 568.4 um), where the vertical capacity
-is lower. The placer's routability mode left the placement unchanged, so the
+is lower. The placer's routability mode left the placement's worst slack and the
+congested edge, with the same nets, unchanged, so the
 cells were spread instead. At a density of 0.46 the block routed, but its
 core had been sized from the grade's larger netlist (die 2,077.44 um wide,
 2,913,360 um2) and the pin placer had ordered the pins differently. The core
