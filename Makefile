@@ -264,6 +264,9 @@ include tools/checks.mk
 # functional ECO
 include tools/eco.mk
 
+# metal-only ECO
+include tools/metal_eco.mk
+
 # continuous integration
 CI_STEPS := bench mutants synth check-selects place check-floorplan early equiv reset-state scan-shift ci-60fps
 
