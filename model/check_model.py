@@ -153,6 +153,39 @@ expected = m.run(stimulus)
 check("output reset keeps the whole frame then cuts", [isinstance(r, m.Cut) for r in expected].index(True), pixels)
 check("records after an output reset", len(expected), 2 * pixels + 1)
 
+# invalid code
+left, right, disp, valid = flat_frame()
+valid[2, 12] = 0
+frame = frame_beats(left, right, disp, valid)
+invalid = 2 * 16 + 12
+coded = m.Config()
+coded.write(0x34, 0xFF)
+fields = m.refine(left, right, disp, valid, coded, "metal_eco")
+check("invalid code on an invalid pixel", (int(fields["result_disp"][2, 12]), int(fields["result_cost"][2, 12])), (0, 255))
+check("invalid code leaves a valid pixel", (int(fields["result_disp"][2, 9]), int(fields["result_cost"][2, 9])), (80, 0))
+check("invalid code ignored by the base revision",
+      (int(m.refine(left, right, disp, valid, coded, "base")["result_disp"][2, 12]), int(fields["valid"][2, 12])), (80, 0))
+coded.write(0x34, 0xFE)
+check("invalid code takes bit 0 only", coded.invalid_code, 0)
+
+stimulus = ([config_beat(0x34, 1)] + frame[:40] + [config_beat(0x34, 0)] + frame[40:]
+            + [config_beat(0x34, 0)] + frame + [config_beat(0x34, 1)] + frame)
+results = m.run(stimulus, "metal_eco")
+check("invalid code applied after reset", (results[invalid].disp, results[invalid].cost), (0, 255))
+check("invalid code write inside a frame dropped", (results[pixels - 1].disp, results[pixels - 1].cost), (0, 255))
+check("invalid code cleared between frames", (results[pixels + invalid].disp, results[pixels + invalid].cost), (80, 0))
+check("invalid code set between frames", results[2 * pixels + invalid].cost, 255)
+plain = [beat for beat in stimulus if not beat.config]
+check("released revisions ignore 0x34", m.run(stimulus, "base"), m.run(plain, "base"))
+check("code off gives the base results", m.run(plain, "metal_eco"), m.run(plain, "base"))
+
+stimulus = [config_beat(0x34, 1)] + frame[:40] + [m.OutputReset()] + frame[40:] + frame
+results = [r for r in m.run(stimulus, "metal_eco") if isinstance(r, m.Result)]
+check("invalid code kept by an output reset", results[pixels + invalid].cost, 255)
+stimulus = [config_beat(0x34, 1)] + frame[:40] + [m.CoreReset()] + frame
+results = [r for r in m.run(stimulus, "metal_eco") if isinstance(r, m.Result)]
+check("invalid code cleared by a core reset", (results[0].cost, results[-pixels + invalid].cost), (255, 0))
+
 # case file words
 beat = m.Beat(left=0x12, right=0x34, disp=0x56, disp_valid=1, sof=1, eol=0, eof=1, config=0)
 check("stimulus word", f"{m.encode_stimulus(beat):08x}", "05d63412")

@@ -5,7 +5,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-REVISIONS = ("base", "eco")
+REVISIONS = ("base", "eco", "metal_eco")
 RADIUS = 2
 WINDOW_WIDTH = 2 * RADIUS + 1
 WINDOW_ROWS = 5
@@ -157,6 +157,7 @@ class Config:
         self.truncation = 60
         self.threshold = 255
         self.fit_mode = 0
+        self.invalid_code = 0
 
     def copy(self):
         other = Config.__new__(Config)
@@ -166,6 +167,7 @@ class Config:
         other.truncation = self.truncation
         other.threshold = self.threshold
         other.fit_mode = self.fit_mode
+        other.invalid_code = self.invalid_code
         return other
 
     def write(self, address, data):
@@ -183,6 +185,8 @@ class Config:
             self.threshold = data
         elif address == 0x33:
             self.fit_mode = data & 1
+        elif address == 0x34:
+            self.invalid_code = data & 1
 
 
 # window taps
@@ -303,11 +307,19 @@ def refine(left, right, disp, disp_valid, config, revision):
     winner = (costs[0] <= costs[-1]) & (costs[0] <= costs[1])
     valid = (disp_valid == 1) & inside & winner & (ncost <= config.threshold)
 
+    # invalid code, metal_eco revision only
+    result_disp = out_disp
+    result_cost = ncost
+    if revision == "metal_eco" and config.invalid_code:
+        result_disp = np.where(valid, out_disp, 0)
+        result_cost = np.where(valid, ncost, 255)
+
     return {
         "cost_minus": costs[-1], "cost_center": costs[0], "cost_plus": costs[1],
         "weight_sum": weight_sum, "ncost": ncost, "offset": offset,
         "correction": correction, "out_disp": out_disp, "inside": inside,
         "winner": winner, "valid": valid.astype(np.int64),
+        "result_disp": result_disp, "result_cost": result_cost,
     }
 
 
@@ -356,8 +368,8 @@ class Frame:
             records.append(Result(
                 sof=int(position == 0), eol=int(x == width - 1),
                 eof=int(y == height - 1 and x == width - 1),
-                valid=int(fields["valid"][y, x]), cost=int(fields["ncost"][y, x]),
-                disp=int(fields["out_disp"][y, x])))
+                valid=int(fields["valid"][y, x]), cost=int(fields["result_cost"][y, x]),
+                disp=int(fields["result_disp"][y, x])))
         return records
 
     def complete_prefix(self):

@@ -386,6 +386,126 @@ def lines():
     return records
 
 
+# invalid code runs, metal_eco revision
+
+CODE_ADDRESS = 0x34
+
+
+def code_frame(rng, width, height):
+    """A textured frame in which most pixels outside the border rows leave valid."""
+    def field(y, x):
+        return 6 + 1.5 * np.sin(x / 20.0 + y / 2.5)
+    left, right, disp, disp_valid = stereo(rng, width, height, field, noise=1.5, errors=0.08, invalid=0.1)
+    far = rng.random((height, width)) < 0.1
+    disp = np.where(far, rng.integers(0, 40, (height, width)), disp)
+    return frame_beats(left, right, disp, disp_valid)
+
+
+def invalid_code():
+    rng = np.random.default_rng(1101)
+    width, height = 40, 8
+    records = load(make_config(weight=decaying_weights(4.0), correction=gain_correction(1.2),
+                               ring_shift=[0, 0, 1, 1], truncation=48, threshold=24, fit_mode=0))
+
+    # on, with writes inside the frame that would clear it
+    records.append(write(CODE_ADDRESS, 1))
+    beats = code_frame(rng, width, height)
+    inside = [write(CODE_ADDRESS, 0), write(CODE_ADDRESS, 0xFE, eof=1), write(CODE_ADDRESS, 0, sof=1, eol=1)]
+    records += beats[:50] + inside[:1] + beats[50:170] + inside[1:] + beats[170:]
+
+    # still on in the next frame without a write
+    records += code_frame(rng, width, height)
+
+    # off by bit 0 alone, and a write inside the frame that would set it
+    records += [write(CODE_ADDRESS, 0xFE), write(0x32, 20)]
+    beats = code_frame(rng, width, height)
+    records += beats[:3 * width + 7] + [write(CODE_ADDRESS, 1, right=0xFF, disp_valid=1)] + beats[3 * width + 7:]
+
+    # the neighbors of 0x34 and a fit mode of 1 leave it off
+    records += [write(0x33, 0x01), write(0x35, 0x01), write(0x3F, 0xFF), write(0x74, 0x01)]
+    records += code_frame(rng, width, height)
+
+    # on with other bits set, the tables changed around it
+    records += [write(0x33, 0), write(CODE_ADDRESS, 0x81), write(0x31, 30), write(0x32, 9)]
+    records += [write(i, 15 - i // 3) for i in range(0, 32, 2)]
+    records += code_frame(rng, width, height)
+
+    # written twice, the last write holds
+    records += [write(CODE_ADDRESS, 1), write(CODE_ADDRESS, 0)]
+    records += code_frame(rng, width, height)
+    records += [write(CODE_ADDRESS, 0), write(CODE_ADDRESS, 1)]
+
+    # uniform noise with any winner, mostly invalid
+    left = rng.integers(0, 256, (height, width))
+    right = rng.integers(0, 256, (height, width))
+    disp = rng.integers(0, 128, (height, width))
+    records += frame_beats(left, right, disp, (rng.random((height, width)) < 0.9).astype(np.int64))
+    return records
+
+
+def invalid_code_reset():
+    rng = np.random.default_rng(1102)
+    width, height = 32, 8
+    custom = make_config(weight=decaying_weights(5.0), ring_shift=[0, 0, 1, 2], truncation=40, threshold=12)
+
+    # a write in the first cycle after a core reset in mid-frame
+    records = load(custom) + [write(CODE_ADDRESS, 1)]
+    records += code_frame(rng, width, height)[:4 * width + 9]
+    records.append(m.CoreReset())
+    records.append(write(CODE_ADDRESS, 1))
+    records += code_frame(rng, width, height)
+
+    # a write in the first cycle after an output reset that follows in_eof
+    records.append(m.OutputReset())
+    records.append(write(CODE_ADDRESS, 0))
+    records += code_frame(rng, width, height)
+
+    # a pixel in the first cycle after an output reset in mid-frame, then a frame without a write
+    records.append(write(CODE_ADDRESS, 1))
+    beats = code_frame(rng, width, height)
+    records += beats[:3 * width + 20] + [m.OutputReset()] + beats[3 * width + 20:]
+    records += code_frame(rng, width, height)
+
+    # a pixel in the first cycle after a core reset that follows in_eof
+    records.append(m.CoreReset())
+    records += code_frame(rng, width, height)
+    return records
+
+
+def invalid_code_flush():
+    rng = np.random.default_rng(1103)
+    width, height = 24, 6
+    records = load(make_config(weight=decaying_weights(5.0), correction=gain_correction(1.1),
+                               ring_shift=[0, 0, 1, 1], truncation=45, threshold=16, fit_mode=1))
+
+    # 0 to 1, then 1 to 0, each written right after in_eof
+    records += code_frame(rng, width, height)
+    records.append(write(CODE_ADDRESS, 1))
+    records += code_frame(rng, width, height)
+    records.append(write(CODE_ADDRESS, 0))
+    records += code_frame(rng, width, height)
+
+    # core reset in mid-frame with the code on, then a frame without a write
+    records.append(write(CODE_ADDRESS, 1))
+    records += code_frame(rng, width, height)[:3 * width + 5]
+    records.append(m.CoreReset())
+    records += code_frame(rng, width, height)
+
+    # output reset in mid-frame with the code on, then a frame without a write
+    records += [write(CODE_ADDRESS, 1)] + load(make_config(truncation=45, threshold=16))
+    beats = code_frame(rng, width, height)
+    records += beats[:3 * width + 11] + [m.OutputReset()] + beats[3 * width + 11:]
+    records += code_frame(rng, width, height)
+    return records
+
+
+CODE_RUNS = {
+    "invalid_code": invalid_code,
+    "invalid_code_reset": invalid_code_reset,
+    "invalid_code_flush": invalid_code_flush,
+}
+
+
 RUNS = {
     "workload": workload,
     "random": random_run,
@@ -424,11 +544,23 @@ def statistics(name, records, expected, trace):
     return line + "  " + " ".join(f"{key} {value}" for key, value in counts.items())
 
 
+def released_unchanged(revision):
+    """The released runs, which never set the invalid code, must give the base results."""
+    for name, build in RUNS.items():
+        records = build()
+        if m.run(records, revision) != m.run(records, "base"):
+            raise SystemExit(f"run {name} differs from the base revision under {revision}")
+
+
 def generate(folder, revision, show, expect_only=False):
     folder.mkdir(parents=True, exist_ok=True)
     header = HEADER if revision == "base" else HEADER.replace("gen_cases.py", f"gen_cases.py --revision {revision}")
+    runs = RUNS
+    if revision == "metal_eco":
+        released_unchanged(revision)
+        runs = CODE_RUNS
     written = []
-    for name, build in RUNS.items():
+    for name, build in runs.items():
         records = build()
         trace = []
         expected = m.run(records, revision, trace)
@@ -449,11 +581,15 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare with the committed cases")
     parser.add_argument("--revision", choices=m.REVISIONS, default="base")
-    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--out", type=Path, help="case folder, by default tests/cases with the revision's own folder below it")
     parser.add_argument("--expect-only", action="store_true",
                         help="write only the expected results, for a revision that reads the base stimulus")
     parser.add_argument("--stats", action="store_true", help="print the size and coverage of each run")
     args = parser.parse_args()
+    if args.out is None:
+        args.out = CASES if args.revision == "base" else CASES / args.revision
+    if args.revision == "eco":
+        args.expect_only = True
 
     if not args.check:
         generate(args.out, args.revision, args.stats, args.expect_only)
