@@ -207,7 +207,13 @@ inside a frame, and every pixel of a frame, including the rows refined after
      - ``fit_mode``, 0 parabola, 1 equiangular line
      - [0]
      - 0
-   * - 0x34 to 0x7F
+   * - 0x34
+     - ``invalid_code``, 1 gives invalid results a fixed code (``dru_metal_eco``
+       revision only)
+     - [0]
+     - 0
+   * - 0x34 to 0x7F in the base and ECO revisions, 0x35 to 0x7F in
+       ``dru_metal_eco``
      - none, the write has no effect
      -
      -
@@ -287,6 +293,14 @@ Valid bit
 
 ``out_disp`` and ``out_cost`` are computed by the rules above for every
 pixel, whether or not it is valid, and are checked for every pixel.
+
+The ``dru_metal_eco`` revision refines as the base revision does. While its
+``invalid_code`` register is 1, a result with ``out_disp_valid`` = 0 carries
+``out_disp`` = 0 and ``out_cost`` = 255 in place of the computed values, and a
+result with ``out_disp_valid`` = 1 is unchanged. While the register is 0,
+every output is the base revision's. The register follows the
+configuration rules above, so the rows refined after ``in_eof`` also use the
+value in force at their frame's ``in_sof``.
 
 Resets
 ------

@@ -256,6 +256,44 @@ and H-1 as soon as the frame's last row arrives, or a latency bound counted
 from the frame's last pixel for these two rows), which the requirements do
 not allow for the ECO.
 
+Invalid result code in the metal-only ECO revision
+--------------------------------------------------
+
+The revision ``dru_metal_eco`` is the base revision with one more
+configuration register, ``invalid_code`` at address 0x34. While it is 1,
+every result whose valid bit is 0 leaves with ``out_disp`` = 0 and
+``out_cost`` = 255. Valid results are unchanged, and while the register is 0
+every output is the base revision's. The revision is made as a metal-only ECO
+on the routed base layout by rewiring spare cells. Its logic is therefore the
+least that the function needs, and no existing register is renamed, removed
+or re-encoded.
+
+``invalid_code`` is held in ``dru_config`` beside the other scalar registers
+and is cleared by the core reset. ``dru_refine`` applies it on the D side of
+the result word register, where the valid bit is formed. With
+``m = invalid_code & !valid`` the cost field is loaded with ``ncost | {8{m}}``
+and the disparity field with ``disp & ~{11{m}}``. The valid bit and the
+``sof``, ``eol`` and ``eof`` bits pass unchanged. The code is applied in the
+core domain ahead of the output FIFO, so the setting never crosses clocks,
+and an output reset leaves it as it is.
+
+The register is written through the configuration path of the base revision,
+which holds a beat that arrives after ``in_eof`` until the count of pixels in
+flight is zero. That count reaches zero at the core edge of the frame's last
+FIFO write. The held beat is decoded in the following cycle and its write is
+registered once more. ``invalid_code`` thus changes two core edges after the
+last FIFO write and three edges after the last result word was loaded. Rows
+H-2 and H-1, which are refined after ``in_eof``, therefore leave with the
+value in force at their frame's ``in_sof``. Neither a mask on the read side
+of the FIFO nor a code cleared by the output reset is used, because the first
+would act on results still waiting in the FIFO and the second would change
+the code inside a frame.
+
+A synthesis of the patched RTL implements the mask in 23 cells: 8 OR gates
+on the cost, 11 gates on the disparity, the mask gate with its inverter, and
+two buffers for its 19 loads. The register takes one flip-flop and 4 cells of
+address decode and hold. The ECO builds the same function from spare cells.
+
 Clocks, resets and modes
 ------------------------
 
