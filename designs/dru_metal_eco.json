@@ -1,0 +1,57 @@
+{
+  "top": "dru",
+  "files": [
+    "build/dru_metal_eco/rtl/dru_pkg.sv",
+    "build/dru_metal_eco/rtl/dru_sram_512x32.sv",
+    "build/dru_metal_eco/rtl/dru_sram_256x64.sv",
+    "build/dru_metal_eco/rtl/dru_clock_gate.sv",
+    "build/dru_metal_eco/rtl/dru_sync.sv",
+    "build/dru_metal_eco/rtl/dru_reset_sync.sv",
+    "build/dru_metal_eco/rtl/dru_input.sv",
+    "build/dru_metal_eco/rtl/dru_config.sv",
+    "build/dru_metal_eco/rtl/dru_left_buffer.sv",
+    "build/dru_metal_eco/rtl/dru_winner_buffer.sv",
+    "build/dru_metal_eco/rtl/dru_right_buffer.sv",
+    "build/dru_metal_eco/rtl/dru_window_select.sv",
+    "build/dru_metal_eco/rtl/dru_scheduler.sv",
+    "build/dru_metal_eco/rtl/dru_cost.sv",
+    "build/dru_metal_eco/rtl/dru_refine.sv",
+    "build/dru_metal_eco/rtl/dru_output.sv",
+    "build/dru_metal_eco/rtl/dru.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.417, "target_ns": 8.417},
+    {"port": "clk_out", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_out_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "dru_tb",
+    "files": ["build/dru_metal_eco/tb/dru_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases", "tests/cases/metal_eco"],
+    "plusargs": [
+      "+test=workload +revision=metal_eco",
+      "+test=random +revision=metal_eco",
+      "+test=config +revision=metal_eco",
+      "+test=edges +revision=metal_eco",
+      "+test=fits +revision=metal_eco",
+      "+test=reset_core +revision=metal_eco",
+      "+test=reset_out +revision=metal_eco",
+      "+test=lines +revision=metal_eco",
+      "+test=invalid_code +revision=metal_eco",
+      "+test=invalid_code_reset +revision=metal_eco",
+      "+test=invalid_code_flush +revision=metal_eco"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dru_model.py",
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/dru_func.sdc"]},
+  "goal": {"figure": "bench_line_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
