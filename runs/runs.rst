@@ -409,3 +409,13 @@ router's final count of tracks over capacity.
      - 0
      - 1,597,533 / 1,595,160
      - release_1_1.rst
+   * - metal-only ECO RTL patch (invalid_code at 0x34), synthesis of the patched copy (build/rtlB)
+     - 033bb21
+     - synthesis, with the eight released testbench runs passing on the patched copy and 28 cells (one register) for the new function
+     - +0.008 (estimate)
+     -
+     -
+     -
+     -
+     - 1,447,420
+     - invalid_code_rtl.rst
