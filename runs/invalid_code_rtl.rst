@@ -136,14 +136,23 @@ from ``u_cost.cost_center[7]`` to ``u_refine.remainder_first[9]`` in the
 normalized cost division, which the patch does not touch, and no path to the
 result word is among the reported worst paths.
 
+Revision testbench
+------------------
+
+The revision's own testbench (commit 6013f10, ``+revision=metal_eco``) was
+run afterwards on the patched copy that ``make metal-eco-rtl`` lays out with
+both patches. All eleven runs pass. Its three runs of the code (code on,
+0 to 1 and 1 to 0 across a flush, core and output resets in mid-frame)
+compare 2,240, 743 and 971 results with no mismatch, and the same three runs
+fail on the base RTL with 1,094, 273 and 360 errors. The flush run writes
+1 to 0x34 directly after the ``in_eof`` of its first frame and 0 directly
+after that of its second. Its pass on the patched RTL shows the rows refined
+after each ``in_eof`` leaving with the old value in both directions, and on
+the base RTL it first fails at row 0 of the second frame.
+
 Not checked
 -----------
 
 The equivalence check, the gate-level simulation and any layout of the
 revision were not run, and the metal-only ECO itself is not part of this
-record. The released testbench does not exercise the code at 1. A scratch
-copy of the testbench, which only accepted the revision's three case files
-(code switched on, 0 to 1 and 1 to 0 across a flush, core and output resets
-in mid-frame), passed all three on the patched RTL and failed them on the
-base RTL (1,094, 289 and 360 errors). That copy is not part of
-the project, and the revision's own testbench runs replace it.
+record.
