@@ -114,6 +114,42 @@ worst latency of row H-2, of row H-1 and of the other rows as
 ``FIGURE latency_row_h2_cycles``, ``latency_row_h1_cycles`` and
 ``latency_other_rows_cycles`` (2,745, 5,305 and 28 cycles).
 
+Metal-only ECO revision
+-----------------------
+
+The revision ``dru_metal_eco`` adds the ``invalid_code`` register at 0x34.
+Under ``+revision=metal_eco`` the released runs read the base case files,
+since none of them sets the code, and every result must equal the base
+revision's. Three more runs read their stimulus and expected results from
+``tests/cases/metal_eco/`` (``python3 tests/gen_cases.py --revision
+metal_eco``), and the testbench refuses them under any other revision. The
+generator also stops if a released run gives other results under the
+``metal_eco`` model than under the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - checks
+   * - ``invalid_code``
+     - seven frames of 40 by 8 pixels: the code set, kept without a write, cleared by bit 0 alone, set with other bits; writes of 0x34 inside frames, some with ``in_sof``, ``in_eol`` or ``in_eof`` set; writes of 0x33, 0x35, 0x3F and 0x74 with bit 0 set; random input gaps and output backpressure
+     - every result, code on and off
+   * - ``invalid_code_reset``
+     - the code written in the first cycle after a core reset in mid-frame and after an output reset that follows ``in_eof``; a pixel in the first cycle after an output reset in mid-frame and after a core reset that follows ``in_eof``
+     - every result, the code cleared by a core reset and kept by an output reset, latency after the last reset
+   * - ``invalid_code_flush``
+     - frames of 24 by 6 pixels: the code changed from 0 to 1 and from 1 to 0 right after ``in_eof``, a core reset and an output reset in mid-frame with the code on, each followed by a frame without a write; ``out_ready`` high one output cycle in four
+     - every result, rows H-2 and H-1 with their frame's value (DR-19)
+
+The slow output of ``invalid_code_flush`` keeps the output FIFO full when a
+frame's last pixel is written, so the frame's last results are still waiting
+when the held write of 0x34 changes the register two core edges later. The
+ports do not show when a held write is applied, so the run cannot confirm
+this by itself. A copy of the patched RTL with the mask moved to the read
+side of the FIFO fails it on the last 12 results of each of its four frames
+that end before a write.
+
 Scan and reset checks
 ---------------------
 

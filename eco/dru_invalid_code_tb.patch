@@ -1,53 +1,32 @@
 --- a/tb/dru_tb.sv
 +++ b/tb/dru_tb.sv
-@@ -21,6 +21,9 @@
+@@ -21,6 +21,8 @@
    localparam int READY_HELD = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_RANDOM_UNTIL_RESET = 2;
 +  localparam int READY_SLOW = 3;
 +  localparam int SLOW_PERIOD = 4;
-+  localparam logic [6:0] CODE_ADDRESS = 7'h34;
  
    // design ports
    logic        clk_core = 1'b0;
-@@ -89,6 +92,9 @@
+@@ -89,6 +91,8 @@
    bit          check_line_rate = 1'b0;
    bit          print_figures = 1'b0;
    bit          edge_replication = 1'b0;
 +  bit          invalid_code = 1'b0;
 +  bit          code_run = 1'b0;
-+  bit          flush_run = 1'b0;
    int          core_period_ps = 8417;
  
    // case files
-@@ -174,6 +180,13 @@
-   int          latency_last_max = 0;
-   int          latency_inner_max = 0;
- 
-+  // invalid code writes between frames
-+  int          code_writes = 0;
-+  int          code_overlaps = 0;
-+  int          code_frame = -1;
-+  bit          code_overlap_seen = 1'b0;
+@@ -122,6 +126,7 @@
+   int unsigned ready_state = 1;
+   int          ready_mode = 0;
+   int          ready_hold = 0;
 +  int          slow_phase = 0;
-+
-   function automatic int unsigned next_random(inout int unsigned state);
-     state = state ^ (state << 13);
-     state = state ^ (state >> 17);
-@@ -213,6 +226,12 @@
-       if (lines_measured == 0)
-         note_failure("no line was measured");
-     end
-+    if (completed && code_run) begin
-+      $display("BENCH %0d of %0d writes of 0x34 after a frame were applied while results of that frame were still to leave",
-+               code_overlaps, code_writes);
-+      if (flush_run && (code_writes == 0 || code_overlaps < code_writes))
-+        note_failure("a write of 0x34 after in_eof was applied once the frame before had left, so the flush was not tested");
-+    end
-     if (completed && print_figures) begin
-       $display("FIGURE latency_cycles %0d", latency_max);
-       if (edge_replication) begin
-@@ -262,6 +281,20 @@
+ 
+   // failures
+   int          failures = 0;
+@@ -262,6 +267,19 @@
          check_line_rate = 1'b1;
        end
        "edges", "fits", "lines": ;
@@ -62,13 +41,12 @@
 +      end
 +      "invalid_code_flush": begin
 +        code_run = 1'b1;
-+        flush_run = 1'b1;
 +        backpressure = READY_SLOW;
 +      end
        default: note_failure($sformatf("unknown run '%s'", test_name));
      endcase
      if ($value$plusargs("gaps=%d", value))
-@@ -271,10 +304,14 @@
+@@ -271,10 +289,14 @@
      if ($value$plusargs("revision=%s", revision)) begin
        if (revision == "eco")
          edge_replication = 1'b1;
@@ -84,7 +62,7 @@
      if (input_gaps || backpressure == READY_RANDOM) begin
        check_line_rate = 1'b0;
        print_figures = 1'b0;
-@@ -305,6 +342,10 @@
+@@ -305,6 +327,10 @@
  
      stim_name = {"tests/cases/", test_name, ".stim.hex"};
      expect_name = {"tests/cases/", test_name, ".expect.hex"};
@@ -95,7 +73,7 @@
      if (!file_exists(stim_name)) begin
        note_failure($sformatf("cannot read %s", stim_name));
        return;
-@@ -403,6 +444,8 @@
+@@ -403,6 +429,8 @@
        $display("BENCH random output backpressure, latency not measured");
      if (backpressure == READY_RANDOM_UNTIL_RESET)
        $display("BENCH random output backpressure until the last reset, latency measured on the frames after it");
@@ -104,30 +82,7 @@
    endtask
  
    // clocks
-@@ -471,6 +514,11 @@
- 
-     beats_accepted++;
-     last_progress_cycle = core_cycle;
-+    if (word[27] && word[22:16] == CODE_ADDRESS && !input_open && input_frame >= 0) begin
-+      code_writes++;
-+      code_frame = input_frame;
-+      code_overlap_seen = 1'b0;
-+    end
-     if (word[27])
-       return;
- 
-@@ -776,6 +824,10 @@
-       else
-         failures++;
-     end
-+    if (expect_frame == code_frame && !code_overlap_seen) begin
-+      code_overlap_seen = 1'b1;
-+      code_overlaps++;
-+    end
-     check_window(expect_frame, expect_row, expect_column, result_edge);
-   endfunction
- 
-@@ -825,6 +877,9 @@
+@@ -825,6 +853,9 @@
      int unsigned draw;
      if (ready_low) begin
        out_ready = 1'b0;

@@ -176,8 +176,8 @@ check("invalid code write inside a frame dropped", (results[pixels - 1].disp, re
 check("invalid code cleared between frames", (results[pixels + invalid].disp, results[pixels + invalid].cost), (80, 0))
 check("invalid code set between frames", results[2 * pixels + invalid].cost, 255)
 plain = [beat for beat in stimulus if not beat.config]
-check("released revisions ignore 0x34", m.run(stimulus, "base"), m.run(plain, "base"))
-check("code off gives the base results", m.run(plain, "metal_eco"), m.run(plain, "base"))
+check("released revisions ignore 0x34", m.run(stimulus, "base") == m.run(plain, "base"), True)
+check("code off gives the base results", m.run(plain, "metal_eco") == m.run(plain, "base"), True)
 
 stimulus = [config_beat(0x34, 1)] + frame[:40] + [m.OutputReset()] + frame[40:] + frame
 results = [r for r in m.run(stimulus, "metal_eco") if isinstance(r, m.Result)]
