@@ -27,8 +27,8 @@ Runs
      - configuration beats between frames, right after ``in_eof``, during the bottom-row flush and inside a frame
      - every result (DR-5)
    * - ``edges``
-     - pixels with ``x <= d - 5``, the last columns with ``d`` = 0 and 1, ``d`` = 0 and 127, the first and last rows
-     - every result, latency at the line ends (DR-2, DR-4)
+     - pixels with ``x <= d - 5``, the last columns with ``d`` = 0 and 1, ``d`` = 0 and 127, the first and last rows, then 16-pixel lines whose last pixel follows a 12-cycle input gap, with winners at the line end that reach back into the first right word
+     - every result, latency at the line ends (DR-2, DR-4), the right bypass while a line ends and the next one starts
    * - ``fits``
      - flat windows, cost ties against both neighbors, a zero weight sum, both fit modes
      - every result (DR-1)
@@ -231,10 +231,16 @@ would not.
 Surviving mutants
 -----------------
 
-Sign-off's mutant check passes on the base revision and the 60 fps grade,
-but its notes list mutants that no run of the testbench kills. The
-testbench is held as released, so these stand as known weaknesses of the
-testbench rather than as new tests.
+The base revision and the 60 fps grade share the RTL and the testbench, and
+sign-off's mutant check draws the same mutants for both. Six of them
+survived the released runs. The last frame of ``edges`` now kills mutant
+109. The other five change no port for any stimulus that the interface
+document allows, for the reasons below, and stay in the check's notes.
+Sign-off's proof, which pairs registers and then checks a single step, cannot
+show this, because each rests on an invariant that spans several cycles. The
+check passes with 28 of 30 mutants caught over all modules and 17 of 20 in
+control logic. Mutant 8 is set aside under the check's scan rule instead
+when its analysis finishes in time, and all modules then count 29 of 30.
 
 .. list-table::
    :header-rows: 1
@@ -242,21 +248,92 @@ testbench rather than as new tests.
    * - mutant
      - class
      - change
+     - killed by
    * - 8
      - all
      - the test enable of the clock gate of ``u_cost``'s tap registers stuck at 1
+     - none
    * - 31
      - all
      - ``u_cost.unit_second[12]`` inverted in the selection of ``unit_weight``
+     - none
    * - 100
      - control
      - ``word_end`` stuck at 1 in the update of ``u_winner_buffer.complete_center``
+     - none
    * - 108
      - control
      - ``u_scheduler.busy`` never reset
+     - none
    * - 109
      - control
      - ``pixel_take`` inverted in the update of ``u_right_buffer.assembly_memory``
+     - ``edges``, column 13 of rows 0 to 4 of its last frame
    * - 112
      - control
      - ``!fetch_issue`` inverted in the update of ``u_winner_buffer.fetch_word``
+     - none
+
+Mutant 109 loads the memory number of the right word under assembly only in
+cycles without a pixel, and keeps the old number through pixels that arrive
+on consecutive cycles. When such a run crosses the end of line y, the partial
+first word of line y + 1 stands under the number of line y. A window whose
+bottom row is line y and whose right taps lie in that line's first word then
+takes the partial word from the bypass in place of its own. In the last
+frame of ``edges`` each line's last pixel follows a 12-cycle input gap, in
+which the center row catches up, and the last pixel and the next line's
+first two pixels are then accepted on consecutive cycles. The window of
+column 13, whose winner of 8 to 10 places its right taps within the first
+nine columns, is captured while the number is wrong. The second right word
+of each line is about 180 levels above the first, so the cost of that pixel
+changes.
+
+Mutant 8 opens the gate of the tap registers in every cycle. Only the group
+sums read these registers, and the group registers load when ``tap_valid``
+is 1, one edge after the tap gate's enable was 1. At that edge the tap
+registers hold what they took under an open gate in both designs, and the
+extra loads are never read. In shift (``scan_en`` at 1) the released gate is
+open as well, and in capture it follows its enable as in functional
+operation. The RTL has no scan chains (``scan_out`` is 0), so no mode shows
+the mutant at a port.
+
+Mutant 31 adds the center tap, which the last tap unit takes in both halves,
+in the second half instead of the first. The window registers hold through
+both halves and the configuration holds through the frame, so the product is
+the same in either half. Neither half can overflow: a first-half cost is at
+most 13 x 15 x 255 = 49,725 against the 17 bits of ``first_cost``, and a
+first-half weight at most 195 against 9 bits. ``cost_minus``,
+``cost_center``, ``cost_plus`` and ``weight_sum`` are therefore the same for
+every pixel.
+
+Mutant 100 lets ``complete_center`` follow the stream's left memory in every
+cycle instead of holding that of the completed winner word. The register is
+read only while the word waits for its write, and in the first cycle of the
+wait both designs hold the same value. A write waits longer only when the
+center row has not yet fetched the winner word that the new word replaces.
+The beat credit (``CREDIT_START`` = 5) keeps the pixels accepted from row 2
+on at most five ahead of the pixels launched, both counted in raster order,
+and a winner word holds four pixels. When the last pixel of word k of line
+c + 2 is accepted, row c has launched at least the last pixel of word k - 2.
+That launch makes word k - 1 the current word, and word k is fetched one word
+ahead in the next cycle or two, before the write of the new word is first
+checked. The first word of line c + 3 is covered in the same way by the
+prefetch of the first word of line c + 1. The write therefore never waits.
+
+Mutant 108 leaves ``busy`` without its reset, so a reset no longer clears it
+at once. ``busy`` loads ``launch`` at every edge, and ``launch`` is 0 while
+the core is in reset because ``candidate_valid`` is held at 0. In functional
+operation the reset synchronizer keeps the core in reset for two edges after
+``rst_core_n`` rises, so ``busy`` is 0 when the reset ends. In capture,
+``scan_mode`` passes ``rst_core_n`` straight through, and a pulse between two
+edges can leave ``busy`` at 1 for one cycle after the reset. That cycle only
+issues a read B into ``word_b``, which every launched pixel reads again
+before its window loads, holds ``stage1`` at its reset value, which
+``candidate`` would have given it anyway, and blocks a write slot while no
+right word can be waiting. No port changes.
+
+Mutant 112 inverts ``fetch_issue`` in a term that is gated by
+``!fetch_next_row`` on the launch of a row's last pixel. That pixel's winner
+lies in the row's last word, whose fetch sets ``fetch_next_row``, and only
+``activate`` or that launch clears it. ``fetch_next_row`` is therefore 1
+whenever the term is evaluated, and the term is 0 in both designs.

@@ -262,6 +262,24 @@ def edges():
     disp[:, -1] = 0
     disp[:, -2] = 1
     records += frame_beats(left, right, disp, disp_valid)
+
+    # last pixel of each line after an input gap
+    # The gap lets the center row catch up, so the last pixel and the next line's first pixels arrive back to back
+    # while the windows at the line end, whose winners reach back into the first word, still read the newest
+    # line through the bypass. The second word differs from the first, so a window given the wrong word changes
+    # its cost.
+    width, height = 16, 8
+    left = 40 + rng.integers(-6, 7, (height, width))
+    right = 40 + rng.integers(-6, 7, (height, width))
+    right[:, 8:] = 220 + rng.integers(-6, 7, (height, 8))
+    disp = rng.integers(0, 4, (height, width))
+    x = np.arange(width)
+    for y in range(height):
+        disp[y, width - 6:] = x[width - 6:] - 3 - (y + np.arange(6)) % 3
+    for beat in frame_beats(left, right, disp, np.ones((height, width), dtype=np.int64)):
+        if beat.eol:
+            records.append(m.Idle(12))
+        records.append(beat)
     return records
 
 
