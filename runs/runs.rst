@@ -419,3 +419,13 @@ router's final count of tracks over capacity.
      -
      - 1,447,420
      - invalid_code_rtl.rst
+   * - testbench mutant check after the line-end frame of the edges run, base and 60 fps grade
+     - 3045b8c
+     - testbench, coverage, gate-level simulation and mutant check passed; 17 of 20 control mutants caught (16 before), five survivors argued in the verification plan
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_ports.rst
