@@ -429,3 +429,13 @@ router's final count of tracks over capacity.
      -
      -
      - mutants_ports.rst
+   * - held route of 40 nets on a copy of the routed base, every other net held (build/heldD)
+     - 22d5aaa
+     - detailed route of the 40 nets, spliced DEF equal to the base but for them; frozen check passed, nets_rerouted 28
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - held_route_trial.rst

@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+file mkdir $reports_dir
+
+foreach lef $lef_files { read_lef $lef }
+read_def $::env(HELD_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# tracks of the floorplan
+foreach grid [$block getTrackGrids] {
+  set layer [[$grid getTechLayer] getName]
+  if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} continue
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set pitches [list [expr {[lindex $xs 1] - [lindex $xs 0]}] [expr {[lindex $ys 1] - [lindex $ys 0]}]]
+  if {$pitches ne [list [expr {round($track_pitch_x * $dbu)}] [expr {round($track_pitch_y * $dbu)}]]} {
+    error "$layer tracks at $pitches, not on the floorplan's pitches"
+  }
+}
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# nets to route
+# Every held net is special, so both routers take its wires as fixed. A regular net that still has wire would be
+# loaded as routed and could be moved to make way, so none may have any.
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    error "regular net [$net getName] already has wiring"
+  }
+  lappend open_nets $net
+}
+puts "[llength $open_nets] nets to route"
+
+proc held_shapes {block} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        lappend shapes "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+set held_before [held_shapes $block]
+set cells [llength [$block getInsts]]
+
+# global and detailed route
+file delete -force $reports_dir/held_route_congestion.rpt
+tee -file $reports_dir/held_route_global.rpt \
+  "global_route -verbose -congestion_report_file $reports_dir/held_route_congestion.rpt"
+detailed_route -output_drc $reports_dir/held_route_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+
+# the route may add no cell and move no held wire
+if {[llength [$block getInsts]] != $cells} {
+  error "the route added [expr {[llength [$block getInsts]] - $cells}] cells"
+}
+if {[held_shapes $block] ne $held_before} {
+  error "the route changed the wires of held nets"
+}
+foreach net $open_nets {
+  if {[$net getWire] eq "NULL"} {
+    error "net [$net getName] is left without wire"
+  }
+}
+
+write_def $::env(ROUTED_DEF)
