@@ -43,7 +43,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 
 include tools/equivalence.mk
 
-.PHONY: all versions synth floorplan scan pdn place cts route eco fill final gds routed-picture equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff signoff-base signoff-scripts clean FORCE
+.PHONY: all versions synth floorplan scan pdn spares place cts route eco fill final gds routed-picture equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff signoff-base signoff-scripts clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -80,8 +80,11 @@ synth: $(NETLIST)
 
 # layout stages
 # Each stage script reads its inputs and writes its database in RESULTS_DIR.
-FLOW_STAGES := floorplan scan_swap pdn place cts route timing_eco shift_eco fill final
-FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl flow/abstract.tcl flow/views.tcl flow/handoff_sdc.tcl flow/report_targets.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg)) $(GRADE_SETTINGS)
+FLOW_STAGES := floorplan scan_swap pdn spares place cts route timing_eco shift_eco fill final
+# scripts that no stage of the base layout reads are left out, so that a change to them lays nothing out again
+FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl flow/abstract.tcl flow/views.tcl flow/handoff_sdc.tcl \
+  flow/report_targets.tcl flow/eco_functional.tcl flow/metal_eco.tcl flow/metal_eco_final.tcl flow/held_route.tcl \
+  flow/picture.tcl flow/congestion.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg)) $(GRADE_SETTINGS)
 
 define layout
 	mkdir -p $(BUILD)/logs
@@ -111,7 +114,14 @@ $(BUILD)/4_pdn.odb: $(STAMPS)/pdn
 	rm -f $@
 	$(call layout,4_pdn,pdn)
 
-$(STAMPS)/place: $(BUILD)/4_pdn.odb flow/place.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/spares: $(BUILD)/4_pdn.odb flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/4_spares.odb: $(STAMPS)/spares
+	rm -f $@
+	$(call layout,4_spares,spares)
+
+$(STAMPS)/place: $(BUILD)/4_spares.odb flow/place.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 $(BUILD)/5_place.odb $(BUILD)/5_place.def &: $(STAMPS)/place
@@ -177,6 +187,7 @@ $(BUILD)/9_final.gds: $(STAMPS)/gds
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
+spares: $(BUILD)/4_spares.odb
 place: $(BUILD)/5_place.odb $(BUILD)/5_place.def
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb

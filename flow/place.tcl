@@ -3,7 +3,7 @@ set_thread_count $threads
 file mkdir $reports_dir
 
 foreach lib $liberty_files { read_liberty $lib }
-read_db $results_dir/4_pdn.odb
+read_db $results_dir/4_spares.odb
 read_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells

@@ -89,6 +89,42 @@ set sram_strap_spacing 5.5
 set sram_strap_pitch 15.0
 set sram_strap_offset 3.0
 
+# spare cells
+# islands on a grid of about spare_pitch in each standard-cell region, two rows tall, every gate input tied low
+set spare_pitch 230.0
+set spare_channel_height 200.0
+set spare_rows 2
+set spare_search 60.0
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+set spare_island {
+  flop_core sg13g2_sdfrbpq_1 1
+  nand2 sg13g2_nand2_1 1
+  nor2 sg13g2_nor2_1 1
+  and2 sg13g2_and2_1 1
+  or2 sg13g2_or2_1 1
+  inv sg13g2_inv_1 1
+  buf sg13g2_buf_8 1
+  mux2 sg13g2_mux2_1 1
+  xor2 sg13g2_xor2_1 1
+  aoi21 sg13g2_a21oi_1 1
+  diode sg13g2_antennanp 2
+}
+set spare_island_extra {
+  nand2 sg13g2_nand2_1 1
+  nor2 sg13g2_nor2_1 1
+  and2 sg13g2_and2_1 2
+  or2 sg13g2_or2_1 2
+  inv sg13g2_inv_1 1
+  buf sg13g2_buf_4 1
+  mux2 sg13g2_mux2_1 1
+  oai21 sg13g2_o21ai_1 1
+  diode sg13g2_antennanp 1
+}
+set spare_island_output {
+  flop_out sg13g2_sdfrbpq_1 1
+}
+
 # placement
 set place_density 0.50
 set scan_chains 8
