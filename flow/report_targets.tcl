@@ -121,6 +121,58 @@ foreach clock {clk_core clk_out} {
   figure insertion $clock $corner skew_ns [expr {$latest - $earliest}]
 }
 
+# spare cells
+# The worst distance runs from a register of each clock to the nearest spare of each kind, centre to centre. A
+# clock's spare flops are those of its own domain, and the spares are not counted as registers.
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  array set spare_centres {}
+  set spare_islands {}
+  set spare_area 0.0
+  set spare_cells 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(.+)_\d+$} [$inst getName] -> island kind]} continue
+    set box [$inst getBBox]
+    lappend spare_centres($kind) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend spare_islands $island
+    set spare_area [expr {$spare_area + [$box dx] * double([$box dy]) / $dbu / $dbu}]
+    incr spare_cells
+  }
+  if {$spare_cells == 0} {
+    error "no spare cells in 9_final.odb"
+  }
+  figure spares all $corner islands [llength [lsort -unique $spare_islands]]
+  figure spares all $corner cells $spare_cells
+  figure spares all $corner area_um2 $spare_area
+  foreach kind {tie diode} {
+    figure spares $kind $corner cells [expr {[info exists spare_centres($kind)] ? [llength $spare_centres($kind)] / 2 : 0}]
+  }
+  foreach {clock flop} {clk_core flop_core clk_out flop_out} {
+    set register_centres {}
+    foreach cell [get_cells -of_objects [all_registers -clock $clock -edge_triggered -clock_pins]] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+      set box [$inst getBBox]
+      lappend register_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    foreach kind [lsort [array names spare_centres]] {
+      if {$kind eq "tie" || ([string match flop_* $kind] && $kind ne $flop)} continue
+      set worst 0.0
+      foreach {x y} $register_centres {
+        set nearest Inf
+        foreach {sx sy} $spare_centres($kind) {
+          set nearest [expr {min($nearest, hypot($sx - $x, $sy - $y))}]
+        }
+        set worst [expr {max($worst, $nearest)}]
+      }
+      figure spares [regsub {^flop_.*} $kind flop] $clock worst_um $worst
+    }
+  }
+}
+
 # early branch to the SRAM clock pins
 set sram_arrivals [lmap pin [get_pins -of_objects $srams -filter "name == $sram_clock_pin"] { arrival $pin }]
 if {[llength $sram_arrivals] != [llength $srams]} {

@@ -17,6 +17,7 @@ CLOCKS = ("clk_core", "clk_out")
 SRAM_FAMILIES = ("A_ADDR", "A_DIN", "A_MEN", "A_WEN", "A_REN", "A_BM")
 SIZE_PLAN = 33500
 CROSSING_GROUPS = ("write_pointer", "read_pointer", "fifo_words")
+SPARE_KINDS = ("flop", "nand2", "nor2", "and2", "or2", "inv", "buf", "mux2", "xor2", "aoi21", "diode")
 
 
 class Missing(Exception):
@@ -99,6 +100,20 @@ def render(figures, database):
             values = [number(figures, "insertion", clock, corner, name)
                       for name in ("registers", "min_ns", "mean_ns", "max_ns", "skew_ns")]
             lines.append(f"{clock:9s} {corner:6s} {values[0]:10.0f} " + " ".join(f"{value:7.3f}" for value in values[1:]))
+
+    spare_cells = number(figures, "spares", "all", "slow", "cells")
+    ties = number(figures, "spares", "tie", "slow", "cells")
+    diodes = number(figures, "spares", "diode", "slow", "cells")
+    final_cells = number(figures, "utilization", "final", "", "cells")
+    lines += ["", f"spare cells: {number(figures, 'spares', 'all', 'slow', 'islands'):.0f} islands, {spare_cells:,.0f} cells "
+                  f"({100 * spare_cells / final_cells:.2f}% of the final cells), "
+                  f"{number(figures, 'spares', 'all', 'slow', 'area_um2'):,.0f} um2; "
+                  f"{spare_cells - ties - diodes:,.0f} gates and flops ({100 * (spare_cells - ties - diodes) / final_cells:.2f}%), "
+                  f"{ties:.0f} tie cells, {diodes:.0f} antenna diodes",
+              "worst distance from a register to the nearest spare of each kind, centre to centre",
+              "kind      " + "".join(f"{clock:>10s}" for clock in CLOCKS)]
+    for kind in SPARE_KINDS:
+        lines.append(f"{kind:9s} " + "".join(f"{number(figures, 'spares', kind, clock, 'worst_um'):10.1f}" for clock in CLOCKS))
 
     lines += ["", "SRAM clock pins against the mean clk_core register arrival",
               "corner  srams     min    mean     max  offset of the mean  least offset"]
