@@ -439,3 +439,13 @@ router's final count of tracks over capacity.
      - 0
      -
      - held_route_trial.rst
+   * - metal-only ECO testbench, eleven runs of the revision on the patched copy, bench group (build/signoff/metal-bench-C)
+     - 16fa550
+     - bench, 11 of 11 runs pass in 1.43 s of simulation; the three runs of the code fail on five wrong copies
+     -
+     -
+     -
+     -
+     -
+     -
+     - invalid_code_bench.rst
