@@ -320,9 +320,13 @@ $(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef
 # constraints of each mode, with the reference pins resolved on this database
 $(VIEWS)/$(TOP)_%.sdc: export VIEW_MODE = $*
 $(VIEWS)/$(TOP)_%.sdc: export VIEW_SDC = $(call mode_sdc,$*)
-$(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/views $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
+$(VIEWS)/$(TOP)_%.sdc: $(STAMPS)/views $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef) $(VIEWS)/$(TOP).v
 	rm -f $@
-	$(call layout,views_sdc_$*,handoff_sdc)
+	mkdir -p $(BUILD)/logs
+	DESIGN_NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) \
+	  sta -no_init -exit -threads $(PNR_THREADS) flow/handoff_sdc.tcl > $(BUILD)/logs/views_sdc_$*.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/views_sdc_$*.log; exit 1; }
+	test -s $@
 
 $(VIEWS)/$(TOP).lef: $(STAMPS)/views
 	rm -f $@
