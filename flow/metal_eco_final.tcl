@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] session.tcl]
+set_thread_count $threads
+file mkdir $reports_dir
+
+# the spliced layout, read from DEF as the router wrote it
+define_corners slow fast
+foreach lib $liberty_files { read_liberty -corner slow $lib }
+foreach lib $fast_liberty_files { read_liberty -corner fast $lib }
+foreach lef $lef_files { read_lef $lef }
+read_def $::env(ROUTED_DEF)
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_script
+set_routing_layers -signal $signal_layers
+
+check_placement -verbose
+check_antennas -report_file $reports_dir/9_final_antenna.rpt
+drt::check_drc -output_file $reports_dir/9_final_drc.rpt
+
+write_db $results_dir/9_final.odb
+write_def $results_dir/9_final.def
+write_verilog -remove_cells $fill_cells $results_dir/9_final.v
+
+extract_wires $results_dir/9_final.spef
+report_stage 9_final
+
+# paths through the new nets
+set new_nets [get_nets invalid_code_*]
+report_checks -path_delay max -through $new_nets -group_path_count 5 -endpoint_path_count 1 -corner slow \
+  -fields {slew capacitance fanout} -digits 3 > $reports_dir/metal_eco_setup.rpt
+report_checks -path_delay min -through $new_nets -group_path_count 5 -endpoint_path_count 1 -corner fast -digits 3 \
+  > $reports_dir/metal_eco_hold.rpt
