@@ -205,10 +205,11 @@ if {[llength $missing]} {
   error "the patched netlist has [llength $missing] registers that the base lacks, such as [lindex $missing 0]"
 }
 
+# spare flops are registers that no netlist holds, and stay as they are
 set dead {}
 foreach inst [$block getInsts] {
   if {[cell_kind [[$inst getMaster] getName]] eq "state" && [$inst findITerm D] ne "NULL"
-      && ![info exists register([plain [$inst getName]])]} {
+      && ![info exists register([plain [$inst getName]])] && ![string match spare_* [$inst getName]]} {
     lappend dead $inst
   }
 }
