@@ -34,7 +34,7 @@ PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+
 GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
 ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^;\"]*)\"?\s*;")
 ARRIVAL_PROCEDURE = re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b")
-REFERENCE_PIN = re.compile(r"-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]")
+REFERENCE_PIN = re.compile(r"-reference_pin\s+\[get_pins\s+(?:\{([^}]*)\}|([^\s\]{}]+))\]")
 SESSION_PROBLEM = re.compile(r"\b(error|warning)\b|invalid command|unknown|not found", re.I)
 ENDPOINT_ROW = re.compile(r"^(\S+) \(.*\)\s+\S+\s+\S+\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
 PATH_GROUP = re.compile(r"^(\S+) group (\S+)$")
@@ -538,7 +538,7 @@ def check_constraints(views, top, libraries, constraints, log):
             faults.append(f"{path.name}: the project constraints {constraints[mode]} gave no figures at every corner "
                           f"({'; '.join(problems[:2])})")
             continue
-        references = set(REFERENCE_PIN.findall(path.read_text()))
+        references = {braced or bare for braced, bare in REFERENCE_PIN.findall(path.read_text())}
         if references != project["references"]:
             faults.append(f"{path.name}: reference pins {sorted(references)}, the project constraints choose "
                           f"{sorted(project['references'])}")
@@ -743,7 +743,8 @@ def load_dropped(text):
 
 
 def reference_missing(text):
-    pin = REFERENCE_PIN.search(text).group(1)
+    found = REFERENCE_PIN.search(text)
+    pin = found.group(1) or found.group(2)
     instance, _, name = pin.rpartition("/")
     return text.replace(pin, f"{instance}_missing/{name}", 1)
 
