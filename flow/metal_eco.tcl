@@ -175,14 +175,31 @@ set valid [pin_net $result(19) D]
 set invalid [gate inv invalid $mask_place [list A $valid]]
 set mask [gate and2 mask $mask_place [list A $code_far B $invalid]]
 
-# the disparity field takes the inverted mask, in two nets of at most eight loads
-set keep_low [gate nand2 keep_low $mask_place [list A $code_far B $invalid]]
-set keep_high [gate nand2 keep_high $mask_place [list A $code_far B $invalid]]
-for {set bit 0} {$bit <= 10} {incr bit} {
-  set flop $result($bit)
-  set keep [expr {$bit < 6 ? $keep_low : $keep_high}]
-  set masked [gate and2 disp_$bit [center $flop] [list A [pin_net $flop D] B $keep]]
-  connect [$flop findITerm D] $masked
+# The disparity field takes the inverted mask from gates of its own near each group of result registers, so that
+# no net of a small gate spans the die. The groups part where the registers lie farthest apart.
+set disp_bits [lsort -real -index 1 [lmap bit {0 1 2 3 4 5 6 7 8 9 10} { list $bit [lindex [center $result($bit)] 0] }]]
+set widest 0
+set cut 1
+for {set i 1} {$i < [llength $disp_bits]} {incr i} {
+  set gap [expr {[lindex $disp_bits $i 1] - [lindex $disp_bits [expr {$i - 1}] 1]}]
+  if {$gap > $widest} {
+    set widest $gap
+    set cut $i
+  }
+}
+set group 0
+foreach part [list [lrange $disp_bits 0 [expr {$cut - 1}]] [lrange $disp_bits $cut end]] {
+  set bits [lmap item $part { lindex $item 0 }]
+  if {[llength $bits] > 8} {
+    error "metal_eco: [llength $bits] disparity registers in one group, more than one gate may drive"
+  }
+  set keep [gate nand2 keep_$group [centroid [lmap bit $bits { set result($bit) }]] [list A $code_far B $invalid]]
+  foreach bit $bits {
+    set flop $result($bit)
+    set masked [gate and2 disp_$bit [center $flop] [list A [pin_net $flop D] B $keep]]
+    connect [$flop findITerm D] $masked
+  }
+  incr group
 }
 for {set bit 11} {$bit <= 18} {incr bit} {
   set flop $result($bit)

@@ -31,3 +31,9 @@ report_checks -path_delay max -through $new_nets -group_path_count 5 -endpoint_p
   -fields {slew capacitance fanout} -digits 3 > $reports_dir/metal_eco_setup.rpt
 report_checks -path_delay min -through $new_nets -group_path_count 5 -endpoint_path_count 1 -corner fast -digits 3 \
   > $reports_dir/metal_eco_hold.rpt
+
+# the register's paths: from the decode at the input stage, and across the die to the result word
+report_checks -path_delay max -through [get_nets invalid_code_select] -corner slow -digits 3 \
+  > $reports_dir/metal_eco_register.rpt
+report_checks -path_delay max -through [get_nets invalid_code_code_far] -corner slow -fields {slew capacitance} \
+  -digits 3 >> $reports_dir/metal_eco_register.rpt
