@@ -384,14 +384,15 @@ FINAL_DEF := $(BUILD)/9_final.def
 FINAL_GDS := $(BUILD)/9_final.gds
 
 # the whole sign-off of every revision, then the project's own checks of what the command does not measure
-signoff: signoff-base eco-signoff signoff-60fps
+signoff: signoff-base eco-signoff signoff-60fps metal-eco-signoff
 	$(MAKE) --no-print-directory signoff-scripts
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts signoff-scripts-60fps
+signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts signoff-scripts-60fps \
+  metal-eco-signoff-scripts
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
 
 # the 60 fps speed grade (158.4 MHz), built and signed off as a revision of its own: make 60fps-final, 60fps-signoff-base
