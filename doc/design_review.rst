@@ -99,3 +99,43 @@ was planned. They apply to every revision.
      - Every stage reads the platform's cell libraries, and extraction takes the technology LEF's cut resistances and the corner's capacitance scale, as sign-off does.
      - run record of the flow's timing against sign-off: endpoint slacks of the flow within +0.018 and -0.111 ns of sign-off's, median -0.009 ns
 
+
+The plan for spare cells and the metal-only revision ``dru_metal_eco`` was
+read against the requirements and the released design for faults where its
+parts meet. These findings apply to the layouts with spare cells and to that
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - The ``invalid_code`` net runs over a millimetre to spare gates at the FIFO's write side and could land on their inputs through long low-metal runs before its driver joins, so the partial antenna ratio passes the limit, and the flow's only repair inserts diodes, which a metal-only change cannot add.
+     - serious
+     - Every spare island holds unconnected antenna diodes, and the ECO routes its nets to pass the antenna check with them or by layer choice.
+     - sign-off's antenna and frozen checks on ``dru_metal_eco``; the antenna check of the ECO's final database (run record of the metal-only ECO)
+   * - DR-16
+     - An incremental route of a few dozen rewired nets rips up neighbours, clock trunks and leaves included (the edge-replication ECO rerouted 510 nets for a 171-cell patch). The clock-tree check compares cells, places and sinks only, and a skew shift can take the 0.12 ns hold margin, which a metal-only change cannot repair.
+     - serious
+     - Only the changed nets are routed, every other net held as special wiring in a scratch layout, and their wires are spliced back into the patched layout.
+     - sign-off's ``nets_rerouted`` on ``dru_metal_eco``; ``make metal-eco-held`` (every other net's wiring equal to the base's) and its self-test; clock arrivals at every register before and after (``make metal-eco-clocks``)
+   * - DR-17
+     - Every kind of spare within 100 um of any register needs about 85 islands on a 141 um pitch, over 3% of the cells, and the 60 fps grade closed with 86 ps at a density of 0.42. The change itself needs 19 gates in one place at the FIFO.
+     - serious
+     - Pitch, content and count derived together: 42 islands on a 230 um grid, richer islands in the output region and the west corridor (specification, section Floorplan and spare cells).
+     - targets report of the worst distance from a register to each kind of spare per clock; sign-off of the base and the 60 fps grade with spares
+   * - DR-18
+     - A test for mutant 108 added to the testbench failed the lock check, since the lock held the released testbench. An assertion inside the design is not seen by mutants, and the bench may not reach inside the design.
+     - serious
+     - The testbench left the lock. Mutants are killed at the ports, and a mutant that no port shows stays listed with its argument.
+     - sign-off's mutant check; verification plan, section Surviving mutants
+   * - DR-19
+     - 0x34 written from 0 to 1 right after ``in_eof`` while rows H-2 and H-1 are still refined: the last FIFO write of the frame and the register update are two core edges apart, so a mask on the FIFO's read side, or a code cleared by the output reset, passes every listed run and gives those rows the wrong value.
+     - serious
+     - The mask sits on the D side of the result word in the core domain, ahead of the FIFO, and an output reset leaves the code alone.
+     - bench run ``invalid_code_flush`` of ``dru_metal_eco`` (0 to 1 and 1 to 0 across the flush, core and output resets in mid-frame with the code on), seen to fail on a copy with the mask on the read side and on one with the code cleared by the output reset
