@@ -423,3 +423,123 @@ estimate on purpose, against which sign-off caps synthesis at 1.5 times; it
 leaves room for synthesis settings and is not the size target. The eleven macros take 944,222 um2. The core is sized from the
 first synthesis as (macro area + cell area) / 0.52 at an aspect of 1.5:1,
 and the floorplan document derives the outline and channels.
+
+Floorplan and spare cells
+-------------------------
+
+The layout carries islands of spare cells, so that a functional change found
+after the base layers are committed costs only metal and via masks. The
+islands stand on a grid of about 230 um in every standard-cell region that
+the macros leave, each region with a grid of its own centred in it. The
+regions are found from the macro columns: the west corridor between the left
+rows, the channels between facing macros, the east output region under the
+right column and the central region between the columns, less the winner
+pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - grid
+     - islands
+   * - west corridor
+     - 2 x 2
+     - 4
+   * - left channels
+     - 2 each
+     - 4
+   * - winner channel
+     - 2
+     - 2
+   * - right channels A and B
+     - 3 each
+     - 6
+   * - east output region
+     - 3 x 2
+     - 6
+   * - central region
+     - 4 x 6, less the 4 points on the winner pair
+     - 20
+
+Each island is two rows tall and is placed before global placement on the
+free sites nearest its grid point, at most 60 um away, and fixed there. Every
+island holds each kind of spare below. The corridor and output islands hold
+more of the gates that a change at the input decode or at the FIFO's write
+side takes, and the output islands also hold a flop of the output clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - every island
+     - corridor and output islands, in addition
+   * - scan flop, ``clk_core``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     -
+   * - scan flop, ``clk_out``
+     - ``sg13g2_sdfrbpq_1``
+     -
+     - 1 (output islands only)
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - 1 each
+   * - AND2, OR2
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - 2 each
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 1
+     - 1
+   * - buffer
+     - ``sg13g2_buf_8``, ``sg13g2_buf_4``
+     - 1 (``buf_8``)
+     - 1 (``buf_4``)
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+     - 1
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+     -
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 (AOI21)
+     - 1 (OAI21)
+   * - antenna diode, unconnected
+     - ``sg13g2_antennanp``
+     - 2
+     - 1
+   * - tie low
+     - ``sg13g2_tielo``
+     - one for every 8 gate inputs
+     - one for every 8 gate inputs
+
+Every gate input is tied low, with at most 8 inputs on one tie cell since
+the library's fanout limit is 8, and every gate output is open. The gates and
+tie cells are marked dont_touch, so repair neither sizes nor removes them.
+A spare flop is clocked from a leaf of its domain's tree, since it is a sink
+of the clock port when the tree is built, takes its domain's reset, holds its
+functional input tied low and is stitched into its domain's scan chain like
+every other flop. The diodes serve a metal-only change, which can add no cell
+when a rewired net breaks the antenna rule.
+
+The pitch, the content and the count were chosen together. A pitch of 230 um
+gives 42 islands and puts a spare of every kind within 167 um of every
+``clk_core`` register and within 172 um of every ``clk_out`` register, centre
+to centre (targets report). The 42 islands hold 766 cells, 1.8% of the final cells, of
+which 526 are gates and flops (1.2%), 146 tie cells and 94 diodes. A pitch of
+240 um gave 38 islands and 175 um, and a pitch of 141 um would put every kind
+within 100 um at about 85 islands, over 3% of the cells. A change at the
+FIFO's write side such as the invalid result code needs 19 two-input gates in
+one place, which the six output islands hold with 18 AND2 and 18 OR2.
+
+The spare flops are registers that the RTL lacks. Their outputs reach only
+the scan input of the next flop on the chain, so in functional mode nothing
+reads them, and the equivalence and RTL checks, which compare the functional
+mode, pass with them. The scan shift simulation and the four-state reset
+check run on the final netlist with the longer chains.
