@@ -12,9 +12,10 @@ Views
 Each revision is handed to the chip as one folder of views, all made from
 its final database: ``make views`` writes ``build/dru/views`` for the base
 revision, ``make eco-views`` writes ``build/dru_eco/views`` for the ECO
-revision (edge replication), and ``make 60fps-views`` writes
-``build/dru_60fps/views`` for the 60 fps grade. The three folders hold the
-same files.
+revision (edge replication), ``make metal-eco-views`` writes
+``build/dru_metal_eco/views`` for the metal-only revision, and
+``make 60fps-views`` writes ``build/dru_60fps/views`` for the 60 fps grade.
+The four folders hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +180,9 @@ The supply pins are the block's TopMetal1 stripes of ``VDD`` and ``VSS``.
 The chip feeds them from its TopMetal2 grid with TopVia2 cuts wherever its
 stripes cross them, as a macro grid with ``add_pdn_connect`` does. With every
 pin stripe held at the ideal supply, the block's static drop on the workload
-is 0.065% on ``VDD`` (0.78 mV) and 0.052% on ``VSS`` (0.63 mV) at
-63.0 mW, typical corner. The drops of the two levels add, so the chip's grid
-and bumps may take up to 2.93% per rail at the block's pins. The ECO revision's drop was
+is 0.036% on ``VDD`` (0.43 mV) and 0.043% on ``VSS`` (0.51 mV) at
+63.5 mW, typical corner. The drops of the two levels add, so the chip's grid
+and bumps may take up to 2.95% per rail at the block's pins. The ECO revision's drop was
 not measured (see the open items).
 
 Clocks and resets
@@ -192,8 +193,9 @@ other and need no phase relation. Inside the block every crossing goes
 through the output FIFO with Gray pointers or through a reset synchronizer,
 so the chip needs no timing exception between them beyond what the views
 section lists. The insertion delays below are from the base revision's
-targets report, midway between early and late arrival. The ECO revision's
-differ by 3 ps at most, and the 60 fps grade's are in its own section.
+targets report, midway between early and late arrival. The edge-replication
+revision's differ by 3 ps at most, the metal-only revision's by 20 ps at most
+(its own section), and the 60 fps grade's are in its own section.
 
 .. list-table::
    :header-rows: 1
@@ -201,20 +203,20 @@ differ by 3 ps at most, and the 60 fps grade's are in its own section.
    * - clock pins
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
-   * - ``clk_core`` registers (4,635)
-     - 1.383 / 1.479 / 1.594
-     - 0.613 / 0.655 / 0.726
+   * - ``clk_core`` registers (4,677, spare flops included)
+     - 1.523 / 1.595 / 1.685
+     - 0.655 / 0.694 / 0.745
    * - ``clk_core`` SRAM branch (11 SRAMs)
-     - 0.930 / 0.944 / 0.986
-     - 0.419 / 0.429 / 0.449
-   * - ``clk_out`` registers (58)
-     - 0.484 / 0.490 / 0.493
-     - 0.205 / 0.211 / 0.213
+     - 0.939 / 0.954 / 0.989
+     - 0.425 / 0.431 / 0.448
+   * - ``clk_out`` registers (64, spare flops included)
+     - 0.494 / 0.505 / 0.510
+     - 0.209 / 0.215 / 0.219
 
-The SRAM clock pins lead the registers by 0.54 ns (slow) and 0.23 ns (fast)
+The SRAM clock pins lead the registers by 0.64 ns (slow) and 0.26 ns (fast)
 on average, which gives the SRAM read path time. Sign-off's clock arrival
-figure of ``clk_core`` is 1.472, 0.951 and 0.653 ns at the slow, typical and
-fast corners, and its clock skew is 0.213 ns.
+figure of ``clk_core`` is 1.589, 1.019 and 0.693 ns at the slow, typical and
+fast corners, and its clock skew is 0.155 ns.
 
 Each reset may be asserted at any time, and is released inside the block
 through its own synchronizer. A core reset must stay asserted for at least
@@ -289,15 +291,27 @@ The clock gates take ``scan_en`` as their test enable, so every gate is open
 in shift and follows its functional enable in capture. Eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 are on ``clk_core`` and chain 7 is on
 ``clk_out``, so no chain crosses a clock domain. The base revision's chains
-hold 662, 662, 662, 662, 662, 662, 663 and 58 flops, and the ECO revision's
-662, 660, 661, 662, 662, 662, 663 and 58, since the ECO removes three
-registers. Each ``scan_out`` is the AND of its chain's last flop and
+hold 668, 668, 668, 668, 668, 668, 669 and 64 flops, the spare flops
+included, and so do the metal-only revision's. The edge-replication
+revision removes three registers from chains 1 and 2. Each ``scan_out`` is the AND of its chain's last flop and
 ``scan_mode``, so it is 0 in functional operation.
 
 The SRAMs are not on the chains. Their BIST ports are tied inactive
 (``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs at 0),
 their byte masks ``A_BM`` are tied to all ones, and ``A_DLY`` is tied to 1.
 The chip has no access to them.
+
+Spare cells
+-----------
+
+The block carries 42 islands of spare cells, 766 cells and 9,943 um2 in all
+(526 gates and flops, 146 tie cells and 94 antenna diodes), so that a
+functional change can be made on metal and via layers alone. The
+specification's floorplan section gives their mix and pitch. The 42
+``clk_core`` and 6 ``clk_out`` spare flops are on the scan chains and clock
+trees like any other flop, with their functional inputs tied low, and nothing
+reads them in functional mode. The chip sees them only as longer chains and
+as 48 more clock sinks.
 
 Revisions
 ---------
@@ -308,8 +322,38 @@ only in the results of pixels whose window reaches past the image edge, which
 the interface document gives, and in the chain lengths above. The chip can
 take either folder of views without other changes.
 
+Metal-only revision
+-------------------
+
+The revision ``dru_metal_eco`` adds one configuration register to the base
+revision, ``invalid_code`` at address 0x34 (bit 0 of ``in_left``, reset 0).
+While it is 1, every result with ``out_disp_valid`` = 0 leaves with
+``out_disp`` = 0 and ``out_cost`` = 255, and results with
+``out_disp_valid`` = 1 are unchanged. It follows the configuration rules of
+the interface document: it is taken only between frames, a core reset
+returns it to 0 and an output reset leaves it alone. Software that does not
+write it sees the base revision.
+
+The revision is made from the base's layout by rewiring 33 spare cells on
+metal and via layers alone. Its cells, their places, the fill, the clock
+tree, the ports, pins, outline and the power grid are the base's, and its
+sign-off holds them to that. Its views replace the base's one for one, and
+the chip's base layers need no change. Its masks differ from the base's on
+Metal1 to Metal5 and Via1 to Via4 only (run record Metal-only ECO).
+
+Its figures differ little from the base's. Setup slack is +1.436 ns and hold
+slack +0.117 ns. Power on the workload is 63.53 mW, and the static drop is
+0.036% on ``VDD`` and 0.043% on ``VSS``, as in the base. Where new wires run
+beside clock nets, the clock arrivals at 126 registers are more than 5 ps
+later than the base's, by up to 19.9 ps at the slow corner and 6.3 ps at the
+fast corner, so a chip that balances its clock to the block should take the
+revision's own views.
+
 60 fps grade
 ------------
+
+.. image:: images/routed_60fps.png
+   :alt: routed layout of the 60 fps grade
 
 The revision ``dru_60fps`` is the same design with ``clk_core`` at
 158.4 MHz (6.313 ns), for a stereo pair at 60 frames a second. Its ports,

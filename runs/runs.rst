@@ -449,3 +449,83 @@ router's final count of tracks over capacity.
      -
      -
      - invalid_code_bench.rst
+   * - spare cells at a pitch of 240 um, base and 60 fps grade to GDS (build/spares, build/spares60)
+     - 750c73a with spare_pitch 240
+     - final database, 38 islands; base flow setup +1.147, grade +0.101; whole sign-off of the base passed but the record
+     - +1.147
+     - 0.000
+     - +0.136
+     - 0
+     - 0
+     -
+     - spare_cells.rst
+   * - spare cells at a pitch of 230 um, base and 60 fps grade to GDS (build/spares230, build/spares230_60)
+     - 750c73a
+     - final database, 42 islands; base flow setup +1.342, grade +0.008; the kept pitch
+     - +1.342
+     - 0.000
+     - +0.130
+     - 0
+     - 0
+     -
+     - spare_cells.rst
+   * - Metal2 blockages over the open spare pins, base to GDS
+     - 750c73a with pin blockages
+     - detailed route left 321 shorts and 10 spacing faults on Metal2, 86 antenna nets; dropped
+     -
+     -
+     -
+     - 0
+     - 331
+     -
+     - spare_cells.rst
+   * - whole sign-off of the base with spare cells, --record
+     - 58a60ad
+     - SIGNOFF PASS, 29 passed; 63.51 mW, drop 0.036% VDD, 0.043% VSS
+     - +1.435
+     - 0.000
+     - +0.117
+     - 0
+     - 0
+     - 657,190
+     - spare_cells.rst
+   * - whole sign-off of the 60 fps grade with spare cells, --record
+     - 58a60ad
+     - SIGNOFF PASS, 30 passed; 85.44 mW, drop 0.075% VDD, 0.093% VSS
+     - +0.089
+     - 0.000
+     - +0.131
+     - 0
+     - 0
+     - 659,384
+     - spare_cells.rst
+   * - edge-replication ECO rebuilt on the base with spare cells, whole sign-off
+     - 512e6e6
+     - SIGNOFF OPEN on exactly the listed items (DR-3); 174 cells added, 0 moved, 68 removed
+     - +1.433
+     - 0.000
+     - +0.117
+     - 0
+     - 0
+     -
+     - eco_edge_replication.rst
+   * - metal-only ECO, first held route
+     - 42f1934
+     - held route stopped: no access to two spare outputs under base wires (DRT-0073)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - metal_only_eco.rst
+   * - metal-only ECO, whole sign-off, --record
+     - 462049f
+     - SIGNOFF PASS, 30 passed; 63.53 mW, drop 0.036% VDD, 0.043% VSS; nets_rerouted 98; 33 spares rewired, 100 nets routed, cells unchanged
+     - +1.436
+     - 0.000
+     - +0.117
+     - 0
+     - 0
+     -
+     - metal_only_eco.rst
