@@ -32,6 +32,9 @@ stage.
    * - power grid
      - ``flow/pdn.tcl``
      - ``4_pdn.odb``
+   * - spare cells, islands in every standard-cell region
+     - ``flow/spares.tcl``
+     - ``4_spares.odb``, ``reports/4_spares.rpt``
    * - placement, scan stitching, repair
      - ``flow/place.tcl``
      - ``5_place.odb``, ``5_place.def``, ``reports/5_place_*.rpt``
