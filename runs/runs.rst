@@ -529,3 +529,23 @@ router's final count of tracks over capacity.
      - 0
      -
      - metal_only_eco.rst
+   * - CI from a fresh clone, empty HOME, own build folder (11 min 20 s, with three sign-offs running beside it)
+     - 58a60ad
+     - CI passed, 11 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 1.2, fresh clone, layouts and views (20 min 42 s), make -j4 -k signoff SIGNOFF_FLAGS=--release (29 min 17 s), make signoff-scripts (20 min 46 s)
+     - e525d7f
+     - base, 60 fps grade and metal-only ECO SIGNOFF PASS (release); edge-replication ECO fails on its listed items only
+     - +1.435 / +0.089 / +1.436
+     - 0
+     - +0.117 / +0.131 / +0.117
+     - 0
+     - 0
+     -
+     - release_1_2.rst
