@@ -376,33 +376,33 @@ placement and clock tree are its own. Its views are written by
      - 5.47 ns
      - 4.104 ns (65% of the period), 1.96 ns left in the block after uncertainty
    * - ``clk_core`` registers, slow, min / mean / max
-     - 1.383 / 1.479 / 1.594 ns
-     - 2.158 / 2.216 / 2.294 ns
+     - 1.523 / 1.595 / 1.685 ns
+     - 2.221 / 2.293 / 2.390 ns
    * - ``clk_core`` registers, fast, min / mean / max
-     - 0.613 / 0.655 / 0.726 ns
-     - 0.927 / 0.959 / 0.994 ns
+     - 0.655 / 0.694 / 0.745 ns
+     - 0.953 / 0.994 / 1.030 ns
    * - SRAM branch, slow / fast, mean
-     - 0.944 / 0.429 ns
-     - 0.911 / 0.417 ns
+     - 0.954 / 0.431 ns
+     - 0.932 / 0.432 ns
    * - SRAM lead over the registers, slow / fast, mean
-     - 0.54 / 0.23 ns
-     - 1.31 / 0.54 ns
+     - 0.64 / 0.26 ns
+     - 1.36 / 0.56 ns
    * - ``clk_out`` registers, slow / fast, mean
-     - 0.490 / 0.211 ns
-     - 0.531 / 0.224 ns
+     - 0.505 / 0.215 ns
+     - 0.530 / 0.225 ns
    * - power on the workload, typical corner
-     - 63.0 mW
-     - 84.8 mW
+     - 63.5 mW
+     - 85.4 mW
    * - static drop, ``VDD`` / ``VSS``
-     - 0.065% / 0.052%
-     - 0.060% / 0.056%
+     - 0.036% / 0.043%
+     - 0.075% / 0.093%
    * - latency, output link ready
      - 28 core cycles
      - 30 core cycles
 
 A delay cell at the root of the register tree gives the SRAM reads their
 longer lead, since the 512x32 SRAM's read access at the slow corner exceeds
-the period. The register insertion delay is therefore 0.74 ns longer than in
+the period. The register insertion delay is therefore 0.70 ns longer than in
 the base revision at the slow corner. Port delays count from the mean
 register arrival in both, so the chip's budgets to the block's pins do not
 change with it, but a chip that balances its own clock to the block must
