@@ -10,9 +10,9 @@ their hand-off views in 20 min 42 s. The clone was then moved to e525d7f,
 which changes only run records and documents. ``make`` of the same targets
 then rebuilt nothing.
 
-Time allowed one sign-off pass, so each revision's sign-off in
-``make -j4 -k signoff SIGNOFF_FLAGS=--release`` was its release run. No plain
-``make signoff`` ran before it. ``-k`` lets the other revisions go on past
+Each revision's sign-off in ``make -j4 -k signoff SIGNOFF_FLAGS=--release``
+was its release run, so the release bars ran first and the plain sign-off
+after them, the reverse of the usual order. ``-k`` lets the other revisions go on past
 the edge-replication ECO's failing run, which is also why ``make signoff``
 did not go on to its own scripts. ``make signoff-scripts`` ran them side by
 side, in 20 min 46 s. The sign-offs took 29 min 17 s side by side::
@@ -39,6 +39,16 @@ The edge-replication ECO fails on exactly the items of signoff/pending, all
 of them the latency of rows H-2 and H-1 (DR-3) and what needs those runs to
 pass, with the figures that the pending rows give. Its record and every other
 check passed.
+
+After the release runs, the plain sign-off of the four revisions ran in the
+same clone (``make -j4 signoff-base eco-signoff signoff-60fps
+metal-eco-signoff``, exit status 0, about an hour side by side)::
+
+    SIGNOFF PASS dru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN dru_eco (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, power, ir, goals;
+      not applicable: rebuilt, levels, faults
+    SIGNOFF PASS dru_metal_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS dru_60fps: 31 passed; not applicable: rebuilt, levels, faults
 
 The project's scripts, on the final netlists and databases of the four
 revisions::
