@@ -424,6 +424,59 @@ leaves room for synthesis settings and is not the size target. The eleven macros
 first synthesis as (macro area + cell area) / 0.52 at an aspect of 1.5:1,
 and the floorplan document derives the outline and channels.
 
+Power recovery
+--------------
+
+Release 1.2 drew 63.51 mW on the workload at the typical corner (sign-off's
+power check), against the chip's budget of 50 mW for the block. Its
+per-instance power report put 24.1 mW in the five right-row SRAMs, which
+read words A and A+1 of every row for every pixel whatever the pixel before
+read, 17.7 mW in the 4,741 flip-flops and 9.2 mW in the 1,407 clock tree
+buffers. That report is the reason for the RTL changes below, made after the
+RTL freeze of release 1.0. The function, the ports and the cycle timing at
+the ports are unchanged: every testbench run passes with the same results
+and figures.
+
+Read reuse in the right rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All five right rows are read at the same two addresses for a pixel: word A
+in the launch cycle ``t`` and word B in the read B cycle ``t + 1``. Word B is
+0 when word A is clamped below the line, the last word when the window ends
+beyond the line, and word A + 1 otherwise. The SRAM inputs are registered,
+so the reads happen at the end of ``t + 1`` and ``t + 2``, and the capture
+registers of word A and word B of every row load at the end of ``t + 2`` and
+``t + 3``.
+
+``dru_right_buffer`` keeps one tag for all five rows: a valid bit and the
+pair of word addresses (A, B) of the last launch.
+
+* In every launch cycle the tag loads the pair that the slot reads, computed
+  in that cycle from the candidate's word A and its clamp flags (not from
+  the capture registers, which hold the pixel before last at the next
+  launch).
+* A launch whose pair equals a valid tag is a hit: it leaves the five
+  SRAMs disabled in its read A and read B cycles, and the hit travels down
+  the capture pipeline with the read enables, so that the capture gates of
+  word A and word B stay shut and the registers keep the words of the last
+  read, which are the words of this pair.
+* In a write-grant cycle, a write to either tagged address, in any of the
+  five rows, clears the valid bit. The write reaches the SRAM at the end of
+  the next cycle, so the first launch that can follow the grant already
+  misses and reads the written word.
+* Every core reset clears the valid bit, so a state left by a scan shift
+  never hits.
+
+Launches and grants never share a cycle, so the tag takes either a load or a
+clear. The SRAM outputs go straight into the capture registers as before: no
+hold multiplexer is added to the read path. The bypass of the newest row's
+words is unchanged; a hit changes only where the capture registers' words
+come from, not which row the window selects.
+
+A partial hit, where the new word A is the held word B, would need a select
+between the two capture registers of every row ahead of the funnels; the
+run record Power recovery gives its figure on the workload.
+
 Floorplan and spare cells
 -------------------------
 
