@@ -1,0 +1,49 @@
+# peak power, right SRAM reads and static drop of the final layout, from a simulation of the final netlist
+# make peak-power runs the full-rate case over its streaming window. make peak-power PEAK_RUN=workload PEAK_WINDOW=run
+# gives the workload over the whole run, the window of the sign-off power figure.
+
+PEAK_RUN ?= peak
+PEAK_WINDOW ?= streaming
+PEAK_DIR := $(BUILD)/peak/$(PEAK_RUN)
+PEAK_SPEF := $(BUILD)/views/$(TOP)_typical.spef
+PEAK_POWER_DIR := $(PEAK_DIR)/power_$(PEAK_WINDOW)
+PEAK_CASES := tests/cases/$(PEAK_RUN).stim.hex tests/cases/$(PEAK_RUN).expect.hex
+
+.PHONY: peak-power peak-power-selftest
+
+# gate-level run of the final netlist with its dump
+# The locked testbench knows the case files of its own runs only, so the run's files are copied under the workload's
+# names into a folder of their own, and the testbench replays them there with the workload's settings (output always
+# ready, no input gaps, line rate checked).
+$(PEAK_DIR)/sim.log $(PEAK_DIR)/dump.vcd &: $(BUILD)/9_final.v $(PEAK_CASES) $(BENCH_FILES)
+	rm -rf $(PEAK_DIR)/tests $(PEAK_DIR)/dump.vcd $(PEAK_DIR)/sim.log
+	mkdir -p $(PEAK_DIR)/tests/cases
+	cp tests/cases/$(PEAK_RUN).stim.hex $(PEAK_DIR)/tests/cases/workload.stim.hex
+	cp tests/cases/$(PEAK_RUN).expect.hex $(PEAK_DIR)/tests/cases/workload.expect.hex
+	cd $(PEAK_DIR) && $(SIM) -DFUNCTIONAL -nospecify $(SIM_MODELS) $(abspath $(filter %_pkg.sv,$(RTL)) $(BUILD)/9_final.v $(BENCH_FILES)) \
+	  --top $(BENCH_TOP) --seed 1 +test=workload +seed=1 -vcd dump.vcd > sim.log 2>&1; status=$$?; \
+	  grep -E '^BENCH' sim.log | tail -6; test $$status -eq 0 && grep -qx 'BENCH PASS' sim.log
+
+$(PEAK_DIR)/activity.json: $(PEAK_DIR)/dump.vcd $(PEAK_DIR)/sim.log tests/peak_power.py tests/gen_peak.py
+	python3 tests/peak_power.py activity $(PEAK_DIR)/dump.vcd --log $(PEAK_DIR)/sim.log \
+	  --stimulus tests/cases/$(PEAK_RUN).stim.hex --out $@
+
+# timing session with the typical libraries, the extracted wires and the window's activity, then the grid solve
+$(PEAK_POWER_DIR)/power.log: $(PEAK_DIR)/activity.json $(BUILD)/9_final.odb $(PEAK_SPEF) $(FUNC_SDC) flow/peak_power.tcl flow/settings.tcl
+	rm -rf $(PEAK_POWER_DIR)
+	mkdir -p $(PEAK_POWER_DIR)
+	window=$$(python3 tests/peak_power.py window $(PEAK_DIR)/activity.json --window $(PEAK_WINDOW)) || exit 1; \
+	POWER_DIR=$(PEAK_POWER_DIR) DATABASE=$(BUILD)/9_final.odb SPEF_FILE=$(PEAK_SPEF) VCD_FILE=$(PEAK_DIR)/dump.vcd \
+	  VCD_SCOPE=$(BENCH_TOP)/dut WINDOW_BEGIN=$${window% *} WINDOW_END=$${window#* } \
+	  DESIGN_NETLIST= SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) THREADS=$(PNR_THREADS) \
+	  $(PNR) $(PEAK_POWER_DIR)/run.log flow/peak_power.tcl > /dev/null || { tail -30 $(PEAK_POWER_DIR)/run.log; exit 1; }
+	mv $(PEAK_POWER_DIR)/run.log $@
+
+peak-power: $(PEAK_POWER_DIR)/power.log tests/peak_power.py
+	python3 tests/peak_power.py check $(PEAK_DIR)/activity.json $(PEAK_POWER_DIR) --window $(PEAK_WINDOW) \
+	  --report $(PEAK_POWER_DIR)/peak_power.rpt
+
+# damaged copies of the run's reports must each fail the check
+peak-power-selftest: $(PEAK_POWER_DIR)/power.log tests/peak_power.py
+	python3 tests/peak_power.py selftest $(PEAK_DIR)/activity.json $(PEAK_POWER_DIR) --window $(PEAK_WINDOW) \
+	  --scratch $(PEAK_DIR)/selftest
