@@ -84,7 +84,7 @@ FLOW_STAGES := floorplan scan_swap pdn spares place cts route timing_eco shift_e
 # scripts that no stage of the base layout reads are left out, so that a change to them lays nothing out again
 FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl flow/abstract.tcl flow/views.tcl flow/handoff_sdc.tcl \
   flow/report_targets.tcl flow/eco_functional.tcl flow/metal_eco.tcl flow/metal_eco_final.tcl flow/held_route.tcl \
-  flow/picture.tcl flow/congestion.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg)) $(GRADE_SETTINGS)
+  flow/picture.tcl flow/congestion.tcl flow/peak_power.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg)) $(GRADE_SETTINGS)
 
 define layout
 	mkdir -p $(BUILD)/logs
@@ -360,6 +360,9 @@ $(BUILD)/views.pass: $(VIEW_FILES) tests/check_views.py
 	touch $@
 
 views: $(BUILD)/views.pass
+
+# peak power and static drop on the full-rate run
+include tools/peak.mk
 
 # targets that sign-off does not measure, from the floorplan and final databases and one session for each corner
 TARGET_PARTS := floorplan final slow fast
