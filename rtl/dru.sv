@@ -117,6 +117,7 @@ module dru
   logic                                           use_bypass;
   logic [7:0]                                     read_a_address;
   logic [7:0]                                     read_b_address;
+  logic [7:0]                                     launch_b_address;
   logic [7:0]                                     lookup_a;
   logic [7:0]                                     lookup_b;
   logic [2:0]                                     lookup_memory;
@@ -295,6 +296,7 @@ module dru
     .use_bypass         (use_bypass),
     .read_a_address     (read_a_address),
     .read_b_address     (read_b_address),
+    .launch_b_address   (launch_b_address),
     .lookup_a           (lookup_a),
     .lookup_b           (lookup_b),
     .lookup_memory      (lookup_memory),
@@ -363,6 +365,7 @@ module dru
     .write_grant        (write_grant),
     .read_a_address     (read_a_address),
     .read_b_address     (read_b_address),
+    .launch_b_address   (launch_b_address),
     .due_word           (due_word),
     .due_all            (advance),
     .write_request      (write_request),

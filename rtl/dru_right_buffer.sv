@@ -20,6 +20,7 @@ module dru_right_buffer
   input  logic                                          write_grant,
   input  logic [7:0]                                    read_a_address,
   input  logic [7:0]                                    read_b_address,
+  input  logic [7:0]                                    launch_b_address,
   input  logic                                          due_word,
   input  logic                                          due_all,
   output logic                                          write_request,
@@ -197,6 +198,41 @@ module dru_right_buffer
     end
   end
 
+  // read reuse
+  // The tag takes the pair in the launch cycle itself. Taken from the capture registers it would still hold the
+  // pixel before last at the next launch, two cycles later.
+  logic       tag_valid;
+  logic [7:0] tag_a;
+  logic [7:0] tag_b;
+  logic       hit;
+  logic       hit_b;
+  logic       tag_clear;
+  logic       read_a;
+  logic       read_b_needed;
+
+  assign hit = launch & tag_valid & tag_a == read_a_address & tag_b == launch_b_address;
+  assign tag_clear = write_grant & (write_address == tag_a | write_address == tag_b);
+  assign read_a = launch & !hit;
+  assign read_b_needed = read_b & !hit_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= 1'b0;
+      tag_a <= '0;
+      tag_b <= '0;
+      hit_b <= 1'b0;
+    end else begin
+      hit_b <= hit;
+      if (launch) begin
+        tag_valid <= 1'b1;
+        tag_a <= read_a_address;
+        tag_b <= launch_b_address;
+      end else if (tag_clear) begin
+        tag_valid <= 1'b0;
+      end
+    end
+  end
+
   // capture enables follow the reads by one SRAM cycle
   logic read_a_issued;
   logic read_b_issued;
@@ -210,8 +246,8 @@ module dru_right_buffer
       capture_a <= 1'b0;
       capture_b <= 1'b0;
     end else begin
-      read_a_issued <= launch;
-      read_b_issued <= read_b;
+      read_a_issued <= read_a;
+      read_b_issued <= read_b_needed;
       capture_a <= read_a_issued;
       capture_b <= read_b_issued;
     end
@@ -236,7 +272,7 @@ module dru_right_buffer
         write <= 1'b0;
         address <= '0;
       end else begin
-        enable <= launch | read_b | (write_grant & write_memory == 3'(i));
+        enable <= read_a | read_b_needed | (write_grant & write_memory == 3'(i));
         write <= write_grant & write_memory == 3'(i);
         if (write_grant) begin
           address <= write_address;
@@ -390,5 +426,9 @@ module dru_right_buffer
   assert property (@(posedge clk) disable iff (!rst_n) word_end & !pixel_sof |-> !recent_tag[2].valid | recent_tag[2].issued);
   assert property (@(posedge clk) disable iff (!rst_n) recent_tag[2].valid |-> recent_tag[2].issued);
   assert property (@(posedge clk) disable iff (!rst_n) write_grant |-> write_request);
+
+  // a grant never shares a cycle with a launch, so the tag takes a load or a clear, never both
+  assert property (@(posedge clk) disable iff (!rst_n) !(launch & write_grant));
+  assert property (@(posedge clk) disable iff (!rst_n) hit_b |-> read_b);
 
 endmodule

@@ -26,6 +26,7 @@ module dru_window_select
   input  logic                                      use_bypass,
   output logic [7:0]                                read_a_address,
   output logic [7:0]                                read_b_address,
+  output logic [7:0]                                launch_b_address,
   output logic [7:0]                                lookup_a,
   output logic [7:0]                                lookup_b,
   output logic [2:0]                                lookup_memory,
@@ -293,6 +294,17 @@ module dru_window_select
   // memory addresses
   assign read_a_address = candidate.word_a;
   assign read_b_address = stage1_derived.word_b;
+
+  // word B of the pixel being launched, for the reuse tag
+  always_comb begin
+    if (candidate.below_line) begin
+      launch_b_address = '0;
+    end else if (candidate.beyond_line) begin
+      launch_b_address = last_word;
+    end else begin
+      launch_b_address = candidate.word_a + 8'd1;
+    end
+  end
   assign left_read = valid1 & stage1.left_read;
   assign left_read_word = stage1.left_word;
 
