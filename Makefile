@@ -81,10 +81,8 @@ synth: $(NETLIST)
 # layout stages
 # Each stage script reads its inputs and writes its database in RESULTS_DIR.
 FLOW_STAGES := floorplan scan_swap pdn spares place cts route timing_eco shift_eco fill final
-# scripts that no stage of the base layout reads are left out, so that a change to them lays nothing out again
-FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl flow/abstract.tcl flow/views.tcl flow/handoff_sdc.tcl \
-  flow/report_targets.tcl flow/eco_functional.tcl flow/metal_eco.tcl flow/metal_eco_final.tcl flow/held_route.tcl \
-  flow/picture.tcl flow/congestion.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg)) $(GRADE_SETTINGS)
+# settings that every layout stage reads; a script that no stage sources stays out, so that editing it reruns nothing
+FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS)
 
 define layout
 	mkdir -p $(BUILD)/logs
