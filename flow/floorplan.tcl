@@ -42,7 +42,7 @@ set row_height [expr {double([$site_object getHeight]) / $dbu}]
 set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
 
-# a grade that keeps a released outline names its core size
+# a released outline, where the settings name one, overrides the size from the area
 if {[llength $core_size]} {
   lassign $core_size core_width core_height
 }

@@ -36,7 +36,8 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # floorplan
 set core_utilization 0.52
 set core_aspect 1.5
-set core_size {}
+# the outline of release 1.2, held so that the chip's floorplan does not change with the RTL
+set core_size {2043.36 1364.58}
 set channel_left 80.0
 set channel_winner 80.0
 set channel_right 150.0
