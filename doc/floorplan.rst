@@ -44,6 +44,9 @@ stage.
    * - floorplan and scan check
      - ``flow/check_floorplan.py``
      - exit status
+   * - macro and space tables of this document
+     - ``flow/macro_table.py``
+     - ``doc/floorplan.rst``, or with ``--check`` an exit status
    * - picture
      - ``flow/picture.tcl``
      - ``doc/images/placed.png``
@@ -100,87 +103,175 @@ and no pin row faces the back of another macro. The macros are found by
 query on their master and on the ``g_row`` index of their instance name, so
 flattened or renamed hierarchy does not matter.
 
+L0, W0 and R0 are placed against the north edge of the core and L3 against
+its south edge. The left rows stand on the west edge and the right rows on
+the east edge. L1 faces L0 across the upper left channel, L2 faces L3 across
+the lower one and W1 faces W0 across the winner channel. R1 faces R0 across
+channel A and R3 faces R2 across channel B, while R2 stands back to back
+with R1 and R4 with R3. R4 therefore turns its pins toward the refinement
+region under it. The winner pair is centred in the central region.
+
+Positions are planned on the 0.48 um and 0.42 um track grid from the core's
+edges. OpenROAD's macro placement then moves each macro by less than one
+track so that some of its pins land on tracks, and the script moves a macro
+back by one track where that would take it past the core edge. The table
+below is generated from the floorplan DEF by ``flow/macro_table.py``, and
+``flow/macro_table.py --check`` fails on any row that differs from the DEF.
+Every position is the lower left corner and lies on the 0.005 um
+manufacturing grid.
+
+.. macro table start, generated from the floorplan DEF by flow/macro_table.py
+
 .. list-table::
    :header-rows: 1
 
    * - label
      - instance
+     - master
+     - x (um)
+     - y (um)
      - orientation
-     - lower left (um)
-     - rule
    * - L0
-     - ``u_left_buffer.g_row[0]``
+     - ``u_left_buffer.g_row[0].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 16.74
+     - 1191.96
      - R0
-     - 16.74, 1237.32
-     - west edge, north edge
    * - L1
-     - ``u_left_buffer.g_row[1]``
+     - ``u_left_buffer.g_row[1].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 16.74
+     - 920.22
      - MX
-     - 16.74, 965.58
-     - left channel below L0
    * - L2
-     - ``u_left_buffer.g_row[2]``
+     - ``u_left_buffer.g_row[2].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 16.74
+     - 290.64
      - R0
-     - 16.74, 290.64
-     - left channel above L3
    * - L3
-     - ``u_left_buffer.g_row[3]``
+     - ``u_left_buffer.g_row[3].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 16.74
+     - 18.90
      - MX
-     - 16.74, 18.90
-     - west edge, south edge
    * - W0
-     - ``u_winner_buffer.g_row[0]``
+     - ``u_winner_buffer.g_row[0].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 646.02
+     - 1191.96
      - R0
-     - 679.62, 1237.32
-     - centred in the central region, north edge
    * - W1
-     - ``u_winner_buffer.g_row[1]``
+     - ``u_winner_buffer.g_row[1].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 646.02
+     - 920.22
      - MX
-     - 679.62, 965.58
-     - winner channel below W0
    * - R0
-     - ``u_right_buffer.g_row[0]``
+     - ``u_right_buffer.g_row[0].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1274.82
+     - 1264.62
      - R0
-     - 1342.02, 1309.98
-     - east edge, north edge
    * - R1
-     - ``u_right_buffer.g_row[1]``
+     - ``u_right_buffer.g_row[1].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1274.82
+     - 995.82
      - MX
-     - 1342.02, 1041.18
-     - channel A below R0
    * - R2
-     - ``u_right_buffer.g_row[2]``
+     - ``u_right_buffer.g_row[2].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1274.82
+     - 856.80
      - R0
-     - 1342.02, 902.16
-     - back to back with R1
    * - R3
-     - ``u_right_buffer.g_row[3]``
+     - ``u_right_buffer.g_row[3].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1274.82
+     - 588.00
      - MX
-     - 1342.02, 633.36
-     - channel B below R2
    * - R4
-     - ``u_right_buffer.g_row[4]``
+     - ``u_right_buffer.g_row[4].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1274.82
+     - 448.98
      - R0
-     - 1342.02, 494.34
-     - back to back with R3, pins toward the refinement region
 
-Positions are planned on the 0.48 um and 0.42 um track grid from the core's
-edges. OpenROAD's macro placement then moves each macro by less than one
-track so that some of its pins land on tracks, and the script moves a macro
-back by one track where that would take it past the core edge. The listed
-positions are the results, all on the 0.005 um manufacturing grid.
+.. macro table end
 
 The left column is 4 x 191.34 + 2 x 80.40 = 926.16 um of macros and
-channels, which leaves a corridor of 483.60 um between L1 and L2 for the
-input registers and the 30 pins of the matcher link. The right column is
-5 x 118.78 + 2 x 150.02 + 2 x 20.24 = 934.42 um tall and leaves 475.44 um
-under R4 for refinement, the output FIFO and the frame writer's pins. The
-20 um between the backs of R1 and R2, and of R3 and R4, is twice the halo, so
-no row is left between them. The central region between the left and right
-columns is 908.64 um wide. The winner pair is centred in it, which leaves
-246 um on each side for the mouths of the upper left channel and channel A.
-Each of these corridors must be at least as wide as channel A, and the
-floorplan script stops if it is not.
+channels. The input corridor between L1 and L2 holds the input registers and
+the 30 pins of the matcher link. The right column is
+5 x 118.78 + 2 x 150.02 + 2 x 20.24 = 934.42 um tall, and the space under R4
+holds refinement, the output FIFO and the frame writer's pins. The 20 um
+between the backs of R1 and R2, and of R3 and R4, is twice the halo, so no
+row is left between them. The spaces beside the winner pair carry the mouths
+of the upper left channel and channel A. Each of them must be at least as
+wide as channel A, and the floorplan script stops if it is not. The placed
+sizes of the channels and spaces below are generated from the floorplan DEF
+by the same script and checked with it, measured between the named edges of
+the macros and the core.
+
+.. macro spaces start, generated from the floorplan DEF by flow/macro_table.py
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - from
+     - to
+     - size (um)
+   * - upper left channel
+     - L1 top
+     - L0 bottom
+     - 80.40
+   * - lower left channel
+     - L3 top
+     - L2 bottom
+     - 80.40
+   * - input corridor
+     - L2 top
+     - L1 bottom
+     - 438.24
+   * - winner channel
+     - W1 top
+     - W0 bottom
+     - 80.40
+   * - channel A
+     - R1 top
+     - R0 bottom
+     - 150.02
+   * - back gap R1 / R2
+     - R2 top
+     - R1 bottom
+     - 20.24
+   * - channel B
+     - R3 top
+     - R2 bottom
+     - 150.02
+   * - back gap R3 / R4
+     - R4 top
+     - R3 bottom
+     - 20.24
+   * - under R4
+     - core bottom
+     - R4 bottom
+     - 430.08
+   * - central region
+     - L0 east
+     - R0 west
+     - 841.44
+   * - west of the winner pair
+     - L0 east
+     - W0 west
+     - 212.64
+   * - east of the winner pair
+     - W0 east
+     - R0 west
+     - 212.16
+
+.. macro spaces end
 
 Halos, keep-outs and channels
 -----------------------------
@@ -291,15 +382,15 @@ Pins
    * - ``in_*`` (30)
      - west
      - Metal3
-     - 491.98 to 955.58, the input corridor between L2 and L1 less the halos
+     - 491.98 to 910.22, the input corridor between L2 and L1 less the halos
    * - ``out_*`` (25)
      - east
      - Metal3
-     - 28.90 to 484.34, under R4
+     - 28.90 to 438.98, under R4
    * - ``scan_in[i]``, ``scan_out[i]``
      - south
      - Metal2
-     - slot i of eight equal slots from 442.96 (east of L3) to 2,116.88
+     - slot i of eight equal slots from 442.96 (east of L3) to 2,049.68
    * - ``clk_core``, ``rst_core_n``, ``scan_mode``, ``scan_en``
      - south
      - Metal2
@@ -493,3 +584,11 @@ With ``--self-test`` it also runs on five damaged copies of the placed DEF (a
 pin moved to the east edge, L1 turned to R0, the keep-outs removed, chain 0
 ending on a synchronizer, a pin on TopMetal2) and fails unless each of them
 is caught.
+
+``flow/macro_table.py --check`` compares the macro table and the table of
+spaces in the Macros section with the floorplan DEF and fails on every row
+that differs, naming the row and the column. It also fails when a marker is
+missing or a line between the markers is not a table row. With
+``--self-test`` it also runs on three damaged copies of this document (R0 at
+another x, the channel B row removed, an end marker removed) and fails unless
+each of them is caught.
