@@ -16,6 +16,7 @@ DOCUMENT = os.path.join(ROOT_DIR, "doc", "floorplan.rst")
 ORIENTATIONS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
                 "FN": "MY", "FE": "MYR90", "FS": "MX", "FW": "MXR90"}
 
+OUTLINE_HEADER = ["quantity", "value"]
 MACRO_HEADER = ["label", "instance", "master", "x (um)", "y (um)", "orientation"]
 SPACE_HEADER = ["space", "from", "to", "size (um)"]
 
@@ -36,7 +37,7 @@ SPACES = [
 ]
 SIDES = {"west": 0, "bottom": 1, "east": 2, "top": 3}
 
-MARKERS = {"macros": "macro table", "spaces": "macro spaces"}
+MARKERS = {"outline": "outline table", "macros": "macro table", "spaces": "macro spaces"}
 
 
 def start_marker(name):
@@ -56,7 +57,11 @@ def read_floorplan(def_path):
     if not sites:
         raise Failure("the LEF files define no site")
     with open(def_path) as def_file:
-        design = read_def(def_file.read(), sites)
+        text = def_file.read()
+    design = read_def(text, sites)
+    row_sites = set(re.findall(r"^ROW \S+ (\S+)", text, re.M))
+    if len(row_sites) != 1:
+        raise Failure(f"the rows of {def_path} use {len(row_sites)} sites, expected one")
 
     boxes = {"core": core_box(design)}
     macro_rows = []
@@ -81,7 +86,38 @@ def read_floorplan(def_path):
     for name, (low_label, low_side), (high_label, high_side) in SPACES:
         size = boxes[high_label][SIDES[high_side]] - boxes[low_label][SIDES[low_side]]
         space_rows.append([name, f"{low_label} {low_side}", f"{high_label} {high_side}", f"{size:.2f}"])
-    return {"macros": [MACRO_HEADER] + macro_rows, "spaces": [SPACE_HEADER] + space_rows}
+
+    # outline from every component's LEF size
+    macro_counts = {}
+    macro_area = cell_area = 0.0
+    cells = 0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        width, height = master["size"]
+        if master["block"]:
+            macro_counts[component["master"]] = macro_counts.get(component["master"], 0) + 1
+            macro_area += width * height
+        else:
+            cells += 1
+            cell_area += width * height
+    terms = " + ".join(f"{count} x {masters[name]['size'][0]:.2f} x {masters[name]['size'][1]:.2f}"
+                       for name, count in macro_counts.items())
+    utilization = float(settings["core_utilization"])
+    x0, y0, x1, y1 = boxes["core"]
+    site_width, row_height = sites[row_sites.pop()]
+    die = design["die"]
+    outline_rows = [
+        ["macro area", f"{macro_area:,.0f} um2 ({terms})"],
+        ["standard cells of the synthesized netlist", f"{cells:,}"],
+        ["standard-cell area", f"{cell_area:,.0f} um2"],
+        [f"core area needed at {utilization:g}", f"{(macro_area + cell_area) / utilization:,.0f} um2"],
+        ["core", f"{x1 - x0:,.2f} x {y1 - y0:,.2f} um ({round((x1 - x0) / site_width):,} sites, "
+                 f"{round((y1 - y0) / row_height)} rows)"],
+        ["utilization at start", f"{(macro_area + cell_area) / ((x1 - x0) * (y1 - y0)):.3f}"],
+        ["die", f"{die[2] - die[0]:,.2f} x {die[3] - die[1]:,.2f} um"],
+    ]
+    return {"outline": [OUTLINE_HEADER] + outline_rows, "macros": [MACRO_HEADER] + macro_rows,
+            "spaces": [SPACE_HEADER] + space_rows}
 
 
 def render(rows):
@@ -223,7 +259,7 @@ def main():
             text = write_block(text, name, rows)
         with open(arguments.document, "w") as document:
             document.write(text)
-        print(f"wrote the macro table and spaces of {arguments.def_file} into {arguments.document}")
+        print(f"wrote the outline, macro and space tables of {arguments.def_file} into {arguments.document}")
         return 0
     except (Failure, OSError, subprocess.CalledProcessError) as failure:
         print(f"FAIL {failure}")
