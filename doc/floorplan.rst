@@ -44,7 +44,7 @@ stage.
    * - floorplan and scan check
      - ``flow/check_floorplan.py``
      - exit status
-   * - macro and space tables of this document
+   * - outline, macro and space tables of this document
      - ``flow/macro_table.py``
      - ``doc/floorplan.rst``, or with ``--check`` an exit status
    * - picture
@@ -68,23 +68,32 @@ The core is sized from the synthesized netlist as (macro area + cell area)
 / 0.52 at a width of 1.5 times its height. The width is rounded down to the
 0.48 um site and the height up to whole 3.78 um rows.
 
+The figures below are generated from the floorplan DEF by
+``flow/macro_table.py``, with every component's size from its LEF.
+
+.. outline table start, generated from the floorplan DEF by flow/macro_table.py
+
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - macro area (6 x 416.64 x 191.34 + 5 x 784.48 x 118.78)
-     - 944,222 um2
-   * - standard-cell area of the synthesized netlist (33,494 cells)
-     - 503,253 um2
+   * - macro area
+     - 944,222 um2 (6 x 416.64 x 191.34 + 5 x 784.48 x 118.78)
+   * - standard cells of the synthesized netlist
+     - 33,547
+   * - standard-cell area
+     - 505,505 um2
    * - core area needed at 0.52
-     - 2,783,606 um2
+     - 2,787,936 um2
    * - core
-     - 2,043.36 x 1,364.58 um (4,257 sites, 361 rows)
+     - 2,044.80 x 1,364.58 um (4,260 sites, 361 rows)
    * - utilization at start
-     - 0.519
+     - 0.520
    * - die
-     - 2,076.00 x 1,402.38 um
+     - 2,077.44 x 1,402.38 um
+
+.. outline table end
 
 The margin between core and die holds the supply ring: 2 um from the core,
 two 5 um ring wires 2 um apart, and 2 um to the die edge, 16 um in all. It is
@@ -158,43 +167,43 @@ manufacturing grid.
    * - W0
      - ``u_winner_buffer.g_row[0].u_sram.u_macro``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - 646.02
+     - 646.50
      - 1191.96
      - R0
    * - W1
      - ``u_winner_buffer.g_row[1].u_sram.u_macro``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - 646.02
+     - 646.50
      - 920.22
      - MX
    * - R0
      - ``u_right_buffer.g_row[0].u_sram.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - 1274.82
+     - 1276.26
      - 1264.62
      - R0
    * - R1
      - ``u_right_buffer.g_row[1].u_sram.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - 1274.82
+     - 1276.26
      - 995.82
      - MX
    * - R2
      - ``u_right_buffer.g_row[2].u_sram.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - 1274.82
+     - 1276.26
      - 856.80
      - R0
    * - R3
      - ``u_right_buffer.g_row[3].u_sram.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - 1274.82
+     - 1276.26
      - 588.00
      - MX
    * - R4
      - ``u_right_buffer.g_row[4].u_sram.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - 1274.82
+     - 1276.26
      - 448.98
      - R0
 
@@ -261,15 +270,15 @@ the macros and the core.
    * - central region
      - L0 east
      - R0 west
-     - 841.44
+     - 842.88
    * - west of the winner pair
      - L0 east
      - W0 west
-     - 212.64
+     - 213.12
    * - east of the winner pair
      - W0 east
      - R0 west
-     - 212.16
+     - 213.12
 
 .. macro spaces end
 
@@ -390,7 +399,7 @@ Pins
    * - ``scan_in[i]``, ``scan_out[i]``
      - south
      - Metal2
-     - slot i of eight equal slots from 442.96 (east of L3) to 2,049.68
+     - slot i of eight equal slots from 442.96 (east of L3) to 2,051.12
    * - ``clk_core``, ``rst_core_n``, ``scan_mode``, ``scan_en``
      - south
      - Metal2
@@ -585,9 +594,9 @@ pin moved to the east edge, L1 turned to R0, the keep-outs removed, chain 0
 ending on a synchronizer, a pin on TopMetal2) and fails unless each of them
 is caught.
 
-``flow/macro_table.py --check`` compares the macro table and the table of
-spaces in the Macros section with the floorplan DEF and fails on every row
-that differs, naming the row and the column. It also fails when a marker is
+``flow/macro_table.py --check`` compares the outline table and the tables of
+macros and spaces in the Macros section with the floorplan DEF and fails on
+every row that differs, naming the row and the column. It also fails when a marker is
 missing or a line between the markers is not a table row. With
 ``--self-test`` it also runs on three damaged copies of this document (R0 at
 another x, the channel B row removed, an end marker removed) and fails unless
