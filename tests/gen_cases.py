@@ -401,6 +401,131 @@ def lines():
     def field(y, x):
         return 60 + 30 * np.sin(2 * np.pi * x / 2000 + 0.1 * y) + 3 * np.sin(2 * np.pi * x / 400)
     records += frame_beats(*stereo(rng, 2048, 5, field, noise=1.5))
+    records += alternating_frame(rng, 64, 6)
+    records += held_pair_frame(rng, 64, 7)
+    return records
+
+
+# read reuse of the right rows
+
+def alternating_frame(rng, width, height):
+    """Noise whose even and odd pixels read two different word pairs.
+
+    In every 8-pixel block b the even pixels read the pair (b - 1, b) and the odd ones the pair (b - 3, b - 2),
+    clamped below the line, so each launch repeats the pair of the pixel before last and never the last one.
+    """
+    left = rng.integers(0, 256, (height, width))
+    right = rng.integers(0, 256, (height, width))
+    x = np.arange(width)
+    offset = x % 8
+    disp = np.where(x % 2 == 0, offset + 4, offset + 25)
+    disp = np.broadcast_to(disp, (height, width)).copy()
+    return frame_beats(left, right, disp, np.ones((height, width), dtype=np.int64))
+
+
+def held_pair_frame(rng, width, height):
+    """Noise whose pixels from column 4 on all read the word pair (0, 1).
+
+    The newest row's words 0 and 1 are written while the pair is held, and the launch after each of these write
+    slots must read again. A read skipped there leaves the oldest row's word 0 in the capture registers of the
+    newest row's SRAM, which the windows take once the word has left the bypass.
+    """
+    left = rng.integers(0, 256, (height, width))
+    right = rng.integers(0, 256, (height, width))
+    x = np.arange(width)
+    disp = np.broadcast_to(np.maximum(x - 4, 0), (height, width)).copy()
+    return frame_beats(left, right, disp, np.ones((height, width), dtype=np.int64))
+
+
+def reuse_alternate():
+    rng = np.random.default_rng(1201)
+    records = load(make_config(weight=decaying_weights(5.0), ring_shift=[0, 0, 1, 1], truncation=60, threshold=30))
+    records += alternating_frame(rng, 64, 6)
+
+    # the pairs (0, 0), (2, 3), (0, 0) of a clamped pixel between two inside ones, and the reverse
+    width, height = 48, 6
+    left = rng.integers(0, 256, (height, width))
+    right = rng.integers(0, 256, (height, width))
+    x = np.arange(width)
+    inside = np.clip(x - 22, 0, 127)
+    clamped = np.minimum(x + 10, 127)
+    disp = np.where((x // 2) % 2 == 0, inside, clamped)
+    disp = np.broadcast_to(disp, (height, width)).copy()
+    records += frame_beats(left, right, disp, np.ones((height, width), dtype=np.int64))
+    records += held_pair_frame(rng, 64, 6)
+    return records
+
+
+def reuse_slots():
+    rng = np.random.default_rng(1202)
+    records = load(make_config(weight=decaying_weights(4.0), ring_shift=[0, 0, 1, 2], truncation=50, threshold=25))
+    width, height = 96, 7
+
+    # winners of 0 to 10, constant over blocks, so that pairs repeat across the write slots
+    for block in (3, 5, 8, 13):
+        left = rng.integers(0, 256, (height, width))
+        right = rng.integers(0, 256, (height, width))
+        disp = np.repeat(rng.integers(0, 11, (height, width // block + 1)), block, axis=1)[:, :width]
+        records += frame_beats(left, right, disp, np.ones((height, width), dtype=np.int64))
+
+    # the same with input gaps of 1 to 3 cycles, which move the write slots against the launches
+    left = rng.integers(0, 256, (height, width))
+    right = rng.integers(0, 256, (height, width))
+    disp = np.repeat(rng.integers(0, 11, (height, width // 4 + 1)), 4, axis=1)[:, :width]
+    for beat in frame_beats(left, right, disp, np.ones((height, width), dtype=np.int64)):
+        records.append(beat)
+        if rng.random() < 0.2:
+            records.append(m.Idle(int(rng.integers(1, 4))))
+    return records
+
+
+def reuse_reset():
+    rng = np.random.default_rng(1203)
+    width, height = 40, 7
+    records = load(make_config(weight=decaying_weights(5.0), ring_shift=[0, 0, 1, 1], truncation=45, threshold=20))
+
+    def frame(clamped_rows=()):
+        left = rng.integers(0, 256, (height, width))
+        right = rng.integers(0, 256, (height, width))
+        disp = rng.integers(0, 11, (height, width))
+        for row in clamped_rows:
+            disp[row, :] = 100
+        return frame_beats(left, right, disp, np.ones((height, width), dtype=np.int64))
+
+    # reset in mid-line while the pixels read the clamped pair (0, 0), which the next frame's first pixel reads too
+    beats = frame(clamped_rows=(2, 3, 4))
+    records += beats[:4 * width + 20]
+    records.append(m.CoreReset())
+    records += load(make_config(weight=decaying_weights(5.0), ring_shift=[0, 0, 1, 1], truncation=45, threshold=20))
+    records += frame()
+
+    # reset in mid-line at small winners, and the first beat of the next frame in the first cycle after it
+    beats = frame()
+    records += beats[:3 * width + 17]
+    records.append(m.CoreReset())
+    records += frame()
+    return records
+
+
+def reuse_scan():
+    rng = np.random.default_rng(1204)
+    width, height = 40, 6
+    records = load(make_config(weight=decaying_weights(5.0), ring_shift=[0, 0, 1, 1], truncation=45, threshold=20))
+
+    def frame():
+        left = rng.integers(0, 256, (height, width))
+        right = rng.integers(0, 256, (height, width))
+        disp = rng.integers(0, 11, (height, width))
+        return frame_beats(left, right, disp, np.ones((height, width), dtype=np.int64))
+
+    # the checker holds a scan shift in the idle time ahead of each core reset
+    for _ in range(2):
+        records += frame()
+        records.append(m.Idle(800))
+        records.append(m.CoreReset())
+        records += load(make_config(weight=decaying_weights(5.0), ring_shift=[0, 0, 1, 1], truncation=45,
+                                    threshold=20))
+    records += frame()
     return records
 
 
@@ -536,6 +661,15 @@ RUNS = {
 }
 
 
+# runs of the read reuse checker bench, base revision only
+REUSE_RUNS = {
+    "reuse_alternate": reuse_alternate,
+    "reuse_slots": reuse_slots,
+    "reuse_reset": reuse_reset,
+    "reuse_scan": reuse_scan,
+}
+
+
 # output
 
 def statistics(name, records, expected, trace):
@@ -573,7 +707,7 @@ def released_unchanged(revision):
 def generate(folder, revision, show, expect_only=False):
     folder.mkdir(parents=True, exist_ok=True)
     header = HEADER if revision == "base" else HEADER.replace("gen_cases.py", f"gen_cases.py --revision {revision}")
-    runs = RUNS
+    runs = RUNS | REUSE_RUNS if revision == "base" else RUNS
     if revision == "metal_eco":
         released_unchanged(revision)
         runs = CODE_RUNS
