@@ -411,7 +411,7 @@ def lines():
 def alternating_frame(rng, width, height):
     """Noise whose even and odd pixels read two different word pairs.
 
-    In every 8-pixel block b the even pixels read the pair (b - 1, b) and the odd ones the pair (b - 3, b - 2),
+    In every 8-pixel block b the even pixels read the pair (b - 1, b) and the odd ones the pair (b - 4, b - 3),
     clamped below the line, so each launch repeats the pair of the pixel before last and never the last one.
     """
     left = rng.integers(0, 256, (height, width))
