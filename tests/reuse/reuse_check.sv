@@ -5,6 +5,7 @@ module reuse_check;
 
   localparam int ROWS = 5;
   localparam int SHIFT_MARGIN = 20;
+  localparam int QUIET_CYCLES = 100;
   localparam int SHIFT_LEAST = 200;
 
   dru_tb dru_tb ();
@@ -13,8 +14,9 @@ module reuse_check;
 
   // scan shift ahead of a core reset
   // With +scan_shift, every idle record that is followed by a core reset record holds scan_en and scan_mode high
-  // for all but its first and last cycles, and random values are forced into the capture registers (and the tag,
-  // where the RTL has one) in every cycle of the shift. The values are released after scan_en falls, so the
+  // from the time that the frame's last pixel is out of the pipeline to shortly before the idle time ends, and
+  // random values are forced into the capture registers (and the tag, where the RTL has one) in every cycle of the
+  // shift. The values are released after scan_en falls, so the
   // registers keep the last ones until the reset and the next launch.
   bit          scan_shift = 1'b0;
   bit          depositing = 1'b0;
@@ -65,6 +67,7 @@ module reuse_check;
     int   cycles;
     int   index;
     int   done;
+    int   finish;
 
     scan_shift = $test$plusargs("scan_shift");
     u_checker.shift_required = scan_shift;
@@ -75,13 +78,17 @@ module reuse_check;
         index = dru_tb.stim_index;
         if (dru_tb.core_started && index != done && index < dru_tb.stim_length && shift_record(index)) begin
           done = index;
-          cycles = int'(dru_tb.stim_words[index][15:0]) - 2 * SHIFT_MARGIN;
+          finish = dru_tb.core_cycle + int'(dru_tb.stim_words[index][15:0]) - SHIFT_MARGIN;
+
+          // the last rows of the frame are still refined after its last beat
+          while (dru_tb.core_cycle - u_checker.last_launch_cycle < QUIET_CYCLES || u_checker.flight.size() != 0)
+            @(negedge dru_tb.clk_core);
+          cycles = finish - dru_tb.core_cycle;
           if (cycles < SHIFT_LEAST) begin
-            u_checker.report($sformatf("idle record %0d before a core reset is too short for a scan shift", index));
+            u_checker.report($sformatf("idle record %0d leaves %0d cycles for a scan shift, fewer than %0d",
+                                       index, cycles, SHIFT_LEAST));
             continue;
           end
-          repeat (SHIFT_MARGIN)
-            @(negedge dru_tb.clk_core);
           $display("REUSE scan shift of %0d cycles at core cycle %0d, record %0d", cycles, dru_tb.core_cycle, index);
           dru_tb.scan_mode = 1'b1;
           dru_tb.scan_en = 1'b1;

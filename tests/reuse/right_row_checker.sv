@@ -155,6 +155,7 @@ module right_row_checker;
       tag_valid = 1'b0;
       before_valid = 1'b0;
       launch_last = 1'b0;
+      launches_after_reset = 0;
       flight.delete();
     end else begin
       reset_last = 1'b0;
