@@ -549,3 +549,13 @@ router's final count of tracks over capacity.
      - 0
      -
      - release_1_2.rst
+   * - read reuse checker bench, twelve case files on the reuse RTL and the RTL before it, and two faulty copies of the tag
+     - 166abff
+     - 12 of 12 runs pass (0.245 to 0.945 reads a pixel for each row, 2.000 before the reuse); both faulty copies fail the checker in every run and the testbench at the ports in lines; bench group 1.49 s of simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - reuse_check.rst
