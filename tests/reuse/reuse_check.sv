@@ -16,8 +16,8 @@ module reuse_check;
   // With +scan_shift, every idle record that is followed by a core reset record holds scan_en and scan_mode high
   // from the time that the frame's last pixel is out of the pipeline to shortly before the idle time ends, and
   // random values are forced into the capture registers (and the tag, where the RTL has one) in every cycle of the
-  // shift. The values are released after scan_en falls, so the
-  // registers keep the last ones until the reset and the next launch.
+  // shift. The values are released after scan_en falls, so the registers keep the last ones until the reset and
+  // the next launch.
   bit          scan_shift = 1'b0;
   bit          depositing = 1'b0;
   logic [63:0] deposit_a [ROWS];
