@@ -11,8 +11,8 @@ SHIFT_SDC := constraints/dru_shift.sdc
 # a speed grade's own flow settings, read after flow/settings.tcl; none for the 118.8 MHz revisions
 GRADE_SETTINGS ?=
 export GRADE_SETTINGS
-# the floorplan DEF whose pins a grade keeps
-PIN_REFERENCE ?=
+# the pins that the floorplan keeps: release 1.2's for the base, the base's own floorplan for a grade
+PIN_REFERENCE ?= flow/pins_release_1_2.def
 export PIN_REFERENCE
 PICTURE_FILE ?= doc/images/routed.png
 
@@ -207,6 +207,14 @@ check-selects: $(NETLIST)
 check-floorplan: $(BUILD)/5_place.def
 	RESULTS_DIR=$(BUILD) python3 flow/check_floorplan.py
 
+# the floorplan document's tables, generated from the base's floorplan DEF: make macro-table writes them again
+.PHONY: macro-table check-macro-table
+macro-table: $(BUILD)/2_floorplan.odb
+	RESULTS_DIR=$(BUILD) python3 flow/macro_table.py
+
+check-macro-table: $(BUILD)/2_floorplan.odb
+	RESULTS_DIR=$(BUILD) python3 flow/macro_table.py --check --self-test
+
 # equivalence
 # The placed netlist has scan: it is compared with shift off, without the chain outputs that the RTL ties low.
 PLACED_NETLIST := $(BUILD)/equiv/5_place.v
@@ -277,7 +285,7 @@ include tools/eco.mk
 include tools/metal_eco.mk
 
 # continuous integration
-CI_STEPS := bench mutants synth check-selects place check-floorplan early equiv reset-state scan-shift ci-60fps
+CI_STEPS := bench mutants synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -211,7 +211,7 @@ set out_middle [expr {$right_x + $width(R4) / 2.0}]
 set_io_pin_constraint -pin_names [get_ports {clk_out rst_out_n}] \
   -region bottom:[expr {$out_middle - 60}]-[expr {$out_middle + 60}]
 
-# a grade that keeps a released outline takes every pin from the released floorplan
+# every pin from the reference floorplan, so that the chip sees the released pins
 if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
   set stream [open $::env(PIN_REFERENCE)]
   regexp {\nPINS \d+ ;(.*)\nEND PINS} [read $stream] -> pins_section
