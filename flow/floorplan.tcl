@@ -218,7 +218,7 @@ if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
   close $stream
   set copied 0
   foreach {- name layer left bottom right top pin_x pin_y} [regexp -all -inline \
-    {\n    - (\S+) \+ NET [^\n]*\n      \+ PORT\n        \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n        \+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
+    {\n    - (\S+) \+ NET [^\n]*\n      \+ PORT\n        \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n        \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
     $pins_section] {
     place_pin -pin_name $name -layer $layer -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
       -pin_size [list [expr {double($right - $left) / $dbu}] [expr {double($top - $bottom) / $dbu}]]

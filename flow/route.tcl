@@ -28,9 +28,9 @@ tee -file $reports_dir/7_route_global.rpt -append \
   "global_route -verbose -congestion_report_file $reports_dir/7_route_congestion.rpt"
 
 # detailed routing starts only from a global route without overflow and with setup nearly met
-set overflow [congestion $reports_dir/7_route_congestion.rpt]
+set overflow [congestion $reports_dir/7_route_global.rpt]
 if {$overflow > 0} {
-  error "global route overflows by $overflow tracks, see $reports_dir/7_route_congestion.rpt"
+  error "global route overflows by $overflow tracks, see $reports_dir/7_route_global.rpt"
 }
 estimate_parasitics -global_routing
 report_stage 7_route_repaired

@@ -243,15 +243,18 @@ proc report_mouths {segment_file report_file} {
   close $report
 }
 
-# tracks over capacity in a congestion report of the global router
-proc congestion {report_file} {
-  if {![file exists $report_file]} { return 0 }
-  set stream [open $report_file]
+# tracks over capacity after the last global route in a log of the router
+# The congestion report file can hold markers of an earlier route in the same session, so the final table of the
+# route itself is read instead.
+proc congestion {log_file} {
+  set stream [open $log_file]
   set text [read $stream]
   close $stream
-  set total 0
-  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} $text] { incr total $tracks }
-  return $total
+  set tables [regexp -all -inline {Final congestion report:.*?\n-+\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text]
+  if {![llength $tables]} {
+    error "no final congestion table in $log_file"
+  }
+  return [lindex $tables end]
 }
 
 # repair of a routed database: the wires of every net at a new, moved or resized cell are routed again
