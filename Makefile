@@ -278,6 +278,9 @@ sim:
 # scan shift and reset state simulations
 include tools/checks.mk
 
+# checker bench of the right rows' read reuse, and its faulty copies
+include tools/reuse.mk
+
 # functional ECO
 include tools/eco.mk
 
@@ -285,7 +288,7 @@ include tools/eco.mk
 include tools/metal_eco.mk
 
 # continuous integration
-CI_STEPS := bench mutants synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps
+CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
