@@ -1,6 +1,6 @@
 --- a/rtl/dru_config.sv
 +++ b/rtl/dru_config.sv
-@@ -11,6 +11,7 @@
+@@ -12,6 +12,7 @@
    output logic [7:0]                  truncation,
    output logic [7:0]                  threshold,
    output logic                        fit_mode,
@@ -8,7 +8,7 @@
    output logic [15:0][3:0]            correction_table
  );
  
-@@ -18,6 +19,7 @@
+@@ -19,6 +20,7 @@
    localparam logic [6:0] TRUNCATION_ADDRESS = 7'h31;
    localparam logic [6:0] THRESHOLD_ADDRESS = 7'h32;
    localparam logic [6:0] FIT_MODE_ADDRESS = 7'h33;
@@ -16,35 +16,35 @@
  
    logic weight_select;
    logic correction_select;
-@@ -55,6 +57,7 @@
-       truncation <= 8'd60;
-       threshold <= 8'd255;
-       fit_mode <= 1'b0;
-+      invalid_code <= 1'b0;
-     end else if (config_write) begin
-       if (config_address == RING_ADDRESS) begin
-         ring_shift <= config_data;
-@@ -68,6 +71,9 @@
-       if (config_address == FIT_MODE_ADDRESS) begin
-         fit_mode <= config_data[0];
+@@ -103,5 +105,17 @@
        end
+     end
+   end
++
++  // invalid code
++  // The register stays on the core clock, since a flop added after layout joins a clock leaf that is already there.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      invalid_code <= 1'b0;
++    end else if (config_write) begin
 +      if (config_address == INVALID_CODE_ADDRESS) begin
 +        invalid_code <= config_data[0];
 +      end
-     end
-   end
++    end
++  end
  
+ endmodule
 --- a/rtl/dru_refine.sv
 +++ b/rtl/dru_refine.sv
-@@ -5,6 +5,7 @@
-   input  logic                       rst_n,
+@@ -6,6 +6,7 @@
+   input  logic                       scan_en,
    input  logic [7:0]                 threshold,
    input  logic                       fit_mode,
 +  input  logic                       invalid_code,
    input  logic [15:0][3:0]           correction_table,
    input  logic                       cost_valid,
    input  logic [COST_BITS-1:0]       cost_minus,
-@@ -102,6 +103,8 @@
+@@ -104,6 +105,8 @@
    logic [3:0] quotient_middle;
    logic [5:0] quotient_last;
    logic [7:0] ncost;
@@ -53,7 +53,7 @@
  
    // winner check, slopes and fit denominator
    assign minus_rise = $signed({1'b0, cost_minus}) - $signed({1'b0, cost_center});
-@@ -252,13 +255,16 @@
+@@ -331,13 +334,16 @@
    end
  
    // valid bit and result word
@@ -81,7 +81,7 @@
    logic [15:0][3:0]              correction_table;
  
    // scheduling
-@@ -212,6 +213,7 @@
+@@ -213,6 +214,7 @@
      .truncation       (truncation),
      .threshold        (threshold),
      .fit_mode         (fit_mode),
@@ -89,8 +89,8 @@
      .correction_table (correction_table)
    );
  
-@@ -412,6 +414,7 @@
-     .rst_n            (core_rst_n),
+@@ -414,6 +416,7 @@
+     .scan_en          (scan_en),
      .threshold        (threshold),
      .fit_mode         (fit_mode),
 +    .invalid_code     (invalid_code),

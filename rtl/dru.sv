@@ -204,6 +204,7 @@ module dru
   dru_config u_config (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .config_write     (config_write),
     .config_address   (config_address),
     .config_data      (config_data),
@@ -410,6 +411,7 @@ module dru
   dru_refine u_refine (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .threshold        (threshold),
     .fit_mode         (fit_mode),
     .correction_table (correction_table),
@@ -431,6 +433,7 @@ module dru
   dru_output u_output (
     .clk_core       (clk_core),
     .rst_core_n     (core_rst_n),
+    .scan_en        (scan_en),
     .clk_out        (clk_out),
     .rst_out_n      (out_rst_n),
     .write_valid    (result_valid),

@@ -3,6 +3,7 @@ module dru_config
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        config_write,
   input  logic [6:0]                  config_address,
   input  logic [7:0]                  config_data,
@@ -26,8 +27,40 @@ module dru_config
   assign weight_select = config_write && config_address[6:5] == 2'b00;
   assign correction_select = config_write && config_address[6:4] == 3'b010;
 
+  // clock gates
+  // The gates open on configuration beats and also while the core is in reset. A simulator that starts with the reset
+  // already low sees no falling edge on it, and these registers, whose reset values are the defaults, then take them
+  // only at a clock edge.
+  logic in_reset;
+  logic weight_clock;
+  logic correction_clock;
+  logic scalar_clock;
+
+  assign in_reset = !rst_n;
+
+  dru_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (weight_select || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clock)
+  );
+
+  dru_clock_gate u_correction_gate (
+    .clk         (clk),
+    .enable      (correction_select || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (correction_clock)
+  );
+
+  dru_clock_gate u_scalar_gate (
+    .clk         (clk),
+    .enable      (config_write || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (scalar_clock)
+  );
+
   // weight table
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge weight_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 32; i++) begin
         weight_table[i] <= WEIGHT_BITS'(15 - i / 2);
@@ -38,7 +71,7 @@ module dru_config
   end
 
   // correction table
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge correction_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 16; i++) begin
         correction_table[i] <= 4'(i);
@@ -49,7 +82,7 @@ module dru_config
   end
 
   // scalar registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scalar_clock or negedge rst_n) begin
     if (!rst_n) begin
       ring_shift <= 8'h90;
       truncation <= 8'd60;

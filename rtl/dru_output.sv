@@ -3,6 +3,7 @@ module dru_output
 (
   input  logic                         clk_core,
   input  logic                         rst_core_n,
+  input  logic                         scan_en,
   input  logic                         clk_out,
   input  logic                         rst_out_n,
   input  logic                         write_valid,
@@ -44,7 +45,7 @@ module dru_output
   logic [FIFO_POINTER_BITS-1:0] write_pointer_after;
   logic [FIFO_POINTER_BITS-1:0] write_gray;
   logic [FIFO_POINTER_BITS-1:0] read_gray_core;
-  logic [FIFO_DEPTH-1:0][WORD_BITS-1:0] storage;
+  logic [WORD_BITS-1:0] storage [FIFO_DEPTH];
 
   logic core_running;
   logic [READ_HOLD-1:0] read_hold;
@@ -134,9 +135,18 @@ module dru_output
 
   // the storage has no reset, so that a core reset cannot change a word
   // that the output side reads before it learns of that reset
-  always_ff @(posedge clk_core) begin
-    if (write_enable) begin
-      storage[write_pointer[INDEX_BITS-1:0]] <= write_word;
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic entry_clock;
+
+    dru_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (write_enable && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      storage[i] <= write_word;
     end
   end
 

@@ -3,6 +3,7 @@ module dru_refine
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic [7:0]                 threshold,
   input  logic                       fit_mode,
   input  logic [15:0][3:0]           correction_table,
@@ -41,6 +42,7 @@ module dru_refine
   endfunction
 
   logic [STAGES:1] valid;
+  logic [STAGES:1] stage_clock;
   logic [STAGES:1] sof;
   logic [STAGES:1] eol;
   logic [STAGES:1] eof;
@@ -111,7 +113,7 @@ module dru_refine
   assign parabola = $signed({2'b0, cost_minus}) + $signed({2'b0, cost_plus}) - $signed({1'b0, cost_center, 1'b0});
   assign equiangular = slope[COST_BITS] ? plus_rise : minus_rise;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[1] or negedge rst_n) begin
     if (!rst_n) begin
       slope_magnitude <= '0;
       denominator <= '0;
@@ -121,28 +123,87 @@ module dru_refine
     end
   end
 
-  // pixel fields
+  // stage valid bits and stage clocks
+  // A register of stage k other than its valid bit is read only while stage k holds a pixel, so it takes a clock that
+  // opens only for a pixel in stage k - 1. The result word stays on the core clock, since the metal-only ECO rewires
+  // its inputs.
+  logic [STAGES:1] stage_enable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
-      sof <= '0;
-      eol <= '0;
-      eof <= '0;
-      accepted <= '0;
-      winner <= '0;
-      negative <= '0;
-      disp <= '0;
-      divisor <= '0;
     end else begin
       valid <= {valid[STAGES-1:1], cost_valid};
-      sof <= {sof[STAGES-1:1], cost_sof};
-      eol <= {eol[STAGES-1:1], cost_eol};
-      eof <= {eof[STAGES-1:1], cost_eof};
-      accepted <= {accepted[STAGES-1:1], cost_disp_valid && !cost_edge};
-      winner <= {winner[STAGES-1:1], !minus_rise[COST_BITS] && !plus_rise[COST_BITS]};
-      negative <= {negative[1], slope[COST_BITS]};
-      disp <= {disp[2:1], cost_disp};
-      divisor <= {divisor[2:1], weight_sum};
+    end
+  end
+
+  assign stage_enable = {valid[STAGES-1:1], cost_valid};
+
+  for (genvar k = 1; k <= STAGES; k++) begin : g_stage
+    dru_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clock[k])
+    );
+  end
+
+  // pixel fields
+  logic [STAGES:1] sof_next;
+  logic [STAGES:1] eol_next;
+  logic [STAGES:1] eof_next;
+  logic [STAGES:1] accepted_next;
+  logic [STAGES:1] winner_next;
+  logic [2:1] negative_next;
+  logic [3:1][6:0] disp_next;
+  logic [3:1][WEIGHT_SUM_BITS-1:0] divisor_next;
+
+  assign sof_next = {sof[STAGES-1:1], cost_sof};
+  assign eol_next = {eol[STAGES-1:1], cost_eol};
+  assign eof_next = {eof[STAGES-1:1], cost_eof};
+  assign accepted_next = {accepted[STAGES-1:1], cost_disp_valid && !cost_edge};
+  assign winner_next = {winner[STAGES-1:1], !minus_rise[COST_BITS] && !plus_rise[COST_BITS]};
+  assign negative_next = {negative[1], slope[COST_BITS]};
+  assign disp_next = {disp[2:1], cost_disp};
+  assign divisor_next = {divisor[2:1], weight_sum};
+
+  for (genvar k = 1; k <= STAGES; k++) begin : g_fields
+    always_ff @(posedge stage_clock[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        sof[k] <= 1'b0;
+        eol[k] <= 1'b0;
+        eof[k] <= 1'b0;
+        accepted[k] <= 1'b0;
+        winner[k] <= 1'b0;
+      end else begin
+        sof[k] <= sof_next[k];
+        eol[k] <= eol_next[k];
+        eof[k] <= eof_next[k];
+        accepted[k] <= accepted_next[k];
+        winner[k] <= winner_next[k];
+      end
+    end
+
+    if (k <= 2) begin : g_negative
+      always_ff @(posedge stage_clock[k] or negedge rst_n) begin
+        if (!rst_n) begin
+          negative[k] <= 1'b0;
+        end else begin
+          negative[k] <= negative_next[k];
+        end
+      end
+    end
+
+    if (k <= 3) begin : g_pass
+      always_ff @(posedge stage_clock[k] or negedge rst_n) begin
+        if (!rst_n) begin
+          disp[k] <= '0;
+          divisor[k] <= '0;
+        end else begin
+          disp[k] <= disp_next[k];
+          divisor[k] <= divisor_next[k];
+        end
+      end
     end
   end
 
@@ -156,7 +217,7 @@ module dru_refine
   assign fit_fourth = scaled_slope - (scaled_denominator <<< 3) + scaled_denominator;
   assign fit_eighth = scaled_slope - (scaled_denominator <<< 4) + scaled_denominator;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[2] or negedge rst_n) begin
     if (!rst_n) begin
       fit_positive <= 1'b0;
       fit_saturated <= 1'b0;
@@ -193,7 +254,7 @@ module dru_refine
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[3] or negedge rst_n) begin
     if (!rst_n) begin
       offset <= '0;
     end else begin
@@ -205,7 +266,7 @@ module dru_refine
   assign correction = correction_table[offset];
   assign corrected = $signed({1'b0, disp[3], 4'b0}) + $signed({{(OUT_DISP_BITS - 3){correction[3]}}, correction});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[4] or negedge rst_n) begin
     if (!rst_n) begin
       result_disp <= '0;
     end else begin
@@ -231,22 +292,40 @@ module dru_refine
   assign after_one = {step_one[UPPER_BITS-2:0], remainder_last[0]};
   assign step_zero = divide_step(after_one, divisor[3]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[1] or negedge rst_n) begin
     if (!rst_n) begin
       remainder_first <= '0;
-      remainder_middle <= '0;
-      remainder_last <= '0;
       quotient_first <= '0;
-      quotient_middle <= '0;
-      quotient_last <= '0;
-      ncost <= '0;
     end else begin
       remainder_first <= {step_six[UPPER_BITS-2:0], after_seven[5:0]};
-      remainder_middle <= {step_four[UPPER_BITS-2:0], after_five[3:0]};
-      remainder_last <= {step_two[UPPER_BITS-2:0], after_three[1:0]};
       quotient_first <= {step_seven[UPPER_BITS], step_six[UPPER_BITS]};
+    end
+  end
+
+  always_ff @(posedge stage_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder_middle <= '0;
+      quotient_middle <= '0;
+    end else begin
+      remainder_middle <= {step_four[UPPER_BITS-2:0], after_five[3:0]};
       quotient_middle <= {quotient_first, step_five[UPPER_BITS], step_four[UPPER_BITS]};
+    end
+  end
+
+  always_ff @(posedge stage_clock[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder_last <= '0;
+      quotient_last <= '0;
+    end else begin
+      remainder_last <= {step_two[UPPER_BITS-2:0], after_three[1:0]};
       quotient_last <= {quotient_middle, step_three[UPPER_BITS], step_two[UPPER_BITS]};
+    end
+  end
+
+  always_ff @(posedge stage_clock[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      ncost <= '0;
+    end else begin
       ncost <= {quotient_last, step_one[UPPER_BITS], step_zero[UPPER_BITS]};
     end
   end
