@@ -165,6 +165,7 @@ module dru
   dru_input u_input (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .in_valid            (in_valid),
     .in_ready            (in_ready),
     .in_left             (in_left),

@@ -3,6 +3,7 @@ module dru_input
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // matcher link
   input  logic                   in_valid,
@@ -180,9 +181,26 @@ module dru_input
   end
 
   // the line buffers lie across the die, so their beats leave from registers
+  // The beat fields load only with a pixel, since the buffers read them only while stream_take is 1.
+  logic stream_clock;
+
+  dru_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (pixel_take),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_take <= 1'b0;
+    end else begin
+      stream_take <= pixel_take;
+    end
+  end
+
+  always_ff @(posedge stream_clock or negedge rst_n) begin
+    if (!rst_n) begin
       stream_left <= '0;
       stream_right <= '0;
       stream_disp <= '0;
@@ -194,7 +212,6 @@ module dru_input
       stream_left_memory <= '0;
       stream_right_memory <= '0;
     end else begin
-      stream_take <= pixel_take;
       stream_left <= head.left;
       stream_right <= head.right;
       stream_disp <= head.disp;
@@ -227,16 +244,34 @@ module dru_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
+  logic head_clock;
+  logic tail_clock;
+
+  dru_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (pop || push),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  dru_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (push && queue_next_count == 2'd1) begin
+      queue[0] <= pin_beat;
+    end else if (pop) begin
       queue[0] <= queue[1];
     end
-    if (push) begin
-      if (queue_next_count == 2'd1) begin
-        queue[0] <= pin_beat;
-      end else begin
-        queue[1] <= pin_beat;
-      end
+  end
+
+  always_ff @(posedge tail_clock) begin
+    if (push && queue_next_count != 2'd1) begin
+      queue[1] <= pin_beat;
     end
   end
 

@@ -75,13 +75,28 @@ module dru_left_buffer
     assign completed_word[b] = byte_position == 2'(b) ? pixel_left : value;
   end
 
+  logic assembly_clock;
+
+  dru_clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      (pixel_take),
+    .test_enable (scan_en),
+    .gated_clk   (assembly_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       assembly_valid <= 1'b0;
-      assembly_memory <= '0;
-      assembly_address <= '0;
     end else if (pixel_take) begin
       assembly_valid <= !word_end;
+    end
+  end
+
+  always_ff @(posedge assembly_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      assembly_memory <= '0;
+      assembly_address <= '0;
+    end else begin
       assembly_memory <= pixel_left_memory;
       assembly_address <= pixel_column[10:2];
     end
@@ -121,20 +136,36 @@ module dru_left_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       complete_pending <= 1'b0;
-      complete_memory <= '0;
-      complete_address <= '0;
-      complete_center <= '0;
     end else if (word_end) begin
       complete_pending <= 1'b1;
-      complete_memory <= pixel_left_memory;
-      complete_address <= pixel_column[10:2];
-      complete_center <= pixel_left_memory + 2'd2;
     end else if (write_issue) begin
       complete_pending <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the place of the waiting word, read only while it is pending
+  always_ff @(posedge complete_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      complete_memory <= '0;
+      complete_address <= '0;
+      complete_center <= '0;
+    end else begin
+      complete_memory <= pixel_left_memory;
+      complete_address <= pixel_column[10:2];
+      complete_center <= pixel_left_memory + 2'd2;
+    end
+  end
+
+  logic count_clock;
+
+  dru_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (row_start || left_read),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_count <= '0;
     end else if (row_start) begin
@@ -183,21 +214,33 @@ module dru_left_buffer
     logic [8:0]  address;
     logic [31:0] read_data;
     logic [31:0] word;
+    logic        address_clock;
     logic        capture_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         enable <= 1'b0;
         write <= 1'b0;
-        address <= '0;
       end else begin
         enable <= left_read | (write_issue & complete_memory == 2'(i));
         write <= !left_read & write_issue & complete_memory == 2'(i);
-        if (left_read) begin
-          address <= left_read_word;
-        end else if (write_issue) begin
-          address <= complete_address;
-        end
+      end
+    end
+
+    dru_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (left_read || write_issue),
+      .test_enable (scan_en),
+      .gated_clk   (address_clock)
+    );
+
+    always_ff @(posedge address_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= '0;
+      end else if (left_read) begin
+        address <= left_read_word;
+      end else begin
+        address <= complete_address;
       end
     end
 

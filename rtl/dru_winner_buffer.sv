@@ -134,16 +134,23 @@ module dru_winner_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       complete_pending <= 1'b0;
+    end else if (word_end) begin
+      complete_pending <= 1'b1;
+    end else if (write_issue) begin
+      complete_pending <= 1'b0;
+    end
+  end
+
+  // the place of the waiting word, read only while it is pending
+  always_ff @(posedge complete_clock or negedge rst_n) begin
+    if (!rst_n) begin
       complete_memory <= 1'b0;
       complete_address <= '0;
       complete_center <= '0;
-    end else if (word_end) begin
-      complete_pending <= 1'b1;
+    end else begin
       complete_memory <= pixel_left_memory[0];
       complete_address <= pixel_column[10:2];
       complete_center <= pixel_left_memory + 2'd2;
-    end else if (write_issue) begin
-      complete_pending <= 1'b0;
     end
   end
 
@@ -193,21 +200,33 @@ module dru_winner_buffer
     logic [8:0]  address;
     logic [31:0] read_data;
     logic [31:0] word;
+    logic        address_clock;
     logic        capture_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         enable <= 1'b0;
         write <= 1'b0;
-        address <= '0;
       end else begin
         enable <= (fetch_issue & fetch_memory == 1'(i)) | (write_issue & complete_memory == 1'(i));
         write <= write_issue & complete_memory == 1'(i);
-        if (fetch_issue) begin
-          address <= fetch_word;
-        end else if (write_issue) begin
-          address <= complete_address;
-        end
+      end
+    end
+
+    dru_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (fetch_issue || write_issue),
+      .test_enable (scan_en),
+      .gated_clk   (address_clock)
+    );
+
+    always_ff @(posedge address_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= '0;
+      end else if (fetch_issue) begin
+        address <= fetch_word;
+      end else begin
+        address <= complete_address;
       end
     end
 
