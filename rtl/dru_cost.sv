@@ -113,9 +113,12 @@ module dru_cost
   logic field_eof;
 
   // half sequence
+  // each tap unit has its own copy of the half select, since one register
+  // driving every tap mux was the slowest net of the unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_half <= 1'b0;
+      unit_second <= '0;
       tap_valid <= 1'b0;
       tap_second <= 1'b0;
       group_valid <= 1'b0;
@@ -123,6 +126,7 @@ module dru_cost
       cost_valid <= 1'b0;
     end else begin
       second_half <= window_valid;
+      unit_second <= {UNITS{window_valid}};
       tap_valid <= window_valid || second_half;
       tap_second <= second_half;
       group_valid <= tap_valid;
@@ -166,17 +170,6 @@ module dru_cost
     .test_enable (scan_en),
     .gated_clk   (field_clock)
   );
-
-  // each tap unit has its own copy of the half select, since one register
-  // driving every tap mux was the slowest net of the unit; the copies take
-  // the tap clock, since only the tap registers read them
-  always_ff @(posedge tap_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      unit_second <= '0;
-    end else begin
-      unit_second <= {UNITS{window_valid}};
-    end
-  end
 
   // weights and truncated differences
   for (genvar u = 0; u < UNITS; u++) begin : unit

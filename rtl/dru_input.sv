@@ -149,11 +149,9 @@ module dru_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
-      column <= '0;
       row_phase <= '0;
       row_left <= '0;
       row_right <= '0;
-      last_column <= '0;
     end else if (pixel_take) begin
       if (frame_start) begin
         in_frame <= 1'b1;
@@ -165,18 +163,36 @@ module dru_input
         in_frame <= 1'b0;
       end
       if (head.eol) begin
-        column <= '0;
         if (row_phase != 2'd2 | frame_start) begin
           row_phase <= frame_start ? 2'd1 : row_phase + 2'd1;
         end
         row_left <= pixel_left_memory + 2'd1;
         row_right <= pixel_right_memory == 3'd4 ? 3'd0 : pixel_right_memory + 3'd1;
-        if (frame_start | row_phase == 2'd0) begin
-          last_column <= pixel_column;
-        end
-      end else begin
-        column <= pixel_column + 1'b1;
       end
+    end
+  end
+
+  // the column registers load only with a pixel, and every frame sets both before they are read
+  logic column_clock;
+
+  dru_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (pixel_take),
+    .test_enable (scan_en),
+    .gated_clk   (column_clock)
+  );
+
+  always_ff @(posedge column_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      column <= '0;
+      last_column <= '0;
+    end else if (head.eol) begin
+      column <= '0;
+      if (frame_start | row_phase == 2'd0) begin
+        last_column <= pixel_column;
+      end
+    end else begin
+      column <= pixel_column + 1'b1;
     end
   end
 
