@@ -477,6 +477,296 @@ A partial hit, where the new word A is the held word B, would need a select
 between the two capture registers of every row ahead of the funnels; the
 run record Power recovery gives its figure on the workload.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load only on some cycles take a gated clock. Every gate is a
+``dru_clock_gate`` with ``scan_en`` as its test enable, so that every gate is
+open in scan shift, and no gate drives fewer than eight flops. The enable is
+the condition on which the registers behind the gate load, and a register
+keeps its reset as before: a gated register with an asynchronous reset is
+still reset without a clock edge. The gates added in release 2.0 are these.
+
+* The weight table, the correction table and the scalar registers of
+  ``dru_config`` each have one gate, open on the configuration writes to
+  them (``weight_select``, ``correction_select`` and ``config_write``).
+* Each of the 16 FIFO entries has its own gate, open on a write to that
+  entry.
+* Each of the four refinement stages has one gate for all of its registers
+  but its valid bit, open when the stage before it holds a pixel. A register
+  of stage k is read only while ``valid[k]`` is 1, so what it holds between
+  pixels is never seen.
+* In ``dru_input``, the two queue entries open on their pushes and pops, and
+  the column registers and the beat fields of the stream to the line buffers
+  open on a pixel beat.
+* In ``dru_left_buffer`` and ``dru_winner_buffer``, the address register of
+  each SRAM opens in the cycles that load it (a read or a write issue), the
+  place of the word waiting for its write moves behind the gate of that
+  word, and the left read counter opens on a read or a row start.
+
+The stream fields hold their last pixel between beats, so every reader of
+``stream_left``, ``stream_right``, ``stream_disp``, ``stream_disp_valid``,
+``stream_column``, ``stream_sof``, ``stream_eol``, ``stream_early`` and the
+memory numbers must qualify them with ``stream_take``. The line buffers do.
+
+The three configuration gates also open while the core is in reset. The
+reset values of these registers are the defaults that a frame uses when
+nothing is written, and a two-state simulator that starts with the core
+reset already low sees no falling edge on it, so these registers would take
+their reset only at a clock edge. Without that term the ``config`` run failed
+in sign-off's testbench check on its first frame, which runs on the defaults
+(cost 255 on all 192 results), and passed in the four-state simulator. No
+other gated register has a reset value that is read.
+
+These registers stay on the core clock:
+
+* the matcher link's pin registers, which load every cycle with no logic
+  ahead of them
+* the valid bits, counters and state of every unit, the scheduler's
+  included
+* the configuration write registers of ``dru_input``, whose outputs the
+  metal-only ECO decodes, the result word of ``dru_refine``, whose inputs it
+  rewires, and ``invalid_code``, which it adds as a single flop on an
+  existing clock leaf
+* the select and edge registers of ``dru_window_select``, which the
+  edge-replication ECO changes
+* the half selects of the tap units, which start the slowest path of
+  ``dru_cost`` (behind the tap gate they launch later, and the synthesis
+  estimate of the core clock fell from 0.05 to 0.006 ns)
+
+The table gives every gate, with loop indices folded into one row, its flops
+in the synthesized netlist and its enable rate, the share of core cycles in
+which it passes the clock edge on the ``workload`` run (25,587 core cycles).
+``tests/gate_rates.py`` prints it from the testbench log of
+``make -f tools/gate_rates.mk``, in which a counter is bound into every gate
+wrapper. It fails when a gate of the netlist has no count, a count line can't
+be read, the run did not pass or a gate drives fewer than eight flops, and
+its self-test runs it on a log without one gate's count and on one with a
+damaged count line, which both fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - gates
+     - flops each
+     - registers
+     - enable rate
+   * - ``u_config.u_correction_gate``
+     - 1
+     - 64
+     - ``correction_table``
+     - 0.1%
+   * - ``u_config.u_scalar_gate``
+     - 1
+     - 23
+     - ``fit_mode``, ``ring_shift``, ``threshold``, ``truncation``
+     - 0.2%
+   * - ``u_config.u_weight_gate``
+     - 1
+     - 128
+     - ``weight_table``
+     - 0.2%
+   * - ``u_cost.u_field_gate``
+     - 1
+     - 12
+     - ``field_disp``, ``field_disp_valid``, ``field_edge``, ``field_eof``, ``field_eol``, ``field_sof``
+     - 40.0%
+   * - ``u_cost.u_first_gate``
+     - 1
+     - 60
+     - ``first_cost``, ``first_weight``
+     - 40.0%
+   * - ``u_cost.u_group_gate``
+     - 1
+     - 156
+     - ``group_cost``, ``group_weight``
+     - 80.0%
+   * - ``u_cost.u_result_gate``
+     - 1
+     - 76
+     - ``cost_center``, ``cost_disp``, ``cost_disp_valid``, ``cost_edge``, ``cost_eof``, ``cost_eol``, ``cost_minus``, ``cost_plus``, ``cost_sof``, ``weight_sum``
+     - 40.0%
+   * - ``u_cost.u_tap_gate``
+     - 1
+     - 364
+     - ``tap_difference``, ``tap_weight``
+     - 80.0%
+   * - ``u_input.u_column_gate``
+     - 1
+     - 22
+     - ``column``, ``last_column``
+     - 40.0%
+   * - ``u_input.u_head_gate``
+     - 1
+     - 28
+     - ``queue``
+     - 0.0%
+   * - ``u_input.u_stream_gate``
+     - 1
+     - 43
+     - ``stream_column``, ``stream_disp``, ``stream_disp_valid``, ``stream_early``, ``stream_eol``, ``stream_left``, ``stream_left_memory``, ``stream_right``, ``stream_right_memory``, ``stream_sof``
+     - 40.0%
+   * - ``u_input.u_tail_gate``
+     - 1
+     - 28
+     - ``queue``
+     - 0.0%
+   * - ``u_left_buffer.g_assembly[*].u_gate``
+     - 4
+     - 8
+     - ``value``
+     - 10.0%
+   * - ``u_left_buffer.g_row[*].u_address_gate``
+     - 4
+     - 9
+     - ``address``
+     - 20.0%
+   * - ``u_left_buffer.g_row[*].u_gate``
+     - 4
+     - 32
+     - ``word``
+     - 10.0%
+   * - ``u_left_buffer.u_assembly_gate``
+     - 1
+     - 11
+     - ``assembly_address``, ``assembly_memory``
+     - 40.0%
+   * - ``u_left_buffer.u_complete_gate``
+     - 1
+     - 45
+     - ``complete``, ``complete_address``, ``complete_center``, ``complete_memory``
+     - 10.0%
+   * - ``u_left_buffer.u_count_gate``
+     - 1
+     - 10
+     - ``read_count``
+     - 10.0%
+   * - ``u_left_buffer.u_input_gate``
+     - 1
+     - 32
+     - ``input_word``
+     - 40.0%
+   * - ``u_left_buffer.u_window_gate``
+     - 1
+     - 200
+     - ``window_left``
+     - 40.0%
+   * - ``u_left_buffer.u_write_gate``
+     - 1
+     - 32
+     - ``write_data``
+     - 10.0%
+   * - ``u_output.g_entry[*].u_gate``
+     - 16
+     - 23
+     - ``storage``
+     - 2.5%
+   * - ``u_refine.g_stage[*].u_gate``
+     - 4
+     - 24 to 107
+     - ``accepted``, ``denominator``, ``disp``, ``divisor``, ``eof``, ``eol``, ``fit_denominator``, ``fit_denominator_six``, ``fit_high``, ``fit_positive``, ``fit_remainder``, ``fit_saturated``, ``ncost``, ``negative``, ``offset``, ``quotient_first``, ``quotient_last``, ``quotient_middle``, ``remainder_first``, ``remainder_last``, ``remainder_middle``, ``result_disp``, ``slope_magnitude``, ``sof``, ``winner``
+     - 40.0%
+   * - ``u_right_buffer.g_assembly[*].u_gate``
+     - 8
+     - 8
+     - ``value``
+     - 5.0%
+   * - ``u_right_buffer.g_row[*].u_gate_a``
+     - 5
+     - 64
+     - ``word_a``
+     - 40.0%
+   * - ``u_right_buffer.g_row[*].u_gate_b``
+     - 5
+     - 64
+     - ``word_b``
+     - 40.0%
+   * - ``u_right_buffer.u_bypass_gate``
+     - 1
+     - 128
+     - ``bypass_a``, ``bypass_b``
+     - 40.0%
+   * - ``u_right_buffer.u_recent_gate``
+     - 1
+     - 192
+     - ``recent``
+     - 5.0%
+   * - ``u_right_buffer.u_window_gate``
+     - 1
+     - 280
+     - ``window_right``
+     - 40.0%
+   * - ``u_right_buffer.u_write_gate``
+     - 1
+     - 64
+     - ``write_data``
+     - 5.0%
+   * - ``u_window_select.u_select_gate``
+     - 1
+     - 289
+     - ``bypass_select``, ``feed_byte``, ``funnel_select``, ``held_disp``, ``held_disp_valid``, ``held_edge``, ``held_eof``, ``held_eol``, ``held_sof``, ``left_edge_select``, ``left_feed_select``, ``left_row_select``, ``left_start_select``, ``right_row_select``
+     - 40.0%
+   * - ``u_window_select.u_stage_gate``
+     - 1
+     - 58
+     - ``stage1``
+     - 60.0%
+   * - ``u_winner_buffer.g_assembly[*].u_gate``
+     - 4
+     - 8
+     - ``value``
+     - 10.0%
+   * - ``u_winner_buffer.g_row[*].u_address_gate``
+     - 2
+     - 9
+     - ``address``
+     - 20.0%
+   * - ``u_winner_buffer.g_row[*].u_gate``
+     - 2
+     - 32
+     - ``word``
+     - 5.0%
+   * - ``u_winner_buffer.u_complete_gate``
+     - 1
+     - 44
+     - ``complete``, ``complete_address``, ``complete_center``, ``complete_memory``
+     - 10.0%
+   * - ``u_winner_buffer.u_current_gate``
+     - 1
+     - 32
+     - ``winner_current``
+     - 10.0%
+   * - ``u_winner_buffer.u_write_gate``
+     - 1
+     - 32
+     - ``write_data``
+     - 10.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesized netlist
+     - release 1.2
+     - release 2.0
+   * - clock gates
+     - 50
+     - 85
+   * - flops on ``clk_core`` without a gate
+     - 1,604
+     - 546
+   * - flops behind gates
+     - 3,031
+     - 4,089
+   * - flop clock edges in a core cycle on the workload
+     - about 2,800
+     - about 1,890
+
+The edges in a core cycle are the flops on ``clk_core`` plus the flops of
+each gate times its enable rate, with the rates of the table for the gates
+that both releases have. The workload power of the gated design is not
+measured yet: it needs a layout and sign-off's power check.
+
 Floorplan and spare cells
 -------------------------
 
