@@ -676,12 +676,12 @@ damaged count line, which both fail.
      - 5
      - 64
      - ``word_a``
-     - 40.0%
+     - 5.1%
    * - ``u_right_buffer.g_row[*].u_gate_b``
      - 5
      - 64
      - ``word_b``
-     - 40.0%
+     - 5.1%
    * - ``u_right_buffer.u_bypass_gate``
      - 1
      - 128
@@ -747,25 +747,25 @@ damaged count line, which both fail.
    :header-rows: 1
 
    * - synthesized netlist
-     - release 1.2
-     - release 2.0
+     - without these gates
+     - with them
    * - clock gates
      - 50
      - 85
    * - flops on ``clk_core`` without a gate
-     - 1,604
-     - 546
+     - 1,622
+     - 564
    * - flops behind gates
      - 3,031
      - 4,089
    * - flop clock edges in a core cycle on the workload
-     - about 2,800
-     - about 1,890
+     - about 2,590
+     - about 1,690
 
-The edges in a core cycle are the flops on ``clk_core`` plus the flops of
-each gate times its enable rate, with the rates of the table for the gates
-that both releases have. The workload power of the gated design is not
-measured yet: it needs a layout and sign-off's power check.
+Both columns include the read reuse of the right rows. The edges in a core
+cycle are the flops on ``clk_core`` plus the flops of each gate times its
+enable rate. The workload power of the gated design is not measured yet: it
+needs a layout and sign-off's power check.
 
 Floorplan and spare cells
 -------------------------
