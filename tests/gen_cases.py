@@ -263,6 +263,19 @@ def edges():
     disp[:, -2] = 1
     records += frame_beats(left, right, disp, disp_valid)
 
+    # one right word pair over whole lines
+    # Winners of x - 5 keep every window on the line's first two right words, so from the sixth pixel on each
+    # launch asks for the pair that the read tag holds. The newest row's second word is written while the windows
+    # still take it from the bypass, and only that write, to the tag's word B alone, makes a later launch read
+    # the memory again before the windows take the word from it.
+    # It draws from a generator of its own, so that the frames around it keep their content.
+    pair_rng = np.random.default_rng(1009)
+    width, height = 64, 8
+    left = pair_rng.integers(0, 256, (height, width))
+    right = pair_rng.integers(0, 256, (height, width))
+    disp = np.tile(np.maximum(np.arange(width) - 5, 0), (height, 1))
+    records += frame_beats(left, right, disp, np.ones((height, width), dtype=np.int64))
+
     # last pixel of each line after an input gap
     # The gap lets the center row catch up, so the last pixel and the next line's first pixels arrive back to back
     # while the windows at the line end, whose winners reach back into the first word, still read the newest
