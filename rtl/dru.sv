@@ -166,6 +166,7 @@ module dru
   dru_input u_input (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .in_valid            (in_valid),
     .in_ready            (in_ready),
     .in_left             (in_left),
@@ -205,6 +206,7 @@ module dru
   dru_config u_config (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .config_write     (config_write),
     .config_address   (config_address),
     .config_data      (config_data),
@@ -413,6 +415,7 @@ module dru
   dru_refine u_refine (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .threshold        (threshold),
     .fit_mode         (fit_mode),
     .correction_table (correction_table),
@@ -434,6 +437,7 @@ module dru
   dru_output u_output (
     .clk_core       (clk_core),
     .rst_core_n     (core_rst_n),
+    .scan_en        (scan_en),
     .clk_out        (clk_out),
     .rst_out_n      (out_rst_n),
     .write_valid    (result_valid),
