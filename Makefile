@@ -281,6 +281,9 @@ include tools/checks.mk
 # checker bench of the right rows' read reuse, and its faulty copies
 include tools/reuse.mk
 
+# enable rates of the clock gates on the workload
+include tools/gate_rates.mk
+
 # functional ECO
 include tools/eco.mk
 

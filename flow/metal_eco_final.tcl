@@ -18,6 +18,14 @@ check_placement -verbose
 check_antennas -report_file $reports_dir/9_final_antenna.rpt
 drt::check_drc -output_file $reports_dir/9_final_drc.rpt
 
+# a rerouted net over the antenna ratio needs an island diode, which only a new patch can connect
+set stream [open $reports_dir/9_final_antenna.rpt]
+set antenna_nets [regexp -all -line -inline {^Net: (\S+)} [read $stream]]
+close $stream
+if {[llength $antenna_nets]} {
+  error "antenna faults on [expr {[llength $antenna_nets] / 2}] nets, first [lindex $antenna_nets 1]"
+}
+
 write_db $results_dir/9_final.odb
 write_def $results_dir/9_final.def
 write_verilog -remove_cells $fill_cells $results_dir/9_final.v
