@@ -290,6 +290,12 @@ include tools/eco.mk
 # metal-only ECO
 include tools/metal_eco.mk
 
+# clock nets that gained coupling in the metal-only ECO, and the rerouted nets beside them
+.PHONY: metal-eco-coupling
+metal-eco-coupling: $(BUILD)/9_final.def $(METAL_BUILD)/9_final.def $(METAL_BUILD)/eco_nets.txt tests/clock_coupling.py
+	python3 tests/clock_coupling.py $(BUILD)/9_final.spef $(METAL_BUILD)/9_final.spef $(BUILD)/9_final.def \
+	  $(METAL_BUILD)/eco_nets.txt --self-test | tee $(METAL_BUILD)/reports/clock_coupling.rpt
+
 # continuous integration
 CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps
 
@@ -403,7 +409,7 @@ signoff: signoff-base eco-signoff signoff-60fps metal-eco-signoff
 signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts signoff-scripts-60fps \
+signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts signoff-scripts-60fps metal-eco-coupling \
   metal-eco-signoff-scripts
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
 

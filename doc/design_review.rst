@@ -139,3 +139,45 @@ revision.
      - serious
      - The mask sits on the D side of the result word in the core domain, ahead of the FIFO, and an output reset leaves the code alone.
      - bench run ``invalid_code_flush`` of ``dru_metal_eco`` (0 to 1 and 1 to 0 across the flush, core and output resets in mid-frame with the code on), seen to fail on a copy with the mask on the read side and on one with the code cleared by the output reset
+
+Power recovery
+--------------
+
+The power recovery of release 2.0 (specification, section Power recovery)
+was read against the released design for faults in the read reuse, the clock
+tree, the peak power and the recovery's effect on the two ECO revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - Launches come every second cycle and load the capture registers two and three cycles later, so a tag taken from the capture registers still holds the pixel before last at the next launch: pairs (0,0), (2,3), (0,0) give the third pixel words 2 and 3. A write granted two cycles after a launch is missed by a tag loaded at capture, and the row later reads a stale word once it leaves the bypass set.
+     - serious
+     - The tag loads in the launch cycle from the slot's own addresses and clears in the write-grant cycle on either tagged address and on every reset; the hit travels down the capture pipeline to keep the capture gates shut, with no multiplexer on the SRAM outputs.
+     - the testbench runs ``random``, ``edges`` and ``lines``; the reuse checker bench (``make reuse-check``, 12 runs) and its self-test, in which a copy that loads the tag at capture fails every run
+   * - DR-21
+     - A clock leaf of more than 8 sinks fails sign-off's electrical check, which holds every net, clock nets included, to a fanout of 8, and a shallower tree lowers the SRAM lead that the 60 fps grade's read path needs; CI stops at placement, so only the whole sign-off shows either.
+     - serious
+     - Leaves keep 8 sinks or fewer. The saving comes from balancing and repeater buffers and from branches below shut gates, and each revision's targets report states the SRAM lead.
+     - sign-off's electrical, slack and clocks checks of ``dru`` and ``dru_60fps`` on the new tree; the targets report's SRAM lead of both
+   * - DR-22
+     - The ``random`` run clamps most of its first frame's pairs to (0,0) and reuses most reads in its other frames, with input gaps and backpressure, so its power understates the block's peak, and the static drop at the peak is never taken.
+     - serious
+     - A separate full-rate stimulus of 1,280-pixel lines with the output ready and a new word pair at every pixel, measured by the project's own script with its static drop.
+     - ``make peak-power``, which fails unless every right SRAM reads twice a pixel (run record Peak power)
+   * - DR-23
+     - Sizing recovery down to the grade's margin spends the slack of the edge-replication ECO's 271 changed select registers, which it takes from +2.404 to +1.805 ns with no timing repair, and of the metal-only ECO's result-word paths, which can neither add nor resize a cell.
+     - serious
+     - Recovery only if the goal needs it, leaving the ECO cones alone, with both ECO scripts rebuilt on its database before it lands. The goal was met without it, so no sizing recovery stage exists.
+     - both ECO builds on the new base, with sign-off's frozen and slack checks of ``dru_eco`` and ``dru_metal_eco``
+   * - DR-24
+     - A reuse that never hits passes every locked run with the same results, a tag clear one cycle after the grant fails only when the written word leaves the bypass set within two cycles, and mutants are drawn from the RTL without its assertions.
+     - serious
+     - A checker bench with a copy of the right rows kept from the write port compares the captured words at every window load and predicts every hit, with runs for alternating pairs, winners across the write slots, core resets in mid-line and a scan shift before a reset. Frames in the ``lines`` and ``edges`` runs show the same faults at the ports.
+     - the checker bench and its self-test (copies with the tag loaded at capture and with the clear a cycle late both fail it); the testbench's ``lines`` run alone fails on both copies; sign-off's mutant check on the first reuse RTL

@@ -176,23 +176,24 @@ set invalid [gate inv invalid $mask_place [list A $valid]]
 set mask [gate and2 mask $mask_place [list A $code_far B $invalid]]
 
 # The disparity field takes the inverted mask from gates of its own near each group of result registers, so that
-# no net of a small gate spans the die. The groups part where the registers lie farthest apart.
-set disp_bits [lsort -real -index 1 [lmap bit {0 1 2 3 4 5 6 7 8 9 10} { list $bit [lindex [center $result($bit)] 0] }]]
-set widest 0
-set cut 1
-for {set i 1} {$i < [llength $disp_bits]} {incr i} {
-  set gap [expr {[lindex $disp_bits $i 1] - [lindex $disp_bits [expr {$i - 1}] 1]}]
-  if {$gap > $widest} {
-    set widest $gap
-    set cut $i
+# no net of a small gate spans the die. A group of more than eight parts where its registers lie farthest apart.
+set groups [list [lsort -real -index 1 [lmap bit {0 1 2 3 4 5 6 7 8 9 10} { list $bit [lindex [center $result($bit)] 0] }]]]
+while {[set index [lsearch -exact [lmap part $groups { expr {[llength $part] > 8} }] 1]] >= 0} {
+  set part [lindex $groups $index]
+  set widest -1
+  set cut 1
+  for {set i 1} {$i < [llength $part]} {incr i} {
+    set gap [expr {[lindex $part $i 1] - [lindex $part [expr {$i - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
   }
+  set groups [lreplace $groups $index $index [lrange $part 0 [expr {$cut - 1}]] [lrange $part $cut end]]
 }
 set group 0
-foreach part [list [lrange $disp_bits 0 [expr {$cut - 1}]] [lrange $disp_bits $cut end]] {
+foreach part $groups {
   set bits [lmap item $part { lindex $item 0 }]
-  if {[llength $bits] > 8} {
-    error "metal_eco: [llength $bits] disparity registers in one group, more than one gate may drive"
-  }
   set keep [gate nand2 keep_$group [centroid [lmap bit $bits { set result($bit) }]] [list A $code_far B $invalid]]
   foreach bit $bits {
     set flop $result($bit)
