@@ -11,8 +11,8 @@ SHIFT_SDC := constraints/dru_shift.sdc
 # a speed grade's own flow settings, read after flow/settings.tcl; none for the 118.8 MHz revisions
 GRADE_SETTINGS ?=
 export GRADE_SETTINGS
-# the floorplan DEF whose pins a grade keeps
-PIN_REFERENCE ?=
+# the pins that the floorplan keeps: release 1.2's for the base, the base's own floorplan for a grade
+PIN_REFERENCE ?= flow/pins_release_1_2.def
 export PIN_REFERENCE
 PICTURE_FILE ?= doc/images/routed.png
 
@@ -81,10 +81,8 @@ synth: $(NETLIST)
 # layout stages
 # Each stage script reads its inputs and writes its database in RESULTS_DIR.
 FLOW_STAGES := floorplan scan_swap pdn spares place cts route timing_eco shift_eco fill final
-# scripts that no stage of the base layout reads are left out, so that a change to them lays nothing out again
-FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/session.tcl flow/abstract.tcl flow/views.tcl flow/handoff_sdc.tcl \
-  flow/report_targets.tcl flow/eco_functional.tcl flow/metal_eco.tcl flow/metal_eco_final.tcl flow/held_route.tcl \
-  flow/picture.tcl flow/congestion.tcl flow/peak_power.tcl,$(wildcard flow/*.tcl flow/*.mk flow/*.cfg)) $(GRADE_SETTINGS)
+# settings that every layout stage reads; a script that no stage sources stays out, so that editing it reruns nothing
+FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS)
 
 define layout
 	mkdir -p $(BUILD)/logs
@@ -209,6 +207,14 @@ check-selects: $(NETLIST)
 check-floorplan: $(BUILD)/5_place.def
 	RESULTS_DIR=$(BUILD) python3 flow/check_floorplan.py
 
+# the floorplan document's tables, generated from the base's floorplan DEF: make macro-table writes them again
+.PHONY: macro-table check-macro-table
+macro-table: $(BUILD)/2_floorplan.odb
+	RESULTS_DIR=$(BUILD) python3 flow/macro_table.py
+
+check-macro-table: $(BUILD)/2_floorplan.odb
+	RESULTS_DIR=$(BUILD) python3 flow/macro_table.py --check --self-test
+
 # equivalence
 # The placed netlist has scan: it is compared with shift off, without the chain outputs that the RTL ties low.
 PLACED_NETLIST := $(BUILD)/equiv/5_place.v
@@ -272,14 +278,26 @@ sim:
 # scan shift and reset state simulations
 include tools/checks.mk
 
+# checker bench of the right rows' read reuse, and its faulty copies
+include tools/reuse.mk
+
+# enable rates of the clock gates on the workload
+include tools/gate_rates.mk
+
 # functional ECO
 include tools/eco.mk
 
 # metal-only ECO
 include tools/metal_eco.mk
 
+# clock nets that gained coupling in the metal-only ECO, and the rerouted nets beside them
+.PHONY: metal-eco-coupling
+metal-eco-coupling: $(BUILD)/9_final.def $(METAL_BUILD)/9_final.def $(METAL_BUILD)/eco_nets.txt tests/clock_coupling.py
+	python3 tests/clock_coupling.py $(BUILD)/9_final.spef $(METAL_BUILD)/9_final.spef $(BUILD)/9_final.def \
+	  $(METAL_BUILD)/eco_nets.txt --self-test | tee $(METAL_BUILD)/reports/clock_coupling.rpt
+
 # continuous integration
-CI_STEPS := bench mutants synth check-selects place check-floorplan early equiv reset-state scan-shift ci-60fps
+CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -394,7 +412,7 @@ signoff: signoff-base eco-signoff signoff-60fps metal-eco-signoff
 signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts signoff-scripts-60fps \
+signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts signoff-scripts-60fps metal-eco-coupling \
   metal-eco-signoff-scripts
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
 

@@ -117,6 +117,7 @@ module dru
   logic                                           use_bypass;
   logic [7:0]                                     read_a_address;
   logic [7:0]                                     read_b_address;
+  logic [7:0]                                     launch_b_address;
   logic [7:0]                                     lookup_a;
   logic [7:0]                                     lookup_b;
   logic [2:0]                                     lookup_memory;
@@ -165,6 +166,7 @@ module dru
   dru_input u_input (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .in_valid            (in_valid),
     .in_ready            (in_ready),
     .in_left             (in_left),
@@ -204,6 +206,7 @@ module dru
   dru_config u_config (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .config_write     (config_write),
     .config_address   (config_address),
     .config_data      (config_data),
@@ -295,6 +298,7 @@ module dru
     .use_bypass         (use_bypass),
     .read_a_address     (read_a_address),
     .read_b_address     (read_b_address),
+    .launch_b_address   (launch_b_address),
     .lookup_a           (lookup_a),
     .lookup_b           (lookup_b),
     .lookup_memory      (lookup_memory),
@@ -363,6 +367,7 @@ module dru
     .write_grant        (write_grant),
     .read_a_address     (read_a_address),
     .read_b_address     (read_b_address),
+    .launch_b_address   (launch_b_address),
     .due_word           (due_word),
     .due_all            (advance),
     .write_request      (write_request),
@@ -410,6 +415,7 @@ module dru
   dru_refine u_refine (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .threshold        (threshold),
     .fit_mode         (fit_mode),
     .correction_table (correction_table),
@@ -431,6 +437,7 @@ module dru
   dru_output u_output (
     .clk_core       (clk_core),
     .rst_core_n     (core_rst_n),
+    .scan_en        (scan_en),
     .clk_out        (clk_out),
     .rst_out_n      (out_rst_n),
     .write_valid    (result_valid),
