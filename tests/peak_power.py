@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 import os
 import re
 import subprocess
@@ -314,10 +315,13 @@ def judge(figures):
     lines.append(f"power internal {1e3 * groups['Total'][0]:.2f} mW, switching {1e3 * groups['Total'][1]:.2f} mW, "
                  f"leakage {1e3 * groups['Total'][2]:.3f} mW")
 
-    lowest = READS_PER_PIXEL * (pixels - repeats)
+    # Columns 1 and 2 of a line clamp to the pair of column 0 whatever the winner, so those launches may hit. No
+    # other launch may, and the count must still show 2.0 a pixel to one decimal.
     highest = READS_PER_PIXEL * pixels
+    lowest = max(READS_PER_PIXEL * (pixels - repeats), math.ceil((READS_PER_PIXEL - 0.05) * pixels))
     lines.append(f"right SRAM reads: {READS_PER_PIXEL} a pixel, less {READS_PER_PIXEL} for each of the "
-                 f"{repeats} launches that repeat the pair before, is {lowest} to {highest}")
+                 f"{repeats} launches that repeat the pair before, and at least {READS_PER_PIXEL - 0.05:.2f} a pixel, "
+                 f"is {lowest} to {highest}")
     for sram in RIGHT_SRAMS:
         count = figures["reads"][sram]
         writes = record["srams"][sram]["writes"]
