@@ -19,8 +19,9 @@ Words that were never written are not compared (337 of 14,400 in the
 
 ``make reuse-check`` runs the twelve case files below and ``make
 reuse-check-selftest`` the faulty copies. Both rules are in
-``tools/reuse.mk``, which the Makefile does not include yet, so they were run
-as ``make -f Makefile -f tools/reuse.mk TARGET``.
+``tools/reuse.mk``, and both run in CI. The runs recorded here were made
+before the Makefile included it, as ``make -f Makefile -f tools/reuse.mk
+TARGET``.
 
 Case files
 ----------
