@@ -45,7 +45,7 @@ module dru_output
   logic [FIFO_POINTER_BITS-1:0] write_pointer_after;
   logic [FIFO_POINTER_BITS-1:0] write_gray;
   logic [FIFO_POINTER_BITS-1:0] read_gray_core;
-  logic [WORD_BITS-1:0] storage [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][WORD_BITS-1:0] storage;
 
   logic core_running;
   logic [READ_HOLD-1:0] read_hold;
