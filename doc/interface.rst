@@ -351,3 +351,16 @@ which the pixel that completes its window is accepted to the first one at or
 after the ``clk_out`` edge that transfers its result, with ``out_ready`` held
 at 1. It is at most 36. In the base revision rows ``H - 2`` and ``H - 1``
 never complete their windows and are not counted.
+
+Power
+-----
+
+The block's power depends on its input. The five right-row SRAMs are read
+only when a pixel needs another pair of right words than the pixel launched
+before it, or when a word of that pair was written since, so winners that
+change little from pixel to pixel cost far less than winners that move the
+window by a word at every pixel. Registers behind clock gates take a clock
+edge only on the beats, writes and pixels that load them. Neither changes a
+port, a result or the cycle timing at the ports. With ``scan_en`` at 1 every
+clock gate is open, so scan shift clocks every register. The integration
+notes give the power on the workload and at the full-rate peak.
