@@ -53,6 +53,50 @@ foreach inst [$block getInsts] {
     lappend pool($kind) $inst
   }
 }
+
+# A spare with a pin under a clock wire on Metal1 or Metal2 is left out, since the router finds no access to that
+# pin and a metal-only change may not move the clock wire.
+set spare_pins {}
+foreach kind [array names pool] {
+  foreach inst $pool($kind) {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} continue
+      set box [$iterm getBBox]
+      lappend spare_pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    }
+  }
+}
+set under_clock {}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set box [$wire getBBox]
+  set near {}
+  foreach pin $spare_pins {
+    lassign $pin x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { lappend near $pin }
+  }
+  if {![llength $near]} continue
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal1 Metal2}} continue
+    foreach pin $near {
+      lassign $pin x0 y0 x1 y1 name
+      if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+        lappend under_clock $name
+      }
+    }
+  }
+}
+set under_clock [lsort -unique $under_clock]
+foreach kind [array names pool] {
+  set pool($kind) [lmap inst $pool($kind) { expr {[$inst getName] in $under_clock ? [continue] : $inst} }]
+}
+puts "metal_eco: [llength $under_clock] spares with a pin under a clock wire are left out"
 set used {}
 
 # the nearest unused spare of a kind
@@ -218,6 +262,7 @@ foreach name [lsort -unique $changed] {
     if {![$iterm isOutputSignal]} { incr loads }
   }
   if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 0 }
     odb::dbNet_destroy $net
   }
 }
