@@ -30,7 +30,7 @@ The locked testbench refuses a run name it does not know::
 The rule therefore copies the case files under the workload's names into
 ``build/dru/peak/peak`` and replays them there with ``+test=workload``,
 which keeps the output ready and the input without gaps. The run passes on
-the RTL and on both final netlists below::
+the RTL of release 1.2 and on the final netlists of every layout below::
 
     BENCH 10240 results received and compared, 0 mismatches, 0 frames ended early
     BENCH 10292 beats accepted in 25587 core cycles
@@ -73,7 +73,7 @@ Figures
 The release 1.2 layout was built at commit c04ebc7, whose RTL is that of
 v1.2; its cells and places equal those of the layout that sign-off measured.
 The second layout carries the read reuse and the clock gates (merge
-5313a1f). Power is over the streaming window, and the drop is the worst
+3b7741b). Power is over the streaming window, and the drop is the worst
 of the rail against 1.2 V.
 
 .. list-table::
@@ -84,44 +84,51 @@ of the rail against 1.2 V.
      - reuse and clock gates
    * - total
      - 68.15 mW
-     - 64.70 mW
+     - 64.07 mW
    * - SRAMs
      - 32.07 mW
-     - 32.05 mW
+     - 32.04 mW
    * - of them right rows (5)
      - 28.33 mW
-     - 28.30 mW
+     - 28.29 mW
    * - of them left rows and winners (6)
      - 3.75 mW
      - 3.75 mW
    * - registers
      - 14.14 mW
-     - 12.15 mW
+     - 12.09 mW
    * - clock tree
      - 10.11 mW
-     - 8.78 mW
+     - 8.94 mW
    * - other logic
      - 11.82 mW
-     - 11.72 mW
+     - 11.00 mW
    * - right SRAM reads a pixel, each of the five
      - 2.000 (20,480)
      - 1.997 (20,448)
    * - static drop, ``VDD``
      - 0.769 mV (0.064%)
-     - 0.646 mV (0.054%)
+     - 0.742 mV (0.062%)
    * - static drop, ``VSS``
      - 0.762 mV (0.064%)
-     - 0.660 mV (0.055%)
+     - 0.710 mV (0.059%)
    * - share of the 3% budget
      - 2.1%
-     - 1.8%
+     - 2.1%
 
 With the reuse, the 16 launches that repeat the clamped pair hit, and
-every other launch reads both words, which is the count that the check
-expects (20,448). The reuse does not lower the peak, because no other pair
-repeats. The clock gates take 2.0 mW off the registers and 1.3 mW off the
-clock tree. The block's drop is under 2% of the 3% budget of each rail, so
-the chip's grid keeps more than 2.94% at the block's pins.
+every other launch reads both words (20,448 reads, the lowest count that
+the check accepts). The reuse does not lower the peak, because no other pair
+repeats. The second layout's registers draw 2.1 mW less and its clock
+tree 1.2 mW less. The block's drop is about 2% of the 3% budget of each
+rail, so the chip's grid keeps more than 2.93% at the block's pins.
+
+An earlier build of the second layout, at merge 5313a1f before the FIFO
+storage became a packed array, gave 64.70 mW with drops of 0.646 and
+0.660 mV. The worst drop is local, and it moved by 15% between the two
+placements at nearly the same power. On the workload, at under half the
+power, the second layout's ``VDD`` drop is 0.736 mV, almost that of the
+peak.
 
 The same layouts on the workload, over the whole run:
 
@@ -135,7 +142,7 @@ The same layouts on the workload, over the whole run:
    * - total
      - 57.36 mW
      - 63.51 mW
-     - 30.20 mW
+     - 30.41 mW
    * - SRAMs
      - 27.36 mW
      - 27.36 mW
@@ -143,15 +150,15 @@ The same layouts on the workload, over the whole run:
    * - registers
      - 11.40 mW
      - 17.66 mW
-     - 8.13 mW
+     - 8.10 mW
    * - clock tree
      - 9.58 mW
      - 9.51 mW
-     - 7.36 mW
+     - 7.49 mW
    * - other logic
      - 9.01 mW
      - 8.99 mW
-     - 7.85 mW
+     - 7.96 mW
    * - right SRAM reads a pixel
      - 2.000
      -
@@ -159,7 +166,7 @@ The same layouts on the workload, over the whole run:
    * - static drop, ``VDD`` / ``VSS``
      - 0.682 / 0.730 mV
      - 0.43 / 0.51 mV
-     - 0.573 / 0.578 mV
+     - 0.736 / 0.590 mV
 
 Cross-check with sign-off
 -------------------------

@@ -560,8 +560,8 @@ router's final count of tracks over capacity.
      -
      - reuse_check.rst
    * - peak power, full-rate case, release 1.2 layout and the layout with read reuse and clock gates
-     - c04ebc7 / 5313a1f
-     - final database; peak 68.15 / 64.70 mW, right SRAM reads 2.000 / 1.997 a pixel, drop 0.064% / 0.055% (worse rail); workload 57.36 / 30.20 mW against sign-off's 63.51 mW for release 1.2
+     - c04ebc7 / 3b7741b
+     - final database; peak 68.15 / 64.07 mW, right SRAM reads 2.000 / 1.997 a pixel, drop 0.064% / 0.062% (worse rail); workload 57.36 / 30.41 mW against sign-off's 63.51 mW for release 1.2
      -
      -
      -
