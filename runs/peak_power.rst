@@ -173,8 +173,8 @@ Cross-check with sign-off
 
 On the release 1.2 workload the script gives 57.36 mW against sign-off's
 63.51 mW, 9.7% less, well outside the few percent that two timers on the
-same activity should agree to. The SRAMs, the clock tree and the other logic agree within 0.8%,
-and the SRAMs instance by instance within 0.01%. The whole difference lies
+same activity should agree to. The SRAMs, the clock tree and the other
+logic agree within 0.8%, and the SRAMs instance by instance within 0.01%. The whole difference lies
 in the internal power of the scan flops' clock pins. The spare flop
 ``spare_00_flop_core_0``, whose functional input is tied low and whose
 clock runs every cycle, draws 2.67 uW here and 5.25 uW in sign-off's
@@ -188,8 +188,9 @@ tables, each for a state of ``D``, ``Q``, ``SCD``, ``SCE`` and
 Given the same netlist, wires and pin activities (the flop's pins held, its
 clock propagated), it prints 2.54 uW for the flop, while the open OpenSTA
 (``sta`` 3.1.0) adds the table without a state on every edge and prints
-5.13 uW, as sign-off does. The table without a state is the default for the states
-that the others leave out, so this script's figure is taken as the block's.
+5.13 uW, as sign-off does. The table without a state is read here as the
+default for the states that the others leave out, so this script's figure
+is taken as the block's.
 Sign-off's figure, and its 50 mW goal on the workload, count about
 6.3 mW more on the registers of release 1.2.
 
