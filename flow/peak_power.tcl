@@ -9,7 +9,8 @@ read_liberty $pdk_lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach master $sram_masters {
   read_liberty $pdk_lib_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
-read_db $::env(DATABASE)
+foreach lef $lef_files { read_lef $lef }
+read_def $::env(DEF_FILE)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $::env(SPEF_FILE)
