@@ -15,8 +15,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $::env(SPEF_FILE)
 
-# activity of the chosen window of the dump
-read_vcd -scope $::env(VCD_SCOPE) -begin_time $::env(WINDOW_BEGIN) -end_time $::env(WINDOW_END) $::env(VCD_FILE)
+# activity of the chosen window, cut from the dump beforehand
+read_vcd -scope $::env(VCD_SCOPE) $::env(VCD_FILE)
 report_activity_annotation -report_unannotated > $power_dir/annotation.rpt
 
 # power by group and by SRAM

@@ -360,6 +360,48 @@ def window(args):
     return 0
 
 
+def cut(args):
+    """Write the dump's window as a dump of its own that starts with every value at the window's begin."""
+    record = json.loads(Path(args.activity).read_text())
+    begin, end = window_of(record, args.window)
+    values = {}
+    started = False
+    changes = 0
+    with open(record["vcd"]) as source, open(args.out, "w") as out:
+        for line in source:
+            out.write(line)
+            if line.startswith("$enddefinitions"):
+                break
+        else:
+            raise Fault(f"{record['vcd']}: no end of definitions")
+        for line in source:
+            if line.startswith("#"):
+                time = int(line[1:])
+                if not started and time >= begin:
+                    out.write("#0\n$dumpvars\n")
+                    out.writelines(values.values())
+                    out.write("$end\n")
+                    started = True
+                if time > end:
+                    break
+                if started and time > begin:
+                    out.write(f"#{time - begin}\n")
+                continue
+            if line.startswith("$") or not line.strip():
+                continue
+            code = line[1:].strip() if line[0] in "01xzXZ" else line.split()[1]
+            if started:
+                out.write(line)
+                changes += 1
+            else:
+                values[code] = line
+        if not started:
+            raise Fault(f"the dump ends before the window's begin at {begin} ps")
+        out.write(f"#{end - begin}\n")
+    print(f"cut: {args.window} window of {end - begin} ps, {len(values)} signals, {changes} changes, wrote {args.out}")
+    return 0
+
+
 # self-test
 
 def damaged_copies(activity_path, power_dir, scratch):
@@ -429,6 +471,10 @@ def main():
     span = commands.add_parser("window", help="print the begin and end of a window in the dump's picoseconds")
     span.add_argument("activity")
     span.add_argument("--window", choices=("streaming", "run"), required=True)
+    window_dump = commands.add_parser("cut", help="write the window of the dump as a dump of its own")
+    window_dump.add_argument("activity")
+    window_dump.add_argument("--window", choices=("streaming", "run"), required=True)
+    window_dump.add_argument("--out", required=True)
     for name in ("check", "selftest"):
         command = commands.add_parser(name)
         command.add_argument("activity")
@@ -440,7 +486,8 @@ def main():
             command.add_argument("--scratch", required=True)
     args = parser.parse_args()
     try:
-        return {"activity": activity, "window": window, "check": check, "selftest": selftest}[args.command](args)
+        return {"activity": activity, "window": window, "cut": cut, "check": check,
+                "selftest": selftest}[args.command](args)
     except (Fault, OSError, KeyError, ValueError) as fault:
         print(f"FAULT {fault}")
         print("PEAK POWER FAIL")
