@@ -28,16 +28,20 @@ $(PEAK_DIR)/activity.json: $(PEAK_DIR)/dump.vcd $(PEAK_DIR)/sim.log tests/peak_p
 	python3 tests/peak_power.py activity $(PEAK_DIR)/dump.vcd --log $(PEAK_DIR)/sim.log \
 	  --stimulus tests/cases/$(PEAK_RUN).stim.hex --out $@
 
+# the window of the dump, as a dump of its own
+$(PEAK_DIR)/window_$(PEAK_WINDOW).vcd: $(PEAK_DIR)/activity.json tests/peak_power.py
+	python3 tests/peak_power.py cut $(PEAK_DIR)/activity.json --window $(PEAK_WINDOW) --out $@.part
+	mv -f $@.part $@
+
 # timing session with the typical libraries, the extracted wires and the window's activity, then the grid solve
 # The session runs in OpenROAD's own timer: the router's timer counted the scan flops' clock pins at a tenth less than
 # sign-off on release 1.2's workload, while OpenROAD's came within 1% of it.
-$(PEAK_POWER_DIR)/power.log: $(PEAK_DIR)/activity.json $(BUILD)/9_final.def $(BUILD)/views.pass $(FUNC_SDC) \
+$(PEAK_POWER_DIR)/power.log: $(PEAK_DIR)/window_$(PEAK_WINDOW).vcd $(BUILD)/9_final.def $(BUILD)/views.pass $(FUNC_SDC) \
   flow/peak_power.tcl flow/settings.tcl
 	rm -rf $(PEAK_POWER_DIR)
 	mkdir -p $(PEAK_POWER_DIR)
-	window=$$(python3 tests/peak_power.py window $(PEAK_DIR)/activity.json --window $(PEAK_WINDOW)) || exit 1; \
-	POWER_DIR=$(PEAK_POWER_DIR) DEF_FILE=$(BUILD)/9_final.def SPEF_FILE=$(PEAK_SPEF) VCD_FILE=$(PEAK_DIR)/dump.vcd \
-	  VCD_SCOPE=$(BENCH_TOP)/dut WINDOW_BEGIN=$${window% *} WINDOW_END=$${window#* } \
+	POWER_DIR=$(PEAK_POWER_DIR) DEF_FILE=$(BUILD)/9_final.def SPEF_FILE=$(PEAK_SPEF) \
+	  VCD_FILE=$(PEAK_DIR)/window_$(PEAK_WINDOW).vcd VCD_SCOPE=$(BENCH_TOP)/dut \
 	  DESIGN_NETLIST= SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) THREADS=$(PNR_THREADS) \
 	  openroad -exit -no_splash -threads $(PNR_THREADS) -log $(PEAK_POWER_DIR)/run.log flow/peak_power.tcl > /dev/null \
 	  || { tail -30 $(PEAK_POWER_DIR)/run.log; exit 1; }
