@@ -137,7 +137,8 @@ set sync_first_patterns {{\.stage\[0\]} {\.first($|\$)}}
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+set cts_cluster_diameter 150
+set cts_max_slew 0.15
 set sram_tree_buffers {sg13g2_buf_16}
 set sram_clock_pin A_CLK
 set sram_clock_net clk_core_sram
