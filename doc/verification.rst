@@ -232,15 +232,15 @@ Surviving mutants
 -----------------
 
 The base revision and the 60 fps grade share the RTL and the testbench, and
-sign-off's mutant check draws the same mutants for both. Six of them
-survived the released runs. The last frame of ``edges`` now kills mutant
-109. The other five change no port for any stimulus that the interface
-document allows, for the reasons below, and stay in the check's notes.
-Sign-off's proof, which pairs registers and then checks a single step, cannot
-show this, because each rests on an invariant that spans several cycles. The
-check passes with 28 of 30 mutants caught over all modules and 17 of 20 in
-control logic. Mutant 8 is set aside under the check's scan rule instead
-when its analysis finishes in time, and all modules then count 29 of 30.
+sign-off's mutant check draws the same mutants for both. The draw follows the
+text of each expression, so the RTL changes of release 2.0 renumbered it. On
+the release 2.0 RTL the check catches 29 of 30 mutants over all modules and
+18 of 20 in control logic, and sets one aside by its rule for RAM pins
+(105). Three survive. Each changes no port for any stimulus that the
+interface document allows, for the reasons below, and stays in the check's
+notes. Sign-off's proof, which pairs registers and then checks a single
+step, cannot show this, because each rests on an invariant that spans
+several cycles.
 
 .. list-table::
    :header-rows: 1
@@ -248,33 +248,33 @@ when its analysis finishes in time, and all modules then count 29 of 30.
    * - mutant
      - class
      - change
-     - killed by
-   * - 8
-     - all
-     - the test enable of the clock gate of ``u_cost``'s tap registers stuck at 1
-     - none
+     - in release 1.2's draw
    * - 31
      - all
      - ``u_cost.unit_second[12]`` inverted in the selection of ``unit_weight``
-     - none
-   * - 100
-     - control
-     - ``word_end`` stuck at 1 in the update of ``u_winner_buffer.complete_center``
-     - none
-   * - 108
+     - 31
+   * - 106
      - control
      - ``u_scheduler.busy`` never reset
-     - none
-   * - 109
-     - control
-     - ``pixel_take`` inverted in the update of ``u_right_buffer.assembly_memory``
-     - ``edges``, column 13 of rows 0 to 4 of its last frame
-   * - 112
+     - 108
+   * - 110
      - control
      - ``!fetch_issue`` inverted in the update of ``u_winner_buffer.fetch_word``
-     - none
+     - 112
 
-Mutant 109 loads the memory number of the right word under assembly only in
+Release 1.2's mutants 8 (the test enable of the tap gate stuck at 1) and 100
+(``word_end`` stuck at 1 in ``complete_center``) are no longer drawn as
+survivors. The check was also run on the first RTL with the read reuse, as
+the review asked (DR-24). There a mutant that leaves ``write_address ==
+tag_b`` out of the tag's clear survived, since every run wrote a tagged word
+B only after the pair had moved on. A frame of ``edges`` whose winners of
+x - 5 keep every window on the first two right words of its lines now kills
+it: only the write of the newest row's second word can clear the tag before
+the windows read that word from memory. The checker bench of the reuse
+catches the same fault at the capture registers.
+
+The last frame of ``edges`` was added for mutant 109 of release 1.2's draw,
+which loads the memory number of the right word under assembly only in
 cycles without a pixel, and keeps the old number through pixels that arrive
 on consecutive cycles. When such a run crosses the end of line y, the partial
 first word of line y + 1 stands under the number of line y. A window whose
@@ -288,15 +288,6 @@ nine columns, is captured while the number is wrong. The second right word
 of each line is about 180 levels above the first, so the cost of that pixel
 changes.
 
-Mutant 8 opens the gate of the tap registers in every cycle. Only the group
-sums read these registers, and the group registers load when ``tap_valid``
-is 1, one edge after the tap gate's enable was 1. At that edge the tap
-registers hold what they took under an open gate in both designs, and the
-extra loads are never read. In shift (``scan_en`` at 1) the released gate is
-open as well, and in capture it follows its enable as in functional
-operation. The RTL has no scan chains (``scan_out`` is 0), so no mode shows
-the mutant at a port.
-
 Mutant 31 adds the center tap, which the last tap unit takes in both halves,
 in the second half instead of the first. The window registers hold through
 both halves and the configuration holds through the frame, so the product is
@@ -306,21 +297,7 @@ first-half weight at most 195 against 9 bits. ``cost_minus``,
 ``cost_center``, ``cost_plus`` and ``weight_sum`` are therefore the same for
 every pixel.
 
-Mutant 100 lets ``complete_center`` follow the stream's left memory in every
-cycle instead of holding that of the completed winner word. The register is
-read only while the word waits for its write, and in the first cycle of the
-wait both designs hold the same value. A write waits longer only when the
-center row has not yet fetched the winner word that the new word replaces.
-The beat credit (``CREDIT_START`` = 5) keeps the pixels accepted from row 2
-on at most five ahead of the pixels launched, both counted in raster order,
-and a winner word holds four pixels. When the last pixel of word k of line
-c + 2 is accepted, row c has launched at least the last pixel of word k - 2.
-That launch makes word k - 1 the current word, and word k is fetched one word
-ahead in the next cycle or two, before the write of the new word is first
-checked. The first word of line c + 3 is covered in the same way by the
-prefetch of the first word of line c + 1. The write therefore never waits.
-
-Mutant 108 leaves ``busy`` without its reset, so a reset no longer clears it
+Mutant 106 leaves ``busy`` without its reset, so a reset no longer clears it
 at once. ``busy`` loads ``launch`` at every edge, and ``launch`` is 0 while
 the core is in reset because ``candidate_valid`` is held at 0. In functional
 operation the reset synchronizer keeps the core in reset for two edges after
@@ -328,11 +305,12 @@ operation the reset synchronizer keeps the core in reset for two edges after
 ``scan_mode`` passes ``rst_core_n`` straight through, and a pulse between two
 edges can leave ``busy`` at 1 for one cycle after the reset. That cycle only
 issues a read B into ``word_b``, which every launched pixel reads again
-before its window loads, holds ``stage1`` at its reset value, which
+before its window loads (the reset clears the read reuse tag, so the first
+launch after it reads both words), holds ``stage1`` at its reset value, which
 ``candidate`` would have given it anyway, and blocks a write slot while no
 right word can be waiting. No port changes.
 
-Mutant 112 inverts ``fetch_issue`` in a term that is gated by
+Mutant 110 inverts ``fetch_issue`` in a term that is gated by
 ``!fetch_next_row`` on the launch of a row's last pixel. That pixel's winner
 lies in the row's last word, whose fetch sets ``fetch_next_row``, and only
 ``activate`` or that launch clears it. ``fetch_next_row`` is therefore 1
