@@ -94,7 +94,7 @@ Setup and hold are after the stage's repair.
      - 0.508 / 0.229
      - +0.581 / +0.100
 
-The rows of 120 um, 150 um at both aims and 0.18 ns ran on the RTL before
+The rows of 120 um, of 150 um at the builder's aim and at 0.12 ns, and of 0.18 ns ran on the RTL before
 commit 4fde851 (4,677 sinks), the others on 4,695 sinks. The setup after
 repair moves by up to 0.8 ns between trials of the same tree class, because
 the stage's repair rebuilds data paths differently each time. Setup did not
