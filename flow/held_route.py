@@ -438,10 +438,14 @@ def special_statement(name, text, technology):
 
 # commands
 
-def read_nets(path):
+def read_nets(path, removed=False):
+    # a line "-NAME" names a net that the change removed, which has no wiring to route
     with open(path) as stream:
         names = [line.split("#")[0].strip() for line in stream]
     names = [name for name in names if name]
+    if removed:
+        return {name[1:] for name in names if name.startswith("-")}
+    names = [name for name in names if not name.startswith("-")]
     if not names:
         raise DefError(f"{path}: no nets")
     return set(names)
@@ -530,6 +534,7 @@ def compare(base_path, out_path, nets_path):
     base = DefFile(base_path)
     out = DefFile(out_path)
     listed = read_nets(nets_path)
+    removed = read_nets(nets_path, removed=True)
     failed = False
 
     base_components = {name: TOKEN.findall(text) for name, text in base.sections["COMPONENTS"].statements().items()}
@@ -550,7 +555,10 @@ def compare(base_path, out_path, nets_path):
 
     base_nets = base.sections["NETS"].statements()
     out_nets = out.sections["NETS"].statements()
-    held = [name for name in base_nets if name not in listed]
+    held = [name for name in base_nets if name not in listed and name not in removed]
+    gone = [name for name in removed if name in out_nets or name not in base_nets]
+    print(f"nets removed by the change: {len(removed)}, {len(gone)} of them still present or never in the base")
+    failed |= bool(gone)
     wiring = [name for name in held if name in out_nets
               and wiring_tokens(base_nets[name]) != wiring_tokens(out_nets[name])]
     pins = [name for name in held if name in out_nets

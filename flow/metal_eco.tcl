@@ -254,6 +254,7 @@ for {set bit 11} {$bit <= 18} {incr bit} {
 close $report
 
 # tie nets left without loads are taken off their tie cells
+set removed_nets {}
 foreach name [lsort -unique $changed] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -263,6 +264,7 @@ foreach name [lsort -unique $changed] {
   }
   if {$loads == 0 && [llength [$net getBTerms]] == 0} {
     foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 0 }
+    lappend removed_nets $name
     odb::dbNet_destroy $net
   }
 }
@@ -326,8 +328,9 @@ set stream [open $reports_dir/metal_eco_cleared.rpt w]
 puts $stream [join $cleared \n]
 close $stream
 
-# the changed nets lose their wires
+# the changed nets lose their wires, and the removed ones are listed as such
 set nets [open $results_dir/eco_nets.txt w]
+foreach name [lsort -unique $removed_nets] { puts $nets "-$name" }
 set rerouted 0
 foreach name [lsort -unique $changed] {
   set net [$block findNet $name]
