@@ -188,11 +188,13 @@ tables, each for a state of ``D``, ``Q``, ``SCD``, ``SCE`` and
 Given the same netlist, wires and pin activities (the flop's pins held, its
 clock propagated), it prints 2.54 uW for the flop, while the open OpenSTA
 (``sta`` 3.1.0) adds the table without a state on every edge and prints
-5.13 uW, as sign-off does. The table without a state is read here as the
-default for the states that the others leave out, so this script's figure
-is taken as the block's.
-Sign-off's figure, and its 50 mW goal on the workload, count about
-6.3 mW more on the registers of release 1.2.
+5.13 uW, as sign-off does. Read as the default for the states that the
+others leave out, the table without a state would make sign-off's figure
+about 6.3 mW too high on the registers of release 1.2. Sign-off's reading is
+the one that the 50 mW goal is judged by, so the power session was moved to
+OpenROAD, whose timer is OpenSTA and reads the tables as sign-off does
+(section Release 2.0 base below). The figures of the tables above are the
+layout tool's.
 
 The same dump and SPEF were also read by the open OpenSTA in a session with
 only the clocks, the two test pins held at 0 and propagated clocks. It gives
@@ -204,6 +206,36 @@ flops' clock pin tables.
 The drop differs the other way: the script finds 0.68 and 0.73 mV where
 sign-off reports 0.43 and 0.51 mV, at 10% less power. The cause was not
 found. The script's figure is the higher of the two and is the one given
+above.
+
+Release 2.0 base
+----------------
+
+OpenROAD has no window on its activity reader, so ``tests/peak_power.py
+cut`` writes the streaming window of the dump as a dump of its own, with
+every value at the window's start (about 5 minutes for the 2.8 GB dump), and
+``flow/peak_power.tcl`` runs in OpenROAD on the final DEF. On the base of
+commit db3115b, whose layout equals the release 2.0 run's (``make
+peak-power``)::
+
+    window 22140919 to 159405355 ps, 16308.0 core cycles of 25587 in the run, 10240 pixels
+    activity on 149612 of 149612 pins (100.00%)
+    power total 66.91 mW
+    power SRAMs                                   31.83 mW  47.6%
+    power   right rows, 256x64 (5)                28.09 mW  42.0%
+    power   left rows and winners, 512x32 (6)      3.74 mW   5.6%
+    power registers                               16.38 mW  24.5%
+    power clock tree                               7.49 mW  11.2%
+    power other logic                             11.22 mW  16.8%
+    reads u_right_buffer.g_row[0].u_sram.u_macro 20448 (1.997 a pixel), writes 320
+    drop VDD 0.683 mV (0.0569% of 1.20 V), 1.9% of the 3% budget
+    drop VSS 0.857 mV (0.0714% of 1.20 V), 2.4% of the 3% budget
+    PEAK POWER PASS
+
+The block's peak is therefore 66.91 mW at the typical corner, against
+32.92 mW on the workload, and its peak drop takes 2.4% of the 3% budget.
+The registers read 16.38 mW here against 12.09 mW in the layout tool's
+session on the same RTL, the difference of the flops' clock pin tables
 above.
 
 Checks that fail

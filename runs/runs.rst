@@ -569,3 +569,53 @@ router's final count of tracks over capacity.
      -
      -
      - peak_power.rst
+   * - base with the read reuse, sign-off power check
+     - 8d6fe61
+     - final; 40.10 mW on the workload (63.51 in release 1.2)
+     - +1.181 (flow)
+     - 0
+     - +0.137 (flow)
+     - 0
+     - 0
+     - 
+     - power_recovery.rst
+   * - base with the clock gates, sign-off power check and a trial of all checks but mutants, frozen, DRC, LVS and record
+     - 2c71256
+     - final; 34.06 mW; the rtl check refused the FIFO storage as a memory of 16 write clocks (fixed in a995311)
+     - +0.858
+     - 0
+     - +0.129
+     - 0
+     - 
+     - 
+     - power_recovery.rst
+   * - base and 60 fps grade with clock clusters of 150 um, sign-off power, slack, electrical, clocks
+     - db3115b
+     - final; 32.92 mW, 947 tree buffers (1,502 before)
+     - +1.360 / +0.148 (flow)
+     - 0
+     - +0.137 / +0.140 (flow)
+     - 0
+     - 
+     - 
+     - power_recovery.rst, clock_tree.rst
+   * - peak power in OpenROAD on the release 2.0 base
+     - db3115b
+     - final; peak 66.91 mW, right SRAM reads 1.997 a pixel, drop 0.057% VDD / 0.071% VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - peak_power.rst
+   * - metal-only ECO held route with every clock wire held to the tree's spacing (trial)
+     - 8d6fe61, 85b07bd
+     - coupling gained 36.4 fF against 126.6 fF; antenna faults (1, then 3 on the gated base)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - power_recovery.rst
