@@ -760,12 +760,17 @@ def main():
         generate(args.out, args.revision, args.stats, args.expect_only)
         return 0
 
+    return check_generated(lambda folder: generate(folder, args.revision, args.stats, args.expect_only), args.out)
+
+
+def check_generated(write, out):
+    """Regenerate into a scratch folder with write(folder) and compare every file with the one in out."""
     with tempfile.TemporaryDirectory() as scratch:
-        names = generate(Path(scratch), args.revision, args.stats, args.expect_only)
+        names = write(Path(scratch))
         stale = [n for n in names
-                 if not (args.out / n).is_file() or not filecmp.cmp(Path(scratch) / n, args.out / n, shallow=False)]
+                 if not (out / n).is_file() or not filecmp.cmp(Path(scratch) / n, out / n, shallow=False)]
     for name in stale:
-        print(f"differs from its generator: {args.out / name}")
+        print(f"differs from its generator: {out / name}")
     if stale:
         return 1
     print(f"{len(names)} case files match their generator")

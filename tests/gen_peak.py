@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
 import argparse
-import filecmp
 import sys
-import tempfile
 from pathlib import Path
 
 import numpy as np
@@ -130,16 +128,7 @@ def main():
     if not args.check:
         generate(args.out)
         return 0
-    with tempfile.TemporaryDirectory() as scratch:
-        names = generate(Path(scratch))
-        stale = [n for n in names if not (args.out / n).is_file()
-                 or not filecmp.cmp(Path(scratch) / n, args.out / n, shallow=False)]
-    for name in stale:
-        print(f"differs from its generator: {args.out / name}")
-    if stale:
-        return 1
-    print(f"{len(names)} case files match their generator")
-    return 0
+    return gen_cases.check_generated(generate, args.out)
 
 
 if __name__ == "__main__":
