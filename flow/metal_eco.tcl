@@ -67,30 +67,37 @@ foreach kind [array names pool] {
     }
   }
 }
-set under_clock {}
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+# the boxes {x0 y0 x1 y1 tag} that a net's wires cover on Metal1 or Metal2
+proc covered_boxes {net boxes} {
   set wire [$net getWire]
-  if {$wire eq "NULL"} continue
+  if {$wire eq "NULL"} { return {} }
   set box [$wire getBBox]
   set near {}
-  foreach pin $spare_pins {
+  foreach pin $boxes {
     lassign $pin x0 y0 x1 y1
     if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { lappend near $pin }
   }
-  if {![llength $near]} continue
+  set covered {}
+  if {![llength $near]} { return $covered }
+  set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal1 Metal2}} continue
     foreach pin $near {
-      lassign $pin x0 y0 x1 y1 name
+      lassign $pin x0 y0 x1 y1
       if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
-        lappend under_clock $name
+        lappend covered $pin
       }
     }
   }
+  return $covered
+}
+
+set under_clock {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach pin [covered_boxes $net $spare_pins] { lappend under_clock [lindex $pin 4] }
 }
 set under_clock [lsort -unique $under_clock]
 foreach kind [array names pool] {
@@ -293,30 +300,9 @@ foreach inst $used {
   }
 }
 set cleared {}
-set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [lsearch -exact -sorted $touched [$net getName]] >= 0} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set box [$wire getBBox]
-  set near {}
-  foreach pin $pin_boxes {
-    lassign $pin x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { lappend near $pin }
-  }
-  if {![llength $near]} continue
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set over 0
-  while {!$over && [$shapes next $shape]} {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} continue
-    foreach pin $near {
-      lassign $pin x0 y0 x1 y1
-      if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} { set over 1 }
-    }
-  }
-  if {!$over} continue
+  if {![llength [covered_boxes $net $pin_boxes]]} continue
   if {[$net getSigType] eq "CLOCK"} {
     error "metal_eco: clock net [$net getName] runs over a taken spare's pin"
   }
