@@ -178,12 +178,37 @@ Power
 
 The supply pins are the block's TopMetal1 stripes of ``VDD`` and ``VSS``.
 The chip feeds them from its TopMetal2 grid with TopVia2 cuts wherever its
-stripes cross them, as a macro grid with ``add_pdn_connect`` does. With every
-pin stripe held at the ideal supply, the block's static drop on the workload
-is 0.036% on ``VDD`` (0.43 mV) and 0.043% on ``VSS`` (0.51 mV) at
-63.5 mW, typical corner. The drops of the two levels add, so the chip's grid
-and bumps may take up to 2.95% per rail at the block's pins. The ECO revision's drop was
-not measured (see the open items).
+stripes cross them, as a macro grid with ``add_pdn_connect`` does. The
+block's power depends on its input (interface document, section Power): the
+right-row SRAMs read only when a pixel needs a new pair of words, and most
+registers take a clock edge only when they load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, typical corner
+     - workload
+     - full-rate peak
+   * - power
+     - 32.92 mW
+     - 66.91 mW
+   * - right-row SRAM reads a pixel, each of the five
+     - 0.254
+     - 1.997
+   * - static drop, ``VDD`` / ``VSS``
+     - 0.655 mV (0.055%) / 0.832 mV (0.069%)
+     - 0.683 mV (0.057%) / 0.857 mV (0.071%)
+
+The workload figures are sign-off's, the peak figures the project's own
+script's (``make peak-power``, run record Peak power): 1,280-pixel lines at
+full rate with the output ready and a new word pair at every pixel, over the
+window in which the right rows stream. Both drops hold every pin stripe at
+the ideal supply. The peak takes 2.4% of the 3% budget's share that the
+block's own grid may use at most, so the chip's grid and bumps may take up
+to 2.9% per rail at the block's pins when it plans for the peak. Glitch
+power is not in either figure, since both come from simulations without
+cell delays. The edge-replication revision's power and drop were not
+measured (see the open items).
 
 Clocks and resets
 -----------------
@@ -193,9 +218,10 @@ other and need no phase relation. Inside the block every crossing goes
 through the output FIFO with Gray pointers or through a reset synchronizer,
 so the chip needs no timing exception between them beyond what the views
 section lists. The insertion delays below are from the base revision's
-targets report, midway between early and late arrival. The edge-replication
-revision's differ by 3 ps at most, the metal-only revision's by 20 ps at most
-(its own section), and the 60 fps grade's are in its own section.
+targets report of release 2.0's layouts, midway between early and late
+arrival. The edge-replication revision's differ by 11 ps at most, the
+metal-only revision's by 27 ps at most (its own section), and the 60 fps
+grade's are in its own section.
 
 .. list-table::
    :header-rows: 1
@@ -203,20 +229,22 @@ revision's differ by 3 ps at most, the metal-only revision's by 20 ps at most
    * - clock pins
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
-   * - ``clk_core`` registers (4,677, spare flops included)
-     - 1.523 / 1.595 / 1.685
-     - 0.655 / 0.694 / 0.745
+   * - ``clk_core`` registers (4,695, spare flops included)
+     - 1.652 / 1.742 / 1.857
+     - 0.739 / 0.777 / 0.842
    * - ``clk_core`` SRAM branch (11 SRAMs)
-     - 0.939 / 0.954 / 0.989
-     - 0.425 / 0.431 / 0.448
+     - 0.940 / 0.959 / 0.992
+     - 0.426 / 0.438 / 0.450
    * - ``clk_out`` registers (64, spare flops included)
-     - 0.494 / 0.505 / 0.510
-     - 0.209 / 0.215 / 0.219
+     - 0.484 / 0.493 / 0.499
+     - 0.205 / 0.216 / 0.220
 
-The SRAM clock pins lead the registers by 0.64 ns (slow) and 0.26 ns (fast)
-on average, which gives the SRAM read path time. Sign-off's clock arrival
-figure of ``clk_core`` is 1.589, 1.019 and 0.693 ns at the slow, typical and
-fast corners, and its clock skew is 0.155 ns.
+The SRAM clock pins lead the registers by 0.78 ns (slow) and 0.34 ns (fast)
+on average, which gives the SRAM read path time. The register tree's skew is
+0.206 ns at the slow corner and 0.104 ns at the fast one. Release 2.0's
+fuller clock leaves put the registers 0.15 ns later at the slow corner than
+in release 1.2, so a chip that balances its own clock to the block must take
+the new insertion delay from the views.
 
 Each reset may be asserted at any time, and is released inside the block
 through its own synchronizer. A core reset must stay asserted for at least
@@ -341,13 +369,13 @@ sign-off holds them to that. Its views replace the base's one for one, and
 the chip's base layers need no change. Its masks differ from the base's on
 Metal1 to Metal5 and Via1 to Via4 only (run record Metal-only ECO).
 
-Its figures differ little from the base's. Setup slack is +1.436 ns and hold
-slack +0.117 ns. Power on the workload is 63.53 mW, and the static drop is
-0.036% on ``VDD`` and 0.043% on ``VSS``, as in the base. Where new wires run
-beside clock nets, the clock arrivals at 126 registers are more than 5 ps
-later than the base's, by up to 19.9 ps at the slow corner and 6.3 ps at the
-fast corner, so a chip that balances its clock to the block should take the
-revision's own views.
+Its figures differ little from the base's. Setup slack is +1.435 ns and hold
+slack +0.136 ns. Power on the workload is 32.94 mW, and the static drop is
+0.055% on ``VDD`` and 0.069% on ``VSS``. Where rerouted nets run on the next track beside leaf and branch
+clock nets, the clock arrivals are later than the base's by up to 27.45 ps
+at the slow corner and 9.35 ps at the fast corner (``make metal-eco-clocks``,
+run record Power recovery), so a chip that balances its clock to the block
+should take the revision's own views.
 
 60 fps grade
 ------------
@@ -376,33 +404,33 @@ placement and clock tree are its own. Its views are written by
      - 5.47 ns
      - 4.104 ns (65% of the period), 1.96 ns left in the block after uncertainty
    * - ``clk_core`` registers, slow, min / mean / max
-     - 1.523 / 1.595 / 1.685 ns
-     - 2.221 / 2.293 / 2.390 ns
+     - 1.652 / 1.742 / 1.857 ns
+     - 2.140 / 2.247 / 2.340 ns
    * - ``clk_core`` registers, fast, min / mean / max
-     - 0.655 / 0.694 / 0.745 ns
-     - 0.953 / 0.994 / 1.030 ns
+     - 0.739 / 0.777 / 0.842 ns
+     - 0.920 / 0.967 / 1.021 ns
    * - SRAM branch, slow / fast, mean
-     - 0.954 / 0.431 ns
-     - 0.932 / 0.432 ns
+     - 0.959 / 0.438 ns
+     - 0.817 / 0.371 ns
    * - SRAM lead over the registers, slow / fast, mean
-     - 0.64 / 0.26 ns
-     - 1.36 / 0.56 ns
+     - 0.78 / 0.34 ns
+     - 1.43 / 0.60 ns
    * - ``clk_out`` registers, slow / fast, mean
-     - 0.505 / 0.215 ns
-     - 0.530 / 0.225 ns
+     - 0.493 / 0.216 ns
+     - 0.488 / 0.213 ns
    * - power on the workload, typical corner
-     - 63.5 mW
-     - 85.4 mW
+     - 32.92 mW
+     - 44.02 mW
    * - static drop, ``VDD`` / ``VSS``
-     - 0.036% / 0.043%
-     - 0.075% / 0.093%
+     - 0.055% / 0.069%
+     - 0.075% / 0.058%
    * - latency, output link ready
      - 28 core cycles
      - 30 core cycles
 
 A delay cell at the root of the register tree gives the SRAM reads their
 longer lead, since the 512x32 SRAM's read access at the slow corner exceeds
-the period. The register insertion delay is therefore 0.70 ns longer than in
+the period. The register insertion delay is therefore 0.51 ns longer than in
 the base revision at the slow corner. Port delays count from the mean
 register arrival in both, so the chip's budgets to the block's pins do not
 change with it, but a chip that balances its own clock to the block must
@@ -419,6 +447,12 @@ Open items
   No schedule at the frozen ports can meet the bound, as the specification
   derives. Its power and drop are not measured, because sign-off takes the
   activity only from a passing workload run.
+* Sign-off's equivalence check leaves 78 bits of the cost unit's group sums
+  undecided for both ECO revisions, between the revision's own synthesis and
+  its final netlist on the base. The project's equivalence check proves each
+  final netlist equal to its patched RTL, and both items stand in the open
+  list as the check's own limit, so the metal-only revision is not signed off
+  either.
 * The fast corner's SRAM timing is the kit's -55 C view.
 * Sign-off's DRC leaves density to the chip, which must fill the block's area
   with the rest of the die.

@@ -619,3 +619,23 @@ router's final count of tracks over capacity.
      - 0
      - 
      - power_recovery.rst
+   * - release 2.0 candidate, fresh clone, layouts and views (15 min 8 s), whole sign-off of the four revisions with --record side by side (49 min 52 s)
+     - 6c830ce
+     - base and 60 fps grade SIGNOFF PASS; metal-only ECO OPEN on equiv (tool row); edge-replication ECO OPEN on its listed items
+     - +1.436 / +0.234 / +1.435
+     - 0
+     - +0.138 / +0.138 / +0.136
+     - 0
+     - 0
+     - 
+     - release_2_0.rst
+   * - CI from a fresh clone, empty HOME, own build folder (12 min 35 s)
+     - a6ba945
+     - CI passed, 14 steps (the run at a7180f5 failed on the stale outline table)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_2_0.rst

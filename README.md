@@ -13,124 +13,110 @@ at 118.8 MHz for a 1280x800 stereo pair at 45 fps.
 
 ## Targets and results
 
-Release 1.2 adds spare cells to every placed layout and a fourth revision,
-`dru_metal_eco`, made from the routed base on metal and via layers alone.
-The figures below come from the release 1.2 run of commit e525d7f (tag
-`v1.2`): a fresh clone with an empty build folder, the four layouts and
-their views built, then the whole sign-off of each revision with `--release`
-in `make -j4 -k signoff SIGNOFF_FLAGS=--release`, and the project's own
-scripts (run record Release 1.2 run). Its layouts and sign-off figures equal
-those of the whole sign-off runs recorded in runs/signoff.csv. The targets
-report and the bench give the rest. The 60 fps grade's layout is drawn in the
-integration notes.
+Release 2.0 recovers power: the base drew 63.51 mW on the workload in
+release 1.2, against the chip's budget of 50 mW for the block. Three
+measures, each laid out and measured on the workload (run record Power
+recovery), bring it to 32.92 mW with the function, the ports, the
+cycle timing at the ports and the outline unchanged:
+
+| measure | workload power after it | gain |
+|---|---|---|
+| release 1.2 | 63.51 mW | |
+| read reuse in the right rows: a repeated word pair leaves the five SRAMs shut (0.254 reads a pixel for each, was 2) | 40.10 mW | 23.41 mW |
+| clock gates on the configuration registers, FIFO entries, refinement stages, input fields and SRAM addresses (85 gates, was 50) | 34.06 mW | 6.04 mW |
+| clock tree with full leaves of up to 8 sinks (947 buffers, was 1,502) | 32.92 mW | 1.14 mW |
+| sizing recovery | not needed | |
+
+The figures below come from sign-off runs of commit 6c830ce in a fresh
+clone with an empty build folder (run record Release 2.0 candidate run), recorded in
+runs/signoff.csv, and from the targets reports and the project's scripts on
+the same layouts. The release bars (`--release`) were not run on them.
 
 | target | requirement | base revision | edge-replication ECO | 60 fps grade | metal-only ECO |
 |---|---|---|---|---|---|
-| `clk_core` setup, slow corner with OCV | met | +1.435 ns at 8.417 ns | +1.433 ns at 8.417 ns | +0.089 ns at 6.313 ns | +1.436 ns at 8.417 ns |
-| hold, slow and fast corners, both modes | met | +0.117 ns | +0.117 ns | +0.131 ns | +0.117 ns |
+| `clk_core` setup, slow corner with OCV | met | +1.436 ns at 8.417 ns | +1.436 ns at 8.417 ns | +0.234 ns at 6.313 ns | +1.435 ns at 8.417 ns |
+| hold, slow and fast corners, both modes | met | +0.138 ns | +0.133 ns | +0.138 ns | +0.136 ns |
 | `clk_out` 10 ns and scan shift 40 ns | met | met | met | met | met |
-| matcher link | 65% of the period | 5.47 ns, met | 5.47 ns, met | 4.104 ns, met | 5.47 ns, met |
-| Gray pointer bits, bound of one `clk_core` period | within one period | worst 0.915 ns, spread 0.126 ns | | worst 0.840 ns, spread 0.044 ns | worst 0.916 ns, spread 0.128 ns |
 | line rate, 1,280-pixel line | at most 3,200 cycles | 2,720 | 2,720 (bench; sign-off takes no figure from a failing run) | 2,720 | 2,720 |
-| latency | at most 36 cycles | 28 | rows 0 to H-3: 28; row H-2: 2,745; row H-1: 5,305 (open, DR-3) | 30 | 28 |
-| static IR drop | 3% per rail | 0.036% VDD, 0.043% VSS | not measured (needs a passing workload) | 0.075% VDD, 0.093% VSS | 0.036% VDD, 0.043% VSS |
-| power on the workload | | 63.51 mW | not measured | 85.44 mW | 63.53 mW |
+| latency | at most 36 cycles | 28 | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 | 28 |
+| power on the workload, typical corner | at most 50 mW (base's limits) | 32.92 mW | not measured (needs a passing workload) | 44.02 mW | 32.94 mW |
+| peak power, full-rate stimulus, typical corner | | 66.91 mW (project's script, `make peak-power`) | | | |
+| static IR drop, workload / peak | 3% per rail | 0.055% VDD, 0.069% VSS / 0.057% VDD, 0.071% VSS | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.055% VDD, 0.069% VSS (workload) |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
-| size | about 31,000 cells (corrected plan 33,500 at a window of 5) | 33,494 cells | 33,438 cells | 33,645 cells | the base's cells, 33 spares rewired |
-| utilization at start and at the end | | 51.9%, 57.4% | frozen, 57.4% | 52.0%, 57.5% | frozen, 57.4% |
-| SRAM lead over the registers, slow / fast, mean | | 0.64 / 0.26 ns | 0.64 / 0.26 ns | 1.36 / 0.56 ns | 0.64 / 0.26 ns |
-| spare cells | 1 to 2% of the cells | 42 islands, 766 cells (1.80% of the final cells, 1.24% in gates and flops) | the base's | 42 islands, 766 cells (1.79%) | 33 used, 733 left |
-| spare cost against release 1.1 | | +0.1 points of utilization, setup +0.559 ns, +0.52 mW | | +0.3 points, setup +0.003 ns, +0.65 mW | |
-| ECO cells added or moved | at most 300 | | 174 added, 0 moved (68 removed) | | 0 added, 0 moved, 0 resized, 0 removed |
-| masks changed | | | | | Metal1 to Metal5, Via1 to Via4 (9 layers) |
-| nets rerouted | only the change's | | 389 (incremental route) | | 98 of the 100 listed |
-| frozen ports, pins, clock tree, placement, outline, grid | unchanged | | unchanged (frozen check, grid comparison) | ports, pins and outline of the base (frozen check) | base layers, ports, pins, pin order, outline, clock tree, TopVia1 and TopMetal1 (frozen check) |
-| outline | about 1.5:1, 52% at start | die 2,076.00 x 1,402.38 um (2,911,341 um2), core 1.497:1 | frozen | the base's | frozen |
+| size, cells in the floorplan | about 33,500 at a window of 5 | 32,818 | the base's | 32,859 | the base's |
+| utilization at start and at the end | | 51.8%, 57.1% | frozen, 57.2% | 51.9%, 57.2% | frozen, 57.1% |
+| SRAM lead over the registers, slow / fast, mean | kept for the grade's read path | 0.78 / 0.34 ns | 0.78 / 0.34 ns | 1.43 / 0.60 ns | 0.79 / 0.34 ns |
+| clock tree, register insertion delay slow / fast, mean | | 1.742 / 0.777 ns | 1.744 / 0.777 ns | 2.247 / 0.967 ns | 1.744 / 0.777 ns |
+| spare cells | 1 to 2% of the cells | 42 islands, 766 cells (1.85%), worst 174 um | the base's | 42 islands (1.83%) | 33 used |
+| ECO cells added or moved | at most 300 | | 175 added, 0 moved (73 removed), 395 nets rerouted | | 0 added, 0 moved, 0 resized; sign-off counts 1 removed while the DEF keeps every component of the base (held-wiring compare), not traced; 95 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 |
+| outline | about 1.5:1, held since release 1.2 | die 2,076.00 x 1,402.38 um, core 1.497:1 | frozen | the base's | frozen |
 
 ## Status
 
-Release 1.2 is commit e525d7f, tagged `v1.2`. In its release run the base
-revision, the 60 fps grade and the metal-only ECO ended in SIGNOFF PASS with
-`--release`, and are signed off. The edge-replication ECO failed on exactly
-its listed items. Release 1.1 is commit 1950d16 (tag `v1.1`) and release 1.0
-is commit 9ca3e9b (tag `v1.0`). The project's own scripts pass on all four
-final netlists and databases: scan shift through all eight chains, the
-four-state reset check, the targets report, the hand-off views check, for the
-edge-replication ECO the grid comparison with the base, and for the
-metal-only ECO the held-wiring compare, the mask layers and the clock
-arrivals against the base.
+Release 2.0 is not released. Its layouts were built from a fresh clone of
+commit 6c830ce and signed off there: the base revision and the 60 fps grade end in SIGNOFF PASS, the metal-only ECO in SIGNOFF OPEN on its one listed equivalence item, and the edge-replication ECO in SIGNOFF OPEN on exactly its listed items. The release runs with
+`--release` and the tag `v2.0` have not been made; they are the next
+step. Release 1.2 is
+commit e525d7f (tag `v1.2`), release 1.1 is 1950d16 (`v1.1`) and release
+1.0 is 9ca3e9b (`v1.0`). To build release 1.2 again, clone the repository,
+`git checkout v1.2` in the clone, link or make its own empty `build/`, and
+run `make -j4 views 60fps-views eco-views metal-eco-views` and then
+`make signoff`, as its run record describes; it needs the same tools.
 
-Every placed layout now carries 42 islands of spare cells on a grid of about
-230 um, placed by a stage of their own before global placement
-(specification, section Floorplan and spare cells; run record Spare cells in
-the base and the 60 fps grade). Each island holds a scan flop, 2-input NAND,
-NOR, AND and OR gates, an inverter, a strong buffer, a MUX2, an XOR2, an
-AOI21, tie cells and unconnected antenna diodes, and the corridor and output
-islands hold more. A spare of every kind lies within 167 um of every
-`clk_core` register and within 172 um of every `clk_out` register (targets
-report). The 60 fps grade holds its period with the base's spare plan, at its
-placement density of 0.42, and its global route has no overflow, so nothing
-was changed at the Metal5 straps.
+The RTL changes of release 2.0 were made after the RTL freeze of release 1.0
+for one reason, release 1.2's power report (specification, section Power
+recovery). Every testbench run passes with the same results and figures, and
+the checker bench of the read reuse (`make reuse-check`, in CI) compares the
+captured words of every row at every window load with a copy of the rows kept
+from the write port; copies that load the tag at capture or clear it a cycle
+late fail it and fail the testbench's `lines` run (run record Read reuse
+checker bench). The peak power is measured by `make peak-power` on a
+full-rate stimulus whose every pixel reads a new word pair (run record Peak
+power). The edge-replication ECO and the metal-only ECO are rebuilt on the new
+base by their scripts: 175 cells added, 0 moved, and 33 spares rewired with
+96 nets rerouted and every other net held.
 
-The metal-only ECO `dru_metal_eco` adds the `invalid_code` register at 0x34,
-which sends every invalid result with disparity 0 and cost 255 (interface
-document, section Configuration). A script on the routed base connects 33
-spare cells and existing nets, routes only the 100 nets that change with
-every other net held as built, and splices their wires back (run record
-Metal-only ECO). Sign-off's frozen check holds its base layers, ports, pins,
-pin order, outline, clock tree and the grid's TopVia1 and TopMetal1 to the
-base's, and it is proved equivalent to the patched RTL. Its masks differ on
-Metal1 to Metal5 and Via1 to Via4 only. The clock arrivals at its registers
-moved by up to 19.9 ps at the slow corner where new wires run beside clock
-nets, although no clock wire moved.
+Open items, each with its reason in signoff/pending or below:
 
-The edge-replication ECO is built as a patch in eco/ and a script on the
-routed base database, rebuilt on the base with spare cells (174 cells added,
-0 moved, 68 removed). It is equivalent to the patched RTL and passes the
-frozen, slack, electrical, routing, DRC and LVS checks, but it is not signed
-off. In raster order rows H-2 and H-1 cannot leave within 36 cycles of their
-windows' last pixel: at the frozen ports no schedule brings them under 1,276
-and 2,798 cycles, and this design measures 2,745 and 5,305 (specification,
-section Latency of the last two rows in the ECO revision). Six bench runs
-fail on it on the RTL and on both netlists, and coverage, mutants, power and
-drop need those runs to pass. Each item stands in signoff/pending with its
-figure.
+- The edge-replication ECO's rows H-2 and H-1 miss the 36-cycle latency in
+  raster order (DR-3), so its bench, coverage, mutants, netlist simulation,
+  power, drop and the goals that need them are open.
+- Sign-off's equivalence check leaves 78 bits of the cost unit's group sums
+  undecided between each ECO revision's own synthesis of its patched RTL and
+  its final netlist built on the base (the base's own pair is proved in
+  24 s). Both are `tool:` rows; the project's equivalence check
+  (`make eco-equiv`, `make metal-eco-equiv`) proves each final netlist equal
+  to its patched RTL. The metal-only ECO is therefore OPEN, not PASS. A
+  synthesis that follows the base's operator choices (`-like`) did not close
+  it.
+- The metal-only ECO moves clock arrivals by up to 27 ps (slow) where
+  rerouted nets run on the next track beside leaf and branch clock nets that
+  have no non-default rule; holding every clock wire to the tree's spacing
+  cut the coupling by two thirds but left antenna faults that need island
+  diodes (run record Power recovery, section Clock arrivals in the metal-only
+  ECO).
 
-The testbench left the lock for this release. A frame of short lines added to
-the `edges` run kills mutant 109. Mutants 8, 31, 100, 108 and 112 still
-survive, and the verification plan gives for each the argument why no port
-shows it (section Surviving mutants).
-
-RTL freeze is declared at commit 1c8bbbd. From there on an RTL change needs
-a reason from a report, a review or a failing test. The metal-only ECO's RTL
-change is a patch in eco/, as the edge replication's is.
-
-In the locked limits, `cells` (62,000) is the setting against which
-sign-off caps synthesis at 1.5 times. It is set at twice the estimate on
-purpose, to leave room for synthesis settings, and is not the size target.
-The size target is the specification's, about 31,000 cells, corrected to
-about 33,500 at a window of 5 columns, and the targets report measures it.
-
-Known weaknesses: sign-off's RTL-to-netlist check rests 172 to 175 of
-16,444 compare points (the cost unit's sums) on 20,000 random cycles rather
-than a proof (run record Sign-off RTL check of the cost sums); its DRC does
-not check density; the fast corner's SRAM timing is the kit's -55 C view;
-five mutants survive the testbench, each with an argument rather than a
-test, and the kill of mutant 109 rests on the timing of an input gap; the
-flow's final setup slack reads up to 0.11 ns under sign-off's on nets with
-much coupling; the 60 fps grade meets the period with 89 ps to spare; the
-metal-only ECO's clock arrivals moved by up to 19.9 ps, whose cause was not
-traced past the leaf nets; its held route keeps a clock wire's non-default
-spacing from new wires only along the wire, not at its ends (two places in
-the trial of the method); the spare islands put the worst spare 167 to
-172 um from a register, over the 150 um aimed at, to hold the count near
-1.5% of the cells.
+Known weaknesses: no run clears the read reuse tag by reset alone, since
+every frame writes word 0 of rows 0 and 1 before its first launch (run record
+Read reuse checker bench); the peak script's static drop reads about 0.2 mV
+above sign-off's on the same workload, for a reason not found (run record
+Peak power); the peak is measured at the typical corner without glitches;
+sign-off's RTL-to-netlist check rests the cost unit's group sums on random
+runs rather than a proof (run record Sign-off RTL check of the cost sums);
+its DRC does not check density; the fast corner's SRAM timing is the kit's
+-55 C view; three mutants survive the testbench, each with an argument
+rather than a test (verification plan, section Surviving mutants); the spare
+islands put the worst spare up to 174 um from a register, over the 150 um
+aimed at; the three configuration clock gates also open during reset, so
+that a simulator that starts in reset still loads the defaults.
 
 ## Building
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks, synthesis, the layout flow
-through placement, the window select check, the floorplan check, the early
+command's lock, design, bench and mutant checks, the read reuse checker bench
+and its self-test, synthesis, the layout flow through placement, the window
+select check, the floorplan check, the check of the floorplan document's
+tables against the floorplan DEF, the early
 constraint check, the equivalence of the placed netlist with the RTL, the
 four-state reset check and the scan shift simulation, and it places the
 60 fps grade and runs its floorplan and early checks. From an empty build
@@ -140,7 +126,11 @@ to GDS and their hand-off views (`make views`, `make eco-views`,
 each, and then the project's own scripts on all four: the targets report,
 the reset check and the scan shift of each final netlist, the edge-replication
 ECO's grid comparison, and for the metal-only ECO the held-wiring compare,
-the mask layers and the clock arrivals against the base. `make -j4 signoff`
+the mask layers, the clock arrivals and the clock nets' coupling against the
+base. `make peak-power` measures the base's peak power and its static drop
+on the full-rate stimulus (about 20 minutes, outside CI), and
+`make gate-rates` lists the clock gates with their enable rates on the
+workload. `make -j4 signoff`
 runs the four sign-offs side by side. Every target of the 60 fps grade is
 `make 60fps-TARGET`, built in `build/dru_60fps`, and the metal-only ECO's
 targets are `make metal-eco-*`, built in `build/dru_metal_eco`.
