@@ -97,3 +97,20 @@ CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commit
 a6ba945 in 12 min 35 s, with 14 steps. Its first attempt, at a7180f5, failed
 on the floorplan document's outline table, which still gave the cell count
 of a synthesis before the clock gates; the table was generated again.
+
+Equivalence trials of the ECO revisions
+---------------------------------------
+
+Before the candidate run, a whole sign-off of the metal-only ECO on the gated
+base (commit f67f1af) passed every check but equiv, rtl and record: its
+synthesis predated the RTL changes, since the run was started by hand rather
+than through ``make metal-eco-signoff``, and the record held release 1.2's
+power. With a fresh synthesis the rtl check passed, and equiv was left with
+78 undecided bits of ``u_cost.group_cost``. Three further runs of ``--only
+equiv`` kept the same 78 points undecided: the metal-only ECO with
+``patience = 3`` (31 minutes), and both ECO revisions with a synthesis that
+follows the base's operator choices (177 of 185 operators built alike). The
+base's own synthesis and final netlist are proved in 24 s, so the points lie
+between two syntheses of the same cost unit, which the prover's sweep cannot
+match at its conflict limit. The ``patience`` setting and the operator choices
+were not kept.

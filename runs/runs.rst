@@ -639,3 +639,13 @@ router's final count of tracks over capacity.
      - 
      - 
      - release_2_0.rst
+   * - metal-only ECO whole sign-off on the gated base, then --only equiv with patience 3, and both ECOs with the base's operator choices
+     - f67f1af
+     - failed: equiv leaves 78 u_cost.group_cost bits undecided in every run (rtl and record failed first on a stale synthesis and record)
+     - +1.291
+     - 0
+     - +0.136
+     - 0
+     - 0
+     -
+     - release_2_0.rst
