@@ -31,8 +31,8 @@ eco-equiv-run:
 ifneq ($(BUILD),$(ECO_BUILD))
 
 # synthesis of the patched RTL
-$(ECO_NETLIST): $(ECO_COPIES) FORCE
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+$(ECO_NETLIST): $(ECO_COPIES) $(NETLIST) FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) SYNTH_BORDERS=$(SYNTH_DIR)/borders.txt
 
 eco-synth: $(ECO_NETLIST)
 

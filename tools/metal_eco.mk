@@ -36,8 +36,8 @@ metal-eco-equiv-run:
 ifneq ($(BUILD),$(METAL_BUILD))
 
 # synthesis of the patched RTL, for the equivalence checks only: the layout is rewired from spare cells
-$(METAL_NETLIST): $(METAL_COPIES) FORCE
-	$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) DESIGN_JSON=$(METAL_DESIGN)
+$(METAL_NETLIST): $(METAL_COPIES) $(NETLIST) FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) DESIGN_JSON=$(METAL_DESIGN) SYNTH_BORDERS=$(SYNTH_DIR)/borders.txt
 
 metal-eco-synth: $(METAL_NETLIST)
 

@@ -51,10 +51,25 @@ if {[info exists env(SYNTH_KEEP)] && $env(SYNTH_KEEP) ne ""} {
   set_keep_hierarchy -in_place {*}$env(SYNTH_KEEP)
 }
 
+# modules built once, apart from the rest, each to the times at its ports
+# A revision that changes other modules takes the base's port times (SYNTH_BORDERS), so that such a module comes out
+# gate for gate as in the base: the equivalence of a revision's own synthesis with a netlist built on the base's
+# then has the same cells to pair.
+set apart {}
+if {[info exists env(SYNTH_APART)] && $env(SYNTH_APART) ne ""} {
+  set apart $env(SYNTH_APART)
+  set_keep_hierarchy -ports {*}$apart
+}
+set borders {}
+if {[info exists env(SYNTH_BORDERS)] && $env(SYNTH_BORDERS) ne ""} {
+  if {$apart eq ""} { error "SYNTH_BORDERS is set, but no module is built apart (SYNTH_APART)" }
+  set borders [list -borders $env(SYNTH_BORDERS)]
+}
+
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages {*}$borders
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
@@ -69,4 +84,7 @@ report_check_types -violators > $out/electrical.txt
 report_memories > $out/memories.txt
 report_self_check > $out/self_check.txt
 write_register_record $out/registers.tsv
-write_netlist $out/$top.v
+# the port times of the modules built apart, for a revision's synthesis
+if {$apart ne ""} { report_borders > $out/borders.txt }
+# one flat module for the layout, with the made-up names of a module built apart under its instance's path
+write_netlist -flat -paths $out/$top.v
