@@ -67,7 +67,7 @@ endef
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(STAMPS)/synth: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(STAMPS)/synth: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_BORDERS) FORCE
 	$(call stamp,top=$(TOP))
 
 $(NETLIST): $(STAMPS)/synth
@@ -419,7 +419,8 @@ signoff-scripts: targets-report reset-state reset-state-final eco-signoff-script
 # the 60 fps speed grade (158.4 MHz), built and signed off as a revision of its own: make 60fps-final, 60fps-signoff-base
 GRADE_60FPS := BUILD=build/dru_60fps DESIGN_JSON=designs/dru_60fps.json SIGNOFF_CONFIG=signoff/dru_60fps.toml \
   FUNC_SDC=constraints/dru_60fps_func.sdc SHIFT_SDC=constraints/dru_60fps_shift.sdc GRADE_SETTINGS=flow/grades/dru_60fps.tcl \
-  PICTURE_FILE=doc/images/routed_60fps.png CHECKS_DIR=build/dru_60fps/checks PIN_REFERENCE=$(BUILD)/2_floorplan.def
+  PICTURE_FILE=doc/images/routed_60fps.png CHECKS_DIR=build/dru_60fps/checks PIN_REFERENCE=$(BUILD)/2_floorplan.def \
+  SYNTH_APART=
 
 # The grade keeps the outline and pins of the base revision's floorplan. Each target is one make of its own on the
 # grade's build folder, so two of them must not run side by side.
