@@ -447,12 +447,6 @@ Open items
   No schedule at the frozen ports can meet the bound, as the specification
   derives. Its power and drop are not measured, because sign-off takes the
   activity only from a passing workload run.
-* Sign-off's equivalence check leaves 78 bits of the cost unit's group sums
-  undecided for both ECO revisions, between the revision's own synthesis and
-  its final netlist on the base. The project's equivalence check proves each
-  final netlist equal to its patched RTL, and both items stand in the open
-  list as the check's own limit, so the metal-only revision is not signed off
-  either.
 * The fast corner's SRAM timing is the kit's -55 C view.
 * Sign-off's DRC leaves density to the chip, which must fill the block's area
   with the rest of the die.

@@ -424,6 +424,15 @@ leaves room for synthesis settings and is not the size target. The eleven macros
 first synthesis as (macro area + cell area) / 0.52 at an aspect of 1.5:1,
 and the floorplan document derives the outline and channels.
 
+From release 2.0 synthesis builds the cost unit once, apart from the rest of
+the block, to the times at its ports, and writes the netlist flat. Both ECO
+revisions synthesize their patched RTL with the base's port times, so the
+cost unit, which neither ECO changes, has the same gates in the base and in
+each revision's own synthesis, and the equivalence of each ECO's final
+netlist with that synthesis is proved rather than left undecided in the
+weighted sums (run record Release 2.0, section Cost unit built apart). The
+60 fps grade is synthesized flat.
+
 Power recovery
 --------------
 

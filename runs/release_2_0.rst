@@ -1,8 +1,13 @@
-Release 2.0 candidate run
-=========================
+Release 2.0
+===========
 
 Release 2.0 is the power-recovered base, with the 60 fps grade and both ECO
-revisions rebuilt on it. This run built and signed it off from a fresh clone
+revisions rebuilt on it.
+
+Candidate run
+-------------
+
+This run built and signed it off from a fresh clone
 of commit 6c830ce with an empty build folder. ``make -j4 views 60fps-views
 eco-views metal-eco-views`` built the four revisions to GDS and their
 hand-off views in 15 min 8 s. Every final DEF equals the one built in the
@@ -114,3 +119,38 @@ base's own synthesis and final netlist are proved in 24 s, so the points lie
 between two syntheses of the same cost unit, which the prover's sweep cannot
 match at its conflict limit. The ``patience`` setting and the operator choices
 were not kept.
+
+Cost unit built apart
+---------------------
+
+The undecided points lie in the cost unit, whose RTL neither ECO changes, yet
+each revision's flat synthesis mapped its weighted sums anew, because the
+mapping of a flat design depends on everything around it. From commit 31d3b04
+synthesis builds ``dru_cost`` once, apart from the rest, to the times at its
+ports (``SYNTH_APART``, by default ``dru_cost``), and writes those times
+beside the netlist. Each ECO revision's synthesis takes the base's times
+(``SYNTH_BORDERS``), so the cost unit comes out gate for gate as in the base:
+the 79,004 lines of ``u_cost`` in the base's netlist and the two patched
+syntheses are identical. The netlist is still written as one flat module, with
+the cost unit's generated names under ``u_cost.``, so the layout scripts read
+it as before. The 60 fps grade is synthesized flat as before; its netlist is
+byte for byte the one of the candidate run.
+
+On layouts built in the working tree at commit 928a1d0 (base, edge-replication
+ECO and metal-only ECO from the new synthesis), ``signoff run ... --only
+equiv`` passed for both ECO revisions::
+
+    PASS  equiv        6 of 6 items passed, 25 s
+    SIGNOFF PARTIAL dru_metal_eco (not signed off): 1 passed; ...
+    PASS  equiv        6 of 6 items passed, 25 s
+    SIGNOFF PARTIAL dru_eco (not signed off): 1 passed; ...
+
+Both ``tool:`` rows were then taken out of signoff/pending. What it cost:
+synthesis estimates the base 0.63 ns short of the clock where the flat
+synthesis had 0.05 ns to spare, on the cost unit's select registers
+(``unit_second``) that drive the tap multiplexers, whose buffers are left to
+layout. After layout the base ends the flow at +1.027 ns of setup and +0.134 ns
+of fast hold, against +1.36 and +0.137 ns with the flat synthesis. The base
+has 32,800 standard cells in the floorplan (was 32,818) and 4,713 registers
+(was 4,711). The edge-replication ECO, rebuilt on it, adds 190 cells, moves
+none and removes 76 (its list of removed cells was generated again).
