@@ -190,22 +190,23 @@ registers take a clock edge only when they load.
      - workload
      - full-rate peak
    * - power
-     - 32.92 mW
-     - 66.91 mW
+     - 33.86 mW
+     - 67.82 mW
    * - right-row SRAM reads a pixel, each of the five
      - 0.254
      - 1.997
    * - static drop, ``VDD`` / ``VSS``
-     - 0.655 mV (0.055%) / 0.832 mV (0.069%)
-     - 0.683 mV (0.057%) / 0.857 mV (0.071%)
+     - 0.510 mV (0.043%) / 0.572 mV (0.048%)
+     - 0.578 mV (0.048%) / 0.588 mV (0.049%)
 
 The workload figures are sign-off's, the peak figures the project's own
 script's (``make peak-power``, run record Peak power): 1,280-pixel lines at
 full rate with the output ready and a new word pair at every pixel, over the
 window in which the right rows stream. Both drops hold every pin stripe at
-the ideal supply. The peak takes 2.4% of the 3% budget's share that the
-block's own grid may use at most, so the chip's grid and bumps may take up
-to 2.9% per rail at the block's pins when it plans for the peak. Glitch
+the ideal supply. The workload figures come from release 2.0's run of
+sign-off, the peak figures from the script on the same layout. The peak takes
+1.6% of the 3% budget's share that the block's own grid may use at most, so
+the chip's grid and bumps may take up to 2.95% per rail at the block's pins when it plans for the peak. Glitch
 power is not in either figure, since both come from simulations without
 cell delays. The edge-replication revision's power and drop were not
 measured (see the open items).
@@ -219,8 +220,8 @@ through the output FIFO with Gray pointers or through a reset synchronizer,
 so the chip needs no timing exception between them beyond what the views
 section lists. The insertion delays below are from the base revision's
 targets report of release 2.0's layouts, midway between early and late
-arrival. The edge-replication revision's differ by 11 ps at most, the
-metal-only revision's by 27 ps at most (its own section), and the 60 fps
+arrival. The edge-replication revision's differ by 7 ps at most, the
+metal-only revision's by 30 ps at most at one register (its own section), and the 60 fps
 grade's are in its own section.
 
 .. list-table::
@@ -229,15 +230,15 @@ grade's are in its own section.
    * - clock pins
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
-   * - ``clk_core`` registers (4,695, spare flops included)
-     - 1.652 / 1.742 / 1.857
-     - 0.739 / 0.777 / 0.842
+   * - ``clk_core`` registers (4,697, spare flops included)
+     - 1.605 / 1.714 / 1.901
+     - 0.701 / 0.756 / 0.895
    * - ``clk_core`` SRAM branch (11 SRAMs)
-     - 0.940 / 0.959 / 0.992
-     - 0.426 / 0.438 / 0.450
+     - 0.949 / 0.963 / 1.000
+     - 0.421 / 0.432 / 0.445
    * - ``clk_out`` registers (64, spare flops included)
-     - 0.484 / 0.493 / 0.499
-     - 0.205 / 0.216 / 0.220
+     - 0.498 / 0.504 / 0.509
+     - 0.217 / 0.220 / 0.223
 
 The SRAM clock pins lead the registers by 0.78 ns (slow) and 0.34 ns (fast)
 on average, which gives the SRAM read path time. The register tree's skew is
@@ -369,12 +370,13 @@ sign-off holds them to that. Its views replace the base's one for one, and
 the chip's base layers need no change. Its masks differ from the base's on
 Metal1 to Metal5 and Via1 to Via4 only (run record Metal-only ECO).
 
-Its figures differ little from the base's. Setup slack is +1.435 ns and hold
-slack +0.136 ns. Power on the workload is 32.94 mW, and the static drop is
-0.055% on ``VDD`` and 0.069% on ``VSS``. Where rerouted nets run on the next track beside leaf and branch
-clock nets, the clock arrivals are later than the base's by up to 27.45 ps
-at the slow corner and 9.35 ps at the fast corner (``make metal-eco-clocks``,
-run record Power recovery), so a chip that balances its clock to the block
+Its figures differ little from the base's (release 2.0's run). Setup slack
+is +1.129 ns and hold slack +0.127 ns. Power on the workload is 33.88 mW, and
+the static drop is 0.043% on ``VDD`` and 0.048% on ``VSS``. Where rerouted
+nets run on the next track beside leaf and branch clock nets, the clock
+arrivals are later than the base's by up to 29.97 ps at the slow corner and
+10.11 ps at the fast corner (``make metal-eco-clocks``; 60 clock nets gained
+121.8 fF, ``make metal-eco-coupling``; run record Power recovery), so a chip that balances its clock to the block
 should take the revision's own views.
 
 60 fps grade
@@ -404,25 +406,25 @@ placement and clock tree are its own. Its views are written by
      - 5.47 ns
      - 4.104 ns (65% of the period), 1.96 ns left in the block after uncertainty
    * - ``clk_core`` registers, slow, min / mean / max
-     - 1.652 / 1.742 / 1.857 ns
+     - 1.605 / 1.714 / 1.901 ns
      - 2.140 / 2.247 / 2.340 ns
    * - ``clk_core`` registers, fast, min / mean / max
-     - 0.739 / 0.777 / 0.842 ns
+     - 0.701 / 0.756 / 0.895 ns
      - 0.920 / 0.967 / 1.021 ns
    * - SRAM branch, slow / fast, mean
-     - 0.959 / 0.438 ns
+     - 0.963 / 0.432 ns
      - 0.817 / 0.371 ns
    * - SRAM lead over the registers, slow / fast, mean
-     - 0.78 / 0.34 ns
+     - 0.75 / 0.32 ns
      - 1.43 / 0.60 ns
    * - ``clk_out`` registers, slow / fast, mean
-     - 0.493 / 0.216 ns
+     - 0.504 / 0.220 ns
      - 0.488 / 0.213 ns
    * - power on the workload, typical corner
-     - 32.92 mW
+     - 33.86 mW
      - 44.02 mW
    * - static drop, ``VDD`` / ``VSS``
-     - 0.055% / 0.069%
+     - 0.043% / 0.048%
      - 0.075% / 0.058%
    * - latency, output link ready
      - 28 core cycles

@@ -238,6 +238,33 @@ The registers read 16.38 mW here against 12.09 mW in the layout tool's
 session on the same RTL, the difference of the flops' clock pin tables
 above.
 
+Release 2.0 layout
+------------------
+
+The released base synthesizes the cost unit apart (run record Release 2.0,
+section Cost unit built apart), so its layout differs from the one above.
+``make peak-power`` on that layout (built in the working tree from the
+content of commit 928a1d0, whose final DEF the release run rebuilt)::
+
+    window 22140919 to 159405355 ps, 16308.0 core cycles of 25587 in the run, 10240 pixels
+    activity on 152038 of 152038 pins (100.00%)
+    power total 67.82 mW
+    power SRAMs                                   31.83 mW  46.9%
+    power   right rows, 256x64 (5)                28.09 mW  41.4%
+    power   left rows and winners, 512x32 (6)      3.74 mW   5.5%
+    power registers                               16.32 mW  24.1%
+    power clock tree                               7.96 mW  11.7%
+    power other logic                             11.72 mW  17.3%
+    reads u_right_buffer.g_row[0].u_sram.u_macro 20448 (1.997 a pixel), writes 320
+    drop VDD 0.578 mV (0.0482% of 1.20 V), 1.6% of the 3% budget
+    drop VSS 0.588 mV (0.0490% of 1.20 V), 1.6% of the 3% budget
+    PEAK POWER PASS
+
+The released peak is 67.82 mW at the typical corner, against 33.86 mW on
+the workload in the release run, and its peak drop takes 1.6% of the 3%
+budget. The script's drop is again above sign-off's on the workload (0.51
+and 0.57 mV).
+
 Checks that fail
 ----------------
 

@@ -2,7 +2,115 @@ Release 2.0
 ===========
 
 Release 2.0 is the power-recovered base, with the 60 fps grade and both ECO
-revisions rebuilt on it.
+revisions rebuilt on it. It was released from the run in the next section;
+the sections after it keep the candidate run and the equivalence work that
+led to it.
+
+Release run
+-----------
+
+A fresh clone of commit 928a1d0 with an empty build folder. ``make -j4 -k
+signoff SIGNOFF_FLAGS=--record`` built the four revisions to GDS and their
+hand-off views, ran the whole sign-off of each side by side and wrote the
+figures of each to runs/signoff.csv, in 1 h 4 min::
+
+    SIGNOFF PASS dru: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS dru_60fps: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS dru_metal_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN dru_eco (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, power, ir, goals;
+      not applicable: rebuilt, levels, faults, record
+
+Then ``signoff run signoff/NAME.toml --release --out build/release/NAME``
+for each revision, side by side, against that record (26 min 51 s)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dru_60fps: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS dru_metal_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL dru_eco (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals;
+      not applicable: rebuilt, levels, faults
+
+The edge-replication ECO fails on exactly its listed items: the latency of
+rows H-2 and H-1 (DR-3) and the checks that take figures only from passing
+bench runs. The record written by the first run is the one committed with
+this record. The figures, from the runs' reports and the targets reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - 60 fps grade
+     - metal-only ECO
+     - edge-replication ECO
+   * - setup / hold slack
+     - +1.129 / +0.127 ns
+     - +0.234 / +0.138 ns
+     - +1.129 / +0.127 ns
+     - +0.576 / +0.127 ns
+   * - power on the workload
+     - 33.86 mW
+     - 44.02 mW
+     - 33.88 mW
+     - not measured
+   * - static drop, VDD / VSS
+     - 0.043% / 0.048%
+     - 0.075% / 0.058%
+     - 0.043% / 0.048%
+     - not measured
+   * - cells in the floorplan; utilization at start, at the end
+     - 32,800; 51.8%, 57.5%
+     - 32,859; 51.9%, 57.2%
+     - frozen; 57.5%
+     - frozen; 57.5%
+   * - SRAM lead, slow / fast, mean
+     - 0.75 / 0.32 ns
+     - 1.43 / 0.60 ns
+     - 0.75 / 0.32 ns
+     - 0.75 / 0.32 ns
+   * - register insertion delay, slow / fast, mean
+     - 1.714 / 0.756 ns
+     - 2.247 / 0.967 ns
+     - 1.714 / 0.756 ns
+     - 1.712 / 0.753 ns
+   * - cells added, moved, removed; nets rerouted
+     -
+     -
+     - 0, 0, 0; 110
+     - 190, 0, 76; 569
+
+The grade's figures equal the candidate run's, since its synthesis stays
+flat. The base's worst setup path is in the refinement unit; the
+edge-replication ECO's (+0.576 ns) runs from ``u_window_select.stage2`` to
+``u_window_select.bypass_select``, through the ECO's new select logic. Its
+frozen checks and its 190 added cells (limit 300, 0 moved) pass.
+
+The project's scripts on the same layouts (``make -k signoff-scripts``,
+exit 0): reset state passes on the RTL, synthesized and final netlists of the
+base and the grade and on both ECOs' patched RTL and final netlists; scan
+shift passes on the four final netlists (eight chains, 4,761 flops, longest
+671); the edge-replication ECO's grid equals the base's and the copy without
+one strap fails; the metal-only ECO's held wiring passes the compare (42,165
+nets held, 110 listed) and the copy with one segment moved fails; 9 of 35
+mask layers differ (Metal1 to Metal5, Via1 to Via4) and no cell or SRAM
+placement; 33 spares are used. Its clock arrivals are later than the base's
+by up to 29.97 ps (slow) and 10.11 ps (fast) at one register, and 60 clock
+nets gained 121.8 fF of coupling from the rerouted nets (largest from one net
+13.55 fF). ``make peak-power`` on the same base layout gives 67.82 mW with
+a static drop of 0.048% on VDD and 0.049% on VSS (run record Peak power,
+section Release 2.0 layout); it ran in the working tree, whose final DEFs of
+the base and both ECO revisions equal the clone's byte for byte.
+
+The candidate run's metal-only ECO counted one cell removed while its DEF
+kept every component of the base. The frozen check's netlists of that run
+show why: the tie-low cell ``spare_12_tie_26`` stays in place, but the ECO
+took away its only reader, so its output net is gone and the cell has no
+connection left. In the release run no tie cell loses all its readers (the
+ECO's net list names no removed net), and sign-off counts no cell removed.
+
+The commits after 928a1d0 up to the tag add only this record, the recorded
+figures and documents; nothing that a layout stage reads changed, so the tag
+rebuilds the same layouts.
 
 Candidate run
 -------------

@@ -659,3 +659,23 @@ router's final count of tracks over capacity.
      -
      -
      - release_2_0.rst
+   * - release 2.0, fresh clone, make -j4 -k signoff with --record (1 h 4 min), then --release for each revision side by side (26 min 51 s)
+     - 928a1d0
+     - base, 60 fps grade and metal-only ECO SIGNOFF PASS under --release; edge-replication ECO FAIL on exactly its listed items
+     - +1.129 / +0.234 / +1.129
+     - 0
+     - +0.127 / +0.138 / +0.127
+     - 0
+     - 0
+     -
+     - release_2_0.rst
+   * - peak power on release 2.0's base layout (make peak-power)
+     - 928a1d0
+     - PEAK POWER PASS: 67.82 mW, drop 0.048% VDD / 0.049% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     - peak_power.rst

@@ -1,19 +1,19 @@
 name,figure,value
 dru,bench_latency_cycles,28
 dru,bench_line_cycles,2720
-dru,cell_area_um2,649214
+dru,cell_area_um2,658248
 dru,core_area_um2,2.78833e+06
 dru,die_area_um2,2.91134e+06
 dru,excepted_endpoints,184
 dru,exceptions,22
-dru,hold_slack_ns,0.137759
+dru,hold_slack_ns,0.127016
 dru,max_delays_ns,18.417
 dru,period_ns,8.417
-dru,power_mw,32.9193
-dru,setup_slack_ns,1.43642
-dru,synth_cells,32818
-dru,timed_endpoints,25006
-dru,wire_length_um,2.92205e+06
+dru,power_mw,33.8559
+dru,setup_slack_ns,1.12941
+dru,synth_cells,32800
+dru,timed_endpoints,25018
+dru,wire_length_um,2.99934e+06
 dru_60fps,bench_latency_cycles,30
 dru_60fps,bench_line_cycles,2720
 dru_60fps,cell_area_um2,650838
@@ -29,31 +29,31 @@ dru_60fps,setup_slack_ns,0.234365
 dru_60fps,synth_cells,32859
 dru_60fps,timed_endpoints,25006
 dru_60fps,wire_length_um,3.13842e+06
-dru_eco,cell_area_um2,649936
+dru_eco,cell_area_um2,659083
 dru_eco,core_area_um2,2.78833e+06
 dru_eco,die_area_um2,2.91134e+06
-dru_eco,eco_cells_added_moved,175
+dru_eco,eco_cells_added_moved,190
 dru_eco,excepted_endpoints,184
 dru_eco,exceptions,22
-dru_eco,hold_slack_ns,0.132799
+dru_eco,hold_slack_ns,0.127016
 dru_eco,max_delays_ns,18.417
 dru_eco,period_ns,8.417
-dru_eco,setup_slack_ns,1.43614
-dru_eco,synth_cells,32616
-dru_eco,timed_endpoints,24910
-dru_eco,wire_length_um,2.9504e+06
+dru_eco,setup_slack_ns,0.575924
+dru_eco,synth_cells,33160
+dru_eco,timed_endpoints,24922
+dru_eco,wire_length_um,3.03652e+06
 dru_metal_eco,bench_latency_cycles,28
 dru_metal_eco,bench_line_cycles,2720
-dru_metal_eco,cell_area_um2,649214
+dru_metal_eco,cell_area_um2,658248
 dru_metal_eco,core_area_um2,2.78833e+06
 dru_metal_eco,die_area_um2,2.91134e+06
 dru_metal_eco,excepted_endpoints,184
 dru_metal_eco,exceptions,22
-dru_metal_eco,hold_slack_ns,0.135725
+dru_metal_eco,hold_slack_ns,0.126978
 dru_metal_eco,max_delays_ns,18.417
 dru_metal_eco,period_ns,8.417
-dru_metal_eco,power_mw,32.935
-dru_metal_eco,setup_slack_ns,1.43487
-dru_metal_eco,synth_cells,32783
-dru_metal_eco,timed_endpoints,25008
-dru_metal_eco,wire_length_um,2.93386e+06
+dru_metal_eco,power_mw,33.8774
+dru_metal_eco,setup_slack_ns,1.12942
+dru_metal_eco,synth_cells,33149
+dru_metal_eco,timed_endpoints,25020
+dru_metal_eco,wire_length_um,3.01269e+06

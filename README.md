@@ -16,8 +16,10 @@ at 118.8 MHz for a 1280x800 stereo pair at 45 fps.
 Release 2.0 recovers power: the base drew 63.51 mW on the workload in
 release 1.2, against the chip's budget of 50 mW for the block. Three
 measures, each laid out and measured on the workload (run record Power
-recovery), bring it to 32.92 mW with the function, the ports, the
-cycle timing at the ports and the outline unchanged:
+recovery), brought it to 32.92 mW with the function, the ports, the
+cycle timing at the ports and the outline unchanged. The released base
+builds the cost unit apart in synthesis, so that both ECO revisions can be
+proved equivalent by sign-off, which costs 0.94 mW:
 
 | measure | workload power after it | gain |
 |---|---|---|
@@ -25,43 +27,47 @@ cycle timing at the ports and the outline unchanged:
 | read reuse in the right rows: a repeated word pair leaves the five SRAMs shut (0.254 reads a pixel for each, was 2) | 40.10 mW | 23.41 mW |
 | clock gates on the configuration registers, FIFO entries, refinement stages, input fields and SRAM addresses (85 gates, was 50) | 34.06 mW | 6.04 mW |
 | clock tree with full leaves of up to 8 sinks (947 buffers, was 1,502) | 32.92 mW | 1.14 mW |
+| cost unit built apart in synthesis (release run; 972 tree buffers) | 33.86 mW | -0.94 mW |
 | sizing recovery | not needed | |
 
-The figures below come from sign-off runs of commit 6c830ce in a fresh
-clone with an empty build folder (run record Release 2.0 candidate run), recorded in
-runs/signoff.csv, and from the targets reports and the project's scripts on
-the same layouts. The release bars (`--release`) were not run on them.
+The figures below come from the release run of commit 928a1d0 in a fresh
+clone with an empty build folder (run record Release 2.0, section Release
+run): `make -j4 -k signoff` with `--record`, whose figures are in
+runs/signoff.csv, then `signoff run --release` for each revision, and the
+targets reports and the project's scripts on the same layouts.
 
 | target | requirement | base revision | edge-replication ECO | 60 fps grade | metal-only ECO |
 |---|---|---|---|---|---|
-| `clk_core` setup, slow corner with OCV | met | +1.436 ns at 8.417 ns | +1.436 ns at 8.417 ns | +0.234 ns at 6.313 ns | +1.435 ns at 8.417 ns |
-| hold, slow and fast corners, both modes | met | +0.138 ns | +0.133 ns | +0.138 ns | +0.136 ns |
+| `clk_core` setup, slow corner with OCV | met | +1.129 ns at 8.417 ns | +0.576 ns at 8.417 ns | +0.234 ns at 6.313 ns | +1.129 ns at 8.417 ns |
+| hold, slow and fast corners, both modes | met | +0.127 ns | +0.127 ns | +0.138 ns | +0.127 ns |
 | `clk_out` 10 ns and scan shift 40 ns | met | met | met | met | met |
 | line rate, 1,280-pixel line | at most 3,200 cycles | 2,720 | 2,720 (bench; sign-off takes no figure from a failing run) | 2,720 | 2,720 |
 | latency | at most 36 cycles | 28 | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 | 28 |
-| power on the workload, typical corner | at most 50 mW (base's limits) | 32.92 mW | not measured (needs a passing workload) | 44.02 mW | 32.94 mW |
-| peak power, full-rate stimulus, typical corner | | 66.91 mW (project's script, `make peak-power`) | | | |
-| static IR drop, workload / peak | 3% per rail | 0.055% VDD, 0.069% VSS / 0.057% VDD, 0.071% VSS | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.055% VDD, 0.069% VSS (workload) |
+| power on the workload, typical corner | at most 50 mW (base's limits) | 33.86 mW | not measured (needs a passing workload) | 44.02 mW | 33.88 mW |
+| peak power, full-rate stimulus, typical corner | | 67.82 mW (project's script, `make peak-power`) | | | |
+| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.048% VSS / 0.048% VDD, 0.049% VSS | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.043% VDD, 0.048% VSS (workload) |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
-| size, cells in the floorplan | about 33,500 at a window of 5 | 32,818 | the base's | 32,859 | the base's |
-| utilization at start and at the end | | 51.8%, 57.1% | frozen, 57.2% | 51.9%, 57.2% | frozen, 57.1% |
-| SRAM lead over the registers, slow / fast, mean | kept for the grade's read path | 0.78 / 0.34 ns | 0.78 / 0.34 ns | 1.43 / 0.60 ns | 0.79 / 0.34 ns |
-| clock tree, register insertion delay slow / fast, mean | | 1.742 / 0.777 ns | 1.744 / 0.777 ns | 2.247 / 0.967 ns | 1.744 / 0.777 ns |
-| spare cells | 1 to 2% of the cells | 42 islands, 766 cells (1.85%), worst 174 um | the base's | 42 islands (1.83%) | 33 used |
-| ECO cells added or moved | at most 300 | | 175 added, 0 moved (73 removed), 395 nets rerouted | | 0 added, 0 moved, 0 resized; sign-off counts 1 removed while the DEF keeps every component of the base (held-wiring compare), not traced; 95 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 |
+| size, cells in the floorplan | about 33,500 at a window of 5 | 32,800 | the base's | 32,859 | the base's |
+| utilization at start and at the end | | 51.8%, 57.5% | frozen, 57.5% | 51.9%, 57.2% | frozen, 57.5% |
+| SRAM lead over the registers, slow / fast, mean | kept for the grade's read path | 0.75 / 0.32 ns | 0.75 / 0.32 ns | 1.43 / 0.60 ns | 0.75 / 0.32 ns |
+| clock tree, register insertion delay slow / fast, mean | | 1.714 / 0.756 ns | 1.712 / 0.753 ns | 2.247 / 0.967 ns | 1.714 / 0.756 ns |
+| spare cells | 1 to 2% of the cells | 42 islands, 766 cells (1.81%), worst 167 um | the base's | 42 islands | 33 used |
+| ECO cells added or moved | at most 300 | | 190 added, 0 moved (76 removed), 569 nets rerouted | | 0 added, moved, resized or removed; 110 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 |
 | outline | about 1.5:1, held since release 1.2 | die 2,076.00 x 1,402.38 um, core 1.497:1 | frozen | the base's | frozen |
 
 ## Status
 
-Release 2.0 is not released. Its layouts were built from a fresh clone of
-commit 6c830ce and signed off there: the base revision and the 60 fps grade end in SIGNOFF PASS, the metal-only ECO in SIGNOFF OPEN on its one listed equivalence item, and the edge-replication ECO in SIGNOFF OPEN on exactly its listed items. The release runs with
-`--release` and the tag `v2.0` have not been made; they are the next
-step. Release 1.2 is
-commit e525d7f (tag `v1.2`), release 1.1 is 1950d16 (`v1.1`) and release
-1.0 is 9ca3e9b (`v1.0`). To build release 1.2 again, clone the repository,
-`git checkout v1.2` in the clone, link or make its own empty `build/`, and
-run `make -j4 views 60fps-views eco-views metal-eco-views` and then
-`make signoff`, as its run record describes; it needs the same tools.
+Release 2.0 is tag `v2.0`. Its layouts were built from a fresh clone of
+commit 928a1d0; the commits after it up to the tag add only the run record,
+the recorded figures and documents. Under `signoff run --release` the base
+revision, the 60 fps grade and the metal-only ECO end in SIGNOFF PASS, and
+the edge-replication ECO in SIGNOFF FAIL on exactly its listed items.
+Release 1.2 is commit e525d7f (tag `v1.2`), release 1.1 is 1950d16 (`v1.1`)
+and release 1.0 is 9ca3e9b (`v1.0`). To build an earlier release again,
+clone the repository, `git checkout v1.2` (or the other tag) in the clone,
+link or make its own empty `build/`, and run `make -j4 views 60fps-views
+eco-views metal-eco-views` and then `make signoff`, as its run record
+describes; it needs the same tools.
 
 The RTL changes of release 2.0 were made after the RTL freeze of release 1.0
 for one reason, release 1.2's power report (specification, section Power
@@ -73,23 +79,18 @@ late fail it and fail the testbench's `lines` run (run record Read reuse
 checker bench). The peak power is measured by `make peak-power` on a
 full-rate stimulus whose every pixel reads a new word pair (run record Peak
 power). The edge-replication ECO and the metal-only ECO are rebuilt on the new
-base by their scripts: 175 cells added, 0 moved, and 33 spares rewired with
-96 nets rerouted and every other net held.
+base by their scripts: 190 cells added, 0 moved, and 33 spares rewired with
+110 nets rerouted and every other net held. Synthesis builds the cost unit
+apart, to the base's port times in both ECO revisions, so that sign-off's
+equivalence check proves each ECO's final netlist against its own synthesis
+(specification, section Size).
 
 Open items, each with its reason in signoff/pending or below:
 
 - The edge-replication ECO's rows H-2 and H-1 miss the 36-cycle latency in
   raster order (DR-3), so its bench, coverage, mutants, netlist simulation,
   power, drop and the goals that need them are open.
-- Sign-off's equivalence check leaves 78 bits of the cost unit's group sums
-  undecided between each ECO revision's own synthesis of its patched RTL and
-  its final netlist built on the base (the base's own pair is proved in
-  24 s). Both are `tool:` rows; the project's equivalence check
-  (`make eco-equiv`, `make metal-eco-equiv`) proves each final netlist equal
-  to its patched RTL. The metal-only ECO is therefore OPEN, not PASS. A
-  synthesis that follows the base's operator choices (`-like`) did not close
-  it.
-- The metal-only ECO moves clock arrivals by up to 27 ps (slow) where
+- The metal-only ECO moves clock arrivals by up to 30 ps (slow) where
   rerouted nets run on the next track beside leaf and branch clock nets that
   have no non-default rule; holding every clock wire to the tree's spacing
   cut the coupling by two thirds but left antenna faults that need island
@@ -98,17 +99,18 @@ Open items, each with its reason in signoff/pending or below:
 
 Known weaknesses: no run clears the read reuse tag by reset alone, since
 every frame writes word 0 of rows 0 and 1 before its first launch (run record
-Read reuse checker bench); the peak script's static drop reads about 0.2 mV
-above sign-off's on the same workload, for a reason not found (run record
-Peak power); the peak is measured at the typical corner without glitches;
-sign-off's RTL-to-netlist check rests the cost unit's group sums on random
-runs rather than a proof (run record Sign-off RTL check of the cost sums);
-its DRC does not check density; the fast corner's SRAM timing is the kit's
--55 C view; three mutants survive the testbench, each with an argument
+Read reuse checker bench); the peak script's static drop reads above
+sign-off's on the same layout, for a reason not found (run record Peak
+power); the peak is measured at the typical corner without glitches;
+sign-off's RTL-to-netlist check rests 172 to 176 points of the cost unit
+(173 in the base) on random runs rather than a proof (run record Sign-off RTL check of the cost
+sums); its DRC does not check density; the fast corner's SRAM timing is the
+kit's -55 C view; three mutants survive the testbench, each with an argument
 rather than a test (verification plan, section Surviving mutants); the spare
-islands put the worst spare up to 174 um from a register, over the 150 um
+islands put the worst spare up to 167 um from a register, over the 150 um
 aimed at; the three configuration clock gates also open during reset, so
-that a simulator that starts in reset still loads the defaults.
+that a simulator that starts in reset still loads the defaults; building the
+cost unit apart costs 0.94 mW and 0.23 ns of the base's setup slack.
 
 ## Building
 
