@@ -108,6 +108,9 @@ took away its only reader, so its output net is gone and the cell has no
 connection left. In the release run no tie cell loses all its readers (the
 ECO's net list names no removed net), and sign-off counts no cell removed.
 
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commit
+95f578f in 7 min 18 s, with 14 steps.
+
 The commits after 928a1d0 up to the tag add only this record, the recorded
 figures and documents; nothing that a layout stage reads changed, so the tag
 rebuilds the same layouts.

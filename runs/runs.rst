@@ -679,3 +679,13 @@ router's final count of tracks over capacity.
      -
      -
      - peak_power.rst
+   * - CI from a fresh clone, empty HOME, own build folder (7 min 18 s)
+     - 95f578f
+     - CI passed, 14 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst
