@@ -234,6 +234,13 @@ were not kept.
 Cost unit built apart
 ---------------------
 
+First the two ``tool:`` rows were tried again with sign-off 1.6d on the
+candidate run's layouts (commit 6c830ce, ``--only equiv`` for both ECO
+revisions): both left the same 78 bits undecided. Their cause lay in how the
+project's synthesis built the cost unit, as below, not in the command, so
+the rows were not faults of the command and were removed once the cause was
+mended.
+
 The undecided points lie in the cost unit, whose RTL neither ECO changes, yet
 each revision's flat synthesis mapped its weighted sums anew, because the
 mapping of a flat design depends on everything around it. From commit 31d3b04

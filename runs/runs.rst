@@ -649,6 +649,16 @@ router's final count of tracks over capacity.
      - 0
      -
      - release_2_0.rst
+   * - both ECO revisions' --only equiv again with sign-off 1.6d on the candidate layouts
+     - 6c830ce
+     - failed: the same 78 u_cost.group_cost bits undecided in both
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst
    * - cost unit built apart (SYNTH_APART=dru_cost, ECOs with the base's port times): base layout, both ECO layouts, then --only equiv for both ECO revisions
      - 928a1d0
      - equiv PASS for both ECO revisions (6 of 6 items, 25 s each); base flow end +1.027 ns setup
