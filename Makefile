@@ -440,5 +440,13 @@ signoff-scripts-60fps: $(BUILD)/2_floorplan.odb
 	$(MAKE) --no-print-directory targets-report reset-state-synth reset-state-final $(GRADE_60FPS)
 	$(MAKE) --no-print-directory scan-shift $(GRADE_60FPS) SCAN_NETLIST=build/dru_60fps/9_final.v
 
+# the compact derivative for the second chip's slot, the base's netlist in a smaller outline with a macro and pin
+# plan of its own: make compact-final, compact-signoff-base
+COMPACT := BUILD=build/dru_compact SIGNOFF_CONFIG=signoff/dru_compact.toml GRADE_SETTINGS=flow/grades/dru_compact.tcl \
+  PICTURE_FILE=doc/images/routed_compact.png CHECKS_DIR=build/dru_compact/checks
+
+compact-%: FORCE
+	$(MAKE) --no-print-directory $* $(COMPACT)
+
 clean:
 	rm -rf $(BUILD) build/signoff

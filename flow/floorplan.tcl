@@ -92,44 +92,54 @@ foreach {label group master index orient} $macro_plan {
   set orientation($label) $orient
 }
 
-# left rows: two facing pairs on the west edge, the input corridor between them
-set x(L0) $core_x0
-set y(L0) [snap [expr {$core_y1 - $height(L0)}] $track_pitch_y]
-set x(L1) $core_x0
-set y(L1) [snap [expr {$y(L0) - $channel_left - $height(L1)}] $track_pitch_y]
-set x(L3) $core_x0
-set y(L3) $core_y0
-set x(L2) $core_x0
-set y(L2) [snap_up [expr {$y(L3) + $height(L3) + $channel_left}] $track_pitch_y]
+# a derivative's own macro plan, each lower left corner given from the core's lower left corner
+if {[info exists macro_places]} {
+  foreach {label place_x place_y} $macro_places {
+    set x($label) [snap [expr {$core_x0 + $place_x}] $track_pitch_x]
+    set y($label) [snap [expr {$core_y0 + $place_y}] $track_pitch_y]
+  }
+  set right_x $x(R0)
+} else {
 
-# right rows: a column on the east edge, channels A and B open to the west
-set right_x [snap [expr {$core_x1 - $width(R0)}] $track_pitch_x]
-foreach label {R0 R1 R2 R3 R4} { set x($label) $right_x }
-set y(R0) [snap [expr {$core_y1 - $height(R0)}] $track_pitch_y]
-set y(R1) [snap [expr {$y(R0) - $channel_right - $height(R1)}] $track_pitch_y]
-set y(R2) [snap [expr {$y(R1) - $back_gap - $height(R2)}] $track_pitch_y]
-set y(R3) [snap [expr {$y(R2) - $channel_right - $height(R3)}] $track_pitch_y]
-set y(R4) [snap [expr {$y(R3) - $back_gap - $height(R4)}] $track_pitch_y]
+  # left rows: two facing pairs on the west edge, the input corridor between them
+  set x(L0) $core_x0
+  set y(L0) [snap [expr {$core_y1 - $height(L0)}] $track_pitch_y]
+  set x(L1) $core_x0
+  set y(L1) [snap [expr {$y(L0) - $channel_left - $height(L1)}] $track_pitch_y]
+  set x(L3) $core_x0
+  set y(L3) $core_y0
+  set x(L2) $core_x0
+  set y(L2) [snap_up [expr {$y(L3) + $height(L3) + $channel_left}] $track_pitch_y]
 
-# winner rows: a facing pair at the north of the central region
-set central_x0 [expr {$core_x0 + $width(L0)}]
-set central_x1 $right_x
-set x(W0) [snap [expr {($central_x0 + $central_x1 - $width(W0)) / 2.0}] $track_pitch_x]
-set x(W1) $x(W0)
-set y(W0) [snap [expr {$core_y1 - $height(W0)}] $track_pitch_y]
-set y(W1) [snap [expr {$y(W0) - $channel_winner - $height(W1)}] $track_pitch_y]
+  # right rows: a column on the east edge, channels A and B open to the west
+  set right_x [snap [expr {$core_x1 - $width(R0)}] $track_pitch_x]
+  foreach label {R0 R1 R2 R3 R4} { set x($label) $right_x }
+  set y(R0) [snap [expr {$core_y1 - $height(R0)}] $track_pitch_y]
+  set y(R1) [snap [expr {$y(R0) - $channel_right - $height(R1)}] $track_pitch_y]
+  set y(R2) [snap [expr {$y(R1) - $back_gap - $height(R2)}] $track_pitch_y]
+  set y(R3) [snap [expr {$y(R2) - $channel_right - $height(R3)}] $track_pitch_y]
+  set y(R4) [snap [expr {$y(R3) - $back_gap - $height(R4)}] $track_pitch_y]
 
-# the corridors beside the winner pair carry the left and channel A mouths
-set west_gap [expr {$x(W0) - $central_x0}]
-set east_gap [expr {$central_x1 - $x(W0) - $width(W0)}]
-if {$west_gap < $channel_right || $east_gap < $channel_right} {
-  error [format "central region too narrow: %.1f and %.1f um beside the winner pair" $west_gap $east_gap]
-}
-if {$y(L1) <= $y(L2) + $height(L2) + 2 * $macro_halo} {
-  error "left pairs leave no input corridor"
-}
-if {$y(R4) < $core_y0 + 2 * $macro_halo} {
-  error "right column is taller than the core"
+  # winner rows: a facing pair at the north of the central region
+  set central_x0 [expr {$core_x0 + $width(L0)}]
+  set central_x1 $right_x
+  set x(W0) [snap [expr {($central_x0 + $central_x1 - $width(W0)) / 2.0}] $track_pitch_x]
+  set x(W1) $x(W0)
+  set y(W0) [snap [expr {$core_y1 - $height(W0)}] $track_pitch_y]
+  set y(W1) [snap [expr {$y(W0) - $channel_winner - $height(W1)}] $track_pitch_y]
+
+  # the corridors beside the winner pair carry the left and channel A mouths
+  set west_gap [expr {$x(W0) - $central_x0}]
+  set east_gap [expr {$central_x1 - $x(W0) - $width(W0)}]
+  if {$west_gap < $channel_right || $east_gap < $channel_right} {
+    error [format "central region too narrow: %.1f and %.1f um beside the winner pair" $west_gap $east_gap]
+  }
+  if {$y(L1) <= $y(L2) + $height(L2) + 2 * $macro_halo} {
+    error "left pairs leave no input corridor"
+  }
+  if {$y(R4) < $core_y0 + 2 * $macro_halo} {
+    error "right column is taller than the core"
+  }
 }
 
 # place_macro moves each macro by less than a track to bring its pins onto the tracks
@@ -211,21 +221,73 @@ set out_middle [expr {$right_x + $width(R4) / 2.0}]
 set_io_pin_constraint -pin_names [get_ports {clk_out rst_out_n}] \
   -region bottom:[expr {$out_middle - 60}]-[expr {$out_middle + 60}]
 
+# a derivative moves each reference pin along its edge by a piecewise linear map of positions, then holds pins two
+# tracks apart, so the pins keep their order; the west and east pins keep their depth from the die edge
+proc map_along {breaks value} {
+  set count [expr {[llength $breaks] / 2}]
+  for {set index 0} {$index < $count - 1} {incr index} {
+    lassign [lrange $breaks [expr {2 * $index}] [expr {2 * $index + 3}]] from_a to_a from_b to_b
+    if {$value <= $from_b || $index == $count - 2} {
+      return [expr {$to_a + ($value - $from_a) * ($to_b - $to_a) / ($from_b - $from_a)}]
+    }
+  }
+}
+
+proc map_pins {pins} {
+  global pin_maps west_pins east_pins track_pitch_x track_pitch_y die_x1
+  foreach pin $pins {
+    lassign $pin name layer location size
+    set edge south
+    foreach pattern $west_pins { if {[string match $pattern $name]} { set edge west } }
+    foreach pattern $east_pins { if {[string match $pattern $name]} { set edge east } }
+    set along [expr {$edge eq "south" ? [lindex $location 0] : [lindex $location 1]}]
+    dict lappend edges $edge [list [map_along [dict get $pin_maps $edge] $along] $pin]
+  }
+  set mapped {}
+  dict for {edge entries} $edges {
+    set pitch [expr {$edge eq "south" ? $track_pitch_x : $track_pitch_y}]
+    set previous ""
+    foreach entry [lsort -real -index 0 $entries] {
+      lassign $entry along pin
+      lassign $pin name layer location size
+      set along [expr {round($along / $pitch)}]
+      if {$previous ne "" && $along < $previous + 2} {
+        set along [expr {$previous + 2}]
+      }
+      set previous $along
+      set along [expr {$along * $pitch}]
+      switch $edge {
+        south { set location [list $along [lindex $location 1]] }
+        west { set location [list [lindex $location 0] $along] }
+        east { set location [list [expr {$die_x1 - [lindex $size 0] / 2}] $along] }
+      }
+      lappend mapped [list $name $layer $location $size]
+    }
+  }
+  return $mapped
+}
+
 # every pin from the reference floorplan, so that the chip sees the released pins
 if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
   set stream [open $::env(PIN_REFERENCE)]
   regexp {\nPINS \d+ ;(.*)\nEND PINS} [read $stream] -> pins_section
   close $stream
-  set copied 0
+  set pins {}
   foreach {- name layer left bottom right top pin_x pin_y} [regexp -all -inline \
     {\n    - (\S+) \+ NET [^\n]*\n      \+ PORT\n        \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n        \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
     $pins_section] {
-    place_pin -pin_name $name -layer $layer -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-      -pin_size [list [expr {double($right - $left) / $dbu}] [expr {double($top - $bottom) / $dbu}]]
-    incr copied
+    lappend pins [list $name $layer [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      [list [expr {double($right - $left) / $dbu}] [expr {double($top - $bottom) / $dbu}]]]
   }
-  if {$copied != [llength [$block getBTerms]]} {
-    error "$copied pins in $::env(PIN_REFERENCE), [llength [$block getBTerms]] ports in the design"
+  if {[info exists pin_maps]} {
+    set pins [map_pins $pins]
+  }
+  foreach pin $pins {
+    lassign $pin name layer location size
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+  }
+  if {[llength $pins] != [llength [$block getBTerms]]} {
+    error "[llength $pins] pins in $::env(PIN_REFERENCE), [llength [$block getBTerms]] ports in the design"
   }
 } else {
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
