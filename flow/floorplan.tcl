@@ -181,19 +181,43 @@ proc keep_out {block dbu x0 y0 x1 y1} {
   $blockage setSoft
 }
 
-set left_mouth_x [expr {$x(L0) + $width(L0)}]
-keep_out $block $dbu $left_mouth_x [expr {$y(L1) + $height(L1)}] \
-  [expr {$left_mouth_x + $macro_halo + $mouth_depth}] $y(L0)
-keep_out $block $dbu $left_mouth_x [expr {$y(L3) + $height(L3)}] \
-  [expr {$left_mouth_x + $macro_halo + $mouth_depth}] $y(L2)
-keep_out $block $dbu [expr {$x(W1) - $macro_halo - $mouth_depth}] [expr {$y(W1) + $height(W1)}] \
-  $x(W1) $y(W0)
-keep_out $block $dbu [expr {$x(W1) + $width(W1)}] [expr {$y(W1) + $height(W1)}] \
-  [expr {$x(W1) + $width(W1) + $macro_halo + $mouth_depth}] $y(W0)
-keep_out $block $dbu [expr {$right_x - $macro_halo - $mouth_depth}] [expr {$y(R1) + $height(R1)}] \
-  $right_x $y(R0)
-keep_out $block $dbu [expr {$right_x - $macro_halo - $mouth_depth}] [expr {$y(R3) + $height(R3)}] \
-  $right_x $y(R2)
+# a derivative's keep-outs follow its plan: a mouth at each end of a channel where both of its macros end, away
+# from the core edge
+if {[info exists macro_places]} {
+  foreach {upper - - - upper_orient} $macro_plan {
+    if {$upper_orient ne "R0"} continue
+    set lower ""
+    foreach {label - - - orient} $macro_plan {
+      if {$orient ne "MX" || $y($label) + $height($label) > $y($upper)} continue
+      if {$x($label) >= $x($upper) + $width($upper) || $x($label) + $width($label) <= $x($upper)} continue
+      if {$lower eq "" || $y($label) > $y($lower)} { set lower $label }
+    }
+    if {$lower eq ""} continue
+    set bottom [expr {$y($lower) + $height($lower)}]
+    set west [expr {max($x($upper), $x($lower))}]
+    set east [expr {min($x($upper) + $width($upper), $x($lower) + $width($lower))}]
+    if {abs($x($upper) - $x($lower)) <= 2 * $track_pitch_x && $west > $core_x0 + 1} {
+      keep_out $block $dbu [expr {$west - $macro_halo - $mouth_depth}] $bottom $west $y($upper)
+    }
+    if {abs($x($upper) + $width($upper) - $x($lower) - $width($lower)) <= 2 * $track_pitch_x && $east < $core_x1 - 1} {
+      keep_out $block $dbu $east $bottom [expr {$east + $macro_halo + $mouth_depth}] $y($upper)
+    }
+  }
+} else {
+  set left_mouth_x [expr {$x(L0) + $width(L0)}]
+  keep_out $block $dbu $left_mouth_x [expr {$y(L1) + $height(L1)}] \
+    [expr {$left_mouth_x + $macro_halo + $mouth_depth}] $y(L0)
+  keep_out $block $dbu $left_mouth_x [expr {$y(L3) + $height(L3)}] \
+    [expr {$left_mouth_x + $macro_halo + $mouth_depth}] $y(L2)
+  keep_out $block $dbu [expr {$x(W1) - $macro_halo - $mouth_depth}] [expr {$y(W1) + $height(W1)}] \
+    $x(W1) $y(W0)
+  keep_out $block $dbu [expr {$x(W1) + $width(W1)}] [expr {$y(W1) + $height(W1)}] \
+    [expr {$x(W1) + $width(W1) + $macro_halo + $mouth_depth}] $y(W0)
+  keep_out $block $dbu [expr {$right_x - $macro_halo - $mouth_depth}] [expr {$y(R1) + $height(R1)}] \
+    $right_x $y(R0)
+  keep_out $block $dbu [expr {$right_x - $macro_halo - $mouth_depth}] [expr {$y(R3) + $height(R3)}] \
+    $right_x $y(R2)
+}
 
 # pins: matcher link west in the input corridor, frame writer link east under R4,
 # clocks, resets and scan south between L3 and the east edge

@@ -18,12 +18,24 @@ set dbu [$block getDbUnitsPerMicron]
 # face while the cells are spread, and set free again for legalization and repair.
 array set channel_width [list u_left_buffer $channel_left u_winner_buffer $channel_winner u_right_buffer $channel_right]
 set channel_regions {}
+set channel_keys {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   if {![regexp {^(u_\w+)\.g_row\[(\d+)\]\.} [string map {\\ ""} [$macro getName]] -> group row]} continue
   set box [$macro getBBox]
   set halo [expr {round($macro_halo * $dbu)}]
   set depth [expr {round(($channel_width($group) - 2 * $macro_halo) * $dbu)}]
+
+  # a macro that the pins face across less than the channel width ends the channel there
+  foreach other [$block getInsts] {
+    if {$other eq $macro || ![[$other getMaster] isBlock]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]} continue
+    set gap [expr {[$macro getOrient] eq "MX" ? [$other_box yMin] - [$box yMax] : [$box yMin] - [$other_box yMax]}]
+    if {$gap > 0 && $gap - 2 * $halo < $depth} {
+      set depth [expr {$gap - 2 * $halo}]
+    }
+  }
   if {[$macro getOrient] eq "MX"} {
     set y0 [expr {[$box yMax] + $halo}]
     set y1 [expr {$y0 + $depth}]
@@ -31,11 +43,23 @@ foreach macro [$block getInsts] {
     set y1 [expr {[$box yMin] - $halo}]
     set y0 [expr {$y1 - $depth}]
   }
-  # facing macros share one region
-  set key "[$box xMin] [expr {round(double($y0) / $dbu)}]"
-  if {![info exists channel_group($key)]} {
+
+  # facing macros share one region, which spans both where they differ in width
+  set key ""
+  foreach {known known_x0 known_x1} $channel_keys {
+    if {[lindex $known 1] == round(double($y0) / $dbu) && $known_x0 < [$box xMax] && [$box xMin] < $known_x1} {
+      set key $known
+      if {$known_x0 != [$box xMin] || $known_x1 != [$box xMax]} {
+        odb::dbBox_create $channel_region($key) [$box xMin] $y0 [$box xMax] $y1
+      }
+    }
+  }
+  if {$key eq ""} {
+    set key "[$box xMin] [expr {round(double($y0) / $dbu)}]"
+    lappend channel_keys $key [$box xMin] [$box xMax]
     set region [odb::dbRegion_create $block "${group}_row${row}_channel"]
     odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+    set channel_region($key) $region
     set channel_group($key) [odb::dbGroup_create $region "${group}_row${row}_channel"]
     lappend channel_regions $region
   }

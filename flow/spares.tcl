@@ -62,7 +62,8 @@ lappend regions [list central [lindex $columns($west_key) 0 2] [$core yMin] [lin
 
 # island grid points
 # Each region takes a grid of its own at about the island pitch, centred in it. A central point that falls on a macro
-# or inside a middle column's channel is dropped, since that channel has points of its own.
+# or inside a middle column's channel is dropped, since that channel has points of its own, and so is any other
+# point on a macro.
 proc inside {x y box} {
   lassign $box x0 y0 x1 y1
   return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
@@ -77,16 +78,16 @@ foreach region $regions {
     for {set j 0} {$j < $up} {incr j} {
       set x [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $across}]
       set y [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $up}]
+      set covered 0
+      foreach box $macro_boxes {
+        if {[inside $x $y $box]} { set covered 1 }
+      }
       if {$kind eq "central"} {
-        set covered 0
-        foreach box $macro_boxes {
-          if {[inside $x $y $box]} { set covered 1 }
-        }
         foreach other $regions {
           if {[lindex $other 0] eq "channel" && [inside $x $y [lrange $other 1 4]]} { set covered 1 }
         }
-        if {$covered} continue
       }
+      if {$covered} continue
       lappend points [list $kind $x $y]
     }
   }

@@ -2,17 +2,32 @@
 # the second chip's slot, 1,860 x 1,240 um, less the supply ring's margins
 set core_size {1827.36 1202.04}
 
-# macro plan: label and lower left corner from the core's lower left corner (um)
-# The central region is 625.92 um wide, so the winner pair at its north would leave 104.64 um beside it for the
-# mouth of channel A. The pair stands at the south instead, centred, where its sides face the 80 um channels of L2 / L3
-# and of the pair itself, and channels A and B open onto the central region above it.
+# macro plan: label, block, master, row, orientation
+# W0 and W1 both turn their pins north. W1 stands under R4 and shares a channel with it, W0 stands alone at the
+# south of the central region.
+set macro_plan {
+  L0 u_left_buffer   RM_IHPSG13_1P_512x32_c2_bm_bist 0 R0
+  L1 u_left_buffer   RM_IHPSG13_1P_512x32_c2_bm_bist 1 MX
+  L2 u_left_buffer   RM_IHPSG13_1P_512x32_c2_bm_bist 2 R0
+  L3 u_left_buffer   RM_IHPSG13_1P_512x32_c2_bm_bist 3 MX
+  W0 u_winner_buffer RM_IHPSG13_1P_512x32_c2_bm_bist 0 MX
+  W1 u_winner_buffer RM_IHPSG13_1P_512x32_c2_bm_bist 1 MX
+  R0 u_right_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist 0 R0
+  R1 u_right_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist 1 MX
+  R2 u_right_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist 2 R0
+  R3 u_right_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist 3 MX
+  R4 u_right_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist 4 R0
+}
+
+# lower left corner of each macro from the core's lower left corner (um)
+# W1 stands a track west of the right column, so that the spare islands take it for a column of its own.
 set macro_places {
   L0 0.00 1010.52
   L1 0.00 738.78
   L2 0.00 271.74
   L3 0.00 0.00
-  W0 521.28 271.74
-  W1 521.28 0.00
+  W0 521.28 0.00
+  W1 1042.08 0.00
   R0 1042.56 1083.18
   R1 1042.56 814.38
   R2 1042.56 675.36
@@ -21,12 +36,13 @@ set macro_places {
 }
 
 # pins: the base's, in the same order along each edge, moved by a map of base to derivative positions (um)
-# The west and east pins keep their distance from L1 and from R4. The south pins leave the 104.64 um gaps beside
-# the winner pair for the first two scan chains and take the rest east of it.
+# The west and east pins keep their distance from L1 and from R4. On the south edge the first two scan chains take
+# the gap west of W0, the clocks of the core domain and the third chain the gap between W0 and W1, and the rest the
+# edge east of W1.
 set pin_maps {
   west {836.22 673.68 902.58 740.04}
   east {230.58 68.04 383.46 220.92}
-  south {443.04 443.04 643.68 484.80 644.64 485.76 828.00 525.12 844.32 966.72 1850.40 1832.16}
+  south {443.04 443.04 828.00 525.12 844.32 966.72 1045.92 1040.64 1082.40 1490.40 1850.40 1832.16}
 }
 
 # placement
