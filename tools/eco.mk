@@ -1,8 +1,11 @@
 # functional ECO (edge replication) on the routed base database
 
-ECO_BUILD := build/dru_eco
-ECO_DESIGN := designs/dru_eco.json
-ECO_CONFIG := signoff/dru_eco.toml
+# the compact derivative's ECO revision sets these on the command line, with its own base database
+ECO_BUILD ?= build/dru_eco
+ECO_DESIGN ?= designs/dru_eco.json
+ECO_CONFIG ?= signoff/dru_eco.toml
+ECO_REMOVED ?= signoff/dru_eco_removed.toml
+ECO_NAME := $(notdir $(ECO_BUILD))
 ECO_BASE ?= build/dru/9_final.odb
 ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
 ECO_STAMPS := $(ECO_BUILD)/stamps
@@ -78,17 +81,17 @@ eco-equiv: $(ECO_BUILD)/equiv/final.pass
 
 # The cells that the ECO removes follow the base database, and its frozen check takes them from this copy.
 eco-except: $(ECO_BUILD)/9_final.odb
-	cp $(ECO_BUILD)/reports/eco_removed.toml signoff/dru_eco_removed.toml
+	cp $(ECO_BUILD)/reports/eco_removed.toml $(ECO_REMOVED)
 
 # sign-off of the ECO revision
 eco-bench: $(ECO_COPIES)
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/dru_eco-bench
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/$(ECO_NAME)-bench
 
 eco-frozen: $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_NETLIST)
-	signoff run $(ECO_CONFIG) --only frozen,equiv --out build/signoff/dru_eco-frozen
+	signoff run $(ECO_CONFIG) --only frozen,equiv --out build/signoff/$(ECO_NAME)-frozen
 
 eco-signoff: $(ECO_NETLIST) $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.gds eco-views
-	signoff run $(ECO_CONFIG) --out build/signoff/dru_eco $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO_NAME) $(SIGNOFF_FLAGS)
 
 # the project's own scripts on the ECO revision: targets report of its final database, four-state reset check of the
 # patched RTL and of its final netlist, and scan shift through its chains
