@@ -443,7 +443,9 @@ signoff-scripts-60fps: $(BUILD)/2_floorplan.odb
 # the compact derivative for the second chip's slot, the base's netlist in a smaller outline with a macro and pin
 # plan of its own: make compact-final, compact-signoff-base
 COMPACT := BUILD=build/dru_compact SIGNOFF_CONFIG=signoff/dru_compact.toml GRADE_SETTINGS=flow/grades/dru_compact.tcl \
-  PICTURE_FILE=doc/images/routed_compact.png CHECKS_DIR=build/dru_compact/checks
+  PICTURE_FILE=doc/images/routed_compact.png CHECKS_DIR=build/dru_compact/checks \
+  ECO_BUILD=build/dru_compact_eco ECO_DESIGN=designs/dru_compact_eco.json ECO_CONFIG=signoff/dru_compact_eco.toml \
+  ECO_BASE=build/dru_compact/9_final.odb ECO_REMOVED=signoff/dru_compact_eco_removed.toml
 
 compact-%: FORCE
 	$(MAKE) --no-print-directory $* $(COMPACT)
