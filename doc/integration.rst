@@ -240,8 +240,9 @@ grade's are in its own section.
      - 0.498 / 0.504 / 0.509
      - 0.217 / 0.220 / 0.223
 
-The SRAM clock pins lead the registers by 0.78 ns (slow) and 0.34 ns (fast)
-on average, which gives the SRAM read path time. The register tree's skew is
+The SRAM clock pins lead the registers by 0.75 ns (slow) and 0.32 ns (fast)
+on average, the difference of the two means in the table, which gives the
+SRAM read path time. The register tree's skew is
 0.206 ns at the slow corner and 0.104 ns at the fast one. Release 2.0's
 fuller clock leaves put the registers 0.15 ns later at the slow corner than
 in release 1.2, so a chip that balances its own clock to the block must take

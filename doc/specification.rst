@@ -783,9 +783,9 @@ Every clock net, clock tree nets included, drives at most 8 sinks, the
 fanout that sign-off's electrical check holds every net to. The register
 tree's leaves are filled up to that limit within 150 um, and branches below a
 clock gate stop toggling while it is shut. The SRAM clock pins keep a branch
-of their own that leads the registers: 0.78 ns (slow) and 0.34 ns (fast) in
+of their own that leads the registers: 0.75 ns (slow) and 0.32 ns (fast) in
 the base, 1.43 ns and 0.60 ns in the 60 fps grade, whose SRAM read path
-needs that lead. The targets report states the lead for every revision
+needs that lead (means of the release 2.0 run's targets reports). The targets report states the lead for every revision
 (floorplan document, section Clock tree).
 
 Floorplan and spare cells
