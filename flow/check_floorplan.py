@@ -543,7 +543,7 @@ def damaged_copies(last_of_chain):
     def move_pin(source):
         statement = re.search(r"^    - in_valid .*?;", source, re.M | re.S).group(0)
         x = int(re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+)", source).group(1))
-        moved = re.sub(r"\+ PLACED \( -?\d+ (-?\d+) \) \S+", rf"+ PLACED ( {x} \1 ) W", statement)
+        moved = re.sub(r"\+ (PLACED|FIXED) \( -?\d+ (-?\d+) \) \S+", rf"+ \1 ( {x} \2 ) W", statement)
         return source.replace(statement, moved)
 
     def turn_macro(source):
