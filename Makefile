@@ -204,8 +204,13 @@ routed-picture: $(BUILD)/9_final.def
 check-selects: $(NETLIST)
 	python3 tests/check_selects.py $(NETLIST) --self-test
 
+# Each revision is held to the outline target of its own limits. The self-test also checks the floorplan against a
+# revision with another outline, which it must fail.
+OTHER_OUTLINE_CONFIG ?= signoff/dru_compact.toml
+
 check-floorplan: $(BUILD)/5_place.def
-	RESULTS_DIR=$(BUILD) python3 flow/check_floorplan.py
+	RESULTS_DIR=$(BUILD) python3 flow/check_floorplan.py --config $(SIGNOFF_CONFIG) --self-test \
+	  --other-config $(OTHER_OUTLINE_CONFIG)
 
 # the floorplan document's tables, generated from the base's floorplan DEF: make macro-table writes them again
 .PHONY: macro-table check-macro-table
@@ -443,6 +448,7 @@ signoff-scripts-60fps: $(BUILD)/2_floorplan.odb
 # the compact derivative for the second chip's slot, the base's netlist in a smaller outline with a macro and pin
 # plan of its own: make compact-final, compact-signoff-base
 COMPACT := BUILD=build/dru_compact SIGNOFF_CONFIG=signoff/dru_compact.toml GRADE_SETTINGS=flow/grades/dru_compact.tcl \
+  OTHER_OUTLINE_CONFIG=signoff/dru.toml \
   PICTURE_FILE=doc/images/routed_compact.png CHECKS_DIR=build/dru_compact/checks \
   ECO_BUILD=build/dru_compact_eco ECO_DESIGN=designs/dru_compact_eco.json ECO_CONFIG=signoff/dru_compact_eco.toml \
   ECO_BASE=build/dru_compact/9_final.odb ECO_REMOVED=signoff/dru_compact_eco_removed.toml

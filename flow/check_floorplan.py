@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Usage: check_floorplan.py [--self-test] [RESULTS_DIR], RESULTS_DIR by default build/dru."""
+"""Usage: check_floorplan.py --config SIGNOFF_TOML [--self-test --other-config SIGNOFF_TOML] [RESULTS_DIR],
+RESULTS_DIR by default build/dru."""
 
+import argparse
 import os
 import re
 import subprocess
@@ -10,9 +12,8 @@ from collections import defaultdict
 
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
 ROOT_DIR = os.path.dirname(FLOW_DIR)
-LIMITS_FILE = os.path.join(ROOT_DIR, "signoff", "dru.limits.toml")
 
-# targets of the requirements
+# targets of the requirements, for a revision whose limits set no die width or height
 TARGET_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 TARGET_ASPECT = 1.5
@@ -25,6 +26,7 @@ SETTINGS = ["lef_files", "core_utilization", "core_aspect", "channel_left", "cha
             "channel_right", "back_gap", "macro_halo", "mouth_depth", "signal_layers",
             "macro_plan", "scan_chains", "scan_clocks", "sync_first_patterns", "ring_offset",
             "ring_width", "ring_spacing", "ring_clearance", "track_pitch_x", "track_pitch_y"]
+LIST_SETTINGS = ("lef_files", "macro_plan", "scan_clocks", "sync_first_patterns")
 
 
 class Failure(Exception):
@@ -45,9 +47,83 @@ def read_settings():
         name, word = line.split("\t", 1)
         lists[name].append(word)
     settings = {name: words[0] for name, words in lists.items()}
-    settings.update({name: lists[name] for name in
-                     ("lef_files", "macro_plan", "scan_clocks", "sync_first_patterns")})
+    settings.update({name: lists[name] for name in LIST_SETTINGS})
     return settings
+
+
+def read_limits(config_path):
+    with open(config_path, "rb") as config_file:
+        config = tomllib.load(config_file)
+    includes = config.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    limits = {"goal": list(config.get("goal", [])), "routing": dict(config.get("routing", {}))}
+    for include in includes:
+        with open(os.path.join(ROOT_DIR, include), "rb") as include_file:
+            part = tomllib.load(include_file)
+        limits["goal"].extend(part.get("goal", []))
+        limits["routing"].update(part.get("routing", {}))
+    if "top_layer" not in limits["routing"] or "top_supply_layer" not in limits["routing"]:
+        raise Failure(f"{config_path} and its includes give no routing layers")
+    return limits
+
+
+def describe_goal(goal):
+    if "min" in goal and "max" in goal:
+        return f"{goal['min']:,} to {goal['max']:,}"
+    if "max" in goal:
+        return f"at most {goal['max']:,}"
+    if "min" in goal:
+        return f"at least {goal['min']:,}"
+    return "without bounds"
+
+
+def meets_goal(goal, value):
+    if "min" not in goal and "max" not in goal:
+        return False
+    return goal.get("min", value) <= value <= goal.get("max", value)
+
+
+# a slot where the limits give the die's width or height, else the start utilization and aspect
+class Outline:
+    def __init__(self, limits, name):
+        goals = {goal.get("figure"): goal for goal in limits["goal"]}
+        self.name = name
+        self.width = goals.get("die_width_um")
+        self.height = goals.get("die_height_um")
+        self.area = goals.get("die_area_um2")
+        self.slot = self.width is not None or self.height is not None
+
+    def describe(self):
+        if self.slot:
+            text = (f"die width {describe_goal(self.width) if self.width else 'unset'} um, "
+                    f"height {describe_goal(self.height) if self.height else 'unset'} um")
+        else:
+            text = (f"start utilization {TARGET_UTILIZATION} +/- {UTILIZATION_TOLERANCE}, "
+                    f"aspect {TARGET_ASPECT} +/- {ASPECT_TOLERANCE}")
+        area = describe_goal(self.area) if self.area else "unset"
+        return f"{text}, die area {area} um2"
+
+    def faults(self, utilization, aspect, die_width, die_height):
+        found = []
+        if self.slot:
+            for title, goal, value in (("die width", self.width, die_width),
+                                       ("die height", self.height, die_height)):
+                if goal is None:
+                    found.append(f"floorplan: the limits of {self.name} give no goal on the {title}")
+                elif not meets_goal(goal, value):
+                    found.append(f"floorplan: {title} {value:.2f} um, goal {describe_goal(goal)} um")
+        else:
+            if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
+                found.append(f"floorplan: start utilization {utilization:.3f}, target {TARGET_UTILIZATION}")
+            if abs(aspect - TARGET_ASPECT) > ASPECT_TOLERANCE:
+                found.append(f"floorplan: core aspect {aspect:.3f}, target {TARGET_ASPECT}")
+        area = die_width * die_height
+        if self.area is None:
+            found.append(f"floorplan: the limits of {self.name} give no die_area_um2 goal")
+        elif not meets_goal(self.area, area):
+            found.append(f"floorplan: die area {area:,.0f} um2, goal {describe_goal(self.area)} um2")
+        return found
 
 
 def read_lefs(paths):
@@ -172,11 +248,12 @@ def overlap(low_a, high_a, low_b, high_b):
 
 
 class Checker:
-    def __init__(self, settings, layers, macros, limits):
+    def __init__(self, settings, layers, macros, limits, outline):
         self.settings = settings
         self.layers = layers
         self.macros = macros
         self.limits = limits
+        self.outline = outline
         self.faults = []
 
     def fault(self, text):
@@ -184,11 +261,12 @@ class Checker:
 
     def check_settings(self):
         settings = self.settings
-        if abs(float(settings["core_utilization"]) - TARGET_UTILIZATION) > 1e-9:
-            self.fault(f"settings: core_utilization {settings['core_utilization']}, "
-                       f"target {TARGET_UTILIZATION}")
-        if abs(float(settings["core_aspect"]) - TARGET_ASPECT) > 1e-9:
-            self.fault(f"settings: core_aspect {settings['core_aspect']}, target {TARGET_ASPECT}")
+        if not self.outline.slot:
+            if abs(float(settings["core_utilization"]) - TARGET_UTILIZATION) > 1e-9:
+                self.fault(f"settings: core_utilization {settings['core_utilization']}, "
+                           f"target {TARGET_UTILIZATION}")
+            if abs(float(settings["core_aspect"]) - TARGET_ASPECT) > 1e-9:
+                self.fault(f"settings: core_aspect {settings['core_aspect']}, target {TARGET_ASPECT}")
         if int(settings["scan_chains"]) != len(CHAIN_CLOCKS):
             self.fault(f"settings: {settings['scan_chains']} scan chains, target {len(CHAIN_CLOCKS)}")
         if settings["scan_clocks"] != CHAIN_CLOCKS:
@@ -209,13 +287,11 @@ class Checker:
             area += width * height
         utilization = area / ((x1 - x0) * (y1 - y0))
         aspect = (x1 - x0) / (y1 - y0)
-        if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-            self.fault(f"floorplan: start utilization {utilization:.3f}, target {TARGET_UTILIZATION}")
-        if abs(aspect - TARGET_ASPECT) > ASPECT_TOLERANCE:
-            self.fault(f"floorplan: core aspect {aspect:.3f}, target {TARGET_ASPECT}")
+        die = design["die"]
+        for fault in self.outline.faults(utilization, aspect, die[2] - die[0], die[3] - die[1]):
+            self.fault(fault)
         margin = sum(float(self.settings[name]) for name in
                      ("ring_offset", "ring_width", "ring_width", "ring_spacing", "ring_clearance"))
-        die = design["die"]
         for side, gap in (("west", x0 - die[0]), ("south", y0 - die[1]), ("east", die[2] - x1),
                           ("north", die[3] - y1)):
             if gap < margin - 1e-6:
@@ -569,22 +645,30 @@ def damaged_copies(last_of_chain):
 
 
 def main():
-    arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--")]
-    self_test = "--self-test" in sys.argv[1:]
-    results_dir = arguments[0] if arguments else os.environ.get("RESULTS_DIR", os.path.join("build", "dru"))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("results_dir", nargs="?", default=os.environ.get("RESULTS_DIR", os.path.join("build", "dru")))
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--other-config")
+    parser.add_argument("--self-test", action="store_true")
+    arguments = parser.parse_args()
+    if arguments.self_test and not arguments.other_config:
+        parser.error("--self-test needs --other-config, a revision with another outline")
 
     settings = read_settings()
     layers, macros, sites = read_lefs(settings["lef_files"])
-    with open(LIMITS_FILE, "rb") as limits_file:
-        limits = tomllib.load(limits_file)
-    with open(os.path.join(results_dir, "2_floorplan.def")) as def_file:
+    limits = read_limits(arguments.config)
+    outline = Outline(limits, arguments.config)
+    with open(os.path.join(arguments.results_dir, "2_floorplan.def")) as def_file:
         start = read_def(def_file.read(), sites)
-    with open(os.path.join(results_dir, "5_place.def")) as def_file:
+    with open(os.path.join(arguments.results_dir, "5_place.def")) as def_file:
         placed_text = def_file.read()
 
-    checker = Checker(settings, layers, macros, limits)
+    checker = Checker(settings, layers, macros, limits, outline)
     utilization, found, lengths = checker.run(start, read_def(placed_text, sites))
-    print(f"start utilization {utilization:.3f}")
+    die = start["die"]
+    print(f"outline target of {arguments.config}: {outline.describe()}")
+    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um ({(die[2] - die[0]) * (die[3] - die[1]):,.0f} um2), "
+          f"start utilization {utilization:.3f}")
     for label in sorted(found):
         macro = found[label]
         print(f"{label} {macro['orient']:2} {macro['box'][0]:9.3f} {macro['box'][1]:9.3f}  {macro['name']}")
@@ -593,7 +677,19 @@ def main():
         print("FAIL " + fault)
     failed = bool(checker.faults)
 
-    if self_test:
+    if arguments.self_test:
+        # the other revision's outline must reject this floorplan
+        other = Outline(read_limits(arguments.other_config), arguments.other_config)
+        checker.outline = other
+        checker.faults = []
+        checker.check_start(start)
+        expected = "floorplan: die " if other.slot else "floorplan: start utilization"
+        faults = [fault for fault in checker.faults if fault.startswith(expected)]
+        print(f"self-test {'caught' if faults else 'MISSED'}: outline of {arguments.other_config}"
+              + (f" ({faults[0]})" if faults else ""))
+        failed = failed or not faults
+        checker.outline = outline
+
         for title, damage, expected in damaged_copies(checker.last_flops[0]):
             damaged = damage(placed_text)
             checker.run(start, read_def(damaged, sites))
