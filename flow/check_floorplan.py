@@ -24,9 +24,10 @@ SOUTH_PORTS = ["clk_core", "clk_out", "rst_core_n", "rst_out_n", "scan_mode", "s
 
 SETTINGS = ["lef_files", "core_utilization", "core_aspect", "channel_left", "channel_winner",
             "channel_right", "back_gap", "macro_halo", "mouth_depth", "signal_layers",
-            "macro_plan", "scan_chains", "scan_clocks", "sync_first_patterns", "ring_offset",
-            "ring_width", "ring_spacing", "ring_clearance", "track_pitch_x", "track_pitch_y"]
-LIST_SETTINGS = ("lef_files", "macro_plan", "scan_clocks", "sync_first_patterns")
+            "macro_plan", "macro_edges", "macro_gaps", "scan_chains", "scan_clocks",
+            "sync_first_patterns", "ring_offset", "ring_width", "ring_spacing", "ring_clearance",
+            "track_pitch_x", "track_pitch_y"]
+LIST_SETTINGS = ("lef_files", "macro_plan", "macro_edges", "macro_gaps", "scan_clocks", "sync_first_patterns")
 
 
 class Failure(Exception):
@@ -247,6 +248,35 @@ def overlap(low_a, high_a, low_b, high_b):
     return min(high_a, high_b) - max(low_a, low_b)
 
 
+# channels: a macro with its pins south (R0) above the nearest macro with its pins north (MX) that it overlaps in x,
+# with a mouth on each side that is not against the core edge
+def find_channels(found, core):
+    channels = []
+    for upper, top in sorted(found.items()):
+        if top["orient"] != "N":
+            continue
+        lower = None
+        for label, bottom in found.items():
+            if bottom["orient"] != "FS" or bottom["box"][3] > top["box"][1] + 1e-6 or \
+                    overlap(top["box"][0], top["box"][2], bottom["box"][0], bottom["box"][2]) <= 0:
+                continue
+            if lower is None or bottom["box"][3] > found[lower]["box"][3]:
+                lower = label
+        if lower is None:
+            continue
+        left = max(top["box"][0], found[lower]["box"][0])
+        right = min(top["box"][2], found[lower]["box"][2])
+        mouths = []
+        if left > core[0] + 1:
+            mouths.append(("west", left))
+        if right < core[2] - 1:
+            mouths.append(("east", right))
+        channels.append({"name": f"{upper}/{lower}", "upper": upper, "lower": lower, "left": left,
+                         "right": right, "bottom": found[lower]["box"][3], "top": top["box"][1],
+                         "mouths": mouths})
+    return channels
+
+
 class Checker:
     def __init__(self, settings, layers, macros, limits, outline):
         self.settings = settings
@@ -267,6 +297,9 @@ class Checker:
                            f"target {TARGET_UTILIZATION}")
             if abs(float(settings["core_aspect"]) - TARGET_ASPECT) > 1e-9:
                 self.fault(f"settings: core_aspect {settings['core_aspect']}, target {TARGET_ASPECT}")
+        for name, group in (("macro_edges", 2), ("macro_gaps", 3)):
+            if not settings[name] or len(settings[name]) % group:
+                self.fault(f"settings: {name} is not a list of {group}-word entries")
         if int(settings["scan_chains"]) != len(CHAIN_CLOCKS):
             self.fault(f"settings: {settings['scan_chains']} scan chains, target {len(CHAIN_CLOCKS)}")
         if settings["scan_clocks"] != CHAIN_CLOCKS:
@@ -357,63 +390,57 @@ class Checker:
                 if (other["orient"] == "N") == south:
                     self.fault(f"macros: the pins of {label} face the back of {facing[0]}")
 
-        def gap(upper, lower):
-            return found[upper]["box"][1] - found[lower]["box"][3]
-
         def near(value, target, tolerance=pitch):
             return abs(value - target) <= tolerance + 1e-6
 
-        if not all(label in found for label in
-                   ("L0", "L1", "L2", "L3", "W0", "W1", "R0", "R1", "R2", "R3", "R4")):
-            return
-        for label in ("L0", "L1", "L2", "L3"):
-            if not near(found[label]["box"][0], x0):
-                self.fault(f"macros: {label} is not on the west edge")
-        for label in ("R0", "R1", "R2", "R3", "R4"):
-            if not near(found[label]["box"][2], x1):
-                self.fault(f"macros: {label} is not on the east edge")
-        for label in ("L0", "W0", "R0"):
-            if not near(found[label]["box"][3], y1):
-                self.fault(f"macros: {label} is not at the north edge")
-        if not near(found["L3"]["box"][1], y0):
-            self.fault("macros: L3 is not at the south edge")
-        expected = [("L0", "L1", "channel_left"), ("L2", "L3", "channel_left"),
-                    ("W0", "W1", "channel_winner"), ("R0", "R1", "channel_right"),
-                    ("R1", "R2", "back_gap"), ("R2", "R3", "channel_right"), ("R3", "R4", "back_gap")]
-        for upper, lower, name in expected:
-            if not near(gap(upper, lower), float(settings[name])):
-                self.fault(f"macros: {upper} to {lower} is {gap(upper, lower):.2f} um, "
-                           f"planned {name} {settings[name]}")
-        if gap("L1", "L2") <= 0:
+        # planned edges and gaps
+        core = (x0, y0, x1, y1)
+        sides = {"west": 0, "south": 1, "east": 2, "north": 3}
+        edges = settings["macro_edges"]
+        for label, edge in zip(edges[0::2], edges[1::2]):
+            if edge not in sides:
+                self.fault(f"settings: macro_edges names the edge {edge}")
+            elif label in found and not near(found[label]["box"][sides[edge]], core[sides[edge]]):
+                self.fault(f"macros: {label} is not at the {edge} edge")
+        gaps = settings["macro_gaps"]
+        for upper, lower, name in zip(gaps[0::3], gaps[1::3], gaps[2::3]):
+            if name not in settings:
+                self.fault(f"settings: macro_gaps names {name}, which is not read")
+            elif upper in found and lower in found:
+                gap = found[upper]["box"][1] - found[lower]["box"][3]
+                if not near(gap, float(settings[name])):
+                    self.fault(f"macros: {upper} to {lower} is {gap:.2f} um, planned {name} {settings[name]}")
+        if "L1" in found and "L2" in found and found["L1"]["box"][1] - found["L2"]["box"][3] <= 0:
             self.fault("macros: no input corridor between L1 and L2")
-        west, east = found["L0"]["box"][2], found["R0"]["box"][0]
-        for label in ("W0", "W1"):
-            box = found[label]["box"]
-            if box[0] - west < float(settings["channel_right"]) or \
-                    east - box[2] < float(settings["channel_right"]):
-                self.fault(f"macros: {label} crowds a channel mouth")
 
-    def channels(self, found):
-        pairs = [("L0", "L1"), ("L2", "L3"), ("W0", "W1"), ("R0", "R1"), ("R2", "R3")]
-        result = []
-        for upper, lower in pairs:
-            if upper in found and lower in found:
-                top, bottom = found[upper]["box"], found[lower]["box"]
-                result.append((f"{upper}/{lower}", max(top[0], bottom[0]), bottom[3],
-                               min(top[2], bottom[2]), top[1]))
-        return result
+        # The space in front of a mouth carries the channel's nets to the rows, so it must be at least as wide as the
+        # channel. A macro counts as in front when its halo reaches the mouth's height.
+        halo = float(settings["macro_halo"])
+        for channel in find_channels(found, core):
+            for side, mouth_x in channel["mouths"]:
+                width = channel["top"] - channel["bottom"]
+                blocker, free = "the core edge", (x1 - mouth_x if side == "east" else mouth_x - x0)
+                for label, macro in found.items():
+                    box = macro["box"]
+                    if label in (channel["upper"], channel["lower"]) or \
+                            overlap(box[1] - halo, box[3] + halo, channel["bottom"], channel["top"]) <= 0:
+                        continue
+                    beyond = box[2] > mouth_x + 1e-6 if side == "east" else box[0] < mouth_x - 1e-6
+                    distance = max(0.0, box[0] - mouth_x if side == "east" else mouth_x - box[2])
+                    if beyond and distance < free:
+                        blocker, free = label, distance
+                self.mouths.append((channel["name"], side, width, blocker, free))
+                if free < width - 1e-6:
+                    self.fault(f"macros: {blocker} is {free:.2f} um in front of the {side} mouth of "
+                               f"{channel['name']}, under its {width:.2f} um width")
 
     def check_keep_outs(self, design, found):
-        x0, _, x1, _ = core_box(design)
         depth = float(self.settings["mouth_depth"]) + float(self.settings["macro_halo"])
         soft = [blockage["box"] for blockage in design["blockages"] if blockage["soft"]]
-        for name, left, bottom, right, top in self.channels(found):
-            mouths = []
-            if left > x0 + 1:
-                mouths.append(("west", left - depth, left))
-            if right < x1 - 1:
-                mouths.append(("east", right, right + depth))
-            for side, mouth_left, mouth_right in mouths:
+        for channel in find_channels(found, core_box(design)):
+            name, bottom, top = channel["name"], channel["bottom"], channel["top"]
+            for side, mouth_x in channel["mouths"]:
+                mouth_left, mouth_right = (mouth_x - depth, mouth_x) if side == "west" else (mouth_x, mouth_x + depth)
                 covered = any(overlap(box[0], box[2], mouth_left, mouth_right) > 0.5 * depth
                               and overlap(box[1], box[3], bottom, top) > 0.9 * (top - bottom)
                               for box in soft)
@@ -604,6 +631,7 @@ class Checker:
     def run(self, start_design, placed_design):
         self.faults = []
         self.last_flops = []
+        self.mouths = []
         self.check_settings()
         utilization = self.check_start(start_design)
         found = self.find_macros(placed_design)
@@ -615,7 +643,7 @@ class Checker:
         return utilization, found, lengths
 
 
-def damaged_copies(last_of_chain):
+def damaged_copies(last_of_chain, found, units):
     def move_pin(source):
         statement = re.search(r"^    - in_valid .*?;", source, re.M | re.S).group(0)
         x = int(re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+)", source).group(1))
@@ -625,6 +653,12 @@ def damaged_copies(last_of_chain):
     def turn_macro(source):
         return re.sub(r"(u_left_buffer\.g_row\\\[1\\\]\.u_sram\.u_macro \S+ \+ FIXED \( -?\d+ -?\d+ \)) FS",
                       r"\1 N", source)
+
+    # W0 stands 40 um east of the left column, in front of the left channel mouth at its height
+    def crowd_mouth(source):
+        name = re.escape(found["W0"]["name"].replace("[", "\\[").replace("]", "\\]"))
+        x = round((found["L0"]["box"][2] + 40.0) * units / 5) * 5
+        return re.sub(rf"(^    - {name} \S+ \+ FIXED \( )-?\d+", rf"\g<1>{x}", source, count=1, flags=re.M)
 
     def drop_keep_outs(source):
         return re.sub(r"^BLOCKAGES \d+ ;\n.*?^END BLOCKAGES\n", "", source, flags=re.M | re.S)
@@ -639,6 +673,7 @@ def damaged_copies(last_of_chain):
 
     return [("pin moved to the east edge", move_pin, "pins: in_valid"),
             ("L1 turned to R0", turn_macro, "macros: L1 is N"),
+            ("W0 moved 40 um from the left column", crowd_mouth, "macros: W0 is 40.00 um in front of"),
             ("keep-outs removed", drop_keep_outs, "keep-outs: no soft blockage"),
             ("chain 0 ends on a synchronizer", end_on_synchronizer, "chains: chain 0 ends on"),
             ("pin on TopMetal2", signal_above_top, "layers: pin in_left[0]")]
@@ -672,6 +707,8 @@ def main():
     for label in sorted(found):
         macro = found[label]
         print(f"{label} {macro['orient']:2} {macro['box'][0]:9.3f} {macro['box'][1]:9.3f}  {macro['name']}")
+    for name, side, width, blocker, free in checker.mouths:
+        print(f"{side} mouth of {name}, {width:.2f} um wide: {free:.2f} um free to {blocker}")
     print("chain lengths " + " ".join(str(length) for length in lengths))
     for fault in checker.faults:
         print("FAIL " + fault)
@@ -690,7 +727,7 @@ def main():
         failed = failed or not faults
         checker.outline = outline
 
-        for title, damage, expected in damaged_copies(checker.last_flops[0]):
+        for title, damage, expected in damaged_copies(checker.last_flops[0], found, start["units"]):
             damaged = damage(placed_text)
             checker.run(start, read_def(damaged, sites))
             caught = damaged != placed_text and any(fault.startswith(expected) for fault in checker.faults)

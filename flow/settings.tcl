@@ -70,6 +70,25 @@ set macro_plan {
   R4 u_right_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist 4 R0
 }
 
+# macros against a core edge, for the floorplan check
+set macro_edges {
+  L0 west L1 west L2 west L3 west
+  R0 east R1 east R2 east R3 east R4 east
+  L0 north W0 north R0 north
+  L3 south
+}
+
+# gaps from an upper to a lower macro, each held to a setting
+set macro_gaps {
+  L0 L1 channel_left
+  L2 L3 channel_left
+  W0 W1 channel_winner
+  R0 R1 channel_right
+  R1 R2 back_gap
+  R2 R3 channel_right
+  R3 R4 back_gap
+}
+
 # pins
 set west_pins {in_*}
 set east_pins {out_*}

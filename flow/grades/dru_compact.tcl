@@ -35,6 +35,23 @@ set macro_places {
   R4 1042.56 267.54
 }
 
+# the winner pair stands on the south edge instead of the north
+set macro_edges {
+  L0 west L1 west L2 west L3 west
+  R0 east R1 east R2 east R3 east R4 east
+  L0 north R0 north
+  L3 south W1 south
+}
+set macro_gaps {
+  L0 L1 channel_left
+  L2 L3 channel_left
+  W0 W1 channel_winner
+  R0 R1 channel_right
+  R1 R2 back_gap
+  R2 R3 channel_right
+  R3 R4 back_gap
+}
+
 # pins: the base's, in the same order along each edge, moved by a map of base to derivative positions (um)
 # The west and east pins keep their distance from L1 and from R4. On the south edge the first two scan chains take
 # the gap west of W0, the clocks of the core domain and the third chain the gap between W0 and W1, and the rest the
