@@ -212,13 +212,21 @@ check-floorplan: $(BUILD)/5_place.def
 	RESULTS_DIR=$(BUILD) python3 flow/check_floorplan.py --config $(SIGNOFF_CONFIG) --self-test \
 	  --other-config $(OTHER_OUTLINE_CONFIG)
 
-# the floorplan document's tables, generated from the base's floorplan DEF: make macro-table writes them again
-.PHONY: macro-table check-macro-table
+# the floorplan document's tables of the revision that the settings name, generated from its floorplan DEF: make
+# macro-table writes them again
+.PHONY: macro-table check-macro-table mouth-table check-mouth-table
 macro-table: $(BUILD)/2_floorplan.odb
 	RESULTS_DIR=$(BUILD) python3 flow/macro_table.py
 
 check-macro-table: $(BUILD)/2_floorplan.odb
 	RESULTS_DIR=$(BUILD) python3 flow/macro_table.py --check --self-test
+
+# the channel mouth budget as well, from the routed design's report, outside CI since CI stops at placement
+mouth-table: $(BUILD)/7_route.odb
+	RESULTS_DIR=$(BUILD) python3 flow/macro_table.py --mouths
+
+check-mouth-table: $(BUILD)/7_route.odb
+	RESULTS_DIR=$(BUILD) python3 flow/macro_table.py --mouths --check --self-test
 
 # equivalence
 # The placed netlist has scan: it is compared with shift off, without the chain outputs that the RTL ties low.
@@ -418,7 +426,7 @@ signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts signoff-scripts-60fps metal-eco-coupling \
-  metal-eco-signoff-scripts
+  metal-eco-signoff-scripts check-mouth-table
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
 
 # the 60 fps speed grade (158.4 MHz), built and signed off as a revision of its own: make 60fps-final, 60fps-signoff-base

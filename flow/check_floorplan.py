@@ -24,10 +24,11 @@ SOUTH_PORTS = ["clk_core", "clk_out", "rst_core_n", "rst_out_n", "scan_mode", "s
 
 SETTINGS = ["lef_files", "core_utilization", "core_aspect", "channel_left", "channel_winner",
             "channel_right", "back_gap", "macro_halo", "mouth_depth", "signal_layers",
-            "macro_plan", "macro_edges", "macro_gaps", "scan_chains", "scan_clocks",
-            "sync_first_patterns", "ring_offset", "ring_width", "ring_spacing", "ring_clearance",
+            "macro_plan", "macro_edges", "macro_gaps", "macro_spaces", "floorplan_tables", "scan_chains",
+            "scan_clocks", "sync_first_patterns", "ring_offset", "ring_width", "ring_spacing", "ring_clearance",
             "track_pitch_x", "track_pitch_y"]
-LIST_SETTINGS = ("lef_files", "macro_plan", "macro_edges", "macro_gaps", "scan_clocks", "sync_first_patterns")
+LIST_SETTINGS = ("lef_files", "macro_plan", "macro_edges", "macro_gaps", "macro_spaces", "floorplan_tables",
+                 "scan_clocks", "sync_first_patterns")
 
 
 class Failure(Exception):

@@ -89,6 +89,24 @@ set macro_gaps {
   R3 R4 back_gap
 }
 
+# spaces in the floorplan document's tables: name, then two edges, each a macro label or the core and a side
+set macro_spaces {
+  {upper left channel} L1 top L0 bottom
+  {lower left channel} L3 top L2 bottom
+  {input corridor} L2 top L1 bottom
+  {winner channel} W1 top W0 bottom
+  {channel A} R1 top R0 bottom
+  {back gap R1 / R2} R2 top R1 bottom
+  {channel B} R3 top R2 bottom
+  {back gap R3 / R4} R4 top R3 bottom
+  {under R4} core bottom R4 bottom
+  {central region} L0 east R0 west
+  {west of the winner pair} L0 east W0 west
+  {east of the winner pair} W0 east R0 west
+}
+# the revision's tables in the floorplan document, marked by this prefix; the base's have none
+set floorplan_tables {}
+
 # pins
 set west_pins {in_*}
 set east_pins {out_*}

@@ -52,6 +52,24 @@ set macro_gaps {
   R3 R4 back_gap
 }
 
+# the derivative's own tables in the floorplan document
+set macro_spaces {
+  {upper left channel} L1 top L0 bottom
+  {lower left channel} L3 top L2 bottom
+  {input corridor} L2 top L1 bottom
+  {winner channel} W1 top W0 bottom
+  {channel A} R1 top R0 bottom
+  {back gap R1 / R2} R2 top R1 bottom
+  {channel B} R3 top R2 bottom
+  {back gap R3 / R4} R4 top R3 bottom
+  {under R4} core bottom R4 bottom
+  {central region} L0 east R0 west
+  {west of the winner pair} L2 east W0 west
+  {east of the winner pair} W0 east R4 west
+  {north of the winner pair} W0 top core top
+}
+set floorplan_tables compact
+
 # pins: the base's, in the same order along each edge, moved by a map of base to derivative positions (um)
 # The west and east pins keep their distance from L1 and from R4. On the south edge the first two scan chains take
 # the gap west of W0, the clocks of the core domain and the third chain the gap between W0 and W1, and the rest the
