@@ -137,6 +137,10 @@ def read_mouths(text, found, core, spaces):
     channels = {channel["upper"]: channel for channel in find_channels(found, core)}
     names = {(low, high): name for name, low, low_side, high, high_side in zip(*[iter(spaces)] * 5)
              if low_side == "top" and high_side == "bottom"}
+    for channel in channels.values():
+        if (channel["lower"], channel["upper"]) not in names:
+            raise Failure(f"no space of the settings lies between {channel['lower']} and {channel['upper']}")
+
     reported = {}
     for line in lines[1:]:
         match = re.fullmatch(r"(\S+)\s+(west|east)\s+(\d+\.\d)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+%)", line.strip())
@@ -149,21 +153,20 @@ def read_mouths(text, found, core, spaces):
         channel = channels[upper]
         if side not in [mouth for mouth, _ in channel["mouths"]]:
             raise Failure(f"mouth report: the {side} mouth of {channel['name']} is not open in the floorplan")
-        if width != f"{channel['top'] - channel['bottom']:.1f}":
-            raise Failure(f"mouth report: {channel['name']} is {width} um wide, "
-                          f"{channel['top'] - channel['bottom']:.1f} um in the floorplan")
-        if (channel["lower"], upper) not in names:
-            raise Failure(f"no space of the settings lies between {channel['lower']} and {upper}")
+        planned = f"{channel['top'] - channel['bottom']:.1f}"
+        if width != planned:
+            raise Failure(f"mouth report: {channel['name']} is {width} um wide, {planned} um in the floorplan")
         reported[(upper, side)] = [names[(channel["lower"], upper)], f"{upper} / {channel['lower']}", side, width,
                                    metal3, metal5, usable, share]
+
     rows = []
-    order = [(low, high) for name, low, low_side, high, high_side in zip(*[iter(spaces)] * 5)]
-    for channel in sorted(channels.values(), key=lambda channel: order.index((channel["lower"], channel["upper"]))
-                          if (channel["lower"], channel["upper"]) in order else len(order)):
-        for side, _ in channel["mouths"]:
-            if (channel["upper"], side) not in reported:
-                raise Failure(f"mouth report: no row for the {side} mouth of {channel['name']}")
-            rows.append(reported[(channel["upper"], side)])
+    for lower, upper in names:
+        if upper not in channels or channels[upper]["lower"] != lower:
+            continue
+        for side, _ in channels[upper]["mouths"]:
+            if (upper, side) not in reported:
+                raise Failure(f"mouth report: no row for the {side} mouth of {channels[upper]['name']}")
+            rows.append(reported[(upper, side)])
     return [MOUTH_HEADER] + rows
 
 
