@@ -250,8 +250,8 @@ def overlap(low_a, high_a, low_b, high_b):
 
 
 # channels: a macro with its pins south (R0) above the nearest macro with its pins north (MX) that it overlaps in x,
-# with a mouth on each side that is not against the core edge
-def find_channels(found, core):
+# with a mouth on each side that is not against the core edge; a mouth is flush where both macros end within two tracks
+def find_channels(found, core, tolerance):
     channels = []
     for upper, top in sorted(found.items()):
         if top["orient"] != "N":
@@ -267,14 +267,18 @@ def find_channels(found, core):
             continue
         left = max(top["box"][0], found[lower]["box"][0])
         right = min(top["box"][2], found[lower]["box"][2])
-        mouths = []
+        mouths, flush = [], set()
         if left > core[0] + 1:
             mouths.append(("west", left))
         if right < core[2] - 1:
             mouths.append(("east", right))
+        if abs(top["box"][0] - found[lower]["box"][0]) <= tolerance + 1e-6:
+            flush.add("west")
+        if abs(top["box"][2] - found[lower]["box"][2]) <= tolerance + 1e-6:
+            flush.add("east")
         channels.append({"name": f"{upper}/{lower}", "upper": upper, "lower": lower, "left": left,
                          "right": right, "bottom": found[lower]["box"][3], "top": top["box"][1],
-                         "mouths": mouths})
+                         "mouths": mouths, "flush": flush})
     return channels
 
 
@@ -417,7 +421,7 @@ class Checker:
         # The space in front of a mouth carries the channel's nets to the rows, so it must be at least as wide as the
         # channel. A macro counts as in front when its halo reaches the mouth's height.
         halo = float(settings["macro_halo"])
-        for channel in find_channels(found, core):
+        for channel in find_channels(found, core, 2 * float(settings["track_pitch_x"])):
             for side, mouth_x in channel["mouths"]:
                 width = channel["top"] - channel["bottom"]
                 blocker, free = "the core edge", (x1 - mouth_x if side == "east" else mouth_x - x0)
@@ -438,9 +442,14 @@ class Checker:
     def check_keep_outs(self, design, found):
         depth = float(self.settings["mouth_depth"]) + float(self.settings["macro_halo"])
         soft = [blockage["box"] for blockage in design["blockages"] if blockage["soft"]]
-        for channel in find_channels(found, core_box(design)):
+        pitch = 2 * float(self.settings["track_pitch_x"])
+        for channel in find_channels(found, core_box(design), pitch):
             name, bottom, top = channel["name"], channel["bottom"], channel["top"]
+
+            # keep-outs at the ends where both macros end, as the floorplan script draws them
             for side, mouth_x in channel["mouths"]:
+                if side not in channel["flush"]:
+                    continue
                 mouth_left, mouth_right = (mouth_x - depth, mouth_x) if side == "west" else (mouth_x, mouth_x + depth)
                 covered = any(overlap(box[0], box[2], mouth_left, mouth_right) > 0.5 * depth
                               and overlap(box[1], box[3], bottom, top) > 0.9 * (top - bottom)

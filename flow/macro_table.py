@@ -128,13 +128,13 @@ def read_floorplan(def_path, settings):
 
 # The report names a channel by its upper macro and counts the nets of its global routes across each open mouth. Its
 # channels and widths must be the floorplan's, so that a report of another plan fails.
-def read_mouths(text, found, core, spaces):
+def read_mouths(text, found, core, spaces, tolerance):
     header = "channel mouth width Metal3 Metal5 usable share".split()
     lines = [line for line in text.splitlines() if line.strip()]
     if not lines or lines[0].split() != header:
         raise Failure(f"the mouth report does not start with the header {' '.join(header)}")
     labels = {re.sub(r"\.u_sram\.u_macro$", "", macro["name"]): label for label, macro in found.items()}
-    channels = {channel["upper"]: channel for channel in find_channels(found, core)}
+    channels = {channel["upper"]: channel for channel in find_channels(found, core, tolerance)}
     names = {(low, high): name for name, low, low_side, high, high_side in zip(*[iter(spaces)] * 5)
              if low_side == "top" and high_side == "bottom"}
     for channel in channels.values():
@@ -336,10 +336,11 @@ def main():
                                                            "7_route_mouths.rpt")
             with open(report_path) as report:
                 report_text = report.read()
-            expected["mouths"] = read_mouths(report_text, found, core, settings["macro_spaces"])
+            tolerance = 2 * float(settings["track_pitch_x"])
+            expected["mouths"] = read_mouths(report_text, found, core, settings["macro_spaces"], tolerance)
 
             def reread_mouths(damage):
-                return read_mouths(damage(report_text), found, core, settings["macro_spaces"])
+                return read_mouths(damage(report_text), found, core, settings["macro_spaces"], tolerance)
 
         with open(arguments.document) as document:
             text = document.read()

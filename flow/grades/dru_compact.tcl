@@ -35,17 +35,16 @@ set macro_places {
   R4 1042.56 267.54
 }
 
-# the winner pair stands on the south edge instead of the north
+# macros against a core edge and planned gaps; the 76.2 um channel of R4 and W1 follows from their places alone
 set macro_edges {
   L0 west L1 west L2 west L3 west
   R0 east R1 east R2 east R3 east R4 east
   L0 north R0 north
-  L3 south W1 south
+  L3 south W0 south W1 south
 }
 set macro_gaps {
   L0 L1 channel_left
   L2 L3 channel_left
-  W0 W1 channel_winner
   R0 R1 channel_right
   R1 R2 back_gap
   R2 R3 channel_right
@@ -57,16 +56,16 @@ set macro_spaces {
   {upper left channel} L1 top L0 bottom
   {lower left channel} L3 top L2 bottom
   {input corridor} L2 top L1 bottom
-  {winner channel} W1 top W0 bottom
   {channel A} R1 top R0 bottom
   {back gap R1 / R2} R2 top R1 bottom
   {channel B} R3 top R2 bottom
   {back gap R3 / R4} R4 top R3 bottom
-  {under R4} core bottom R4 bottom
+  {channel under R4} W1 top R4 bottom
   {central region} L0 east R0 west
-  {west of the winner pair} L2 east W0 west
-  {east of the winner pair} W0 east R4 west
-  {north of the winner pair} W0 top core top
+  {west of W0} L3 east W0 west
+  {between W0 and W1} W0 east W1 west
+  {east of W1} W1 east core east
+  {north of W0} W0 top core top
 }
 set floorplan_tables compact
 
