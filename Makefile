@@ -310,7 +310,7 @@ metal-eco-coupling: $(BUILD)/9_final.def $(METAL_BUILD)/9_final.def $(METAL_BUIL
 	  $(METAL_BUILD)/eco_nets.txt --self-test | tee $(METAL_BUILD)/reports/clock_coupling.rpt
 
 # continuous integration
-CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps
+CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -418,7 +418,7 @@ FINAL_DEF := $(BUILD)/9_final.def
 FINAL_GDS := $(BUILD)/9_final.gds
 
 # the whole sign-off of every revision, then the project's own checks of what the command does not measure
-signoff: signoff-base eco-signoff signoff-60fps metal-eco-signoff
+signoff: signoff-base eco-signoff signoff-60fps metal-eco-signoff signoff-compact
 	$(MAKE) --no-print-directory signoff-scripts
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
@@ -426,7 +426,7 @@ signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts signoff-scripts-60fps metal-eco-coupling \
-  metal-eco-signoff-scripts check-mouth-table
+  metal-eco-signoff-scripts check-mouth-table signoff-scripts-compact
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
 
 # the 60 fps speed grade (158.4 MHz), built and signed off as a revision of its own: make 60fps-final, 60fps-signoff-base
@@ -463,6 +463,27 @@ COMPACT := BUILD=build/dru_compact SIGNOFF_CONFIG=signoff/dru_compact.toml GRADE
 
 compact-%: FORCE
 	$(MAKE) --no-print-directory $* $(COMPACT)
+
+.PHONY: signoff-compact signoff-scripts-compact ci-compact compact-netlist
+
+# the derivative's synthesis must give the base's netlist byte for byte
+compact-netlist: $(NETLIST)
+	$(MAKE) --no-print-directory synth $(COMPACT)
+	cmp $(NETLIST) build/dru_compact/synth/$(TOP).v
+	@echo "compact-netlist: the compact derivative's netlist equals the base's"
+
+ci-compact: compact-netlist
+	$(MAKE) --no-print-directory check-floorplan check-macro-table early $(COMPACT)
+
+# the derivative and its edge-replication ECO, each a make of its own on its build folders
+signoff-compact:
+	$(MAKE) --no-print-directory signoff-base $(COMPACT)
+	$(MAKE) --no-print-directory eco-signoff $(COMPACT)
+
+# targets report, reset state and scan shift of the final netlist, and the ECO's own scripts
+signoff-scripts-compact: compact-netlist
+	$(MAKE) --no-print-directory targets-report reset-state-final eco-signoff-scripts check-mouth-table $(COMPACT)
+	$(MAKE) --no-print-directory scan-shift $(COMPACT) SCAN_NETLIST=build/dru_compact/9_final.v
 
 clean:
 	rm -rf $(BUILD) build/signoff
