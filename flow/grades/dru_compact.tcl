@@ -20,14 +20,15 @@ set macro_plan {
 }
 
 # lower left corner of each macro from the core's lower left corner (um)
-# W1 stands a track west of the right column, so that the spare islands take it for a column of its own.
+# W1 stands two tracks west of the right column, so that the spare islands take it for a column of its own and the
+# right column keeps the output region under R4.
 set macro_places {
   L0 0.00 1010.52
   L1 0.00 738.78
   L2 0.00 271.74
   L3 0.00 0.00
   W0 521.28 0.00
-  W1 1042.08 0.00
+  W1 1041.12 0.00
   R0 1042.56 1083.18
   R1 1042.56 814.38
   R2 1042.56 675.36
@@ -82,3 +83,10 @@ set pin_maps {
 # placement
 # the free core outside the macros and halos is about 55% full of cells before the tree and repair
 set place_density 0.62
+
+# power grid
+# Each TopMetal1 stripe's via stacks down to the rails close the vertical tracks under it, and at the base's 75.6 um
+# pitch the gcells under a stripe pair in front of the channel mouths overflowed. Half as many pairs, with one pair
+# over the right column's halo and one over the left column's, leave those columns open.
+set stripe_pitch 154.44
+set stripe_offset 108.04
