@@ -485,5 +485,14 @@ signoff-scripts-compact: compact-netlist
 	$(MAKE) --no-print-directory targets-report reset-state-final eco-signoff-scripts check-mouth-table $(COMPACT)
 	$(MAKE) --no-print-directory scan-shift $(COMPACT) SCAN_NETLIST=build/dru_compact/9_final.v
 
+# the released revisions against an earlier release's layouts: make release-compare RELEASE_DIR=FOLDER, the build
+# folder of that release's run
+RELEASED_REVISIONS := dru dru_60fps dru_eco dru_metal_eco
+
+.PHONY: release-compare
+release-compare:
+	@test -n "$(RELEASE_DIR)" || { echo "release-compare: RELEASE_DIR is not set"; exit 1; }
+	python3 tests/compare_release.py $(RELEASE_DIR) build $(RELEASED_REVISIONS) --python $(PYTHON_EXE) --self-test
+
 clean:
 	rm -rf $(BUILD) build/signoff

@@ -181,3 +181,46 @@ tree, the peak power and the recovery's effect on the two ECO revisions.
      - serious
      - A checker bench with a copy of the right rows kept from the write port compares the captured words at every window load and predicts every hit, with runs for alternating pairs, winners across the write slots, core resets in mid-line and a scan shift before a reset. Frames in the ``lines`` and ``edges`` runs show the same faults at the ports.
      - the checker bench and its self-test (copies with the tag loaded at capture and with the clear a cycle late both fail it); the testbench's ``lines`` run alone fails on both copies; sign-off's mutant check on the first reuse RTL
+
+Compact derivative
+------------------
+
+The compact derivative of release 2.1 (specification, section Compact
+derivative) was read against the released base for faults in the outline
+check, the shared scripts, the area goal, the static drop and the second
+chip's revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-25
+     - The derivative starts at 65.7% in the slot, and the floorplan check in CI holds every revision to 0.52 plus or minus 0.01, so either the derivative fails CI on every landing or the check is loosened for all revisions.
+     - serious
+     - Each revision's floorplan check reads the limits of its own sign-off configuration. The derivative is held to the slot's die width, height and area, the base and the grade to 52% at start, an aspect of 1.5 and their area goal.
+     - the floorplan check of ``dru``, ``dru_60fps`` and ``dru_compact``, whose self-test checks each floorplan against the other outline and sees it fail (the base and the grade on the slot's die width, the derivative on the 52% start)
+   * - DR-26
+     - The floorplan script stops with "central region too narrow" at about 105 um beside the winner pair, and release 1.2's pin reference would put east pins at x = 2,076 um on a 1,860 um die. Shared scripts must change, and the frozen checks of the ECOs and the grade compare with the rebuilt base, so a changed base would pass them while the metal-only ECO no longer sits on its masks.
+     - serious
+     - The floorplan script takes a derivative's macro plan, pin map and keep-outs from its settings, and the placement regions and spare islands follow a plan in which a macro faces a macro of another row. The base's path through every script is unchanged. The changed scripts are listed in the run record, and the four released revisions' floorplan and final DEFs equal release 2.0's byte for byte and their GDS layers by an empty XOR.
+     - ``make release-compare`` in the release 2.1 run, against release 2.0's layouts, with its self-test (a DEF with one placement moved and another revision's GDS both fail)
+   * - DR-27
+     - A die of 1,900 x 1,200 um has 2,280,000 um2, inside the area goal, and is 40 um wider than the slot.
+     - serious
+     - The derivative's locked limits carry goals on the die's width (at most 1,860 um) and height (at most 1,240 um) beside the area goal, and its floorplan check holds the die to them.
+     - sign-off's goals check of ``dru_compact``; the floorplan check
+   * - DR-28
+     - The derivative draws the base's peak power over about two thirds of the base's standard-cell area, and the base's drop figures would be passed to the second chip. The peak script and sign-off read different drops on one layout, with no cause found.
+     - serious
+     - The drop at the workload and at the peak is measured on the derivative's own final layout, and its integration notes give its share of the 3% and the chip's remainder. The peak script and sign-off are brought to agree on one layout before the grid is chosen on their figures.
+     - sign-off's ir check of ``dru_compact``; ``make compact-peak-power``; the agreement run (run record Peak power)
+   * - DR-29
+     - Both revisions ship on the second chip, but the edge-replication ECO is a script on the base's routed database whose removed-cell list is generated from that database, so nothing would build it for the derivative.
+     - serious
+     - ``dru_compact_eco`` is the same ECO script on the derivative's routed database, with at most 300 cells added or moved, its base frozen, and open only on DR-3 as ``dru_eco`` is. The metal-only ECO changes the first chip's masks and has no counterpart.
+     - sign-off of ``dru_compact_eco``, its frozen check and its added and moved cells (run record Compact derivative)
