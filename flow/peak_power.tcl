@@ -3,33 +3,74 @@ set_thread_count $threads
 
 set power_dir $::env(POWER_DIR)
 file mkdir $power_dir
+set table_power [info exists ::env(INSTANCE_POWER)]
 
 # typical corner of the kit, cells and both SRAMs
-read_liberty $pdk_lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach master $sram_masters {
-  read_liberty $pdk_lib_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+if {!$table_power} {
+  read_liberty $pdk_lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  foreach master $sram_masters {
+    read_liberty $pdk_lib_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+  }
 }
+
 foreach lef $lef_files { read_lef $lef }
 read_def $::env(DEF_FILE)
-set ::clock_tree_built 1
-read_sdc $sdc_file
-read_spef $::env(SPEF_FILE)
+set block [ord::get_db_block]
 
-# activity of the chosen window, cut from the dump beforehand
-read_vcd -scope $::env(VCD_SCOPE) $::env(VCD_FILE)
-report_activity_annotation -report_unannotated > $power_dir/annotation.rpt
+if {$table_power} {
+  # power of each instance from a table
+  # The table is sign-off's instance list (instance and total_w columns, names without escapes), so that the grid
+  # is solved at exactly the power that sign-off solved it at.
+  set plain_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set plain_names [string map {\\ {}} [$inst getName]] [$inst getName]
+  }
+  set stream [open $::env(INSTANCE_POWER)]
+  set header [split [gets $stream] \t]
+  set name_column [lsearch -exact $header instance]
+  set power_column [lsearch -exact $header total_w]
+  if {$name_column < 0 || $power_column < 0} {
+    error "$::env(INSTANCE_POWER) has no instance or total_w column"
+  }
+  set count 0
+  set total 0.0
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    set name [lindex $fields $name_column]
+    set watts [lindex $fields $power_column]
+    if {![dict exists $plain_names $name]} {
+      error "$name of the power table is not in the layout"
+    }
+    set_pdnsim_inst_power -inst [dict get $plain_names $name] -power $watts
+    incr count
+    set total [expr {$total + $watts}]
+  }
+  close $stream
+  if {$count != [llength [$block getInsts]]} {
+    error "the power table has $count instances and the layout [llength [$block getInsts]]"
+  }
+  puts [format "instance power: %d instances, %.4f mW" $count [expr {$total * 1e3}]]
+} else {
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  read_spef $::env(SPEF_FILE)
 
-# power by group and by SRAM
-report_power -digits 6 > $power_dir/power.rpt
-set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
-if {[llength $srams] != 11} {
-  error "[llength $srams] SRAM instances, not 11"
+  # activity of the chosen window, cut from the dump beforehand
+  read_vcd -scope $::env(VCD_SCOPE) $::env(VCD_FILE)
+  report_activity_annotation -report_unannotated > $power_dir/annotation.rpt
+
+  # power by group and by SRAM
+  report_power -digits 6 > $power_dir/power.rpt
+  set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+  if {[llength $srams] != 11} {
+    error "[llength $srams] SRAM instances, not 11"
+  }
+  report_power -instances $srams -digits 6 > $power_dir/srams.rpt
 }
-report_power -instances $srams -digits 6 > $power_dir/srams.rpt
 
 # grid resistances of the kit
-# The database holds the platform's estimation values, ten times the kit's sheet resistance on Metal1 and a tenth of
-# its via resistance, so every routing and cut layer takes the technology LEF's value again before the solve.
+# A database written after the flow's set_layer_rc holds ten times the kit's sheet resistance on Metal1 and a tenth of
+# its via resistance, so every routing and cut layer takes the technology LEF's value before the solve, as in sign-off.
 set stream [open $pdk_lib_dir/sg13g2_stdcell/lef/sg13g2_tech.lef]
 set tech_text [read $stream]
 close $stream
@@ -48,47 +89,29 @@ if {$restored < 14} {
   error "$restored layer resistances in the technology LEF, fewer than the 14 of the stack"
 }
 
-# sources along every supply pin stripe
-# The chip holds each TopMetal1 pin stripe at its supply, so every stripe gets a source every 5 um along its length.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set source_pitch 5.0
+# supply pins as sources
+# The chip holds every TopMetal1 pin stripe at its supply over its whole length, as sign-off feeds the net.
 foreach net {VDD VSS} volts {1.2 0.0} {
-  set source_file $power_dir/$net.sources
-  set stream [open $source_file w]
+  set_pdnsim_net_voltage -net $net -voltage $volts
+}
+foreach net {VDD VSS} {
   set stripes 0
   foreach bterm [[$block findNet $net] getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-          continue
+          error "a pin of $net lies on [[$box getTechLayer] getName], not TopMetal1"
         }
         incr stripes
-        set x0 [expr {[$box xMin] / double($dbu)}]
-        set x1 [expr {[$box xMax] / double($dbu)}]
-        set y0 [expr {[$box yMin] / double($dbu)}]
-        set y1 [expr {[$box yMax] / double($dbu)}]
-        set size [expr {min($x1 - $x0, $y1 - $y0)}]
-        if {$x1 - $x0 > $y1 - $y0} {
-          for {set x [expr {$x0 + $size / 2}]} {$x <= $x1} {set x [expr {$x + $source_pitch}]} {
-            puts $stream [format "%.3f, %.3f, %.3f, %.2f" $x [expr {($y0 + $y1) / 2}] $size $volts]
-          }
-        } else {
-          for {set y [expr {$y0 + $size / 2}]} {$y <= $y1} {set y [expr {$y + $source_pitch}]} {
-            puts $stream [format "%.3f, %.3f, %.3f, %.2f" [expr {($x0 + $x1) / 2}] $y $size $volts]
-          }
-        }
       }
     }
   }
-  close $stream
   if {$stripes == 0} {
     error "no TopMetal1 pin of $net"
   }
   puts "supply pins: $net $stripes TopMetal1 stripes"
 
   # static drop at the power above
-  set_pdnsim_net_voltage -net $net -voltage $volts
-  analyze_power_grid -net $net -vsrc $source_file -error_file $power_dir/$net.grid_errors.txt \
+  analyze_power_grid -net $net -source_type FULL -error_file $power_dir/$net.grid_errors.txt \
     -voltage_file $power_dir/$net.voltage.csv
 }
