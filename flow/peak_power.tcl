@@ -13,6 +13,61 @@ if {!$table_power} {
   }
 }
 
+# cell supply pins cut to the rail
+# OpenROAD's grid solver takes every shape of a cell's supply pin as grid metal, and the stubs that the kit's cells
+# draw from the rail into the cell then hide most of the rail's resistance along a row. The solve therefore reads a
+# copy of the cell LEF whose supply pins keep only their full-width piece on the rail. PIN_SHAPES=drawn keeps the
+# pins as drawn, which is how sign-off reads them.
+set pin_shapes [expr {[info exists ::env(PIN_SHAPES)] ? $::env(PIN_SHAPES) : "rail"}]
+if {$pin_shapes eq "rail"} {
+  set stream [open $cell_lef]
+  set cell_text [read $stream]
+  close $stream
+  set lines {}
+  set pin_lines {}
+  set supply_pins 0
+  foreach line [split $cell_text \n] {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY} $line -> width]} {
+      lappend lines $line
+    } elseif {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} {
+      set pin_lines [list $line]
+    } elseif {[llength $pin_lines] && [regexp "^\\s*END\\s+$pin\\s*\$" $line]} {
+      lappend pin_lines $line
+      if {[regexp {USE\s+(POWER|GROUND)} [join $pin_lines \n]]} {
+        set kept 0
+        foreach pin_line $pin_lines {
+          if {[regexp {^\s*RECT\s+(\S+)\s+\S+\s+(\S+)\s+\S+\s*;} $pin_line -> x0 x1]} {
+            if {$x0 > 0 || $x1 < $width} {
+              continue
+            }
+            incr kept
+          }
+          lappend lines $pin_line
+        }
+        if {$kept == 0} {
+          error "supply pin $pin of a cell $width um wide has no rect across the cell"
+        }
+        incr supply_pins
+      } else {
+        lappend lines {*}$pin_lines
+      }
+      set pin_lines {}
+    } elseif {[llength $pin_lines]} {
+      lappend pin_lines $line
+    } else {
+      lappend lines $line
+    }
+  }
+  set rail_lef $power_dir/cells_rail_pins.lef
+  set stream [open $rail_lef w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
+  set lef_files [lreplace $lef_files [lsearch -exact $lef_files $cell_lef] [lsearch -exact $lef_files $cell_lef] $rail_lef]
+  puts "supply pins: $supply_pins cut to the rail"
+} elseif {$pin_shapes ne "drawn"} {
+  error "PIN_SHAPES is $pin_shapes, not rail or drawn"
+}
+
 foreach lef $lef_files { read_lef $lef }
 read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
