@@ -382,6 +382,34 @@ views: $(BUILD)/views.pass
 # peak power and static drop on the full-rate run
 include tools/peak.mk
 
+# static drop at sign-off's own instance power, with the cells' supply pins as drawn and cut to the rail
+# The drawn solve must give sign-off's drop, which shows that sources, resistances and power are read alike. The
+# rail solve is the project's reading (run record Peak power, section Drop against sign-off).
+SIGNOFF_REPORTS ?= build/signoff/$(TOP)
+AGREE_DIR := $(BUILD)/peak/agreement
+
+.PHONY: peak-drop-agreement peak-drop-agreement-selftest
+
+$(AGREE_DIR)/%/power.log: $(BUILD)/9_final.def $(SIGNOFF_REPORTS)/power/instances.tsv flow/peak_power.tcl flow/settings.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	POWER_DIR=$(@D) DEF_FILE=$(BUILD)/9_final.def INSTANCE_POWER=$(SIGNOFF_REPORTS)/power/instances.tsv PIN_SHAPES=$* \
+	  DESIGN_NETLIST= SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) THREADS=$(PNR_THREADS) \
+	  openroad -exit -no_splash -threads $(PNR_THREADS) -log $(@D)/run.log flow/peak_power.tcl > /dev/null \
+	  || { tail -30 $(@D)/run.log; exit 1; }
+	mv $(@D)/run.log $@
+
+peak-drop-agreement: $(AGREE_DIR)/drawn/power.log $(AGREE_DIR)/rail/power.log $(SIGNOFF_REPORTS)/report.json \
+  tests/peak_power.py
+	python3 tests/peak_power.py agree $(AGREE_DIR) --signoff $(SIGNOFF_REPORTS)/report.json \
+	  --report $(AGREE_DIR)/agreement.rpt
+
+# damaged copies of the logs and of sign-off's report must each fail the agreement
+peak-drop-agreement-selftest: $(AGREE_DIR)/drawn/power.log $(AGREE_DIR)/rail/power.log $(SIGNOFF_REPORTS)/report.json \
+  tests/peak_power.py
+	python3 tests/peak_power.py agree-selftest $(AGREE_DIR) --signoff $(SIGNOFF_REPORTS)/report.json \
+	  --scratch $(AGREE_DIR)/selftest
+
 # targets that sign-off does not measure, from the floorplan and final databases and one session for each corner
 TARGET_PARTS := floorplan final slow fast
 

@@ -23,6 +23,7 @@ SRAM_PINS = ("A_CLK", "A_MEN", "A_WEN", "A_REN")
 BENCH_PINS = ("clk_core", "rst_core_n", "in_valid", "in_ready")
 READS_PER_PIXEL = 2
 DROP_BUDGET_PCT = 3.0
+SUPPLY_V = 1.2
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
 
 
@@ -218,7 +219,7 @@ def instance_power(path, names):
 
 
 def grid_drops(log_path):
-    """Worst static drop of each supply net from the layout tool's log, in volts."""
+    """Worst static drop of each supply net from the grid solve's log, in volts."""
     text = Path(log_path).read_text(errors="replace")
     drops = {}
     for block in re.findall(r"^Net\s*:\s*(\S+)(.*?)(?=^Net\s*:|\Z)", text, re.M | re.S):
@@ -331,7 +332,7 @@ def judge(figures):
                           f"({count} against {lowest} to {highest})")
 
     for net, (drop, supply) in sorted(figures["drops"].items()):
-        nominal = supply if net == "VDD" else 1.2
+        nominal = supply if net == "VDD" else SUPPLY_V
         percent = 100 * drop / nominal
         lines.append(f"drop {net} {1e3 * drop:.3f} mV ({percent:.4f}% of {nominal:.2f} V), "
                      f"{100 * percent / DROP_BUDGET_PCT:.1f}% of the {DROP_BUDGET_PCT:.0f}% budget")
@@ -460,6 +461,133 @@ def selftest(args):
     return 0
 
 
+# agreement with sign-off
+
+AGREE_PCT = 1.0
+POWER_AGREE_PCT = 0.1
+
+
+def signoff_drops(report_path):
+    """Sign-off's power and the drop of each supply net from its report, in milliwatts and millivolts."""
+    report = json.loads(Path(report_path).read_text())
+    ir = report.get("checks", {}).get("ir")
+    if not ir or ir.get("status") not in ("pass", "fail"):
+        raise Fault(f"{report_path}: the ir check did not run")
+    power_mw = report.get("figures", {}).get("power_mw")
+    if not isinstance(power_mw, (int, float)) or power_mw <= 0:
+        raise Fault(f"{report_path}: no power figure")
+    drops = {}
+    for item in ir.get("items", []):
+        found = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        text = re.match(r"(\S+) % \(at most [^)]*\), (\S+) mV at ", item.get("text", ""))
+        if found and text:
+            millivolts = 10 * SUPPLY_V * number(text.group(1), f"{found.group(1)} drop")
+            if abs(millivolts - number(text.group(2), f"{found.group(1)} drop")) > 0.006:
+                raise Fault(f"{report_path}: the {found.group(1)} drop reads {text.group(1)}% and {text.group(2)} mV")
+            drops[found.group(1)] = millivolts
+    for net in ("VDD", "VSS"):
+        if net not in drops:
+            raise Fault(f"{report_path}: no drop of {net}")
+    return power_mw, drops
+
+
+def fed_power(log_path):
+    """Total of the instance power table that the grid solve read, in milliwatts."""
+    found = re.search(r"^instance power: (\d+) instances, (\S+) mW$", Path(log_path).read_text(errors="replace"), re.M)
+    if not found:
+        raise Fault(f"{log_path}: no instance power table was read")
+    return number(found.group(2), "fed power")
+
+
+def agree_lines(agree_dir, report_path):
+    agree_dir = Path(agree_dir)
+    power_mw, signoff = signoff_drops(report_path)
+    lines = []
+    faults = []
+    solves = {}
+    for pins in ("drawn", "rail"):
+        log = agree_dir / pins / "power.log"
+        fed = fed_power(log)
+        if abs(fed - power_mw) > POWER_AGREE_PCT / 100 * power_mw:
+            faults.append(f"the {pins} solve read {fed:.4f} mW against sign-off's {power_mw:.4f} mW")
+        solves[pins] = {net: 1e3 * drop for net, (drop, _) in grid_drops(log).items()}
+    lines.append(f"power sign-off {power_mw:.4f} mW, fed to both solves {fed:.4f} mW")
+    for net in ("VDD", "VSS"):
+        drawn = solves["drawn"][net]
+        rail = solves["rail"][net]
+        offset = 100 * (drawn - signoff[net]) / signoff[net]
+        lines.append(f"drop {net} sign-off {signoff[net]:.3f} mV, pins as drawn {drawn:.3f} mV ({offset:+.1f}%), "
+                     f"pins cut to the rail {rail:.3f} mV ({rail / signoff[net]:.2f} times sign-off's)")
+        if abs(offset) > AGREE_PCT:
+            faults.append(f"{net} with the pins as drawn is {offset:+.1f}% off sign-off's drop, over {AGREE_PCT:.0f}%")
+    return lines, faults
+
+
+def agree(args):
+    lines, faults = agree_lines(args.agree_dir, args.signoff)
+    lines += [f"FAULT {fault}" for fault in faults]
+    lines.append("DROP AGREEMENT FAIL" if faults else "DROP AGREEMENT PASS")
+    text = "\n".join(lines) + "\n"
+    if args.report:
+        Path(args.report).write_text(text)
+    sys.stdout.write(text)
+    return 1 if faults else 0
+
+
+def agree_selftest(args):
+    """Damaged copies of the two solves' logs and of sign-off's report must each fail."""
+    agree_dir = Path(args.agree_dir)
+    report = json.loads(Path(args.signoff).read_text())
+    scratch = Path(args.scratch)
+    cases = {}
+
+    def copy(name, pins=None, change_log=None, change_report=None):
+        folder = scratch / name
+        for solve in ("drawn", "rail"):
+            text = (agree_dir / solve / "power.log").read_text(errors="replace")
+            if solve == pins:
+                text = change_log(text)
+            (folder / solve).mkdir(parents=True, exist_ok=True)
+            (folder / solve / "power.log").write_text(text)
+        changed = json.loads(json.dumps(report))
+        if change_report:
+            change_report(changed)
+        (folder / "report.json").write_text(json.dumps(changed))
+        cases[name] = folder
+
+    def scale_vdd(changed):
+        for item in changed["checks"]["ir"]["items"]:
+            if item["name"] == "drop/VDD":
+                percent, millivolts = re.match(r"(\S+) % .*?, (\S+) mV", item["text"]).groups()
+                item["text"] = item["text"].replace(f"{percent} %", f"{1.05 * float(percent):.6g} %", 1)
+                item["text"] = item["text"].replace(f"{millivolts} mV", f"{1.05 * float(millivolts):.2f} mV", 1)
+
+    def other_power(changed):
+        changed["figures"]["power_mw"] *= 1.02
+
+    copy("intact")
+    copy("signoff_drop_5pct_higher", change_report=scale_vdd)
+    copy("other_power", change_report=other_power)
+    copy("no_ir_check", change_report=lambda changed: changed["checks"].pop("ir"))
+    copy("drawn_without_vss", "drawn", lambda text: re.sub(r"Net\s*:\s*VSS.*", "", text, flags=re.S))
+    copy("rail_without_table", "rail", lambda text: re.sub(r"^instance power:.*$", "", text, flags=re.M))
+    wrong = []
+    for name, folder in cases.items():
+        try:
+            _, faults = agree_lines(folder, folder / "report.json")
+        except Fault as fault:
+            faults = [str(fault)]
+        failed = bool(faults)
+        print(f"{name}: {'FAIL' if failed else 'PASS'}{': ' + faults[0] if faults else ''}")
+        if failed != (name != "intact"):
+            wrong.append(name)
+    if wrong:
+        print(f"peak-drop-agreement-selftest: wrong verdict on {', '.join(wrong)}")
+        return 1
+    print(f"peak-drop-agreement-selftest: the intact copy passed and {len(cases) - 1} damaged copies failed")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="peak power, right SRAM reads and static drop of a final layout")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -484,13 +612,22 @@ def main():
             command.add_argument("--report")
         else:
             command.add_argument("--scratch", required=True)
+    for name in ("agree", "agree-selftest"):
+        command = commands.add_parser(name, help="the grid solve at sign-off's instance power against sign-off's drop"
+                                      if name == "agree" else None)
+        command.add_argument("agree_dir", help="folder of the drawn and rail solves")
+        command.add_argument("--signoff", required=True, help="sign-off's report.json")
+        if name == "agree":
+            command.add_argument("--report")
+        else:
+            command.add_argument("--scratch", required=True)
     args = parser.parse_args()
     try:
-        return {"activity": activity, "window": window, "cut": cut, "check": check,
-                "selftest": selftest}[args.command](args)
+        return {"activity": activity, "window": window, "cut": cut, "check": check, "selftest": selftest,
+                "agree": agree, "agree-selftest": agree_selftest}[args.command](args)
     except (Fault, OSError, KeyError, ValueError) as fault:
         print(f"FAULT {fault}")
-        print("PEAK POWER FAIL")
+        print("DROP AGREEMENT FAIL" if args.command.startswith("agree") else "PEAK POWER FAIL")
         return 1
 
 
