@@ -54,8 +54,11 @@ pin and finds two windows:
 ``flow/peak_power.tcl`` reads the kit's typical Liberty of the cells and
 both SRAMs, the final database, the typical SPEF of the views and the
 window of the dump. Every pin of the design is annotated. The grid is
-solved for ``VDD`` and ``VSS`` with a source every 5 um along each of the 29
-TopMetal1 pin stripes of the net, as the chip feeds them.
+solved for ``VDD`` and ``VSS`` with each of the 29 TopMetal1 pin stripes of
+the net held at its supply over its whole length, as the chip feeds them, and
+with the cells' supply pins cut to their piece on the rail (section Drop
+against sign-off). The figures ahead of that section had a source every
+5 um along each stripe and the pins as drawn.
 
 The first solve used the layer resistances stored in the database and gave
 4.80 mV on ``VDD`` at 68.1 mW, worst at the capture registers of the right
@@ -204,8 +207,11 @@ therefore agree with sign-off's, and the 9.7% lies in how the timer reads the
 flops' clock pin tables.
 
 The drop differs the other way: the script finds 0.68 and 0.73 mV where
-sign-off reports 0.43 and 0.51 mV, at 10% less power. The cause was not
-found. The script's figure is the higher of the two and is the one given
+sign-off reports 0.43 and 0.51 mV, at 10% less power. The cause was found
+later (section Drop against sign-off). The script then solved the grid in the
+layout tool, while sign-off solves it in OpenROAD, whose solver takes the
+cells' supply pin stubs for grid metal and so reads too little drop along the
+rails. The script's figure is the higher of the two and is the one given
 above.
 
 Release 2.0 base
@@ -264,6 +270,124 @@ The released peak is 67.82 mW at the typical corner, against 33.86 mW on
 the workload in the release run, and its peak drop takes 1.6% of the 3%
 budget. The script's drop is again above sign-off's on the workload (0.51
 and 0.57 mV).
+
+Drop against sign-off
+---------------------
+
+The layout is the release 2.0 base, from the release run of commit 928a1d0,
+the base revision. Sign-off's ``ir`` check reads on the workload
+(33.86 mW)::
+
+    drop/VDD  0.0425 % (at most 3), 0.51 mV at clkbuf_4_0__f_clk_core_sram (448.56, 635.547)
+    drop/VSS  0.047667 % (at most 3), 0.572 mV at rebuffer3006 (445.9, 964.257)
+    static, with ideal supplies: VDD over its 29 pin shapes on TopMetal1; VSS over its 29 pin shapes on TopMetal1
+
+Sign-off solves the grid in OpenROAD with the kit's layer resistances, feeds
+each net over its pin shapes on their top layer, and gives every instance the
+power of its own instance list. The script's solve was given that list
+instance by instance (``INSTANCE_POWER``), so that only the grid's response
+is compared. With the cells' pins as drawn it reads exactly sign-off's drop,
+whether the 29 stripes are fed whole or at a source every 5 um. The layout
+tool's solver reads 0.841 mV on both rails from the same layout, sources,
+resistances and power. The release 1.2 figures of this record were solved in
+the layout tool, and those of sections Release 2.0 base and Release 2.0
+layout in OpenROAD, which is why the script then came down to sign-off's
+level.
+
+The two readings part at the ends of the Metal1 rails. The layout tool's
+worst ``VDD`` point, at (633.6, 967.7) um, lies on a rail that stops at
+x = 636.0 um at an SRAM's halo and is fed only by the via stack under the
+TopMetal1 stripe at x = 564.4 um. Those 71.6 um of rail (0.44 um wide, 0.135
+ohm per square, 22 ohm) carry 41.8 uA to the cells of the two rows beside
+it. A ladder of the rail loaded with those cells' currents gives 0.36 mV from
+the via stack to the rail's end, the layout tool 0.37 mV and OpenROAD
+0.06 mV. OpenROAD takes every shape of a cell's supply pin as grid metal, and
+the kit draws each supply pin as the full-width piece on the rail plus stubs
+into the cell. With the pins cut to their rail piece in a copy of the cell
+LEF, which leaves the metal along the rail as it was, OpenROAD reads 0.40 mV
+along that rail and 0.855 mV at the worst point. The stubs carry no current
+along the rail, so sign-off's drop is low, here by 40% on ``VDD`` and 33% on
+``VSS``, and the project keeps the higher reading. Sign-off's check still
+passes by far at either reading, so no item is listed as pending.
+
+``flow/peak_power.tcl`` now writes that copy of the cell LEF into the run's
+folder and solves with it, feeds each net over its pin stripes whole, and
+sets both rails before the first solve. ``make peak-drop-agreement`` solves
+the grid twice at sign-off's instance power, with the pins as drawn
+(``PIN_SHAPES=drawn``) and cut to the rail. It fails when the drawn solve is
+more than 1% off the drop in sign-off's report, or when the power fed is not
+sign-off's, so that the script is seen to read like sign-off on each new
+layout::
+
+    power sign-off 33.8559 mW, fed to both solves 33.8559 mW
+    drop VDD sign-off 0.510 mV, pins as drawn 0.510 mV (+0.0%), pins cut to the rail 0.855 mV (1.68 times sign-off's)
+    drop VSS sign-off 0.572 mV, pins as drawn 0.572 mV (-0.0%), pins cut to the rail 0.849 mV (1.48 times sign-off's)
+    DROP AGREEMENT PASS
+
+``make peak-drop-agreement-selftest`` passes the intact copy and fails each
+of five damaged ones: sign-off's ``VDD`` drop 5% higher, its power 2%
+higher, its report without the ``ir`` check, the drawn solve without ``VSS``,
+and the rail solve without the power table.
+
+.. list-table:: Worst static drop on the release 2.0 base (mV)
+   :header-rows: 1
+
+   * - operating point
+     - solve
+     - ``VDD``
+     - ``VSS``
+   * - sign-off's power on the workload, 33.86 mW
+     - sign-off
+     - 0.510
+     - 0.572
+   * -
+     - this script before, pins as drawn
+     - 0.510
+     - 0.572
+   * -
+     - layout tool
+     - 0.841
+     - 0.841
+   * -
+     - this script after, pins cut to the rail
+     - 0.855
+     - 0.849
+   * - workload, this script's own power, 34.38 mW
+     - before
+     - 0.526
+     - 0.582
+   * -
+     - after
+     - 0.871
+     - 0.862
+   * - peak, streaming window, 67.82 mW
+     - before
+     - 0.578
+     - 0.588
+   * -
+     - after
+     - 0.913
+     - 0.858
+
+``make peak-power`` on the same layout with the fixed script::
+
+    power total 67.82 mW
+    drop VDD 0.913 mV (0.0761% of 1.20 V), 2.5% of the 3% budget
+    drop VSS 0.858 mV (0.0715% of 1.20 V), 2.4% of the 3% budget
+    PEAK POWER PASS
+
+The worst ``VDD`` point at the peak is the same rail end
+(``clkbuf_leaf_50_clk_core``), and the worst ``VSS`` point lies at
+(449.8, 419.6) um, beside the clock buffer ``clkbuf_leaf_3_clk_core``. The
+power, SRAM reads and annotation are those of section Release 2.0 layout.
+
+Not checked: the ladder was worked for the worst ``VDD`` rail only, not for
+the ``VSS`` one or any other. How OpenROAD turns the stubs into conductance
+is not known, only that its reading follows them. The release 1.2 layout was
+not solved again, since its sign-off instance list is not kept. The cut
+relies on every cell of the kit drawing a supply pin piece across its whole
+width (the script stops otherwise), and the other revisions, the slow and
+fast corners and the current density are not measured.
 
 Checks that fail
 ----------------

@@ -689,6 +689,26 @@ router's final count of tracks over capacity.
      -
      -
      - peak_power.rst
+   * - static drop at sign-off's instance power on release 2.0's base layout (make peak-drop-agreement, script of 955ff3b)
+     - 928a1d0
+     - DROP AGREEMENT PASS: pins as drawn 0.510 / 0.572 mV as sign-off; pins cut to the rail 0.855 / 0.849 mV
+     -
+     -
+     -
+     -
+     -
+     -
+     - peak_power.rst
+   * - peak power on release 2.0's base layout, supply pins cut to the rail (make peak-power, script of 955ff3b)
+     - 928a1d0
+     - PEAK POWER PASS: 67.82 mW, drop 0.076% VDD / 0.072% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     - peak_power.rst
    * - CI from a fresh clone, empty HOME, own build folder (7 min 18 s)
      - 95f578f
      - CI passed, 14 steps
