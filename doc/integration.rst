@@ -197,16 +197,20 @@ registers take a clock edge only when they load.
      - 1.997
    * - static drop, ``VDD`` / ``VSS``
      - 0.510 mV (0.043%) / 0.572 mV (0.048%)
-     - 0.578 mV (0.048%) / 0.588 mV (0.049%)
+     - 0.913 mV (0.076%) / 0.858 mV (0.072%)
 
 The workload figures are sign-off's, the peak figures the project's own
 script's (``make peak-power``, run record Peak power): 1,280-pixel lines at
 full rate with the output ready and a new word pair at every pixel, over the
 window in which the right rows stream. Both drops hold every pin stripe at
 the ideal supply. The workload figures come from release 2.0's run of
-sign-off, the peak figures from the script on the same layout. The peak takes
-1.6% of the 3% budget's share that the block's own grid may use at most, so
-the chip's grid and bumps may take up to 2.95% per rail at the block's pins when it plans for the peak. Glitch
+sign-off, the peak figures from the script on the same layout. The script
+reads the cells' supply pins as the metal on the rail alone, where sign-off
+also counts their stubs into the cell and reads about a third less on the
+same layout and power (run record Peak power, section Drop against
+sign-off). The peak takes 2.5% of the 3% budget's share that the block's own
+grid may use at most, so the chip's grid and bumps may take up to 2.92% per
+rail at the block's pins when it plans for the peak. Glitch
 power is not in either figure, since both come from simulations without
 cell delays. The edge-replication revision's power and drop were not
 measured (see the open items).

@@ -45,7 +45,7 @@ targets reports and the project's scripts on the same layouts.
 | latency | at most 36 cycles | 28 | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 | 28 |
 | power on the workload, typical corner | at most 50 mW (base's limits) | 33.86 mW | not measured (needs a passing workload) | 44.02 mW | 33.88 mW |
 | peak power, full-rate stimulus, typical corner | | 67.82 mW (project's script, `make peak-power`) | | | |
-| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.048% VSS / 0.048% VDD, 0.049% VSS | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.043% VDD, 0.048% VSS (workload) |
+| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.048% VSS / 0.076% VDD, 0.072% VSS | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.043% VDD, 0.048% VSS (workload) |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean |
 | size, cells in the floorplan | about 33,500 at a window of 5 | 32,800 | the base's | 32,859 | the base's |
 | utilization at start and at the end | | 51.8%, 57.5% | frozen, 57.5% | 51.9%, 57.2% | frozen, 57.5% |
@@ -99,9 +99,10 @@ Open items, each with its reason in signoff/pending or below:
 
 Known weaknesses: no run clears the read reuse tag by reset alone, since
 every frame writes word 0 of rows 0 and 1 before its first launch (run record
-Read reuse checker bench); the peak script's static drop reads above
-sign-off's on the same layout, for a reason not found (run record Peak
-power); the peak is measured at the typical corner without glitches;
+Read reuse checker bench); sign-off's static drop reads about a third
+under the peak script's on the same layout and power, because its solver
+counts the cells' supply pin stubs as grid metal (run record Peak power,
+section Drop against sign-off); the peak is measured at the typical corner without glitches;
 sign-off's RTL-to-netlist check rests 172 to 176 points of the cost unit
 (173 in the base) on random runs rather than a proof (run record Sign-off RTL check of the cost
 sums); its DRC does not check density; the fast corner's SRAM timing is the
@@ -130,7 +131,9 @@ the reset check and the scan shift of each final netlist, the edge-replication
 ECO's grid comparison, and for the metal-only ECO the held-wiring compare,
 the mask layers, the clock arrivals and the clock nets' coupling against the
 base. `make peak-power` measures the base's peak power and its static drop
-on the full-rate stimulus (about 20 minutes, outside CI), and
+on the full-rate stimulus (about 20 minutes, outside CI),
+`make peak-drop-agreement` solves the grid at sign-off's own instance power
+from `build/signoff/dru` and holds the script to sign-off's drop, and
 `make gate-rates` lists the clock gates with their enable rates on the
 workload. `make -j4 signoff`
 runs the four sign-offs side by side. Every target of the 60 fps grade is
