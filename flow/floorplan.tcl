@@ -196,10 +196,10 @@ if {[info exists macro_places]} {
     set bottom [expr {$y($lower) + $height($lower)}]
     set west [expr {max($x($upper), $x($lower))}]
     set east [expr {min($x($upper) + $width($upper), $x($lower) + $width($lower))}]
-    if {abs($x($upper) - $x($lower)) <= 2 * $track_pitch_x && $west > $core_x0 + 1} {
+    if {abs($x($upper) - $x($lower)) <= 2 * $track_pitch_x + 1e-6 && $west > $core_x0 + 1} {
       keep_out $block $dbu [expr {$west - $macro_halo - $mouth_depth}] $bottom $west $y($upper)
     }
-    if {abs($x($upper) + $width($upper) - $x($lower) - $width($lower)) <= 2 * $track_pitch_x && $east < $core_x1 - 1} {
+    if {abs($x($upper) + $width($upper) - $x($lower) - $width($lower)) <= 2 * $track_pitch_x + 1e-6 && $east < $core_x1 - 1} {
       keep_out $block $dbu $east $bottom [expr {$east + $macro_halo + $mouth_depth}] $y($upper)
     }
   }

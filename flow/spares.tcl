@@ -93,6 +93,13 @@ foreach region $regions {
   }
 }
 
+# a derivative's own islands, for spaces that no region's grid reaches
+if {[info exists spare_points]} {
+  foreach {kind x y} $spare_points {
+    lappend points [list $kind [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+}
+
 # island content
 # Every island holds each kind of spare. The corridor and output islands hold more of the gates that a change at the
 # input decode or at the FIFO's write side takes, and the output islands a flop of the output clock too.

@@ -20,15 +20,15 @@ set macro_plan {
 }
 
 # lower left corner of each macro from the core's lower left corner (um)
-# W1 stands two tracks west of the right column, so that the spare islands take it for a column of its own and the
-# right column keeps the output region under R4.
+# W1 stands three tracks west of the right column, so that the spare islands take it for a column of its own, and
+# the channel of R4 and W1 has no flush mouth. A keep-out there left gcells at the mouth's corners a track over.
 set macro_places {
   L0 0.00 1010.52
   L1 0.00 738.78
   L2 0.00 271.74
   L3 0.00 0.00
   W0 521.28 0.00
-  W1 1041.12 0.00
+  W1 1040.64 0.00
   R0 1042.56 1083.18
   R1 1042.56 814.38
   R2 1042.56 675.36
@@ -90,3 +90,11 @@ set place_density 0.62
 # over the right column's halo and one over the left column's, leave those columns open.
 set stripe_pitch 154.44
 set stripe_offset 108.04
+
+# spare cells
+# The channel of R4 and W1 lies between two columns, so no region's grid reaches it; it takes islands of its own
+# (kind, x and y in um). The gaps beside W0 have no rows once the grid is built, since no stripe crosses them.
+set spare_points {
+  channel 1180.0 248.0
+  channel 1420.0 248.0
+}
