@@ -125,8 +125,8 @@ ECO on the derivative
 ---------------------
 
 The edge-replication ECO script, unchanged, on the derivative's routed
-database (``make compact-eco-final``) adds 191 cells, moves none and removes
-78, against 190, 0 and 76 on the base. Its removed-cell list is generated
+database (``make compact-eco-final``) adds 197 cells, moves none and removes
+79, against 190, 0 and 76 on the base. Its removed-cell list is generated
 from that build into ``signoff/dru_compact_eco_removed.toml``.
 
 Netlist
