@@ -436,7 +436,7 @@ $(BUILD)/reports/targets_%.txt: $(STAMPS)/targets
 	$(call layout,targets_$*,report_targets)
 
 $(BUILD)/reports/targets.rpt: $(TARGET_PARTS:%=$(BUILD)/reports/targets_%.txt) tests/targets_report.py
-	python3 tests/targets_report.py $(@D) --database $(BUILD)/9_final.odb
+	python3 tests/targets_report.py $(@D) --database $(BUILD)/9_final.odb --mouths $(BUILD)/reports/7_route_mouths.rpt
 
 targets-report: $(BUILD)/reports/targets.rpt
 	@cat $<

@@ -159,13 +159,31 @@ def render(figures, database):
     return "\n".join(lines) + "\n"
 
 
+# channel mouth budgets of the routed global route, as flow/session.tcl counts them
+def render_mouths(path):
+    if not path.is_file():
+        raise Missing(f"no mouth report {path}")
+    rows = [line.split() for line in path.read_text().splitlines()[1:] if line.strip()]
+    if not rows or any(len(row) != 7 for row in rows):
+        raise Missing(f"unread mouth report {path}")
+    lines = ["", "channel mouths on the routed global route: nets across each mouth against its usable tracks",
+             "channel                      mouth   width  Metal3  Metal5  usable   share"]
+    for channel, side, width, metal3, metal5, usable, share in rows:
+        lines.append(f"{channel:28s} {side:5s} {float(width):7.1f} {int(metal3):7d} {int(metal5):7d} {int(usable):7d} "
+                     f"{share:>7s}")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", type=Path, help="folder of the targets_PART.txt files")
     parser.add_argument("--database", default="9_final.odb")
+    parser.add_argument("--mouths", type=Path, help="the routed global route's mouth report, for a routed revision")
     args = parser.parse_args()
     try:
         report = render(read_figures(args.reports), args.database)
+        if args.mouths:
+            report += render_mouths(args.mouths)
     except Missing as fault:
         print(f"targets_report: {fault}", file=sys.stderr)
         return 1
