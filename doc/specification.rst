@@ -395,6 +395,31 @@ the layout is judged against them at placement and at global route.
        words keep 10 ns.
      - Placement of the FIFO at the east edge, with no change.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The revision ``dru_compact`` is the base for a second chip whose slot for the
+block is at most 1,860 x 1,240 um. Its RTL, constraints and synthesized
+netlist are the base's, byte for byte, and so are its clocks, port budgets,
+latency, line rate, power and drop limits, layers and ECO limit. Only the
+outline changes: the die is 1,860.00 x 1,239.84 um, the slot to within the
+row and site grid, and the macros and cells fill 65.7% of the core at the
+start. The pins stand on the base's edges in the base's order along each
+edge.
+
+The floorplan is planned for the smaller core (floorplan document, section
+Compact derivative). The left and right columns keep their pairs and
+channels, and the two winner rows turn their pins north. W1 stands under R4
+and shares the channel under it, and W0 stands alone at the south of the
+central region. The TopMetal1 supply stripes stand every 154.44 um instead of
+every 75.6 um, with the Metal5 straps of the base. Spare islands, the clock
+tree, the scan chains and the hold repair are built as for the base.
+
+The edge-replication ECO has a revision on the derivative too,
+``dru_compact_eco``, built by the same script on the derivative's routed
+database. The metal-only ECO changes the first chip's masks and has no
+counterpart on the derivative.
+
 Port budgets
 ------------
 
