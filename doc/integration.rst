@@ -446,6 +446,103 @@ take the grade's insertion delay from the grade's views. The output link and
 FIFO crossing to the 100 MHz ``clk_out`` takes more of the faster core
 cycles. The functional mode of the test table runs ``clk_core`` at 6.313 ns.
 
+Compact derivative
+------------------
+
+The second chip takes the compact derivative, ``dru_compact``, and its
+edge-replication revision, ``dru_compact_eco``, from their own folders of
+views. Both have the base's ports, functions, clocks, port budgets, latency
+and test table. The metal-only revision has no counterpart on this chip. The
+figures below are the release 2.1 run's (sign-off and the targets report),
+with the peak from ``make compact-peak-power`` on the same layout.
+
+The block is a rectangle of 1,860.00 x 1,239.84 um. Its pins stand on the
+base's edges, in the base's order along each edge, at positions of their own
+(measured from the die's lower left corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - span (um)
+   * - matcher link, ``in_*`` and ``in_ready`` (30)
+     - west, between the two pairs of left-row SRAMs
+     - Metal3
+     - y 673.68 to 740.04
+   * - frame writer link, ``out_*`` and ``out_ready`` (25)
+     - east, below the right-row SRAMs
+     - Metal3
+     - y 68.04 to 220.92
+   * - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``
+     - south, west of W0
+     - Metal2
+     - x 443.04 to 525.12
+   * - ``clk_core``, ``scan_in[2]``, ``scan_en``, ``scan_mode``, ``rst_core_n``, ``scan_out[2]``, ``scan_in[3]``
+     - south, between W0 and W1
+     - Metal2
+     - x 966.72 to 1,041.12
+   * - ``scan_out[3]`` to ``scan_out[7]``, with ``rst_out_n`` and ``clk_out`` between chains 5 and 6
+     - south, east of W1
+     - Metal2
+     - x 1,490.40 to 1,832.64
+   * - ``VDD``, ``VSS`` (12 stripes each, every 154.44 um)
+     - over the block
+     - TopMetal1
+     -
+
+The chip feeds the TopMetal1 stripes as for the base. Their pitch is twice
+the base's less a little, so a chip grid planned for the base's stripes must
+be checked against these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, typical corner
+     - workload
+     - full-rate peak
+   * - power
+     - 33.31 mW
+     - 67.20 mW
+   * - static drop, ``VDD``
+     - 1.61 mV (0.13%)
+     - 3.17 mV (0.264%)
+   * - static drop, ``VSS``
+     - 2.30 mV (0.19%)
+     - 3.07 mV (0.256%)
+
+The workload figures are sign-off's and the peak figures the project's
+script's, which reads the cells' supply pins as their metal on the rail
+alone and so reads higher than sign-off would on the same power (run record
+Peak power, section Drop against sign-off). The derivative's fewer stripes
+and denser cells raise its drop to about four times the base's. At the peak
+the block takes 8.8% of the 3% budget on ``VDD``, so the chip's grid and
+bumps may take up to 2.73% per rail at the block's pins when it plans for
+the peak, against 2.92% for the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - slow, min / mean / max (ns)
+     - fast, min / mean / max (ns)
+   * - ``clk_core`` registers (4,682, spare flops included)
+     - 1.346 / 1.438 / 1.550
+     - 0.566 / 0.610 / 0.647
+   * - ``clk_core`` SRAM branch (11 SRAMs)
+     - 1.097 / 1.124 / 1.160
+     - 0.480 / 0.494 / 0.507
+   * - ``clk_out`` registers (59, spare flops included)
+     - 0.422 / 0.426 / 0.430
+     - 0.186 / 0.189 / 0.190
+
+The SRAM clock pins lead the registers by 0.31 ns (slow) and 0.12 ns (fast)
+on average. The register insertion delay is 0.28 ns shorter than the base's
+at the slow corner, so a chip that balances its own clock to the block must
+take it from the derivative's views. The edge-replication revision keeps the
+derivative's tree, with its added flops on existing leaves.
+
 Open items
 ----------
 
