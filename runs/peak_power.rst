@@ -417,3 +417,26 @@ Not measured
   and the two ECO revisions.
 * A frame taller than 8 rows, in which the streaming share of the frame
   would be larger but each line the same.
+
+Compact derivative
+------------------
+
+``make compact-peak-power`` on the compact derivative's final layout, the
+release 2.1 run's (its final DEF equals the working build's byte for byte),
+with the supply pins cut to the rail::
+
+    power total 67.20 mW
+    power SRAMs                                   31.83 mW  47.4%
+    power registers                               16.44 mW  24.5%
+    power clock tree                               7.43 mW  11.1%
+    power other logic                             11.50 mW  17.1%
+    reads u_right_buffer.g_row[0].u_sram.u_macro 20448 (1.997 a pixel), writes 320
+    drop VDD 3.170 mV (0.2642% of 1.20 V), 8.8% of the 3% budget
+    drop VSS 3.070 mV (0.2558% of 1.20 V), 8.5% of the 3% budget
+    PEAK POWER PASS
+
+The peak is 0.62 mW under the base's, from a shorter clock tree and shorter
+wires. The drop is about three and a half times the base's 0.913 / 0.858 mV,
+from half as many TopMetal1 stripes and denser cells. Sign-off reads 1.61 /
+2.30 mV on the workload at 33.31 mW on the same layout. The agreement run
+at sign-off's instance power was not repeated on the derivative.

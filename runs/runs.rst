@@ -719,3 +719,73 @@ router's final count of tracks over capacity.
      -
      -
      - release_2_0.rst
+   * - compact derivative, plan A: winner pair at the south of the central region, base grid
+     - 143622f
+     - global route of the route stage
+     - +0.462 (placement)
+     - 0
+     -
+     - 11
+     -
+     -
+     - compact_derivative.rst
+   * - compact derivative, plan A, TopMetal1 stripes every 104.26 um
+     - 143622f
+     - global route of the route stage
+     -
+     -
+     -
+     - 16
+     -
+     -
+     - compact_derivative.rst
+   * - compact derivative, plan B: W1 under R4, W0 alone at the south, base grid
+     - bc8311f
+     - routed
+     - +0.883
+     - 0
+     - +0.136
+     - 0
+     - 0
+     -
+     - compact_derivative.rst
+   * - compact derivative, plan B, W1 two tracks west, base grid
+     - aede863
+     - global route of the route stage
+     -
+     -
+     -
+     - 3
+     -
+     -
+     - compact_derivative.rst
+   * - compact derivative, plan B, W1 two tracks west, TopMetal1 stripes every 154.44 um
+     - aede863
+     - routed
+     - +0.934
+     - 0
+     - +0.053
+     - 0
+     - 0
+     -
+     - compact_derivative.rst
+   * - compact derivative, plan B, W1 three tracks west, islands in the channel of R4 and W1 (released plan)
+     - 5c52f24
+     - routed, sign-off PASS
+     - +0.802 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 0
+     - 0
+     - 645,977 cells, 944,222 macros
+     - compact_derivative.rst
+   * - CI from a fresh clone, empty HOME, own build folder, beside a release run (17 min 2 s)
+     - d23ca1a
+     - CI passed, 15 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
