@@ -435,8 +435,8 @@ with the supply pins cut to the rail::
     drop VSS 3.070 mV (0.2558% of 1.20 V), 8.5% of the 3% budget
     PEAK POWER PASS
 
-The peak is 0.62 mW under the base's, from a shorter clock tree and shorter
-wires. The drop is about three and a half times the base's 0.913 / 0.858 mV,
+The peak is 0.62 mW under the base's 67.82 mW.
+The drop is about three and a half times the base's 0.913 / 0.858 mV,
 from half as many TopMetal1 stripes and denser cells. Sign-off reads 1.61 /
 2.30 mV on the workload at 33.31 mW on the same layout. The agreement run
 at sign-off's instance power was not repeated on the derivative.
