@@ -341,15 +341,19 @@ def judge(figures):
     return lines, faults
 
 
-def check(args):
-    lines, faults = judge(measure(args.activity, args.power_dir, args.window))
-    lines += [f"FAULT {fault}" for fault in faults]
-    lines.append("PEAK POWER FAIL" if faults else "PEAK POWER PASS")
+def verdict(lines, faults, title, report):
+    lines = lines + [f"FAULT {fault}" for fault in faults]
+    lines.append(f"{title} FAIL" if faults else f"{title} PASS")
     text = "\n".join(lines) + "\n"
-    if args.report:
-        Path(args.report).write_text(text)
+    if report:
+        Path(report).write_text(text)
     sys.stdout.write(text)
     return 1 if faults else 0
+
+
+def check(args):
+    lines, faults = judge(measure(args.activity, args.power_dir, args.window))
+    return verdict(lines, faults, "PEAK POWER", args.report)
 
 
 def window(args):
@@ -525,13 +529,7 @@ def agree_lines(agree_dir, report_path):
 
 def agree(args):
     lines, faults = agree_lines(args.agree_dir, args.signoff)
-    lines += [f"FAULT {fault}" for fault in faults]
-    lines.append("DROP AGREEMENT FAIL" if faults else "DROP AGREEMENT PASS")
-    text = "\n".join(lines) + "\n"
-    if args.report:
-        Path(args.report).write_text(text)
-    sys.stdout.write(text)
-    return 1 if faults else 0
+    return verdict(lines, faults, "DROP AGREEMENT", args.report)
 
 
 def agree_selftest(args):
