@@ -71,7 +71,7 @@ def self_test(release_dir, revisions, python, reports):
             source = release_dir / revision / name
             if source.exists():
                 text = source.read_text()
-                match = re.search(r"\+ PLACED \( (\d+) ", text)
+                match = re.search(r"\+ (?:PLACED|FIXED) \( (\d+) ", text)
                 text = text[:match.start(1)] + str(int(match.group(1)) + 10) + text[match.end(1):]
                 (damaged / name).write_text(text)
         other = next((name for name in revisions[1:] if (release_dir / name / "9_final.gds").exists()), None)
