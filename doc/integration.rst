@@ -546,7 +546,7 @@ derivative's tree, with its added flops on existing leaves.
 Open items
 ----------
 
-* The ECO revision is not signed off. Rows H-2 and H-1 leave up to 2,745 and
+* The ECO revisions of both chips are not signed off. Rows H-2 and H-1 leave up to 2,745 and
   5,305 cycles after their windows complete, against 36 (design review DR-3).
   No schedule at the frozen ports can meet the bound, as the specification
   derives. Its power and drop are not measured, because sign-off takes the

@@ -789,3 +789,13 @@ router's final count of tracks over capacity.
      -
      -
      - release_2_1.rst
+   * - release 2.1 run, fresh clone, six revisions, sign-off with --record and --release, compare with release 2.0
+     - d23ca1a
+     - base, 60 fps grade, metal-only ECO and compact derivative SIGNOFF PASS under --release; both edge-replication ECOs fail on exactly their listed items; COMPARE PASS
+     - +0.802 (compact)
+     - 0
+     - +0.130 (compact)
+     - 0
+     - 0
+     -
+     - release_2_1.rst

@@ -29,6 +29,34 @@ dru_60fps,setup_slack_ns,0.234365
 dru_60fps,synth_cells,32859
 dru_60fps,timed_endpoints,25006
 dru_60fps,wire_length_um,3.13842e+06
+dru_compact,bench_latency_cycles,28
+dru_compact,bench_line_cycles,2720
+dru_compact,cell_area_um2,645977
+dru_compact,core_area_um2,2.19656e+06
+dru_compact,die_area_um2,2.3061e+06
+dru_compact,excepted_endpoints,184
+dru_compact,exceptions,22
+dru_compact,hold_slack_ns,0.129941
+dru_compact,max_delays_ns,18.417
+dru_compact,period_ns,8.417
+dru_compact,power_mw,33.3057
+dru_compact,setup_slack_ns,0.801866
+dru_compact,synth_cells,32800
+dru_compact,timed_endpoints,24938
+dru_compact,wire_length_um,2.72219e+06
+dru_compact_eco,cell_area_um2,646863
+dru_compact_eco,core_area_um2,2.19656e+06
+dru_compact_eco,die_area_um2,2.3061e+06
+dru_compact_eco,eco_cells_added_moved,197
+dru_compact_eco,excepted_endpoints,184
+dru_compact_eco,exceptions,22
+dru_compact_eco,hold_slack_ns,0.129941
+dru_compact_eco,max_delays_ns,18.417
+dru_compact_eco,period_ns,8.417
+dru_compact_eco,setup_slack_ns,0.832204
+dru_compact_eco,synth_cells,33160
+dru_compact_eco,timed_endpoints,24842
+dru_compact_eco,wire_length_um,2.75372e+06
 dru_eco,cell_area_um2,659083
 dru_eco,core_area_um2,2.78833e+06
 dru_eco,die_area_um2,2.91134e+06

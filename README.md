@@ -13,83 +13,80 @@ at 118.8 MHz for a 1280x800 stereo pair at 45 fps.
 
 ## Targets and results
 
-Release 2.0 recovers power: the base drew 63.51 mW on the workload in
-release 1.2, against the chip's budget of 50 mW for the block. Three
-measures, each laid out and measured on the workload (run record Power
-recovery), brought it to 32.92 mW with the function, the ports, the
-cycle timing at the ports and the outline unchanged. The released base
-builds the cost unit apart in synthesis, so that both ECO revisions can be
-proved equivalent by sign-off, which costs 0.94 mW:
+Release 2.1 adds a compact derivative for a second chip of the family, whose
+slot for the block is at most 1,860 x 1,240 um against the base's die of
+2,076.00 x 1,402.38 um. The derivative `dru_compact` is the base's netlist,
+byte for byte, with every target of the base, in a floorplan planned again
+for the slot (floorplan document, section Compact derivative, and run record
+Compact derivative). Both winner rows turn their pins north, W1 under the
+last right row and W0 alone at the south of the central region, and the
+TopMetal1 supply stripes stand every 154.44 um. `dru_compact_eco` is the
+edge-replication ECO, made by the same script on the derivative's routed
+database. The four released revisions are unchanged: their floorplan and
+final DEFs equal release 2.0's byte for byte and their GDS layers compare
+equal (`make release-compare`).
 
-| measure | workload power after it | gain |
-|---|---|---|
-| release 1.2 | 63.51 mW | |
-| read reuse in the right rows: a repeated word pair leaves the five SRAMs shut (0.254 reads a pixel for each, was 2) | 40.10 mW | 23.41 mW |
-| clock gates on the configuration registers, FIFO entries, refinement stages, input fields and SRAM addresses (85 gates, was 50) | 34.06 mW | 6.04 mW |
-| clock tree with full leaves of up to 8 sinks (947 buffers, was 1,502) | 32.92 mW | 1.14 mW |
-| cost unit built apart in synthesis (release run; 972 tree buffers) | 33.86 mW | -0.94 mW |
-| sizing recovery | not needed | |
+![compact derivative](doc/images/routed_compact.png)
 
-The figures below come from the release run of commit 928a1d0 in a fresh
-clone with an empty build folder (run record Release 2.0, section Release
-run): `make -j4 -k signoff` with `--record`, whose figures are in
-runs/signoff.csv, then `signoff run --release` for each revision, and the
-targets reports and the project's scripts on the same layouts.
+The figures below come from the release run of commit d23ca1a in a fresh
+clone with an empty build folder (run record Release 2.1): `make -j4 -k
+signoff` with `--record`, whose figures are in runs/signoff.csv, then
+`signoff run --release` for each revision, and the targets reports and the
+project's scripts on the same layouts. The four released revisions' figures
+equal release 2.0's, since their layouts do.
 
-| target | requirement | base revision | edge-replication ECO | 60 fps grade | metal-only ECO |
-|---|---|---|---|---|---|
-| `clk_core` setup, slow corner with OCV | met | +1.129 ns at 8.417 ns | +0.576 ns at 8.417 ns | +0.234 ns at 6.313 ns | +1.129 ns at 8.417 ns |
-| hold, slow and fast corners, both modes | met | +0.127 ns | +0.127 ns | +0.138 ns | +0.127 ns |
-| `clk_out` 10 ns and scan shift 40 ns | met | met | met | met | met |
-| line rate, 1,280-pixel line | at most 3,200 cycles | 2,720 | 2,720 (bench; sign-off takes no figure from a failing run) | 2,720 | 2,720 |
-| latency | at most 36 cycles | 28 | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 | 28 |
-| power on the workload, typical corner | at most 50 mW (base's limits) | 33.86 mW | not measured (needs a passing workload) | 44.02 mW | 33.88 mW |
-| peak power, full-rate stimulus, typical corner | | 67.82 mW (project's script, `make peak-power`) | | | |
-| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.048% VSS / 0.076% VDD, 0.072% VSS | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.043% VDD, 0.048% VSS (workload) |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean |
-| size, cells in the floorplan | about 33,500 at a window of 5 | 32,800 | the base's | 32,859 | the base's |
-| utilization at start and at the end | | 51.8%, 57.5% | frozen, 57.5% | 51.9%, 57.2% | frozen, 57.5% |
-| SRAM lead over the registers, slow / fast, mean | kept for the grade's read path | 0.75 / 0.32 ns | 0.75 / 0.32 ns | 1.43 / 0.60 ns | 0.75 / 0.32 ns |
-| clock tree, register insertion delay slow / fast, mean | | 1.714 / 0.756 ns | 1.712 / 0.753 ns | 2.247 / 0.967 ns | 1.714 / 0.756 ns |
-| spare cells | 1 to 2% of the cells | 42 islands, 766 cells (1.81%), worst 167 um | the base's | 42 islands | 33 used |
-| ECO cells added or moved | at most 300 | | 190 added, 0 moved (76 removed), 569 nets rerouted | | 0 added, moved, resized or removed; 110 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 |
-| outline | about 1.5:1, held since release 1.2 | die 2,076.00 x 1,402.38 um, core 1.497:1 | frozen | the base's | frozen |
+| target | requirement | base revision | edge-replication ECO | 60 fps grade | metal-only ECO | compact derivative | compact ECO |
+|---|---|---|---|---|---|---|---|
+| `clk_core` setup, slow corner with OCV | met | +1.129 ns at 8.417 ns | +0.576 ns at 8.417 ns | +0.234 ns at 6.313 ns | +1.129 ns at 8.417 ns | +0.802 ns at 8.417 ns | +0.832 ns at 8.417 ns |
+| hold, slow and fast corners, both modes | met | +0.127 ns | +0.127 ns | +0.138 ns | +0.127 ns | +0.130 ns | +0.130 ns |
+| `clk_out` 10 ns and scan shift 40 ns | met | met | met | met | met | met | met |
+| line rate, 1,280-pixel line | at most 3,200 cycles | 2,720 | 2,720 (bench; sign-off takes no figure from a failing run) | 2,720 | 2,720 | 2,720 | 2,720 (bench) |
+| latency | at most 36 cycles | 28 | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 | 28 | 28 | as the edge-replication ECO (open, DR-3) |
+| power on the workload, typical corner | at most 50 mW | 33.86 mW | not measured (needs a passing workload) | 44.02 mW | 33.88 mW | 33.31 mW | not measured |
+| peak power, full-rate stimulus, typical corner | | 67.82 mW (`make peak-power`) | | | | 67.20 mW (`make compact-peak-power`) | |
+| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.048% VSS / 0.076% VDD, 0.072% VSS | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.043% VDD, 0.048% VSS (workload) | 0.13% VDD, 0.19% VSS / 0.264% VDD, 0.256% VSS | not measured |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
+| size, cells in the floorplan | about 33,500 at a window of 5 | 32,800 | the base's | 32,859 | the base's | 32,800 (the base's netlist) | the derivative's |
+| utilization at start and at the end | base 52% at start; derivative the slot | 51.8%, 57.5% | frozen, 57.5% | 51.9%, 57.2% | frozen, 57.5% | 65.7%, 72.4% | frozen |
+| SRAM lead over the registers, slow / fast, mean | kept for the grade's read path | 0.75 / 0.32 ns | 0.75 / 0.32 ns | 1.43 / 0.60 ns | 0.75 / 0.32 ns | 0.31 / 0.12 ns | 0.32 / 0.12 ns |
+| clock tree, register insertion delay slow / fast, mean | | 1.714 / 0.756 ns | 1.712 / 0.753 ns | 2.247 / 0.967 ns | 1.714 / 0.756 ns | 1.438 / 0.610 ns | 1.441 / 0.611 ns |
+| spare cells | 1 to 2% of the cells | 42 islands, 766 cells (1.81%), worst 167 um | the base's | 42 islands | 33 used | 27 islands, 445 cells (1.09%), worst 242 um | the derivative's |
+| ECO cells added or moved | at most 300 | | 190 added, 0 moved (76 removed), 569 nets rerouted | | 0 added, moved, resized or removed; 110 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 | | 197 added, 0 moved (79 removed) |
+| outline | base about 1.5:1, held since release 1.2; derivative the slot | die 2,076.00 x 1,402.38 um, core 1.497:1 | frozen | the base's | frozen | die 1,860.00 x 1,239.84 um (2,306,102 um2) | frozen |
+
+Release 2.0 recovered the base's power from 63.51 mW to 33.86 mW on the
+workload with the function, ports and outline unchanged (run record Power
+recovery): read reuse in the right rows (-23.41 mW), clock gates (-6.04 mW),
+a clock tree with full leaves (-1.14 mW), and the cost unit built apart in
+synthesis so that sign-off proves both ECO revisions (+0.94 mW).
 
 ## Status
 
-Release 2.0 is tag `v2.0`. Its layouts were built from a fresh clone of
-commit 928a1d0; the commits after it up to the tag add only the run record,
+Release 2.1 is tag `v2.1`. Its layouts were built from a fresh clone of
+commit d23ca1a; the commits after it up to the tag add only the run record,
 the recorded figures and documents. Under `signoff run --release` the base
-revision, the 60 fps grade and the metal-only ECO end in SIGNOFF PASS, and
-the edge-replication ECO in SIGNOFF FAIL on exactly its listed items.
-Release 1.2 is commit e525d7f (tag `v1.2`), release 1.1 is 1950d16 (`v1.1`)
+revision, the 60 fps grade, the metal-only ECO and the compact derivative end
+in SIGNOFF PASS, and both edge-replication ECOs in SIGNOFF FAIL on exactly
+their listed items. Release 2.0 is tag `v2.0` (layouts from commit 928a1d0),
+release 1.2 is commit e525d7f (tag `v1.2`), release 1.1 is 1950d16 (`v1.1`)
 and release 1.0 is 9ca3e9b (`v1.0`). To build an earlier release again,
-clone the repository, `git checkout v1.2` (or the other tag) in the clone,
-link or make its own empty `build/`, and run `make -j4 views 60fps-views
-eco-views metal-eco-views` and then `make signoff`, as its run record
-describes; it needs the same tools.
+clone the repository, `git checkout v2.0` (or the other tag) in the clone,
+link or make its own empty `build/`, and run `make -j4 -k signoff` as its run
+record describes; it needs the same tools.
 
-The RTL changes of release 2.0 were made after the RTL freeze of release 1.0
-for one reason, release 1.2's power report (specification, section Power
-recovery). Every testbench run passes with the same results and figures, and
-the checker bench of the read reuse (`make reuse-check`, in CI) compares the
-captured words of every row at every window load with a copy of the rows kept
-from the write port; copies that load the tag at capture or clear it a cycle
-late fail it and fail the testbench's `lines` run (run record Read reuse
-checker bench). The peak power is measured by `make peak-power` on a
-full-rate stimulus whose every pixel reads a new word pair (run record Peak
-power). The edge-replication ECO and the metal-only ECO are rebuilt on the new
-base by their scripts: 190 cells added, 0 moved, and 33 spares rewired with
-110 nets rerouted and every other net held. Synthesis builds the cost unit
-apart, to the base's port times in both ECO revisions, so that sign-off's
-equivalence check proves each ECO's final netlist against its own synthesis
-(specification, section Size).
+The compact derivative changes no RTL, constraint or netlist. The scripts
+that changed for it keep the base's path as it was, and are listed in the run
+record Compact derivative, section Scripts changed for the derivative. The
+peak script now reads the cells' supply pins as their metal on the rail, and
+reads the base's peak drop as 0.076% / 0.072% where the release 2.0 notes
+gave sign-off's lower reading (run record Peak power, section Drop against
+sign-off).
 
 Open items, each with its reason in signoff/pending or below:
 
-- The edge-replication ECO's rows H-2 and H-1 miss the 36-cycle latency in
-  raster order (DR-3), so its bench, coverage, mutants, netlist simulation,
-  power, drop and the goals that need them are open.
+- Both edge-replication ECOs' rows H-2 and H-1 miss the 36-cycle latency in
+  raster order (DR-3), so their bench, coverage, mutants, netlist
+  simulation, power, drop and the goals that need them are open.
 - The metal-only ECO moves clock arrivals by up to 30 ps (slow) where
   rerouted nets run on the next track beside leaf and branch clock nets that
   have no non-default rule; holding every clock wire to the tree's spacing
@@ -102,16 +99,21 @@ every frame writes word 0 of rows 0 and 1 before its first launch (run record
 Read reuse checker bench); sign-off's static drop reads about a third
 under the peak script's on the same layout and power, because its solver
 counts the cells' supply pin stubs as grid metal (run record Peak power,
-section Drop against sign-off); the peak is measured at the typical corner without glitches;
-sign-off's RTL-to-netlist check rests 172 to 176 points of the cost unit
-(173 in the base) on random runs rather than a proof (run record Sign-off RTL check of the cost
-sums); its DRC does not check density; the fast corner's SRAM timing is the
-kit's -55 C view; three mutants survive the testbench, each with an argument
-rather than a test (verification plan, section Surviving mutants); the spare
-islands put the worst spare up to 167 um from a register, over the 150 um
-aimed at; the three configuration clock gates also open during reset, so
-that a simulator that starts in reset still loads the defaults; building the
-cost unit apart costs 0.94 mW and 0.23 ns of the base's setup slack.
+section Drop against sign-off); the peak is measured at the typical corner
+without glitches; sign-off's RTL-to-netlist check rests 172 to 180 points of
+the cost unit on random runs rather than a proof (run
+record Sign-off RTL check of the cost sums); its DRC does not check density;
+the fast corner's SRAM timing is the kit's -55 C view; three mutants survive
+the testbench, each with an argument rather than a test (verification plan,
+section Surviving mutants); the spare islands put the worst spare up to
+167 um from a register in the base and 242 um in the derivative, over the
+150 um aimed at; the three configuration clock gates also open during reset,
+so that a simulator that starts in reset still loads the defaults; building
+the cost unit apart costs 0.94 mW and 0.23 ns of the base's setup slack; the
+derivative's gaps beside W0 hold no rows, since no supply stripe crosses
+them, and its SRAM lead is 0.31 ns at the slow corner against the base's
+0.75 ns; the channel of R4 and W1 in the derivative has no keep-out at its
+mouth and carries 63% of its usable tracks there.
 
 ## Building
 
@@ -122,11 +124,14 @@ select check, the floorplan check, the check of the floorplan document's
 tables against the floorplan DEF, the early
 constraint check, the equivalence of the placed netlist with the RTL, the
 four-state reset check and the scan shift simulation, and it places the
-60 fps grade and runs its floorplan and early checks. From an empty build
-folder it takes about 6 to 11 minutes. `make signoff` builds the four revisions
+60 fps grade and runs its floorplan and early checks, and it synthesizes the
+compact derivative, compares its netlist with the base's byte for byte, places
+it and runs its floorplan, table and early checks. From an empty build
+folder it takes about 8 to 17 minutes. `make signoff` builds the six revisions
 to GDS and their hand-off views (`make views`, `make eco-views`,
-`make 60fps-views`, `make metal-eco-views`), runs the whole sign-off of
-each, and then the project's own scripts on all four: the targets report,
+`make 60fps-views`, `make metal-eco-views`, `make compact-views`,
+`make compact-eco-views`), runs the whole sign-off of
+each, and then the project's own scripts on all six: the targets report,
 the reset check and the scan shift of each final netlist, the edge-replication
 ECO's grid comparison, and for the metal-only ECO the held-wiring compare,
 the mask layers, the clock arrivals and the clock nets' coupling against the
@@ -137,8 +142,12 @@ from `build/signoff/dru` and holds the script to sign-off's drop, and
 `make gate-rates` lists the clock gates with their enable rates on the
 workload. `make -j4 signoff`
 runs the four sign-offs side by side. Every target of the 60 fps grade is
-`make 60fps-TARGET`, built in `build/dru_60fps`, and the metal-only ECO's
-targets are `make metal-eco-*`, built in `build/dru_metal_eco`.
+`make 60fps-TARGET`, built in `build/dru_60fps`, the metal-only ECO's
+targets are `make metal-eco-*`, built in `build/dru_metal_eco`, and the
+compact derivative's and its ECO's are `make compact-TARGET` and `make
+compact-eco-*`, built in `build/dru_compact` and `build/dru_compact_eco`.
+`make release-compare RELEASE_DIR=FOLDER` compares the four released
+revisions' DEFs and GDS with an earlier release run's build folder.
 
 The project needs the sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in tools/README.rst
