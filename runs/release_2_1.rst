@@ -122,7 +122,8 @@ CI
 --
 
 CI ran from a fresh clone of d23ca1a with an empty HOME beside the release
-run, and passed its 15 steps in 17 min 2 s.
+run, and passed its 15 steps in 17 min 2 s. From a fresh clone of the tagged
+commit 7c3ace2 it passed the same 15 steps in 11 min 10 s.
 
 Not run
 -------
