@@ -799,3 +799,33 @@ router's final count of tracks over capacity.
      - 0
      -
      - release_2_1.rst
+   * - compact derivative peak power, supply pins cut to the rail (make compact-peak-power)
+     - 5c52f24
+     - PEAK POWER PASS: 67.20 mW, drop 0.264% VDD / 0.256% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     - peak_power.rst
+   * - release 2.1 compare with release 2.0, first run
+     - d23ca1a
+     - every DEF and GDS equal, then the self-test crashed on a floorplan DEF with only FIXED components, so the compare failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - release 2.1 compare with release 2.0, self-test fixed
+     - 0498f10
+     - COMPARE PASS, self-test caught every damaged file
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
