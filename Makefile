@@ -526,12 +526,15 @@ wide-%: FORCE
 
 # the released revisions against an earlier release's layouts: make release-compare RELEASE_DIR=FOLDER, the build
 # folder of that release's run
-RELEASED_REVISIONS := dru dru_60fps dru_eco dru_metal_eco
+# The self-test damages a copy of the base's and of the compact derivative's files, one of each outline.
+RELEASED_REVISIONS := dru dru_60fps dru_eco dru_metal_eco dru_compact dru_compact_eco
+DAMAGED_REVISIONS := dru,dru_compact
 
 .PHONY: release-compare
 release-compare:
 	@test -n "$(RELEASE_DIR)" || { echo "release-compare: RELEASE_DIR is not set"; exit 1; }
-	python3 tests/compare_release.py $(RELEASE_DIR) build $(RELEASED_REVISIONS) --python $(PYTHON_EXE) --self-test
+	python3 tests/compare_release.py $(RELEASE_DIR) build $(RELEASED_REVISIONS) --python $(PYTHON_EXE) \
+	  --self-test $(DAMAGED_REVISIONS)
 
 clean:
 	rm -rf $(BUILD) build/signoff

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: compare_release.py RELEASE_DIR BUILD_DIR REVISION... [--python EXE] [--self-test]
+"""Usage: compare_release.py RELEASE_DIR BUILD_DIR REVISION... [--python EXE] [--self-test REVISION,...]
 
 Compares each revision's floorplan and final DEF with an earlier release's byte for byte, and its GDS layer by layer
 (flow/mask_layers.py, an XOR of the top cell's wiring and vias and a compare of every cell and SRAM placement).
@@ -61,28 +61,30 @@ def compare(release_dir, build_dir, revisions, python, reports):
     return faults
 
 
-def self_test(release_dir, revisions, python, reports):
-    # a DEF with one coordinate changed, and a GDS of another revision, must both fail
-    revision = revisions[0]
+def self_test(release_dir, revisions, damaged_revisions, python, reports):
+    # for each named revision, a DEF with one coordinate changed and another revision's GDS must all fail
+    expected, faults = set(), []
     with tempfile.TemporaryDirectory() as scratch:
-        damaged = Path(scratch) / revision
-        damaged.mkdir()
-        for name in DEFS:
-            source = release_dir / revision / name
-            if source.exists():
-                text = source.read_text()
-                match = re.search(r"\+ (?:PLACED|FIXED) \( (\d+) ", text)
-                text = text[:match.start(1)] + str(int(match.group(1)) + 10) + text[match.end(1):]
-                (damaged / name).write_text(text)
-        other = next((name for name in revisions[1:] if (release_dir / name / "9_final.gds").exists()), None)
-        if other is None:
-            print("self-test: no second revision's GDS to compare with")
-            return False
-        shutil.copy(release_dir / other / "9_final.gds", damaged / "9_final.gds")
-        print(f"self-test: {revision} against a copy with one placement moved and {other}'s GDS")
-        faults = compare(release_dir, Path(scratch), [revision], python, reports)
-    expected = {f"{revision}/{name}" for name in DEFS if (release_dir / revision / name).exists()}
-    expected.add(f"{revision}/9_final.gds")
+        for revision in damaged_revisions:
+            damaged = Path(scratch) / revision
+            damaged.mkdir()
+            for name in DEFS:
+                source = release_dir / revision / name
+                if source.exists():
+                    text = source.read_text()
+                    match = re.search(r"\+ (?:PLACED|FIXED) \( (\d+) ", text)
+                    text = text[:match.start(1)] + str(int(match.group(1)) + 10) + text[match.end(1):]
+                    (damaged / name).write_text(text)
+                    expected.add(f"{revision}/{name}")
+            other = next((name for name in revisions if name != revision
+                          and (release_dir / name / "9_final.gds").exists()), None)
+            if other is None:
+                print(f"self-test: no other revision's GDS to compare {revision} with")
+                return False
+            shutil.copy(release_dir / other / "9_final.gds", damaged / "9_final.gds")
+            expected.add(f"{revision}/9_final.gds")
+            print(f"self-test: {revision} against a copy with one placement moved and {other}'s GDS")
+        faults = compare(release_dir, Path(scratch), damaged_revisions, python, reports)
     caught = expected <= set(faults)
     print(f"self-test: {'caught every damaged file' if caught else 'MISSED ' + str(sorted(expected - set(faults)))}")
     return caught
@@ -95,8 +97,11 @@ def main():
         index = arguments.index("--python")
         python = arguments[index + 1]
         del arguments[index:index + 2]
-    testing = "--self-test" in arguments
-    arguments = [argument for argument in arguments if argument != "--self-test"]
+    damaged_revisions = []
+    if "--self-test" in arguments:
+        index = arguments.index("--self-test")
+        damaged_revisions = arguments[index + 1].split(",")
+        del arguments[index:index + 2]
     if len(arguments) < 3:
         print(__doc__)
         return 2
@@ -106,9 +111,13 @@ def main():
     reports.mkdir(parents=True, exist_ok=True)
     faults = compare(release_dir, build_dir, revisions, python, reports)
     passed = not faults
-    if testing:
+    if damaged_revisions:
+        unknown = [name for name in damaged_revisions if name not in revisions]
+        if unknown:
+            print(f"self-test: {', '.join(unknown)} not among the compared revisions")
+            return 2
         (reports / "self_test").mkdir(exist_ok=True)
-        passed = self_test(release_dir, revisions, python, reports / "self_test") and passed
+        passed = self_test(release_dir, revisions, damaged_revisions, python, reports / "self_test") and passed
     print("COMPARE PASS" if passed else "COMPARE FAIL")
     return 0 if passed else 1
 
