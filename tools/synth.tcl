@@ -5,7 +5,17 @@ set sources [lrange $argv 4 end]
 # the views that sign-off times with: the platform's, and the kit's where the platform has none
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# macros and defines of the design description, the base's macros where none are given
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists env(SYNTH_MACROS)] && $env(SYNTH_MACROS) ne ""} {
+  set macros $env(SYNTH_MACROS)
+}
+set defines {}
+if {[info exists env(SYNTH_DEFINES)]} {
+  foreach define $env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
 
 proc view {platform kit kind file} {
   if {[file exists $platform/$kind/$file]} {
@@ -66,7 +76,7 @@ if {[info exists env(SYNTH_BORDERS)] && $env(SYNTH_BORDERS) ne ""} {
   set borders [list -borders $env(SYNTH_BORDERS)]
 }
 
-read_rtl -top $top {*}$sources
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages {*}$borders

@@ -15,6 +15,12 @@ SYNTH_APART ?= dru_cost
 SYNTH_BORDERS ?=
 export SYNTH_APART SYNTH_BORDERS
 
+# macros and defines of the design description
+# The synthesis script reads them from the environment, so that the command line stays as it was.
+export SYNTH_MACROS = $(MACROS)
+export SYNTH_DEFINES = $(DEFINES)
+DEFINE_FLAGS = $(foreach define,$(DEFINES), -D $(define))
+
 # synthesis: $(call SYNTH,OUT_DIR) SDC TOP SOURCES..
 SYNTH = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS)
 
@@ -22,11 +28,11 @@ SYNTH = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS)
 PNR = laypnr -exit -no_splash -threads $(PNR_THREADS) -log
 
 # reference of the RTL for equivalence, and the check itself
-REFERENCE = gatesyn ref --threads $(SYNTH_THREADS)
+REFERENCE = gatesyn ref --threads $(SYNTH_THREADS)$(DEFINE_FLAGS)
 EQUIV = eqcheck --config
 
 # testbench
-SIM = poppy sim --threads $(SIM_THREADS)
+SIM = poppy sim --threads $(SIM_THREADS)$(DEFINE_FLAGS)
 
 # printed into the content stamps, so that a new tool build reruns its stages
 # A kept module list is printed too, so that setting it reruns synthesis and the stages after it.
