@@ -27,11 +27,12 @@ CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for
 BENCH_TOP := $(call design,["bench"]["top"])
 BENCH_FILES := $(call design,["bench"]["files"])
 BENCH_DATA := $(call design,["bench"]["data"])
+MACROS := $(call design,["macros"])
+DEFINES := $(call design,.get("defines") or [])
 
 # slow corner views, for the equivalence check: the platform's, and the kit's where the platform has none
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(KIT)/sg13g2_sram/$(1))
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(call macro_view,lib/$(macro)_slow_1p08V_125C.lib))
@@ -68,7 +69,7 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(STAMPS)/synth: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_BORDERS) FORCE
-	$(call stamp,top=$(TOP))
+	$(call stamp,top=$(TOP)$(if $(DEFINES), defines=$(DEFINES)))
 
 $(NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)

@@ -115,19 +115,19 @@ module dru
 
   // window selection
   logic                                           use_bypass;
-  logic [7:0]                                     read_a_address;
-  logic [7:0]                                     read_b_address;
-  logic [7:0]                                     launch_b_address;
-  logic [7:0]                                     lookup_a;
-  logic [7:0]                                     lookup_b;
+  logic [RIGHT_WORD_BITS-1:0]                     read_a_address;
+  logic [RIGHT_WORD_BITS-1:0]                     read_b_address;
+  logic [RIGHT_WORD_BITS-1:0]                     launch_b_address;
+  logic [RIGHT_WORD_BITS-1:0]                     lookup_a;
+  logic [RIGHT_WORD_BITS-1:0]                     lookup_b;
   logic [2:0]                                     lookup_memory;
   logic                                           capture_load;
   logic [WINDOW_ROWS-1:0][RIGHT_COLUMNS-1:0][4:0] funnel_select;
   logic [RIGHT_COLUMNS-1:0][4:0]                  bypass_select;
   logic [WINDOW_ROWS-1:0][2:0]                    right_row_select;
   logic                                           left_read;
-  logic [8:0]                                     left_read_word;
-  logic [8:0]                                     left_lookup_word;
+  logic [LEFT_WORD_BITS-1:0]                      left_read_word;
+  logic [LEFT_WORD_BITS-1:0]                      left_lookup_word;
   logic [1:0]                                     left_lookup_memory;
   logic [WINDOW_ROWS-1:0][2:0]                    left_row_select;
   logic [WINDOW_ROWS-1:0][WINDOW_RADIUS-1:0][1:0] left_edge_select;

@@ -19,10 +19,10 @@ module dru_left_buffer
 
   // reads of rows c-2 to c+1
   input  logic                                          left_read,
-  input  logic [8:0]                                    left_read_word,
+  input  logic [LEFT_WORD_BITS-1:0]                     left_read_word,
 
   // newest row
-  input  logic [8:0]                                    lookup_word,
+  input  logic [LEFT_WORD_BITS-1:0]                     lookup_word,
   input  logic [1:0]                                    lookup_memory,
   input  logic                                          capture_load,
 
@@ -45,13 +45,13 @@ module dru_left_buffer
   localparam logic [1:0] FEED_HOLD = 2'd2;
 
   // word assembly of the newest row
-  logic [3:0][7:0] assembly;
-  logic            assembly_valid;
-  logic [1:0]      assembly_memory;
-  logic [8:0]      assembly_address;
-  logic [1:0]      byte_position;
-  logic            word_end;
-  logic [3:0][7:0] completed_word;
+  logic [3:0][7:0]           assembly;
+  logic                      assembly_valid;
+  logic [1:0]                assembly_memory;
+  logic [LEFT_WORD_BITS-1:0] assembly_address;
+  logic [1:0]                byte_position;
+  logic                      word_end;
+  logic [3:0][7:0]           completed_word;
 
   assign byte_position = pixel_column[1:0];
   assign word_end = pixel_take & (byte_position == 2'd3 | pixel_eol);
@@ -98,17 +98,17 @@ module dru_left_buffer
       assembly_address <= '0;
     end else begin
       assembly_memory <= pixel_left_memory;
-      assembly_address <= pixel_column[10:2];
+      assembly_address <= pixel_column[COLUMN_BITS-1:2];
     end
   end
 
   // completed word, waiting for its write
-  logic [31:0] complete;
-  logic        complete_pending;
-  logic [1:0]  complete_memory;
-  logic [8:0]  complete_address;
-  logic [1:0]  complete_center;
-  logic        complete_clock;
+  logic [31:0]               complete;
+  logic                      complete_pending;
+  logic [1:0]                complete_memory;
+  logic [LEFT_WORD_BITS-1:0] complete_address;
+  logic [1:0]                complete_center;
+  logic                      complete_clock;
 
   dru_clock_gate u_complete_gate (
     .clk         (clk),
@@ -122,10 +122,10 @@ module dru_left_buffer
   end
 
   // the oldest row's word is read before the newest row's word replaces it
-  logic [9:0] read_count;
-  logic [1:0] center_distance;
-  logic       write_allowed;
-  logic       write_issue;
+  logic [LEFT_WORD_BITS:0] read_count;
+  logic [1:0]              center_distance;
+  logic                    write_allowed;
+  logic                    write_issue;
 
   assign center_distance = complete_center - center_left;
   assign write_allowed = !center_active
@@ -151,7 +151,7 @@ module dru_left_buffer
       complete_center <= '0;
     end else begin
       complete_memory <= pixel_left_memory;
-      complete_address <= pixel_column[10:2];
+      complete_address <= pixel_column[COLUMN_BITS-1:2];
       complete_center <= pixel_left_memory + 2'd2;
     end
   end
@@ -171,7 +171,7 @@ module dru_left_buffer
     end else if (row_start) begin
       read_count <= '0;
     end else if (left_read) begin
-      read_count <= {1'b0, left_read_word} + 10'd1;
+      read_count <= {1'b0, left_read_word} + (LEFT_WORD_BITS + 1)'(1);
     end
   end
 
@@ -209,13 +209,13 @@ module dru_left_buffer
   logic [MEMORIES-1:0][31:0] captured;
 
   for (genvar i = 0; i < MEMORIES; i++) begin : g_row
-    logic        enable;
-    logic        write;
-    logic [8:0]  address;
-    logic [31:0] read_data;
-    logic [31:0] word;
-    logic        address_clock;
-    logic        capture_clock;
+    logic                      enable;
+    logic                      write;
+    logic [LEFT_WORD_BITS-1:0] address;
+    logic [31:0]               read_data;
+    logic [31:0]               word;
+    logic                      address_clock;
+    logic                      capture_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -244,7 +244,11 @@ module dru_left_buffer
       end
     end
 
+`ifdef DRU_WIDE_LINES
+    dru_sram_1024x32 u_sram (
+`else
     dru_sram_512x32 u_sram (
+`endif
       .clk        (clk),
       .enable     (enable),
       .write      (write),

@@ -7,10 +7,23 @@ package dru_pkg;
   localparam int RIGHT_COLUMNS = WINDOW_WIDTH + 2;
   localparam int TAPS = WINDOW_ROWS * WINDOW_WIDTH;
 
-  // line and frame limits
+  // line and frame limits, columns, left and winner word addresses, right word addresses
+`ifdef DRU_WIDE_LINES
+  localparam int MAX_LINE = 4096;
+  localparam int COLUMN_BITS = 12;
+  localparam int LEFT_WORD_BITS = 10;
+  localparam int RIGHT_WORD_BITS = 9;
+`else
   localparam int MAX_LINE = 2048;
   localparam int COLUMN_BITS = 11;
+  localparam int LEFT_WORD_BITS = 9;
+  localparam int RIGHT_WORD_BITS = 8;
+`endif
   localparam int ROW_BITS = 12;
+
+  // signed window columns
+  // The clamp bound of right word A starts more than a line left of column 0, so it needs a bit beside the sign.
+  localparam int POSITION_BITS = COLUMN_BITS + 2;
 
   // arithmetic widths
   localparam int WEIGHT_BITS = 4;

@@ -18,16 +18,16 @@ module dru_right_buffer
   input  logic                                          launch,
   input  logic                                          read_b,
   input  logic                                          write_grant,
-  input  logic [7:0]                                    read_a_address,
-  input  logic [7:0]                                    read_b_address,
-  input  logic [7:0]                                    launch_b_address,
+  input  logic [RIGHT_WORD_BITS-1:0]                    read_a_address,
+  input  logic [RIGHT_WORD_BITS-1:0]                    read_b_address,
+  input  logic [RIGHT_WORD_BITS-1:0]                    launch_b_address,
   input  logic                                          due_word,
   input  logic                                          due_all,
   output logic                                          write_request,
 
   // newest row
-  input  logic [7:0]                                    lookup_a,
-  input  logic [7:0]                                    lookup_b,
+  input  logic [RIGHT_WORD_BITS-1:0]                    lookup_a,
+  input  logic [RIGHT_WORD_BITS-1:0]                    lookup_b,
   input  logic [2:0]                                    lookup_memory,
   input  logic                                          capture_load,
   output logic                                          use_bypass,
@@ -44,18 +44,18 @@ module dru_right_buffer
   localparam int RECENT = 3;
 
   typedef struct packed {
-    logic       valid;
-    logic       due;
-    logic       issued;
-    logic [2:0] memory;
-    logic [7:0] address;
+    logic                       valid;
+    logic                       due;
+    logic                       issued;
+    logic [2:0]                 memory;
+    logic [RIGHT_WORD_BITS-1:0] address;
   } word_tag_t;
 
   // word assembly of the newest row
   logic [7:0][7:0]             assembly;
   logic                        assembly_valid;
   logic [2:0]                  assembly_memory;
-  logic [7:0]                  assembly_address;
+  logic [RIGHT_WORD_BITS-1:0]  assembly_address;
   logic [2:0]                  byte_position;
   logic                        word_end;
   logic [7:0][7:0]             completed_word;
@@ -91,7 +91,7 @@ module dru_right_buffer
     end else if (pixel_take) begin
       assembly_valid <= !word_end;
       assembly_memory <= pixel_right_memory;
-      assembly_address <= pixel_column[10:3];
+      assembly_address <= pixel_column[COLUMN_BITS-1:3];
     end
   end
 
@@ -161,7 +161,7 @@ module dru_right_buffer
       recent_tag[0].due <= pixel_early;
       recent_tag[0].issued <= 1'b0;
       recent_tag[0].memory <= pixel_right_memory;
-      recent_tag[0].address <= pixel_column[10:3];
+      recent_tag[0].address <= pixel_column[COLUMN_BITS-1:3];
       for (int i = 1; i < RECENT; i++) begin
         recent_tag[i] <= marked_tag[i-1];
       end
@@ -171,10 +171,10 @@ module dru_right_buffer
   end
 
   // write slot
-  logic [63:0] write_data;
-  logic [7:0]  write_address;
-  logic [2:0]  write_memory;
-  logic        write_clock;
+  logic [63:0]                write_data;
+  logic [RIGHT_WORD_BITS-1:0] write_address;
+  logic [2:0]                 write_memory;
+  logic                       write_clock;
 
   dru_clock_gate u_write_gate (
     .clk         (clk),
@@ -201,14 +201,14 @@ module dru_right_buffer
   // read reuse
   // The tag takes the pair in the launch cycle itself. Taken from the capture registers it would still hold the
   // pixel before last at the next launch, two cycles later.
-  logic       tag_valid;
-  logic [7:0] tag_a;
-  logic [7:0] tag_b;
-  logic       hit;
-  logic       hit_b;
-  logic       tag_clear;
-  logic       read_a;
-  logic       read_b_needed;
+  logic                       tag_valid;
+  logic [RIGHT_WORD_BITS-1:0] tag_a;
+  logic [RIGHT_WORD_BITS-1:0] tag_b;
+  logic                       hit;
+  logic                       hit_b;
+  logic                       tag_clear;
+  logic                       read_a;
+  logic                       read_b_needed;
 
   assign hit = launch & tag_valid & tag_a == read_a_address & tag_b == launch_b_address;
   assign tag_clear = write_grant & (write_address == tag_a | write_address == tag_b);
@@ -257,14 +257,14 @@ module dru_right_buffer
   logic [MEMORIES-1:0][RIGHT_COLUMNS-1:0][7:0] funnel;
 
   for (genvar i = 0; i < MEMORIES; i++) begin : g_row
-    logic        enable;
-    logic        write;
-    logic [7:0]  address;
-    logic [63:0] read_data;
-    logic [63:0] word_a;
-    logic [63:0] word_b;
-    logic        clock_a;
-    logic        clock_b;
+    logic                       enable;
+    logic                       write;
+    logic [RIGHT_WORD_BITS-1:0] address;
+    logic [63:0]                read_data;
+    logic [63:0]                word_a;
+    logic [63:0]                word_b;
+    logic                       clock_a;
+    logic                       clock_b;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -284,7 +284,11 @@ module dru_right_buffer
       end
     end
 
+`ifdef DRU_WIDE_LINES
+    dru_sram_512x64 u_sram (
+`else
     dru_sram_256x64 u_sram (
+`endif
       .clk        (clk),
       .enable     (enable),
       .write      (write),

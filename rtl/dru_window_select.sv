@@ -24,11 +24,11 @@ module dru_window_select
 
   // right rows
   input  logic                                      use_bypass,
-  output logic [7:0]                                read_a_address,
-  output logic [7:0]                                read_b_address,
-  output logic [7:0]                                launch_b_address,
-  output logic [7:0]                                lookup_a,
-  output logic [7:0]                                lookup_b,
+  output logic [RIGHT_WORD_BITS-1:0]                read_a_address,
+  output logic [RIGHT_WORD_BITS-1:0]                read_b_address,
+  output logic [RIGHT_WORD_BITS-1:0]                launch_b_address,
+  output logic [RIGHT_WORD_BITS-1:0]                lookup_a,
+  output logic [RIGHT_WORD_BITS-1:0]                lookup_b,
   output logic [2:0]                                lookup_memory,
   output logic                                      capture_load,
   output logic [WINDOW_ROWS-1:0][RIGHT_COLUMNS-1:0][4:0] funnel_select,
@@ -37,8 +37,8 @@ module dru_window_select
 
   // left rows
   output logic                                      left_read,
-  output logic [8:0]                                left_read_word,
-  output logic [8:0]                                left_lookup_word,
+  output logic [LEFT_WORD_BITS-1:0]                 left_read_word,
+  output logic [LEFT_WORD_BITS-1:0]                 left_lookup_word,
   output logic [1:0]                                left_lookup_memory,
   output logic [WINDOW_ROWS-1:0][2:0]               left_row_select,
   output logic [WINDOW_ROWS-1:0][WINDOW_RADIUS-1:0][1:0] left_edge_select,
@@ -70,8 +70,8 @@ module dru_window_select
 
   // right column 0 lies at x - d - START_OFFSET, and the last one RIGHT_SPAN columns further
   localparam int START_OFFSET = WINDOW_RADIUS + 1;
-  localparam logic signed [12:0] START_FIRST = 13'(-START_OFFSET);
-  localparam logic signed [12:0] RIGHT_SPAN = 13'(RIGHT_COLUMNS - 1);
+  localparam logic signed [POSITION_BITS-1:0] START_FIRST = POSITION_BITS'(-START_OFFSET);
+  localparam logic signed [POSITION_BITS-1:0] RIGHT_SPAN = POSITION_BITS'(RIGHT_COLUMNS - 1);
 
   // a window column beyond this count reads nothing of the image
   localparam logic [3:0] COLUMNS_ALL = 4'(RIGHT_COLUMNS);
@@ -86,44 +86,44 @@ module dru_window_select
   end
 
   typedef struct packed {
-    logic [7:0]             word_a;
-    logic                   below_line;
-    logic                   beyond_line;
-    logic signed [12:0]     start_column;
-    logic [7:0]             word_b;
-    logic [3:0]             left_outside;
-    logic [3:0]             right_inside;
-    logic                   left_read;
-    logic [8:0]             left_word;
-    logic                   line_start;
-    logic                   feed_outside;
-    logic                   column_inner;
-    logic [1:0]             feed_byte;
-    logic [6:0]             disp;
-    logic                   disp_valid;
-    logic                   sof;
-    logic                   eol;
-    logic                   eof;
-    logic [1:0]             center_left;
-    logic [2:0]             center_right;
-    logic                   top_out2;
-    logic                   top_out1;
-    logic                   bottom_out1;
-    logic                   bottom_out2;
+    logic [RIGHT_WORD_BITS-1:0]      word_a;
+    logic                            below_line;
+    logic                            beyond_line;
+    logic signed [POSITION_BITS-1:0] start_column;
+    logic [RIGHT_WORD_BITS-1:0]      word_b;
+    logic [3:0]                      left_outside;
+    logic [3:0]                      right_inside;
+    logic                            left_read;
+    logic [LEFT_WORD_BITS-1:0]       left_word;
+    logic                            line_start;
+    logic                            feed_outside;
+    logic                            column_inner;
+    logic [1:0]                      feed_byte;
+    logic [6:0]                      disp;
+    logic                            disp_valid;
+    logic                            sof;
+    logic                            eol;
+    logic                            eof;
+    logic [1:0]                      center_left;
+    logic [2:0]                      center_right;
+    logic                            top_out2;
+    logic                            top_out1;
+    logic                            bottom_out1;
+    logic                            bottom_out2;
   } pixel_t;
 
   // x - r - 1 and the start beyond which word A clamps to the last word, kept by increments so that the
   // candidate takes one subtraction and compares the winner with both in parallel
-  logic signed [12:0] start_base;
-  logic signed [12:0] high_base;
-  logic signed [12:0] end_base;
-  logic signed [12:0] row_high_base;
-  logic signed [12:0] line_end;
-  logic signed [12:0] line_inside;
-  logic [7:0]         last_word;
+  logic signed [POSITION_BITS-1:0] start_base;
+  logic signed [POSITION_BITS-1:0] high_base;
+  logic signed [POSITION_BITS-1:0] end_base;
+  logic signed [POSITION_BITS-1:0] row_high_base;
+  logic signed [POSITION_BITS-1:0] line_end;
+  logic signed [POSITION_BITS-1:0] line_inside;
+  logic [RIGHT_WORD_BITS-1:0]      last_word;
 
   assign last_word = last_column[COLUMN_BITS-1:3];
-  assign row_high_base = START_FIRST - 13'sd8 - signed'({2'b00, last_word, 3'b000});
+  assign row_high_base = START_FIRST - POSITION_BITS'(8) - signed'({2'b00, last_word, 3'b000});
   assign line_end = signed'({2'b00, last_column});
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,11 +134,11 @@ module dru_window_select
     end else if (activate | advance) begin
       start_base <= START_FIRST;
       high_base <= row_high_base;
-      end_base <= row_high_base + 13'sd8;
+      end_base <= row_high_base + POSITION_BITS'(8);
     end else if (launch) begin
-      start_base <= start_base + 13'sd1;
-      high_base <= high_base + 13'sd1;
-      end_base <= end_base + 13'sd1;
+      start_base <= start_base + POSITION_BITS'(1);
+      high_base <= high_base + POSITION_BITS'(1);
+      end_base <= end_base + POSITION_BITS'(1);
     end
   end
 
@@ -152,10 +152,10 @@ module dru_window_select
   end
 
   // winner above a base
-  function automatic logic disp_above(logic [6:0] disp, logic signed [12:0] base);
+  function automatic logic disp_above(logic [6:0] disp, logic signed [POSITION_BITS-1:0] base);
     if (base < 0) begin
       return 1'b1;
-    end else if (base > 13'sd126) begin
+    end else if (base > POSITION_BITS'(126)) begin
       return 1'b0;
     end else begin
       return disp > base[6:0];
@@ -163,22 +163,22 @@ module dru_window_select
   endfunction
 
   // candidate geometry
-  logic signed [12:0]     start_column;
-  logic                   below_line;
-  logic                   beyond_line;
-  logic                   end_beyond;
-  logic [COLUMN_BITS-1:0] feed_column;
-  pixel_t                 candidate_next;
-  pixel_t                 candidate;
-  pixel_t                 stage1;
-  pixel_t                 stage1_derived;
-  pixel_t                 stage2;
-  logic                   valid1;
-  logic                   valid2;
-  logic                   valid3;
-  logic                   valid4;
+  logic signed [POSITION_BITS-1:0] start_column;
+  logic                            below_line;
+  logic                            beyond_line;
+  logic                            end_beyond;
+  logic [COLUMN_BITS-1:0]          feed_column;
+  pixel_t                          candidate_next;
+  pixel_t                          candidate;
+  pixel_t                          stage1;
+  pixel_t                          stage1_derived;
+  pixel_t                          stage2;
+  logic                            valid1;
+  logic                            valid2;
+  logic                            valid3;
+  logic                            valid4;
 
-  assign start_column = start_base - signed'({6'd0, center_disp});
+  assign start_column = start_base - signed'(POSITION_BITS'(center_disp));
   assign feed_column = center_column + COLUMN_BITS'(WINDOW_RADIUS);
   assign below_line = disp_above(center_disp, start_base);
   assign beyond_line = !disp_above(center_disp, high_base);
@@ -193,7 +193,7 @@ module dru_window_select
     end else if (beyond_line) begin
       candidate_next.word_a = last_word;
     end else begin
-      candidate_next.word_a = start_column[10:3];
+      candidate_next.word_a = start_column[COLUMN_BITS-1:3];
     end
     candidate_next.below_line = below_line;
     candidate_next.beyond_line = end_beyond;
@@ -238,7 +238,7 @@ module dru_window_select
     end else if (stage1.beyond_line) begin
       stage1_derived.word_b = last_word;
     end else begin
-      stage1_derived.word_b = stage1.word_a + 8'd1;
+      stage1_derived.word_b = stage1.word_a + RIGHT_WORD_BITS'(1);
     end
 
     if (stage1.start_column >= 0) begin
@@ -302,7 +302,7 @@ module dru_window_select
     end else if (candidate.beyond_line) begin
       launch_b_address = last_word;
     end else begin
-      launch_b_address = candidate.word_a + 8'd1;
+      launch_b_address = candidate.word_a + RIGHT_WORD_BITS'(1);
     end
   end
   assign left_read = valid1 & stage1.left_read;

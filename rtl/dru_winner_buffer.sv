@@ -53,12 +53,12 @@ module dru_winner_buffer
   end
 
   // completed word, waiting for its write
-  logic [31:0] complete;
-  logic        complete_pending;
-  logic        complete_memory;
-  logic [8:0]  complete_address;
-  logic [1:0]  complete_center;
-  logic        complete_clock;
+  logic [31:0]               complete;
+  logic                      complete_pending;
+  logic                      complete_memory;
+  logic [LEFT_WORD_BITS-1:0] complete_address;
+  logic [1:0]                complete_center;
+  logic                      complete_clock;
 
   dru_clock_gate u_complete_gate (
     .clk         (clk),
@@ -72,18 +72,18 @@ module dru_winner_buffer
   end
 
   // prefetch of the center row, one word ahead, then the first word of the next row
-  logic       write_issue;
-  logic [8:0] fetch_word;
-  logic       fetch_next_row;
-  logic       fetch_issue;
-  logic       fetch_memory;
-  logic       read_issued;
-  logic       capture;
-  logic       capture_memory;
-  logic       next_valid;
-  logic [8:0] last_word;
+  logic                      write_issue;
+  logic [LEFT_WORD_BITS-1:0] fetch_word;
+  logic                      fetch_next_row;
+  logic                      fetch_issue;
+  logic                      fetch_memory;
+  logic                      read_issued;
+  logic                      capture;
+  logic                      capture_memory;
+  logic                      next_valid;
+  logic [LEFT_WORD_BITS-1:0] last_word;
 
-  assign last_word = last_column[10:2];
+  assign last_word = last_column[COLUMN_BITS-1:2];
   assign fetch_memory = center_left[0] ^ fetch_next_row;
   // a pending write goes first, since the next word may complete right behind it
   assign fetch_issue = center_active
@@ -149,7 +149,7 @@ module dru_winner_buffer
       complete_center <= '0;
     end else begin
       complete_memory <= pixel_left_memory[0];
-      complete_address <= pixel_column[10:2];
+      complete_address <= pixel_column[COLUMN_BITS-1:2];
       complete_center <= pixel_left_memory + 2'd2;
     end
   end
@@ -195,13 +195,13 @@ module dru_winner_buffer
   logic [1:0][31:0] captured;
 
   for (genvar i = 0; i < 2; i++) begin : g_row
-    logic        enable;
-    logic        write;
-    logic [8:0]  address;
-    logic [31:0] read_data;
-    logic [31:0] word;
-    logic        address_clock;
-    logic        capture_clock;
+    logic                      enable;
+    logic                      write;
+    logic [LEFT_WORD_BITS-1:0] address;
+    logic [31:0]               read_data;
+    logic [31:0]               word;
+    logic                      address_clock;
+    logic                      capture_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -230,7 +230,11 @@ module dru_winner_buffer
       end
     end
 
+`ifdef DRU_WIDE_LINES
+    dru_sram_1024x32 u_sram (
+`else
     dru_sram_512x32 u_sram (
+`endif
       .clk        (clk),
       .enable     (enable),
       .write      (write),
