@@ -364,3 +364,15 @@ edge only on the beats, writes and pixels that load them. Neither changes a
 port, a result or the cycle timing at the ports. With ``scan_en`` at 1 every
 clock gate is open, so scan shift clocks every register. The integration
 notes give the power on the workload and at the full-rate peak.
+
+Wide-line derivative
+--------------------
+
+The revision ``dru_wide`` has the ports, configuration map, results, resets
+and ordering rules of the base revision, and takes longer lines. Frames of
+16 to 4,096 pixels a line and 5 to 4,095 lines are supported. With
+``in_valid`` and ``out_ready`` held at 1, a line of ``N`` pixels is accepted
+within 2.5 ``N`` ``clk_core`` cycles, 10,240 cycles for a line of 4,096
+pixels, measured as for the base. The latency bound of 36 cycles is the
+base's. A frame wider than 2,048 pixels remains outside the base revision's
+specification.

@@ -55,7 +55,8 @@ Units
      - asynchronous FIFO into ``clk_out`` (16 entries, Gray pointers), output register
 
 SRAMs, clock gates, synchronizers and reset synchronizers are instantiated
-only through ``dru_sram_512x32``, ``dru_sram_256x64``, ``dru_clock_gate``
+only through ``dru_sram_512x32``, ``dru_sram_256x64`` (``dru_sram_1024x32``
+and ``dru_sram_512x64`` in the wide-line derivative), ``dru_clock_gate``
 (``sg13g2_slgcp_1``), ``dru_sync`` and ``dru_reset_sync``.
 
 Memories
@@ -419,6 +420,90 @@ The edge-replication ECO has a revision on the derivative too,
 ``dru_compact_eco``, built by the same script on the derivative's routed
 database. The metal-only ECO changes the first chip's masks and has no
 counterpart on the derivative.
+
+Wide-line derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The revision ``dru_wide`` is the base for sensors with lines of up to 4,096
+pixels at the same pixel clock. Its ports, clocks, modes, port budgets,
+pipeline and schedule are the base's, and it supports frames of 16 to 4,096
+pixels a line and 5 to 4,095 lines. The line rate stays at 2.5 cycles a pixel,
+so a 4,096-pixel line may take 10,240 cycles of ``clk_core``. At 2.125 cycles a
+pixel and the flush, such a line takes about 8,720.
+
+The derivative is the same RTL elaborated for the wider line. Its design
+description defines ``DRU_WIDE_LINES``, under which the package sets the line
+bound and the widths that follow it, and each line buffer instantiates the
+larger SRAM wrapper at the same instance name. Without the define every
+width and memory is the base's, and the base's synthesized netlist is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - package constant
+     - base
+     - ``dru_wide``
+     - use
+   * - ``MAX_LINE``
+     - 2,048
+     - 4,096
+     - pixels a line that the memories hold
+   * - ``COLUMN_BITS``
+     - 11
+     - 12
+     - columns, last column and remaining columns of a line
+   * - ``LEFT_WORD_BITS``
+     - 9
+     - 10
+     - word addresses of the left and winner rows
+   * - ``RIGHT_WORD_BITS``
+     - 8
+     - 9
+     - word addresses of the right rows, the reuse tag and the bypass
+   * - ``POSITION_BITS``
+     - 13
+     - 14
+     - signed window start columns and their bounds in ``dru_window_select``
+
+The signed columns need two bits more than a column, because the bound
+beyond which right word A clamps to the line's last word starts more than a
+line left of column 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro
+     - wrapper
+     - count
+     - clock to ``A_DOUT``, slow
+   * - L0 to L3
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - ``dru_sram_1024x32``
+     - 4
+     - 7.25 ns
+   * - R0 to R4
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``dru_sram_512x64``
+     - 5
+     - 6.42 ns
+   * - W0, W1
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - ``dru_sram_1024x32``
+     - 2
+     - 7.25 ns
+
+Each memory holds 4,096 pixels of a row in the base's packing, and the roles
+of the rows, their rotation and the read-before-write order are the base's.
+The wrappers tie off the same pins as the base's. ``A_DOUT`` of every SRAM
+still goes straight into a register beside the pins, since a left or winner
+read leaves only 8.167 - 7.25 = 0.92 ns after the setup uncertainty, before
+OCV and the register's setup.
+
+The edge-replication ECO applies the same patches to the same RTL, and its
+revision ``dru_wide_eco`` is synthesized with the define as well. No 60 fps
+grade of the derivative is planned.
 
 Port budgets
 ------------
