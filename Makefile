@@ -310,8 +310,29 @@ metal-eco-coupling: $(BUILD)/9_final.def $(METAL_BUILD)/9_final.def $(METAL_BUIL
 	python3 tests/clock_coupling.py $(BUILD)/9_final.spef $(METAL_BUILD)/9_final.spef $(BUILD)/9_final.def \
 	  $(METAL_BUILD)/eco_nets.txt --self-test | tee $(METAL_BUILD)/reports/clock_coupling.rpt
 
+# synthesized netlists of the six released revisions against release 2.1's checksums
+NETLIST_RECORD := tests/netlist_checksums.txt
+NETLIST_SCRATCH := $(CHECKS_DIR)/netlists
+
+.PHONY: check-netlists check-netlists-selftest
+
+check-netlists: $(NETLIST) $(ECO_NETLIST) $(METAL_NETLIST) $(NETLIST_RECORD) tests/netlist_checksums.py
+	$(MAKE) --no-print-directory synth $(GRADE_60FPS)
+	$(MAKE) --no-print-directory synth eco-synth $(COMPACT)
+	python3 tests/netlist_checksums.py check build $(NETLIST_RECORD)
+
+# the base synthesized from a copy of the RTL with one operator changed, and a folder without the grade's netlist,
+# must both fail
+check-netlists-selftest: $(NETLIST) $(ECO_NETLIST) $(METAL_NETLIST) $(NETLIST_RECORD) tests/netlist_checksums.py
+	$(MAKE) --no-print-directory synth $(GRADE_60FPS)
+	$(MAKE) --no-print-directory synth eco-synth $(COMPACT)
+	python3 tests/netlist_checksums.py changed-rtl $(DESIGN_JSON) $(NETLIST_SCRATCH)
+	$(MAKE) --no-print-directory synth BUILD=$(NETLIST_SCRATCH) DESIGN_JSON=$(NETLIST_SCRATCH)/design.json
+	python3 tests/netlist_checksums.py self-test build $(NETLIST_RECORD) $(NETLIST_SCRATCH)/synth/$(TOP).v \
+	  $(NETLIST_SCRATCH)
+
 # continuous integration
-CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact
+CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact check-netlists check-netlists-selftest
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
