@@ -829,3 +829,23 @@ router's final count of tracks over capacity.
      -
      -
      - release_2_1.rst
+   * - wide-line derivative, first synthesis (make wide-synth)
+     - 43aefe4
+     - synthesis, 32,786 cells (base 32,811), 4,755 registers (base 4,713)
+     - -0.98 (estimate; base -0.63)
+     -
+     -
+     -
+     -
+     - 2,092,423
+     -
+   * - released netlists against release 2.1's checksums (make check-netlists, check-netlists-selftest)
+     - 2d70709
+     - NETLISTS PASS on six revisions, self-test caught the changed base and the missing grade
+     -
+     -
+     -
+     -
+     -
+     -
+     - netlist_checksums.rst

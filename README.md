@@ -126,7 +126,10 @@ constraint check, the equivalence of the placed netlist with the RTL, the
 four-state reset check and the scan shift simulation, and it places the
 60 fps grade and runs its floorplan and early checks, and it synthesizes the
 compact derivative, compares its netlist with the base's byte for byte, places
-it and runs its floorplan, table and early checks. From an empty build
+it and runs its floorplan, table and early checks. Last it synthesizes the six
+released revisions and holds each netlist to the md5 recorded from release
+2.1 in tests/netlist_checksums.txt (`make check-netlists`, with a self-test in
+which a netlist from a changed RTL fails). From an empty build
 folder it takes about 8 to 17 minutes. `make signoff` builds the six revisions
 to GDS and their hand-off views (`make views`, `make eco-views`,
 `make 60fps-views`, `make metal-eco-views`, `make compact-views`,
