@@ -27,11 +27,12 @@ CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for
 BENCH_TOP := $(call design,["bench"]["top"])
 BENCH_FILES := $(call design,["bench"]["files"])
 BENCH_DATA := $(call design,["bench"]["data"])
+MACROS := $(call design,["macros"])
+DEFINES := $(call design,.get("defines") or [])
 
 # slow corner views, for the equivalence check: the platform's, and the kit's where the platform has none
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(KIT)/sg13g2_sram/$(1))
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(call macro_view,lib/$(macro)_slow_1p08V_125C.lib))
@@ -68,7 +69,7 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(STAMPS)/synth: $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_BORDERS) FORCE
-	$(call stamp,top=$(TOP))
+	$(call stamp,top=$(TOP)$(if $(DEFINES), defines=$(DEFINES)))
 
 $(NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
@@ -309,8 +310,29 @@ metal-eco-coupling: $(BUILD)/9_final.def $(METAL_BUILD)/9_final.def $(METAL_BUIL
 	python3 tests/clock_coupling.py $(BUILD)/9_final.spef $(METAL_BUILD)/9_final.spef $(BUILD)/9_final.def \
 	  $(METAL_BUILD)/eco_nets.txt --self-test | tee $(METAL_BUILD)/reports/clock_coupling.rpt
 
+# synthesized netlists of the six released revisions against release 2.1's checksums
+NETLIST_RECORD := tests/netlist_checksums.txt
+NETLIST_SCRATCH := $(CHECKS_DIR)/netlists
+
+.PHONY: check-netlists check-netlists-selftest
+
+check-netlists: $(NETLIST) $(ECO_NETLIST) $(METAL_NETLIST) $(NETLIST_RECORD) tests/netlist_checksums.py
+	$(MAKE) --no-print-directory synth $(GRADE_60FPS)
+	$(MAKE) --no-print-directory synth eco-synth $(COMPACT)
+	python3 tests/netlist_checksums.py check build $(NETLIST_RECORD)
+
+# the base synthesized from a copy of the RTL with one operator changed, and a folder without the grade's netlist,
+# must both fail
+check-netlists-selftest: $(NETLIST) $(ECO_NETLIST) $(METAL_NETLIST) $(NETLIST_RECORD) tests/netlist_checksums.py
+	$(MAKE) --no-print-directory synth $(GRADE_60FPS)
+	$(MAKE) --no-print-directory synth eco-synth $(COMPACT)
+	python3 tests/netlist_checksums.py changed-rtl $(DESIGN_JSON) $(NETLIST_SCRATCH)
+	$(MAKE) --no-print-directory synth BUILD=$(NETLIST_SCRATCH) DESIGN_JSON=$(NETLIST_SCRATCH)/design.json
+	python3 tests/netlist_checksums.py self-test build $(NETLIST_RECORD) $(NETLIST_SCRATCH)/synth/$(TOP).v \
+	  $(NETLIST_SCRATCH)
+
 # continuous integration
-CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact
+CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact check-netlists check-netlists-selftest
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
