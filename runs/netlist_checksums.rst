@@ -10,12 +10,12 @@ the one recorded from release 2.1 (tag ``v2.1``).
 
 The record ``tests/netlist_checksums.txt`` is written by
 ``python3 tests/netlist_checksums.py record BUILD_DIR tests/netlist_checksums.txt``
-from a folder holding ``REVISION/synth/dru.v`` of each revision. Five
-netlists come from the rebuild of release 2.1. That rebuild had not written
-the metal-only ECO's synthesis netlist, so its entry comes from a synthesis
-of the same sources (commit 40bcc94, whose RTL, patches, designs,
-constraints and tools equal the tag's). The compact derivative's entries
-equal the base's and the edge-replication ECO's, as they must.
+from a folder holding ``REVISION/synth/dru.v`` of each revision. The
+netlists come from a rebuild of release 2.1 from a clone of tag ``v2.1``,
+where ``make metal-eco-synth`` was run afterwards for the metal-only ECO's
+netlist (d0248f43, the entry that a synthesis of commit 40bcc94 had given).
+The compact derivative's entries equal the base's and the edge-replication
+ECO's, as they must.
 
 Check on the wide-line RTL
 --------------------------
