@@ -186,6 +186,25 @@ stimulus = [config_beat(0x34, 1)] + frame[:40] + [m.CoreReset()] + frame
 results = [r for r in m.run(stimulus, "metal_eco") if isinstance(r, m.Result)]
 check("invalid code cleared by a core reset", (results[0].cost, results[-pixels + invalid].cost), (255, 0))
 
+# line bound
+def long_line(width, height=5):
+    left = np.random.default_rng(width).integers(0, 256, (height, width))
+    return frame_beats(left, left.copy(), np.full((height, width), 3), np.ones((height, width), dtype=int))
+
+
+def refused(stimulus, max_line):
+    try:
+        m.run(stimulus, max_line=max_line)
+    except ValueError:
+        return True
+    return False
+
+
+check("2,049-pixel line refused at the base bound", refused(long_line(2049), m.BASE_MAX_LINE), True)
+check("2,049-pixel line refined at a bound of 4,096", len(m.run(long_line(2049), max_line=4096)), 5 * 2049)
+check("4,096-pixel line refined at a bound of 4,096", len(m.run(long_line(4096, height=1), max_line=4096)), 4096)
+check("4,097-pixel line refused at a bound of 4,096", refused(long_line(4097, height=1), 4096), True)
+
 # case file words
 beat = m.Beat(left=0x12, right=0x34, disp=0x56, disp_valid=1, sof=1, eol=0, eof=1, config=0)
 check("stimulus word", f"{m.encode_stimulus(beat):08x}", "05d63412")

@@ -12,6 +12,9 @@ WINDOW_ROWS = 5
 RIGHT_COLUMNS = WINDOW_WIDTH + 2
 MAX_DISP = 2047
 
+# line bound of the base revision's memories; the wide-line derivative passes its own
+BASE_MAX_LINE = 2048
+
 
 # stream records
 
@@ -326,8 +329,9 @@ def refine(left, right, disp, disp_valid, config, revision):
 # frame assembly
 
 class Frame:
-    def __init__(self, config):
+    def __init__(self, config, max_line=BASE_MAX_LINE):
         self.config = config
+        self.max_line = max_line
         self.rows = []
         self.line = []
         self.width = None
@@ -338,6 +342,8 @@ class Frame:
         if beat.sof and (self.rows or self.line):
             raise ValueError("second in_sof inside a frame")
         self.line.append((beat.left, beat.right, beat.disp, beat.disp_valid))
+        if len(self.line) > self.max_line:
+            raise ValueError(f"line longer than the bound of {self.max_line} pixels")
         if beat.eof and not beat.eol:
             raise ValueError("in_eof without in_eol")
         if beat.eol:
@@ -392,11 +398,12 @@ class Frame:
         return count
 
 
-def run(records, revision="base", trace=None):
+def run(records, revision="base", trace=None, max_line=BASE_MAX_LINE):
     """Expected output records for a list of stimulus records.
 
     With a trace list, every refined frame appends its configuration, its
-    fields and the number of results that it delivers.
+    fields and the number of results that it delivers. A line longer than
+    max_line has no specified outcome and raises ValueError.
     """
     if revision not in REVISIONS:
         raise ValueError(revision)
@@ -413,7 +420,7 @@ def run(records, revision="base", trace=None):
             if frame is None:
                 if not record.sof:
                     continue
-                frame = Frame(config.copy())
+                frame = Frame(config.copy(), max_line)
                 finished = None
             frame.add(record)
             if record.eof:
@@ -451,11 +458,13 @@ def main():
     parser = argparse.ArgumentParser(description="expected results of a stimulus file")
     parser.add_argument("stimulus")
     parser.add_argument("--revision", choices=REVISIONS, default="base")
+    parser.add_argument("--max-line", type=int, default=BASE_MAX_LINE,
+                        help="line bound of the design's memories, in pixels")
     parser.add_argument("--output", help="expected file to write, else standard output")
     args = parser.parse_args()
 
     records = [decode_stimulus(word) for word in read_hex(args.stimulus)]
-    words = [encode_expected(record) for record in run(records, args.revision)]
+    words = [encode_expected(record) for record in run(records, args.revision, max_line=args.max_line)]
     if args.output:
         write_hex(args.output, words, f"expected results of {args.stimulus}, {args.revision} revision")
     else:
