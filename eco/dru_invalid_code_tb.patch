@@ -18,7 +18,7 @@
    int          core_period_ps = 8417;
  
    // case files
-@@ -122,6 +126,7 @@
+@@ -124,6 +128,7 @@
    int unsigned ready_state = 1;
    int          ready_mode = 0;
    int          ready_hold = 0;
@@ -26,7 +26,7 @@
  
    // failures
    int          failures = 0;
-@@ -262,6 +267,19 @@
+@@ -274,6 +279,19 @@
          check_line_rate = 1'b1;
        end
        "edges", "fits", "lines": ;
@@ -46,7 +46,7 @@
        default: note_failure($sformatf("unknown run '%s'", test_name));
      endcase
      if ($value$plusargs("gaps=%d", value))
-@@ -271,10 +289,14 @@
+@@ -285,10 +303,14 @@
      if ($value$plusargs("revision=%s", revision)) begin
        if (revision == "eco")
          edge_replication = 1'b1;
@@ -62,10 +62,10 @@
      if (input_gaps || backpressure == READY_RANDOM) begin
        check_line_rate = 1'b0;
        print_figures = 1'b0;
-@@ -305,6 +327,10 @@
+@@ -321,6 +343,10 @@
  
-     stim_name = {"tests/cases/", test_name, ".stim.hex"};
-     expect_name = {"tests/cases/", test_name, ".expect.hex"};
+     stim_name = {case_folder, test_name, ".stim.hex"};
+     expect_name = {case_folder, test_name, ".expect.hex"};
 +    if (code_run) begin
 +      stim_name = {"tests/cases/metal_eco/", test_name, ".stim.hex"};
 +      expect_name = {"tests/cases/metal_eco/", test_name, ".expect.hex"};
@@ -73,7 +73,7 @@
      if (!file_exists(stim_name)) begin
        note_failure($sformatf("cannot read %s", stim_name));
        return;
-@@ -403,6 +429,8 @@
+@@ -439,6 +465,8 @@
        $display("BENCH random output backpressure, latency not measured");
      if (backpressure == READY_RANDOM_UNTIL_RESET)
        $display("BENCH random output backpressure until the last reset, latency measured on the frames after it");
@@ -82,7 +82,7 @@
    endtask
  
    // clocks
-@@ -825,6 +853,9 @@
+@@ -872,6 +900,9 @@
      int unsigned draw;
      if (ready_low) begin
        out_ready = 1'b0;
