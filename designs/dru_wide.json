@@ -33,9 +33,13 @@
     "top": "dru_tb",
     "files": ["tb/dru_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "tests/cases/wide"],
     "plusargs": [
-      "+test=workload",
+      "+test=workload +cases=wide",
+      "+test=lines +cases=wide",
+      "+test=edges +cases=wide",
+      "+test=reset_core +cases=wide",
+      "+test=reset_out +cases=wide",
       "+test=random",
       "+test=config",
       "+test=edges",

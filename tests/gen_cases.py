@@ -296,7 +296,7 @@ def edges():
     return records
 
 
-def fits_frame(rng, sweep):
+def fits_block(rng, sweep):
     """Flat, stepped and subpixel-shifted regions of 32 columns each."""
     width, height = 96, 8
     left = np.zeros((height, width), dtype=np.int64)
@@ -326,7 +326,11 @@ def fits_frame(rng, sweep):
     disp[:, 64:] = 10
     disp_valid = np.ones((height, width), dtype=np.int64)
     disp_valid[3, ::7] = 0
-    return frame_beats(left, right, disp, disp_valid)
+    return left, right, disp, disp_valid
+
+
+def fits_frame(rng, sweep):
+    return frame_beats(*fits_block(rng, sweep))
 
 
 def fits():
@@ -655,6 +659,151 @@ def invalid_code_flush():
     return records
 
 
+# wide-line derivative runs, on lines past the base's bound
+
+WIDE_MAX_LINE = 4096
+WIDE_LINE = 4096
+
+
+def wide_workload():
+    rng = np.random.default_rng(1301)
+    config = make_config(weight=decaying_weights(5.0), correction=gain_correction(1.15),
+                         ring_shift=[0, 0, 1, 1], truncation=40, threshold=20, fit_mode=0)
+
+    def field(y, x):
+        return 24 + 12 * np.sin(2 * np.pi * x / 1100 + 0.05 * y) + 2 * np.sin(2 * np.pi * x / 300)
+    frame = stereo(rng, WIDE_LINE, 6, field, noise=1.0)
+    return load(config) + frame_beats(*frame)
+
+
+def halves(rng, height):
+    """A frame at the bound whose two halves hold different scenes and winners.
+
+    A left or winner word above 511, or a right word above 255, read from the lower half of its memory gives the
+    other scene's pixels or winner, which changes the result.
+    """
+    half = WIDE_LINE // 2
+
+    def near(y, x):
+        return 14 + 6 * np.sin(2 * np.pi * x / 700 + 0.2 * y)
+
+    def far(y, x):
+        return 70 + 25 * np.sin(2 * np.pi * x / 900 + 0.1 * y)
+    low = stereo(rng, half, height, near, noise=1.5, errors=0.05, invalid=0.05)
+    high = stereo(rng, half, height, far, noise=1.5, errors=0.05, invalid=0.15)
+    return [np.concatenate(pair, axis=1) for pair in zip(low, high)]
+
+
+def wide_lines():
+    rng = np.random.default_rng(1302)
+    records = load(make_config(weight=decaying_weights(5.0), ring_shift=[0, 0, 1, 1], truncation=40, threshold=30))
+
+    # the first line that the base's memories can't hold
+    def field(y, x):
+        return 40 + 20 * np.sin(2 * np.pi * x / 1500 + 0.1 * y) + 3 * np.sin(2 * np.pi * x / 400)
+    records += frame_beats(*stereo(rng, 2049, 5, field, noise=1.5))
+
+    # a full load right after in_eof, then nine lines at the bound, so that every memory holds a whole line in
+    # every role, with writes inside the frame that are dropped
+    records += load(make_config(weight=decaying_weights(3.0), correction=gain_correction(1.3),
+                                ring_shift=[0, 1, 1, 2], truncation=32, threshold=12, fit_mode=1))
+    beats = frame_beats(*halves(rng, 9))
+    inside = [write(0x32, 0), write(0x33, 0, eof=1), write(0x00, 0), write(0x20, 5, sof=1), write(0x31, 1, eol=1)]
+    cut = 4 * WIDE_LINE + 3000
+    records += beats[:cut] + inside + beats[cut:]
+
+    # fit mode, threshold and correction changed between wide frames
+    records += [write(0x33, 0x80), write(0x32, 25), write(0x31, 50)]
+    records += [write(0x20 + code, value & 0xF) for code, value in enumerate(gain_correction(0.85))]
+    records += frame_beats(*stereo(rng, 2560, 5, field, noise=1.5, errors=0.1))
+    return records
+
+
+def wide_edges():
+    rng = np.random.default_rng(1303)
+    records = load(make_config(weight=decaying_weights(6.0), ring_shift=[0, 0, 1, 2],
+                               truncation=60, threshold=40))
+
+    width, height = WIDE_LINE, 5
+
+    def field(y, x):
+        return 7 + 3 * np.sin(x / 25.0 + y / 3.0)
+    left, right, disp, disp_valid = stereo(rng, width, height, field, noise=1.0, errors=0.02, invalid=0.03)
+    x = np.arange(width)
+    for y in range(height):
+        # left edge with x <= d - 5
+        disp[y, :16] = np.minimum(x[:16] + 5 + rng.integers(0, 20, 16), 127)
+
+        # line end with winners 0 and 1
+        disp[y, width - 6:] = [(y + i) % 2 for i in range(6)]
+
+        # the extreme winners spread over the line, and around the middle of the memories
+        disp[y, 20 + 3 * y:width - 6:11] = 0
+        disp[y, 25 + 2 * y:width - 6:13] = 127
+        disp[y, width // 2 - 4:width // 2 + 4] = 127 - y
+    records += frame_beats(left, right, disp, disp_valid)
+
+    # both fits over whole lines at the bound, with the saturating sweep in every second block
+    def wide_fits(sweeps):
+        blocks = [fits_block(rng, sweeps[i % 2]) for i in range(-(-WIDE_LINE // 96))]
+        return frame_beats(*[np.concatenate(part, axis=1)[:, :WIDE_LINE] for part in zip(*blocks)])
+
+    weights = decaying_weights(5.0)
+    parabola = (lambda y, x: -0.55 + 1.1 * (x + y / 8.0) / 32.0,
+                lambda y, x: np.where(x < 16, -0.56 + 0.01 * x, 0.38 + 0.01 * (x - 16)) + 0.002 * y)
+    records += [write(0x30, 0x50), write(0x31, 50), write(0x32, 255)]
+    records += [write(i, weights[i]) for i in range(32)]
+    records += wide_fits(parabola)
+
+    # equiangular, with a weight sum of zero where the window is smooth
+    records += [write(i, weights[i] if i >= 2 else 0) for i in range(32)]
+    records += [write(0x33, 1), write(0x32, 3)]
+    records += [write(0x20 + code, value & 0xF) for code, value in enumerate(gain_correction(1.2))]
+    records += wide_fits(parabola[::-1])
+    return records
+
+
+def wide_reset_core():
+    rng = np.random.default_rng(1304)
+    custom = make_config(weight=decaying_weights(4.0), correction=gain_correction(1.25),
+                         ring_shift=[0, 1, 2, 3], truncation=35, threshold=10, fit_mode=1)
+
+    def field(y, x):
+        return 20 + 10 * np.sin(2 * np.pi * x / 800 + y / 3.0)
+
+    # reset at column 3,000 of row 3, then the next frame on reset values from the first cycle after it
+    records = load(custom)
+    records += frame_beats(*stereo(rng, WIDE_LINE, 6, field, noise=1.5), stop=(3, 3000))
+    records.append(m.CoreReset())
+    records += frame_beats(*stereo(rng, WIDE_LINE, 5, field, noise=1.5))
+    return records
+
+
+def wide_reset_out():
+    rng = np.random.default_rng(1305)
+    records = load(make_config(weight=decaying_weights(5.0), correction=gain_correction(1.1),
+                               ring_shift=[0, 0, 1, 1], truncation=45, threshold=24, fit_mode=0))
+
+    def field(y, x):
+        return 30 + 12 * np.sin(2 * np.pi * x / 1000 + 0.1 * y)
+
+    # reset at column 3,000 of row 3 with a pixel in the first cycle after it, then a frame whose lines are timed
+    beats = frame_beats(*stereo(rng, WIDE_LINE, 6, field, noise=1.5))
+    cut = 3 * WIDE_LINE + 3000
+    records += beats[:cut] + [m.OutputReset()] + beats[cut:]
+    records += frame_beats(*stereo(rng, WIDE_LINE, 5, field, noise=1.5))
+    return records
+
+
+WIDE_RUNS = {
+    "workload": wide_workload,
+    "lines": wide_lines,
+    "edges": wide_edges,
+    "reset_core": wide_reset_core,
+    "reset_out": wide_reset_out,
+}
+
+
 CODE_RUNS = {
     "invalid_code": invalid_code,
     "invalid_code_reset": invalid_code_reset,
@@ -671,6 +820,12 @@ RUNS = {
     "reset_core": reset_core,
     "reset_out": reset_out,
     "lines": lines,
+}
+
+
+# case sets of their own, each with its runs and line bound, read by the testbench with +cases=NAME
+CASE_SETS = {
+    "wide": (WIDE_RUNS, WIDE_MAX_LINE),
 }
 
 
@@ -717,18 +872,22 @@ def released_unchanged(revision):
             raise SystemExit(f"run {name} differs from the base revision under {revision}")
 
 
-def generate(folder, revision, show, expect_only=False):
+def generate(folder, revision, show, expect_only=False, case_set=None):
     folder.mkdir(parents=True, exist_ok=True)
-    header = HEADER if revision == "base" else HEADER.replace("gen_cases.py", f"gen_cases.py --revision {revision}")
+    options = (f" --cases {case_set}" if case_set else "") + (f" --revision {revision}" if revision != "base" else "")
+    header = HEADER.replace("gen_cases.py", f"gen_cases.py{options}")
     runs = RUNS | REUSE_RUNS if revision == "base" else RUNS
+    max_line = m.BASE_MAX_LINE
     if revision == "metal_eco":
         released_unchanged(revision)
         runs = CODE_RUNS
+    if case_set:
+        runs, max_line = CASE_SETS[case_set]
     written = []
     for name, build in runs.items():
         records = build()
         trace = []
-        expected = m.run(records, revision, trace)
+        expected = m.run(records, revision, trace, max_line)
         result = folder / f"{name}.expect.hex"
         m.write_hex(result, [m.encode_expected(r) for r in expected], header)
         written.append(result.name)
@@ -746,21 +905,29 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare with the committed cases")
     parser.add_argument("--revision", choices=m.REVISIONS, default="base")
-    parser.add_argument("--out", type=Path, help="case folder, by default tests/cases with the revision's own folder below it")
+    parser.add_argument("--cases", choices=CASE_SETS, help="a case set of its own, in its folder below tests/cases")
+    parser.add_argument("--out", type=Path, help="case folder, by default tests/cases with the case set's and the revision's own folders below it")
     parser.add_argument("--expect-only", action="store_true",
                         help="write only the expected results, for a revision that reads the base stimulus")
     parser.add_argument("--stats", action="store_true", help="print the size and coverage of each run")
     args = parser.parse_args()
+    if args.cases and args.revision == "metal_eco":
+        parser.error("the metal_eco revision has no case set of its own")
     if args.out is None:
-        args.out = CASES if args.revision == "base" else CASES / args.revision
+        args.out = CASES / args.cases if args.cases else CASES
+        if args.revision != "base":
+            args.out = args.out / args.revision
     if args.revision == "eco":
         args.expect_only = True
 
+    def write(folder):
+        return generate(folder, args.revision, args.stats, args.expect_only, args.cases)
+
     if not args.check:
-        generate(args.out, args.revision, args.stats, args.expect_only)
+        write(args.out)
         return 0
 
-    return check_generated(lambda folder: generate(folder, args.revision, args.stats, args.expect_only), args.out)
+    return check_generated(write, args.out)
 
 
 def check_generated(write, out):
