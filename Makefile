@@ -269,15 +269,19 @@ early: $(BUILD)/early.pass
 $(STAMPS)/bench: $(RTL) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev/null) $(SIGNOFF_FILES) FORCE
 	$(call stamp)
 
+# sign-off's report folders of the testbench checks, which a revision with a testbench of its own sets apart
+BENCH_OUT ?= build/signoff/bench
+MUTANTS_OUT ?= build/signoff/mutants
+
 $(BUILD)/bench.pass: $(STAMPS)/bench
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BENCH_OUT)
 	touch $@
 
 bench: $(BUILD)/bench.pass
 
 # mutants, on the same inputs as the testbench runs
 $(BUILD)/mutants.pass: $(STAMPS)/bench
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(MUTANTS_OUT)
 	touch $@
 
 mutants: $(BUILD)/mutants.pass
@@ -298,6 +302,9 @@ include tools/reuse.mk
 # enable rates of the clock gates on the workload
 include tools/gate_rates.mk
 
+# self-tests of the wide-line derivative's testbench: make wide-line-rate-selftest, wide-narrow-selftest
+include tools/wide_bench.mk
+
 # functional ECO
 include tools/eco.mk
 
@@ -311,7 +318,7 @@ metal-eco-coupling: $(BUILD)/9_final.def $(METAL_BUILD)/9_final.def $(METAL_BUIL
 	  $(METAL_BUILD)/eco_nets.txt --self-test | tee $(METAL_BUILD)/reports/clock_coupling.rpt
 
 # continuous integration
-CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact
+CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact ci-wide-bench
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -520,10 +527,16 @@ WIDE := BUILD=build/dru_wide DESIGN_JSON=designs/dru_wide.json SIGNOFF_CONFIG=si
   GRADE_SETTINGS=flow/grades/dru_wide.tcl OTHER_OUTLINE_CONFIG=signoff/dru.toml \
   PICTURE_FILE=doc/images/routed_wide.png CHECKS_DIR=build/dru_wide/checks \
   ECO_BUILD=build/dru_wide_eco ECO_DESIGN=designs/dru_wide_eco.json ECO_CONFIG=signoff/dru_wide_eco.toml \
-  ECO_BASE=build/dru_wide/9_final.odb ECO_REMOVED=signoff/dru_wide_eco_removed.toml
+  ECO_BASE=build/dru_wide/9_final.odb ECO_REMOVED=signoff/dru_wide_eco_removed.toml \
+  BENCH_OUT=build/signoff/wide_bench MUTANTS_OUT=build/signoff/wide_mutants
 
 wide-%: FORCE
 	$(MAKE) --no-print-directory $* $(WIDE)
+
+# the derivative has a testbench run list of its own, so CI runs its testbench checks and the line rate self-test
+.PHONY: ci-wide-bench
+ci-wide-bench:
+	$(MAKE) --no-print-directory bench mutants line-rate-selftest $(WIDE)
 
 # the released revisions against an earlier release's layouts: make release-compare RELEASE_DIR=FOLDER, the build
 # folder of that release's run
