@@ -19,7 +19,7 @@ Runs
      - checks
    * - ``workload``
      - one configuration load, then frames of 1,280-pixel lines, ``in_valid`` and ``out_ready`` held at 1
-     - every result, ``FIGURE line_cycles`` and ``FIGURE latency_cycles``, both against their bounds; activity for power
+     - every result, ``FIGURE line_cycles``, ``FIGURE line_pixels`` and ``FIGURE latency_cycles`` against their bounds; activity for power
    * - ``random``
      - random pixels and disparities, random input gaps and output backpressure
      - every result, protocol
@@ -46,7 +46,8 @@ Case files
 ----------
 
 Each run reads ``tests/cases/NAME.stim.hex`` and ``tests/cases/NAME.expect.hex``
-with ``$readmemh``. Both hold one 32-bit hexadecimal word a line. Bits
+with ``$readmemh``, or the files of that name in ``tests/cases/SET/`` when it is
+given ``+cases=SET``. Both hold one 32-bit hexadecimal word a line. Bits
 [31:28] give the record kind.
 
 .. list-table:: Stimulus records
@@ -99,6 +100,30 @@ the verdict, so a run that fails still reports its latency and line rate.
 Only the watchdog (20,000 cycles without progress) and the run's cycle limit
 end a run early.
 
+Line rate
+---------
+
+The ``workload`` and ``reset_out`` runs time lines. A line's time is the
+number of core cycles between the acceptance of its ``in_eol`` beat and that
+of the line before it in the same frame. A line is timed only when it
+follows the run's last reset record and holds no idle record and no reset.
+Every timed line must take at most 2.5 cycles a pixel of its own width,
+which is 3,200 cycles for 1,280 pixels and 10,240 for 4,096.
+
+``FIGURE line_cycles`` and ``FIGURE line_pixels`` give the time and the width
+of one line, the timed line with the most cycles a pixel (the longer line on
+a tie). A bound on their ratio is therefore a bound on a line that was timed,
+and a run cannot pair the cycles of a short line with the width of a long one
+(DR-31). The run also fails when it timed no line as wide as the longest
+line of its stimulus. A workload whose widest lines all carry idle records
+thus fails, even when its other lines are timed and within their bounds.
+
+The testbench takes its line bound from the design's package
+(``dru_pkg::MAX_LINE``) and fails on a stimulus line longer than that. The
+reference model takes the bound as a parameter (``max_line``, 2,048 unless
+given) and refuses a longer line, whose outcome the interface document does
+not specify.
+
 ECO revision
 ------------
 
@@ -149,6 +174,112 @@ ports do not show when a held write is applied, so the run cannot confirm
 this by itself. A copy of the patched RTL with the mask moved to the read
 side of the FIFO fails it on the last 12 results of each of its four frames
 that end before a write.
+
+Wide-line derivative
+--------------------
+
+The revision ``dru_wide`` runs the same testbench, whose line bound follows
+the package to 4,096 pixels. Its list in ``designs/dru_wide.json`` holds
+twelve runs: the base's runs except its workload, all of which still apply at
+the wider bound, and five runs of its own on lines of more than 2,048 pixels.
+These read ``tests/cases/wide/`` (``+cases=wide``), which
+``python3 tests/gen_cases.py --cases wide`` writes with the model's bound at
+4,096. A left or winner word above address 511 and a right word above 255
+hold columns 2,048 and up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - checks
+   * - ``workload``, ``+cases=wide``
+     - one configuration load, then six 4,096-pixel lines of the base workload's kind of scene with no idle record, ``in_valid`` and ``out_ready`` held at 1
+     - every result, the line figures of a 4,096-pixel line and the latency against their bounds; activity for power
+   * - ``lines``, ``+cases=wide``
+     - five 2,049-pixel lines (the first width that the base cannot hold); a full configuration load right after ``in_eof``; nine 4,096-pixel lines whose halves hold different scenes and winners, with writes inside the frame; fit mode, threshold and corrections changed; five 2,560-pixel lines
+     - every result; every left, winner and right memory is read above word 511 or 255 in each of its window rows
+   * - ``edges``, ``+cases=wide``
+     - the base's edge cases on 4,096-pixel lines (``x <= d - 5``, winners 0 and 1 in the last six columns, winners 0 and 127 over the line and at its middle), then the fits frames tiled over 4,096-pixel lines, once with the parabola and once with the equiangular line and zero weight sums where the window is smooth
+     - every result, latency
+   * - ``reset_core``, ``+cases=wide``
+     - core reset at column 3,000 of row 3 of a 4,096-pixel frame, then a frame on the reset values whose first beat is offered in the first cycle after the reset
+     - every result before and after the reset, latency after it
+   * - ``reset_out``, ``+cases=wide``
+     - output reset at column 3,000 of row 3 of a 4,096-pixel frame with a pixel offered in the first cycle after it, then a frame of 4,096-pixel lines
+     - every result, line rate after the reset
+
+The table gives the derivative's own runs on the wide RTL. Every result
+matched. All twelve runs took 6.2 s of simulation in sign-off's testbench
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - results compared
+     - core cycles
+     - latency
+     - line figure
+   * - ``workload``
+     - 24,576
+     - 60,979
+     - 28
+     - 8,704 cycles for 4,096 pixels (2.125 a pixel)
+   * - ``lines``
+     - 59,909
+     - 144,244
+     - 28
+     -
+   * - ``edges``
+     - 86,016
+     - 205,996
+     - 28
+     -
+   * - ``reset_core``
+     - 27,556, one frame ended early
+     - 84,456
+     - 28
+     -
+   * - ``reset_out``
+     - 27,554, one frame ended early
+     - 120,574
+     - 28
+     - 8,704 cycles for 4,096 pixels
+
+Two self-tests show that these runs fail where they must.
+``make wide-line-rate-selftest`` copies the wide workload with an idle record
+of 16 cycles after the first pixel of every line, followed by the base's
+workload, into ``build/dru_wide/checks/line_rate`` (``tests/idle_lines.py``),
+and runs it. It must fail on the missing 4,096-pixel line alone, with every
+result matching and its 1,280-pixel lines timed. CI runs it with the
+derivative's bench, coverage and mutant checks (``make ci-wide-bench``).
+``make wide-narrow-selftest`` runs the five runs of the derivative on copies
+of its RTL in ``build/dru_wide/checks/narrow`` whose package is narrowed to
+11-bit columns (``COLUMN_BITS``) or to 512-word left and winner memories
+(``LEFT_WORD_BITS``), and each copy must fail at least one of them. The run
+records Line rate self-test and Narrowed wide-line copies give the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - wide workload with an idle record in every line, then the base's workload
+     - FAIL: no undisturbed line of 4096 pixels, the longest of the stimulus, was timed; figures 2,720 cycles for 1,280 pixels
+   * - the same copy under the released line rule, with only its bound raised to 4,096
+     - PASS, ``FIGURE line_cycles 2720``
+   * - RTL with 11-bit columns
+     - all five runs FAIL, first mismatch at pixel (0, 0) of frame 0
+   * - RTL with 512-word left and winner memories
+     - all five runs FAIL, first mismatch at pixel (0, 0) or (0, 1) of frame 0
+
+On the derivative, sign-off's coverage check reaches 99.2% of the lines and
+96.9% of the branches (base 99.0% and 96.3%). Its mutant check catches 29 of
+30 mutants over all modules and 18 of 20 in control logic, the base's
+figures. It sets aside mutant 11 (address bit 6 of W0 inverted at every
+access) by its rule for RAM pins, and the survivors are the base's mutants
+31, 106 and 110, whose arguments below rest on no width.
 
 Scan and reset checks
 ---------------------

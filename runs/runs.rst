@@ -849,3 +849,23 @@ router's final count of tracks over capacity.
      -
      -
      - netlist_checksums.rst
+   * - line rate self-test, workload copy with an idle record in every 4,096-pixel line (make wide-line-rate-selftest)
+     - 0d88492
+     - BENCH FAIL on the missing 4,096-pixel line, as required; PASS under the released line rule
+     -
+     -
+     -
+     -
+     -
+     -
+     - line_rate_selftest.rst
+   * - wide runs on copies of the RTL with 11-bit columns or 512-word left memories (make wide-narrow-selftest)
+     - 0d88492
+     - 5 of 5 wide runs FAIL on each copy, as required
+     -
+     -
+     -
+     -
+     -
+     -
+     - narrow_wide_copies.rst

@@ -129,8 +129,10 @@ compact derivative, compares its netlist with the base's byte for byte, places
 it and runs its floorplan, table and early checks. Last it synthesizes the six
 released revisions and holds each netlist to the md5 recorded from release
 2.1 in tests/netlist_checksums.txt (`make check-netlists`, with a self-test in
-which a netlist from a changed RTL fails). From an empty build
-folder it takes about 8 to 17 minutes. `make signoff` builds the six revisions
+which a netlist from a changed RTL fails), and it runs the wide-line
+derivative's own testbench, coverage and mutant checks and the self-test of
+its line rate rule (`make ci-wide-bench`). From an empty build folder it
+takes about 8 to 17 minutes, to which the derivative's checks add about 2. `make signoff` builds the six revisions
 to GDS and their hand-off views (`make views`, `make eco-views`,
 `make 60fps-views`, `make metal-eco-views`, `make compact-views`,
 `make compact-eco-views`), runs the whole sign-off of
