@@ -30,9 +30,9 @@ line-rate-selftest: $(RTL) $(BENCH_FILES) tests/idle_lines.py tests/cases/wide/w
 	  || { echo "line-rate-selftest: the run failed for another reason"; exit 1; }
 	@echo "line-rate-selftest: the copy failed on its missing 4,096-pixel line"
 
-# Copies of the RTL with the wide package narrowed back to 11-bit columns, or to 512-word left and winner memories,
-# must each fail at least one of the wide runs.
-NARROW_CASES := columns:COLUMN_BITS:12:11 left_words:LEFT_WORD_BITS:10:9
+# Copies of the RTL with the wide package narrowed back to 11-bit columns, 512-word left and winner memories or
+# 256-word right memories must each fail at least one of the wide runs.
+NARROW_CASES := columns:COLUMN_BITS:12:11 left_words:LEFT_WORD_BITS:10:9 right_words:RIGHT_WORD_BITS:9:8
 NARROW_RUNS := workload lines edges reset_core reset_out
 NARROW_DIR := $(CHECKS_DIR)/narrow
 
