@@ -256,9 +256,11 @@ result matching and its 1,280-pixel lines timed. CI runs it with the
 derivative's bench, coverage and mutant checks (``make ci-wide-bench``).
 ``make wide-narrow-selftest`` runs the five runs of the derivative on copies
 of its RTL in ``build/dru_wide/checks/narrow`` whose package is narrowed to
-11-bit columns (``COLUMN_BITS``) or to 512-word left and winner memories
-(``LEFT_WORD_BITS``), and each copy must fail at least one of them. The run
-records Line rate self-test and Narrowed wide-line copies give the output.
+11-bit columns (``COLUMN_BITS``), to 512-word left and winner memories
+(``LEFT_WORD_BITS``) or to 256-word right memories (``RIGHT_WORD_BITS``), and
+each copy must fail at least one of them. The base's ``lines`` run, with
+lines of 2,048 pixels, passes on all three. The run records Line rate
+self-test and Narrowed wide-line copies give the output.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +275,8 @@ records Line rate self-test and Narrowed wide-line copies give the output.
      - all five runs FAIL, first mismatch at pixel (0, 0) of frame 0
    * - RTL with 512-word left and winner memories
      - all five runs FAIL, first mismatch at pixel (0, 0) or (0, 1) of frame 0
+   * - RTL with 256-word right memories
+     - all five runs FAIL, first mismatch within the first 40 pixels of frame 0
 
 On the derivative, sign-off's coverage check reaches 99.2% of the lines and
 96.9% of the branches (base 99.0% and 96.3%). Its mutant check catches 29 of

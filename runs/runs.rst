@@ -859,9 +859,9 @@ router's final count of tracks over capacity.
      -
      -
      - line_rate_selftest.rst
-   * - wide runs on copies of the RTL with 11-bit columns or 512-word left memories (make wide-narrow-selftest)
-     - 0d88492
-     - 5 of 5 wide runs FAIL on each copy, as required
+   * - wide runs on copies of the RTL with 11-bit columns, 512-word left or 256-word right memories (make wide-narrow-selftest)
+     - feed552
+     - 5 of 5 wide runs FAIL on each of the three copies, as required
      -
      -
      -
