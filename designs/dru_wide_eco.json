@@ -33,9 +33,13 @@
     "top": "dru_tb",
     "files": ["build/dru_wide_eco/tb/dru_tb.sv"],
     "inc": [],
-    "data": ["tests/cases", "tests/cases/eco"],
+    "data": ["tests/cases", "tests/cases/eco", "tests/cases/wide", "tests/cases/wide/eco"],
     "plusargs": [
-      "+test=workload +revision=eco",
+      "+test=workload +cases=wide +revision=eco",
+      "+test=lines +cases=wide +revision=eco",
+      "+test=edges +cases=wide +revision=eco",
+      "+test=reset_core +cases=wide +revision=eco",
+      "+test=reset_out +cases=wide +revision=eco",
       "+test=random +revision=eco",
       "+test=config +revision=eco",
       "+test=edges +revision=eco",
