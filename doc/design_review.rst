@@ -224,3 +224,36 @@ chip's revisions.
      - serious
      - ``dru_compact_eco`` is the same ECO script on the derivative's routed database, with at most 300 cells added or moved, its base frozen, and open only on DR-3 as ``dru_eco`` is. The metal-only ECO changes the first chip's masks and has no counterpart.
      - sign-off of ``dru_compact_eco``, its frozen check and its added and moved cells (run record Compact derivative)
+
+Wide-line derivative
+--------------------
+
+The wide-line derivative of release 2.2 (specification, section Wide-line
+derivative) was read against the released design, the shared scripts and the
+bench for faults in the release compare, the line-rate figures and the read
+timing of the larger SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-30
+     - The derivative changes shared files (the package, fixed widths in several units, the SRAM lists of the synthesis script, the Makefile and the settings). A change that moves one cell of ``dru_compact`` would pass release 2.2, since the release compare covered only the first chip's four revisions, the compact ECO's frozen check starts from the rebuilt compact layout, and CI compared the compact netlist with the current base's.
+     - serious
+     - The release compare covers all six released revisions against release 2.1's run, and its self-test damages a copy of the compact derivative's files as well as the base's. CI holds the six released revisions' synthesized netlists to recorded checksums of release 2.1's, so a shared change that moves one fails when it lands.
+     - ``make check-netlists`` and its self-test, in which the base synthesized from a copy of the RTL with one operator changed fails (run record Netlist checksums); ``make release-compare`` of six revisions in the release 2.2 run
+   * - DR-31
+     - The line-rate goal divides ``bench_line_cycles`` by ``bench_line_pixels``, which the bench took from different lines: the most cycles of any undisturbed line, and the widest line. A workload of one 4,096-pixel frame with an idle record in every line and one 1,280-pixel frame gives 2,720 cycles over 4,096 pixels, so the goal passes while no 4,096-pixel line was timed.
+     - serious
+     - The bench prints the cycles and pixels of one timed line, the undisturbed line with the most cycles a pixel, and holds every timed line to 2.5 cycles a pixel of its own width (3,200 on the base's lines). A run fails when it timed no undisturbed line as wide as its stimulus's widest. The derivative's workload has no idle records inside its frames.
+     - the derivative's workload run (8,704 cycles over 4,096 pixels); ``make wide-line-rate-selftest``, whose copy of the workload with an idle record in every line fails (run record Line rate self-test)
+   * - DR-32
+     - A register stage after the register at A_DOUT cannot rescue a 1024x32 read that misses, since the path from the macro's clock to that first register stays 7.25 ns plus OCV and setup in one cycle. The plan also took the SRAM inputs' hold as the most lead, though an earlier SRAM clock adds to that hold slack.
+     - serious
+     - The read is closed by a planned lead of the SRAM branch, between the least lead that the SRAM inputs' hold sets and the most that the register tree's delay and the SRAM inputs' setup set, with a delay cell ahead of the register tree. The lead and the worst read and SRAM input paths are stated in the targets report. The two-cycle read with a multicycle exception stays the fallback and was not needed.
+     - the derivative's targets report (SRAM lead, worst left, winner and right reads and SRAM input setup and hold at both corners) and sign-off's timing checks of ``dru_wide``
