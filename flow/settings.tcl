@@ -5,19 +5,6 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set lef_files [list $tech_lef $cell_lef]
-# the cells' timing from the platform's copies of their libraries, as synthesis and sign-off read them; the kit's own
-# give many input pins a capacitance range, whose top a late path takes (0.29 ns of setup on one path)
-set liberty_files [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach master $sram_masters {
-  lappend lef_files $pdk_lib_dir/sg13g2_sram/lef/$master.lef
-  lappend liberty_files $pdk_lib_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-}
-# the kit has the SRAMs' fast view at -55 C only
-set fast_liberty_files [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach master $sram_masters {
-  lappend fast_liberty_files $pdk_lib_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-}
 set rc_script $platform_dir/setRC.tcl
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # the rules are nominal; the slow and fast corners take their capacitance times 1.12 and 0.88
@@ -205,4 +192,20 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # a grade's own settings, read after the shared ones; the 118.8 MHz revisions have none
 if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
   source $::env(GRADE_SETTINGS)
+}
+
+# views of the cells and of the revision's SRAMs
+# A revision may name other SRAMs, so the lists are made after its settings are read.
+set lef_files [list $tech_lef $cell_lef]
+# the cells' timing from the platform's copies of their libraries, as synthesis and sign-off read them; the kit's own
+# give many input pins a capacitance range, whose top a late path takes (0.29 ns of setup on one path)
+set liberty_files [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend lef_files $pdk_lib_dir/sg13g2_sram/lef/$master.lef
+  lappend liberty_files $pdk_lib_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+# the kit has the SRAMs' fast view at -55 C only
+set fast_liberty_files [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_liberty_files $pdk_lib_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
