@@ -516,7 +516,7 @@ signoff-scripts-compact: compact-netlist
 # the wide-line derivative for lines of up to 4,096 pixels on 1024x32 and 512x64 SRAMs, the same RTL elaborated for the
 # wide line bound, with a floorplan of its own: make wide-final, wide-signoff-base
 WIDE := BUILD=build/dru_wide DESIGN_JSON=designs/dru_wide.json SIGNOFF_CONFIG=signoff/dru_wide.toml \
-  GRADE_SETTINGS=flow/grades/dru_wide.tcl OTHER_OUTLINE_CONFIG=signoff/dru.toml \
+  GRADE_SETTINGS=flow/grades/dru_wide.tcl OTHER_OUTLINE_CONFIG=signoff/dru_compact.toml \
   PICTURE_FILE=doc/images/routed_wide.png CHECKS_DIR=build/dru_wide/checks \
   ECO_BUILD=build/dru_wide_eco ECO_DESIGN=designs/dru_wide_eco.json ECO_CONFIG=signoff/dru_wide_eco.toml \
   ECO_BASE=build/dru_wide/9_final.odb ECO_REMOVED=signoff/dru_wide_eco_removed.toml

@@ -120,9 +120,11 @@ class Outline:
                 found.append(f"floorplan: start utilization {utilization:.3f}, target {TARGET_UTILIZATION}")
             if abs(aspect - TARGET_ASPECT) > ASPECT_TOLERANCE:
                 found.append(f"floorplan: core aspect {aspect:.3f}, target {TARGET_ASPECT}")
+        # a slot must have an area goal, while a revision held to the start utilization and aspect may have none yet
         area = die_width * die_height
         if self.area is None:
-            found.append(f"floorplan: the limits of {self.name} give no die_area_um2 goal")
+            if self.slot:
+                found.append(f"floorplan: the limits of {self.name} give no die_area_um2 goal")
         elif not meets_goal(self.area, area):
             found.append(f"floorplan: die area {area:,.0f} um2, goal {describe_goal(self.area)} um2")
         return found
