@@ -35,6 +35,24 @@ if {[llength $column_keys] < 2} {
 set west_key [lindex $column_keys 0]
 set east_key [lindex $column_keys end]
 
+# The gap of the west column that holds the matcher pins is the corridor, however low it is.
+set west_pin_ys {}
+foreach bterm [$block getBTerms] {
+  foreach pattern $west_pins {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend west_pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+
+proc holds_west_pins {y0 y1} {
+  foreach y $::west_pin_ys {
+    if {$y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+
 set island_height [expr {$spare_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set regions {}
 foreach key $column_keys {
@@ -47,7 +65,8 @@ foreach key $column_keys {
     set height [expr {$top - $below}]
     if {$height >= $island_height} {
       set between [expr {$below != [$core yMin] && $top != [$core yMax]}]
-      if {$between && $height <= $spare_channel_height * $dbu} {
+      set corridor [expr {$key == $west_key && [holds_west_pins $below $top]}]
+      if {$between && $height <= $spare_channel_height * $dbu && !$corridor} {
         lappend regions [list channel $x0 $below $x1 $top]
       } elseif {$key == $west_key} {
         lappend regions [list corridor $x0 $below $x1 $top]
