@@ -21,7 +21,7 @@ set macro_plan {
 }
 
 # lower left corner of each macro from the core's lower left corner (um), on the 0.48 and 0.42 um tracks
-# The left pairs leave a corridor of 133 um between L2 and L1 for the matcher pins and the input stage, which opens
+# The left pairs leave a corridor of 134 um between L2 and L1 for the matcher pins and the input stage, which opens
 # east under the winner pair.
 set macro_places {
   L0 0.00 1303.68
@@ -77,3 +77,8 @@ set pin_maps {
   east {230.58 150.36 383.46 303.24}
   south {443.04 443.04 844.32 1051.20 1608.48 2021.28 1850.40 2460.00}
 }
+
+# clock tree
+# The 1024x32 reads and the SRAM inputs' hold rest on the lead of the SRAM branch. A delay cell ahead of the register
+# tree raises it from about 0.66 to 1.33 ns at the slow corner, and hold repair then needs 40 buffers instead of 163.
+set register_root_delay {sg13g2_dlygate4sd3_1}
