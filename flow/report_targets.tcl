@@ -216,6 +216,26 @@ set paths [find_timing_paths -path_delay min -to $all_family_pins -sort_by_slack
 figure sram_hold all $corner slack_ns [checked [get_property [lindex $paths 0] slack] "hold slack at the SRAM inputs"]
 figure sram_hold all $corner endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
 
+# SRAM reads and inputs by row group
+# A read runs from the SRAM's clock pin through A_DOUT to its capture register, and an input path ends at an SRAM pin.
+foreach {group pattern} {left u_left_buffer.* winner u_winner_buffer.* right u_right_buffer.*} {
+  set cells [lmap cell $srams { expr {[string match $pattern [get_full_name $cell]] ? $cell : [continue]} }]
+  if {[llength $cells] == 0} {
+    error "no SRAMs of the $group rows"
+  }
+  set inputs [get_pins -of_objects $cells -filter "direction == input"]
+  foreach {name delay selection} [list read_setup max [list -from $cells] input_setup max [list -to $inputs] \
+      input_hold min [list -to $inputs]] {
+    set paths [find_timing_paths -path_delay $delay {*}$selection -sort_by_slack -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no $name paths of the $group SRAMs"
+    }
+    set path [lindex $paths 0]
+    figure sram_path $group $corner ${name}_ns [checked [get_property $path slack] "$name slack of the $group SRAMs"]
+    figure sram_path $group $corner ${name}_endpoint [get_full_name [get_property $path endpoint]]
+  }
+}
+
 # setup and hold by capturing clock
 foreach clock {clk_core clk_out} {
   foreach {check delay} {setup max hold min} {

@@ -17,6 +17,7 @@ CLOCKS = ("clk_core", "clk_out")
 SRAM_FAMILIES = ("A_ADDR", "A_DIN", "A_MEN", "A_WEN", "A_REN", "A_BM")
 SIZE_PLAN = 33500
 CROSSING_GROUPS = ("write_pointer", "read_pointer", "fifo_words")
+SRAM_GROUPS = ("left", "winner", "right")
 SPARE_KINDS = ("flop", "nand2", "nor2", "and2", "or2", "inv", "buf", "mux2", "xor2", "aoi21", "diode")
 
 
@@ -132,6 +133,19 @@ def render(figures, database):
         lines.append(f"{family:8s} " + " ".join(cells))
     for corner in CORNERS:
         lines.append(f"worst at {corner}: {text(figures, 'sram_hold', 'all', corner, 'endpoint')}")
+
+    lines += ["", "worst slack of the SRAM reads (clock pin to capture register) and of the paths into the SRAM inputs",
+              "group   corner    read  input setup  input hold  read endpoint / input setup endpoint / input hold endpoint"]
+    for group in SRAM_GROUPS:
+        for corner in CORNERS:
+            lines.append(
+                f"{group:7s} {corner:6s} {number(figures, 'sram_path', group, corner, 'read_setup_ns'):7.3f} "
+                f"{number(figures, 'sram_path', group, corner, 'input_setup_ns'):12.3f} "
+                f"{number(figures, 'sram_path', group, corner, 'input_hold_ns'):11.3f}  "
+                f"{text(figures, 'sram_path', group, corner, 'read_setup_endpoint')} / "
+                f"{text(figures, 'sram_path', group, corner, 'input_setup_endpoint')} / "
+                f"{text(figures, 'sram_path', group, corner, 'input_hold_endpoint')}"
+            )
 
     lines += ["", "worst slack by capturing clock", "clock     corner   setup    hold  setup endpoint / hold endpoint"]
     for clock in CLOCKS:
