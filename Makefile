@@ -15,6 +15,7 @@ export GRADE_SETTINGS
 PIN_REFERENCE ?= flow/pins_release_1_2.def
 export PIN_REFERENCE
 PICTURE_FILE ?= doc/images/routed.png
+PLACED_PICTURE_FILE ?= doc/images/placed.png
 
 comma := ,
 empty :=
@@ -44,7 +45,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 
 include tools/equivalence.mk
 
-.PHONY: all versions synth floorplan scan pdn spares place cts route eco fill final gds routed-picture equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff signoff-base signoff-scripts clean FORCE
+.PHONY: all versions synth floorplan scan pdn spares place cts route eco fill final gds routed-picture placed-picture equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff signoff-base signoff-scripts clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -199,6 +200,11 @@ gds: $(BUILD)/9_final.gds
 # picture of the routed layout, drawn by OpenROAD from the final DEF
 routed-picture: $(BUILD)/9_final.def
 	DESIGN_NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) PICTURE_DEF=$< PICTURE_FILE=$(PICTURE_FILE) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(PNR_THREADS) flow/picture.tcl
+
+# picture of the placed layout, from the placement DEF
+placed-picture: $(BUILD)/5_place.def
+	DESIGN_NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) PICTURE_DEF=$< PICTURE_FILE=$(PLACED_PICTURE_FILE) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(PNR_THREADS) flow/picture.tcl
 
 # the window select registers that the functional ECO changes stay apart through synthesis
@@ -518,7 +524,8 @@ signoff-scripts-compact: compact-netlist
 # wide line bound, with a floorplan of its own: make wide-final, wide-signoff-base
 WIDE := BUILD=build/dru_wide DESIGN_JSON=designs/dru_wide.json SIGNOFF_CONFIG=signoff/dru_wide.toml \
   GRADE_SETTINGS=flow/grades/dru_wide.tcl OTHER_OUTLINE_CONFIG=signoff/dru_compact.toml \
-  PICTURE_FILE=doc/images/routed_wide.png CHECKS_DIR=build/dru_wide/checks \
+  PICTURE_FILE=doc/images/routed_wide.png PLACED_PICTURE_FILE=doc/images/placed_wide.png PICTURE_WIDTH=1000 \
+  CHECKS_DIR=build/dru_wide/checks \
   ECO_BUILD=build/dru_wide_eco ECO_DESIGN=designs/dru_wide_eco.json ECO_CONFIG=signoff/dru_wide_eco.toml \
   ECO_BASE=build/dru_wide/9_final.odb ECO_REMOVED=signoff/dru_wide_eco_removed.toml
 
