@@ -283,6 +283,21 @@ def measure(activity_path, power_dir, window_name):
     }
 
 
+def sram_sizes():
+    """Words by bits of the right rows' SRAM and of the others', from the revision's settings."""
+    script = f"source {{{ROOT / 'flow' / 'settings.tcl'}}}\nputs $sram_masters"
+    environment = dict(os.environ)
+    for name in ("DESIGN_NETLIST", "SDC_FILE", "RESULTS_DIR"):
+        environment.setdefault(name, "")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=environment, check=True)
+    sizes = [re.search(r"_(\d+x\d+)_", master).group(1) for master in result.stdout.split()]
+    right = [size for size in sizes if size.endswith("x64")]
+    other = [size for size in sizes if not size.endswith("x64")]
+    if len(right) != 1 or len(other) != 1:
+        raise Fault(f"the settings name the SRAMs {result.stdout.strip()}, not one 64-bit and one other master")
+    return right[0], other[0]
+
+
 def judge(figures):
     """The report's lines and the faults that fail it."""
     record = figures["record"]
@@ -308,8 +323,9 @@ def judge(figures):
         faults.append(f"the SRAM rows add to {1e3 * (right + other):.3f} mW against a macro group of "
                       f"{1e3 * groups['Macro'][3]:.3f} mW")
     lines.append(f"power total {1e3 * total:.2f} mW")
-    split = [("SRAMs", groups["Macro"][3]), ("  right rows, 256x64 (5)", right),
-             ("  left rows and winners, 512x32 (6)", other), ("registers", groups["Sequential"][3]),
+    right_size, other_size = sram_sizes()
+    split = [("SRAMs", groups["Macro"][3]), (f"  right rows, {right_size} (5)", right),
+             (f"  left rows and winners, {other_size} (6)", other), ("registers", groups["Sequential"][3]),
              ("clock tree", groups["Clock"][3]), ("other logic", groups["Combinational"][3] + groups["Pad"][3])]
     for name, watts in split:
         lines.append(f"power {name:<36} {1e3 * watts:8.2f} mW {100 * watts / total:5.1f}%")
