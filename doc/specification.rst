@@ -898,6 +898,13 @@ the base, 1.43 ns and 0.60 ns in the 60 fps grade, whose SRAM read path
 needs that lead (means of the release 2.0 run's targets reports). The targets report states the lead for every revision
 (floorplan document, section Clock tree).
 
+The wide-line derivative's 1024x32 read leaves 0.92 ns after the access, so
+its lead is planned: one delay cell ahead of the register tree, as in the
+60 fps grade, for 1.44 ns (slow) and 0.58 ns (fast). The least lead is set by
+the read and by hold at the SRAM inputs, the most by setup at the SRAM
+inputs and by the register tree's own delay, and the floorplan document
+derives both (section Wide-line derivative, Clock tree and SRAM lead).
+
 Floorplan and spare cells
 -------------------------
 

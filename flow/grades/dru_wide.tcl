@@ -80,5 +80,5 @@ set pin_maps {
 
 # clock tree
 # The 1024x32 reads and the SRAM inputs' hold rest on the lead of the SRAM branch. A delay cell ahead of the register
-# tree raises it from about 0.66 to 1.33 ns at the slow corner, and hold repair then needs 40 buffers instead of 163.
+# tree raises it from about 0.69 to 1.39 ns at the slow corner, and hold repair then needs 19 buffers instead of 116.
 set register_root_delay {sg13g2_dlygate4sd3_1}
