@@ -275,15 +275,19 @@ early: $(BUILD)/early.pass
 $(STAMPS)/bench: $(RTL) $(BENCH_FILES) $(shell find $(BENCH_DATA) -type f 2>/dev/null) $(SIGNOFF_FILES) FORCE
 	$(call stamp)
 
+# sign-off's report folders of the testbench checks, which a revision with a testbench of its own sets apart
+BENCH_OUT ?= build/signoff/bench
+MUTANTS_OUT ?= build/signoff/mutants
+
 $(BUILD)/bench.pass: $(STAMPS)/bench
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BENCH_OUT)
 	touch $@
 
 bench: $(BUILD)/bench.pass
 
 # mutants, on the same inputs as the testbench runs
 $(BUILD)/mutants.pass: $(STAMPS)/bench
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(MUTANTS_OUT)
 	touch $@
 
 mutants: $(BUILD)/mutants.pass
@@ -304,6 +308,9 @@ include tools/reuse.mk
 # enable rates of the clock gates on the workload
 include tools/gate_rates.mk
 
+# self-tests of the wide-line derivative's testbench: make wide-line-rate-selftest, wide-narrow-selftest
+include tools/wide_bench.mk
+
 # functional ECO
 include tools/eco.mk
 
@@ -316,8 +323,29 @@ metal-eco-coupling: $(BUILD)/9_final.def $(METAL_BUILD)/9_final.def $(METAL_BUIL
 	python3 tests/clock_coupling.py $(BUILD)/9_final.spef $(METAL_BUILD)/9_final.spef $(BUILD)/9_final.def \
 	  $(METAL_BUILD)/eco_nets.txt --self-test | tee $(METAL_BUILD)/reports/clock_coupling.rpt
 
+# synthesized netlists of the six released revisions against release 2.1's checksums
+NETLIST_RECORD := tests/netlist_checksums.txt
+NETLIST_SCRATCH := $(CHECKS_DIR)/netlists
+
+.PHONY: check-netlists check-netlists-selftest
+
+check-netlists: $(NETLIST) $(ECO_NETLIST) $(METAL_NETLIST) $(NETLIST_RECORD) tests/netlist_checksums.py
+	$(MAKE) --no-print-directory synth $(GRADE_60FPS)
+	$(MAKE) --no-print-directory synth eco-synth $(COMPACT)
+	python3 tests/netlist_checksums.py check build $(NETLIST_RECORD)
+
+# the base synthesized from a copy of the RTL with one operator changed, and a folder without the grade's netlist,
+# must both fail
+check-netlists-selftest: $(NETLIST) $(ECO_NETLIST) $(METAL_NETLIST) $(NETLIST_RECORD) tests/netlist_checksums.py
+	$(MAKE) --no-print-directory synth $(GRADE_60FPS)
+	$(MAKE) --no-print-directory synth eco-synth $(COMPACT)
+	python3 tests/netlist_checksums.py changed-rtl $(DESIGN_JSON) $(NETLIST_SCRATCH)
+	$(MAKE) --no-print-directory synth BUILD=$(NETLIST_SCRATCH) DESIGN_JSON=$(NETLIST_SCRATCH)/design.json
+	python3 tests/netlist_checksums.py self-test build $(NETLIST_RECORD) $(NETLIST_SCRATCH)/synth/$(TOP).v \
+	  $(NETLIST_SCRATCH)
+
 # continuous integration
-CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact
+CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact check-netlists check-netlists-selftest ci-wide-bench
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -527,10 +555,16 @@ WIDE := BUILD=build/dru_wide DESIGN_JSON=designs/dru_wide.json SIGNOFF_CONFIG=si
   PICTURE_FILE=doc/images/routed_wide.png PLACED_PICTURE_FILE=doc/images/placed_wide.png PICTURE_WIDTH=1000 \
   CHECKS_DIR=build/dru_wide/checks \
   ECO_BUILD=build/dru_wide_eco ECO_DESIGN=designs/dru_wide_eco.json ECO_CONFIG=signoff/dru_wide_eco.toml \
-  ECO_BASE=build/dru_wide/9_final.odb ECO_REMOVED=signoff/dru_wide_eco_removed.toml
+  ECO_BASE=build/dru_wide/9_final.odb ECO_REMOVED=signoff/dru_wide_eco_removed.toml \
+  BENCH_OUT=build/signoff/wide_bench MUTANTS_OUT=build/signoff/wide_mutants
 
 wide-%: FORCE
 	$(MAKE) --no-print-directory $* $(WIDE)
+
+# the derivative has a testbench run list of its own, so CI runs its testbench checks and the line rate self-test
+.PHONY: ci-wide-bench
+ci-wide-bench:
+	$(MAKE) --no-print-directory bench mutants line-rate-selftest $(WIDE)
 
 # the released revisions against an earlier release's layouts: make release-compare RELEASE_DIR=FOLDER, the build
 # folder of that release's run

@@ -829,3 +829,43 @@ router's final count of tracks over capacity.
      -
      -
      - release_2_1.rst
+   * - wide-line derivative, first synthesis (make wide-synth)
+     - 43aefe4
+     - synthesis, 32,786 cells (base 32,811), 4,755 registers (base 4,713)
+     - -0.98 (estimate; base -0.63)
+     -
+     -
+     -
+     -
+     - 2,092,423
+     -
+   * - released netlists against release 2.1's checksums (make check-netlists, check-netlists-selftest)
+     - 2d70709
+     - NETLISTS PASS on six revisions, self-test caught the changed base and the missing grade
+     -
+     -
+     -
+     -
+     -
+     -
+     - netlist_checksums.rst
+   * - line rate self-test, workload copy with an idle record in every 4,096-pixel line (make wide-line-rate-selftest)
+     - 0d88492
+     - BENCH FAIL on the missing 4,096-pixel line, as required; PASS under the released line rule
+     -
+     -
+     -
+     -
+     -
+     -
+     - line_rate_selftest.rst
+   * - wide runs on copies of the RTL with 11-bit columns, 512-word left or 256-word right memories (make wide-narrow-selftest)
+     - feed552
+     - 5 of 5 wide runs FAIL on each of the three copies, as required
+     -
+     -
+     -
+     -
+     -
+     -
+     - narrow_wide_copies.rst
