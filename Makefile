@@ -553,7 +553,7 @@ signoff-scripts-compact: compact-netlist
 WIDE := BUILD=build/dru_wide DESIGN_JSON=designs/dru_wide.json SIGNOFF_CONFIG=signoff/dru_wide.toml \
   GRADE_SETTINGS=flow/grades/dru_wide.tcl OTHER_OUTLINE_CONFIG=signoff/dru_compact.toml \
   PICTURE_FILE=doc/images/routed_wide.png PLACED_PICTURE_FILE=doc/images/placed_wide.png PICTURE_WIDTH=1000 \
-  CHECKS_DIR=build/dru_wide/checks \
+  PEAK_CASE_DIR=tests/cases/wide CHECKS_DIR=build/dru_wide/checks \
   ECO_BUILD=build/dru_wide_eco ECO_DESIGN=designs/dru_wide_eco.json ECO_CONFIG=signoff/dru_wide_eco.toml \
   ECO_BASE=build/dru_wide/9_final.odb ECO_REMOVED=signoff/dru_wide_eco_removed.toml \
   BENCH_OUT=build/signoff/wide_bench MUTANTS_OUT=build/signoff/wide_mutants
