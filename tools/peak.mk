@@ -3,11 +3,13 @@
 # gives the workload over the whole run, the window of the sign-off power figure.
 
 PEAK_RUN ?= peak
+# the folder of the run's case files; a revision with runs of its own names its set
+PEAK_CASE_DIR ?= tests/cases
 PEAK_WINDOW ?= streaming
 PEAK_DIR := $(BUILD)/peak/$(PEAK_RUN)
 PEAK_SPEF := $(BUILD)/views/$(TOP)_typical.spef
 PEAK_POWER_DIR := $(PEAK_DIR)/power_$(PEAK_WINDOW)
-PEAK_CASES := tests/cases/$(PEAK_RUN).stim.hex tests/cases/$(PEAK_RUN).expect.hex
+PEAK_CASES := $(PEAK_CASE_DIR)/$(PEAK_RUN).stim.hex $(PEAK_CASE_DIR)/$(PEAK_RUN).expect.hex
 
 .PHONY: peak-power peak-power-selftest
 
@@ -18,15 +20,15 @@ PEAK_CASES := tests/cases/$(PEAK_RUN).stim.hex tests/cases/$(PEAK_RUN).expect.he
 $(PEAK_DIR)/sim.log $(PEAK_DIR)/dump.vcd &: $(BUILD)/9_final.v $(PEAK_CASES) $(BENCH_FILES)
 	rm -rf $(PEAK_DIR)/tests $(PEAK_DIR)/dump.vcd $(PEAK_DIR)/sim.log
 	mkdir -p $(PEAK_DIR)/tests/cases
-	cp tests/cases/$(PEAK_RUN).stim.hex $(PEAK_DIR)/tests/cases/workload.stim.hex
-	cp tests/cases/$(PEAK_RUN).expect.hex $(PEAK_DIR)/tests/cases/workload.expect.hex
+	cp $(PEAK_CASE_DIR)/$(PEAK_RUN).stim.hex $(PEAK_DIR)/tests/cases/workload.stim.hex
+	cp $(PEAK_CASE_DIR)/$(PEAK_RUN).expect.hex $(PEAK_DIR)/tests/cases/workload.expect.hex
 	cd $(PEAK_DIR) && $(SIM) -DFUNCTIONAL -nospecify $(SIM_MODELS) $(abspath $(filter %_pkg.sv,$(RTL)) $(BUILD)/9_final.v $(BENCH_FILES)) \
 	  --top $(BENCH_TOP) --seed 1 +test=workload +seed=1 -vcd dump.vcd > sim.log 2>&1; status=$$?; \
 	  grep -E '^BENCH' sim.log | tail -6; test $$status -eq 0 && grep -qx 'BENCH PASS' sim.log
 
 $(PEAK_DIR)/activity.json: $(PEAK_DIR)/dump.vcd $(PEAK_DIR)/sim.log tests/peak_power.py tests/gen_peak.py
 	python3 tests/peak_power.py activity $(PEAK_DIR)/dump.vcd --log $(PEAK_DIR)/sim.log \
-	  --stimulus tests/cases/$(PEAK_RUN).stim.hex --out $@
+	  --stimulus $(PEAK_CASE_DIR)/$(PEAK_RUN).stim.hex --out $@
 
 # the window of the dump, as a dump of its own
 $(PEAK_DIR)/window_$(PEAK_WINDOW).vcd: $(PEAK_DIR)/activity.json tests/peak_power.py
