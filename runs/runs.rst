@@ -869,3 +869,63 @@ router's final count of tracks over capacity.
      -
      -
      - narrow_wide_copies.rst
+   * - wide-line derivative, plan A: left pairs around a 134 um corridor, winner pair centred at the north, delay cell ahead of the register tree
+     - b6d9133
+     - route stage's global route, stopped before detailed routing; tightest gcell 116%, 3,864,795 um
+     - +1.339
+     - 0
+     - +0.061
+     - 0
+     -
+     - 644,105 cells, 1,591,608 macros
+     - wide_derivative.rst
+   * - wide-line derivative, plan A without the delay cell
+     - b6d9133
+     - route stage's global route, stopped before detailed routing; SRAM lead 0.686 ns, 116 hold buffers after the tree
+     - +0.754
+     - 0
+     - +0.097
+     - 0
+     -
+     - 642,949 cells, 1,591,608 macros
+     - wide_derivative.rst
+   * - wide-line derivative, plan B: winner pair 150 um west of channel A
+     - b6d9133
+     - route stage's global route, stopped before detailed routing; tightest gcell 116%, 4,057,710 um
+     - +0.984
+     - 0
+     - +0.072
+     - 0
+     -
+     - 655,011 cells, 1,591,608 macros
+     - wide_derivative.rst
+   * - wide-line derivative, plan C: left pairs side by side at the north-west
+     - b6d9133
+     - route stage's global route, stopped before detailed routing; tightest gcell 114%, 3,898,140 um
+     - +1.317
+     - 0
+     - +0.085
+     - 0
+     -
+     - 646,620 cells, 1,591,608 macros
+     - wide_derivative.rst
+   * - wide-line derivative, plan A routed (released plan)
+     - eb08a60
+     - final database, GDS, views
+     - +1.307 (flow), +1.315 (sign-off)
+     - 0
+     - +0.139 (flow), +0.132 (sign-off)
+     - 0
+     - 0
+     - 647,618 cells, 1,591,608 macros
+     - wide_derivative.rst
+   * - wide-line derivative, first whole sign-off (make wide-signoff-base)
+     - b6d9133
+     - SIGNOFF FAIL on goals (the base's testbench measured no bench_line_pixels) and record; the other 28 checks passed
+     - +1.315
+     - 0
+     - +0.132
+     -
+     - 0
+     -
+     - wide_derivative.rst
