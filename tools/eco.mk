@@ -40,7 +40,8 @@ $(ECO_NETLIST): $(ECO_COPIES) $(NETLIST) FORCE
 eco-synth: $(ECO_NETLIST)
 
 # layout
-$(ECO_STAMPS)/final: $(ECO_BASE) $(ECO_NETLIST) $(FUNC_SDC) flow/eco_functional.tcl flow/settings.tcl flow/session.tcl tools/tools.mk FORCE
+$(ECO_STAMPS)/final: $(ECO_BASE) $(ECO_NETLIST) $(FUNC_SDC) flow/eco_functional.tcl flow/settings.tcl $(GRADE_SETTINGS) \
+  flow/session.tcl tools/tools.mk FORCE
 	$(call stamp)
 
 $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v &: $(ECO_STAMPS)/final
