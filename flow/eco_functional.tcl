@@ -26,8 +26,8 @@ set base_places [places $block]
 # cell functions
 # Each output function of the Liberty view becomes a Tcl expression over the input pins, so that the patched netlist
 # and the base database can be simulated on the same random values. The width is large because an equality of two
-# 11-bit words (the bypass lookup) holds once in 2,048 patterns.
-set width 16384
+# 11-bit words (the bypass lookup) holds once in 2,048 patterns. A revision with wider words sets eco_patterns.
+set width [expr {[info exists eco_patterns] ? $eco_patterns : 16384}]
 set mask [expr {(1 << $width) - 1}]
 
 proc cell_kind {master} {

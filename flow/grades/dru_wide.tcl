@@ -82,3 +82,9 @@ set pin_maps {
 # The 1024x32 reads and the SRAM inputs' hold rest on the lead of the SRAM branch. A delay cell ahead of the register
 # tree raises it from about 0.69 to 1.39 ns at the slow corner, and hold repair then needs 19 buffers instead of 116.
 set register_root_delay {sg13g2_dlygate4sd3_1}
+
+# functional ECO
+# The 12-bit columns and 9-bit right addresses make each equality of compared words half as likely on random values
+# as in the base. At the base's 16,384 patterns the ECO took a base net for the new row 4 select that differs from it
+# only on reuse hits, which the equivalence check found on right_row_select[14:12].
+set eco_patterns 32768
