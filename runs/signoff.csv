@@ -85,3 +85,20 @@ dru_metal_eco,setup_slack_ns,1.12942
 dru_metal_eco,synth_cells,33149
 dru_metal_eco,timed_endpoints,25020
 dru_metal_eco,wire_length_um,3.01269e+06
+dru_wide,bench_latency_cycles,28
+dru_wide,bench_line_cycles,8704
+dru_wide,bench_line_pixels,4096
+dru_wide,cell_area_um2,647617
+dru_wide,core_area_um2,4.03017e+06
+dru_wide,cycles_per_pixel,2.125
+dru_wide,die_area_um2,4.17781e+06
+dru_wide,excepted_endpoints,184
+dru_wide,exceptions,22
+dru_wide,hold_slack_ns,0.131567
+dru_wide,max_delays_ns,18.417
+dru_wide,period_ns,8.417
+dru_wide,power_mw,35.475
+dru_wide,setup_slack_ns,1.31476
+dru_wide,synth_cells,32775
+dru_wide,timed_endpoints,25308
+dru_wide,wire_length_um,3.01375e+06
