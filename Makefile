@@ -345,7 +345,7 @@ check-netlists-selftest: $(NETLIST) $(ECO_NETLIST) $(METAL_NETLIST) $(NETLIST_RE
 	  $(NETLIST_SCRATCH)
 
 # continuous integration
-CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact check-netlists check-netlists-selftest ci-wide-bench
+CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact check-netlists check-netlists-selftest ci-wide-bench ci-wide
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -481,7 +481,7 @@ FINAL_DEF := $(BUILD)/9_final.def
 FINAL_GDS := $(BUILD)/9_final.gds
 
 # the whole sign-off of every revision, then the project's own checks of what the command does not measure
-signoff: signoff-base eco-signoff signoff-60fps metal-eco-signoff signoff-compact
+signoff: signoff-base eco-signoff signoff-60fps metal-eco-signoff signoff-compact signoff-wide
 	$(MAKE) --no-print-directory signoff-scripts
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
@@ -489,7 +489,7 @@ signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts signoff-scripts-60fps metal-eco-coupling \
-  metal-eco-signoff-scripts check-mouth-table signoff-scripts-compact
+  metal-eco-signoff-scripts check-mouth-table signoff-scripts-compact signoff-scripts-wide
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
 
 # the 60 fps speed grade (158.4 MHz), built and signed off as a revision of its own: make 60fps-final, 60fps-signoff-base
@@ -562,9 +562,21 @@ wide-%: FORCE
 	$(MAKE) --no-print-directory $* $(WIDE)
 
 # the derivative has a testbench run list of its own, so CI runs its testbench checks and the line rate self-test
-.PHONY: ci-wide-bench
+.PHONY: ci-wide-bench ci-wide signoff-wide signoff-scripts-wide
 ci-wide-bench:
 	$(MAKE) --no-print-directory bench mutants line-rate-selftest $(WIDE)
+
+# placement of the derivative with its floorplan, table and early checks
+ci-wide:
+	$(MAKE) --no-print-directory check-floorplan check-macro-table early $(WIDE)
+
+signoff-wide:
+	$(MAKE) --no-print-directory signoff-base $(WIDE)
+
+# targets report, channel mouth table, reset state and scan shift of the final netlist
+signoff-scripts-wide:
+	$(MAKE) --no-print-directory targets-report reset-state-final check-mouth-table $(WIDE)
+	$(MAKE) --no-print-directory scan-shift $(WIDE) SCAN_NETLIST=build/dru_wide/9_final.v
 
 # the released revisions against an earlier release's layouts: make release-compare RELEASE_DIR=FOLDER, the build
 # folder of that release's run
