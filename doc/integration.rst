@@ -543,6 +543,106 @@ at the slow corner, so a chip that balances its own clock to the block must
 take it from the derivative's views. The edge-replication revision keeps the
 derivative's tree, with its added flops on existing leaves.
 
+Wide-line derivative
+--------------------
+
+A product for sensors with lines of up to 4,096 pixels takes the wide-line
+derivative, ``dru_wide``, from its own folder of views. It has the base's
+ports, functions, clocks, port budgets, latency and test table, with the
+line and frame limits of the interface document. The figures below are
+those of the routed layout of commit eb08a60 (sign-off, the targets report
+and ``make wide-peak-power``).
+
+The block is a rectangle of 2,489.28 x 1,678.32 um (4.18 mm2), whose size the
+floorplan document derives. Its pins stand on the base's edges, in the base's
+order along each edge, at positions of their own (measured from the die's
+lower left corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - span (um)
+   * - matcher link, ``in_*`` and ``in_ready`` (30)
+     - west, between the two pairs of left-row SRAMs
+     - Metal3
+     - y 805.98 to 872.34
+   * - frame writer link, ``out_*`` and ``out_ready`` (25)
+     - east, below the right-row SRAMs
+     - Metal3
+     - y 150.36 to 303.24
+   * - ``clk_core``, ``rst_core_n``, ``scan_mode``, ``scan_en``
+     - south, middle of the central region
+     - Metal2
+     - x 1,051.20 to 1,139.04
+   * - ``clk_out``, ``rst_out_n``
+     - south, under the right column
+     - Metal2
+     - x 2,019.84 to 2,021.28
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south, in the base's order
+     - Metal2
+     - x 443.04 to 2,460.00
+   * - ``VDD``, ``VSS`` (35 stripes each, every 75.6 um)
+     - over the block
+     - TopMetal1
+     -
+
+The chip feeds the TopMetal1 stripes as for the base, at the base's pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, typical corner
+     - workload
+     - full-rate peak
+   * - power
+     - 35.48 mW
+     - 79.08 mW
+   * - right-row SRAM reads a pixel, each of the five
+     -
+     - 1.999
+   * - static drop, ``VDD``
+     - 0.521 mV (0.043%)
+     - 0.771 mV (0.064%)
+   * - static drop, ``VSS``
+     - 0.796 mV (0.066%)
+     - 0.968 mV (0.081%)
+
+The workload figures are sign-off's, on six 4,096-pixel lines. The peak
+figures are the project's script's on 4,096-pixel lines at full rate, with
+every right SRAM read twice a pixel, over the window in which the right rows
+stream. The 512x64 reads take 38.89 mW of the peak (49%). As for the base,
+the script reads the cells' supply pins as their metal on the rail alone and
+reads higher than sign-off would on the same power. At the peak the block
+takes 2.7% of the 3% budget on ``VSS`` and 2.1% on ``VDD``, so the chip's
+grid and bumps may take up to 2.92% (``VSS``) and 2.94% (``VDD``) at the
+block's pins when it plans for the peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - slow, min / mean / max (ns)
+     - fast, min / mean / max (ns)
+   * - ``clk_core`` registers (4,746, spare flops included)
+     - 2.212 / 2.297 / 2.382
+     - 0.930 / 0.987 / 1.039
+   * - ``clk_core`` SRAM branch (11 SRAMs)
+     - 0.841 / 0.857 / 0.872
+     - 0.392 / 0.403 / 0.411
+   * - ``clk_out`` registers (61, spare flops included)
+     - 0.472 / 0.481 / 0.490
+     - 0.202 / 0.205 / 0.208
+
+The SRAM clock pins lead the registers by 1.44 ns (slow) and 0.58 ns (fast)
+on average, since a delay cell stands ahead of the register tree for the
+1024x32 reads. The register insertion delay is therefore 0.58 ns longer than
+the base's at the slow corner, and a chip that balances its own clock to the
+block must take it from the derivative's views.
+
 Open items
 ----------
 

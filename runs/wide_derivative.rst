@@ -150,6 +150,71 @@ in shift. Figures of the routed layout of commit eb08a60:
      - 0
      - 0
 
+Sign-off
+--------
+
+The first whole sign-off of the routed layout (``make wide-signoff-base``)
+ran with the base's testbench, since the derivative's own had not yet been
+merged. It passed 28 checks and failed two::
+
+    ERROR goals        2 of 4 items passed, 0 s
+            error bench_line_pixels: this run measured no figure bench_line_pixels; ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dru_wide: run once with --record, and commit it
+
+With the derivative's testbench merged, the layout was built again from the
+settings (the floorplan and final DEFs equal the signed-off ones byte for
+byte) and signed off with ``SIGNOFF_FLAGS=--record``::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS dru_wide: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first sign-off
+     - second sign-off
+   * - setup / hold (ns)
+     - +1.315 / +0.132
+     - +1.315 / +0.132
+   * - line, cycles for pixels
+     - 2,720 for 1,280 (base workload)
+     - 8,704 for 4,096 (2.125 a pixel)
+   * - latency (cycles)
+     - 28
+     - 28
+   * - power on the workload (mW)
+     - 35.70 (1,280-pixel lines)
+     - 35.48 (4,096-pixel lines)
+   * - static drop, ``VDD`` / ``VSS``
+     - pass
+     - 0.521 / 0.796 mV (0.043% / 0.066%)
+
+The targets report (``make wide-targets-report``), the reset state and the
+scan shift of the final netlist (``make wide-reset-state-final``, ``make
+wide-scan-shift SCAN_NETLIST=build/dru_wide/9_final.v``) pass on the same
+layout.
+
+Peak power
+----------
+
+``make wide-peak-power`` ran six 4,096-pixel lines at full rate
+(``tests/gen_peak.py --width 4096 --height 6 --max-line 4096``) on the final
+netlist, over the 34,804 cycles in which the right rows stream::
+
+    power total 79.08 mW
+    power   right rows, 512x64 (5)                38.89 mW  49.2%
+    power   left rows and winners, 1024x32 (6)     4.93 mW   6.2%
+    reads u_right_buffer.g_row[0].u_sram.u_macro 49128 (1.999 a pixel), writes 1024
+    drop VDD 0.771 mV (0.0643% of 1.20 V), 2.1% of the 3% budget
+    drop VSS 0.968 mV (0.0807% of 1.20 V), 2.7% of the 3% budget
+    PEAK POWER PASS
+
+The base's peak is 67.82 mW. Each 512x64 read costs 68.90 pJ in its Liberty
+model against 49.63 pJ, which accounts for most of the 11 mW. The self-test
+(``make wide-peak-power-selftest``) saw its five damaged copies fail.
+
 Scripts changed for the derivative
 ----------------------------------
 
@@ -180,3 +245,19 @@ before and after its change for those three revisions, and was the same.
        placed-picture``.
    * - ``tests/peak_power.py``
      - The report names the SRAM sizes from the revision's settings.
+   * - ``tests/gen_peak.py``, peak rules
+     - The line width, line count and model bound are parameters, and the
+       case folder is ``PEAK_CASE_DIR``. The base's peak case regenerates byte
+       for byte.
+
+After the last change the base's, the 60 fps grade's and the compact
+derivative's final DEFs were built again and equal release 2.1's.
+
+What was not run
+----------------
+
+The edge-replication revision of the derivative, ``dru_wide_eco``, was not
+built. No plan was detailed-routed other than the released one, and no grid
+other than the base's pattern was tried, since the global routes of every
+plan had no overflow. The release compare of the six released revisions'
+GDS was not run here.
