@@ -54,6 +54,35 @@ equal release 2.0's, since their layouts do.
 | ECO cells added or moved | at most 300 | | 190 added, 0 moved (76 removed), 569 nets rerouted | | 0 added, moved, resized or removed; 110 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 | | 197 added, 0 moved (79 removed) |
 | outline | base about 1.5:1, held since release 1.2; derivative the slot | die 2,076.00 x 1,402.38 um, core 1.497:1 | frozen | the base's | frozen | die 1,860.00 x 1,239.84 um (2,306,102 um2) | frozen |
 
+The wide-line derivative `dru_wide` takes lines of up to 4,096 pixels with
+1024x32 left and winner rows and 512x64 right rows, the same RTL elaborated
+for the wider line. Its floorplan keeps the base's columns, with a 134 um
+matcher corridor between the left pairs, in a die of 2,489.28 x 1,678.32 um
+(floorplan document and run record, sections Wide-line derivative). A delay
+cell ahead of the register tree plans the SRAM lead for the 1024x32 read,
+which leaves 0.92 ns after its access. The figures below are the routed
+layout's of commit eb08a60: sign-off with `--record` (SIGNOFF PASS), the
+targets report and `make wide-peak-power`.
+
+![wide-line derivative](doc/images/routed_wide.png)
+
+| target | requirement | wide-line derivative |
+|---|---|---|
+| `clk_core` setup, slow corner with OCV | met | +1.315 ns at 8.417 ns |
+| hold, slow and fast corners, both modes | met | +0.132 ns |
+| line rate, 4,096-pixel line | at most 2.5 cycles a pixel | 8,704 cycles (2.125 a pixel) |
+| latency | at most 36 cycles | 28 |
+| power on the workload, typical corner | at most 50 mW | 35.48 mW |
+| peak power, full-rate stimulus, typical corner | | 79.08 mW |
+| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.066% VSS / 0.064% VDD, 0.081% VSS |
+| DRC, LVS, antennas | clean | clean |
+| size, cells in the floorplan | at most 68,000 | 32,775 |
+| utilization at start and at the end | 52% at start, 1.5:1 | 51.9%, 55.6% (core 1.497:1) |
+| SRAM lead over the registers, slow / fast, mean | between the bounds of the read, input hold and input setup | 1.44 / 0.58 ns |
+| worst left / winner read, slow corner | met | +1.472 / +1.465 ns |
+| clock tree, register insertion delay slow / fast, mean | | 2.297 / 0.987 ns |
+| spare cells | 1 to 2% of the cells | 49 islands, 803 cells (1.95%), worst 206 um |
+
 Release 2.0 recovered the base's power from 63.51 mW to 33.86 mW on the
 workload with the function, ports and outline unchanged (run record Power
 recovery): read reuse in the right rows (-23.41 mW), clock gates (-6.04 mW),
@@ -73,6 +102,13 @@ and release 1.0 is 9ca3e9b (`v1.0`). To build an earlier release again,
 clone the repository, `git checkout v2.0` (or the other tag) in the clone,
 link or make its own empty `build/`, and run `make -j4 -k signoff` as its run
 record describes; it needs the same tools.
+
+The wide-line derivative passes sign-off on its own layout (SIGNOFF PASS,
+29 checks, figures in runs/signoff.csv). The scripts that changed for it keep
+the base's path as it was: the base's, the 60 fps grade's and the compact
+derivative's floorplan and final DEFs equal release 2.1's (run record
+Wide-line derivative, section Scripts changed for the derivative). Its
+edge-replication revision, `dru_wide_eco`, has not been built.
 
 The compact derivative changes no RTL, constraint or netlist. The scripts
 that changed for it keep the base's path as it was, and are listed in the run
@@ -126,16 +162,18 @@ constraint check, the equivalence of the placed netlist with the RTL, the
 four-state reset check and the scan shift simulation, and it places the
 60 fps grade and runs its floorplan and early checks, and it synthesizes the
 compact derivative, compares its netlist with the base's byte for byte, places
-it and runs its floorplan, table and early checks. Last it synthesizes the six
+it and runs its floorplan, table and early checks, and it places the wide-line
+derivative and runs the same checks (`make ci-wide`). Last it synthesizes the six
 released revisions and holds each netlist to the md5 recorded from release
 2.1 in tests/netlist_checksums.txt (`make check-netlists`, with a self-test in
 which a netlist from a changed RTL fails), and it runs the wide-line
 derivative's own testbench, coverage and mutant checks and the self-test of
 its line rate rule (`make ci-wide-bench`). From an empty build folder it
-takes about 8 to 17 minutes, to which the derivative's checks add about 2. `make signoff` builds the six revisions
+takes about 8 to 17 minutes, to which the wide-line derivative's checks add
+about 3. `make signoff` builds the six revisions and the wide-line derivative
 to GDS and their hand-off views (`make views`, `make eco-views`,
 `make 60fps-views`, `make metal-eco-views`, `make compact-views`,
-`make compact-eco-views`), runs the whole sign-off of
+`make compact-eco-views`, `make wide-views`), runs the whole sign-off of
 each, and then the project's own scripts on all six: the targets report,
 the reset check and the scan shift of each final netlist, the edge-replication
 ECO's grid comparison, and for the metal-only ECO the held-wiring compare,
