@@ -929,3 +929,23 @@ router's final count of tracks over capacity.
      - 0
      -
      - wide_derivative.rst
+   * - wide-line derivative, whole sign-off with its own testbench (make wide-signoff-base SIGNOFF_FLAGS=--record)
+     - 135ac41
+     - SIGNOFF PASS, 29 checks; 35.48 mW on six 4,096-pixel lines, 8,704 cycles a line
+     - +1.315
+     - 0
+     - +0.132
+     -
+     - 0
+     - 647,617 cells, 1,591,608 macros
+     - wide_derivative.rst
+   * - wide-line derivative peak power, six 4,096-pixel lines at full rate (make wide-peak-power)
+     - 8acf814
+     - PEAK POWER PASS: 79.08 mW, drop 0.064% VDD / 0.081% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     - wide_derivative.rst
