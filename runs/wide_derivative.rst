@@ -191,6 +191,12 @@ byte) and signed off with ``SIGNOFF_FLAGS=--record``::
      - pass
      - 0.521 / 0.796 mV (0.043% / 0.066%)
 
+Every SRAM supply bar is crossed by straps of its own rail: on the final DEF
+each of the 1,624 Metal4 bars of ``VDD!``, ``VDDARRAY!`` and ``VSS!`` on the
+11 SRAMs holds at least two Via4 arrays of its net, counted from the special
+wiring against each master's LEF (the same count with the nets swapped finds
+none).
+
 The targets report (``make wide-targets-report``), the reset state and the
 scan shift of the final netlist (``make wide-reset-state-final``, ``make
 wide-scan-shift SCAN_NETLIST=build/dru_wide/9_final.v``) pass on the same
