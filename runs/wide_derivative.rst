@@ -59,10 +59,10 @@ global routes, and it keeps the base's relations that the floorplan check
 holds (the matcher pins between L2 and L1, the left rows on the west edge).
 Plan B puts the winner pair's east side 150 um in front of channel A, whose
 mouth then carries 74% of its tracks instead of 60%, and the refine stage's
-divider paths lose 0.68 ns to longer wires across the narrower central
-region. Plan C relieves channel B (71% against 77%) and the tightest gcell,
+divider paths lose at least 0.68 ns to longer wires across the narrower
+central region. Plan C relieves channel B (71% against 77%) and the tightest gcell,
 but its L2 and L3 face L0 and L1 across one 80 um gap, its wires are 0.9%
-longer, and its setup is 66 ps worse. The corridor of plan A is wide enough:
+longer, and its setup is 66 ps worse at the first global route. The corridor of plan A is wide enough:
 its worst matcher input keeps +1.37 ns of the 2.70 ns budget at the global
 route, and those inputs are its worst setup path.
 
