@@ -245,7 +245,9 @@ before and after its change for those three revisions, and was the same.
      - An area goal is asked only of a slot.
    * - ``flow/report_targets.tcl``, ``tests/targets_report.py``
      - The worst read, input setup and input hold slack of each row group at
-       both corners, as new lines after the SRAM input hold.
+       both corners, as new lines after the SRAM input hold. On the base's
+       final layout the report of the earlier generator and the new one
+       differ only by those nine lines.
    * - ``flow/picture.tcl``, Makefile
      - A picture width from ``PICTURE_WIDTH`` (700 by default), and ``make
        placed-picture``.
