@@ -258,8 +258,19 @@ before and after its change for those three revisions, and was the same.
        case folder is ``PEAK_CASE_DIR``. The base's peak case regenerates byte
        for byte.
 
-After the last change the base's, the 60 fps grade's and the compact
-derivative's final DEFs were built again and equal release 2.1's.
+After the last change the six released revisions were built again to GDS
+from this branch and compared with release 2.1's run (``make release-compare
+RELEASE_DIR=...``, then ``tests/compare_release.py`` on the compact
+derivative and its ECO)::
+
+    dru              9_final.def      equal
+    dru              9_final.gds      no layer differs
+    dru_60fps        9_final.def      equal
+    dru_eco          9_final.def      equal
+    dru_metal_eco    9_final.def      equal
+    dru_compact      9_final.gds      no layer differs
+    dru_compact_eco  9_final.def      equal
+    COMPARE PASS
 
 What was not run
 ----------------
@@ -267,5 +278,4 @@ What was not run
 The edge-replication revision of the derivative, ``dru_wide_eco``, was not
 built. No plan was detailed-routed other than the released one, and no grid
 other than the base's pattern was tried, since the global routes of every
-plan had no overflow. The release compare of the six released revisions'
-GDS was not run here.
+plan had no overflow.
