@@ -105,9 +105,9 @@ record describes; it needs the same tools.
 
 The wide-line derivative passes sign-off on its own layout (SIGNOFF PASS,
 29 checks, figures in runs/signoff.csv). The scripts that changed for it keep
-the base's path as it was: the base's, the 60 fps grade's and the compact
-derivative's floorplan and final DEFs equal release 2.1's (run record
-Wide-line derivative, section Scripts changed for the derivative). Its
+the base's path as it was: the six released revisions built from them
+have the DEFs and GDS layers of release 2.1 (run record Wide-line
+derivative, section Scripts changed for the derivative). Its
 edge-replication revision, `dru_wide_eco`, has not been built.
 
 The compact derivative changes no RTL, constraint or netlist. The scripts
