@@ -224,3 +224,8 @@ chip's revisions.
      - serious
      - ``dru_compact_eco`` is the same ECO script on the derivative's routed database, with at most 300 cells added or moved, its base frozen, and open only on DR-3 as ``dru_eco`` is. The metal-only ECO changes the first chip's masks and has no counterpart.
      - sign-off of ``dru_compact_eco``, its frozen check and its added and moved cells (run record Compact derivative)
+   * - DR-32
+     - If the 1024x32 read misses by 0.1 ns, a register stage after the register at ``A_DOUT`` leaves the path from the macro's clock to that register at 7.25 ns plus OCV and setup in one cycle, so it still misses. The plan also capped the lead by the SRAM inputs' hold, which an earlier SRAM clock helps.
+     - serious
+     - The lead of the SRAM branch is planned between bounds: the read and the SRAM inputs' hold set the least, the SRAM inputs' setup and the register tree's own delay the most. A delay cell ahead of the register tree gives 1.44 ns (slow) and 0.58 ns (fast), and the read closes without a two-cycle fallback.
+     - the wide derivative's targets report (worst left, winner and right reads and SRAM input setup and hold at both corners, and the lead) and its sign-off (floorplan document and run record, sections Wide-line derivative)
