@@ -253,7 +253,7 @@ timing of the larger SRAMs.
      - The bench prints the cycles and pixels of one timed line, the undisturbed line with the most cycles a pixel, and holds every timed line to 2.5 cycles a pixel of its own width (3,200 on the base's lines). A run fails when it timed no undisturbed line as wide as its stimulus's widest. The derivative's workload has no idle records inside its frames.
      - the derivative's workload run (8,704 cycles over 4,096 pixels); ``make wide-line-rate-selftest``, whose copy of the workload with an idle record in every line fails (run record Line rate self-test)
    * - DR-32
-     - A register stage after the register at A_DOUT cannot rescue a 1024x32 read that misses, since the path from the macro's clock to that first register stays 7.25 ns plus OCV and setup in one cycle. The plan also took the SRAM inputs' hold as the most lead, though an earlier SRAM clock adds to that hold slack.
+     - If the 1024x32 read misses by 0.1 ns, a register stage after the register at ``A_DOUT`` leaves the path from the macro's clock to that register at 7.25 ns plus OCV and setup in one cycle, so it still misses. The plan also capped the lead by the SRAM inputs' hold, which an earlier SRAM clock helps.
      - serious
-     - The read is closed by a planned lead of the SRAM branch, between the least lead that the SRAM inputs' hold sets and the most that the register tree's delay and the SRAM inputs' setup set, with a delay cell ahead of the register tree. The lead and the worst read and SRAM input paths are stated in the targets report. The two-cycle read with a multicycle exception stays the fallback and was not needed.
-     - the derivative's targets report (SRAM lead, worst left, winner and right reads and SRAM input setup and hold at both corners) and sign-off's timing checks of ``dru_wide``
+     - The lead of the SRAM branch is planned between bounds: the read and the SRAM inputs' hold set the least, the SRAM inputs' setup and the register tree's own delay the most. A delay cell ahead of the register tree gives 1.44 ns (slow) and 0.58 ns (fast), and the read closes without a two-cycle fallback.
+     - the wide derivative's targets report (worst left, winner and right reads and SRAM input setup and hold at both corners, and the lead) and its sign-off (floorplan document and run record, sections Wide-line derivative)

@@ -59,10 +59,10 @@ global routes, and it keeps the base's relations that the floorplan check
 holds (the matcher pins between L2 and L1, the left rows on the west edge).
 Plan B puts the winner pair's east side 150 um in front of channel A, whose
 mouth then carries 74% of its tracks instead of 60%, and the refine stage's
-divider paths lose 0.68 ns to longer wires across the narrower central
-region. Plan C relieves channel B (71% against 77%) and the tightest gcell,
+divider paths lose at least 0.68 ns to longer wires across the narrower
+central region. Plan C relieves channel B (71% against 77%) and the tightest gcell,
 but its L2 and L3 face L0 and L1 across one 80 um gap, its wires are 0.9%
-longer, and its setup is 66 ps worse. The corridor of plan A is wide enough:
+longer, and its setup is 66 ps worse at the first global route. The corridor of plan A is wide enough:
 its worst matcher input keeps +1.37 ns of the 2.70 ns budget at the global
 route, and those inputs are its worst setup path.
 
@@ -150,6 +150,77 @@ in shift. Figures of the routed layout of commit eb08a60:
      - 0
      - 0
 
+Sign-off
+--------
+
+The first whole sign-off of the routed layout (``make wide-signoff-base``)
+ran with the base's testbench, since the derivative's own had not yet been
+merged. It passed 28 checks and failed two::
+
+    ERROR goals        2 of 4 items passed, 0 s
+            error bench_line_pixels: this run measured no figure bench_line_pixels; ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dru_wide: run once with --record, and commit it
+
+With the derivative's testbench merged, the layout was built again from the
+settings (the floorplan and final DEFs equal the signed-off ones byte for
+byte) and signed off with ``SIGNOFF_FLAGS=--record``::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS dru_wide: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first sign-off
+     - second sign-off
+   * - setup / hold (ns)
+     - +1.315 / +0.132
+     - +1.315 / +0.132
+   * - line, cycles for pixels
+     - 2,720 for 1,280 (base workload)
+     - 8,704 for 4,096 (2.125 a pixel)
+   * - latency (cycles)
+     - 28
+     - 28
+   * - power on the workload (mW)
+     - 35.70 (1,280-pixel lines)
+     - 35.48 (4,096-pixel lines)
+   * - static drop, ``VDD`` / ``VSS``
+     - pass
+     - 0.521 / 0.796 mV (0.043% / 0.066%)
+
+Every SRAM supply bar is crossed by straps of its own rail: on the final DEF
+each of the 1,624 Metal4 bars of ``VDD!``, ``VDDARRAY!`` and ``VSS!`` on the
+11 SRAMs holds at least two Via4 arrays of its net, counted from the special
+wiring against each master's LEF (the same count with the nets swapped finds
+none).
+
+The targets report (``make wide-targets-report``), the reset state and the
+scan shift of the final netlist (``make wide-reset-state-final``, ``make
+wide-scan-shift SCAN_NETLIST=build/dru_wide/9_final.v``) pass on the same
+layout.
+
+Peak power
+----------
+
+``make wide-peak-power`` ran six 4,096-pixel lines at full rate
+(``tests/gen_peak.py --width 4096 --height 6 --max-line 4096``) on the final
+netlist, over the 34,804 cycles in which the right rows stream::
+
+    power total 79.08 mW
+    power   right rows, 512x64 (5)                38.89 mW  49.2%
+    power   left rows and winners, 1024x32 (6)     4.93 mW   6.2%
+    reads u_right_buffer.g_row[0].u_sram.u_macro 49128 (1.999 a pixel), writes 1024
+    drop VDD 0.771 mV (0.0643% of 1.20 V), 2.1% of the 3% budget
+    drop VSS 0.968 mV (0.0807% of 1.20 V), 2.7% of the 3% budget
+    PEAK POWER PASS
+
+The base's peak is 67.82 mW. Each 512x64 read costs 68.90 pJ in its Liberty
+model against 49.63 pJ, which accounts for most of the 11 mW. The self-test
+(``make wide-peak-power-selftest``) saw its five damaged copies fail.
+
 Scripts changed for the derivative
 ----------------------------------
 
@@ -174,9 +245,37 @@ before and after its change for those three revisions, and was the same.
      - An area goal is asked only of a slot.
    * - ``flow/report_targets.tcl``, ``tests/targets_report.py``
      - The worst read, input setup and input hold slack of each row group at
-       both corners, as new lines after the SRAM input hold.
+       both corners, as new lines after the SRAM input hold. On the base's
+       final layout the report of the earlier generator and the new one
+       differ only by those nine lines.
    * - ``flow/picture.tcl``, Makefile
      - A picture width from ``PICTURE_WIDTH`` (700 by default), and ``make
        placed-picture``.
    * - ``tests/peak_power.py``
      - The report names the SRAM sizes from the revision's settings.
+   * - ``tests/gen_peak.py``, peak rules
+     - The line width, line count and model bound are parameters, and the
+       case folder is ``PEAK_CASE_DIR``. The base's peak case regenerates byte
+       for byte.
+
+After the last change the six released revisions were built again to GDS
+from this branch and compared with release 2.1's run (``make release-compare
+RELEASE_DIR=...``, then ``tests/compare_release.py`` on the compact
+derivative and its ECO)::
+
+    dru              9_final.def      equal
+    dru              9_final.gds      no layer differs
+    dru_60fps        9_final.def      equal
+    dru_eco          9_final.def      equal
+    dru_metal_eco    9_final.def      equal
+    dru_compact      9_final.gds      no layer differs
+    dru_compact_eco  9_final.def      equal
+    COMPARE PASS
+
+What was not run
+----------------
+
+The edge-replication revision of the derivative, ``dru_wide_eco``, was not
+built. No plan was detailed-routed other than the released one, and no grid
+other than the base's pattern was tried, since the global routes of every
+plan had no overflow.
