@@ -949,3 +949,23 @@ router's final count of tracks over capacity.
      -
      -
      - wide_derivative.rst
+   * - wide-line derivative's edge-replication ECO at 16,384 random patterns, whole sign-off (make wide-eco-signoff)
+     - 4a0b47d (ECO of c42db7f's script)
+     - SIGNOFF FAIL: equiv and rtl, u_window_select.right_row_select[14:12] differ; 212 added, 0 moved, 81 removed
+     - +1.176 (flow)
+     - 0
+     - +0.116 (flow)
+     -
+     - 0
+     -
+     - wide_derivative.rst
+   * - wide-line derivative's edge-replication ECO at 32,768 random patterns, whole sign-off (make wide-eco-signoff)
+     - 4a0b47d
+     - SIGNOFF FAIL on record alone, open on the listed DR-3 items; equiv and rtl pass; 209 added, 0 moved, 81 removed
+     - +1.314
+     - 0
+     - +0.114
+     -
+     - 0
+     -
+     - wide_derivative.rst

@@ -221,6 +221,67 @@ The base's peak is 67.82 mW. Each 512x64 read costs 68.90 pJ in its Liberty
 model against 49.63 pJ, which accounts for most of the 11 mW. The self-test
 (``make wide-peak-power-selftest``) saw its five damaged copies fail.
 
+Edge-replication ECO
+--------------------
+
+``dru_wide_eco`` is the edge-replication ECO script (``flow/eco_functional.tcl``)
+on the derivative's routed database, with the patches in eco/ applied to a
+copy of the wide RTL (``make wide-eco-final``). Its testbench runs are the
+derivative's twelve with the ECO's expected results
+(``python3 tests/gen_cases.py --cases wide --revision eco``). On the patched
+RTL every result matches, and the ten runs that measure latency fail only on
+rows H-2 and H-1 (up to 8,729 and 16,921 cycles on 4,096-pixel lines against
+36, DR-3). These items are listed in signoff/pending as for the other two
+edge-replication ECOs.
+
+The first ECO, at the base's 16,384 random patterns, added 212 cells and
+removed 81. Sign-off failed it in equiv and rtl::
+
+    fail registers: 3 of 4752 registers' next states differ from the synthesised netlist:
+      u_window_select.right_row_select[12], u_window_select.right_row_select[13],
+      u_window_select.right_row_select[14]
+
+The script simulates the patched netlist and the base database on the same
+random values and takes a base net for a new net whose values it equals. The
+new row 4 select depends on the right rows' reuse hit, an equality of 9-bit
+tags in the derivative against 8-bit tags in the base. A base net that
+differs from the new select only on such hits agreed with it on all 16,384
+patterns, so the script reused it. The count of patterns is now a setting,
+and the derivative takes 32,768, which keeps the share of hits that the base
+had. The ECO then reused 66 base nets instead of 69, and the project's
+equivalence check (``make wide-eco-equiv``) proved its final netlist. The
+base's and the compact derivative's ECOs keep 16,384 patterns, and their DEFs
+equal release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 16,384 patterns
+     - 32,768 patterns
+   * - cells added / moved / removed
+     - 212 / 0 / 81
+     - 209 / 0 / 81
+   * - sign-off equiv and rtl
+     - FAIL (3 registers)
+     - PASS
+   * - setup / hold, sign-off (ns)
+     - not measured
+     - +1.314 / +0.114
+   * - nets rerouted
+     - not measured
+     - 455
+
+The second ECO's sign-off (commit 4a0b47d, ``make wide-eco-signoff``) ended in
+SIGNOFF FAIL with 23 checks passed: open on bench, coverage, mutants,
+gatesim, power, ir and goals, all on the listed DR-3 items, and failed on
+record alone, since that run was not recorded. The frozen check passed with
+the 81 removed cells that ``make wide-eco-except`` wrote.
+
+The random values remain a weakness of the script: a difference that shows
+on fewer patterns than it simulates is still missed. Sign-off's equivalence
+check finds such a miss, as it did here.
+
 Scripts changed for the derivative
 ----------------------------------
 
@@ -257,6 +318,13 @@ before and after its change for those three revisions, and was the same.
      - The line width, line count and model bound are parameters, and the
        case folder is ``PEAK_CASE_DIR``. The base's peak case regenerates byte
        for byte.
+   * - ``flow/eco_functional.tcl``
+     - The count of random patterns is the setting ``eco_patterns``, 16,384
+       unless a revision sets it (section Edge-replication ECO). The ECO DEFs
+       of ``dru_eco`` and ``dru_compact_eco`` built after the change equal
+       release 2.1's.
+   * - ECO make rules
+     - The functional ECO's stamp also holds the revision's settings file.
 
 After the last change the six released revisions were built again to GDS
 from this branch and compared with release 2.1's run (``make release-compare
@@ -275,7 +343,6 @@ derivative and its ECO)::
 What was not run
 ----------------
 
-The edge-replication revision of the derivative, ``dru_wide_eco``, was not
-built. No plan was detailed-routed other than the released one, and no grid
+No plan was detailed-routed other than the released one, and no grid
 other than the base's pattern was tried, since the global routes of every
 plan had no overflow.

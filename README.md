@@ -108,7 +108,9 @@ The wide-line derivative passes sign-off on its own layout (SIGNOFF PASS,
 the base's path as it was: the six released revisions built from them
 have the DEFs and GDS layers of release 2.1 (run record Wide-line
 derivative, section Scripts changed for the derivative). Its
-edge-replication revision, `dru_wide_eco`, has not been built.
+edge-replication revision, `dru_wide_eco`, is open on exactly the DR-3 items
+listed in signoff/pending, as the other two are (run record Wide-line
+derivative, section Edge-replication ECO).
 
 The compact derivative changes no RTL, constraint or netlist. The scripts
 that changed for it keep the base's path as it was, and are listed in the run
