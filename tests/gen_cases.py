@@ -233,13 +233,8 @@ def config_run():
     return records
 
 
-def edges():
-    rng = np.random.default_rng(1004)
-    records = load(make_config(weight=decaying_weights(6.0), ring_shift=[0, 0, 1, 2],
-                               truncation=60, threshold=40))
-
-    width, height = 157, 7
-
+def edge_frame(rng, width, height, last):
+    """A frame with winners beyond the left edge, 0 and 1 at the line end, and the extreme winners up to column last."""
     def field(y, x):
         return 7 + 3 * np.sin(x / 25.0 + y / 3.0)
     left, right, disp, disp_valid = stereo(rng, width, height, field, noise=1.0, errors=0.02, invalid=0.03)
@@ -252,9 +247,17 @@ def edges():
         disp[y, width - 6:] = [(y + i) % 2 for i in range(6)]
 
         # the extreme winners spread over the line
-        disp[y, 20 + 3 * y::11] = 0
-        disp[y, 25 + 2 * y::13] = 127
-    records += frame_beats(left, right, disp, disp_valid)
+        disp[y, 20 + 3 * y:last:11] = 0
+        disp[y, 25 + 2 * y:last:13] = 127
+    return left, right, disp, disp_valid
+
+
+def edges():
+    rng = np.random.default_rng(1004)
+    records = load(make_config(weight=decaying_weights(6.0), ring_shift=[0, 0, 1, 2],
+                               truncation=60, threshold=40))
+
+    records += frame_beats(*edge_frame(rng, 157, 7, None))
 
     width, height = 40, 5
     left, right, disp, disp_valid = stereo(rng, width, height, lambda y, x: 5 + 0 * x, noise=2.0)
@@ -725,21 +728,10 @@ def wide_edges():
                                truncation=60, threshold=40))
 
     width, height = WIDE_LINE, 5
+    left, right, disp, disp_valid = edge_frame(rng, width, height, width - 6)
 
-    def field(y, x):
-        return 7 + 3 * np.sin(x / 25.0 + y / 3.0)
-    left, right, disp, disp_valid = stereo(rng, width, height, field, noise=1.0, errors=0.02, invalid=0.03)
-    x = np.arange(width)
+    # the extreme winners around the middle of the memories too
     for y in range(height):
-        # left edge with x <= d - 5
-        disp[y, :16] = np.minimum(x[:16] + 5 + rng.integers(0, 20, 16), 127)
-
-        # line end with winners 0 and 1
-        disp[y, width - 6:] = [(y + i) % 2 for i in range(6)]
-
-        # the extreme winners spread over the line, and around the middle of the memories
-        disp[y, 20 + 3 * y:width - 6:11] = 0
-        disp[y, 25 + 2 * y:width - 6:13] = 127
         disp[y, width // 2 - 4:width // 2 + 4] = 127 - y
     records += frame_beats(left, right, disp, disp_valid)
 
