@@ -509,7 +509,9 @@ ci-60fps: $(BUILD)/2_floorplan.odb
 	$(MAKE) --no-print-directory check-floorplan early $(GRADE_60FPS)
 
 # the grade keeps the base revision's outline and pins, which its sign-off compares with the base's final DEF
-signoff-60fps: $(FINAL_DEF) 60fps-signoff-base
+# Under make -j the grade's sign-off must wait for that DEF, so it is a make of its own after it.
+signoff-60fps: $(FINAL_DEF)
+	$(MAKE) --no-print-directory 60fps-signoff-base
 
 # targets report, four-state reset check of the grade's synthesis and final netlists, scan shift of its final netlist
 signoff-scripts-60fps: $(BUILD)/2_floorplan.odb

@@ -646,8 +646,10 @@ block must take it from the derivative's views.
 Open items
 ----------
 
-* The ECO revisions of both chips are not signed off. Rows H-2 and H-1 leave up to 2,745 and
-  5,305 cycles after their windows complete, against 36 (design review DR-3).
+* The edge-replication ECO revisions of all three chips are not signed off.
+  Rows H-2 and H-1 leave up to 2,745 and 5,305 cycles after their windows
+  complete on 1,280-pixel lines, and up to 8,729 and 16,921 on 4,096-pixel
+  lines, against 36 (design review DR-3).
   No schedule at the frozen ports can meet the bound, as the specification
   derives. Its power and drop are not measured, because sign-off takes the
   activity only from a passing workload run.
