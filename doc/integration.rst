@@ -551,7 +551,8 @@ derivative, ``dru_wide``, from its own folder of views. It has the base's
 ports, functions, clocks, port budgets, latency and test table, with the
 line and frame limits of the interface document. The figures below are
 those of the routed layout of commit eb08a60 (sign-off, the targets report
-and ``make wide-peak-power``).
+and ``make wide-peak-power``), whose final DEF the release 2.2 run rebuilt
+byte for byte (run record Release 2.2).
 
 The block is a rectangle of 2,489.28 x 1,678.32 um (4.18 mm2), whose size the
 floorplan document derives. Its pins stand on the base's edges, in the base's

@@ -969,3 +969,23 @@ router's final count of tracks over capacity.
      - 0
      -
      - wide_derivative.rst
+   * - release 2.2 run, fresh clone, eight revisions, sign-off with --record (60 fps grade run again after a frozen check that started before the base's DEF existed)
+     - 6195d4a
+     - base, 60 fps grade, metal-only ECO, compact and wide-line derivatives SIGNOFF PASS; the three edge-replication ECOs OPEN on their listed items
+     - +1.315 (wide)
+     - 0
+     - +0.132 (wide)
+     - 0
+     - 0
+     - 647,617 cells, 1,591,608 macros (wide)
+     - release_2_2.rst
+   * - release 2.2, signoff run --release of eight revisions, project scripts, compare of six revisions with release 2.1's layouts rebuilt from its tag
+     - 6195d4a
+     - five revisions SIGNOFF PASS under --release; the three edge-replication ECOs fail on exactly their listed items; scripts pass; COMPARE PASS
+     - +1.315 (wide)
+     - 0
+     - +0.132 (wide)
+     - 0
+     - 0
+     -
+     - release_2_2.rst

@@ -1,6 +1,7 @@
 name,figure,value
 dru,bench_latency_cycles,28
 dru,bench_line_cycles,2720
+dru,bench_line_pixels,1280
 dru,cell_area_um2,658248
 dru,core_area_um2,2.78833e+06
 dru,die_area_um2,2.91134e+06
@@ -16,6 +17,7 @@ dru,timed_endpoints,25018
 dru,wire_length_um,2.99934e+06
 dru_60fps,bench_latency_cycles,30
 dru_60fps,bench_line_cycles,2720
+dru_60fps,bench_line_pixels,1280
 dru_60fps,cell_area_um2,650838
 dru_60fps,core_area_um2,2.78833e+06
 dru_60fps,die_area_um2,2.91134e+06
@@ -31,6 +33,7 @@ dru_60fps,timed_endpoints,25006
 dru_60fps,wire_length_um,3.13842e+06
 dru_compact,bench_latency_cycles,28
 dru_compact,bench_line_cycles,2720
+dru_compact,bench_line_pixels,1280
 dru_compact,cell_area_um2,645977
 dru_compact,core_area_um2,2.19656e+06
 dru_compact,die_area_um2,2.3061e+06
@@ -72,6 +75,7 @@ dru_eco,timed_endpoints,24922
 dru_eco,wire_length_um,3.03652e+06
 dru_metal_eco,bench_latency_cycles,28
 dru_metal_eco,bench_line_cycles,2720
+dru_metal_eco,bench_line_pixels,1280
 dru_metal_eco,cell_area_um2,658248
 dru_metal_eco,core_area_um2,2.78833e+06
 dru_metal_eco,die_area_um2,2.91134e+06
@@ -102,3 +106,16 @@ dru_wide,setup_slack_ns,1.31476
 dru_wide,synth_cells,32775
 dru_wide,timed_endpoints,25308
 dru_wide,wire_length_um,3.01375e+06
+dru_wide_eco,cell_area_um2,648590
+dru_wide_eco,core_area_um2,4.03017e+06
+dru_wide_eco,die_area_um2,4.17781e+06
+dru_wide_eco,eco_cells_added_moved,209
+dru_wide_eco,excepted_endpoints,184
+dru_wide_eco,exceptions,22
+dru_wide_eco,hold_slack_ns,0.113606
+dru_wide_eco,max_delays_ns,18.417
+dru_wide_eco,period_ns,8.417
+dru_wide_eco,setup_slack_ns,1.31377
+dru_wide_eco,synth_cells,32888
+dru_wide_eco,timed_endpoints,25212
+dru_wide_eco,wire_length_um,3.04364e+06

@@ -13,27 +13,28 @@ at 118.8 MHz for a 1280x800 stereo pair at 45 fps.
 
 ## Targets and results
 
-Release 2.1 adds a compact derivative for a second chip of the family, whose
-slot for the block is at most 1,860 x 1,240 um against the base's die of
-2,076.00 x 1,402.38 um. The derivative `dru_compact` is the base's netlist,
-byte for byte, with every target of the base, in a floorplan planned again
-for the slot (floorplan document, section Compact derivative, and run record
-Compact derivative). Both winner rows turn their pins north, W1 under the
-last right row and W0 alone at the south of the central region, and the
-TopMetal1 supply stripes stand every 154.44 um. `dru_compact_eco` is the
-edge-replication ECO, made by the same script on the derivative's routed
-database. The four released revisions are unchanged: their floorplan and
-final DEFs equal release 2.0's byte for byte and their GDS layers compare
-equal (`make release-compare`).
+Release 2.2 adds a wide-line derivative for a further product of the family,
+whose sensors have lines of up to 4,096 pixels at the same pixel clock. The
+derivative `dru_wide` is the same RTL elaborated for the wider line (the
+define `DRU_WIDE_LINES`), with 1024x32 left and winner rows and 512x64 right
+rows, every target of the base, and a floorplan of its own in a die of
+2,489.28 x 1,678.32 um (specification, floorplan document and run record,
+sections Wide-line derivative). A delay cell ahead of the register tree
+plans the lead of the SRAM branch for the 1024x32 read, which leaves 0.92 ns
+after the macro's access. `dru_wide_eco` is the edge-replication ECO, made
+by the same script on the derivative's routed database. The six released
+revisions are unchanged: their synthesized netlists equal release 2.1's
+checksums, and their floorplan and final DEFs and GDS layers compare equal
+with release 2.1's (`make release-compare`).
 
-![compact derivative](doc/images/routed_compact.png)
+![wide-line derivative](doc/images/routed_wide.png)
 
-The figures below come from the release run of commit d23ca1a in a fresh
-clone with an empty build folder (run record Release 2.1): `make -j4 -k
+The figures below come from the release run of commit 6195d4a in a fresh
+clone with an empty build folder (run record Release 2.2): `make -j3 -k
 signoff` with `--record`, whose figures are in runs/signoff.csv, then
 `signoff run --release` for each revision, and the targets reports and the
-project's scripts on the same layouts. The four released revisions' figures
-equal release 2.0's, since their layouts do.
+project's scripts on the same layouts. The six released revisions' figures
+equal release 2.1's, since their layouts do.
 
 | target | requirement | base revision | edge-replication ECO | 60 fps grade | metal-only ECO | compact derivative | compact ECO |
 |---|---|---|---|---|---|---|---|
@@ -54,34 +55,30 @@ equal release 2.0's, since their layouts do.
 | ECO cells added or moved | at most 300 | | 190 added, 0 moved (76 removed), 569 nets rerouted | | 0 added, moved, resized or removed; 110 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 | | 197 added, 0 moved (79 removed) |
 | outline | base about 1.5:1, held since release 1.2; derivative the slot | die 2,076.00 x 1,402.38 um, core 1.497:1 | frozen | the base's | frozen | die 1,860.00 x 1,239.84 um (2,306,102 um2) | frozen |
 
-The wide-line derivative `dru_wide` takes lines of up to 4,096 pixels with
-1024x32 left and winner rows and 512x64 right rows, the same RTL elaborated
-for the wider line. Its floorplan keeps the base's columns, with a 134 um
-matcher corridor between the left pairs, in a die of 2,489.28 x 1,678.32 um
-(floorplan document and run record, sections Wide-line derivative). A delay
-cell ahead of the register tree plans the SRAM lead for the 1024x32 read,
-which leaves 0.92 ns after its access. The figures below are the routed
-layout's of commit eb08a60: sign-off with `--record` (SIGNOFF PASS), the
-targets report and `make wide-peak-power`.
+The wide-line derivative and its ECO, from the same release run:
 
-![wide-line derivative](doc/images/routed_wide.png)
+| target | requirement | wide-line derivative | wide-line ECO |
+|---|---|---|---|
+| `clk_core` setup, slow corner with OCV | met | +1.315 ns at 8.417 ns | +1.314 ns at 8.417 ns |
+| hold, slow and fast corners, both modes | met | +0.132 ns | +0.114 ns |
+| `clk_out` 10 ns and scan shift 40 ns | met | met | met |
+| line rate, 4,096-pixel line | at most 2.5 cycles a pixel | 8,704 cycles (2.125 a pixel) | 8,704 cycles (bench) |
+| latency | at most 36 cycles | 28 | rows 0 to H-3: 28; rows H-2 and H-1 up to 8,729 and 16,921 (open, DR-3) |
+| power on the workload, typical corner | at most 50 mW | 35.48 mW | not measured (needs a passing workload) |
+| peak power, full-rate stimulus, typical corner | | 79.08 mW (`make wide-peak-power`) | |
+| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.066% VSS / 0.064% VDD, 0.081% VSS | not measured |
+| DRC, LVS, antennas | clean | clean | clean |
+| size, cells in the floorplan | at most 68,000 | 32,775 | the derivative's |
+| utilization at start and at the end | 52% at start, 1.5:1 | 51.9%, 55.6% (core 1.497:1) | frozen |
+| SRAM lead over the registers, slow / fast, mean | between the bounds of the read, input hold and input setup | 1.44 / 0.58 ns | 1.44 / 0.58 ns |
+| worst left / winner read, slow corner | met | +1.472 / +1.465 ns | |
+| clock tree, register insertion delay slow / fast, mean | | 2.297 / 0.987 ns | 2.298 / 0.987 ns |
+| spare cells | 1 to 2% of the cells | 49 islands, 803 cells (1.95%), worst 206 um | the derivative's |
+| ECO cells added or moved | at most 300 | | 209 added, 0 moved (81 removed) |
+| outline | 1.5:1 at 52% | die 2,489.28 x 1,678.32 um (4,177,808 um2) | frozen |
 
-| target | requirement | wide-line derivative |
-|---|---|---|
-| `clk_core` setup, slow corner with OCV | met | +1.315 ns at 8.417 ns |
-| hold, slow and fast corners, both modes | met | +0.132 ns |
-| line rate, 4,096-pixel line | at most 2.5 cycles a pixel | 8,704 cycles (2.125 a pixel) |
-| latency | at most 36 cycles | 28 |
-| power on the workload, typical corner | at most 50 mW | 35.48 mW |
-| peak power, full-rate stimulus, typical corner | | 79.08 mW |
-| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.066% VSS / 0.064% VDD, 0.081% VSS |
-| DRC, LVS, antennas | clean | clean |
-| size, cells in the floorplan | at most 68,000 | 32,775 |
-| utilization at start and at the end | 52% at start, 1.5:1 | 51.9%, 55.6% (core 1.497:1) |
-| SRAM lead over the registers, slow / fast, mean | between the bounds of the read, input hold and input setup | 1.44 / 0.58 ns |
-| worst left / winner read, slow corner | met | +1.472 / +1.465 ns |
-| clock tree, register insertion delay slow / fast, mean | | 2.297 / 0.987 ns |
-| spare cells | 1 to 2% of the cells | 49 islands, 803 cells (1.95%), worst 206 um |
+The peak figures come from `make wide-peak-power` on the routed layout. The
+derivative's workload is six 4,096-pixel lines with no idle records.
 
 Release 2.0 recovered the base's power from 63.51 mW to 33.86 mW on the
 workload with the function, ports and outline unchanged (run record Power
@@ -91,26 +88,28 @@ synthesis so that sign-off proves both ECO revisions (+0.94 mW).
 
 ## Status
 
-Release 2.1 is tag `v2.1`. Its layouts were built from a fresh clone of
-commit d23ca1a; the commits after it up to the tag add only the run record,
-the recorded figures and documents. Under `signoff run --release` the base
-revision, the 60 fps grade, the metal-only ECO and the compact derivative end
-in SIGNOFF PASS, and both edge-replication ECOs in SIGNOFF FAIL on exactly
-their listed items. Release 2.0 is tag `v2.0` (layouts from commit 928a1d0),
-release 1.2 is commit e525d7f (tag `v1.2`), release 1.1 is 1950d16 (`v1.1`)
-and release 1.0 is 9ca3e9b (`v1.0`). To build an earlier release again,
-clone the repository, `git checkout v2.0` (or the other tag) in the clone,
-link or make its own empty `build/`, and run `make -j4 -k signoff` as its run
-record describes; it needs the same tools.
+Release 2.2 is tag `v2.2`. Its layouts were built from a fresh clone of
+commit 6195d4a; the commits after it up to the tag add the run record, the
+recorded figures, documents and one change to the order of the 60 fps
+grade's sign-off under `make -j` (run record Release 2.2). Under `signoff
+run --release` the base revision, the 60 fps grade, the metal-only ECO, the
+compact derivative and the wide-line derivative end in SIGNOFF PASS, and the
+three edge-replication ECOs in SIGNOFF FAIL on exactly their listed items.
+Release 2.1 is tag `v2.1` (layouts from commit d23ca1a), release 2.0 is
+`v2.0` (928a1d0), release 1.2 is `v1.2` (e525d7f), release 1.1 is `v1.1`
+(1950d16) and release 1.0 is `v1.0` (9ca3e9b). To build an earlier release
+again, clone the repository, `git checkout v2.1` (or the other tag) in the
+clone, link or make its own empty `build/`, and run `make -j3 -k signoff` as
+its run record describes; it needs the same tools.
 
-The wide-line derivative passes sign-off on its own layout (SIGNOFF PASS,
-29 checks, figures in runs/signoff.csv). The scripts that changed for it keep
-the base's path as it was: the six released revisions built from them
-have the DEFs and GDS layers of release 2.1 (run record Wide-line
-derivative, section Scripts changed for the derivative). Its
-edge-replication revision, `dru_wide_eco`, is open on exactly the DR-3 items
-listed in signoff/pending, as the other two are (run record Wide-line
-derivative, section Edge-replication ECO).
+The wide-line derivative is chosen by its design description
+(designs/dru_wide.json), which passes the define `DRU_WIDE_LINES` and names
+its SRAM wrappers; no unit is copied. The scripts that changed for it keep
+the base's path as it was and are listed in the run record Wide-line
+derivative, section Scripts changed for the derivative. Its edge-replication
+revision, `dru_wide_eco`, needed 32,768 random patterns in the ECO script,
+where the base's 16,384 let it reuse a base net that differs on reuse hits
+(section Edge-replication ECO of that record).
 
 The compact derivative changes no RTL, constraint or netlist. The scripts
 that changed for it keep the base's path as it was, and are listed in the run
@@ -122,8 +121,8 @@ sign-off).
 
 Open items, each with its reason in signoff/pending or below:
 
-- Both edge-replication ECOs' rows H-2 and H-1 miss the 36-cycle latency in
-  raster order (DR-3), so their bench, coverage, mutants, netlist
+- The three edge-replication ECOs' rows H-2 and H-1 miss the 36-cycle
+  latency in raster order (DR-3), so their bench, coverage, mutants, netlist
   simulation, power, drop and the goals that need them are open.
 - The metal-only ECO moves clock arrivals by up to 30 ps (slow) where
   rerouted nets run on the next track beside leaf and branch clock nets that
@@ -151,7 +150,14 @@ the cost unit apart costs 0.94 mW and 0.23 ns of the base's setup slack; the
 derivative's gaps beside W0 hold no rows, since no supply stripe crosses
 them, and its SRAM lead is 0.31 ns at the slow corner against the base's
 0.75 ns; the channel of R4 and W1 in the derivative has no keep-out at its
-mouth and carries 63% of its usable tracks there.
+mouth and carries 63% of its usable tracks there; the wide-line
+derivative's worst spare is 206 um from a register; the ECO script finds
+changed registers and reusable nets on random values, so a difference that
+shows on fewer patterns than it simulates is missed, which only sign-off's
+equivalence check then finds; the wide derivative's peak power was measured
+once, before the release run, on the same final DEF; release 2.1's layouts
+for the release compare were rebuilt from its tag, since its own run's files
+are gone.
 
 ## Building
 
