@@ -172,7 +172,8 @@ CI
 CI ran from a fresh clone of commit 1b82dfb with an empty HOME and passed
 its 19 steps in 9 min 20 s. The first CI run, one commit earlier, failed in
 the read reuse checker's self-test, whose faulty copy no longer applied to
-the right buffer's new declarations; 1b82dfb rebased it.
+the right buffer's new declarations; 1b82dfb rebased it. From a fresh clone of
+the tagged commit 09bafed it passed the same 19 steps in 10 min 21 s.
 
 Not run
 -------
