@@ -989,3 +989,13 @@ router's final count of tracks over capacity.
      - 0
      -
      - release_2_2.rst
+   * - CI from a fresh clone, empty HOME, after the wide-line RTL change
+     - 52a2fe0
+     - FAIL in reuse-check-selftest: the faulty copy clear_after_grant no longer applied to the right buffer's new declarations (1 of 2 hunks); rebased in 1b82dfb, then 19 steps passed in 9 min 20 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_2.rst
