@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_slew $cts_max_slew
+  -max_slew $cts_max_slew -apply_ndr none
 
 # early branch for the SRAM clock pins
 # A tree of its own from the clock port, with its few levels, reaches the SRAMs ahead of the register leaves.
@@ -37,7 +37,7 @@ set sram_net [[lindex $sram_clock_pins 0] getNet]
 $sram_net rename $sram_clock_net
 $sram_net setSigType CLOCK
 clock_tree_synthesis -clk_nets [$sram_net getName] -root_buf $cts_root_buffer -buf_list $sram_tree_buffers \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none
 
 # register tree delay
 # Where the SRAM read paths need more lead than the early branch gives, a chain at the register tree's root delays
@@ -61,6 +61,12 @@ foreach cell $register_root_delay {
   [[lindex $load_iterms 0] getNet] setSigType CLOCK
   incr link
 }
+
+# clock routing rules
+# The trees are built without the builder's own rule, so that every clock net takes the rule of its class alone.
+create_ndr -name $clock_rule_wide -width [list $clock_rule_layers *2] -spacing [list $clock_rule_layers *2]
+create_ndr -name $clock_rule_leaf -spacing [list $clock_rule_layers *2]
+assign_clock_rules $block $reports_dir/6_cts_clock_rules.rpt
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -167,6 +173,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+assign_clock_rules $block $reports_dir/6_cts_clock_rules.rpt
 
 write_db $results_dir/6_cts.odb
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] session.tcl]
 set_thread_count $threads
 file mkdir $reports_dir
 
@@ -56,6 +57,7 @@ file delete -force $reports_dir/held_route_congestion.rpt
 tee -file $reports_dir/held_route_global.rpt \
   "global_route -verbose -congestion_report_file $reports_dir/held_route_congestion.rpt"
 detailed_route -output_drc $reports_dir/held_route_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+require_clean_route $reports_dir/held_route_drc.rpt held_route
 
 # the route may add no cell and move no held wire
 if {[llength [$block getInsts]] != $cells} {

@@ -44,6 +44,7 @@ if {$setup_slack < -$route_setup_allowance} {
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas -report_file $reports_dir/7_route_antenna_global.rpt
 detailed_route -output_drc $reports_dir/7_route_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+require_clean_route $reports_dir/7_route_drc.rpt 7_route
 check_antennas -report_file $reports_dir/7_route_antenna.rpt
 
 write_db $results_dir/7_route.odb

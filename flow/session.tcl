@@ -287,10 +287,91 @@ proc repair_routed {block setup_missed hold_missed electrical stage} {
       }
     }
   }
+  assign_clock_rules $block $reports_dir/${stage}_clock_rules.rpt
   global_route -end_incremental
   puts "$stage: $changed cells added, moved or resized"
 
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_route -output_drc $reports_dir/${stage}_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+  require_clean_route $reports_dir/${stage}_drc.rpt $stage
   check_antennas -report_file $reports_dir/${stage}_antenna.rpt
+}
+
+# clock routing rules
+# A leaf is a clock net whose loads are all clock pins of registers or clock gates. Every other net of the clock
+# network takes the wide rule, the SRAM branch down to the SRAM clock pins included. Antenna diodes are no loads.
+proc assign_clock_rules {block report_file} {
+  global clock_rule_wide clock_rule_leaf
+  set tree_cell {^sg13g2_(buf|inv|dlygate|dlyb)}
+  set gate_cell {^sg13g2_s?lgcp}
+  set wide [$block findNonDefaultRule $clock_rule_wide]
+  set leaf [$block findNonDefaultRule $clock_rule_leaf]
+  if {$wide eq "NULL" || $leaf eq "NULL"} {
+    error "clock rules $clock_rule_wide and $clock_rule_leaf are not in the design"
+  }
+
+  set queue [lmap port {clk_core clk_out} { [$block findBTerm $port] getNet }]
+  set seen {}
+  set counts {leaf 0 wide 0}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set is_leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_ANTENNACELL"} continue
+      set name [$master getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp $tree_cell $name]} {
+        set is_leaf 0
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      } elseif {[regexp $gate_cell $name] && $pin eq "CLK"} {
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      } elseif {$pin ne "CLK" || [$master isBlock]} {
+        set is_leaf 0
+      }
+    }
+    if {[llength [$net getBTerms]] > 1 || ([llength [$net getBTerms]] == 1 && [$net getName] ni {clk_core clk_out})} {
+      set is_leaf 0
+    }
+    $net setSigType CLOCK
+    $net setNonDefaultRule [expr {$is_leaf ? $leaf : $wide}]
+    dict incr counts [expr {$is_leaf ? "leaf" : "wide"}]
+  }
+
+  set stray {}
+  foreach net [$block getNets] {
+    if {[dict exists $seen [$net getName]]} continue
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend stray [$net getName]
+      $net setNonDefaultRule NULL
+    }
+  }
+  set stream [open $report_file w]
+  puts $stream "clock nets [dict size $seen]: [dict get $counts wide] with $clock_rule_wide, [dict get $counts leaf] with $clock_rule_leaf"
+  puts $stream "rules taken off other nets: [llength $stray] [lrange $stray 0 9]"
+  close $stream
+  puts "clock rules: [dict get $counts wide] nets $clock_rule_wide, [dict get $counts leaf] nets $clock_rule_leaf"
+}
+
+# routing ends clean or not at all
+# The router writes every violation that it leaves into its report, the clock rules' spacing included, which
+# sign-off's DRC does not hold, so that a stage stops on any.
+proc require_clean_route {drc_file stage} {
+  if {![file exists $drc_file]} {
+    error "$stage: no router violation report $drc_file"
+  }
+  set stream [open $drc_file]
+  set text [read $stream]
+  close $stream
+  if {[string trim $text] ne ""} {
+    set count [regexp -all -line {^\s*violation type} $text]
+    error "$stage: the router left violations ($count counted), see $drc_file"
+  }
 }

@@ -167,6 +167,10 @@ set sram_tree_buffers {sg13g2_buf_16}
 set sram_clock_pin A_CLK
 set sram_clock_net clk_core_sram
 set hold_margin 0.1
+# clock routing rules: double width and spacing above the leaves, double spacing on the leaves
+set clock_rule_wide clock_2w2s
+set clock_rule_leaf clock_2s
+set clock_rule_layers Metal2:Metal5
 # cells in series ahead of the register tree, which add to the SRAM branch's lead
 set register_root_delay {}
 
