@@ -57,7 +57,7 @@ $(METAL_BUILD)/eco_patched.def $(METAL_BUILD)/eco_nets.txt &: $(METAL_STAMPS)/pa
 $(METAL_BUILD)/held.def: $(METAL_BUILD)/eco_patched.def $(METAL_BUILD)/eco_nets.txt flow/held_route.py
 	python3 flow/held_route.py hold $(METAL_BUILD)/eco_patched.def $(METAL_BUILD)/eco_nets.txt $@
 
-$(METAL_BUILD)/held_routed.def: $(METAL_BUILD)/held.def flow/held_route.tcl flow/settings.tcl
+$(METAL_BUILD)/held_routed.def: $(METAL_BUILD)/held.def flow/held_route.tcl flow/settings.tcl flow/session.tcl
 	rm -f $@
 	HELD_DEF=$< ROUTED_DEF=$@ DESIGN_NETLIST= SDC_FILE= RESULTS_DIR=$(METAL_BUILD) THREADS=$(PNR_THREADS) \
 	  $(PNR) $(METAL_BUILD)/logs/held_route.log flow/held_route.tcl > /dev/null \
