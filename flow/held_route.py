@@ -192,6 +192,7 @@ class Technology:
         self.rules = {}
         self.rule_spacings = {}
         self.spacings = {}
+        self.spacing_rows = {}
         self.grid = 1
         self.dbu = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", design.parts[0]).group(1))
         self.read_lef(lef_path)
@@ -230,6 +231,12 @@ class Technology:
                 values = re.findall(r"^\s*SPACING\s+([0-9.]+)", body, re.M)
                 table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[^;]*?WIDTH\s+[0-9.]+\s+([0-9.]+)", body)
                 values += [table.group(1)] if table else []
+                rows = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[-0-9.\s]*?((?:WIDTH[-0-9.\s]+)+);", body)
+                if rows:
+                    self.spacing_rows[name] = [
+                        (round(float(row.split()[0]) * self.dbu), max(round(float(value) * self.dbu)
+                                                                      for value in row.split()[1:]))
+                        for row in re.split(r"WIDTH", rows.group(1)) if row.strip()]
                 if values:
                     self.spacings[name] = min(round(float(value) * self.dbu) for value in values)
         for name, body in re.findall(r"^\s*VIA\s+(\S+)[^\n;]*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S | re.I):
@@ -259,6 +266,11 @@ class Technology:
         if rule is None or layer not in self.rule_spacings.get(rule, {}):
             return 0
         return max(0, self.rule_spacings[rule][layer] - self.spacings.get(layer, 0))
+
+    def wire_spacing(self, layer, width):
+        # the spacing table's row for a wire as wide as this one, at its longest parallel run
+        rows = [spacing for row_width, spacing in self.spacing_rows.get(layer, []) if row_width <= width]
+        return max(rows + [self.spacings.get(layer, 0)])
 
     def other_layer(self, via, layer):
         if via not in self.via_layers:
@@ -350,18 +362,18 @@ def special_wiring(name, tokens, net_rule, technology):
 
     rectangles = [rectangle(layer, box, metal, technology.grid) for layer, box in patches]
     clearances = [strip for wire in wires for strip in clearance_strips(wire, metal, technology)]
-    return paths, rectangles, clearances
+    return paths, rectangles, clearances, metal
 
 
 def clearance_strips(wire, metal, technology):
     # Each strip lies from the layer's spacing out to the rule's spacing less the layer's, because the router's final
-    # check holds blockages to the layer's spacing from held wires too. The strips leave out the wire's ends and
-    # every place near another shape of the same net, so a new wire can still come close to a clock wire's end.
+    # check holds blockages to the layer's spacing from held wires too. At exactly twice the layer's spacing that
+    # leaves no width, so the strip is then two grid steps wide, and a new wire still keeps the layer's spacing
+    # beyond it. The strips leave out the wire's ends and every place near another shape of the same net, so a new
+    # wire can still come close to a clock wire's end.
     layer, rule, box, horizontal, (start, end) = wire
-    margin = technology.spacing_margin(layer, rule)
-    spacing = technology.spacings.get(layer, 0)
-    if margin <= spacing:
-        return []
+    spacing = technology.wire_spacing(layer, box[3] - box[1] if horizontal else box[2] - box[0])
+    margin = max(technology.spacing_margin(layer, rule), spacing + 2 * technology.grid)
     if horizontal:
         sides = [(box[1] - margin, box[1] - spacing), (box[3] + spacing, box[3] + margin)]
     else:
@@ -426,14 +438,49 @@ def special_statement(name, text, technology):
     pins = " ".join(f"( {pin} )" for pin in connections(tokens))
     use = option(tokens, "USE")
     lines = [f"    - {name} {pins}" + (f" + USE {use}" if use else "")]
-    paths, rectangles, clearances = special_wiring(name, wiring_tokens(text), option(tokens, "NONDEFAULTRULE"),
-                                                   technology)
+    paths, rectangles, clearances, metal = special_wiring(name, wiring_tokens(text), option(tokens, "NONDEFAULTRULE"),
+                                                          technology)
     for number, path in enumerate(paths):
         lines.append(("      + ROUTED " if number == 0 else "      NEW ") + path)
     for box in rectangles:
         lines.append(f"      + RECT {box}")
     lines[-1] += " ;"
-    return "\n".join(lines) + "\n", clearances
+    return "\n".join(lines) + "\n", clearances, metal
+
+
+def clear_of_other_nets(strips, shapes, technology):
+    # A strip closer than the spacing to another held net's metal, a wire end or via pad that the base routed to the
+    # rule's spacing, would itself be a fault, so it is cut there. A new wire can't reach that gap either, because
+    # the other net's metal holds it off.
+    size = 2000
+    bins = {}
+    for layer, box, net in shapes:
+        for bx in range(box[0] // size, box[2] // size + 1):
+            for by in range(box[1] // size, box[3] // size + 1):
+                bins.setdefault((layer, bx, by), []).append((box, net))
+    kept = []
+    reach = 300
+    for layer, strip, net in strips:
+        horizontal = strip[2] - strip[0] >= strip[3] - strip[1]
+        spans = [(strip[0], strip[2]) if horizontal else (strip[1], strip[3])]
+        others = {}
+        for bx in range((strip[0] - reach) // size, (strip[2] + reach) // size + 1):
+            for by in range((strip[1] - reach) // size, (strip[3] + reach) // size + 1):
+                for box, other_net in bins.get((layer, bx, by), []):
+                    if other_net != net:
+                        others[box] = other_net
+        for box in others:
+            spacing = technology.wire_spacing(layer, min(box[2] - box[0], box[3] - box[1]))
+            if (box[0] >= strip[2] + spacing or box[2] <= strip[0] - spacing or
+                    box[1] >= strip[3] + spacing or box[3] <= strip[1] - spacing):
+                continue
+            along = (box[0], box[2]) if horizontal else (box[1], box[3])
+            cut = (along[0] - spacing, along[1] + spacing)
+            spans = [piece for span in spans for piece in
+                     ((span[0], min(span[1], cut[0])), (max(span[0], cut[1]), span[1])) if piece[1] > piece[0]]
+        for first, last in spans:
+            kept.append((layer, (first, strip[1], last, strip[3]) if horizontal else (strip[0], first, strip[2], last)))
+    return kept
 
 
 # commands
@@ -470,17 +517,20 @@ def hold(patched_path, nets_path, scratch_path):
     kept = []
     lines = 0
     held_clearances = []
+    held_metal = []
     for item in nets.items:
         if item[0] != "statement":
             kept.append(item)
         elif item[1] in listed:
             kept.append(("statement", item[1], strip_wiring(item[2])))
         else:
-            statement, clearances = special_statement(item[1], item[2], technology)
+            statement, clearances, metal = special_statement(item[1], item[2], technology)
             lines += statement.count("\n") - 1
             special.items.append(("statement", item[1], statement))
-            held_clearances.extend(clearances)
+            held_clearances.extend((layer, box, item[1]) for layer, box in clearances)
+            held_metal.extend((layer, box, item[1]) for layer, box in metal)
     nets.items = kept
+    held_clearances = clear_of_other_nets(held_clearances, held_metal, technology)
 
     # A held wire of a non-default rule (the clock tree's) loses the rule's spacing as a special wire, so routing
     # blockages beside it keep new wires that far off. A wider special wire would do it too, but makes false notch
