@@ -568,6 +568,7 @@ puts [format "eco: setup slack %.3f ns, hold slack %.3f ns on the global routes"
 # antennas and detailed route
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_route -output_drc $reports_dir/eco_route_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+require_clean_route $reports_dir/eco_route_drc.rpt eco_route
 check_antennas -report_file $reports_dir/eco_route_antenna.rpt
 
 # fill and final checks

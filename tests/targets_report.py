@@ -147,6 +147,17 @@ def render(figures, database):
                 f"{text(figures, 'sram_path', group, corner, 'input_hold_endpoint')}"
             )
 
+    # The whole SRAM branch may move against the registers by the worst read or input hold slack one way and by the
+    # worst input setup slack the other, so these bound the lead.
+    lines += ["", "SRAM lead bounds: the lead that the reads and input holds need, and the most that the input setups allow",
+              "corner    lead   least    most"]
+    for corner in CORNERS:
+        lead = number(figures, "branch", "clk_core", corner, "offset_ns")
+        need = min(min(number(figures, "sram_path", group, corner, "read_setup_ns"),
+                       number(figures, "sram_path", group, corner, "input_hold_ns")) for group in SRAM_GROUPS)
+        allow = min(number(figures, "sram_path", group, corner, "input_setup_ns") for group in SRAM_GROUPS)
+        lines.append(f"{corner:6s} {lead:7.3f} {lead - need:7.3f} {lead + allow:7.3f}")
+
     lines += ["", "worst slack by capturing clock", "clock     corner   setup    hold  setup endpoint / hold endpoint"]
     for clock in CLOCKS:
         for corner in CORNERS:

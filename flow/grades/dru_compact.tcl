@@ -98,3 +98,9 @@ set spare_points {
   channel 1180.0 248.0
   channel 1420.0 248.0
 }
+
+# routing
+# With the clock rules one vertical gcell edge in front of channel A, where a TopMetal1 stripe pair crosses a Metal5
+# strap and its via stacks leave Metal4 eight tracks, stayed one track over the 5% reserve after the repair's global
+# route, though the router reported free tracks there. Metal4 keeps no reserve in this revision.
+set route_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.05}
