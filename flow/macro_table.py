@@ -20,7 +20,8 @@ ORIENTATIONS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
 OUTLINE_HEADER = ["quantity", "value"]
 MACRO_HEADER = ["label", "instance", "master", "x (um)", "y (um)", "orientation"]
 SPACE_HEADER = ["space", "from", "to", "size (um)"]
-MOUTH_HEADER = ["channel", "macros", "mouth", "width (um)", "nets on Metal3", "nets on Metal5", "usable", "share"]
+MOUTH_HEADER = ["channel", "macros", "mouth", "width (um)", "nets on Metal3", "nets on Metal5", "clock nets", "usable",
+                "share"]
 SIDES = {"west": 0, "bottom": 1, "east": 2, "top": 3}
 
 MARKERS = {"outline": "outline table", "macros": "macro table", "spaces": "macro spaces", "mouths": "mouth table"}
@@ -129,7 +130,7 @@ def read_floorplan(def_path, settings):
 # The report names a channel by its upper macro and counts the nets of its global routes across each open mouth. Its
 # channels and widths must be the floorplan's, so that a report of another plan fails.
 def read_mouths(text, found, core, spaces, tolerance):
-    header = "channel mouth width Metal3 Metal5 usable share".split()
+    header = "channel mouth width Metal3 Metal5 clock usable share".split()
     lines = [line for line in text.splitlines() if line.strip()]
     if not lines or lines[0].split() != header:
         raise Failure(f"the mouth report does not start with the header {' '.join(header)}")
@@ -143,10 +144,10 @@ def read_mouths(text, found, core, spaces, tolerance):
 
     reported = {}
     for line in lines[1:]:
-        match = re.fullmatch(r"(\S+)\s+(west|east)\s+(\d+\.\d)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+%)", line.strip())
+        match = re.fullmatch(r"(\S+)\s+(west|east)\s+(\d+\.\d)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+%)", line.strip())
         if not match:
             raise Failure(f"mouth report line not understood ({line.strip()!r})")
-        instance, side, width, metal3, metal5, usable, share = match.groups()
+        instance, side, width, metal3, metal5, clocks, usable, share = match.groups()
         upper = labels.get(instance)
         if upper not in channels:
             raise Failure(f"mouth report: {instance} is the upper macro of no channel in the floorplan")
@@ -157,7 +158,7 @@ def read_mouths(text, found, core, spaces, tolerance):
         if width != planned:
             raise Failure(f"mouth report: {channel['name']} is {width} um wide, {planned} um in the floorplan")
         reported[(upper, side)] = [names[(channel["lower"], upper)], f"{upper} / {channel['lower']}", side, width,
-                                   metal3, metal5, usable, share]
+                                   metal3, metal5, clocks, usable, share]
 
     rows = []
     for lower, upper in names:
@@ -281,7 +282,7 @@ def self_test(text, expected, reread_mouths):
     if "mouths" in expected:
         def wrong_share(source):
             header_end = source.index("   * - ", source.index("   * - ") + 1)
-            return source[:header_end] + re.sub(r"(   \* - .*\n(     - .*\n){6})     - .*\n", r"\g<1>     - 99%\n",
+            return source[:header_end] + re.sub(r"(   \* - .*\n(     - .*\n){7})     - .*\n", r"\g<1>     - 99%\n",
                                                 source[header_end:], count=1)
 
         first = row_key("mouths", expected["mouths"][1])

@@ -227,18 +227,26 @@ proc report_mouths {segment_file report_file} {
   }
   close $stream
 
+  # a clock net takes three tracks, its own and the two that its rule keeps empty
   set report [open $report_file w]
-  puts $report [format "%-28s %-5s %7s %7s %7s %7s %7s" channel mouth width Metal3 Metal5 usable share]
+  puts $report [format "%-28s %-5s %7s %7s %7s %7s %7s %7s" channel mouth width Metal3 Metal5 clock usable share]
   foreach mouth $mouths {
     lassign $mouth name side x y0 y1
     set tracks [expr {($y1 - $y0) / round($track_pitch_y * $dbu)}]
     set usable [expr {int($tracks * (2 - [dict get $route_adjustments Metal3] - [dict get $route_adjustments Metal5]))}]
     set counts {}
+    set clocks 0
     foreach layer {Metal3 Metal5} {
-      lappend counts [expr {[dict exists $crossing "$name $side" $layer] ? [dict size [dict get $crossing "$name $side" $layer]] : 0}]
+      set nets [expr {[dict exists $crossing "$name $side" $layer] ? [dict keys [dict get $crossing "$name $side" $layer]] : {}}]
+      lappend counts [llength $nets]
+      foreach net $nets {
+        set found [$block findNet $net]
+        if {$found ne "NULL" && [$found getNonDefaultRule] ne "NULL"} { incr clocks }
+      }
     }
-    puts $report [format "%-28s %-5s %7.1f %7d %7d %7d %6.0f%%" $name $side [expr {double($y1 - $y0) / $dbu}] \
-      {*}$counts $usable [expr {100.0 * [tcl::mathop::+ {*}$counts] / $usable}]]
+    set demand [expr {[tcl::mathop::+ {*}$counts] + 2 * $clocks}]
+    puts $report [format "%-28s %-5s %7.1f %7d %7d %7d %7d %6.0f%%" $name $side [expr {double($y1 - $y0) / $dbu}] \
+      {*}$counts $clocks $usable [expr {100.0 * $demand / $usable}]]
   }
   close $report
 }

@@ -189,13 +189,14 @@ def render_mouths(path):
     if not path.is_file():
         raise Missing(f"no mouth report {path}")
     rows = [line.split() for line in path.read_text().splitlines()[1:] if line.strip()]
-    if not rows or any(len(row) != 7 for row in rows):
+    if not rows or any(len(row) != 8 for row in rows):
         raise Missing(f"unread mouth report {path}")
-    lines = ["", "channel mouths on the routed global route: nets across each mouth against its usable tracks",
-             "channel                      mouth   width  Metal3  Metal5  usable   share"]
-    for channel, side, width, metal3, metal5, usable, share in rows:
-        lines.append(f"{channel:28s} {side:5s} {float(width):7.1f} {int(metal3):7d} {int(metal5):7d} {int(usable):7d} "
-                     f"{share:>7s}")
+    lines = ["", "channel mouths on the routed global route: nets across each mouth against its usable tracks,",
+             "a clock net at three tracks",
+             "channel                      mouth   width  Metal3  Metal5   clock  usable   share"]
+    for channel, side, width, metal3, metal5, clocks, usable, share in rows:
+        lines.append(f"{channel:28s} {side:5s} {float(width):7.1f} {int(metal3):7d} {int(metal5):7d} {int(clocks):7d} "
+                     f"{int(usable):7d} {share:>7s}")
     return "\n".join(lines) + "\n"
 
 
