@@ -13,6 +13,9 @@ ECO_SOURCES := $(wildcard rtl/*.sv) tb/dru_tb.sv
 ECO_COPIES := $(addprefix $(ECO_BUILD)/,$(ECO_SOURCES))
 ECO_PATCHES := eco/dru_window_select.patch eco/dru_tb.patch
 
+# proof of the base nets that the layout step may take for new nets
+ECO_PROOF = python3 tools/cone_proof.py --lib $(firstword $(SLOW_LIBS)) --threads $(EQUIV_THREADS)
+
 .PHONY: eco-rtl eco-synth eco-final eco-gds eco-equiv eco-equiv-run eco-except eco-bench eco-frozen eco-signoff \
   eco-signoff-scripts eco-targets-report eco-reset-state eco-scan-shift eco-grid eco-grid-selftest eco-views
 
@@ -41,14 +44,14 @@ eco-synth: $(ECO_NETLIST)
 
 # layout
 $(ECO_STAMPS)/final: $(ECO_BASE) $(ECO_NETLIST) $(FUNC_SDC) flow/eco_functional.tcl flow/settings.tcl $(GRADE_SETTINGS) \
-  flow/session.tcl tools/tools.mk FORCE
+  flow/session.tcl tools/tools.mk tools/cone_proof.py FORCE
 	$(call stamp)
 
 $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v &: $(ECO_STAMPS)/final
 	rm -f $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v
 	mkdir -p $(ECO_BUILD)/logs
 	BASE_DATABASE=$(ECO_BASE) DESIGN_NETLIST=$(ECO_NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) \
-	  $(PNR) $(ECO_BUILD)/logs/9_final.log flow/eco_functional.tcl > /dev/null \
+	  ECO_PROOF="$(ECO_PROOF)" $(PNR) $(ECO_BUILD)/logs/9_final.log flow/eco_functional.tcl > /dev/null \
 	  || { tail -30 $(ECO_BUILD)/logs/9_final.log; exit 1; }
 	test -s $(ECO_BUILD)/9_final.def && test -s $(ECO_BUILD)/9_final.v
 
