@@ -302,34 +302,187 @@ proc tie_net {value place} {
   return $net
 }
 
-# A net that the random values set to 1, or to 0, fewer times than this is built from its driver, since a base net
-# that agrees with it on so few values may still differ.
-set evidence 8
-
-proc seldom {value} {
-  set ones 0
-  foreach digit [split [format %llx $value] ""] {
-    incr ones [string map {0 0 1 1 2 1 3 2 4 1 5 2 6 2 7 3 8 1 9 2 a 2 b 3 c 2 d 3 e 3 f 4} $digit]
-  }
-  expr {min($ones, $::width - $ones)}
+# candidates for reuse
+# The random values only pick the base nets that may stand for a new net, since a difference that few patterns reach
+# goes unseen (a reuse hit of the wide-line derivative's row 4 select did). Each pair is then proved on its two cones,
+# which end at the leaves that the simulation shares, and only a proved pair may be taken.
+proc is_tie {net} {
+  global new_driver new_pins
+  expr {[info exists new_driver($net)] && [llength $new_pins([lindex $new_driver($net) 0])] == 2}
 }
 
-# new logic
-# A net of the patched netlist is taken from the nearest base net with the same values, and built from its driver
-# otherwise.
-proc realize {net place} {
-  global mapped mask candidates new_driver new_master new_pins cell_output
+proc gather {net place} {
+  global gathered new_driver new_master new_pins cell_output
+  if {[info exists gathered($net)] || [is_tie $net]} return
+  set gathered($net) $place
+  if {![info exists new_driver($net)]} return
+  lassign $new_driver($net) name pin
+  set master $new_master($name)
+  if {[cell_kind $master] ne "logic"} return
+  foreach {input source} $new_pins($name) {
+    if {$input ni $cell_output($master)} { gather $source $place }
+  }
+}
+
+foreach inst $changed {
+  gather [dict get $new_pins([plain [$inst getName]]) D] [center $inst]
+}
+
+# the nearest few base nets with the same values, for each new net
+set proof_reach 8
+set pairs {}
+foreach net [lsort [array names gathered]] {
   set value [new_value $net]
-  if {[info exists new_driver($net)] && [llength $new_pins([lindex $new_driver($net) 0])] == 2} {
-    return [tie_net $value $place]
+  if {![info exists candidates($value)]} continue
+  set ranked {}
+  foreach candidate $candidates($value) {
+    if {[$candidate getFirstOutput] eq "NULL" && [$candidate get1stBTerm] eq "NULL"} continue
+    lappend ranked [list [distance [driver_place $candidate] $gathered($net)] $candidate]
+  }
+  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 $proof_reach-1] {
+    lappend pairs [list $net [lindex $entry 1]]
+  }
+}
+
+# cones as gate modules over the shared leaves
+proc leaf_port {key} {
+  global leaf_port
+  if {![info exists leaf_port($key)]} {
+    set leaf_port($key) leaf_[array size leaf_port]
+  }
+  return $leaf_port($key)
+}
+
+proc cone_cell {side master output connections} {
+  global cone_cells cone_wires
+  set wire ${side}_[llength $cone_wires($side)]
+  lappend cone_wires($side) $wire
+  set connections [linsert $connections 0 ".$output\($wire\)"]
+  lappend cone_cells($side) "  $master c[llength $cone_cells($side)] ([join $connections {, }]);"
+  return $wire
+}
+
+proc new_signal {net} {
+  global new_signal new_driver new_master new_pins cell_output
+  if {[info exists new_signal($net)]} {
+    return $new_signal($net)
+  }
+  if {![info exists new_driver($net)]} {
+    return [set new_signal($net) [leaf_port port/$net]]
+  }
+  lassign $new_driver($net) inst pin
+  set master $new_master($inst)
+  if {[cell_kind $master] ne "logic"} {
+    return [set new_signal($net) [leaf_port $inst/$pin]]
+  }
+  set connections {}
+  foreach {input source} $new_pins($inst) {
+    if {$input ni $cell_output($master)} { lappend connections ".$input\([new_signal $source]\)" }
+  }
+  set new_signal($net) [cone_cell new $master $pin $connections]
+}
+
+proc base_signal {net} {
+  global base_signal
+  set name [$net getName]
+  if {[info exists base_signal($name)]} {
+    return $base_signal($name)
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set port [$net get1stBTerm]
+    return [set base_signal($name) [leaf_port [expr {$port eq "NULL" ? "open/$name" : "port/[$port getName]"}]]]
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$driver getMTerm] getName]
+  if {[cell_kind $master] ne "logic"} {
+    return [set base_signal($name) [leaf_port [plain [$inst getName]]/$pin]]
+  }
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set source [$iterm getNet]
+    lappend connections ".[[$iterm getMTerm] getName]\([expr {$source eq "NULL" ? "1'b0" : [base_signal $source]}]\)"
+  }
+  set base_signal($name) [cone_cell base $master $pin $connections]
+}
+
+set cone_cells(new) {}
+set cone_cells(base) {}
+set cone_wires(new) {}
+set cone_wires(base) {}
+set assigns(new) {}
+set assigns(base) {}
+set outputs {}
+foreach pair $pairs {
+  lassign $pair net candidate
+  set output pair_[llength $outputs]
+  lappend outputs $output
+  lappend assigns(new) "  assign $output = [new_signal $net];"
+  lappend assigns(base) "  assign $output = [base_signal $candidate];"
+}
+
+set proof_dir $results_dir/eco_proof
+file delete -force $proof_dir
+file mkdir $proof_dir
+set leaves [lsort -dictionary [lmap {key port} [array get leaf_port] { set port }]]
+foreach {side file} {new reference.v base implementation.v} {
+  set stream [open $proof_dir/$file w]
+  puts $stream "module eco_cones ([join [concat $leaves $outputs] {, }]);"
+  foreach port $leaves {
+    puts $stream "  input $port;"
+  }
+  foreach port $outputs {
+    puts $stream "  output $port;"
+  }
+  foreach wire $cone_wires($side) {
+    puts $stream "  wire $wire;"
+  }
+  puts $stream [join $cone_cells($side) \n]
+  puts $stream [join $assigns($side) \n]
+  puts $stream "endmodule"
+  close $stream
+}
+
+# The proof command comes from the make rule. It answers every pair, and fails where the check itself can't run.
+puts [exec {*}$::env(ECO_PROOF) $proof_dir 2>@1]
+set stream [open $proof_dir/results.txt]
+set answers [string trim [read $stream]]
+close $stream
+
+set proof_counts {proved 0 refuted 0 undecided 0}
+set record [open $reports_dir/eco_proof.rpt w]
+foreach pair $pairs output $outputs {
+  lassign $pair net candidate
+  set result [expr {[dict exists $answers $output] ? [dict get $answers $output] : "unanswered"}]
+  if {![dict exists $proof_counts $result]} {
+    error "the proof gave no answer for $output ($net)"
+  }
+  dict incr proof_counts $result
+  if {$result eq "proved"} {
+    lappend proved($net) $candidate
+  }
+  puts $record [format "%-9s %-48s %s" $result $net [$candidate getName]]
+}
+close $record
+puts "eco: [llength $pairs] candidate pairs for [array size gathered] new nets, [dict get $proof_counts proved] proved,\
+  [dict get $proof_counts refuted] refuted, [dict get $proof_counts undecided] undecided"
+
+# new logic
+# A net of the patched netlist is taken from the nearest base net that the proof shows equal to it, and built from its
+# driver otherwise.
+proc realize {net place} {
+  global mapped proved new_driver new_master new_pins cell_output
+  if {[is_tie $net]} {
+    return [tie_net [new_value $net] $place]
   }
   if {[info exists mapped($net)]} {
     return $mapped($net)
   }
-  if {[info exists candidates($value)] && [seldom $value] >= $::evidence} {
+  if {[info exists proved($net)]} {
     set best ""
-    foreach candidate $candidates($value) {
-      if {[$candidate getFirstOutput] eq "NULL" && [$candidate get1stBTerm] eq "NULL"} continue
+    foreach candidate $proved($net) {
       set length [distance [driver_place $candidate] $place]
       if {$best eq "" || $length < $shortest} {
         set best $candidate
