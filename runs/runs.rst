@@ -999,3 +999,13 @@ router's final count of tracks over capacity.
      -
      -
      - release_2_2.rst
+   * - functional ECO with proved net reuse: the three edge-replication ECOs on release 2.2's bases, and the wide-line ECO at 16,384 patterns (make eco-equiv, compact-eco-equiv and the wide rules)
+     - 96c6aaa
+     - ECO final database, equivalence PASS for all four; 190, 197, 209 and 209 added, 0 moved; every DEF equal to release 2.2's (the wide ECO at 16,384 patterns failed its equivalence check with the earlier script)
+     - +1.307 (wide, flow)
+     - 0
+     - +0.116 (wide, flow)
+     -
+     -
+     - 2,240,198 (wide)
+     - eco_net_proof.rst

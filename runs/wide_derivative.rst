@@ -278,9 +278,11 @@ gatesim, power, ir and goals, all on the listed DR-3 items, and failed on
 record alone, since that run was not recorded. The frozen check passed with
 the 81 removed cells that ``make wide-eco-except`` wrote.
 
-The random values remain a weakness of the script: a difference that shows
-on fewer patterns than it simulates is still missed. Sign-off's equivalence
-check finds such a miss, as it did here.
+The script now takes a base net for a new net only where a proof of the two
+cones shows them equal, and the random values only pick the candidates. At
+16,384 patterns the pair of the row 4 select is refuted, and the ECO equals
+the one at 32,768 patterns (run record Proof of reused nets in the
+functional ECO). The derivative keeps 32,768.
 
 Scripts changed for the derivative
 ----------------------------------
