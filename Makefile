@@ -323,6 +323,37 @@ metal-eco-coupling: $(BUILD)/9_final.def $(METAL_BUILD)/9_final.def $(METAL_BUIL
 	python3 tests/clock_coupling.py $(BUILD)/9_final.spef $(METAL_BUILD)/9_final.spef $(BUILD)/9_final.def \
 	  $(METAL_BUILD)/eco_nets.txt --self-test | tee $(METAL_BUILD)/reports/clock_coupling.rpt
 
+# non-default rules of the clock nets on a final DEF, with the views that the flow reads
+CLOCK_RULE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(MACROS:%=$(KIT)/sg13g2_sram/lef/%.lef)
+
+# $(call clock_rules,DEF,REPORT) and $(call clock_rules_selftest,DEF,FOLDER)
+# The self-test's copy in FOLDER has the rule taken off one leaf and clock_2s on one trunk net, and must fail on both.
+clock_rules = python3 tests/clock_rules.py $(1) --lef $(CLOCK_RULE_LEFS) --report $(2)
+clock_rules_selftest = mkdir -p $(2) && python3 tests/clock_rules.py $(1) --lef $(CLOCK_RULE_LEFS) \
+  --self-test $(2)/one_rule_off_one_swapped.def --report $(2)/clock_rules_selftest.rpt
+
+.PHONY: clock-rules clock-rules-selftest eco-clock-rules eco-clock-rules-selftest metal-eco-clock-rules \
+  metal-eco-clock-rules-selftest
+
+clock-rules: $(BUILD)/9_final.def tests/clock_rules.py
+	$(call clock_rules,$<,$(BUILD)/reports/clock_rules.rpt)
+
+clock-rules-selftest: $(BUILD)/9_final.def tests/clock_rules.py
+	$(call clock_rules_selftest,$<,$(CHECKS_DIR)/clock_rules/$(notdir $(BUILD)))
+
+eco-clock-rules: $(ECO_BUILD)/9_final.def tests/clock_rules.py
+	$(call clock_rules,$<,$(ECO_BUILD)/reports/clock_rules.rpt)
+
+eco-clock-rules-selftest: $(ECO_BUILD)/9_final.def tests/clock_rules.py
+	$(call clock_rules_selftest,$<,$(CHECKS_DIR)/clock_rules/$(ECO_NAME))
+
+metal-eco-clock-rules: $(METAL_BUILD)/9_final.def tests/clock_rules.py
+	$(call clock_rules,$<,$(METAL_BUILD)/reports/clock_rules.rpt)
+
+metal-eco-clock-rules-selftest: $(METAL_BUILD)/9_final.def tests/clock_rules.py
+	$(call clock_rules_selftest,$<,$(CHECKS_DIR)/clock_rules/$(notdir $(METAL_BUILD)))
+
 # synthesized netlists of the six released revisions against release 2.1's checksums
 NETLIST_RECORD := tests/netlist_checksums.txt
 NETLIST_SCRATCH := $(CHECKS_DIR)/netlists
@@ -488,8 +519,9 @@ signoff: signoff-base eco-signoff signoff-60fps metal-eco-signoff signoff-compac
 signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-scripts: targets-report reset-state reset-state-final eco-signoff-scripts signoff-scripts-60fps metal-eco-coupling \
-  metal-eco-signoff-scripts check-mouth-table signoff-scripts-compact signoff-scripts-wide
+signoff-scripts: targets-report reset-state reset-state-final clock-rules clock-rules-selftest eco-signoff-scripts \
+  signoff-scripts-60fps metal-eco-coupling metal-eco-signoff-scripts check-mouth-table signoff-scripts-compact \
+  signoff-scripts-wide
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
 
 # the 60 fps speed grade (158.4 MHz), built and signed off as a revision of its own: make 60fps-final, 60fps-signoff-base
@@ -513,9 +545,11 @@ ci-60fps: $(BUILD)/2_floorplan.odb
 signoff-60fps: $(FINAL_DEF)
 	$(MAKE) --no-print-directory 60fps-signoff-base
 
-# targets report, four-state reset check of the grade's synthesis and final netlists, scan shift of its final netlist
+# targets report, four-state reset check of the grade's synthesis and final netlists, clock rules and scan shift of
+# its final netlist
 signoff-scripts-60fps: $(BUILD)/2_floorplan.odb
-	$(MAKE) --no-print-directory targets-report reset-state-synth reset-state-final $(GRADE_60FPS)
+	$(MAKE) --no-print-directory targets-report reset-state-synth reset-state-final clock-rules clock-rules-selftest \
+	  $(GRADE_60FPS)
 	$(MAKE) --no-print-directory scan-shift $(GRADE_60FPS) SCAN_NETLIST=build/dru_60fps/9_final.v
 
 # the compact derivative for the second chip's slot, the base's netlist in a smaller outline with a macro and pin
@@ -545,9 +579,10 @@ signoff-compact:
 	$(MAKE) --no-print-directory signoff-base $(COMPACT)
 	$(MAKE) --no-print-directory eco-signoff $(COMPACT)
 
-# targets report, reset state and scan shift of the final netlist, and the ECO's own scripts
+# targets report, reset state, clock rules and scan shift of the final layout, and the ECO's own scripts
 signoff-scripts-compact: compact-netlist
-	$(MAKE) --no-print-directory targets-report reset-state-final eco-signoff-scripts check-mouth-table $(COMPACT)
+	$(MAKE) --no-print-directory targets-report reset-state-final clock-rules clock-rules-selftest eco-signoff-scripts \
+	  check-mouth-table $(COMPACT)
 	$(MAKE) --no-print-directory scan-shift $(COMPACT) SCAN_NETLIST=build/dru_compact/9_final.v
 
 # the wide-line derivative for lines of up to 4,096 pixels on 1024x32 and 512x64 SRAMs, the same RTL elaborated for the
@@ -578,9 +613,10 @@ signoff-wide:
 	$(MAKE) --no-print-directory signoff-base $(WIDE)
 	$(MAKE) --no-print-directory eco-signoff $(WIDE)
 
-# targets report, reset state and scan shift of the final netlist, and the ECO's own scripts
+# targets report, reset state, clock rules and scan shift of the final layout, and the ECO's own scripts
 signoff-scripts-wide:
-	$(MAKE) --no-print-directory targets-report reset-state-final eco-signoff-scripts check-mouth-table $(WIDE)
+	$(MAKE) --no-print-directory targets-report reset-state-final clock-rules clock-rules-selftest eco-signoff-scripts \
+	  check-mouth-table $(WIDE)
 	$(MAKE) --no-print-directory scan-shift $(WIDE) SCAN_NETLIST=build/dru_wide/9_final.v
 
 # the released revisions against an earlier release's layouts: make release-compare RELEASE_DIR=FOLDER, the build
