@@ -14,7 +14,12 @@ ECO_COPIES := $(addprefix $(ECO_BUILD)/,$(ECO_SOURCES))
 ECO_PATCHES := eco/dru_window_select.patch eco/dru_tb.patch
 
 .PHONY: eco-rtl eco-synth eco-final eco-gds eco-equiv eco-equiv-run eco-except eco-bench eco-frozen eco-signoff \
-  eco-signoff-scripts eco-targets-report eco-reset-state eco-scan-shift eco-grid eco-grid-selftest eco-views
+  eco-signoff-scripts eco-targets-report eco-reset-state eco-scan-shift eco-grid eco-grid-selftest eco-views eco-clocks
+
+# $(call corner_spefs,DATABASE) fails unless the slow and fast copies of the database's extracted wires exist and are
+# not older than it, since the arrivals script reads them beside the database
+corner_spefs = for corner in slow fast; do spef=$(basename $(1))_$$corner.spef; \
+  test -s $$spef && ! test $(1) -nt $$spef || { echo "$$spef is missing or older than $(1)"; exit 1; }; done
 
 # patched copies of the RTL and the testbench
 $(ECO_COPIES) &: $(ECO_SOURCES) $(ECO_PATCHES)
@@ -95,8 +100,9 @@ eco-signoff: $(ECO_NETLIST) $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.gds ec
 	signoff run $(ECO_CONFIG) --out build/signoff/$(ECO_NAME) $(SIGNOFF_FLAGS)
 
 # the project's own scripts on the ECO revision: targets report of its final database, four-state reset check of the
-# patched RTL and of its final netlist, and scan shift through its chains
-eco-signoff-scripts: eco-targets-report eco-reset-state eco-scan-shift eco-grid eco-grid-selftest
+# patched RTL and of its final netlist, scan shift through its chains, grid, clock rules and clock arrivals
+eco-signoff-scripts: eco-targets-report eco-reset-state eco-scan-shift eco-grid eco-grid-selftest eco-clock-rules \
+  eco-clock-rules-selftest eco-clocks
 
 # the supply nets' special wiring of the ECO's final DEF against the base's
 eco-grid: $(BUILD)/9_final.def $(ECO_BUILD)/9_final.def tests/check_grid.py
@@ -136,6 +142,22 @@ $(ECO_BUILD)/reports/targets.rpt: $(ECO_TARGET_PARTS:%=$(ECO_BUILD)/reports/targ
 
 eco-targets-report: $(ECO_BUILD)/reports/targets.rpt
 	@cat $<
+
+# clock arrivals against the base at the pins that both clock; the ECO's added and removed flops are counted
+# The ECO's script extracts its final database into 9_final.spef and the corner copies that the arrivals script reads.
+ECO_CLOCK_LIMIT ?= 10
+
+$(ECO_BUILD)/reports/clock_arrivals.txt: $(ECO_BUILD)/9_final.odb flow/clock_arrivals.tcl
+	$(call corner_spefs,$<)
+	mkdir -p $(@D) $(ECO_BUILD)/logs
+	DATABASE=$< ARRIVALS_FILE=$@ DESIGN_NETLIST= SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) \
+	  $(PNR) $(ECO_BUILD)/logs/clock_arrivals.log flow/clock_arrivals.tcl > /dev/null \
+	  || { tail -30 $(ECO_BUILD)/logs/clock_arrivals.log; exit 1; }
+
+eco-clocks: $(BUILD)/reports/clock_arrivals.txt $(ECO_BUILD)/reports/clock_arrivals.txt tests/compare_arrivals.py
+	python3 tests/compare_arrivals.py $(BUILD)/reports/clock_arrivals.txt $(ECO_BUILD)/reports/clock_arrivals.txt \
+	  --common --limit $(ECO_CLOCK_LIMIT) --self-test > $(ECO_BUILD)/reports/clock_arrivals.rpt; \
+	  status=$$?; cat $(ECO_BUILD)/reports/clock_arrivals.rpt; exit $$status
 
 eco-reset-state: $(ECO_COPIES) $(ECO_BUILD)/9_final.v tb/reset_state_tb.sv
 	$(call reset_state,$(filter $(ECO_BUILD)/rtl/%,$(ECO_COPIES)),$(CHECKS_DIR)/reset/eco_rtl.log)

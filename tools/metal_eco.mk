@@ -110,18 +110,24 @@ metal-eco-masks: $(BUILD)/9_final.gds $(METAL_BUILD)/9_final.gds flow/mask_layer
 
 # clock arrivals at every register, before and after the change
 $(BUILD)/reports/clock_arrivals.txt: $(BUILD)/9_final.odb flow/clock_arrivals.tcl
+	$(call corner_spefs,$<)
+	mkdir -p $(@D) $(BUILD)/logs
 	DATABASE=$< ARRIVALS_FILE=$@ DESIGN_NETLIST= SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) THREADS=$(PNR_THREADS) \
 	  $(PNR) $(BUILD)/logs/clock_arrivals.log flow/clock_arrivals.tcl > /dev/null \
 	  || { tail -30 $(BUILD)/logs/clock_arrivals.log; exit 1; }
 
 $(METAL_BUILD)/reports/clock_arrivals.txt: $(METAL_BUILD)/9_final.odb flow/clock_arrivals.tcl
+	$(call corner_spefs,$<)
+	mkdir -p $(@D) $(METAL_BUILD)/logs
 	DATABASE=$< ARRIVALS_FILE=$@ DESIGN_NETLIST= SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(METAL_BUILD) THREADS=$(PNR_THREADS) \
 	  $(PNR) $(METAL_BUILD)/logs/clock_arrivals.log flow/clock_arrivals.tcl > /dev/null \
 	  || { tail -30 $(METAL_BUILD)/logs/clock_arrivals.log; exit 1; }
 
+# no arrival may move by more than 10 ps; the report is written first, so that a failing compare fails the target
 metal-eco-clocks: $(BUILD)/reports/clock_arrivals.txt $(METAL_BUILD)/reports/clock_arrivals.txt tests/compare_arrivals.py
 	python3 tests/compare_arrivals.py $(BUILD)/reports/clock_arrivals.txt $(METAL_BUILD)/reports/clock_arrivals.txt \
-	  --self-test | tee $(METAL_BUILD)/reports/clock_arrivals.rpt
+	  --limit 10 --self-test > $(METAL_BUILD)/reports/clock_arrivals.rpt; \
+	  status=$$?; cat $(METAL_BUILD)/reports/clock_arrivals.rpt; exit $$status
 
 # hand-off views, made by the views rules on the revision's build folder
 metal-eco-views: $(METAL_BUILD)/9_final.odb $(METAL_BUILD)/9_final.def $(METAL_BUILD)/9_final.v $(METAL_BUILD)/9_final.gds
@@ -140,10 +146,11 @@ metal-eco-equiv: $(METAL_BUILD)/equiv/final.pass
 metal-eco-signoff: $(METAL_NETLIST) $(METAL_BUILD)/9_final.def $(METAL_BUILD)/9_final.gds metal-eco-views
 	signoff run $(METAL_CONFIG) --out build/signoff/dru_metal_eco $(SIGNOFF_FLAGS)
 
-# the project's own scripts on the revision: held wiring, mask layers, clock arrivals, targets report, four-state
-# reset check of the patched RTL and of the final netlist, and scan shift through the chains
+# the project's own scripts on the revision: held wiring, mask layers, clock arrivals and rules, targets report,
+# four-state reset check of the patched RTL and of the final netlist, and scan shift through the chains
 metal-eco-signoff-scripts: metal-eco-held metal-eco-held-selftest metal-eco-masks metal-eco-clocks \
-  metal-eco-targets-report metal-eco-reset-state metal-eco-scan-shift
+  metal-eco-clock-rules metal-eco-clock-rules-selftest metal-eco-targets-report metal-eco-reset-state \
+  metal-eco-scan-shift
 
 $(METAL_STAMPS)/targets: $(METAL_BUILD)/9_final.odb $(FUNC_SDC) flow/report_targets.tcl flow/settings.tcl flow/session.tcl FORCE
 	$(call stamp)
