@@ -321,7 +321,8 @@ include tools/metal_eco.mk
 .PHONY: metal-eco-coupling
 metal-eco-coupling: $(BUILD)/9_final.def $(METAL_BUILD)/9_final.def $(METAL_BUILD)/eco_nets.txt tests/clock_coupling.py
 	python3 tests/clock_coupling.py $(BUILD)/9_final.spef $(METAL_BUILD)/9_final.spef $(BUILD)/9_final.def \
-	  $(METAL_BUILD)/eco_nets.txt --self-test | tee $(METAL_BUILD)/reports/clock_coupling.rpt
+	  $(METAL_BUILD)/eco_nets.txt --self-test > $(METAL_BUILD)/reports/clock_coupling.rpt; \
+	  status=$$?; cat $(METAL_BUILD)/reports/clock_coupling.rpt; exit $$status
 
 # non-default rules of the clock nets on a final DEF, with the views that the flow reads
 CLOCK_RULE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
