@@ -20,4 +20,5 @@ $(RATES_DIR)/$(RATES_TEST).log: $(RTL) $(BENCH_FILES) tests/gate_counter.sv $(sh
 	mv -f $@.run $@
 
 gate-rates: $(RATES_DIR)/$(RATES_TEST).log $(NETLIST) tests/gate_rates.py
-	python3 tests/gate_rates.py $(RATES_DIR)/$(RATES_TEST).log $(NETLIST) --self-test | tee $(RATES_DIR)/$(RATES_TEST).rst
+	python3 tests/gate_rates.py $(RATES_DIR)/$(RATES_TEST).log $(NETLIST) --self-test > $(RATES_DIR)/$(RATES_TEST).rst; \
+	  status=$$?; cat $(RATES_DIR)/$(RATES_TEST).rst; exit $$status
