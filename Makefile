@@ -621,16 +621,29 @@ signoff-scripts-wide:
 	$(MAKE) --no-print-directory scan-shift $(WIDE) SCAN_NETLIST=build/dru_wide/9_final.v
 
 # the released revisions against an earlier release's layouts: make release-compare RELEASE_DIR=FOLDER, the build
-# folder of that release's run
-# The self-test damages a copy of the base's and of the compact derivative's files, one of each outline.
-RELEASED_REVISIONS := dru dru_60fps dru_eco dru_metal_eco dru_compact dru_compact_eco
-DAMAGED_REVISIONS := dru,dru_compact
+# folder of that release's run, and RELEASE_BUILD the folder of this run
+# The self-test damages a copy of the base's, the compact and the wide-line derivatives' files, one of each outline.
+RELEASED_REVISIONS := dru dru_60fps dru_eco dru_metal_eco dru_compact dru_compact_eco dru_wide dru_wide_eco
+DAMAGED_REVISIONS := dru,dru_compact,dru_wide
+RELEASE_BUILD ?= build
 
-.PHONY: release-compare
+.PHONY: release-compare release-compare-placed
 release-compare:
 	@test -n "$(RELEASE_DIR)" || { echo "release-compare: RELEASE_DIR is not set"; exit 1; }
-	python3 tests/compare_release.py $(RELEASE_DIR) build $(RELEASED_REVISIONS) --python $(PYTHON_EXE) \
+	python3 tests/compare_release.py $(RELEASE_DIR) $(RELEASE_BUILD) $(RELEASED_REVISIONS) --python $(PYTHON_EXE) \
 	  --self-test $(DAMAGED_REVISIONS)
+
+# A new mask set keeps the floorplan and placement of every revision with a layout of its own and builds the rest anew
+# from the clock tree on, so only the floorplan and placed DEFs are compared. Files that may differ are named with a
+# reason: make release-compare-placed RELEASE_DIR=FOLDER RELEASE_CHANGED='--changed dru_wide/5_place.def="REASON"'
+LAYOUT_REVISIONS := dru dru_60fps dru_compact dru_wide
+ECO_REVISIONS := dru_eco dru_metal_eco dru_compact_eco dru_wide_eco
+RELEASE_CHANGED ?=
+
+release-compare-placed:
+	@test -n "$(RELEASE_DIR)" || { echo "release-compare-placed: RELEASE_DIR is not set"; exit 1; }
+	python3 tests/compare_release.py $(RELEASE_DIR) $(RELEASE_BUILD) $(LAYOUT_REVISIONS) --placed \
+	  --no-layout $(subst $(space),$(comma),$(ECO_REVISIONS)) $(RELEASE_CHANGED) --self-test $(DAMAGED_REVISIONS)
 
 clean:
 	rm -rf $(BUILD) build/signoff
