@@ -66,7 +66,7 @@ def compare(base, revision, limit=None, common=False):
                 if abs(change) > limit:
                     over.append((key, corner, change))
         counts = ", ".join(f"{sum(1 for entry in over if entry[1] == corner)} at {corner}" for corner in CORNERS)
-        lines.append(f"limit {limit:.2f} ps: {len(over)} changes over it ({counts})")
+        lines.append(f"limit {limit:.2f} ps, changes over it: {len(over)} ({counts})")
         over.sort(key=lambda entry: -abs(entry[2]))
         lines += [f"  OVER {key[0]} {key[1]} {corner} {change:+.2f} ps" for key, corner, change in over[:LISTED]]
         if len(over) > LISTED:
