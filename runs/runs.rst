@@ -999,3 +999,33 @@ router's final count of tracks over capacity.
      -
      -
      - release_2_2.rst
+   * - clock rule check and its self-test on the first final DEFs with clock rules (base, 60 fps grade, metal-only and edge-replication ECOs, compact and wide-line derivatives), and on release 2.2's DEFs
+     - 2fa4606
+     - RULES PASS on all six; each self-test copy RULES FAIL on exactly its two damaged nets; release 2.2's eight DEFs RULES FAIL (1,109 faults on the base)
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_rules.rst
+   * - clock arrivals of the four ECOs against their bases at a bound of 10 ps, release 2.2 and the ruled layouts
+     - 2fa4606
+     - release 2.2: metal-only ECO +29.97 ps FAIL, edge-replication ECOs +10.45 FAIL, +9.82 PASS, -10.80 FAIL; ruled: metal-only +4.82 PASS, base's ECO +9.54 PASS; self-test copies 0.1 ps over the bound FAIL
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_rules.rst
+   * - floorplan and placed DEFs of the four revisions with a layout of their own against release 2.2 (make release-compare-placed)
+     - 2fa4606
+     - COMPARE PASS, 8 files equal, 4 ECO revisions listed as not compared; self-test copies with one component moved FAIL
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_rules.rst
