@@ -215,20 +215,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] registers change their next state, [llength $dead] registers are dead"
 
-# worst paths into the changed registers, as slack at both corners
+# changed registers' slack before
 set changed_pins [get_pins [lmap inst $changed { string cat [$inst getName] /D }]]
 
-proc changed_paths {file} {
-  global changed_pins
-  set slacks {}
-  file delete -force $file
-  foreach {delay corner} {max slow min slow min fast} {
-    set path [find_timing_paths -to $changed_pins -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
-    lappend slacks [format %.3f [get_property [lindex $path 0] slack]]
-    report_checks -to $changed_pins -path_delay $delay -corner $corner -digits 3 >> $file
-  }
-  return $slacks
-}
 set base_slacks [changed_paths $reports_dir/eco_base_changed.rpt]
 
 # places
@@ -589,6 +578,7 @@ foreach inst $changed {
 sweep $sweep
 
 # dead registers leave their scan chains
+set clock_loads {}
 foreach inst $dead {
   set is_dead([$inst getName]) 1
 }
@@ -623,16 +613,24 @@ foreach inst $dead {
   }
 }
 
+# A dead register stays on its leaf as a clock load, held in reset with every input tied low, so that the registers
+# left on the leaf keep their clock arrival. Without that load a leaf of two registers clocked the other 13 ps earlier.
+# It is renamed, so that the equivalence check pairs it with no register of the changed RTL.
 set sweep {}
 foreach inst $dead {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      touch $net
-      lappend sweep [$net getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    touch $net
+    lappend sweep [$net getName]
+    $iterm disconnect
+    if {[$iterm isInputSignal]} {
+      $iterm connect [tie_net 0 [center $inst]]
+      touch [$iterm getNet]
     }
   }
-  odb::dbInst_destroy $inst
+  lappend clock_loads [$inst getName]
+  $inst rename eco_clock_load_[llength $clock_loads]
 }
 sweep $sweep
 
@@ -718,31 +716,10 @@ set setup_slack [worst_slack -max -corner slow]
 set hold_slack [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
 puts [format "eco: setup slack %.3f ns, hold slack %.3f ns on the global routes" $setup_slack $hold_slack]
 
-# antennas and detailed route
+# antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
-detailed_route -output_drc $reports_dir/eco_route_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
-require_clean_route $reports_dir/eco_route_drc.rpt eco_route
-check_antennas -report_file $reports_dir/eco_route_antenna.rpt
-
-# fill and final checks
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_antennas -report_file $reports_dir/9_final_antenna.rpt
-drt::check_drc -output_file $reports_dir/9_final_drc.rpt
-
-write_db $results_dir/9_final.odb
-write_def $results_dir/9_final.def
-write_verilog -remove_cells $fill_cells $results_dir/9_final.v
-
-extract_wires $results_dir/9_final.spef
-report_stage 9_final
-foreach corner {slow fast} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner >> $reports_dir/9_final_electrical.rpt
-}
 
 # record
-set final_slacks [changed_paths $reports_dir/9_final_changed.rpt]
 set final_places [places $block]
 set added {}
 set moved {}
@@ -759,7 +736,7 @@ set removed [lmap name [dict keys $base_places] { expr {[dict exists $final_plac
 
 set record [open $reports_dir/eco_cells.rpt w]
 puts $record "registers with a new next state  [llength $changed]"
-puts $record "dead registers removed           [llength $dead]"
+puts $record "dead registers kept as clock loads [llength $clock_loads]"
 puts $record "base nets reused                 [llength [lsort -unique $reused]]"
 puts $record "cells added                      [llength $added]"
 puts $record "cells moved                      [llength $moved]"
@@ -768,8 +745,11 @@ foreach master [lsort [dict keys $masters]] {
   puts $record [format "  added %-26s %4d" $master [dict get $masters $master]]
 }
 puts $record [format "changed registers, slack before  setup %s  hold slow %s  hold fast %s" {*}$base_slacks]
-puts $record [format "changed registers, slack after   setup %s  hold slow %s  hold fast %s" {*}$final_slacks]
 close $record
+
+set stream [open $reports_dir/eco_changed_pins.txt w]
+puts $stream [join [lmap pin $changed_pins { get_full_name $pin }] "\n"]
+close $stream
 
 # the removed cells, as the frozen check's exceptions
 set stream [open $reports_dir/eco_removed.toml w]
@@ -782,3 +762,23 @@ foreach name [lsort $removed] {
 puts $stream "\]"
 close $stream
 puts "eco: [llength $added] cells added, [llength $moved] moved, [llength $removed] removed"
+
+# nets to route
+# Every net that the change left without wire is routed while all others are held, so that the router can move no
+# clock wire. A net with a single pin needs none.
+write_def $results_dir/eco_patched.def
+set stream [open $results_dir/eco_nets.txt w]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  puts $stream [$net getName]
+}
+close $stream
+
+# The clock wires of the held nets keep eco_clock_tracks more than their rule's spacing from new wires, since a new
+# wire at the rule's spacing over a long run still moved that clock's register arrivals by up to 14 ps.
+set stream [open $results_dir/eco_added.txt w]
+puts $stream [join $added "\n"]
+close $stream
+exec python3 [file join [file dirname [info script]] held_route.py] hold $results_dir/eco_patched.def \
+  $results_dir/eco_nets.txt $results_dir/eco_held.def $eco_clock_tracks $results_dir/eco_added.txt

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Usage:
-  held_route.py hold PATCHED.def NETS.txt SCRATCH.def
+  held_route.py hold PATCHED.def NETS.txt SCRATCH.def [TRACKS [NEW_CELLS.txt]]
   held_route.py splice PATCHED.def ROUTED.def NETS.txt OUT.def
   held_route.py compare BASE.def OUT.def NETS.txt
 
@@ -175,8 +175,8 @@ def replace_wiring(text, wiring):
 
 # technology
 
-def read_technology_lef():
-    script = f"source {{{os.path.join(FLOW_DIR, 'settings.tcl')}}}\nputs $tech_lef"
+def read_technology_lef(variable="tech_lef"):
+    script = f"source {{{os.path.join(FLOW_DIR, 'settings.tcl')}}}\nputs ${variable}"
     environment = dict(os.environ)
     for name in ("DESIGN_NETLIST", "SDC_FILE", "RESULTS_DIR"):
         environment.setdefault(name, "")
@@ -193,6 +193,7 @@ class Technology:
         self.rule_spacings = {}
         self.spacings = {}
         self.spacing_rows = {}
+        self.pitches = {}
         self.grid = 1
         self.dbu = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", design.parts[0]).group(1))
         self.read_lef(lef_path)
@@ -228,6 +229,9 @@ class Technology:
             width = re.search(r"^\s*WIDTH\s+([0-9.]+)\s*;", body, re.M)
             if re.search(r"TYPE\s+ROUTING", body) and width:
                 self.widths[name] = round(float(width.group(1)) * self.dbu)
+                pitch = re.search(r"^\s*PITCH\s+([0-9.]+)", body, re.M)
+                if pitch:
+                    self.pitches[name] = round(float(pitch.group(1)) * self.dbu)
                 values = re.findall(r"^\s*SPACING\s+([0-9.]+)", body, re.M)
                 table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[^;]*?WIDTH\s+[0-9.]+\s+([0-9.]+)", body)
                 values += [table.group(1)] if table else []
@@ -281,7 +285,7 @@ class Technology:
 
 # regular wiring as special wiring
 
-def special_wiring(name, tokens, net_rule, technology):
+def special_wiring(name, tokens, net_rule, technology, extra_tracks=0):
     paths = []
     patches = []
     metal = []
@@ -361,19 +365,24 @@ def special_wiring(name, tokens, net_rule, technology):
                 current = (current[0], current[1], None)
 
     rectangles = [rectangle(layer, box, metal, technology.grid) for layer, box in patches]
-    clearances = [strip for wire in wires for strip in clearance_strips(wire, metal, technology)]
+    clearances = [strip for wire in wires for strip in clearance_strips(wire, metal, technology, extra_tracks)]
     return paths, rectangles, clearances, metal
 
 
-def clearance_strips(wire, metal, technology):
+def clearance_strips(wire, metal, technology, extra_tracks=0):
     # Each strip lies from the layer's spacing out to the rule's spacing less the layer's, because the router's final
     # check holds blockages to the layer's spacing from held wires too. At exactly twice the layer's spacing that
     # leaves no width, so the strip is then two grid steps wide, and a new wire still keeps the layer's spacing
     # beyond it. The strips leave out the wire's ends and every place near another shape of the same net, so a new
-    # wire can still come close to a clock wire's end.
+    # wire can still come close to a clock wire's end. Extra tracks widen the strips by as many pitches.
     layer, rule, box, horizontal, (start, end) = wire
     spacing = technology.wire_spacing(layer, box[3] - box[1] if horizontal else box[2] - box[0])
     margin = max(technology.spacing_margin(layer, rule), spacing + 2 * technology.grid)
+    margin += extra_tracks * technology.pitches.get(layer, 0)
+    return strips_beside(layer, box, horizontal, start, end, spacing, margin, metal)
+
+
+def strips_beside(layer, box, horizontal, start, end, spacing, margin, metal):
     if horizontal:
         sides = [(box[1] - margin, box[1] - spacing), (box[3] + spacing, box[3] + margin)]
     else:
@@ -433,13 +442,13 @@ def inside(inner, outer):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
 
-def special_statement(name, text, technology):
+def special_statement(name, text, technology, extra_tracks=0):
     tokens = header_tokens(text)
     pins = " ".join(f"( {pin} )" for pin in connections(tokens))
     use = option(tokens, "USE")
     lines = [f"    - {name} {pins}" + (f" + USE {use}" if use else "")]
     paths, rectangles, clearances, metal = special_wiring(name, wiring_tokens(text), option(tokens, "NONDEFAULTRULE"),
-                                                          technology)
+                                                          technology, extra_tracks)
     for number, path in enumerate(paths):
         lines.append(("      + ROUTED " if number == 0 else "      NEW ") + path)
     for box in rectangles:
@@ -504,7 +513,59 @@ def check_listed(design, listed):
         raise DefError(f"{design.path}: no net {', '.join(missing[:5])}" + (" .." if len(missing) > 5 else ""))
 
 
-def hold(patched_path, nets_path, scratch_path):
+def cell_boxes(design, cells, margin):
+    # outlines of the given cells, grown by a margin, from the components and the cells' LEF sizes
+    with open(read_technology_lef("cell_lef"), encoding="latin-1") as stream:
+        sizes = {name: (round(float(width) * 1000), round(float(height) * 1000)) for name, width, height in
+                 re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", stream.read(), re.M | re.S)}
+    scale = design_units(design) // 1000
+    components = design.sections["COMPONENTS"].statements()
+    boxes = []
+    for instance in cells:
+        if instance not in components:
+            raise DefError(f"no component {instance}")
+        text = components[instance]
+        master = TOKEN.findall(text)[2]
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        if not place or master not in sizes:
+            raise DefError(f"component {instance}: no place or no LEF size for {master}")
+        x, y = int(place.group(2)), int(place.group(3))
+        width, height = (size * scale for size in sizes[master])
+        if place.group(4) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes.append((x - margin, y - margin, x + width + margin, y + height + margin))
+    return boxes
+
+
+def design_units(design):
+    return int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", design.parts[0]).group(1))
+
+
+def clear_of_boxes(strips, boxes):
+    size = 20000
+    bins = {}
+    for box in boxes:
+        for bx in range(box[0] // size, box[2] // size + 1):
+            for by in range(box[1] // size, box[3] // size + 1):
+                bins.setdefault((bx, by), []).append(box)
+    kept = []
+    for layer, strip in strips:
+        horizontal = strip[2] - strip[0] >= strip[3] - strip[1]
+        spans = [(strip[0], strip[2]) if horizontal else (strip[1], strip[3])]
+        near = {box for bx in range(strip[0] // size, strip[2] // size + 1)
+                for by in range(strip[1] // size, strip[3] // size + 1) for box in bins.get((bx, by), [])}
+        for box in near:
+            if box[0] >= strip[2] or box[2] <= strip[0] or box[1] >= strip[3] or box[3] <= strip[1]:
+                continue
+            cut = (box[0], box[2]) if horizontal else (box[1], box[3])
+            spans = [piece for span in spans for piece in
+                     ((span[0], min(span[1], cut[0])), (max(span[0], cut[1]), span[1])) if piece[1] > piece[0]]
+        kept.extend((layer, (first, strip[1], last, strip[3]) if horizontal else (strip[0], first, strip[2], last))
+                    for first, last in spans)
+    return kept
+
+
+def hold(patched_path, nets_path, scratch_path, extra_tracks="0", cells_path=None):
     design = DefFile(patched_path)
     listed = read_nets(nets_path)
     check_listed(design, listed)
@@ -514,6 +575,29 @@ def hold(patched_path, nets_path, scratch_path):
     special = design.section("SPECIALNETS", "NETS")
     if any(name in listed for name in special.statements()):
         raise DefError("a listed net is a special net")
+
+    # A change that places new cells among routed wires lets every net whose Metal1 or Metal2 crosses one of them be
+    # routed again, or the new pins may have no access. The nets file names every net that was let go.
+    new_boxes = []
+    if cells_path:
+        with open(cells_path) as stream:
+            new_cells = [line.strip() for line in stream if line.strip()]
+        new_boxes = cell_boxes(design, new_cells, 0)
+        released = []
+        for name, text in nets.statements().items():
+            tokens = header_tokens(text)
+            wiring = wiring_tokens(text)
+            rule = option(tokens, "NONDEFAULTRULE")
+            if name in listed or not wiring:
+                continue
+            metal = [(layer, box) for layer, box in special_wiring(name, wiring, rule, technology)[3]
+                     if layer in ("Metal1", "Metal2")]
+            if clear_of_boxes(metal, new_boxes) != metal:
+                released.append((name, "clock net across a new cell" if rule else "over a new cell"))
+        listed |= {name for name, _ in released}
+        with open(nets_path, "a") as stream:
+            stream.writelines(f"{name}  # {reason}\n" for name, reason in released)
+
     kept = []
     lines = 0
     held_clearances = []
@@ -524,13 +608,16 @@ def hold(patched_path, nets_path, scratch_path):
         elif item[1] in listed:
             kept.append(("statement", item[1], strip_wiring(item[2])))
         else:
-            statement, clearances, metal = special_statement(item[1], item[2], technology)
+            statement, clearances, metal = special_statement(item[1], item[2], technology, int(extra_tracks))
             lines += statement.count("\n") - 1
             special.items.append(("statement", item[1], statement))
             held_clearances.extend((layer, box, item[1]) for layer, box in clearances)
             held_metal.extend((layer, box, item[1]) for layer, box in metal)
     nets.items = kept
     held_clearances = clear_of_other_nets(held_clearances, held_metal, technology)
+    # strips keep off the new cells, whose pins would otherwise be shut in
+    if new_boxes:
+        held_clearances = clear_of_boxes(held_clearances, new_boxes)
 
     # A held wire of a non-default rule (the clock tree's) loses the rule's spacing as a special wire, so routing
     # blockages beside it keep new wires that far off. A wider special wire would do it too, but makes false notch
@@ -628,8 +715,9 @@ def compare(base_path, out_path, nets_path):
 
 
 def main(arguments):
-    commands = {"hold": (hold, 3), "splice": (splice, 4), "compare": (compare, 3)}
-    if not arguments or arguments[0] not in commands or len(arguments) != commands[arguments[0]][1] + 1:
+    commands = {"hold": (hold, 3, 5), "splice": (splice, 4, 4), "compare": (compare, 3, 3)}
+    if (not arguments or arguments[0] not in commands
+            or not commands[arguments[0]][1] <= len(arguments) - 1 <= commands[arguments[0]][2]):
         sys.exit(__doc__.strip())
     function = commands[arguments[0]][0]
     try:

@@ -57,6 +57,29 @@ file delete -force $reports_dir/held_route_congestion.rpt
 tee -file $reports_dir/held_route_global.rpt \
   "global_route -verbose -congestion_report_file $reports_dir/held_route_congestion.rpt"
 detailed_route -output_drc $reports_dir/held_route_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+
+# A net that must reach a pin beside a held clock wire can meet a spacing blockage there, so the blockages within a
+# micron of each such violation are taken away and the route goes on.
+set stream [open $reports_dir/held_route_drc.rpt]
+set violations [read $stream]
+close $stream
+set freed 0
+foreach {- x1 y1 x2 y2 layer} [regexp -all -inline \
+    {obstruction:[^\n]*\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $violations] {
+  set area [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] { expr {round($value * $dbu)} }]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer && [$box xMin] < [lindex $area 2] && [$box xMax] > [lindex $area 0] &&
+        [$box yMin] < [lindex $area 3] && [$box yMax] > [lindex $area 1]} {
+      odb::dbObstruction_destroy $obstruction
+      incr freed
+    }
+  }
+}
+if {$freed} {
+  puts "held_route: $freed spacing blockages taken away beside violations, routing again"
+  detailed_route -output_drc $reports_dir/held_route_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+}
 require_clean_route $reports_dir/held_route_drc.rpt held_route
 
 # the route may add no cell and move no held wire

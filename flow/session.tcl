@@ -269,7 +269,7 @@ proc congestion {log_file} {
 proc repair_routed {block setup_missed hold_missed electrical stage} {
   global hold_margin cap_margin antenna_diode antenna_margin reports_dir top_routing_layer
   if {!$setup_missed && !$hold_missed && !$electrical} {
-    return
+    return 0
   }
   set before {}
   foreach inst [$block getInsts] {
@@ -303,6 +303,20 @@ proc repair_routed {block setup_missed hold_missed electrical stage} {
   detailed_route -output_drc $reports_dir/${stage}_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
   require_clean_route $reports_dir/${stage}_drc.rpt $stage
   check_antennas -report_file $reports_dir/${stage}_antenna.rpt
+  return $changed
+}
+
+# worst paths into a functional ECO's changed registers, as slack at both corners
+proc changed_paths {file} {
+  global changed_pins
+  set slacks {}
+  file delete -force $file
+  foreach {delay corner} {max slow min slow min fast} {
+    set path [find_timing_paths -to $changed_pins -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+    lappend slacks [format %.3f [get_property [lindex $path 0] slack]]
+    report_checks -to $changed_pins -path_delay $delay -corner $corner -digits 3 >> $file
+  }
+  return $slacks
 }
 
 # clock routing rules

@@ -187,6 +187,8 @@ set route_setup_allowance 0.05
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set top_routing_layer Metal5
+# tracks past the clock rules' spacing that a functional ECO's new wires keep from every clock wire
+set eco_clock_tracks 1
 
 # fill
 # decap cells break the kit's rule M1.b, so the rows get plain fill cells only

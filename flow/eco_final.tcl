@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] session.tcl]
+set_thread_count $threads
+file mkdir $reports_dir
+
+# the spliced layout, read from DEF as the router wrote it
+define_corners slow fast
+foreach lib $liberty_files { read_liberty -corner slow $lib }
+foreach lib $fast_liberty_files { read_liberty -corner fast $lib }
+foreach lef $lef_files { read_lef $lef }
+read_def $::env(ROUTED_DEF)
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_script
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# timing repair on the routed change
+# The held route takes longer ways than the global route that the change was repaired on.
+extract_wires $results_dir/9_routed.spef
+set setup_missed [expr {[worst_slack -max -corner slow] < 0}]
+set hold_missed [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
+puts [format "eco: setup slack %.3f ns on the held route" [worst_slack -max -corner slow]]
+set repaired [repair_routed $block $setup_missed $hold_missed 0 eco_repair]
+
+# fill and final checks
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports_dir/9_final_antenna.rpt
+drt::check_drc -output_file $reports_dir/9_final_drc.rpt
+
+set stream [open $reports_dir/9_final_antenna.rpt]
+set antenna_nets [regexp -all -line -inline {^Net: (\S+)} [read $stream]]
+close $stream
+if {[llength $antenna_nets]} {
+  error "antenna faults on [expr {[llength $antenna_nets] / 2}] nets, first [lindex $antenna_nets 1]"
+}
+
+write_db $results_dir/9_final.odb
+write_def $results_dir/9_final.def
+write_verilog -remove_cells $fill_cells $results_dir/9_final.v
+
+extract_wires $results_dir/9_final.spef
+report_stage 9_final
+file delete -force $reports_dir/9_final_electrical.rpt
+foreach corner {slow fast} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner >> $reports_dir/9_final_electrical.rpt
+}
+
+# slack of the changed registers after the change
+set stream [open $reports_dir/eco_changed_pins.txt]
+set changed_pins [get_pins [split [string trim [read $stream]] "\n"]]
+close $stream
+set stream [open $reports_dir/eco_cells.rpt]
+set lines [lsearch -all -inline -not -regexp [split [string trimright [read $stream]] "\n"] {^(changed registers, slack after|cells added, moved or resized after the route)}]
+close $stream
+lappend lines [format "cells added, moved or resized after the route %d" $repaired]
+lappend lines [format "changed registers, slack after   setup %s  hold slow %s  hold fast %s" \
+  {*}[changed_paths $reports_dir/9_final_changed.rpt]]
+set stream [open $reports_dir/eco_cells.rpt w]
+puts $stream [join $lines "\n"]
+close $stream
