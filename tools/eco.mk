@@ -48,15 +48,34 @@ $(ECO_NETLIST): $(ECO_COPIES) $(NETLIST) FORCE
 eco-synth: $(ECO_NETLIST)
 
 # layout
-$(ECO_STAMPS)/final: $(ECO_BASE) $(ECO_NETLIST) $(FUNC_SDC) flow/eco_functional.tcl flow/settings.tcl $(GRADE_SETTINGS) \
+$(ECO_STAMPS)/final: $(ECO_BASE) $(ECO_NETLIST) $(FUNC_SDC) flow/eco_functional.tcl flow/held_route.py flow/settings.tcl $(GRADE_SETTINGS) \
   flow/session.tcl tools/tools.mk tools/cone_proof.py FORCE
 	$(call stamp)
 
-$(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v &: $(ECO_STAMPS)/final
-	rm -f $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v
+# the change on the routed base, with every other net held for the route of the nets that it left without wire
+$(ECO_BUILD)/eco_patched.def $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/eco_held.def &: $(ECO_STAMPS)/final
+	rm -f $(ECO_BUILD)/eco_patched.def $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/eco_held.def
 	mkdir -p $(ECO_BUILD)/logs
 	BASE_DATABASE=$(ECO_BASE) DESIGN_NETLIST=$(ECO_NETLIST) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) \
-	  ECO_PROOF="$(ECO_PROOF)" $(PNR) $(ECO_BUILD)/logs/9_final.log flow/eco_functional.tcl > /dev/null \
+	  ECO_PROOF="$(ECO_PROOF)" $(PNR) $(ECO_BUILD)/logs/eco_patch.log flow/eco_functional.tcl > /dev/null \
+	  || { tail -30 $(ECO_BUILD)/logs/eco_patch.log; exit 1; }
+	test -s $(ECO_BUILD)/eco_patched.def && test -s $(ECO_BUILD)/eco_nets.txt && test -s $(ECO_BUILD)/eco_held.def
+
+$(ECO_BUILD)/held_routed.def: $(ECO_BUILD)/eco_held.def flow/held_route.tcl flow/settings.tcl flow/session.tcl
+	rm -f $@
+	HELD_DEF=$< ROUTED_DEF=$@ DESIGN_NETLIST= SDC_FILE= RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) \
+	  $(PNR) $(ECO_BUILD)/logs/held_route.log flow/held_route.tcl > /dev/null \
+	  || { tail -30 $(ECO_BUILD)/logs/held_route.log; exit 1; }
+	test -s $@
+
+$(ECO_BUILD)/9_routed.def: $(ECO_BUILD)/eco_patched.def $(ECO_BUILD)/held_routed.def $(ECO_BUILD)/eco_nets.txt
+	python3 flow/held_route.py splice $^ $@
+
+$(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v &: $(ECO_BUILD)/9_routed.def flow/eco_final.tcl \
+  flow/session.tcl
+	rm -f $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v
+	ROUTED_DEF=$< DESIGN_NETLIST= SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) \
+	  $(PNR) $(ECO_BUILD)/logs/9_final.log flow/eco_final.tcl > /dev/null \
 	  || { tail -30 $(ECO_BUILD)/logs/9_final.log; exit 1; }
 	test -s $(ECO_BUILD)/9_final.def && test -s $(ECO_BUILD)/9_final.v
 
