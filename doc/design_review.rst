@@ -257,3 +257,41 @@ timing of the larger SRAMs.
      - serious
      - The lead of the SRAM branch is planned between bounds: the read and the SRAM inputs' hold set the least, the SRAM inputs' setup and the register tree's own delay the most. A delay cell ahead of the register tree gives 1.44 ns (slow) and 0.58 ns (fast), and the read closes without a two-cycle fallback.
      - the wide derivative's targets report (worst left, winner and right reads and SRAM input setup and hold at both corners, and the lead) and its sign-off (floorplan document and run record, sections Wide-line derivative)
+
+Clock routing rules
+-------------------
+
+The clock routing rules of release 3.0 (floorplan document, section Clock
+routing rules) were read against the requirements and the released design
+for faults in the mask sets, the metal-only ECO's antenna repair, the classes
+of the rules and the check that holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-33
+     - Release 3.0 equals release 2.2 only up to the placed DEF. From the clock tree on, buffers, hold cells and antenna diodes are placed again on the new wire RC, so the base layers differ, a metal-only ECO rebuilt on the new base no longer fits release 2.2's wafers, and a release compare that holds the base layers equal fails on every revision.
+     - serious
+     - Release 3.0 is a new mask set for both chips. The metal-only ECO patches release 3.0's base and keeps its check that every base layer equals its base's. Release 2.2's metal-only ECO stays the change to release 2.2's masks, built from its tag. The release compare holds the floorplan and placed DEFs to release 2.2's and no longer the final DEF or GDS.
+     - ``make metal-eco-masks`` against the release 3.0 base; ``make release-compare-placed`` against release 2.2's run; the mask statement of the release record and the integration notes
+   * - DR-34
+     - Release 2.2's trial that kept the metal-only ECO's routes off every clock-adjacent track left antenna faults that metal and the spare islands did not mend. With the base's own nets also kept off those tracks, the ECO's detours could bring them back, so that the ECO could not meet both no new cell and the antenna check.
+     - serious
+     - The metal-only ECO is made on the first release 3.0 base before any other revision is rebuilt. Antenna faults are mended on metal and via layers or with a spare diode that the base holds, never with a new cell, and a segment kept at the layer's own spacing beside a leaf is listed in the run record. The first ECO on the rule base routed with no antenna fault, so no such segment was needed.
+     - sign-off's antenna check of ``dru_metal_eco``; ``make metal-eco-clocks`` against 10 ps at both corners (+4.82 and +1.70 ps); run record Clock routing rules
+   * - DR-35
+     - A net from a clock gate to its leaf buffers was both above the leaves and below the clock gates, and a net that ends on SRAM clock pins was both the SRAM branch and a leaf, so a check would pass either way while the SRAM lead depends on which rule is built.
+     - minor
+     - A leaf is a net whose loads are all register or clock gate clock pins, gated or not. Every other clock net, the SRAM branch down to the SRAM clock pins included, takes double width and spacing.
+     - ``make clock-rules`` on every revision's final DEF, which classes each clock net by its loads and compares its rule with its class
+   * - DR-36
+     - A functional ECO net routed 0.21 um beside a leaf leaves one router violation while the DEF is written anyway, or a trunk keeps the tree builder's own rule. A check that only counts nets without a rule passes, and sign-off's DRC holds only the kit's spacing.
+     - minor
+     - The rule check compares each clock net's rule with its class and fails on a net with no rule, the other rule or any other. The route stage, the routed repairs, the held route and the functional ECO stop on any router violation that is left. The functional ECOs' existing registers keep their clock arrivals within 10 ps of their base.
+     - ``make clock-rules-selftest``, whose copy with one rule taken off and one swapped fails on exactly those nets; the route stage's stop, seen on the held route's 6,123 violations in the first trial; ``make eco-clocks`` of each functional ECO

@@ -1,0 +1,163 @@
+Clock routing rules
+===================
+
+Release 3.0 routes every clock net with a rule of its class: ``clock_2w2s``
+(0.40 um wide, 0.42 um spacing on Metal2 to Metal5) above the leaves and
+``clock_2s`` (0.42 um spacing) on the leaves (floorplan document, section
+Clock routing rules). Until release 2.2 only the 28 trunk nets had the tree
+builder's own rule. The figures below are the flow's own, from layouts built
+in the working tree at the commits named, and the release figures are in the
+run record Release 3.0.
+
+Base
+----
+
+The trees are built with ``-apply_ndr none`` and the clock tree stage then
+assigns the rules by class, 342 nets ``clock_2w2s`` and 765 ``clock_2s``
+(commit e10e7f3 and later). The placed DEF is release 2.2's byte for byte.
+The global route's demand rose from 18.42% to 20.15% and ended without
+overflow, the router left no violation, and no antenna fault was left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - base, flow figures at the final stage
+     - release 2.2
+     - with the rules
+   * - setup / hold (ns)
+     - +1.027 / +0.134
+     - +1.035 / +0.134
+   * - ``clk_core`` skew, slow / fast (ns)
+     - 0.296 / 0.193
+     - 0.212 / 0.086
+   * - SRAM lead, slow / fast (ns)
+     - 0.749 / 0.323
+     - 0.753 / 0.310
+   * - channel B mouth share, a clock net at three tracks
+     - 76%
+     - 77% (3 clock nets)
+
+Metal-only ECO
+--------------
+
+The metal-only ECO was made on this first routed base before any other
+revision was built again. Its held route keeps every other net as special
+wiring with blockages beside the clock wires. The first run wrote no
+blockage at all, because at exactly twice the layer's spacing the strip
+between the layer's and the rule's spacing has no width. Strips two grid
+steps wide then gave 6,123 router violations, all between a ``clock_2w2s``
+wire and a strip, because a wire 0.40 um wide takes the spacing table's
+0.24 um row. With the strip at that row there were 3, each where a strip
+came closer than the spacing to another held net's wire end. Cut there, the
+route closed, and the route stage's new stop on router violations was seen
+to fail on both runs.
+
+.. code-block:: text
+
+   held_route.py: 42937 special nets with 750061 lines of wire, 25436 blockages for non-default spacing, 115 nets to route
+   clk_core  slow    4708                +4.82  u_window_select.window_disp[2]$_DFFE_PP0P_/CLK
+   clk_core  fast    4708                +1.70  spare_36_flop_core_0/CLK
+   1107 clock nets, 46 gained coupling, 34.35 fF in all
+   largest gain from one changed net: 5.20 fF
+
+No antenna fault was left, so no spare diode, no layer jump and no segment
+at the layer's own spacing was needed (DR-34). In release 2.2 the same ECO
+moved the arrivals by +29.97 and +10.11 ps, and 60 clock nets gained
+121.8 fF.
+
+Compact derivative
+------------------
+
+The compact derivative's route stage stopped on one track of overflow left
+after its repair's global route, on a vertical gcell edge at (900, 1037) um
+in front of channel A. A TopMetal1 stripe pair crosses a Metal5 strap there,
+and its via stacks leave eight Metal4 tracks, which the 5% reserve rounds to
+seven.
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+   	comment: capacity:8 usage:7 congestion:1
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+
+More congestion rounds (100) ended on the same edge. Without the reserve on
+Metal4 in this revision the route has no overflow and no router violation,
+and setup is +0.92 ns. The base, the grade and the wide-line derivative keep
+the reserve.
+
+Functional ECOs
+---------------
+
+Each functional ECO must keep its existing registers' clock arrivals within
+10 ps of its base. Three ways of routing the change were laid out.
+
+The script unchanged, with the router's incremental route on the whole
+database, gave +9.54, +14.23 and -9.52 ps (``dru_eco``, ``dru_compact_eco``,
+``dru_wide_eco``). In the compact ECO two new long nets ran 0.54 um beside
+the branch ``clknet_leaf_8_clk_core`` over about 100 um in the channel under
+R4 and added 4.8 fF to it, which moved the nine address registers of W1.
+
+Blockages one track past the rules' spacing in the same session moved
+``dru_eco`` by +462.89 ps. At the layer's spacing they lay inside the rules'
+spacing, and the router rerouted 1,092 clock nets, at its restart on more
+tracks as well. At the rules' spacing, with each pass ending before the
+restart and the blockages beside a remaining violation taken away, the
+figures were +6.21, +8.81 and -13.33 ps. The wide ECO's -13.33 ps came from a
+leaf of two registers whose other register the ECO kills, so that the leaf
+was routed again at half its capacitance (17.9 to 8.2 fF). Dead registers
+now stay on their leaves as clock loads, held in reset with their inputs
+tied low and renamed, so that the equivalence check pairs them with nothing.
+The compact ECO then moved by +13.83 ps at the slow and +11.61 ps at the
+fast corner, because the router rerouted the branch ``clknet_0__00727_`` to
+make way for a new net.
+
+The change is now routed as the metal-only ECO is: the nets that it leaves
+without wire, and those whose Metal1 or Metal2 crosses a new cell, are
+routed with every other net held. The first held route left 76 new pins
+without access, and releasing every net within a micron of a new cell let
+the trunk ``clknet_0_clk_core`` go, which then moved every register by about
++105 ps. With the blockages at the rules' spacing alone the three ECOs moved
+by +16.40, +13.24 and +18.69 ps, and one track further off by +9.56, +6.63
+and -9.87 ps. The held route made the slowest path of ``dru_eco`` 0.9 ns
+longer than its global route (-0.348 ns), so a repair on the routed change
+follows, which took it to +0.270 ns with one cell. With the clock loads
+renamed the final figures are (commit 5ef247c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - nets routed (clock leaves among them)
+     - added / moved / removed
+     - arrival change slow / fast (ps)
+     - setup of the changed registers (ns)
+   * - ``dru_eco``
+     - 499 (12)
+     - 199 + 1 / 0 / 70
+     - +6.40 / +5.34
+     - +0.132
+   * - ``dru_compact_eco``
+     - 532 (9)
+     - 202 / 0 / 78
+     - +7.20 / +2.47
+     - +0.905
+   * - ``dru_wide_eco``
+     - 464 (5)
+     - 216 / 0 / 85
+     - -9.95 / +4.05
+     - +0.364
+
+The wide ECO is 0.05 ps inside the bound. Any neighbour that is routed again
+moves the clock nets' coupling either way, and the blockages one track off
+make the rerouted nets lower the coupling of the wide derivative's
+``write_data`` leaves. The clock leaves that cross a new cell are routed
+again with their rule. Every final netlist is proved equal to the patched
+RTL, and every clock net of the eight final DEFs carries its rule
+(``make clock-rules``).
+
+Not run
+-------
+
+No layer split between the classes was laid out. The ECOs were not tried
+with two tracks of blockage, nor with placement kept off the clock wires,
+which would let no clock leaf be routed again.
