@@ -504,6 +504,7 @@ proc realize {net place} {
 # dead gates, with the antenna diodes on their outputs
 proc sweep {names} {
   global block eco_cell
+  if {!$::eco_remove_dead_logic} return
   while {[llength $names]} {
     set net [$block findNet [lindex $names end]]
     set names [lrange $names 0 end-1]
@@ -577,60 +578,66 @@ foreach inst $changed {
 
 sweep $sweep
 
-# dead registers leave their scan chains
+# A dead register stays on its leaf as a clock load, so that the registers left on the leaf keep their clock arrival.
+# Without that load a leaf of two registers clocked the other 13 ps earlier. Like a spare flop it keeps its place on
+# its scan chain, with scan data, scan enable and reset as they were, and only its functional input tied low; the
+# chains keep their lengths. It is renamed, so that the equivalence check pairs it with no register of the changed
+# RTL. Its output may drive only the chain (a scan data pin, a hold buffer of the scan path or a scan output port)
+# and other dead registers.
 set clock_loads {}
 foreach inst $dead {
   set is_dead([$inst getName]) 1
 }
 
-proc chain_source {inst} {
-  set net [[$inst findITerm SCD] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [info exists ::is_dead([[$driver getInst] getName])]} {
-    return [chain_source [$driver getInst]]
+# A logic cell that the ECO leaves in place is live while one of its outputs reaches a load other than dead logic or
+# a dead register's functional input.
+proc drives_live {inst} {
+  global live
+  set name [$inst getName]
+  if {[info exists live($name)]} {
+    return $live($name)
   }
-  return $net
+  set live($name) 0
+  if {[cell_kind [[$inst getMaster] getName]] ne "logic"} {
+    return [set live($name) 1]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      return [set live($name) 1]
+    }
+    foreach load [$net getITerms] {
+      if {![is_load $load] || ([info exists ::is_dead([[$load getInst] getName])] && [[$load getMTerm] getName] ne "SCD")} continue
+      if {[drives_live [$load getInst]]} {
+        return [set live($name) 1]
+      }
+    }
+  }
+  return 0
 }
-
+set sweep {}
 foreach inst $dead {
   set output [[$inst findITerm Q] getNet]
-  set scan_in [chain_source $inst]
   foreach iterm [$output getITerms] {
-    if {![is_load $iterm] || [info exists is_dead([[$iterm getInst] getName])]} continue
-    # a hold buffer of the scan path stays in the chain, fed from the chain's source
+    if {![is_load $iterm] || [info exists is_dead([[$iterm getInst] getName])] || ![drives_live [$iterm getInst]]} continue
     set master [[[$iterm getInst] getMaster] getName]
     if {[[$iterm getMTerm] getName] ne "SCD" && ![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
       error "dead register [$inst getName] still drives [[$iterm getInst] getName]"
     }
-    $iterm disconnect
-    $iterm connect $scan_in
-    touch $scan_in
   }
-  foreach port [$output getBTerms] {
-    $port disconnect
-    $port connect $scan_in
-    touch $scan_in
-  }
-}
-
-# A dead register stays on its leaf as a clock load, held in reset with every input tied low, so that the registers
-# left on the leaf keep their clock arrival. Without that load a leaf of two registers clocked the other 13 ps earlier.
-# It is renamed, so that the equivalence check pairs it with no register of the changed RTL.
-set sweep {}
-foreach inst $dead {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set iterm [$inst findITerm D]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
     touch $net
     lappend sweep [$net getName]
     $iterm disconnect
-    if {[$iterm isInputSignal]} {
-      $iterm connect [tie_net 0 [center $inst]]
-      touch [$iterm getNet]
-    }
   }
+  $iterm connect [tie_net 0 [center $inst]]
+  touch [$iterm getNet]
   lappend clock_loads [$inst getName]
   $inst rename eco_clock_load_[llength $clock_loads]
+  set renamed([$inst getName]) [lindex $clock_loads end]
 }
 sweep $sweep
 
@@ -668,6 +675,29 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# No new cell goes under the Metal1 or Metal2 of a clock net: the held route would release that net, and a rerouted
+# branch of the wide derivative's ECO moved 16 registers by -10.46 ps. Placement blockages over those wires and their
+# vias keep the new cells off them while the ECO places its cells, and are taken away after.
+set clock_blockages {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set layer [$via getBottomLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getName] ni {Metal1 Metal2}} continue
+    lappend clock_blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+}
+puts "eco: [llength $clock_blockages] placement blockages over clock wires on Metal1 and Metal2"
 detailed_placement
 
 # slew, capacitance and fanout of the new and reused nets
@@ -688,14 +718,18 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+foreach blockage $clock_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 global_connect
 
+# A renamed clock load is a base cell in its place: its wires stay.
 foreach inst [$block getInsts] {
-  if {[dict exists $base_places [$inst getName]]} continue
+  if {[dict exists $base_places [$inst getName]] || [info exists renamed([$inst getName])]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { touch $net }
@@ -725,14 +759,24 @@ set added {}
 set moved {}
 set masters {}
 dict for {name place} $final_places {
-  if {![dict exists $base_places $name]} {
+  if {[info exists renamed($name)]} {
+    if {[dict get $base_places $renamed($name)] ne $place} {
+      lappend moved $name
+    }
+  } elseif {![dict exists $base_places $name]} {
     lappend added $name
     dict incr masters [[[$block findInst $name] getMaster] getName]
   } elseif {[dict get $base_places $name] ne $place} {
     lappend moved $name
   }
 }
-set removed [lmap name [dict keys $base_places] { expr {[dict exists $final_places $name] ? [continue] : [plain $name]} }]
+set kept_names {}
+foreach name [array names renamed] {
+  dict set kept_names $renamed($name) 1
+}
+set removed [lmap name [dict keys $base_places] {
+  expr {[dict exists $final_places $name] || [dict exists $kept_names $name] ? [continue] : [plain $name]}
+}]
 
 set record [open $reports_dir/eco_cells.rpt w]
 puts $record "registers with a new next state  [llength $changed]"
@@ -751,12 +795,12 @@ set stream [open $reports_dir/eco_changed_pins.txt w]
 puts $stream [join [lmap pin $changed_pins { get_full_name $pin }] "\n"]
 close $stream
 
-# the removed cells, as the frozen check's exceptions
+# the removed cells and the base names of the renamed clock loads, as the frozen check's exceptions
 set stream [open $reports_dir/eco_removed.toml w]
-puts $stream "# generated by flow/eco_functional.tcl from the cells that it removed, do not edit"
+puts $stream "# generated by flow/eco_functional.tcl from the cells that it removed or renamed, do not edit"
 puts $stream "\[frozen\]"
 puts $stream "except = \["
-foreach name [lsort $removed] {
+foreach name [lsort [concat $removed [lmap name [dict keys $kept_names] { plain $name }]]] {
   puts $stream "  \"$name\","
 }
 puts $stream "\]"

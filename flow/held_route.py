@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Usage:
   held_route.py hold PATCHED.def NETS.txt SCRATCH.def [TRACKS [NEW_CELLS.txt]]
-  held_route.py splice PATCHED.def ROUTED.def NETS.txt OUT.def
+  held_route.py splice PATCHED.def ROUTED.def NETS.txt OUT.def [diodes]
   held_route.py compare BASE.def OUT.def NETS.txt
 
 Routes the listed nets of a routed layout while every other net keeps its wiring. NETS.txt names one net a line,
-as the DEF writes it.
+as the DEF writes it. With 'diodes', splice takes the antenna diodes (the flow settings' antenna_diode) that the
+route's cure added, and their connections to the listed nets; any other cell that only the routed DEF has is an error.
 """
 
 import os
@@ -632,12 +633,27 @@ def hold(patched_path, nets_path, scratch_path, extra_tracks="0", cells_path=Non
           f" wrote {scratch_path}")
 
 
-def splice(patched_path, routed_path, nets_path, out_path):
+def splice(patched_path, routed_path, nets_path, out_path, diodes_taken=None):
     design = DefFile(patched_path)
     routed = DefFile(routed_path)
     listed = read_nets(nets_path)
     check_listed(design, listed)
     routed_nets = routed.sections["NETS"].statements()
+
+    # antenna diodes of the route's cure
+    if diodes_taken not in (None, "diodes"):
+        raise DefError(f"unknown option {diodes_taken!r}")
+    diode_master = read_technology_lef("antenna_diode") if diodes_taken else None
+    design_components = design.sections["COMPONENTS"].statements()
+    diodes = {}
+    for name, text in routed.sections["COMPONENTS"].statements().items():
+        if name in design_components:
+            continue
+        master = TOKEN.findall(text)[2]
+        if master != diode_master:
+            raise DefError(f"component {name} ({master}) is only in {routed_path}")
+        diodes[name] = text
+    design.sections["COMPONENTS"].items.extend(("statement", name, text) for name, text in diodes.items())
 
     # only the library's vias and those of the patched design may be named
     known_vias = set(design.sections["VIAS"].statements()) if "VIAS" in design.sections else set()
@@ -652,8 +668,14 @@ def splice(patched_path, routed_path, nets_path, out_path):
         if name not in routed_nets:
             raise DefError(f"{routed_path}: no net {name}")
         source = routed_nets[name]
-        if sorted(connections(header_tokens(source))) != sorted(connections(header_tokens(item[2]))):
+        routed_connections = connections(header_tokens(source))
+        added = [connection for connection in routed_connections if connection.split()[0] in diodes]
+        if sorted(set(routed_connections) - set(added)) != sorted(connections(header_tokens(item[2]))):
             raise DefError(f"net {name}: connections differ between {patched_path} and {routed_path}")
+        statement = item[2]
+        if added:
+            head = statement.index(f"- {name}") + len(f"- {name}")
+            statement = statement[:head] + "".join(f" ( {connection} )" for connection in added) + statement[head:]
         wiring = wiring_tokens(source)
         if not wiring:
             raise DefError(f"{routed_path}: net {name} has no wiring")
@@ -661,10 +683,11 @@ def splice(patched_path, routed_path, nets_path, out_path):
         if used:
             raise DefError(f"net {name}: via {sorted(used)[0]} is defined only in {routed_path}")
         start, end = wiring_span(source)
-        items.append(("statement", name, replace_wiring(item[2], source[start:end])))
+        items.append(("statement", name, replace_wiring(statement, source[start:end])))
     design.sections["NETS"].items = items
     design.write(out_path)
-    print(f"held_route.py: {len(listed)} nets take their wiring from {routed_path}, wrote {out_path}")
+    print(f"held_route.py: {len(listed)} nets take their wiring from {routed_path}, {len(diodes)} antenna diodes"
+          f" added by the route, wrote {out_path}")
 
 
 def compare(base_path, out_path, nets_path):
@@ -715,7 +738,7 @@ def compare(base_path, out_path, nets_path):
 
 
 def main(arguments):
-    commands = {"hold": (hold, 3, 5), "splice": (splice, 4, 4), "compare": (compare, 3, 3)}
+    commands = {"hold": (hold, 3, 5), "splice": (splice, 4, 5), "compare": (compare, 3, 3)}
     if (not arguments or arguments[0] not in commands
             or not commands[arguments[0]][1] <= len(arguments) - 1 <= commands[arguments[0]][2]):
         sys.exit(__doc__.strip())

@@ -50,7 +50,9 @@ proc held_shapes {block} {
   return [lsort $shapes]
 }
 set held_before [held_shapes $block]
-set cells [llength [$block getInsts]]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) 1
+}
 
 # global and detailed route
 file delete -force $reports_dir/held_route_congestion.rpt
@@ -82,9 +84,15 @@ if {$freed} {
 }
 require_clean_route $reports_dir/held_route_drc.rpt held_route
 
-# the route may add no cell and move no held wire
-if {[llength [$block getInsts]] != $cells} {
-  error "the route added [expr {[llength [$block getInsts]] - $cells}] cells"
+# The route may move no held wire, and may add no cell but, where the layout may take new cells (ROUTE_DIODES=1,
+# a functional ECO), the antenna diodes of its cure, which then join the layout.
+set added [lmap inst [$block getInsts] { expr {[info exists before([$inst getName])] ? [continue] : $inst} }]
+set diodes [lmap inst $added { expr {[[$inst getMaster] getName] eq $antenna_diode ? $inst : [continue]} }]
+if {[llength $added] != [llength $diodes] || ([llength $diodes] && ![info exists ::env(ROUTE_DIODES)])} {
+  error "the route added [llength $added] cells"
+}
+if {[llength $diodes]} {
+  puts "held_route: the route's antenna cure added [llength $diodes] diodes: [lmap inst $diodes { $inst getName }]"
 }
 if {[held_shapes $block] ne $held_before} {
   error "the route changed the wires of held nets"

@@ -189,6 +189,9 @@ set antenna_margin 30
 set top_routing_layer Metal5
 # tracks past the clock rules' spacing that a functional ECO's new wires keep from every clock wire
 set eco_clock_tracks 1
+# The functional ECO leaves the logic that its change makes dead in place, outputs open: removing it rerouted the
+# nets beside clock wires that fed it, and moved register clock arrivals by up to 22 ps.
+set eco_remove_dead_logic 0
 
 # fill
 # decap cells break the kit's rule M1.b, so the rows get plain fill cells only
