@@ -63,13 +63,14 @@ $(ECO_BUILD)/eco_patched.def $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/eco_held.def
 
 $(ECO_BUILD)/held_routed.def: $(ECO_BUILD)/eco_held.def flow/held_route.tcl flow/settings.tcl flow/session.tcl
 	rm -f $@
-	HELD_DEF=$< ROUTED_DEF=$@ DESIGN_NETLIST= SDC_FILE= RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) \
+	HELD_DEF=$< ROUTED_DEF=$@ DESIGN_NETLIST= SDC_FILE= RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) ROUTE_DIODES=1 \
 	  $(PNR) $(ECO_BUILD)/logs/held_route.log flow/held_route.tcl > /dev/null \
 	  || { tail -30 $(ECO_BUILD)/logs/held_route.log; exit 1; }
 	test -s $@
 
-$(ECO_BUILD)/9_routed.def: $(ECO_BUILD)/eco_patched.def $(ECO_BUILD)/held_routed.def $(ECO_BUILD)/eco_nets.txt
-	python3 flow/held_route.py splice $^ $@
+$(ECO_BUILD)/9_routed.def: $(ECO_BUILD)/eco_patched.def $(ECO_BUILD)/held_routed.def $(ECO_BUILD)/eco_nets.txt \
+  flow/held_route.py
+	python3 flow/held_route.py splice $(wordlist 1,3,$^) $@ diodes
 
 $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v &: $(ECO_BUILD)/9_routed.def flow/eco_final.tcl \
   flow/session.tcl
