@@ -9,6 +9,7 @@ foreach lib $liberty_files { read_liberty -corner slow $lib }
 foreach lib $fast_liberty_files { read_liberty -corner fast $lib }
 foreach lef $lef_files { read_lef $lef }
 read_def $::env(ROUTED_DEF)
+connect_supplies
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script
@@ -19,12 +20,13 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # timing repair on the routed change
-# The held route takes longer ways than the global route that the change was repaired on.
+# The held route takes longer ways than the global route that the change was repaired on. Setup is repaired to
+# eco_setup_margin, since sign-off timed a path of the change 0.13 ns slower than this session does.
 extract_wires $results_dir/9_routed.spef
-set setup_missed [expr {[worst_slack -max -corner slow] < 0}]
+set setup_missed [expr {[worst_slack -max -corner slow] < $eco_setup_margin}]
 set hold_missed [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
 puts [format "eco: setup slack %.3f ns on the held route" [worst_slack -max -corner slow]]
-set repaired [repair_routed $block $setup_missed $hold_missed 0 eco_repair]
+set repaired [repair_routed $block $setup_missed $hold_missed 0 eco_repair $eco_setup_margin]
 
 # fill and final checks
 filler_placement $fill_cells

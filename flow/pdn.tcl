@@ -1,17 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] session.tcl]
 set_thread_count $threads
 
 foreach lib $liberty_files { read_liberty $lib }
 read_db $results_dir/3_scan.odb
 read_sdc $sdc_file
 
-# supply pins of cells and SRAMs
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: rails, Metal5 straps, TopMetal1 stripes as the block's supply pins

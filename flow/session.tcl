@@ -265,8 +265,18 @@ proc congestion {log_file} {
   return [lindex $tables end]
 }
 
+# supply pins of cells and SRAMs; a session that reads a DEF has none of these rules and needs them for new cells
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
+  global_connect
+}
+
 # repair of a routed database: the wires of every net at a new, moved or resized cell are routed again
-proc repair_routed {block setup_missed hold_missed electrical stage} {
+proc repair_routed {block setup_missed hold_missed electrical stage {setup_margin 0}} {
   global hold_margin cap_margin antenna_diode antenna_margin reports_dir top_routing_layer
   if {!$setup_missed && !$hold_missed && !$electrical} {
     return 0
@@ -277,7 +287,7 @@ proc repair_routed {block setup_missed hold_missed electrical stage} {
   }
   global_route -start_incremental
   if {$electrical} { repair_design -cap_margin $cap_margin }
-  if {$setup_missed} { repair_timing -setup -setup_margin 0 }
+  if {$setup_missed} { repair_timing -setup -setup_margin $setup_margin }
   if {$hold_missed} { repair_timing -hold -hold_margin $hold_margin }
   detailed_placement
   check_placement -verbose

@@ -192,6 +192,9 @@ set eco_clock_tracks 1
 # The functional ECO leaves the logic that its change makes dead in place, outputs open: removing it rerouted the
 # nets beside clock wires that fed it, and moved register clock arrivals by up to 22 ps.
 set eco_remove_dead_logic 0
+# setup slack that the repair of a functional ECO's routed change leaves at least, in this session's timing: sign-off
+# timed the slowest path of the base's ECO at -0.108 ns where this session saw +0.022 ns
+set eco_setup_margin 0.2
 
 # fill
 # decap cells break the kit's rule M1.b, so the rows get plain fill cells only
