@@ -190,21 +190,22 @@ registers take a clock edge only when they load.
      - workload
      - full-rate peak
    * - power
-     - 33.86 mW
-     - 67.82 mW
+     - 33.84 mW
+     - 67.82 mW (release 2.0)
    * - right-row SRAM reads a pixel, each of the five
      - 0.254
      - 1.997
    * - static drop, ``VDD`` / ``VSS``
-     - 0.510 mV (0.043%) / 0.572 mV (0.048%)
-     - 0.913 mV (0.076%) / 0.858 mV (0.072%)
+     - 0.516 mV (0.043%) / 0.582 mV (0.049%)
+     - 0.913 mV (0.076%) / 0.858 mV (0.072%) (release 2.0)
 
 The workload figures are sign-off's, the peak figures the project's own
 script's (``make peak-power``, run record Peak power): 1,280-pixel lines at
 full rate with the output ready and a new word pair at every pixel, over the
 window in which the right rows stream. Both drops hold every pin stripe at
-the ideal supply. The workload figures come from release 2.0's run of
-sign-off, the peak figures from the script on the same layout. The script
+the ideal supply. The workload figures come from release 3.0's run of
+sign-off, the peak figures from the script on release 2.0's layout, which
+was not measured again on release 3.0's. The script
 reads the cells' supply pins as the metal on the rail alone, where sign-off
 also counts their stubs into the cell and reads about a third less on the
 same layout and power (run record Peak power, section Drop against
@@ -223,10 +224,13 @@ other and need no phase relation. Inside the block every crossing goes
 through the output FIFO with Gray pointers or through a reset synchronizer,
 so the chip needs no timing exception between them beyond what the views
 section lists. The insertion delays below are from the base revision's
-targets report of release 2.0's layouts, midway between early and late
-arrival. The edge-replication revision's differ by 7 ps at most, the
-metal-only revision's by 30 ps at most at one register (its own section), and the 60 fps
-grade's are in its own section.
+targets report of release 3.0's layouts, midway between early and late
+arrival. The edge-replication and metal-only revisions' registers differ
+from them by at most 10 ps at either corner (their own sections), and the
+60 fps grade's are in its own section. Every clock net is routed with a
+non-default rule from release 3.0 on (double width and spacing above the
+leaves, double spacing on the leaves; floorplan document, section Clock
+routing rules).
 
 .. list-table::
    :header-rows: 1
@@ -235,22 +239,23 @@ grade's are in its own section.
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
    * - ``clk_core`` registers (4,697, spare flops included)
-     - 1.605 / 1.714 / 1.901
-     - 0.701 / 0.756 / 0.895
+     - 1.657 / 1.746 / 1.870
+     - 0.700 / 0.741 / 0.787
    * - ``clk_core`` SRAM branch (11 SRAMs)
-     - 0.949 / 0.963 / 1.000
-     - 0.421 / 0.432 / 0.445
+     - 0.971 / 0.991 / 1.030
+     - 0.418 / 0.431 / 0.446
    * - ``clk_out`` registers (64, spare flops included)
-     - 0.498 / 0.504 / 0.509
-     - 0.217 / 0.220 / 0.223
+     - 0.519 / 0.525 / 0.532
+     - 0.222 / 0.227 / 0.231
 
-The SRAM clock pins lead the registers by 0.75 ns (slow) and 0.32 ns (fast)
-on average, the difference of the two means in the table, which gives the
-SRAM read path time. The register tree's skew is
-0.206 ns at the slow corner and 0.104 ns at the fast one. Release 2.0's
-fuller clock leaves put the registers 0.15 ns later at the slow corner than
-in release 1.2, so a chip that balances its own clock to the block must take
-the new insertion delay from the views.
+The SRAM clock pins lead the registers by 0.755 ns (slow) and 0.310 ns
+(fast) on average, the difference of the two means in the table, which gives
+the SRAM read path time. The register tree's skew is 0.212 ns at the slow
+corner and 0.086 ns at the fast one (release 2.2: 0.296 and 0.193 ns). The
+clock rules put the mean register arrival 32 ps later at the slow corner and
+15 ps earlier at the fast one than in release 2.2, so a chip that balances
+its own clock to the block must take the new insertion delay from the
+views.
 
 Each reset may be asserted at any time, and is released inside the block
 through its own synchronizer. A core reset must stay asserted for at least
@@ -325,9 +330,11 @@ The clock gates take ``scan_en`` as their test enable, so every gate is open
 in shift and follows its functional enable in capture. Eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 are on ``clk_core`` and chain 7 is on
 ``clk_out``, so no chain crosses a clock domain. The base revision's chains
-hold 668, 668, 668, 668, 668, 668, 669 and 64 flops, the spare flops
-included, and so do the metal-only revision's. The edge-replication
-revision removes three registers from chains 1 and 2. Each ``scan_out`` is the AND of its chain's last flop and
+hold 671 flops each on ``clk_core`` and 64 on ``clk_out``, the spare flops
+included, and so do the metal-only revision's. From release 3.0 on, the
+edge-replication revisions keep the three registers that their change
+leaves unused on their leaves and chains, with the functional input tied
+low, so their chains have the base's lengths. Each ``scan_out`` is the AND of its chain's last flop and
 ``scan_mode``, so it is 0 in functional operation.
 
 The SRAMs are not on the chains. Their BIST ports are tied inactive
@@ -353,8 +360,9 @@ Revisions
 The base revision and the ECO revision (edge replication) have the same
 ports, pins, outline, supply pins, clock tree and power grid. They differ
 only in the results of pixels whose window reaches past the image edge, which
-the interface document gives, and in the chain lengths above. The chip can
-take either folder of views without other changes.
+the interface document gives, and in the cells that the change adds (run
+record Clock routing rules). Their chains have the same lengths. The chip can take either folder
+of views without other changes.
 
 Metal-only revision
 -------------------
@@ -375,14 +383,22 @@ sign-off holds them to that. Its views replace the base's one for one, and
 the chip's base layers need no change. Its masks differ from the base's on
 Metal1 to Metal5 and Via1 to Via4 only (run record Metal-only ECO).
 
-Its figures differ little from the base's (release 2.0's run). Setup slack
-is +1.129 ns and hold slack +0.127 ns. Power on the workload is 33.88 mW, and
-the static drop is 0.043% on ``VDD`` and 0.048% on ``VSS``. Where rerouted
-nets run on the next track beside leaf and branch clock nets, the clock
-arrivals are later than the base's by up to 29.97 ps at the slow corner and
-10.11 ps at the fast corner (``make metal-eco-clocks``; 60 clock nets gained
-121.8 fF, ``make metal-eco-coupling``; run record Power recovery), so a chip that balances its clock to the block
-should take the revision's own views.
+Release 3.0 is a new mask set for both chips: the clock rules placed the
+clock tree's buffers, hold cells and antenna diodes again, so release 3.0's
+base layers differ from release 2.2's. The metal-only revision of release
+3.0 patches release 3.0's base, and its masks differ from that base's on
+metal and via layers only. Release 2.2's metal-only revision stays the
+change to release 2.2's masks (run record Release 3.0).
+
+Its figures differ little from the base's (release 3.0's run). Setup slack
+is +1.107 ns and hold slack +0.129 ns. Power on the workload is 33.85 mW,
+and the static drop is 0.043% on ``VDD`` and 0.049% on ``VSS``. Its
+rerouted nets keep every clock rule's spacing, and its
+register clock arrivals differ from the base's by at most +4.82 ps at the
+slow corner and +1.70 ps at the fast corner (``make metal-eco-clocks``; 46
+clock nets gained 34.35 fF, run record Clock routing rules). In release 2.2
+they differed by up to 29.97 and 10.11 ps. The base's insertion delays hold
+for the revision to within 5 ps.
 
 60 fps grade
 ------------
@@ -411,25 +427,25 @@ placement and clock tree are its own. Its views are written by
      - 5.47 ns
      - 4.104 ns (65% of the period), 1.96 ns left in the block after uncertainty
    * - ``clk_core`` registers, slow, min / mean / max
-     - 1.605 / 1.714 / 1.901 ns
-     - 2.140 / 2.247 / 2.340 ns
+     - 1.657 / 1.746 / 1.870 ns
+     - 2.209 / 2.318 / 2.401 ns
    * - ``clk_core`` registers, fast, min / mean / max
-     - 0.701 / 0.756 / 0.895 ns
-     - 0.920 / 0.967 / 1.021 ns
+     - 0.700 / 0.741 / 0.787 ns
+     - 0.939 / 0.982 / 1.027 ns
    * - SRAM branch, slow / fast, mean
-     - 0.963 / 0.432 ns
-     - 0.817 / 0.371 ns
+     - 0.991 / 0.431 ns
+     - 0.841 / 0.370 ns
    * - SRAM lead over the registers, slow / fast, mean
-     - 0.75 / 0.32 ns
-     - 1.43 / 0.60 ns
+     - 0.755 / 0.310 ns
+     - 1.477 / 0.612 ns
    * - ``clk_out`` registers, slow / fast, mean
-     - 0.504 / 0.220 ns
-     - 0.488 / 0.213 ns
+     - 0.525 / 0.227 ns
+     - 0.503 / 0.213 ns
    * - power on the workload, typical corner
-     - 33.86 mW
-     - 44.02 mW
+     - 33.84 mW
+     - 44.01 mW
    * - static drop, ``VDD`` / ``VSS``
-     - 0.043% / 0.048%
+     - 0.043% / 0.049%
      - 0.075% / 0.058%
    * - latency, output link ready
      - 28 core cycles
@@ -437,8 +453,8 @@ placement and clock tree are its own. Its views are written by
 
 A delay cell at the root of the register tree gives the SRAM reads their
 longer lead, since the 512x32 SRAM's read access at the slow corner exceeds
-the period. The register insertion delay is therefore 0.51 ns longer than in
-the base revision at the slow corner. Port delays count from the mean
+the period. The register insertion delay is therefore 0.57 ns longer than in
+the base revision at the slow corner (release 3.0's run). Port delays count from the mean
 register arrival in both, so the chip's budgets to the block's pins do not
 change with it, but a chip that balances its own clock to the block must
 take the grade's insertion delay from the grade's views. The output link and
@@ -453,8 +469,9 @@ The second chip takes the compact derivative, ``dru_compact``, and its
 edge-replication revision, ``dru_compact_eco``, from their own folders of
 views. Both have the base's ports, functions, clocks, port budgets, latency
 and test table. The metal-only revision has no counterpart on this chip. The
-figures below are the release 2.1 run's (sign-off and the targets report),
-with the peak from ``make compact-peak-power`` on the same layout.
+figures below are the release 3.0 run's (sign-off and the targets report),
+with the peak from ``make compact-peak-power`` on release 2.2's layout,
+which was not measured again.
 
 The block is a rectangle of 1,860.00 x 1,239.84 um. Its pins stand on the
 base's edges, in the base's order along each edge, at positions of their own
@@ -503,14 +520,14 @@ be checked against these.
      - workload
      - full-rate peak
    * - power
-     - 33.31 mW
-     - 67.20 mW
+     - 33.29 mW
+     - 67.20 mW (release 2.2)
    * - static drop, ``VDD``
-     - 1.61 mV (0.13%)
-     - 3.17 mV (0.264%)
+     - 2.16 mV (0.180%)
+     - 3.17 mV (0.264%, release 2.2)
    * - static drop, ``VSS``
-     - 2.30 mV (0.19%)
-     - 3.07 mV (0.256%)
+     - 2.21 mV (0.184%)
+     - 3.07 mV (0.256%, release 2.2)
 
 The workload figures are sign-off's and the peak figures the project's
 script's, which reads the cells' supply pins as their metal on the rail
@@ -528,20 +545,21 @@ the peak, against 2.92% for the base.
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
    * - ``clk_core`` registers (4,682, spare flops included)
-     - 1.346 / 1.438 / 1.550
-     - 0.566 / 0.610 / 0.647
+     - 1.393 / 1.507 / 1.639
+     - 0.588 / 0.625 / 0.666
    * - ``clk_core`` SRAM branch (11 SRAMs)
-     - 1.097 / 1.124 / 1.160
-     - 0.480 / 0.494 / 0.507
+     - 1.142 / 1.164 / 1.210
+     - 0.484 / 0.502 / 0.520
    * - ``clk_out`` registers (59, spare flops included)
-     - 0.422 / 0.426 / 0.430
-     - 0.186 / 0.189 / 0.190
+     - 0.438 / 0.441 / 0.444
+     - 0.191 / 0.193 / 0.196
 
-The SRAM clock pins lead the registers by 0.31 ns (slow) and 0.12 ns (fast)
-on average. The register insertion delay is 0.28 ns shorter than the base's
+The SRAM clock pins lead the registers by 0.34 ns (slow) and 0.12 ns (fast)
+on average. The register insertion delay is 0.24 ns shorter than the base's
 at the slow corner, so a chip that balances its own clock to the block must
 take it from the derivative's views. The edge-replication revision keeps the
-derivative's tree, with its added flops on existing leaves.
+derivative's tree and leaves, and its registers' clock arrivals are within
+10 ps of the derivative's (+6.29 ps slow, -2.44 ps fast).
 
 Wide-line derivative
 --------------------
@@ -550,9 +568,9 @@ A product for sensors with lines of up to 4,096 pixels takes the wide-line
 derivative, ``dru_wide``, from its own folder of views. It has the base's
 ports, functions, clocks, port budgets, latency and test table, with the
 line and frame limits of the interface document. The figures below are
-those of the routed layout of commit eb08a60 (sign-off, the targets report
-and ``make wide-peak-power``), whose final DEF the release 2.2 run rebuilt
-byte for byte (run record Release 2.2).
+the release 3.0 run's (sign-off and the targets report). The peak figures
+are those of ``make wide-peak-power`` on release 2.2's layout (run record
+Release 2.2), which was not measured again.
 
 The block is a rectangle of 2,489.28 x 1,678.32 um (4.18 mm2), whose size the
 floorplan document derives. Its pins stand on the base's edges, in the base's
@@ -600,17 +618,17 @@ The chip feeds the TopMetal1 stripes as for the base, at the base's pitch.
      - workload
      - full-rate peak
    * - power
-     - 35.48 mW
-     - 79.08 mW
+     - 35.51 mW
+     - 79.08 mW (release 2.2)
    * - right-row SRAM reads a pixel, each of the five
      -
      - 1.999
    * - static drop, ``VDD``
-     - 0.521 mV (0.043%)
-     - 0.771 mV (0.064%)
+     - 0.527 mV (0.044%)
+     - 0.771 mV (0.064%, release 2.2)
    * - static drop, ``VSS``
-     - 0.796 mV (0.066%)
-     - 0.968 mV (0.081%)
+     - 0.805 mV (0.067%)
+     - 0.968 mV (0.081%, release 2.2)
 
 The workload figures are sign-off's, on six 4,096-pixel lines. The peak
 figures are the project's script's on 4,096-pixel lines at full rate, with
@@ -629,18 +647,18 @@ block's pins when it plans for the peak.
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
    * - ``clk_core`` registers (4,746, spare flops included)
-     - 2.212 / 2.297 / 2.382
-     - 0.930 / 0.987 / 1.039
+     - 2.270 / 2.354 / 2.454
+     - 0.943 / 0.993 / 1.029
    * - ``clk_core`` SRAM branch (11 SRAMs)
-     - 0.841 / 0.857 / 0.872
-     - 0.392 / 0.403 / 0.411
+     - 0.858 / 0.878 / 0.891
+     - 0.382 / 0.397 / 0.409
    * - ``clk_out`` registers (61, spare flops included)
-     - 0.472 / 0.481 / 0.490
-     - 0.202 / 0.205 / 0.208
+     - 0.488 / 0.498 / 0.508
+     - 0.205 / 0.210 / 0.218
 
-The SRAM clock pins lead the registers by 1.44 ns (slow) and 0.58 ns (fast)
+The SRAM clock pins lead the registers by 1.48 ns (slow) and 0.60 ns (fast)
 on average, since a delay cell stands ahead of the register tree for the
-1024x32 reads. The register insertion delay is therefore 0.58 ns longer than
+1024x32 reads. The register insertion delay is therefore 0.61 ns longer than
 the base's at the slow corner, and a chip that balances its own clock to the
 block must take it from the derivative's views.
 

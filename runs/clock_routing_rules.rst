@@ -121,7 +121,7 @@ by +16.40, +13.24 and +18.69 ps, and one track further off by +9.56, +6.63
 and -9.87 ps. The held route made the slowest path of ``dru_eco`` 0.9 ns
 longer than its global route (-0.348 ns), so a repair on the routed change
 follows, which took it to +0.270 ns with one cell. With the clock loads
-renamed the final figures are (commit 5ef247c):
+renamed the figures were (commit 5ef247c):
 
 .. list-table::
    :header-rows: 1
@@ -147,17 +147,105 @@ renamed the final figures are (commit 5ef247c):
      - -9.95 / +4.05
      - +0.364
 
-The wide ECO is 0.05 ps inside the bound. Any neighbour that is routed again
-moves the clock nets' coupling either way, and the blockages one track off
-make the rerouted nets lower the coupling of the wide derivative's
-``write_data`` leaves. The clock leaves that cross a new cell are routed
-again with their rule. Every final netlist is proved equal to the patched
-RTL, and every clock net of the eight final DEFs carries its rule
-(``make clock-rules``).
+Scan chains and the last round
+------------------------------
+
+The release run of commit 5ef247c stopped all three functional ECOs at their
+views: the scan trace of the hand-off netlist found the three clock loads on
+no chain, with scan data and scan enable tied low. A dead register now keeps
+its place on its chain as a spare flop does, with scan data, scan enable and
+reset as they were and only its functional input tied low, so the ECOs'
+chains keep the base's lengths (seven of 671 and one of 64).
+
+With that change alone the wide ECO moved 16 ``write_data`` registers by
+-10.46 ps. Their tree's branch ``clknet_2_2__f__00746_`` was routed again
+because a new tie cell lay under its Metal2. Placement blockages over every
+clock net's Metal1 and Metal2 wires and vias (26,492 in the wide ECO) now
+keep the new cells off them while the ECO places its cells, and are taken
+away after; no clock net is then routed again for a new cell. The
+registers still moved by -10.05 ps: the net ``_00769_``, which the clock
+gate of the right rows' write data (an ``sg13g2_slgcp_1``) drives, lost
+3.18 fF of coupling to ``net4310``, a base net that the change reuses and
+that the held route took away from it.
+
+Two ways of treating the logic that the change makes dead were laid out
+with these blockages, each on all three ECOs (slow-corner arrival change of
+the existing registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - dead logic
+     - ``dru_eco``
+     - ``dru_compact_eco``
+     - ``dru_wide_eco``
+   * - removed, its nets routed again
+     - +22.24 ps
+     - +6.84 ps
+     - -9.98 ps
+   * - left in place, outputs open
+     - +9.22 ps
+     - +6.29 ps
+     - +7.10 ps
+
+Dead logic now stays in place (setting ``eco_remove_dead_logic``): its
+input nets keep their loads and wires, so fewer nets beside clock wires are
+routed again. The renamed clock loads also keep their wires; as new cells
+they had released their leaves and scan nets. In ``dru_eco`` the held
+route's antenna cure then added one diode after the blockages beside three
+violations were taken away. The held route of a functional ECO now takes
+such diodes, and the splice takes them with their connections; the
+metal-only ECO's held route still takes no cell.
+
+The first sign-off of these layouts (commit 706b2ab) failed three checks on
+the functional ECOs. Its grid check found 91,282 to 273,926 supply pins of
+fill cells on no net: the final stage reads the spliced DEF, which carries
+no supply connection rules, so its ``global_connect`` connected nothing. Its
+frozen check counted the renamed clock loads as three added clock sinks, and
+its slack check timed the slowest changed path of ``dru_eco`` at -0.108 ns
+where the flow had +0.022 ns. The final stage now sets the supply
+connections, the frozen check's exceptions name both names of each renamed
+clock load, and the repair of the routed change repairs setup to 0.2 ns in
+the flow's timing (setting ``eco_setup_margin``), which took ``dru_eco``
+from -0.039 ns on the held route to +0.499 ns with three cells.
+
+The final figures (commit 8b24e1c, the flow's own, from the release run;
+run record Release 3.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - nets routed (clock nets among them)
+     - added / moved / removed
+     - arrival change slow / fast (ps)
+     - setup of the changed registers (ns)
+   * - ``dru_eco``
+     - 494 (0)
+     - 204 + 3 repair + 1 route diode / 0 / 0
+     - +9.22 / +4.23
+     - +0.499
+   * - ``dru_compact_eco``
+     - 517 (0)
+     - 206 / 0 / 0
+     - +6.29 / -2.44
+     - +0.974
+   * - ``dru_wide_eco``
+     - 487 (0)
+     - 221 / 0 / 0
+     - +7.10 / +2.52
+     - +0.351
+
+The added cells count the three renamed clock loads no more. Keeping the
+dead logic costs setup in ``dru_eco``: its slowest path runs through base
+inverters whose nets now carry the dead loads and the new ones. Every final
+netlist is proved equal to the patched RTL (``make eco-equiv`` and its
+compact and wide rules, each under a minute), and every clock net of the
+eight final DEFs carries its rule (``make clock-rules``).
 
 Not run
 -------
 
 No layer split between the classes was laid out. The ECOs were not tried
-with two tracks of blockage, nor with placement kept off the clock wires,
-which would let no clock leaf be routed again.
+with two tracks of blockage, and the dead logic's inputs were not taken off
+the nets that the change reuses.

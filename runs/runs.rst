@@ -1039,3 +1039,103 @@ router's final count of tracks over capacity.
      -
      -
      - clock_rules.rst
+   * - base with the clock rules of its classes, route to final stage (342 nets double width and spacing, 765 leaves double spacing)
+     - e10e7f3
+     - final; no router violation, no antenna fault; placed DEF equal to release 2.2's; skew 0.212 / 0.086 ns
+     - +1.035
+     - 0
+     - +0.134
+     - 0
+     - 0
+     -
+     - clock_routing_rules.rst
+   * - metal-only ECO on the first rule base, held route with blockages at the rules' spacing
+     - e10e7f3
+     - final; 115 nets rerouted, no router violation, no antenna fault; register clock arrivals +4.82 / +1.70 ps (make metal-eco-clocks PASS)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - clock_routing_rules.rst
+   * - compact derivative with the rules, Metal4 reserve 5% and then none
+     - 48f7582
+     - route stage stopped on one track of overflow at (900, 1037) um with the reserve; without it final, +0.92 ns
+     - +0.92
+     - 0
+     -
+     - 1, then 0
+     - 0
+     -
+     - clock_routing_rules.rst
+   * - three functional ECOs with the held route, dead registers as renamed clock loads
+     - 5ef247c
+     - final; arrivals +6.40, +7.20, -9.95 ps (slow); setup of the changed registers +0.132, +0.905, +0.364 ns; every netlist equivalent
+     - +0.132 (dru_eco, changed registers)
+     -
+     -
+     -
+     - 0
+     -
+     - clock_routing_rules.rst
+   * - release 3.0 run, fresh clone, make -j3 -k signoff with --record
+     - 5ef247c
+     - base, 60 fps grade, metal-only ECO, compact and wide-line derivatives SIGNOFF PASS; the three functional ECOs stopped at their views (three scan flops on no chain)
+     - +1.133 (wide)
+     - 0
+     - +0.130 (wide)
+     - 0
+     - 0
+     -
+     - release_3_0.rst
+   * - functional ECOs, dead registers kept on their chains and clock wires blocked for new cells; dead logic removed or kept
+     - 9817e25
+     - removed: +22.24, +6.84, -9.98 ps; kept: +9.22, +6.29, +7.10 ps (slow, make eco-clocks); kept taken
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - clock_routing_rules.rst
+   * - whole sign-off of the three functional ECOs
+     - 706b2ab
+     - SIGNOFF FAIL on grid (open supply pins of fill), frozen (renamed clock loads) and slack (dru_eco -0.108 ns where the flow had +0.022 ns)
+     - -0.108 (dru_eco)
+     -
+     -
+     -
+     - 0
+     -
+     - clock_routing_rules.rst
+   * - whole sign-off of the three functional ECOs with supply connections and a 0.2 ns repair margin
+     - 8b24e1c
+     - SIGNOFF FAIL on frozen alone (the committed exceptions lacked the new names), the DR-3 items open; grid and slack pass; dru_eco +0.499 ns in the flow
+     - +0.377 (dru_eco)
+     -
+     -
+     -
+     - 0
+     -
+     - release_3_0.rst
+   * - release 3.0, signoff run --release of eight revisions, project scripts, compare of the floorplan and placed DEFs with release 2.2's run
+     - 839d44a
+     - five revisions SIGNOFF PASS under --release; the three edge-replication ECOs fail on exactly their listed items; scripts pass; COMPARE PASS
+     - +1.133 (wide)
+     - 0
+     - +0.130 (wide)
+     - 0
+     - 0
+     -
+     - release_3_0.rst
+   * - CI from a fresh clone, empty HOME
+     - 839d44a
+     - 19 steps passed in 16 min 5 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_0.rst

@@ -13,72 +13,81 @@ at 118.8 MHz for a 1280x800 stereo pair at 45 fps.
 
 ## Targets and results
 
-Release 2.2 adds a wide-line derivative for a further product of the family,
-whose sensors have lines of up to 4,096 pixels at the same pixel clock. The
-derivative `dru_wide` is the same RTL elaborated for the wider line (the
-define `DRU_WIDE_LINES`), with 1024x32 left and winner rows and 512x64 right
-rows, every target of the base, and a floorplan of its own in a die of
-2,489.28 x 1,678.32 um (specification, floorplan document and run record,
-sections Wide-line derivative). A delay cell ahead of the register tree
-plans the lead of the SRAM branch for the 1024x32 read, which leaves 0.92 ns
-after the macro's access. `dru_wide_eco` is the edge-replication ECO, made
-by the same script on the derivative's routed database. The six released
-revisions are unchanged: their synthesized netlists equal release 2.1's
-checksums, and their floorplan and final DEFs and GDS layers compare equal
-with release 2.1's (`make release-compare`).
+Release 3.0 routes every clock net of the eight revisions with a
+non-default rule of its class: double width and spacing (0.40 / 0.42 um)
+from the roots down to the leaf buffers, the SRAM branch and the `clk_out`
+tree, and double spacing on the leaves (floorplan document, section Clock
+routing rules). The floorplans and placements are release 2.2's byte for
+byte; from the clock tree on the layouts are new, so release 3.0 is a new
+mask set for both chips, and its metal-only ECO patches release 3.0's base
+(DR-33). The metal-only ECO now moves register clock arrivals by at most
++4.82 ps (slow) and +1.70 ps (fast) against its base, where release 2.2's
+moved them by up to 29.97 ps, and the three edge-replication ECOs by at most
++9.22 ps, all within the 10 ps bound (`make metal-eco-clocks`,
+`make eco-clocks`). The design, its RTL and the testbench are unchanged.
 
 ![wide-line derivative](doc/images/routed_wide.png)
 
-The figures below come from the release run of commit 6195d4a in a fresh
-clone with an empty build folder (run record Release 2.2): `make -j3 -k
-signoff` with `--record`, whose figures are in runs/signoff.csv, then
-`signoff run --release` for each revision, and the targets reports and the
-project's scripts on the same layouts. The six released revisions' figures
-equal release 2.1's, since their layouts do.
+The figures below come from the release run in a fresh clone (run record
+Release 3.0): `make -j3 -k signoff` with `--record` at commit 5ef247c for
+the five revisions that do not take a functional ECO, and the same make for
+the three functional ECOs at commit 8b24e1c after their script was mended;
+the base layouts of the later commit have the first run's checksums. Then
+`signoff run --release` for each revision at commit 839d44a, and the targets reports and the
+project's scripts on the same layouts. The recorded figures are in
+runs/signoff.csv. Peak power and its drop were not measured again and are
+release 2.2's.
 
 | target | requirement | base revision | edge-replication ECO | 60 fps grade | metal-only ECO | compact derivative | compact ECO |
 |---|---|---|---|---|---|---|---|
-| `clk_core` setup, slow corner with OCV | met | +1.129 ns at 8.417 ns | +0.576 ns at 8.417 ns | +0.234 ns at 6.313 ns | +1.129 ns at 8.417 ns | +0.802 ns at 8.417 ns | +0.832 ns at 8.417 ns |
-| hold, slow and fast corners, both modes | met | +0.127 ns | +0.127 ns | +0.138 ns | +0.127 ns | +0.130 ns | +0.130 ns |
+| `clk_core` setup, slow corner with OCV | met | +1.106 ns at 8.417 ns | +0.377 ns at 8.417 ns | +0.188 ns at 6.313 ns | +1.107 ns at 8.417 ns | +1.038 ns at 8.417 ns | +0.843 ns at 8.417 ns |
+| hold, slow and fast corners, both modes | met | +0.129 ns | +0.129 ns | +0.136 ns | +0.129 ns | +0.128 ns | +0.128 ns |
 | `clk_out` 10 ns and scan shift 40 ns | met | met | met | met | met | met | met |
 | line rate, 1,280-pixel line | at most 3,200 cycles | 2,720 | 2,720 (bench; sign-off takes no figure from a failing run) | 2,720 | 2,720 | 2,720 | 2,720 (bench) |
 | latency | at most 36 cycles | 28 | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 | 28 | 28 | as the edge-replication ECO (open, DR-3) |
-| power on the workload, typical corner | at most 50 mW | 33.86 mW | not measured (needs a passing workload) | 44.02 mW | 33.88 mW | 33.31 mW | not measured |
-| peak power, full-rate stimulus, typical corner | | 67.82 mW (`make peak-power`) | | | | 67.20 mW (`make compact-peak-power`) | |
-| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.048% VSS / 0.076% VDD, 0.072% VSS | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.043% VDD, 0.048% VSS (workload) | 0.13% VDD, 0.19% VSS / 0.264% VDD, 0.256% VSS | not measured |
+| power on the workload, typical corner | at most 50 mW | 33.84 mW | not measured (needs a passing workload) | 44.01 mW | 33.85 mW | 33.29 mW | not measured |
+| peak power, full-rate stimulus, typical corner | | 67.82 mW (release 2.2, `make peak-power`) | | | | 67.20 mW (release 2.2, `make compact-peak-power`) | |
+| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.049% VSS / 0.076% VDD, 0.072% VSS (peak release 2.2) | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.043% VDD, 0.049% VSS (workload) | 0.18% VDD, 0.18% VSS / 0.264% VDD, 0.256% VSS (peak release 2.2) | not measured |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
 | size, cells in the floorplan | about 33,500 at a window of 5 | 32,800 | the base's | 32,859 | the base's | 32,800 (the base's netlist) | the derivative's |
-| utilization at start and at the end | base 52% at start; derivative the slot | 51.8%, 57.5% | frozen, 57.5% | 51.9%, 57.2% | frozen, 57.5% | 65.7%, 72.4% | frozen |
-| SRAM lead over the registers, slow / fast, mean | kept for the grade's read path | 0.75 / 0.32 ns | 0.75 / 0.32 ns | 1.43 / 0.60 ns | 0.75 / 0.32 ns | 0.31 / 0.12 ns | 0.32 / 0.12 ns |
-| clock tree, register insertion delay slow / fast, mean | | 1.714 / 0.756 ns | 1.712 / 0.753 ns | 2.247 / 0.967 ns | 1.714 / 0.756 ns | 1.438 / 0.610 ns | 1.441 / 0.611 ns |
-| spare cells | 1 to 2% of the cells | 42 islands, 766 cells (1.81%), worst 167 um | the base's | 42 islands | 33 used | 27 islands, 445 cells (1.09%), worst 242 um | the derivative's |
-| ECO cells added or moved | at most 300 | | 190 added, 0 moved (76 removed), 569 nets rerouted | | 0 added, moved, resized or removed; 110 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 | | 197 added, 0 moved (79 removed) |
+| utilization at start and at the end | base 52% at start; derivative the slot | 51.8%, 57.6% | frozen | 51.9%, 57.2% | frozen | 65.7%, 72.5% | frozen |
+| SRAM lead over the registers, slow / fast, mean | kept for the grade's read path | 0.755 / 0.310 ns | 0.754 / 0.310 ns | 1.477 / 0.612 ns (bounds 1.156 to 2.783 / 0.300 to 4.940) | 0.755 / 0.310 ns | 0.343 / 0.123 ns | 0.342 / 0.122 ns |
+| clock tree, register insertion delay slow / fast, mean; skew slow / fast | | 1.746 / 0.741 ns; 0.212 / 0.086 ns | 1.745 / 0.741 ns | 2.318 / 0.982 ns; 0.192 / 0.088 ns | within 5 ps of the base's | 1.507 / 0.625 ns; 0.246 / 0.079 ns | 1.506 / 0.624 ns |
+| clock arrivals of existing registers against the base, slow / fast | at most 10 ps | | +9.22 / +4.23 ps | | +4.82 / +1.70 ps | | +6.29 / -2.44 ps |
+| clock nets on their rule's class (`make clock-rules`) | all | all 1,107 | all | all | all | all | all |
+| spare cells | 1 to 2% of the cells | 42 islands, 766 cells (1.78%), worst 167 um | the base's | 42 islands | 33 used | 27 islands, 445 cells (1.08%), worst 242 um | the derivative's |
+| ECO cells added or moved | at most 300 | | 204 added, 3 added by the repair, 1 antenna diode from the route, 0 moved, 0 removed; 494 nets rerouted | | 0 added, moved, resized or removed; 115 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 | | 206 added, 0 moved, 0 removed; 517 nets rerouted |
 | outline | base about 1.5:1, held since release 1.2; derivative the slot | die 2,076.00 x 1,402.38 um, core 1.497:1 | frozen | the base's | frozen | die 1,860.00 x 1,239.84 um (2,306,102 um2) | frozen |
 
 The wide-line derivative and its ECO, from the same release run:
 
 | target | requirement | wide-line derivative | wide-line ECO |
 |---|---|---|---|
-| `clk_core` setup, slow corner with OCV | met | +1.315 ns at 8.417 ns | +1.314 ns at 8.417 ns |
-| hold, slow and fast corners, both modes | met | +0.132 ns | +0.114 ns |
+| `clk_core` setup, slow corner with OCV | met | +1.133 ns at 8.417 ns | +0.414 ns at 8.417 ns |
+| hold, slow and fast corners, both modes | met | +0.130 ns | +0.110 ns |
 | `clk_out` 10 ns and scan shift 40 ns | met | met | met |
 | line rate, 4,096-pixel line | at most 2.5 cycles a pixel | 8,704 cycles (2.125 a pixel) | 8,704 cycles (bench) |
 | latency | at most 36 cycles | 28 | rows 0 to H-3: 28; rows H-2 and H-1 up to 8,729 and 16,921 (open, DR-3) |
-| power on the workload, typical corner | at most 50 mW | 35.48 mW | not measured (needs a passing workload) |
-| peak power, full-rate stimulus, typical corner | | 79.08 mW (`make wide-peak-power`) | |
-| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.066% VSS / 0.064% VDD, 0.081% VSS | not measured |
+| power on the workload, typical corner | at most 50 mW | 35.51 mW | not measured (needs a passing workload) |
+| peak power, full-rate stimulus, typical corner | | 79.08 mW (release 2.2, `make wide-peak-power`) | |
+| static IR drop, workload / peak | 3% per rail | 0.044% VDD, 0.067% VSS / 0.064% VDD, 0.081% VSS (peak release 2.2) | not measured |
 | DRC, LVS, antennas | clean | clean | clean |
 | size, cells in the floorplan | at most 68,000 | 32,775 | the derivative's |
-| utilization at start and at the end | 52% at start, 1.5:1 | 51.9%, 55.6% (core 1.497:1) | frozen |
-| SRAM lead over the registers, slow / fast, mean | between the bounds of the read, input hold and input setup | 1.44 / 0.58 ns | 1.44 / 0.58 ns |
-| worst left / winner read, slow corner | met | +1.472 / +1.465 ns | |
-| clock tree, register insertion delay slow / fast, mean | | 2.297 / 0.987 ns | 2.298 / 0.987 ns |
-| spare cells | 1 to 2% of the cells | 49 islands, 803 cells (1.95%), worst 206 um | the derivative's |
-| ECO cells added or moved | at most 300 | | 209 added, 0 moved (81 removed) |
+| utilization at start and at the end | 52% at start, 1.5:1 | 51.9%, 55.8% (core 1.497:1) | frozen |
+| SRAM lead over the registers, slow / fast, mean | between the bounds of the read, input hold and input setup | 1.476 / 0.596 ns (bounds 0.650 to 4.739 / 0.307 to 6.923) | 1.474 / 0.595 ns |
+| worst left / winner read, slow corner | met | +1.496 / +1.506 ns | |
+| clock tree, register insertion delay slow / fast, mean; skew slow / fast | | 2.354 / 0.993 ns; 0.185 / 0.086 ns | 2.352 / 0.992 ns |
+| clock arrivals of existing registers against the base, slow / fast | at most 10 ps | | +7.10 / +2.52 ps |
+| spare cells | 1 to 2% of the cells | 49 islands, 803 cells (1.90%), worst 209 um | the derivative's |
+| ECO cells added or moved | at most 300 | | 221 added, 0 moved, 0 removed; 487 nets rerouted |
 | outline | 1.5:1 at 52% | die 2,489.28 x 1,678.32 um (4,177,808 um2) | frozen |
 
-The peak figures come from `make wide-peak-power` on the routed layout. The
-derivative's workload is six 4,096-pixel lines with no idle records.
+Against release 2.2 the clock rules cut the coupling between clock and
+signal nets by 6.5 to 11%, the base's register skew from 0.296 / 0.193 ns to
+0.212 / 0.086 ns, and left the clock tree's power on the workload as it was
+(6.26 against 6.27 mW on the base); the global route's demand rose by 1.6 to
+1.7 points with no overflow (run record Release 3.0, section Comparison with
+release 2.2).
 
 Release 2.0 recovered the base's power from 63.51 mW to 33.86 mW on the
 workload with the function, ports and outline unchanged (run record Power
@@ -88,19 +97,22 @@ synthesis so that sign-off proves both ECO revisions (+0.94 mW).
 
 ## Status
 
-Release 2.2 is tag `v2.2`. Its layouts were built from a fresh clone of
-commit 6195d4a; the commits after it up to the tag add the run record, the
-recorded figures, documents and one change to the order of the 60 fps
-grade's sign-off under `make -j` (run record Release 2.2). Under `signoff
+Release 3.0 is tag `v3.0`. Its layouts were built in a fresh clone, from
+commit 5ef247c for the five revisions without a functional ECO and from
+commit 8b24e1c for the three functional ECOs, whose script changed between
+the two (839d44a then regenerated their frozen check's exceptions); the commits after it up to the tag add the run record, the
+recorded figures and documents (run record Release 3.0). Under `signoff
 run --release` the base revision, the 60 fps grade, the metal-only ECO, the
 compact derivative and the wide-line derivative end in SIGNOFF PASS, and the
 three edge-replication ECOs in SIGNOFF FAIL on exactly their listed items.
-Release 2.1 is tag `v2.1` (layouts from commit d23ca1a), release 2.0 is
-`v2.0` (928a1d0), release 1.2 is `v1.2` (e525d7f), release 1.1 is `v1.1`
-(1950d16) and release 1.0 is `v1.0` (9ca3e9b). To build an earlier release
-again, clone the repository, `git checkout v2.1` (or the other tag) in the
-clone, link or make its own empty `build/`, and run `make -j3 -k signoff` as
-its run record describes; it needs the same tools.
+Release 2.2 is tag `v2.2` (layouts from commit 6195d4a), release 2.1 is
+`v2.1` (d23ca1a), release 2.0 is `v2.0` (928a1d0), release 1.2 is `v1.2`
+(e525d7f), release 1.1 is `v1.1` (1950d16) and release 1.0 is `v1.0`
+(9ca3e9b). Release 3.0 is a new mask set; release 2.2's metal-only ECO is
+built from tag `v2.2`. To build an earlier release again, clone the
+repository, `git checkout v2.2` (or the other tag) in the clone, link or
+make its own empty `build/`, and run `make -j3 -k signoff` as its run record
+describes; it needs the same tools.
 
 The wide-line derivative is chosen by its design description
 (designs/dru_wide.json), which passes the define `DRU_WIDE_LINES` and names
@@ -124,12 +136,6 @@ Open items, each with its reason in signoff/pending or below:
 - The three edge-replication ECOs' rows H-2 and H-1 miss the 36-cycle
   latency in raster order (DR-3), so their bench, coverage, mutants, netlist
   simulation, power, drop and the goals that need them are open.
-- The metal-only ECO moves clock arrivals by up to 30 ps (slow) where
-  rerouted nets run on the next track beside leaf and branch clock nets that
-  have no non-default rule; holding every clock wire to the tree's spacing
-  cut the coupling by two thirds but left antenna faults that need island
-  diodes (run record Power recovery, section Clock arrivals in the metal-only
-  ECO).
 
 Known weaknesses: no run clears the read reuse tag by reset alone, since
 every frame writes word 0 of rows 0 and 1 before its first launch (run record
@@ -151,13 +157,26 @@ derivative's gaps beside W0 hold no rows, since no supply stripe crosses
 them, and its SRAM lead is 0.31 ns at the slow corner against the base's
 0.75 ns; the channel of R4 and W1 in the derivative has no keep-out at its
 mouth and carries 63% of its usable tracks there; the wide-line
-derivative's worst spare is 206 um from a register; the ECO script finds
+derivative's worst spare is 209 um from a register; the ECO script finds
 changed registers and reusable nets on random values, so a difference that
 shows on fewer patterns than it simulates is missed, which only sign-off's
-equivalence check then finds; the wide derivative's peak power was measured
-once, before the release run, on the same final DEF; release 2.1's layouts
-for the release compare were rebuilt from its tag, since its own run's files
-are gone.
+equivalence check then finds; peak power and its drop were not measured
+again on release 3.0's layouts; the base's ECO leaves its clock arrivals
+only 0.78 ps inside the 10 ps bound (+9.22 ps on one spare flop), and no
+layer split between the two clock rule classes and no wider ECO keep-off
+than one track past the rule's spacing were tried (run record Clock routing
+rules, section Not run); the functional ECOs leave the logic that their
+change makes dead in place, with open outputs, which keeps clock arrivals
+within the bound but leaves its input pins on live nets and costs setup
+slack (the repair of the base's ECO added three cells to reach its 0.2 ns
+margin); the flow timed one changed path of the base's ECO 0.13 ns more
+optimistically than sign-off, which the ECO's repair margin covers but
+does not explain; the compact derivative runs with no routing reserve on
+Metal4, since the reserve left one track of overflow where a supply via
+stack stands (run record Clock routing rules, section Compact derivative);
+the clock rules raised the compact derivative's register skew from 0.204 to
+0.246 ns at the slow corner and the largest clock-to-signal coupling on one
+clock net of the base from 83.8 to 119.9 fF.
 
 ## Building
 
@@ -197,8 +216,15 @@ runs the four sign-offs side by side. Every target of the 60 fps grade is
 targets are `make metal-eco-*`, built in `build/dru_metal_eco`, and the
 compact derivative's and its ECO's are `make compact-TARGET` and `make
 compact-eco-*`, built in `build/dru_compact` and `build/dru_compact_eco`.
-`make release-compare RELEASE_DIR=FOLDER` compares the four released
-revisions' DEFs and GDS with an earlier release run's build folder.
+`make release-compare RELEASE_DIR=FOLDER` compares the released
+revisions' DEFs and GDS with an earlier release run's build folder, and
+`make release-compare-placed RELEASE_DIR=FOLDER` only their floorplan and
+placed DEFs, for a new mask set such as release 3.0. `make clock-rules`
+(with `-selftest`, and the `60fps-`, `compact-`, `wide-`, `eco-` and
+`metal-eco-` variants) holds every clock net of a final DEF to the rule of
+its class, and `make eco-clocks` and `make metal-eco-clocks` hold an ECO's
+register clock arrivals to within 10 ps of its base's; `make signoff`
+runs them with the other scripts.
 
 The project needs the sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in tools/README.rst
