@@ -73,7 +73,7 @@ $(ECO_BUILD)/9_routed.def: $(ECO_BUILD)/eco_patched.def $(ECO_BUILD)/held_routed
 	python3 flow/held_route.py splice $(wordlist 1,3,$^) $@ diodes
 
 $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v &: $(ECO_BUILD)/9_routed.def flow/eco_final.tcl \
-  flow/session.tcl
+  flow/session.tcl flow/final_session.tcl
 	rm -f $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v
 	ROUTED_DEF=$< DESIGN_NETLIST= SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) \
 	  $(PNR) $(ECO_BUILD)/logs/9_final.log flow/eco_final.tcl > /dev/null \

@@ -68,7 +68,7 @@ $(METAL_BUILD)/9_routed.def: $(METAL_BUILD)/eco_patched.def $(METAL_BUILD)/held_
 	python3 flow/held_route.py splice $^ $@
 
 $(METAL_BUILD)/9_final.odb $(METAL_BUILD)/9_final.def $(METAL_BUILD)/9_final.v &: $(METAL_BUILD)/9_routed.def \
-  flow/metal_eco_final.tcl flow/session.tcl
+  flow/metal_eco_final.tcl flow/session.tcl flow/final_session.tcl
 	rm -f $(METAL_BUILD)/9_final.odb $(METAL_BUILD)/9_final.def $(METAL_BUILD)/9_final.v
 	ROUTED_DEF=$< DESIGN_NETLIST= SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(METAL_BUILD) THREADS=$(PNR_THREADS) \
 	  $(PNR) $(METAL_BUILD)/logs/9_final.log flow/metal_eco_final.tcl > /dev/null \
