@@ -255,7 +255,17 @@ CI
 --
 
 CI ran from a fresh clone of commit 839d44a with an empty HOME, beside the
-release-bar runs, and passed its 19 steps in 16 min 5 s.
+release-bar runs, and passed its 19 steps in 16 min 5 s. From a fresh clone
+of the tagged commit 53dc213 it passed the same 19 steps in 11 min 31 s.
+
+After the tag
+-------------
+
+Commit 70c7c4f moves the reading of the routed DEF and the final checks and
+writes of the two ECO final stages into procedures of their own, which the
+duplicate finder had shown as the same lines in both scripts. The four ECOs'
+final stages were run again in the working tree from the same routed DEFs,
+and their final DEFs and netlists equal the release run's byte for byte.
 
 Not run
 -------

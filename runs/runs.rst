@@ -1139,3 +1139,23 @@ router's final count of tracks over capacity.
      -
      -
      - release_3_0.rst
+   * - CI from a fresh clone of the release 3.0 tag, empty HOME
+     - 53dc213
+     - 19 steps passed in 11 min 31 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_0.rst
+   * - the four ECO final stages again after their shared procedures were moved to a file of their own
+     - 70c7c4f
+     - final DEFs and netlists of dru_eco, dru_metal_eco, dru_compact_eco and dru_wide_eco equal the release 3.0 run's
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_0.rst

@@ -101,7 +101,10 @@ Release 3.0 is tag `v3.0`. Its layouts were built in a fresh clone, from
 commit 5ef247c for the five revisions without a functional ECO and from
 commit 8b24e1c for the three functional ECOs, whose script changed between
 the two (839d44a then regenerated their frozen check's exceptions); the commits after it up to the tag add the run record, the
-recorded figures and documents (run record Release 3.0). Under `signoff
+recorded figures and documents (run record Release 3.0). The commits after
+the tag change no layout: the ECO final stages' shared procedures moved to a
+file of their own, and the four ECO layouts built again equal the release
+run's. Under `signoff
 run --release` the base revision, the 60 fps grade, the metal-only ECO, the
 compact derivative and the wide-line derivative end in SIGNOFF PASS, and the
 three edge-replication ECOs in SIGNOFF FAIL on exactly their listed items.
