@@ -78,7 +78,6 @@ seven.
 
    violation type: Vertical congestion
    	comment: capacity:8 usage:7 congestion:1
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
 
 More congestion rounds (100) ended on the same edge. Without the reserve on
 Metal4 in this revision the route has no overflow and no router violation,

@@ -25,10 +25,8 @@ delay cell otherwise. The tree of release 1.2's settings read::
 Repeaters (7) and delay cells (4) were few. The excess was in the leaves:
 1,098 leaves for 4,695 sinks, or 4.3 sinks a leaf, and the branches that
 gather them. Two limits kept the leaves small. Sinks were clustered within
-60 um, and the builder aimed at its libraries' own slew of 83.6 ps::
-
-    [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 83.6 ps at the registers
-    (the libraries' pace and -load_ratio; -max_slew sets another) and drive 8 pin(s) at most (set_max_fanout).
+60 um, and the builder aimed at its libraries' own slew of 83.6 ps at the
+registers, with at most 8 pins on a leaf (the fanout limit).
 
 Sign-off holds clock pins to 150 ps at the typical corner, where the
 buffers' output slew is about 0.65 of the slow corner's. The fanout limit of

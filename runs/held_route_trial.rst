@@ -100,8 +100,10 @@ The spliced DEF was read in a new session of the router::
 
     [INFO ANT-0002] Found 0 net violations.
     [INFO ANT-0001] Found 0 pin violations.
-    [WARNING DRT-9801] Metal lies inside the spacing of a non-default rule at 2 places; the first is of net clknet_leaf_11_clk_core.
-    [INFO DRT-9903] check_drc: 0 violations.
+
+Its design rule check found no violation of the kit's rules, and warned that
+metal lay inside a non-default rule's spacing at two places, the first on
+the net ``clknet_leaf_11_clk_core``.
 
 ``compare`` against the base::
 

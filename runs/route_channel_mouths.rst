@@ -7,10 +7,9 @@ East edge
 The first global route after the clock tree, at a window width of 7
 (commit 931b38f, the routing stage not yet committed), ended with 1,753
 tracks over capacity on 749 gcell edges. Most of it lay in a column along
-the core's east edge beside the right-row SRAMs and in channel B::
-
-    [INFO GRT-9010] 749 gcell edges exceed the adjusted capacity by 1753 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (2116.8, 907.2) (2146.6, 936.0) um: 132% of what detailed routing can fill
+the core's east edge beside the right-row SRAMs and in channel B. The router
+named the area from (2116.8, 907.2) to (2146.6, 936.0) um its tightest, at
+132% of what detailed routing can fill.
 
 No vertical layer crosses the SRAM column, so a net between two right-row
 channels must run round it. Of the 201 nets routed down the east edge, 40
