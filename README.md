@@ -200,11 +200,11 @@ which a netlist from a changed RTL fails), and it runs the wide-line
 derivative's own testbench, coverage and mutant checks and the self-test of
 its line rate rule (`make ci-wide-bench`). From an empty build folder it
 takes about 8 to 17 minutes, to which the wide-line derivative's checks add
-about 3. `make signoff` builds the six revisions and the wide-line derivative
+about 3. `make signoff` builds the eight revisions
 to GDS and their hand-off views (`make views`, `make eco-views`,
 `make 60fps-views`, `make metal-eco-views`, `make compact-views`,
-`make compact-eco-views`, `make wide-views`), runs the whole sign-off of
-each, and then the project's own scripts on all six: the targets report,
+`make compact-eco-views`, `make wide-views`, `make wide-eco-views`), runs
+the whole sign-off of each, and then the project's own scripts on all eight: the targets report,
 the reset check and the scan shift of each final netlist, the edge-replication
 ECO's grid comparison, and for the metal-only ECO the held-wiring compare,
 the mask layers, the clock arrivals and the clock nets' coupling against the
