@@ -1089,6 +1089,26 @@ router's final count of tracks over capacity.
      - 0
      -
      - release_3_0.rst
+   * - functional ECOs, dead registers kept on their chains, working tree before 9817e25
+     - 3d7682c + working tree
+     - final; wide ECO ARRIVALS FAIL, 16 write_data registers at -10.46 ps (slow), their branch routed again for a new tie cell under its Metal2; base +8.67, compact +6.74 ps
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - clock_routing_rules.rst
+   * - the same with placement blockages over clock Metal1 and Metal2 for the new cells, working tree before 9817e25
+     - 3d7682c + working tree
+     - final; no clock net routed again for a new cell; wide ECO still ARRIVALS FAIL at -10.05 ps (6 registers, coupling lost to a reused net); base +9.11, compact +8.44 ps
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - clock_routing_rules.rst
    * - functional ECOs, dead registers kept on their chains and clock wires blocked for new cells; dead logic removed or kept
      - 9817e25
      - removed: +22.24, +6.84, -9.98 ps; kept: +9.22, +6.29, +7.10 ps (slow, make eco-clocks); kept taken
