@@ -259,7 +259,10 @@ views.
 
 Each reset may be asserted at any time, and is released inside the block
 through its own synchronizer. A core reset must stay asserted for at least
-one ``clk_out`` period (10 ns), so that the output domain sees it. While
+one ``clk_out`` period (10 ns), so that the output domain sees it. An output
+reset may be of any length: the output side's synchronizer holds its reset
+until the second ``clk_out`` edge after the release, and the core's copy
+sees that. While
 ``rst_core_n`` is low, ``in_ready`` is 0, and while ``rst_out_n`` is low,
 ``out_valid`` is 0. After a core reset the configuration holds its reset
 values, so software must load the tables again through the matcher link
@@ -447,9 +450,9 @@ placement and clock tree are its own. Its views are written by
    * - static drop, ``VDD`` / ``VSS``
      - 0.043% / 0.049%
      - 0.075% / 0.058%
-   * - latency, output link ready
-     - 28 core cycles
-     - 30 core cycles
+   * - latency, output link ready, on the workload / at most
+     - 28 / 33 core cycles
+     - 30 / 35 core cycles
 
 A delay cell at the root of the register tree gives the SRAM reads their
 longer lead, since the 512x32 SRAM's read access at the slow corner exceeds

@@ -142,6 +142,8 @@ Ports
 
 Both links follow the usual valid and ready rules. The sender holds a beat
 and its fields stable from the cycle ``valid`` rises until the beat is taken.
+``out_valid`` never waits for ``out_ready``, and ``in_ready`` never waits for
+``in_valid``.
 ``in_ready`` and every output of the output link are driven from registers.
 
 Input stream
@@ -168,9 +170,12 @@ A configuration beat (``in_config`` = 1) writes the data ``in_left`` to the
 register at address ``in_disp``. ``in_right``, ``in_disp_valid``, ``in_sof``,
 ``in_eol`` and ``in_eof`` are ignored on such a beat.
 
-Configuration is taken only between frames. A beat that arrives after reset
-or after an ``in_eof`` is held (``in_ready`` low) until every pixel of the
-previous frame has been written into the output FIFO, and is then applied. A
+Configuration is taken only between frames. The input's skid buffer takes up
+to two beats after an ``in_eof`` before ``in_ready`` falls, and they wait
+there. A configuration beat that arrives after reset or after an ``in_eof``
+waits, in the skid buffer and then with ``in_ready`` low, until every pixel
+of the previous frame has been written into the output FIFO or dropped by an
+output reset, and is then applied. A
 configuration beat that arrives inside a frame, between ``in_sof`` and
 ``in_eof``, is accepted and dropped. The tables therefore never change
 inside a frame, and every pixel of a frame, including the rows refined after
@@ -263,8 +268,8 @@ With ``Lt(dy, dx)`` the left tap, ``Lc = L(c, x)`` the center pixel and
 Over the 25 taps the unit sums ``C_e = sum(wt * t_e)`` for ``e`` = -1, 0, 1
 (18 bits each) and the weight sum ``S = sum(wt)`` (10 bits).
 
-The normalized cost is ``ncost = floor(C_0 / S)``, or 255 when ``S`` = 0. It
-never exceeds ``truncation``.
+The normalized cost is ``ncost = floor(C_0 / S)``, or 255 when ``S`` = 0.
+Unless ``S`` = 0, it never exceeds ``truncation``.
 
 The subpixel fit uses ``a = C_-1 - C_0`` and ``b = C_+1 - C_0``, with
 ``Nf = 16 * (a - b)`` and a denominator ``Df = 2 * (a + b)`` for the parabola
@@ -306,32 +311,47 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously to its own
-clock. While ``rst_core_n`` is asserted, ``in_ready`` is 0; while
-``rst_out_n`` is asserted, ``out_valid`` is 0. In the cycle after a reset
-ends the link may already transfer.
+clock. An output reset may be of any length; a core reset lasts at least one
+``clk_out`` period (integration notes, section Clocks and resets). While
+``rst_core_n`` is asserted, ``in_ready`` is 0; while ``rst_out_n`` is
+asserted, ``out_valid`` is 0. ``in_ready`` first rises at the third
+``clk_core`` edge after ``rst_core_n`` rises (two synchronizer stages and the
+registered ``in_ready``), so a beat offered through the reset is accepted at
+the fourth. ``out_valid`` can first rise at the eighth ``clk_out`` edge after
+``rst_out_n`` rises (two synchronizer stages and the read side's wait of five
+edges).
 
 A core reset drops every pixel in the pipeline and in the output FIFO,
 returns the configuration to its reset values, and abandons the frame in
-progress. The output stream then ends the interrupted frame early, without
-its ``out_eof``, and continues with the first result (``out_sof``) of the
+progress. Results that the output side reads before it sees the reset (in
+the two or three ``clk_out`` cycles after the assertion) still leave, as
+does a result that the output register already offers; they are right. The
+output stream then ends the interrupted frame early, without its
+``out_eof``, and continues with the first result (``out_sof``) of the
 next frame that starts with ``in_sof`` after the reset. The output domain
 keeps running.
 
 An output reset drops the results in the output FIFO and the output
 register. The core keeps running and accepting pixels, and the results that
-it refines are dropped until the result of the next pixel (0, 0) of a frame.
-The output stream then ends the interrupted frame early and continues with
-that frame's ``out_sof``. The matcher is never stalled by an output reset.
+it refines are dropped until the result of the next pixel (0, 0) refined
+after the core sees the output reset end, two ``clk_core`` edges after the
+output side leaves reset, itself two ``clk_out`` edges after ``rst_out_n``
+rises; a frame whose (0, 0) is refined earlier is dropped whole. The output
+stream then ends the interrupted frame early and continues with that frame's
+``out_sof``. An output reset can hold ``in_ready`` low for up to two core
+cycles, while the core's copies of the reset and of the read pointer
+settle.
 
 Ordering rules
 --------------
 
 * A configuration beat after ``in_eof`` waits until the frame's last result
-  is in the output FIFO. The next frame's first pixel waits behind the
-  configuration beats before it, in the order received.
-* The next frame's ``in_sof`` pixel is accepted only after every pixel of
-  the previous frame has been read from the line buffers. It is then refined
-  with the new configuration.
+  is in the output FIFO or has been dropped by an output reset. The next
+  frame's first pixel waits behind the configuration beats before it, in the
+  order received.
+* The next frame's ``in_sof`` pixel leaves the input's skid buffer only after
+  every pixel of the previous frame has been read from the line buffers. It
+  is then refined with the new configuration.
 * A pixel is refined only when every pixel of its window has been received.
   A pixel's window is complete when the pixel at row ``c + 2`` and column
   ``min(x + r + (1 if d = 0 else 0), N - 1)`` has been accepted. Rows
@@ -349,7 +369,10 @@ acceptance of consecutive ``in_eol`` beats. The latency of a pixel whose
 window completes is the number of ``clk_core`` rising edges from the one at
 which the pixel that completes its window is accepted to the first one at or
 after the ``clk_out`` edge that transfers its result, with ``out_ready`` held
-at 1. It is at most 36. In the base revision rows ``H - 2`` and ``H - 1``
+at 1 from the acceptance of that pixel on. It is at most 36. The pipeline
+allows at most 33 at 118.8 MHz and 35 at the 60 fps grade's 158.4 MHz
+(specification, sections Pipeline and 60 fps speed grade); the bench's
+workload gives 28 and 30 (integration notes, section 60 fps grade). In the base revision rows ``H - 2`` and ``H - 1``
 never complete their windows and are not counted.
 
 Power

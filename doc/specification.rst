@@ -343,8 +343,12 @@ and early derates apply to every path that does not share its clock.
 
 The pipeline is unchanged, so the core side of the latency stays at the
 base's cycles. The FIFO crossing to the 100 MHz ``clk_out`` takes more of the
-faster core cycles, and the latency measured with the output link ready is
-30 core cycles, against 28 in the base revision and the bound of 36.
+faster core cycles. With the output link ready the latency on the workload is
+30 core cycles, against 28 in the base revision, and the pipeline allows at
+most 35, against 33 in the base revision and the bound of 36: the three
+pointer stages, the output register and the transfer take up to five
+``clk_out`` edges after the FIFO write, 50 ns and the pointer's crossing,
+which nine core cycles of 6.313 ns cover where seven of 8.417 ns do.
 
 The budgets below are for the slow corner. Each names what carries it, and
 the layout is judged against them at placement and at global route.

@@ -44,7 +44,7 @@ release 2.2's.
 | hold, slow and fast corners, both modes | met | +0.129 ns | +0.129 ns | +0.136 ns | +0.129 ns | +0.128 ns | +0.128 ns |
 | `clk_out` 10 ns and scan shift 40 ns | met | met | met | met | met | met | met |
 | line rate, 1,280-pixel line | at most 3,200 cycles | 2,720 | 2,720 (bench; sign-off takes no figure from a failing run) | 2,720 | 2,720 | 2,720 | 2,720 (bench) |
-| latency | at most 36 cycles | 28 | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 | 28 | 28 | as the edge-replication ECO (open, DR-3) |
+| latency, output link ready from the completing pixel on | at most 36 cycles | 28 on the workload, at most 33 | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 on the workload, at most 35 | 28 on the workload, at most 33 | 28 on the workload, at most 33 | as the edge-replication ECO (open, DR-3) |
 | power on the workload, typical corner | at most 50 mW | 33.84 mW | not measured (needs a passing workload) | 44.01 mW | 33.85 mW | 33.29 mW | not measured |
 | peak power, full-rate stimulus, typical corner | | 67.82 mW (release 2.2, `make peak-power`) | | | | 67.20 mW (release 2.2, `make compact-peak-power`) | |
 | static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.049% VSS / 0.076% VDD, 0.072% VSS (peak release 2.2) | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.043% VDD, 0.049% VSS (workload) | 0.18% VDD, 0.18% VSS / 0.264% VDD, 0.256% VSS (peak release 2.2) | not measured |
@@ -67,7 +67,7 @@ The wide-line derivative and its ECO, from the same release run:
 | hold, slow and fast corners, both modes | met | +0.130 ns | +0.110 ns |
 | `clk_out` 10 ns and scan shift 40 ns | met | met | met |
 | line rate, 4,096-pixel line | at most 2.5 cycles a pixel | 8,704 cycles (2.125 a pixel) | 8,704 cycles (bench) |
-| latency | at most 36 cycles | 28 | rows 0 to H-3: 28; rows H-2 and H-1 up to 8,729 and 16,921 (open, DR-3) |
+| latency, output link ready from the completing pixel on | at most 36 cycles | 28 on the workload, at most 33 | rows 0 to H-3: 28; rows H-2 and H-1 up to 8,729 and 16,921 (open, DR-3) |
 | power on the workload, typical corner | at most 50 mW | 35.51 mW | not measured (needs a passing workload) |
 | peak power, full-rate stimulus, typical corner | | 79.08 mW (release 2.2, `make wide-peak-power`) | |
 | static IR drop, workload / peak | 3% per rail | 0.044% VDD, 0.067% VSS / 0.064% VDD, 0.081% VSS (peak release 2.2) | not measured |
