@@ -77,6 +77,9 @@ if {[info exists env(SYNTH_BORDERS)] && $env(SYNTH_BORDERS) ne ""} {
 }
 
 read_rtl -top $top {*}$defines {*}$sources
+# the functional constraints' bounds of the read side's wait after an output reset came after the released netlists,
+# which were synthesized without them (the layout flow's settings say the same)
+set ::reset_wait_bounds 0
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages {*}$borders
