@@ -20,9 +20,9 @@ if {$::clock_tree_built} {
 }
 
 # test pins
-# scan shift: scan_mode passes the reset ports around their synchronizers and scan_en opens every clock gate
+# scan_mode passes the reset ports around their synchronizers; scan_en is not held, so these constraints time scan
+# shift (scan_en at 1, every clock gate open) and capture (scan_en at 0) on the tester's clocks alike
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -54,6 +54,20 @@ set_input_delay {*}$out_outside -max 16.0 $out_inputs
 set_input_delay {*}$out_outside -min 0.0 $out_inputs
 set_output_delay {*}$out_outside -max 16.0 $out_outputs
 set_output_delay {*}$out_outside -min 0.0 $out_outputs
+
+# scan_en, a tester pin of both clocks
+# it reaches the scan enable of every scan flop and the test enable of every clock gate in both domains, so it has the
+# tester pins' budget against each clock; the tester's two clocks are taken as unrelated (see the crossings below), so
+# its paths from one clock's budget to the other clock's registers are bounded by one tester period, the budget
+# included, with no hold check
+set_input_delay {*}$core_outside -max 16.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$out_outside -max 16.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$out_outside -min 0.0 -add_delay [get_ports scan_en]
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_out]
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_out]
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_out] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_out] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # clk_core to clk_out
 # the tester's two clocks are taken as unrelated, so the functional crossings between registers keep the bound of

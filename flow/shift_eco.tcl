@@ -11,6 +11,9 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
+# the repair times scan shift with scan_en held at 1, as the released layouts were repaired; the constraints leave
+# scan_en free, so that capture is timed too, and its own paths are checked after the repair
+set_case_analysis 1 [get_ports scan_en]
 
 extract_wires $results_dir/7_shift_start.spef
 set hold_before [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
@@ -26,3 +29,20 @@ set hold_after [expr {min([worst_slack -min -corner slow], [worst_slack -min -co
 set setup_after [worst_slack -max -corner slow]
 puts "7_shift: worst hold in scan shift [format %.3f $hold_after] ns, worst setup [format %.3f $setup_after] ns"
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports_dir/7_shift_hold.rpt
+
+# scan_en against its budget on both tester clocks, with its paths and those of capture timed
+unset_case_analysis [get_ports scan_en]
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -from [get_ports scan_en] -group_path_count 1 \
+      -sort_by_slack]
+    if {[llength $paths] == 0} {
+      error "7_shift: no $check path from scan_en at the $corner corner"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts "7_shift: scan_en $check slack at the $corner corner [format %.3f $slack] ns"
+    if {$slack < 0} {
+      error "7_shift: scan_en misses its $check by [format %.3f [expr {-$slack}]] ns at the $corner corner"
+    }
+  }
+}
