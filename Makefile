@@ -45,7 +45,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 
 include tools/equivalence.mk
 
-.PHONY: all versions synth floorplan scan pdn spares place cts route eco fill final gds routed-picture placed-picture equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff signoff-base signoff-scripts clean FORCE
+.PHONY: all versions synth floorplan scan pdn spares place cts route eco shift-eco reset-copy fill final gds routed-picture placed-picture equiv equiv-synth early bench mutants sim check-floorplan check-selects ci signoff signoff-base signoff-scripts clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -82,7 +82,7 @@ synth: $(NETLIST)
 
 # layout stages
 # Each stage script reads its inputs and writes its database in RESULTS_DIR.
-FLOW_STAGES := floorplan scan_swap pdn spares place cts route timing_eco shift_eco fill final
+FLOW_STAGES := floorplan scan_swap pdn spares place cts route timing_eco shift_eco reset_copy fill final
 # settings that every layout stage reads; a script that no stage sources stays out, so that editing it reruns nothing
 FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS)
 
@@ -158,7 +158,18 @@ $(BUILD)/7_shift.odb: $(STAMPS)/shift
 	rm -f $@
 	$(call layout,7_shift,shift_eco)
 
-$(STAMPS)/fill: $(BUILD)/7_shift.odb flow/fill.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/reset_copy: $(BUILD)/7_shift.odb $(FUNC_SDC) $(SHIFT_SDC) flow/reset_copy.tcl flow/reset_copy_check.tcl \
+  flow/session.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+# the output reset copy against its bound, then hold in scan shift in a session of its own
+$(BUILD)/7_reset.odb: export SHIFT_SDC_FILE = $(SHIFT_SDC)
+$(BUILD)/7_reset.odb: $(STAMPS)/reset_copy
+	rm -f $@
+	$(call layout,7_reset,reset_copy)
+	$(call layout,7_reset_check,reset_copy_check)
+
+$(STAMPS)/fill: $(BUILD)/7_reset.odb flow/fill.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 $(BUILD)/8_fill.odb: $(STAMPS)/fill
@@ -193,6 +204,7 @@ cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
 shift-eco: $(BUILD)/7_shift.odb
+reset-copy: $(BUILD)/7_reset.odb
 fill: $(BUILD)/8_fill.odb
 final: $(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v
 gds: $(BUILD)/9_final.gds
@@ -508,6 +520,28 @@ $(BUILD)/reports/targets.rpt: $(TARGET_PARTS:%=$(BUILD)/reports/targets_%.txt) t
 targets-report: $(BUILD)/reports/targets.rpt
 	@cat $<
 
+# the same report, timed with a copy of the functional constraints that lacks the output reset copy's bound, must fail
+# on the read side's wait
+TARGETS_UNBOUNDED := $(CHECKS_DIR)/targets_unbounded/$(notdir $(BUILD))
+
+.PHONY: targets-report-selftest
+targets-report-selftest: $(BUILD)/reports/targets.rpt
+	rm -rf $(TARGETS_UNBOUNDED)
+	mkdir -p $(TARGETS_UNBOUNDED)/reports
+	grep -v -F 'get_cells {u_reset_out.second*}' $(FUNC_SDC) > $(TARGETS_UNBOUNDED)/func.sdc || true
+	! cmp -s $(FUNC_SDC) $(TARGETS_UNBOUNDED)/func.sdc
+	ln -s $(abspath $(BUILD)/9_final.odb) $(TARGETS_UNBOUNDED)/9_final.odb
+	cp $(BUILD)/reports/targets_floorplan.txt $(BUILD)/reports/targets_final.txt $(TARGETS_UNBOUNDED)/reports/
+	for part in slow fast; do \
+	  TARGETS_PART=$$part DESIGN_NETLIST=$(NETLIST) SDC_FILE=$(TARGETS_UNBOUNDED)/func.sdc \
+	    RESULTS_DIR=$(TARGETS_UNBOUNDED) THREADS=$(PNR_THREADS) $(PNR) $(TARGETS_UNBOUNDED)/targets_$$part.log \
+	    flow/report_targets.tcl > /dev/null || { tail -30 $(TARGETS_UNBOUNDED)/targets_$$part.log; exit 1; }; \
+	done
+	if python3 tests/targets_report.py $(TARGETS_UNBOUNDED)/reports > $(TARGETS_UNBOUNDED)/report.txt 2>&1; then \
+	  echo "targets-report-selftest: the report passed without the output reset copy's bound"; exit 1; fi
+	grep "do not fit in the read side's wait" $(TARGETS_UNBOUNDED)/report.txt
+	@echo "targets-report-selftest: without the output reset copy's bound the report failed as it must"
+
 # full sign-off, outside CI, on the routed database and GDS that the configuration's [files] names
 FINAL_DEF := $(BUILD)/9_final.def
 FINAL_GDS := $(BUILD)/9_final.gds
@@ -520,7 +554,7 @@ signoff: signoff-base eco-signoff signoff-60fps metal-eco-signoff signoff-compac
 signoff-base: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-scripts: targets-report reset-state reset-state-final clock-rules clock-rules-selftest eco-signoff-scripts \
+signoff-scripts: targets-report targets-report-selftest reset-state reset-state-final clock-rules clock-rules-selftest eco-signoff-scripts \
   signoff-scripts-60fps metal-eco-coupling metal-eco-signoff-scripts check-mouth-table signoff-scripts-compact \
   signoff-scripts-wide
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/9_final.v

@@ -65,7 +65,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_out]
 
 # clk_out to clk_core
 # the Gray read pointer and the output reset copy enter synchronizers, so these paths are bounded by one clk_core period
-# and have no hold check
+# and have no hold check; the output reset copy has a narrower bound below
 set_max_delay -ignore_clock_latency 8.417 -from [get_clocks clk_out] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_out] -to [get_clocks clk_core]
 
@@ -73,9 +73,31 @@ set_false_path -hold -from [get_clocks clk_out] -to [get_clocks clk_core]
 # a synchronizer may sample a Gray pointer only one change at a time, so the bits of each pointer must not skew by more
 # than the period of the faster clock; both pointers are bounded by the clk_core period of 8.417 ns, the smaller of the
 # two, which keeps the spread of their bits' arrivals under either period (these bounds are narrower than the
-# clock-to-clock bounds above and take precedence for these cells)
+# clock-to-clock bounds above and take precedence for these cells; the write pointer's is narrowed again below)
 set_max_delay -ignore_clock_latency 8.417 -from [get_cells {u_output.write_gray*}] -to [get_cells {u_output.u_write_pointer_sync.stage*}]
 set_max_delay -ignore_clock_latency 8.417 -from [get_cells {u_output.read_gray*}] -to [get_cells {u_output.u_read_pointer_sync.stage*}]
+
+# the layout stages that built the released layouts, up to scan shift, read these constraints with ::reset_wait_bounds
+# at 0, and so without the two bounds below, which came later; the output reset copy stage, which repairs the copy
+# where it misses, and every other reader of these constraints take them
+if {![info exists ::reset_wait_bounds]} {
+  set ::reset_wait_bounds 1
+}
+
+# output reset and the read side's wait
+# After an output reset the read side first compares the write pointer that its synchronizer samples at the fifth
+# clk_out edge after the edge that ends a short reset, at least 40.0 ns after the reset began. The core clears that
+# pointer at the fourth clk_core edge after the reset copy reaches its synchronizer (33.668 ns, counting one edge lost
+# to a metastable first sample), so the reset copy and the cleared write pointer must cross within the 6.332 ns left,
+# each with its launch's clock-to-output and its capture's setup. They are bounded by 4.0 and 1.5 ns, 5.5 ns
+# together, which leaves 0.832 ns for the skew inside each domain. The reset copy leaves u_reset_out.second by its
+# reset pin, whose delay to the output is shorter than the clock-to-output that the bound counts.
+if {$::reset_wait_bounds} {
+  # the output reset copy, from the output domain's reset synchronizer to the first stage of its copy in the core
+  set_max_delay -ignore_clock_latency 4.0 -from [get_cells {u_reset_out.second*}] -to [get_cells {u_output.u_output_reset_sync.stage*}]
+  # the write pointer, in place of its Gray pointer bound above
+  set_max_delay -ignore_clock_latency 1.5 -from [get_cells {u_output.write_gray*}] -to [get_cells {u_output.u_write_pointer_sync.stage*}]
+}
 
 # scan pins
 # the chains carry tester data only in shift mode, where these pins have their budgets; in functional operation

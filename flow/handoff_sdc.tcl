@@ -24,6 +24,7 @@ foreach corner {slow typical fast} {
 }
 
 set ::clock_tree_built 1
+set ::reset_wait_bounds 1
 read_sdc $mode_sdc
 
 # plain copy
@@ -88,7 +89,7 @@ proc resolve_arrival {clock} {
 }
 
 set resolver [interp create -safe]
-$resolver eval { set ::clock_tree_built 1 }
+$resolver eval { set ::clock_tree_built 1; set ::reset_wait_bounds 1 }
 foreach command $sdc_commands { interp alias $resolver $command {} record_command $command }
 foreach command $sdc_queries { interp alias $resolver $command {} record_query $command }
 interp alias $resolver source {} resolve_source
@@ -104,7 +105,8 @@ $resolver eval {
 }
 
 # Commands are written in paragraphs with their comments. A paragraph that runs no SDC command, such as the procedure's
-# source line or the settings of variables, is left out, and so is every comment on the flow's ::clock_tree_built.
+# source line or the settings of variables, is left out, and so is every comment on the flow's ::clock_tree_built and
+# ::reset_wait_bounds.
 set stream [open $mode_sdc]
 set lines [split [read -nonewline $stream] \n]
 close $stream
@@ -126,7 +128,7 @@ foreach line $lines {
     set commands 0
     continue
   } elseif {[regexp {^\s*#} $line]} {
-    if {![string match *clock_tree_built* $line]} { lappend paragraph [string trim $line] }
+    if {![regexp {clock_tree_built|reset_wait_bounds} $line]} { lappend paragraph [string trim $line] }
     continue
   } else {
     set pending $line

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] session.tcl]
 set_thread_count $threads
+# with the functional constraints' bounds of the read side's wait after an output reset
+set ::reset_wait_bounds 1
 file mkdir $reports_dir
 
 set part $::env(TARGETS_PART)
@@ -250,39 +252,86 @@ foreach clock {clk_core clk_out} {
 }
 # clock-domain crossings against their bounds in the functional constraints
 # Each group's worst arrival is its bound less its worst slack; the spread is that of the latest arrival at each
-# endpoint, which for a Gray pointer is the skew between its bits. The constraints bound the pointers by the clk_core
-# period and the FIFO words by the clk_out period, so the bounds are read from the clocks of the SDC in the session.
-set core_period [checked [get_property [get_clocks clk_core] period] "clk_core period"]
-set out_period [checked [get_property [get_clocks clk_out] period] "clk_out period"]
-foreach {group from to bound} [list \
-  write_pointer u_output.write_gray* u_output.u_write_pointer_sync.stage* $core_period \
-  read_pointer u_output.read_gray* u_output.u_read_pointer_sync.stage* $core_period \
-  fifo_words u_output.storage* * $out_period \
-] {
+# endpoint, which for a Gray pointer is the skew between its bits. Each path's bound is the delay limit that the timer
+# applied to it, read from its own report of the path, so a group timed against another bound than the one that its
+# constraints intend shows that bound here. The output reset copy and the write pointer share the read side's wait
+# after an output reset, which the report derives from the two periods.
+proc report_values {text key} {
+  return [lmap {whole value} [regexp -all -inline "\"$key\": (\"\[^\"\]*\"|\[-+0-9.eE\]+)" $text] {
+    string trim $value \"
+  }]
+}
+
+proc bounded_paths {group selection} {
+  set paths [find_timing_paths -path_delay max {*}$selection -endpoint_path_count 1 -group_path_count 100000 \
+    -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "no timed paths in the crossing group $group"
+  }
+  # the timer's report of the same paths gives each one's kind of check and its capture's setup margin
+  set path_file $::reports_dir/targets_${::corner}_$group.json
+  report_checks -path_delay max {*}$selection -endpoint_path_count 1 -group_path_count 100000 -format json > $path_file
+  set stream [open $path_file]
+  set text [read $stream]
+  close $stream
+  file delete $path_file
+  set types [report_values $text type]
+  set margins [report_values $text margin]
+  set pessimisms [report_values $text crpr]
+  set endpoints [report_values $text endpoint]
+  foreach values [list $margins $pessimisms $endpoints] {
+    if {[llength $types] != [llength $paths] || [lsort -unique $types] ne "path_delay" ||
+        [llength $values] != [llength $types]} {
+      error "the paths of the crossing group $group are not all bounded by a delay limit, or their report is unread"
+    }
+  }
+  foreach endpoint $endpoints margin $margins pessimism $pessimisms {
+    set credit($endpoint) [expr {[checked $margin "margin at $endpoint"] - [checked $pessimism "credit at $endpoint"]}]
+  }
+  # the required time is the bound less the capture's setup margin, with the reconvergence credit added back
+  return [lmap path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![info exists credit($endpoint)]} {
+      error "the timer's report of the crossing group $group has no path to $endpoint"
+    }
+    set bound [expr {[checked [get_property $path required] "required time at $endpoint"] + $credit($endpoint) * 1e9}]
+    list [expr {round($bound * 1e3) / 1e3}] [checked [get_property $path slack] "slack at $endpoint"] $endpoint
+  }]
+}
+
+foreach clock {clk_core clk_out} {
+  figure period $clock $corner period_ns [checked [get_property [get_clocks $clock] period] "$clock period"]
+}
+foreach {group from to} {
+  write_pointer u_output.write_gray* u_output.u_write_pointer_sync.stage*
+  read_pointer u_output.read_gray* u_output.u_read_pointer_sync.stage*
+  fifo_words u_output.storage* *
+  output_reset_copy u_reset_out.second* u_output.u_output_reset_sync.stage*
+} {
   set from_cells [get_cells $from]
   if {[llength $from_cells] == 0} {
     error "no cells $from for the crossing group $group"
   }
   set from_pins [get_pins -of_objects $from_cells -filter "direction == output"]
   if {$to eq "*"} {
-    set paths [find_timing_paths -path_delay max -from $from_pins -to [get_clocks clk_out] -endpoint_path_count 1 \
-      -group_path_count 100000 -sort_by_slack]
+    set paths [bounded_paths $group [list -from $from_pins -to [get_clocks clk_out]]]
   } else {
     set to_cells [get_cells $to]
     if {[llength $to_cells] == 0} {
       error "no cells $to for the crossing group $group"
     }
-    set paths [find_timing_paths -path_delay max -from $from_pins -to $to_cells -endpoint_path_count 1 \
-      -group_path_count 100000 -sort_by_slack]
+    set paths [bounded_paths $group [list -from $from_pins -to $to_cells]]
   }
-  if {[llength $paths] == 0} {
-    error "no timed paths in the crossing group $group"
+  set bounds [lsort -unique -real [lmap path $paths { lindex $path 0 }]]
+  if {[llength $bounds] != 1} {
+    error "the paths of the crossing group $group have the bounds $bounds, not one"
   }
-  set arrivals [lmap path $paths { expr {$bound - [checked [get_property $path slack] "slack in $group"]} }]
-  figure crossing $group $corner bound_ns $bound
+  set arrivals [lmap path $paths { expr {[lindex $path 0] - [lindex $path 1]} }]
+  set worst [lindex [lsort -real -index 1 $paths] 0]
+  figure crossing $group $corner bound_ns [lindex $bounds 0]
   figure crossing $group $corner endpoints [llength $paths]
   figure crossing $group $corner worst_arrival_ns [tcl::mathfunc::max {*}$arrivals]
   figure crossing $group $corner spread_ns [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-  figure crossing $group $corner worst_endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+  figure crossing $group $corner worst_endpoint [lindex $worst 2]
 }
 close $figures

@@ -277,7 +277,7 @@ proc connect_supplies {} {
 
 # repair of a routed database: the wires of every net at a new, moved or resized cell are routed again
 proc repair_routed {block setup_missed hold_missed electrical stage {setup_margin 0}} {
-  global hold_margin cap_margin antenna_diode antenna_margin reports_dir top_routing_layer
+  global hold_margin cap_margin
   if {!$setup_missed && !$hold_missed && !$electrical} {
     return 0
   }
@@ -305,15 +305,21 @@ proc repair_routed {block setup_missed hold_missed electrical stage {setup_margi
       }
     }
   }
+  puts "$stage: $changed cells added, moved or resized"
+  finish_routed_change $block $stage
+  return $changed
+}
+
+# the end of a change on a routed database, after global_route -start_incremental and the edits, with the wires of
+# every changed net taken off: clock rules, global and detailed routing, antennas
+proc finish_routed_change {block stage} {
+  global antenna_diode antenna_margin reports_dir top_routing_layer
   assign_clock_rules $block $reports_dir/${stage}_clock_rules.rpt
   global_route -end_incremental
-  puts "$stage: $changed cells added, moved or resized"
-
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_route -output_drc $reports_dir/${stage}_drc.rpt -top_routing_layer $top_routing_layer -verbose 1
   require_clean_route $reports_dir/${stage}_drc.rpt $stage
   check_antennas -report_file $reports_dir/${stage}_antenna.rpt
-  return $changed
 }
 
 # worst paths into a functional ECO's changed registers, as slack at both corners

@@ -16,6 +16,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set design dru
 set netlist $::env(DESIGN_NETLIST)
 set sdc_file $::env(SDC_FILE)
+# the functional constraints' bounds of the read side's wait after an output reset came after the released layouts,
+# so the stages that built them read the constraints without; the output reset copy stage and the targets report set
+# this to 1 before they read them
+set ::reset_wait_bounds 0
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $results_dir/reports
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
@@ -195,6 +199,11 @@ set eco_remove_dead_logic 0
 # setup slack that the repair of a functional ECO's routed change leaves at least, in this session's timing: sign-off
 # timed the slowest path of the base's ECO at -0.108 ns where this session saw +0.022 ns
 set eco_setup_margin 0.2
+
+# output reset copy: slack to its bound in the functional constraints that the stage after scan shift leaves at least,
+# and the cells that it may take out of the copy's own chain
+set reset_copy_margin 0.5
+set reset_copy_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # fill
 # decap cells break the kit's rule M1.b, so the rows get plain fill cells only

@@ -54,6 +54,7 @@ if {$mode eq "func"} {
 read_spef $spef_file
 
 set ::clock_tree_built 1
+set ::reset_wait_bounds 1
 read_sdc $view_sdc
 
 # timing view

@@ -4,7 +4,9 @@
 Each session of that script writes one file, targets_PART.txt, of tab-separated
 records (section, item, corner or stage, figure, value). Every figure below must
 be there and be a number, or for SRAM input families, 'tied', or the report is
-not written.
+not written. The report is written but the script fails when the bounds of the
+output reset copy and the write pointer do not fit together in the read side's
+wait after an output reset, or an arrival exceeds its bound.
 """
 import argparse
 import math
@@ -16,7 +18,11 @@ CORNERS = ("slow", "fast")
 CLOCKS = ("clk_core", "clk_out")
 SRAM_FAMILIES = ("A_ADDR", "A_DIN", "A_MEN", "A_WEN", "A_REN", "A_BM")
 SIZE_PLAN = 33500
-CROSSING_GROUPS = ("write_pointer", "read_pointer", "fifo_words")
+CROSSING_GROUPS = ("write_pointer", "read_pointer", "fifo_words", "output_reset_copy")
+# after an output reset the read side compares the write pointer sampled this many clk_out periods after the edge that
+# ends the reset, and the core clears that pointer up to this many clk_core periods after the reset copy arrives
+WAIT_OUT_PERIODS = 4
+WAIT_CORE_PERIODS = 4
 SRAM_GROUPS = ("left", "winner", "right")
 SPARE_KINDS = ("flop", "nand2", "nor2", "and2", "or2", "inv", "buf", "mux2", "xor2", "aoi21", "diode")
 
@@ -170,18 +176,38 @@ def render(figures, database):
 
     lines += ["", "clock-domain crossings: worst arrival (bound less worst slack) against the bound, and the spread of the",
               "latest arrivals over the group's endpoints (for a Gray pointer, the skew between its bits)",
-              "group          corner  endpoints   bound   worst  spread  worst endpoint"]
+              "group             corner  endpoints   bound   worst  spread  worst endpoint"]
     for group in CROSSING_GROUPS:
         for corner in CORNERS:
             bound = number(figures, "crossing", group, corner, "bound_ns")
             worst = number(figures, "crossing", group, corner, "worst_arrival_ns")
             lines.append(
-                f"{group:14s} {corner:6s} {number(figures, 'crossing', group, corner, 'endpoints'):10.0f} "
+                f"{group:17s} {corner:6s} {number(figures, 'crossing', group, corner, 'endpoints'):10.0f} "
                 f"{bound:7.3f} {worst:7.3f} {number(figures, 'crossing', group, corner, 'spread_ns'):7.3f}  "
                 f"{text(figures, 'crossing', group, corner, 'worst_endpoint')}"
                 + ("" if worst <= bound else "  OVER THE BOUND")
             )
-    return "\n".join(lines) + "\n"
+
+    # The output reset copy and the cleared write pointer cross one after the other within the read side's wait, so
+    # the sum of their bounds must fit in it; sign-off's slack check holds each arrival to its bound.
+    lines += ["", "output reset: the reset copy and the cleared write pointer against the read side's wait, "
+                  f"{WAIT_OUT_PERIODS} clk_out periods",
+              f"less {WAIT_CORE_PERIODS} clk_core periods (each bound and arrival with clock-to-output and setup)",
+              "corner    wait  reset copy bound / arrival  write pointer bound / arrival  bounds  arrivals"]
+    over = []
+    for corner in CORNERS:
+        wait = (WAIT_OUT_PERIODS * number(figures, "period", "clk_out", corner, "period_ns")
+                - WAIT_CORE_PERIODS * number(figures, "period", "clk_core", corner, "period_ns"))
+        values = [number(figures, "crossing", group, corner, name) for group in ("output_reset_copy", "write_pointer")
+                  for name in ("bound_ns", "worst_arrival_ns")]
+        bounds = values[0] + values[2]
+        arrivals = values[1] + values[3]
+        fits = bounds <= wait + 0.0005 and values[1] <= values[0] and values[3] <= values[2]
+        lines.append(f"{corner:6s} {wait:7.3f} {values[0]:17.3f} / {values[1]:6.3f} {values[2]:20.3f} / {values[3]:6.3f} "
+                     f"{bounds:7.3f} {arrivals:9.3f}" + ("" if fits else "  OVER THE WAIT"))
+        if not fits:
+            over.append(f"{corner}: bounds {bounds:.3f} ns and arrivals {arrivals:.3f} ns against a wait of {wait:.3f} ns")
+    return "\n".join(lines) + "\n", over
 
 
 # channel mouth budgets of the routed global route, as flow/session.tcl counts them
@@ -207,14 +233,16 @@ def main():
     parser.add_argument("--mouths", type=Path, help="the routed global route's mouth report, for a routed revision")
     args = parser.parse_args()
     try:
-        report = render(read_figures(args.reports), args.database)
+        report, over = render(read_figures(args.reports), args.database)
         if args.mouths:
             report += render_mouths(args.mouths)
     except Missing as fault:
         print(f"targets_report: {fault}", file=sys.stderr)
         return 1
     (args.reports / "targets.rpt").write_text(report)
-    return 0
+    for line in over:
+        print(f"targets_report: the output reset's crossings do not fit in the read side's wait, {line}", file=sys.stderr)
+    return 1 if over else 0
 
 
 if __name__ == "__main__":
