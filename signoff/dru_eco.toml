@@ -31,7 +31,7 @@ reason = "the scan flops and chains are added after the floorplan, and the funct
 start = "build/dru/9_final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
 layers = ["TopVia1", "TopMetal1"]
-reason = "the ECO removes the gates, repair buffers and tie cells of the old select decode that its new logic leaves without loads, and the three column_inner registers (candidate[22], stage1[22], stage2[22]) that the patched RTL no longer reads, whose clock pins leave the tree; flow/eco_functional.tcl writes the list from the base database. The specification freezes the power grid: TopVia1 and TopMetal1 carry only the grid and are frozen here; on Metal1 to Metal5, which carry signal wires too, tests/check_grid.py compares the supply nets' special wiring with the base (make eco-grid)"
+reason = "the exceptions are the old and new names of the three column_inner registers (candidate[22], stage1[22], stage2[22]) that the patched RTL no longer reads: the ECO leaves the logic that its change makes dead in place, and these registers stay on their clock leaves and scan chains, renamed eco_clock_load_1 to eco_clock_load_3, with their functional input tied low; flow/eco_functional.tcl writes the list from the base database. The specification freezes the power grid: TopVia1 and TopMetal1 carry only the grid and are frozen here; on Metal1 to Metal5, which carry signal wires too, tests/check_grid.py compares the supply nets' special wiring with the base (make eco-grid)"
 
 [[goal]]
 figure = "eco_cells_added_moved"
