@@ -17,7 +17,34 @@ extract_wires $results_dir/9_routed.spef
 set setup_missed [expr {[worst_slack -max -corner slow] < $eco_setup_margin}]
 set hold_missed [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
 puts [format "eco: setup slack %.3f ns on the held route" [worst_slack -max -corner slow]]
+# The repair adds cells and resizes cells in their places; no cell of the base moves, as the frozen check holds them.
+# Where a resized cell of the base had to move, the stage stops, and the Makefile runs it again with ECO_HOLD_BASE
+# set, which keeps every cell of the base (the renamed clock loads among them) as it is and leaves the repair to new
+# cells and to the change's own (eco_N).
+set base_places {}
+foreach inst [$block getInsts] {
+  if {![regexp {^eco_[0-9]+$} [$inst getName]]} {
+    dict set base_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+}
+set hold_base [expr {[info exists ::env(ECO_HOLD_BASE)] && $::env(ECO_HOLD_BASE) ne ""}]
+if {$hold_base} {
+  set_dont_touch [get_cells [dict keys $base_places]]
+}
 set repaired [repair_routed $block $setup_missed $hold_missed 0 eco_repair $eco_setup_margin]
+if {$hold_base} {
+  unset_dont_touch [get_cells [dict keys $base_places]]
+}
+set moved [lmap name [dict keys $base_places] {
+  set inst [$block findInst $name]
+  expr {[list [$inst getLocation] [$inst getOrient]] eq [dict get $base_places $name] ? [continue] : $name}
+}]
+if {[llength $moved]} {
+  set stream [open $reports_dir/eco_repair_moved.txt w]
+  puts $stream [join $moved "\n"]
+  close $stream
+  error "eco_repair: the repair moved [llength $moved] cells of the base: [lrange $moved 0 4]"
+}
 
 # fill and final checks
 filler_placement $fill_cells
