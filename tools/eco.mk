@@ -74,10 +74,13 @@ $(ECO_BUILD)/9_routed.def: $(ECO_BUILD)/eco_patched.def $(ECO_BUILD)/held_routed
 
 $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v &: $(ECO_BUILD)/9_routed.def flow/eco_final.tcl \
   flow/session.tcl flow/final_session.tcl
-	rm -f $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v
+	rm -f $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v $(ECO_BUILD)/reports/eco_repair_moved.txt
 	ROUTED_DEF=$< DESIGN_NETLIST= SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) \
 	  $(PNR) $(ECO_BUILD)/logs/9_final.log flow/eco_final.tcl > /dev/null \
-	  || { tail -30 $(ECO_BUILD)/logs/9_final.log; exit 1; }
+	  || { test -s $(ECO_BUILD)/reports/eco_repair_moved.txt \
+	    && ROUTED_DEF=$< DESIGN_NETLIST= SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(ECO_BUILD) THREADS=$(PNR_THREADS) ECO_HOLD_BASE=1 \
+	      $(PNR) $(ECO_BUILD)/logs/9_final_held_base.log flow/eco_final.tcl > /dev/null; } \
+	  || { tail -30 $(ECO_BUILD)/logs/9_final.log $(ECO_BUILD)/logs/9_final_held_base.log; exit 1; }
 	test -s $(ECO_BUILD)/9_final.def && test -s $(ECO_BUILD)/9_final.v
 
 eco-final: $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v
