@@ -17,6 +17,16 @@ revision (edge replication), ``make metal-eco-views`` writes
 ``make 60fps-views`` writes ``build/dru_60fps/views`` for the 60 fps grade.
 The four folders hold the same files.
 
+Release 3.1 hands every revision's views over again: the functional
+constraints bound the output reset copy and the write pointer for the read
+side's wait after an output reset, and the shift views time ``scan_en``
+(section Exceptions in the timing views). The layouts, and with them the
+GDS, LEF, netlists and parasitics, are release 3.0's except those of the
+wide-line derivative, whose output reset copy lost three delay cells, of
+its edge-replication revision, built again on it, and of the 60 fps grade,
+whose ``scan_en`` hold was repaired in scan shift (run record Output reset
+wait and scan_en timing). Those three are new mask sets.
+
 .. list-table::
    :header-rows: 1
 
@@ -123,8 +133,8 @@ functional views. In functional mode the chip adds the following, where
      - ``set_max_delay -ignore_clock_latency 8.417 -from``, no hold check
      - setup arc on ``clk_core`` (chains 0 to 6) or ``clk_out`` (chain 7), no hold arc
      - ``set_max_delay -ignore_clock_latency 8.417 -to [get_pins u_dru/scan_in[*]]``
-   * - ``clk_core`` to ``clk_out``, ``clk_out`` to ``clk_core``, Gray pointer bits
-     - ``set_max_delay -ignore_clock_latency`` 10.0 and 8.417, no hold check
+   * - ``clk_core`` to ``clk_out``, ``clk_out`` to ``clk_core``, Gray pointer bits, output reset copy
+     - ``set_max_delay -ignore_clock_latency`` 10.0 and 8.417, 1.5 for the write pointer and 4.0 for the output reset copy (the read side's wait after an output reset), no hold check
      - no arc, since the crossings lie inside the block and no pin's paths cross between the clocks
      - nothing
 
@@ -132,13 +142,17 @@ These lines read without warnings in ``sta`` with the functional slow view,
 and move the pins' checks into the path delay group. ``scan_out`` has no arc
 in the functional views, since the ``scan_mode`` gate holds it at 0.
 
-The shift views need no addition, because the shift constraints bound only
-paths between registers. They keep every constraint at the pins, with hold
-arcs at ``scan_in`` and the reset pins, and the arcs of the reset bypass, by
-which each reset pin also reaches the first stage of the other clock's reset
-synchronizer. The chip times scan shift with the shift views and
-``dru_shift.sdc``, and functional operation with the functional views and
-``dru_func.sdc``.
+The shift views need one addition, for ``scan_en``, which has setup and hold
+arcs on both clocks: where the chip gives it a delay on each tester clock,
+as the block's shift constraints do, it bounds the paths from one clock's
+delay to the other clock's arcs by one tester period with no hold check, as
+those constraints do inside the block. Otherwise the shift constraints bound
+only paths between registers. They keep every constraint at the pins, with
+hold arcs at ``scan_in`` and the reset pins, and the arcs of the reset
+bypass, by which each reset pin also reaches the first stage of the other
+clock's reset synchronizer. The chip times scan shift and capture with the
+shift views and ``dru_shift.sdc``, and functional operation with the
+functional views and ``dru_func.sdc``.
 
 Placement and pins
 ------------------
@@ -203,9 +217,9 @@ The workload figures are sign-off's, the peak figures the project's own
 script's (``make peak-power``, run record Peak power): 1,280-pixel lines at
 full rate with the output ready and a new word pair at every pixel, over the
 window in which the right rows stream. Both drops hold every pin stripe at
-the ideal supply. The workload figures come from release 3.0's run of
+the ideal supply. The workload figures come from release 3.1's run of
 sign-off, the peak figures from the script on release 2.0's layout, which
-was not measured again on release 3.0's. The script
+was not measured again on release 3.0's or 3.1's. The script
 reads the cells' supply pins as the metal on the rail alone, where sign-off
 also counts their stubs into the cell and reads about a third less on the
 same layout and power (run record Peak power, section Drop against
@@ -224,7 +238,7 @@ other and need no phase relation. Inside the block every crossing goes
 through the output FIFO with Gray pointers or through a reset synchronizer,
 so the chip needs no timing exception between them beyond what the views
 section lists. The insertion delays below are from the base revision's
-targets report of release 3.0's layouts, midway between early and late
+targets report of release 3.1's layouts, midway between early and late
 arrival. The edge-replication and metal-only revisions' registers differ
 from them by at most 10 ps at either corner (their own sections), and the
 60 fps grade's are in its own section. Every clock net is routed with a
@@ -330,7 +344,12 @@ Test
      - as in shift
 
 The clock gates take ``scan_en`` as their test enable, so every gate is open
-in shift and follows its functional enable in capture. Eight chains run from ``scan_in[i]`` to
+in shift and follows its functional enable in capture. The shift constraints
+leave ``scan_en`` free, so they time capture as well as shift, on the
+tester's 40 ns clocks: ``scan_en`` has the 16 ns budget of every tester pin
+against each clock, for the registers and clock gates of that clock, and
+its paths from one clock's budget to the other clock's registers are bounded
+by one tester period with no hold check. Eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 are on ``clk_core`` and chain 7 is on
 ``clk_out``, so no chain crosses a clock domain. The base revision's chains
 hold 671 flops each on ``clk_core`` and 64 on ``clk_out``, the spare flops
@@ -393,8 +412,10 @@ base layers differ from release 2.2's. The metal-only revision of release
 metal and via layers only. Release 2.2's metal-only revision stays the
 change to release 2.2's masks (run record Release 3.0).
 
-Its figures differ little from the base's (release 3.0's run). Setup slack
-is +1.107 ns and hold slack +0.129 ns. Power on the workload is 33.85 mW,
+Its figures differ little from the base's (release 3.1's run). Setup slack
+is +0.738 ns, the write pointer against its 1.5 ns bound (+1.107 ns on the
+register paths in release 3.0's run of the same layout), and hold slack
++0.068 ns, on ``scan_en`` in scan shift. Power on the workload is 33.85 mW,
 and the static drop is 0.043% on ``VDD`` and 0.049% on ``VSS``. Its
 rerouted nets keep every clock rule's spacing, and its
 register clock arrivals differ from the base's by at most +4.82 ps at the
@@ -457,7 +478,7 @@ placement and clock tree are its own. Its views are written by
 A delay cell at the root of the register tree gives the SRAM reads their
 longer lead, since the 512x32 SRAM's read access at the slow corner exceeds
 the period. The register insertion delay is therefore 0.57 ns longer than in
-the base revision at the slow corner (release 3.0's run). Port delays count from the mean
+the base revision at the slow corner (release 3.1's run). Port delays count from the mean
 register arrival in both, so the chip's budgets to the block's pins do not
 change with it, but a chip that balances its own clock to the block must
 take the grade's insertion delay from the grade's views. The output link and
@@ -472,7 +493,7 @@ The second chip takes the compact derivative, ``dru_compact``, and its
 edge-replication revision, ``dru_compact_eco``, from their own folders of
 views. Both have the base's ports, functions, clocks, port budgets, latency
 and test table. The metal-only revision has no counterpart on this chip. The
-figures below are the release 3.0 run's (sign-off and the targets report),
+figures below are the release 3.1 run's (sign-off and the targets report),
 with the peak from ``make compact-peak-power`` on release 2.2's layout,
 which was not measured again.
 
@@ -571,7 +592,7 @@ A product for sensors with lines of up to 4,096 pixels takes the wide-line
 derivative, ``dru_wide``, from its own folder of views. It has the base's
 ports, functions, clocks, port budgets, latency and test table, with the
 line and frame limits of the interface document. The figures below are
-the release 3.0 run's (sign-off and the targets report). The peak figures
+the release 3.1 run's (sign-off and the targets report). The peak figures
 are those of ``make wide-peak-power`` on release 2.2's layout (run record
 Release 2.2), which was not measured again.
 

@@ -320,13 +320,22 @@ synchronizer of its level, which acts as a synchronous clear there: it empties
 the FIFO side of that domain and blocks its reads or writes. The Gray
 pointers cross through three stages, one more than the reset copy, so a
 pointer cleared by a reset never arrives before the clear that matches it.
+After an output reset the read side waits five ``clk_out`` edges before its
+first compare; that covers the clear of the write pointer only while the
+reset copy and the cleared pointer cross within 6.332 ns together (four
+``clk_out`` periods less four ``clk_core`` periods), so the functional
+constraints bound them by 4.0 and 1.5 ns, and the targets report sets their
+bounds and arrivals against that wait. In the 60 fps grade the wait is
+14.748 ns, which its bounds of one core period each fit.
 In the core domain the output reset copy also sets a drop flag, which
 discards refined results until the next result that carries ``out_sof``.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and
-``scan_en`` are 1, both clocks run at 40 ns from the tester, clock gates are
-forced open by ``scan_en``, and the reset synchronizers pass the reset port
-through under ``scan_mode``. Full scan uses eight chains, chains 0 to 6 on
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` is 1, both
+clocks run at 40 ns from the tester, and the reset synchronizers pass the
+reset port through under ``scan_mode``. ``scan_en`` is a tester pin there,
+with every pin's 16 ns budget against each clock, so the mode's constraints
+time scan shift (``scan_en`` at 1, every clock gate forced open) and capture
+(``scan_en`` at 0) alike. Full scan uses eight chains, chains 0 to 6 on
 ``clk_core`` and chain 7 on ``clk_out``, so no chain crosses a domain and no
 lockup latch is needed. No chain ends on a synchronizer's first stage.
 

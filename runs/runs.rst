@@ -1179,3 +1179,53 @@ router's final count of tracks over capacity.
      -
      -
      - release_3_0.rst
+   * - release 3.0 rebuilt from tag v3.0 in a fresh clone, eight layouts and views, as the reference of release 3.1
+     - 53dc213
+     - eight final layouts and views
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_wait_scan_en.rst
+   * - sign-off timing of release 3.0's base with the first shift constraints, scan_en's cross-clock paths false
+     - 53dc213 with the shift constraints changed
+     - constrained failed: no bound on scan_en's paths to 64 and 4,782 scan enables of the other clock
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_wait_scan_en.rst
+   * - base placement with the wait bounds in the constraints, each alone, other values, and a redundant 8.417 ns bound
+     - c57ebd7 candidates
+     - placement: another 5_place.def each time; the released constraints reordered gave the released one
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_wait_scan_en.rst
+   * - release 3.1 layouts from an empty build folder
+     - 1d5ab2b
+     - eight final layouts and views; five equal to release 3.0, wide-line copy -0.824 -> +0.656 ns, 60 fps scan_en hold -0.005 -> +0.183 ns
+     - +0.188 (60 fps)
+     - 0
+     - +0.067
+     - 0
+     - clean
+     -
+     - reset_wait_scan_en.rst
+   * - release 3.1 sign-off, --record and --release for each revision
+     - 781039d
+     - five SIGNOFF PASS; three edge-replication ECOs fail only on their listed DR-3 items
+     - +0.188 (60 fps)
+     - 0
+     - +0.067
+     - 0
+     - clean
+     -
+     - reset_wait_scan_en.rst

@@ -13,36 +13,50 @@ at 118.8 MHz for a 1280x800 stereo pair at 45 fps.
 
 ## Targets and results
 
-Release 3.0 routes every clock net of the eight revisions with a
+Release 3.1 signs off the eight revisions against two checks that release
+3.0's constraints left out (run record Output reset wait and scan_en
+timing). After a short output reset the read side waits until the fifth
+`clk_out` edge before it compares pointers, which leaves the output reset's
+copy into the core and the cleared write pointer 6.332 ns together; the
+functional constraints now bound them by 4.0 and 1.5 ns, and the targets
+report sets both against that wait. The shift constraints now time
+`scan_en` against every tester pin's 16 ns budget on both clocks, so capture
+is timed as well as shift. The layouts are release 3.0's byte for byte
+except three. In the wide-line derivative the copy ran through 2.9 ns of
+delay cells that the scan shift repair had put on its branch (4.824 ns
+against the new 4.0 ns bound); a new stage after scan shift took three of
+them out (3.344 ns). Its edge-replication ECO was built again on it. In the
+60 fps grade `scan_en` missed hold in scan shift by 5 ps, and the scan shift
+stage repaired it (+0.183 ns). Those three are new mask sets.
+
+Since release 3.0 every clock net of the eight revisions carries a
 non-default rule of its class: double width and spacing (0.40 / 0.42 um)
 from the roots down to the leaf buffers, the SRAM branch and the `clk_out`
 tree, and double spacing on the leaves (floorplan document, section Clock
-routing rules). The floorplans and placements are release 2.2's byte for
-byte; from the clock tree on the layouts are new, so release 3.0 is a new
-mask set for both chips, and its metal-only ECO patches release 3.0's base
-(DR-33). The metal-only ECO now moves register clock arrivals by at most
-+4.82 ps (slow) and +1.70 ps (fast) against its base, where release 2.2's
-moved them by up to 29.97 ps, and the three edge-replication ECOs by at most
-+9.22 ps, all within the 10 ps bound (`make metal-eco-clocks`,
-`make eco-clocks`). The design, its RTL and the testbench are unchanged.
+routing rules). The metal-only ECO moves register clock arrivals by at most
++4.82 ps (slow) and +1.70 ps (fast) against its base, and the three
+edge-replication ECOs by at most +9.22 ps, all within the 10 ps bound
+(`make metal-eco-clocks`, `make eco-clocks`). The design, its RTL and the
+testbench are unchanged.
 
 ![wide-line derivative](doc/images/routed_wide.png)
 
-The figures below come from the release run in a fresh clone (run record
-Release 3.0): `make -j3 -k signoff` with `--record` at commit 5ef247c for
-the five revisions that do not take a functional ECO, and the same make for
-the three functional ECOs at commit 8b24e1c after their script was mended;
-the base layouts of the later commit have the first run's checksums. Then
-`signoff run --release` for each revision at commit 839d44a, and the targets reports and the
-project's scripts on the same layouts. The recorded figures are in
-runs/signoff.csv. Peak power and its drop were not measured again and are
-release 2.2's.
+The figures below come from the release 3.1 run (run record Output reset
+wait and scan_en timing): the eight layouts of commit 1d5ab2b, built from an
+empty build folder, `signoff run --record` of the wide-line derivative, its
+ECO and the 60 fps grade and `signoff run --only timing --record` of the
+other five, whose layouts are release 3.0's, then `signoff run --release`
+for each revision at commit 781039d, which holds the recorded figures
+(runs/signoff.csv), and `make -k signoff-scripts` on the same layouts.
+Peak power and its drop were not measured again and are release 2.2's.
 
 | target | requirement | base revision | edge-replication ECO | 60 fps grade | metal-only ECO | compact derivative | compact ECO |
 |---|---|---|---|---|---|---|---|
-| `clk_core` setup, slow corner with OCV | met | +1.106 ns at 8.417 ns | +0.377 ns at 8.417 ns | +0.188 ns at 6.313 ns | +1.107 ns at 8.417 ns | +1.038 ns at 8.417 ns | +0.843 ns at 8.417 ns |
-| hold, slow and fast corners, both modes | met | +0.129 ns | +0.129 ns | +0.136 ns | +0.129 ns | +0.128 ns | +0.128 ns |
-| `clk_out` 10 ns and scan shift 40 ns | met | met | met | met | met | met | met |
+| setup, slow corner with OCV, sign-off's worst | met | +0.738 ns: the write pointer against its 1.5 ns bound; register paths +1.106 ns at 8.417 ns (release 3.0, same layout) | +0.377 ns at 8.417 ns | +0.188 ns at 6.313 ns | +0.738 ns: the write pointer; register paths +1.107 ns (release 3.0) | +0.762 ns: the write pointer; register paths +1.038 ns (release 3.0) | +0.762 ns: the write pointer; register paths +0.843 ns (release 3.0) |
+| hold, slow and fast corners, both modes | met | +0.067 ns (`scan_en`, scan shift, fast) | +0.067 ns (`scan_en`) | +0.139 ns | +0.068 ns (`scan_en`) | +0.080 ns (`scan_en`) | +0.080 ns (`scan_en`) |
+| output reset copy and write pointer against the read side's wait, slow corner (targets report) | within 6.332 ns at 118.8 MHz, 14.748 ns at 158.4 MHz | 2.341 + 0.765 ns (bounds 4.0 and 1.5 ns) | as the base | 4.599 + 0.805 ns (bounds 6.313 ns each) | as the base | 3.045 + 0.741 ns | as the compact derivative |
+| `scan_en` against its 16 ns budget on both tester clocks, shift and capture | met | met | met | met (hold repaired in scan shift) | met | met | met |
+| `clk_out` 10 ns and scan shift and capture 40 ns | met | met | met | met | met | met | met |
 | line rate, 1,280-pixel line | at most 3,200 cycles | 2,720 | 2,720 (bench; sign-off takes no figure from a failing run) | 2,720 | 2,720 | 2,720 | 2,720 (bench) |
 | latency, output link ready from the completing pixel on | at most 36 cycles | 28 on the workload, at most 33 | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 on the workload, at most 35 | 28 on the workload, at most 33 | 28 on the workload, at most 33 | as the edge-replication ECO (open, DR-3) |
 | power on the workload, typical corner | at most 50 mW | 33.84 mW | not measured (needs a passing workload) | 44.01 mW | 33.85 mW | 33.29 mW | not measured |
@@ -56,16 +70,18 @@ release 2.2's.
 | clock arrivals of existing registers against the base, slow / fast | at most 10 ps | | +9.22 / +4.23 ps | | +4.82 / +1.70 ps | | +6.29 / -2.44 ps |
 | clock nets on their rule's class (`make clock-rules`) | all | all 1,107 | all | all | all | all | all |
 | spare cells | 1 to 2% of the cells | 42 islands, 766 cells (1.78%), worst 167 um | the base's | 42 islands | 33 used | 27 islands, 445 cells (1.08%), worst 242 um | the derivative's |
-| ECO cells added or moved | at most 300 | | 204 added, 3 added by the repair, 1 antenna diode from the route, 0 moved, 0 removed; 494 nets rerouted | | 0 added, moved, resized or removed; 115 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 | | 206 added, 0 moved, 0 removed; 517 nets rerouted |
+| ECO cells added or moved | at most 300 | | 204 added, 1 antenna diode from the route, 3 resized in place by the repair (two of them the base's), 0 moved, 0 removed; 494 nets rerouted | | 0 added, moved, resized or removed; 115 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 | | 206 added, 0 moved, 0 removed; 517 nets rerouted |
 | outline | base about 1.5:1, held since release 1.2; derivative the slot | die 2,076.00 x 1,402.38 um, core 1.497:1 | frozen | the base's | frozen | die 1,860.00 x 1,239.84 um (2,306,102 um2) | frozen |
 
-The wide-line derivative and its ECO, from the same release run:
+The wide-line derivative and its ECO, from the same release 3.1 run, on their new layouts:
 
 | target | requirement | wide-line derivative | wide-line ECO |
 |---|---|---|---|
-| `clk_core` setup, slow corner with OCV | met | +1.133 ns at 8.417 ns | +0.414 ns at 8.417 ns |
+| setup, slow corner with OCV, sign-off's worst | met | +0.670 ns: the output reset copy against its 4.0 ns bound | +0.670 ns: the output reset copy |
 | hold, slow and fast corners, both modes | met | +0.130 ns | +0.110 ns |
-| `clk_out` 10 ns and scan shift 40 ns | met | met | met |
+| output reset copy and write pointer against the read side's wait, slow corner (targets report) | within 6.332 ns | 3.344 + 0.759 ns (bounds 4.0 and 1.5 ns; 4.824 ns for the copy before three delay cells were taken out) | as the derivative |
+| `scan_en` against its 16 ns budget on both tester clocks, shift and capture | met | met | met |
+| `clk_out` 10 ns and scan shift and capture 40 ns | met | met | met |
 | line rate, 4,096-pixel line | at most 2.5 cycles a pixel | 8,704 cycles (2.125 a pixel) | 8,704 cycles (bench) |
 | latency, output link ready from the completing pixel on | at most 36 cycles | 28 on the workload, at most 33 | rows 0 to H-3: 28; rows H-2 and H-1 up to 8,729 and 16,921 (open, DR-3) |
 | power on the workload, typical corner | at most 50 mW | 35.51 mW | not measured (needs a passing workload) |
@@ -74,12 +90,12 @@ The wide-line derivative and its ECO, from the same release run:
 | DRC, LVS, antennas | clean | clean | clean |
 | size, cells in the floorplan | at most 68,000 | 32,775 | the derivative's |
 | utilization at start and at the end | 52% at start, 1.5:1 | 51.9%, 55.8% (core 1.497:1) | frozen |
-| SRAM lead over the registers, slow / fast, mean | between the bounds of the read, input hold and input setup | 1.476 / 0.596 ns (bounds 0.650 to 4.739 / 0.307 to 6.923) | 1.474 / 0.595 ns |
-| worst left / winner read, slow corner | met | +1.496 / +1.506 ns | |
-| clock tree, register insertion delay slow / fast, mean; skew slow / fast | | 2.354 / 0.993 ns; 0.185 / 0.086 ns | 2.352 / 0.992 ns |
-| clock arrivals of existing registers against the base, slow / fast | at most 10 ps | | +7.10 / +2.52 ps |
+| SRAM lead over the registers, slow / fast, mean | between the bounds of the read, input hold and input setup | 1.476 / 0.596 ns (bounds 0.651 to 4.739 / 0.309 to 6.923) | 1.477 / 0.596 ns |
+| worst left / winner read, slow corner | met | +1.495 / +1.506 ns | |
+| clock tree, register insertion delay slow / fast, mean; skew slow / fast | | 2.354 / 0.993 ns; 0.185 / 0.086 ns | 2.355 / 0.993 ns |
+| clock arrivals of existing registers against the base, slow / fast | at most 10 ps | | +6.77 / -2.95 ps |
 | spare cells | 1 to 2% of the cells | 49 islands, 803 cells (1.90%), worst 209 um | the derivative's |
-| ECO cells added or moved | at most 300 | | 221 added, 0 moved, 0 removed; 487 nets rerouted |
+| ECO cells added or moved | at most 300 | | 221 added, 1 of them resized in place by the repair (its first try moved a base cell and was run again with the base held), 0 moved, 0 removed; 486 nets rerouted |
 | outline | 1.5:1 at 52% | die 2,489.28 x 1,678.32 um (4,177,808 um2) | frozen |
 
 Against release 2.2 the clock rules cut the coupling between clock and
@@ -97,25 +113,24 @@ synthesis so that sign-off proves both ECO revisions (+0.94 mW).
 
 ## Status
 
-Release 3.0 is tag `v3.0`. Its layouts were built in a fresh clone, from
-commit 5ef247c for the five revisions without a functional ECO and from
-commit 8b24e1c for the three functional ECOs, whose script changed between
-the two (839d44a then regenerated their frozen check's exceptions); the commits after it up to the tag add the run record, the
-recorded figures and documents (run record Release 3.0). The commits after
-the tag change no layout: the ECO final stages' shared procedures moved to a
-file of their own, and the four ECO layouts built again equal the release
-run's. Under `signoff
-run --release` the base revision, the 60 fps grade, the metal-only ECO, the
-compact derivative and the wide-line derivative end in SIGNOFF PASS, and the
-three edge-replication ECOs in SIGNOFF FAIL on exactly their listed items.
-Release 2.2 is tag `v2.2` (layouts from commit 6195d4a), release 2.1 is
-`v2.1` (d23ca1a), release 2.0 is `v2.0` (928a1d0), release 1.2 is `v1.2`
+Release 3.1 is tag `v3.1`. Its layouts are those of commit 1d5ab2b, built in a
+build folder of their own, and equal release 3.0's (rebuilt from tag `v3.0`
+on the same machine) byte for byte, synthesized netlists, placed and final
+DEFs and final netlists, except the wide-line derivative, its
+edge-replication ECO and the 60 fps grade. Under `signoff run --release` at
+commit 781039d the base revision, the 60 fps grade, the metal-only ECO,
+the compact derivative and the wide-line derivative end in SIGNOFF PASS,
+and the three edge-replication ECOs in SIGNOFF FAIL on exactly their listed
+items. Release 3.0 is tag `v3.0` (layouts from commits 5ef247c and
+8b24e1c), release 2.2 is `v2.2` (layouts from commit 6195d4a), release 2.1
+is `v2.1` (d23ca1a), release 2.0 is `v2.0` (928a1d0), release 1.2 is `v1.2`
 (e525d7f), release 1.1 is `v1.1` (1950d16) and release 1.0 is `v1.0`
-(9ca3e9b). Release 3.0 is a new mask set; release 2.2's metal-only ECO is
-built from tag `v2.2`. To build an earlier release again, clone the
-repository, `git checkout v2.2` (or the other tag) in the clone, link or
-make its own empty `build/`, and run `make -j3 -k signoff` as its run record
-describes; it needs the same tools.
+(9ca3e9b). Releases 3.0 and 3.1 are each a new mask set for the revisions
+whose layouts changed; release 2.2's metal-only ECO is built from tag
+`v2.2`. To build an earlier release again, clone the repository,
+`git checkout v3.0` (or the other tag) in the clone, link or make its own
+empty `build/`, and run `make -j3 -k signoff` as its run record describes;
+it needs the same tools.
 
 The wide-line derivative is chosen by its design description
 (designs/dru_wide.json), which passes the define `DRU_WIDE_LINES` and names
@@ -164,22 +179,33 @@ derivative's worst spare is 209 um from a register; the ECO script finds
 changed registers and reusable nets on random values, so a difference that
 shows on fewer patterns than it simulates is missed, which only sign-off's
 equivalence check then finds; peak power and its drop were not measured
-again on release 3.0's layouts; the base's ECO leaves its clock arrivals
+again on release 3.0's or 3.1's layouts; the base's ECO leaves its clock arrivals
 only 0.78 ps inside the 10 ps bound (+9.22 ps on one spare flop), and no
 layer split between the two clock rule classes and no wider ECO keep-off
 than one track past the rule's spacing were tried (run record Clock routing
 rules, section Not run); the functional ECOs leave the logic that their
 change makes dead in place, with open outputs, which keeps clock arrivals
 within the bound but leaves its input pins on live nets and costs setup
-slack (the repair of the base's ECO added three cells to reach its 0.2 ns
-margin); the flow timed one changed path of the base's ECO 0.13 ns more
+slack (the repair of the base's ECO resized three cells in place, two of
+them the base's, to reach its 0.2 ns margin); the flow timed one changed path of the base's ECO 0.13 ns more
 optimistically than sign-off, which the ECO's repair margin covers but
 does not explain; the compact derivative runs with no routing reserve on
 Metal4, since the reserve left one track of overflow where a supply via
 stack stands (run record Clock routing rules, section Compact derivative);
 the clock rules raised the compact derivative's register skew from 0.204 to
 0.246 ns at the slow corner and the largest clock-to-signal coupling on one
-clock net of the base from 83.8 to 119.9 fF.
+clock net of the base from 83.8 to 119.9 fF; synthesis and the layout
+stages up to scan shift read the functional constraints without the output
+reset wait bounds, as the released layouts were built, so only the output
+reset copy stage works on them, and it can only take delay cells out of the
+copy's own branch (run record Output reset wait and scan_en timing); the
+0.832 ns that the two bounds leave of the wait for skew inside each domain
+is not compared with the skew of the flops concerned; `scan_en`'s hold in
+scan shift is +0.067 ns in the base and +0.080 ns in the compact
+derivative, under the flow's 0.1 ns hold margin, since the scan shift stage
+repairs it only where it misses; no bench run times the latency with
+`out_ready` rising at the completing pixel's acceptance after a stall, so
+the worst of 33 and 35 cycles rests on the pipeline's count.
 
 ## Building
 
@@ -204,8 +230,10 @@ about 3. `make signoff` builds the eight revisions
 to GDS and their hand-off views (`make views`, `make eco-views`,
 `make 60fps-views`, `make metal-eco-views`, `make compact-views`,
 `make compact-eco-views`, `make wide-views`, `make wide-eco-views`), runs
-the whole sign-off of each, and then the project's own scripts on all eight: the targets report,
-the reset check and the scan shift of each final netlist, the edge-replication
+the whole sign-off of each, and then the project's own scripts on all eight: the targets report
+(with the output reset copy and the write pointer against the read side's
+wait, and `make targets-report-selftest`, whose copy of the constraints
+without the copy's bound must fail), the reset check and the scan shift of each final netlist, the edge-replication
 ECO's grid comparison, and for the metal-only ECO the held-wiring compare,
 the mask layers, the clock arrivals and the clock nets' coupling against the
 base. `make peak-power` measures the base's peak power and its static drop
