@@ -178,3 +178,10 @@ ECO's register clock arrivals moved by at most +6.77 ps (slow) and -2.95 ps
 (fast) against its base (release 3.0: +7.10 and +2.52 ps), and 486 nets
 were rerouted (487).
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 781039d with an empty ``HOME`` and
+its own build folder passed its 19 steps in 9 min 44 s; the later commits
+change documents and pictures only.
+

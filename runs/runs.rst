@@ -1229,3 +1229,13 @@ router's final count of tracks over capacity.
      - clean
      -
      - reset_wait_scan_en.rst
+   * - CI from a fresh clone, empty HOME, own build folder
+     - 781039d
+     - 19 steps passed in 9 min 44 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_wait_scan_en.rst
