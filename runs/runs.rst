@@ -1219,6 +1219,36 @@ router's final count of tracks over capacity.
      - clean
      -
      - reset_wait_scan_en.rst
+   * - 60 fps grade's scan shift stage with scan_en timed, repair with scan_en held only
+     - c57ebd7
+     - stopped: scan_en missed hold by 0.005 ns at the fast corner; the stage now repairs it (1d5ab2b)
+     -
+     -
+     - -0.005
+     -
+     -
+     -
+     - reset_wait_scan_en.rst
+   * - first --record run of the wide-line ECO on its new base
+     - c57ebd7
+     - SIGNOFF FAIL on frozen: the repair moved _24577_ by one site; the ECO final stage now holds the base where a cell would move (a5b7af1, b0062e3)
+     - +0.670
+     - 0
+     - +0.110
+     - 0
+     - clean
+     -
+     - reset_wait_scan_en.rst
+   * - first --release run of the metal-only ECO
+     - 781039d
+     - SIGNOFF FAIL on gatesim, size, equiv and record: its synthesized netlist had not been built; passed after make metal-eco-synth
+     - +0.738
+     - 0
+     - +0.068
+     - 0
+     - clean
+     -
+     - reset_wait_scan_en.rst
    * - release 3.1 sign-off, --record and --release for each revision
      - 781039d
      - five SIGNOFF PASS; three edge-replication ECOs fail only on their listed DR-3 items
