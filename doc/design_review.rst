@@ -33,8 +33,8 @@ now carries and the test or run that covers it.
    * - DR-4
      - Up to five pixels complete with the ``in_eol`` beat, and the first budget left 33 to 34 of 36 cycles for the last of them.
      - minor
-     - The last word's write is deferred behind the burst and the crossing is budgeted at 7 cycles, for a designed total of 33.
-     - bench latency check of every pixel, runs ``workload`` and ``edges``
+     - The last word's write is deferred behind the burst and the crossing is budgeted at 7 cycles, for a designed total of 33 with room in the output FIFO. After an output stall that fills the FIFO the count is 36 at 118.8 MHz and 37 to 39 at the 60 fps grade, which misses the bound (specification, section Pipeline; open).
+     - bench latency check of every pixel, runs ``workload`` and ``edges``, with the output link ready throughout; no run times the case after an output stall, which rests on the count
    * - DR-5
      - A configuration beat right after ``in_eof``, applied at once, changes the tables for the bottom-row flush, and a write between a pixel's two halves mixes two tables.
      - serious

@@ -471,9 +471,9 @@ placement and clock tree are its own. Its views are written by
    * - static drop, ``VDD`` / ``VSS``
      - 0.043% / 0.049%
      - 0.075% / 0.058%
-   * - latency, output link ready, on the workload / at most
-     - 28 / 33 core cycles
-     - 30 / 35 core cycles
+   * - latency, output link ready from the completing pixel on, on the workload / at most
+     - 28 / 36 core cycles
+     - 30 / 37 to 39 core cycles after an output stall, over the bound of 36 (open)
 
 A delay cell at the root of the register tree gives the SRAM reads their
 longer lead, since the 512x32 SRAM's read access at the slow corner exceeds
@@ -484,7 +484,9 @@ change with it, but a chip that balances its own clock to the block must
 take the grade's insertion delay from the grade's views. The output link and
 ``clk_out`` are unchanged. The latency is two core cycles longer because the
 FIFO crossing to the 100 MHz ``clk_out`` takes more of the faster core
-cycles. The functional mode of the test table runs ``clk_core`` at 6.313 ns.
+cycles, and after an output stall that fills the output FIFO it exceeds the
+bound of 36 by one to three cycles (specification, section Pipeline). The
+functional mode of the test table runs ``clk_core`` at 6.313 ns.
 
 Compact derivative
 ------------------

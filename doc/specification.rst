@@ -135,9 +135,72 @@ cycle and never stalls.
    * - margin against the bound of 36
      - 3
 
-The worst case is the end of a line, where up to ``r + 2`` pixels (four at a
-width of 5) complete with the ``in_eol`` beat and the last of them waits
-behind the others, two cycles each.
+The table counts the end of a line with room in the output FIFO, as when
+``out_ready`` was 1 before the line's last beat as well: up to ``r + 2``
+pixels (four at a width of 5) complete with the ``in_eol`` beat and the last
+of them waits behind the others, two cycles each. It is a budget: the RTL
+takes 14 cycles from the launch to the FIFO write, where the table counts
+16, and the transfer follows the FIFO write within five ``clk_out`` periods
+and the write pointer's crossing.
+
+After an output stall
+~~~~~~~~~~~~~~~~~~~~~
+
+The latency needs ``out_ready`` at 1 only from the acceptance of the
+completing pixel on, so the output FIFO can be full at that edge. The
+credits (section Credits) then hold back every complete pixel. The input
+runs at most ``r + 3`` beats (five) ahead of the launches, so at the
+``in_eol`` beat up to five pixels of the line's end wait, its last pixel
+among them, behind up to 16 results in the FIFO and in flight and one in
+the output register. Counted from the acceptance of the ``in_eol`` beat,
+with no credit left, the ``clk_out`` phase at its worst and each pointer
+crossing at its constraint bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles at 118.8 MHz
+     - cycles at 158.4 MHz
+   * - first FIFO read at the first ``clk_out`` edge (up to 10 ns), read
+       pointer crossing (up to one ``clk_core`` period), taken at the third
+       ``clk_core`` edge; two more synchronizer stages, the occupancy
+       register, the first held pixel's launch
+     - 7
+     - 7
+   * - the four held pixels before the last, two cycles each (the credits
+       of the next reads return sooner)
+     - 8
+     - 8
+   * - launch to FIFO write
+     - 14
+     - 14
+   * - write pointer crossing (up to 1.5 ns, 6.313 ns at 158.4 MHz), three
+       synchronizer stages, output register, transfer: five ``clk_out``
+       periods after the crossing, 51.5 and 56.3 ns
+     - 7
+     - 9
+   * - total
+     - 36
+     - 38
+   * - against the bound of 36
+     - met, no cycle left
+     - 2 over
+
+With no delay on the two crossings, as in RTL simulation, the count gives
+34 and 36. The output link does not limit it: the last pixel is at most the
+22nd result after the acceptance, and the link transfers 22 results within
+220 ns, 27 and 35 cycles. The count leaves out the clocks' insertion delays,
+as the table above does. The core registers' clock arrives after the output
+registers' (integration notes, section 60 fps grade, release 3.1's run), by
+about 1.2 ns in the base revision and 1.8 ns at the 60 fps grade at the
+slow corner (0.5 and 0.8 ns at the fast corner), which shortens the read
+pointer's crossing and lengthens the write pointer's. At 118.8 MHz the last
+step keeps 7.4 ns before its seventh cycle ends, so 36 holds. At 158.4 MHz
+it keeps 0.5 ns, so that step takes ten cycles and the count 39; with no
+delay on the crossings but the grade's insertion delays it is 37. The 60 fps
+grade therefore misses the requirement's 36 cycles after an output stall
+that fills the FIFO, by one to three cycles. This is open.
 
 Window interface
 ~~~~~~~~~~~~~~~~
@@ -236,7 +299,7 @@ rate the bounds become about 2.125 (N-4) and 2.125 (N-4) + 2N cycles.
      - measured
    * - 0 to H-3
      - 36 (met)
-     - 33 (pipeline)
+     - 36 (pipeline, after an output stall)
      - 28
    * - H-2
      - N-4 (1,276 at N = 1,280)
@@ -250,7 +313,8 @@ rate the bounds become about 2.125 (N-4) and 2.125 (N-4) + 2N cycles.
 The measured figures are the bench's workload run on the ECO revision
 (1,280-pixel lines, output link ready), which prints them as
 ``latency_row_h2_cycles`` and ``latency_row_h1_cycles``. They exceed the
-design's own bound by the pipeline's 33 cycles. A design that accepted a
+design's own bound by 33 cycles, the count of the section Pipeline's table
+with the output link ready throughout. A design that accepted a
 pixel every cycle would still miss the bound by a factor of 35 on row H-2.
 Meeting it needs a change at the ports (an output order that sends rows H-2
 and H-1 as soon as the frame's last row arrives, or a latency bound counted
@@ -353,11 +417,16 @@ and early derates apply to every path that does not share its clock.
 The pipeline is unchanged, so the core side of the latency stays at the
 base's cycles. The FIFO crossing to the 100 MHz ``clk_out`` takes more of the
 faster core cycles. With the output link ready the latency on the workload is
-30 core cycles, against 28 in the base revision, and the pipeline allows at
-most 35, against 33 in the base revision and the bound of 36: the three
-pointer stages, the output register and the transfer take up to five
-``clk_out`` edges after the FIFO write, 50 ns and the pointer's crossing,
-which nine core cycles of 6.313 ns cover where seven of 8.417 ns do.
+30 core cycles, against 28 in the base revision. With ``out_ready`` at 1
+before the line's end as well, the pipeline allows at most 35, against 33
+in the base revision: the three pointer stages, the output register and the
+transfer take up to five ``clk_out`` edges after the FIFO write, 50 ns and
+the pointer's crossing, which nine core cycles of 6.313 ns cover where seven
+of 8.417 ns do (ten with the grade's insertion delays, which the two cycles
+that the table counts over the RTL's launch to FIFO write absorb). After an
+output stall that fills the FIFO the count is 37 to 39 cycles, against 36 in
+the base revision (section Pipeline, After an output stall), so the grade
+misses the requirement's bound of 36 there. This is open.
 
 The budgets below are for the slow corner. Each names what carries it, and
 the layout is judged against them at placement and at global route.

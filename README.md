@@ -58,7 +58,7 @@ Peak power and its drop were not measured again and are release 2.2's.
 | `scan_en` against its 16 ns budget on both tester clocks, shift and capture | met | met | met | met (hold repaired in scan shift) | met | met | met |
 | `clk_out` 10 ns and scan shift and capture 40 ns | met | met | met | met | met | met | met |
 | line rate, 1,280-pixel line | at most 3,200 cycles | 2,720 | 2,720 (bench; sign-off takes no figure from a failing run) | 2,720 | 2,720 | 2,720 | 2,720 (bench) |
-| latency, output link ready from the completing pixel on | at most 36 cycles | 28 on the workload, at most 33 | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 on the workload, at most 35 | 28 on the workload, at most 33 | 28 on the workload, at most 33 | as the edge-replication ECO (open, DR-3) |
+| latency, output link ready from the completing pixel on | at most 36 cycles | 28 on the workload, at most 36 (after an output stall) | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 on the workload; 37 to 39 after an output stall (open, a miss) | 28 on the workload, at most 36 | 28 on the workload, at most 36 | as the edge-replication ECO (open, DR-3) |
 | power on the workload, typical corner | at most 50 mW | 33.84 mW | not measured (needs a passing workload) | 44.01 mW | 33.85 mW | 33.29 mW | not measured |
 | peak power, full-rate stimulus, typical corner | | 67.82 mW (release 2.2, `make peak-power`) | | | | 67.20 mW (release 2.2, `make compact-peak-power`) | |
 | static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.049% VSS / 0.076% VDD, 0.072% VSS (peak release 2.2) | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.043% VDD, 0.049% VSS (workload) | 0.18% VDD, 0.18% VSS / 0.264% VDD, 0.256% VSS (peak release 2.2) | not measured |
@@ -83,7 +83,7 @@ The wide-line derivative and its ECO, from the same release 3.1 run, on their ne
 | `scan_en` against its 16 ns budget on both tester clocks, shift and capture | met | met | met |
 | `clk_out` 10 ns and scan shift and capture 40 ns | met | met | met |
 | line rate, 4,096-pixel line | at most 2.5 cycles a pixel | 8,704 cycles (2.125 a pixel) | 8,704 cycles (bench) |
-| latency, output link ready from the completing pixel on | at most 36 cycles | 28 on the workload, at most 33 | rows 0 to H-3: 28; rows H-2 and H-1 up to 8,729 and 16,921 (open, DR-3) |
+| latency, output link ready from the completing pixel on | at most 36 cycles | 28 on the workload, at most 36 (after an output stall) | rows 0 to H-3: 28; rows H-2 and H-1 up to 8,729 and 16,921 (open, DR-3) |
 | power on the workload, typical corner | at most 50 mW | 35.51 mW | not measured (needs a passing workload) |
 | peak power, full-rate stimulus, typical corner | | 79.08 mW (release 2.2, `make wide-peak-power`) | |
 | static IR drop, workload / peak | 3% per rail | 0.044% VDD, 0.067% VSS / 0.064% VDD, 0.081% VSS (peak release 2.2) | not measured |
@@ -154,6 +154,14 @@ Open items, each with its reason in signoff/pending or below:
 - The three edge-replication ECOs' rows H-2 and H-1 miss the 36-cycle
   latency in raster order (DR-3), so their bench, coverage, mutants, netlist
   simulation, power, drop and the goals that need them are open.
+- The 60 fps grade misses the 36-cycle latency after an output stall that
+  leaves the output FIFO full at the completing pixel's acceptance: the
+  count gives 37 to 39 cycles, where the 118.8 MHz revisions keep 36
+  (specification, section Pipeline). The write pointer's crossing, its three
+  synchronizer stages, the output register and the transfer take five
+  `clk_out` periods, nine or ten of the grade's 6.313 ns cycles where seven
+  of 8.417 ns cover them. The grade's sign-off shows no failing item for it, since its
+  bench holds the output link ready throughout (30 cycles on the workload).
 
 Known weaknesses: no run clears the read reuse tag by reset alone, since
 every frame writes word 0 of rows 0 and 1 before its first launch (run record
@@ -205,7 +213,9 @@ scan shift is +0.067 ns in the base and +0.080 ns in the compact
 derivative, under the flow's 0.1 ns hold margin, since the scan shift stage
 repairs it only where it misses; no bench run times the latency with
 `out_ready` rising at the completing pixel's acceptance after a stall, so
-the worst of 33 and 35 cycles rests on the pipeline's count.
+its worst, 36 cycles at 118.8 MHz and 37 to 39 at 158.4 MHz, is a count of
+the RTL's cycles with the pointer crossings at their constraint bounds
+(specification, section Pipeline), with no bench run behind it.
 
 ## Building
 
