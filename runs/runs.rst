@@ -1269,3 +1269,13 @@ router's final count of tracks over capacity.
      -
      -
      - reset_wait_scan_en.rst
+   * - CI from a fresh clone, empty HOME, own build folder
+     - b7db552
+     - 19 steps passed in 9 min 29 s (latency documents after an output stall; documents only)
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_wait_scan_en.rst
