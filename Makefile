@@ -367,7 +367,7 @@ metal-eco-clock-rules: $(METAL_BUILD)/9_final.def tests/clock_rules.py
 metal-eco-clock-rules-selftest: $(METAL_BUILD)/9_final.def tests/clock_rules.py
 	$(call clock_rules_selftest,$<,$(CHECKS_DIR)/clock_rules/$(notdir $(METAL_BUILD)))
 
-# synthesized netlists of the six released revisions against release 2.1's checksums
+# synthesized netlists of the six released revisions against their recorded checksums
 NETLIST_RECORD := tests/netlist_checksums.txt
 NETLIST_SCRATCH := $(CHECKS_DIR)/netlists
 

@@ -76,12 +76,15 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_out] -to 
 set_false_path -hold -from [get_clocks clk_out] -to [get_clocks clk_core]
 
 # Gray pointers
-# a synchronizer may sample a Gray pointer only one change at a time, so the bits of each pointer must not skew by more
-# than the period of the faster clock; both pointers are bounded by the clk_core period, the smaller of the
-# two, which keeps the spread of their bits' arrivals under either period (these bounds are narrower than the
-# clock-to-clock bounds above and take precedence for these cells)
-set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_output.write_gray*}] -to [get_cells {u_output.u_write_pointer_sync.stage*}]
-set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_output.read_gray*}] -to [get_cells {u_output.u_read_pointer_sync.stage*}]
+# A synchronizer may sample a Gray pointer only one change at a time, so the bits of each pointer must not skew by
+# more than the period of the faster clock. The latency after an output stall needs more: the read pointer must reach
+# its synchronizer within 2.6 ns of the clk_out edge that moves it, so that the second clk_core edge takes it, and the
+# count takes the write pointer at the first clk_out edge 1.5 ns or more after its FIFO write. Both are bounded by
+# 1.5 ns, which keeps their spread under either period (these bounds are narrower than the clock-to-clock bounds
+# above and take precedence for these cells).
+set pointer_bound 1.5
+set_max_delay -ignore_clock_latency $pointer_bound -from [get_cells {u_output.write_gray*}] -to [get_cells {u_output.u_write_pointer_sync.stage*}]
+set_max_delay -ignore_clock_latency $pointer_bound -from [get_cells {u_output.read_gray*}] -to [get_cells {u_output.u_read_pointer_sync.stage*}]
 
 # scan pins
 # the chains carry tester data only in shift mode, where these pins have their budgets; in functional operation

@@ -81,7 +81,8 @@ set_max_delay -ignore_clock_latency $core_functional_period -from [all_registers
 set_false_path -hold -from [all_registers -clock clk_out] -to [all_registers -clock clk_core]
 
 # Gray pointers
-# as in functional mode: the bits of each pointer are bounded by the functional clk_core period, the smaller of the two
-# functional periods, so that their spread stays under either period and a synchronizer sees one change at a time
-set_max_delay -ignore_clock_latency $core_functional_period -from [get_cells {u_output.write_gray*}] -to [get_cells {u_output.u_write_pointer_sync.stage*}]
-set_max_delay -ignore_clock_latency $core_functional_period -from [get_cells {u_output.read_gray*}] -to [get_cells {u_output.u_read_pointer_sync.stage*}]
+# as in functional mode, where the latency after an output stall bounds both pointers by 1.5 ns, under either
+# functional period, so that a synchronizer sees one change at a time
+set pointer_bound 1.5
+set_max_delay -ignore_clock_latency $pointer_bound -from [get_cells {u_output.write_gray*}] -to [get_cells {u_output.u_write_pointer_sync.stage*}]
+set_max_delay -ignore_clock_latency $pointer_bound -from [get_cells {u_output.read_gray*}] -to [get_cells {u_output.u_read_pointer_sync.stage*}]

@@ -20,6 +20,7 @@
     "rtl/dru.sv"
   ],
   "inc": [],
+  "defines": ["DRU_READ_POINTER_TWO_STAGES"],
   "clocks": [
     {"port": "clk_core", "period_ns": 6.313, "target_ns": 6.313},
     {"port": "clk_out", "period_ns": 10.0, "target_ns": 10.0}

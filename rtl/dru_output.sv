@@ -67,9 +67,13 @@ module dru_output
     .q     (output_running)
   );
 
+  // The 60 fps grade returns credits through two stages, one core cycle sooner. A read pointer that an output reset
+  // clears can then reach the core a cycle before that reset's copy, which can only let a pixel launch a cycle early,
+  // since that copy empties the FIFO. The write pointer keeps its third stage, so that a core reset's copy still
+  // reaches the read side first.
   dru_sync #(
     .WIDTH  (FIFO_POINTER_BITS),
-    .STAGES (3)
+    .STAGES (READ_POINTER_STAGES)
   ) u_read_pointer_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),

@@ -34,5 +34,10 @@ package dru_pkg;
   // output fifo
   localparam int FIFO_DEPTH = 16;
   localparam int FIFO_POINTER_BITS = 5;
+`ifdef DRU_READ_POINTER_TWO_STAGES
+  localparam int READ_POINTER_STAGES = 2;
+`else
+  localparam int READ_POINTER_STAGES = 3;
+`endif
 
 endpackage

@@ -35,9 +35,15 @@ reason = "the 60 fps grade keeps the outline and pins of the released base so th
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_output.write_gray", "u_output.read_gray"]
+from = ["u_output.write_gray"]
 stages = 3
-reason = "Gray-coded FIFO pointers, one bit changing at a time, each through a three-stage synchronizer"
+reason = "Gray-coded FIFO write pointer, one bit changing at a time, through a three-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output.read_gray"]
+stages = 2
+reason = "Gray-coded FIFO read pointer, one bit changing at a time, through the grade's two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
