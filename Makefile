@@ -323,6 +323,9 @@ include tools/gate_rates.mk
 # self-tests of the wide-line derivative's testbench: make wide-line-rate-selftest, wide-narrow-selftest
 include tools/wide_bench.mk
 
+# latency after an output stall with the pointer crossings delayed up to their bounds, at both core clocks
+include tools/output_stall.mk
+
 # functional ECO
 include tools/eco.mk
 
@@ -389,7 +392,7 @@ check-netlists-selftest: $(NETLIST) $(ECO_NETLIST) $(METAL_NETLIST) $(NETLIST_RE
 	  $(NETLIST_SCRATCH)
 
 # continuous integration
-CI_STEPS := bench mutants reuse-check reuse-check-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact check-netlists check-netlists-selftest ci-wide-bench ci-wide
+CI_STEPS := bench mutants reuse-check reuse-check-selftest output-stall output-stall-60fps output-stall-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact check-netlists check-netlists-selftest ci-wide-bench ci-wide
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
