@@ -33,8 +33,8 @@ now carries and the test or run that covers it.
    * - DR-4
      - Up to five pixels complete with the ``in_eol`` beat, and the first budget left 33 to 34 of 36 cycles for the last of them.
      - minor
-     - The last word's write is deferred behind the burst and the crossing is budgeted at 7 cycles, for a designed total of 33 with room in the output FIFO. After an output stall that fills the FIFO the count is 36 at 118.8 MHz and 37 to 39 at the 60 fps grade, which misses the bound (specification, section Pipeline; open).
-     - bench latency check of every pixel, runs ``workload`` and ``edges``, with the output link ready throughout; no run times the case after an output stall, which rests on the count
+     - The last word's write is deferred behind the burst and the crossing is budgeted at 7 cycles, for a designed total of 33 with room in the output FIFO. After an output stall that fills the FIFO the count is 36 at both clocks; the 60 fps grade reaches it with a two-stage read pointer synchronizer and 1.5 ns bounds on both Gray pointers (specification, section Pipeline).
+     - bench latency check of every pixel, runs ``workload`` and ``edges``, with the output link ready throughout; the output stall bench at 118.8 and 158.4 MHz with each Gray pointer delayed up to its bound (``make output-stall``, ``make output-stall-60fps``), and its self-test on the grade as it was before (``make output-stall-selftest``)
    * - DR-5
      - A configuration beat right after ``in_eof``, applied at once, changes the tables for the bottom-row flush, and a write between a pixel's two halves mixes two tables.
      - serious
@@ -63,7 +63,7 @@ now carries and the test or run that covers it.
    * - DR-10
      - An asynchronous reset copy clears the FIFO's core-side pointer between ``clk_core`` edges while the scheduler is running, and a synchronized copy can arrive after the cleared write pointer, which sends a stale entry to the frame writer.
      - serious
-     - Each reset reaches the other domain through a two-stage synchronizer of its level, used as a synchronous clear that blocks reads or writes, and the pointers cross through three stages, so the clear always arrives first.
+     - Each reset reaches the other domain through a two-stage synchronizer of its level, used as a synchronous clear that blocks reads or writes, and the write pointer crosses through three stages, so the clear always arrives first. The read pointer crosses through three stages too, and through two in the 60 fps grade, where a cleared read pointer that arrives a cycle before the output reset's copy can only let a pixel launch a cycle early.
      - bench runs ``reset_core`` and ``reset_out`` (every result after the reset compared)
    * - DR-11
      - The plan did not say whether a core reset keeps the configuration. A cleared weight table makes every weight sum 0 and every normalized cost 255 in all later frames.
@@ -245,7 +245,7 @@ timing of the larger SRAMs.
    * - DR-30
      - The derivative changes shared files (the package, fixed widths in several units, the SRAM lists of the synthesis script, the Makefile and the settings). A change that moves one cell of ``dru_compact`` would pass release 2.2, since the release compare covered only the first chip's four revisions, the compact ECO's frozen check starts from the rebuilt compact layout, and CI compared the compact netlist with the current base's.
      - serious
-     - The release compare covers all six released revisions against release 2.1's run, and its self-test damages a copy of the compact derivative's files as well as the base's. CI holds the six released revisions' synthesized netlists to recorded checksums of release 2.1's, so a shared change that moves one fails when it lands.
+     - The release compare covers all six released revisions against release 2.1's run, and its self-test damages a copy of the compact derivative's files as well as the base's. CI holds the six released revisions' synthesized netlists to recorded checksums, release 2.1's for five of them and release 3.2's for the 60 fps grade, whose read pointer synchronizer changed, so a shared change that moves one fails when it lands.
      - ``make check-netlists`` and its self-test, in which the base synthesized from a copy of the RTL with one operator changed fails (run record Netlist checksums); ``make release-compare`` of six revisions in the release 2.2 run
    * - DR-31
      - The line-rate goal divides ``bench_line_cycles`` by ``bench_line_pixels``, which the bench took from different lines: the most cycles of any undisturbed line, and the widest line. A workload of one 4,096-pixel frame with an idle record in every line and one 1,280-pixel frame gives 2,720 cycles over 4,096 pixels, so the goal passes while no 4,096-pixel line was timed.

@@ -452,41 +452,44 @@ placement and clock tree are its own. Its views are written by
      - 4.104 ns (65% of the period), 1.96 ns left in the block after uncertainty
    * - ``clk_core`` registers, slow, min / mean / max
      - 1.657 / 1.746 / 1.870 ns
-     - 2.209 / 2.318 / 2.401 ns
+     - 2.351 / 2.460 / 2.541 ns
    * - ``clk_core`` registers, fast, min / mean / max
      - 0.700 / 0.741 / 0.787 ns
-     - 0.939 / 0.982 / 1.027 ns
+     - 0.992 / 1.030 / 1.081 ns
    * - SRAM branch, slow / fast, mean
      - 0.991 / 0.431 ns
-     - 0.841 / 0.370 ns
+     - 0.841 / 0.369 ns
    * - SRAM lead over the registers, slow / fast, mean
      - 0.755 / 0.310 ns
-     - 1.477 / 0.612 ns
+     - 1.619 / 0.662 ns
    * - ``clk_out`` registers, slow / fast, mean
      - 0.525 / 0.227 ns
-     - 0.503 / 0.213 ns
+     - 0.600 / 0.249 ns
    * - power on the workload, typical corner
      - 33.84 mW
-     - 44.01 mW
+     - 44.98 mW
    * - static drop, ``VDD`` / ``VSS``
      - 0.043% / 0.049%
-     - 0.075% / 0.058%
+     - 0.061% / 0.109%
    * - latency, output link ready from the completing pixel on, on the workload / at most
      - 28 / 36 core cycles
-     - 30 / 37 to 39 core cycles after an output stall, over the bound of 36 (open)
+     - 30 / 36 core cycles
 
 A delay cell at the root of the register tree gives the SRAM reads their
 longer lead, since the 512x32 SRAM's read access at the slow corner exceeds
-the period. The register insertion delay is therefore 0.57 ns longer than in
-the base revision at the slow corner (release 3.1's run). Port delays count from the mean
+the period. The register insertion delay is therefore 0.71 ns longer than in
+the base revision at the slow corner (release 3.2's run). Port delays count from the mean
 register arrival in both, so the chip's budgets to the block's pins do not
 change with it, but a chip that balances its own clock to the block must
 take the grade's insertion delay from the grade's views. The output link and
-``clk_out`` are unchanged. The latency is two core cycles longer because the
-FIFO crossing to the 100 MHz ``clk_out`` takes more of the faster core
-cycles, and after an output stall that fills the output FIFO it exceeds the
-bound of 36 by one to three cycles (specification, section Pipeline). The
-functional mode of the test table runs ``clk_core`` at 6.313 ns.
+``clk_out`` are unchanged. The latency on the workload is two core cycles
+longer because the FIFO crossing to the 100 MHz ``clk_out`` takes more of
+the faster core cycles. After an output stall that fills the output FIFO it
+is at most 36 cycles, as in the base revision, because the grade's read
+pointer synchronizer has two stages and its constraints, the hand-off SDC
+among them, bound both Gray pointers by 1.5 ns (specification, section 60 fps
+speed grade). The functional mode of the test table runs ``clk_core`` at
+6.313 ns.
 
 Compact derivative
 ------------------

@@ -373,9 +373,8 @@ at 1 from the acceptance of that pixel on. It is at most 36 at 118.8 MHz:
 at most 33 where ``out_ready`` was 1 before that acceptance as well, and 36
 after an output stall that left the output FIFO full (specification,
 section Pipeline). At the 60 fps grade's 158.4 MHz the same counts give 35
-and 37 to 39, so after such a stall the grade misses the bound of 36
-(specification, section 60 fps speed grade); this is open. The bench's
-workload gives 28 and 30 (integration notes, section 60 fps grade). In the
+and 36 (specification, section 60 fps speed grade). The bench's workload
+gives 28 and 30 (integration notes, section 60 fps grade). In the
 base revision rows ``H - 2`` and ``H - 1`` never complete their windows and
 are not counted.
 

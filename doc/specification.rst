@@ -162,12 +162,13 @@ crossing at its constraint bound:
    * - step
      - cycles at 118.8 MHz
      - cycles at 158.4 MHz
-   * - first FIFO read at the first ``clk_out`` edge (up to 10 ns), read
-       pointer crossing (up to one ``clk_core`` period), taken at the third
-       ``clk_core`` edge; two more synchronizer stages, the occupancy
-       register, the first held pixel's launch
+   * - first FIFO read at the first ``clk_out`` edge (up to 10 ns) and the
+       read pointer's crossing (up to 8.417 ns, 1.5 ns at 158.4 MHz), taken
+       at the third ``clk_core`` edge (the second at 158.4 MHz); the read
+       pointer synchronizer's further stages (two, one at 158.4 MHz), the
+       occupancy register, the first held pixel's launch
      - 7
-     - 7
+     - 5
    * - the four held pixels before the last, two cycles each (the credits
        of the next reads return sooner)
      - 8
@@ -175,32 +176,30 @@ crossing at its constraint bound:
    * - launch to FIFO write
      - 14
      - 14
-   * - write pointer crossing (up to 1.5 ns, 6.313 ns at 158.4 MHz), three
-       synchronizer stages, output register, transfer: five ``clk_out``
-       periods after the crossing, 51.5 and 56.3 ns
+   * - write pointer crossing (up to 1.5 ns), three synchronizer stages,
+       output register, transfer: five ``clk_out`` periods after the
+       crossing, 51.5 ns
      - 7
      - 9
    * - total
      - 36
-     - 38
-   * - against the bound of 36
-     - met, no cycle left
-     - 2 over
+     - 36
+   * - before the end of the last cycle
+     - 7.4 ns
+     - 5.3 ns
 
 With no delay on the two crossings, as in RTL simulation, the count gives
-34 and 36. The output link does not limit it: the last pixel is at most the
+34 and 35. The output link does not limit it: the last pixel is at most the
 22nd result after the acceptance, and the link transfers 22 results within
 220 ns, 27 and 35 cycles. The count leaves out the clocks' insertion delays,
 as the table above does. The core registers' clock arrives after the output
-registers' (integration notes, section 60 fps grade, release 3.1's run), by
-about 1.2 ns in the base revision and 1.8 ns at the 60 fps grade at the
-slow corner (0.5 and 0.8 ns at the fast corner), which shortens the read
-pointer's crossing and lengthens the write pointer's. At 118.8 MHz the last
-step keeps 7.4 ns before its seventh cycle ends, so 36 holds. At 158.4 MHz
-it keeps 0.5 ns, so that step takes ten cycles and the count 39; with no
-delay on the crossings but the grade's insertion delays it is 37. The 60 fps
-grade therefore misses the requirement's 36 cycles after an output stall
-that fills the FIFO, by one to three cycles. This is open.
+registers' (integration notes), by about 1.2 ns in the base revision and
+1.9 ns at the 60 fps grade at the slow corner (0.5 and 0.8 ns at the fast
+corner), which shortens the read pointer's crossing and lengthens the write
+pointer's within the time that the last row of the table leaves, so both
+counts hold. The output stall testbench times this case at both clocks with
+each Gray pointer delayed up to its bound (verification plan, section Output
+stall bench).
 
 Window interface
 ~~~~~~~~~~~~~~~~
@@ -384,13 +383,19 @@ synchronizer of its level, which acts as a synchronous clear there: it empties
 the FIFO side of that domain and blocks its reads or writes. The Gray
 pointers cross through three stages, one more than the reset copy, so a
 pointer cleared by a reset never arrives before the clear that matches it.
+In the 60 fps grade the read pointer crosses through two stages. A read
+pointer that an output reset clears can then reach the core a cycle before
+that reset's copy, which can only let a pixel launch a cycle early, since
+the copy then empties the FIFO's core side and drops the results. The write
+pointer, whose early clear would send a stale entry, keeps three stages.
 After an output reset the read side waits five ``clk_out`` edges before its
 first compare; that covers the clear of the write pointer only while the
 reset copy and the cleared pointer cross within 6.332 ns together (four
 ``clk_out`` periods less four ``clk_core`` periods), so the functional
 constraints bound them by 4.0 and 1.5 ns, and the targets report sets their
 bounds and arrivals against that wait. In the 60 fps grade the wait is
-14.748 ns, which its bounds of one core period each fit.
+14.748 ns, which the reset copy's bound of one core period and the write
+pointer's of 1.5 ns fit.
 In the core domain the output reset copy also sets a drop flag, which
 discards refined results until the next result that carries ``out_sof``.
 
@@ -414,19 +419,23 @@ matcher link's delays are 65% of the core period (4.104 ns). At the slow
 corner a cycle leaves 6.063 ns after the setup uncertainty, and the 5% late
 and early derates apply to every path that does not share its clock.
 
-The pipeline is unchanged, so the core side of the latency stays at the
-base's cycles. The FIFO crossing to the 100 MHz ``clk_out`` takes more of the
-faster core cycles. With the output link ready the latency on the workload is
-30 core cycles, against 28 in the base revision. With ``out_ready`` at 1
-before the line's end as well, the pipeline allows at most 35, against 33
-in the base revision: the three pointer stages, the output register and the
-transfer take up to five ``clk_out`` edges after the FIFO write, 50 ns and
-the pointer's crossing, which nine core cycles of 6.313 ns cover where seven
-of 8.417 ns do (ten with the grade's insertion delays, which the two cycles
-that the table counts over the RTL's launch to FIFO write absorb). After an
-output stall that fills the FIFO the count is 37 to 39 cycles, against 36 in
-the base revision (section Pipeline, After an output stall), so the grade
-misses the requirement's bound of 36 there. This is open.
+The grade's design description passes the define
+``DRU_READ_POINTER_TWO_STAGES``, which gives the read pointer's synchronizer
+two stages, and its constraints bound both Gray pointers by 1.5 ns. The rest
+of the RTL and the pipeline are the base's, so the core side of the latency
+stays at the base's cycles, and the FIFO crossing to the 100 MHz
+``clk_out`` takes more of the faster core cycles. With the output link ready
+the latency on the workload is 30 core cycles, against 28 in the base
+revision. With ``out_ready`` at 1 before the line's end as well, the
+pipeline allows at most 35, against 33 in the base revision: the write
+pointer's three stages, the output register and the transfer take up to
+five ``clk_out`` edges after the FIFO write, 50 ns and the pointer's
+crossing, which nine core cycles of 6.313 ns cover, with the grade's
+insertion delays as well, where seven of 8.417 ns do. After an output stall
+that fills the FIFO the count is 36, as in the base revision, because the
+credits come back two cycles sooner: the second core edge after the first
+read takes the read pointer, and it then passes one stage less (section
+Pipeline, After an output stall).
 
 The budgets below are for the slow corner. Each names what carries it, and
 the layout is judged against them at placement and at global route.
@@ -473,9 +482,10 @@ the layout is judged against them at placement and at global route.
        RTL register in the cost unit (latency 28 to 29 of 36 cycles) only if
        a report shows a path that no layout closes.
    * - output FIFO crossing
-     - The Gray pointers are bounded by 6.313 ns, and the spread of their
-       bits must stay under it (0.90 ns worst arrival in release 1.0). FIFO
-       words keep 10 ns.
+     - The Gray pointers are bounded by 1.5 ns for the latency after an
+       output stall (section Pipeline), which also keeps the spread of
+       their bits under either period (0.831 ns worst arrival, the read
+       pointer's, in release 3.2's run). FIFO words keep 10 ns.
      - Placement of the FIFO at the east edge, with no change.
 
 Compact derivative

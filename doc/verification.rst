@@ -285,6 +285,77 @@ figures. It sets aside mutant 11 (address bit 6 of W0 inverted at every
 access) by its rule for RAM pins, and the survivors are the base's mutants
 31, 106 and 110, whose arguments below rest on no width.
 
+Output stall bench
+------------------
+
+The sign-off testbench measures the latency only in runs that hold
+``out_ready`` at 1, and simulates the pointer crossings with no delay, so it
+cannot show the worst
+latency, which follows an output stall that leaves the output FIFO full when
+the completing pixel is accepted (specification, section Pipeline, After an
+output stall). The testbench ``output_stall_tb`` covers that case on the RTL.
+Each sequence resets both domains, sends one frame of 5 rows at once with
+``in_valid`` at 1, holds ``out_ready`` at 0 from a chosen beat until a chosen
+later one has been accepted, and then keeps it at 1. A pixel's latency is
+counted as the interface document defines it (section Performance) when no
+``clk_out`` edge from its completing beat's acceptance on saw ``out_ready``
+at 0, and every counted latency must be at most 36. The bench also checks
+that exactly one result leaves for every pixel, in raster order with its
+markers, and that none leaves before its window is complete.
+
+Each Gray pointer reaches the first stage of its synchronizer through a
+transport delay, since a zero-delay simulation lets a synchronizer take a
+pointer at the first edge after its change. A forced copy of the pointer
+follows every change exactly one delay later, which the bench checks, and it
+counts the captures that the delay moved to a later edge and fails when a
+delay moved none.
+
+For each line width (16, 23, 39 and 64 pixels) and each pair of delays (0,
+half the bound and the bound on each pointer), the bench searches the stall's
+start over 4 to 11 beats before the ``in_eol`` beat at four phases of
+``clk_out``, runs the worst start at every 0.2 ns of the ``clk_out`` phase
+(0.1 ns at the bounds) and adds variants at the bounds: stalls in other rows,
+earlier returns of ``out_ready``, idle cycles before the ``in_eol`` beat and
+stalls of fixed length that stop the input. A run is 3,892 sequences and
+about 346,000 counted pixels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - design
+     - core clock
+     - delay bounds, write / read pointer
+     - worst latency
+   * - ``output-stall``
+     - base revision
+     - 8.417 ns
+     - 1.5 / 8.417 ns
+     - 35
+   * - ``output-stall-60fps``
+     - 60 fps grade, with its define
+     - 6.313 ns
+     - 1.5 / 1.5 ns
+     - 35
+   * - ``output-stall-selftest``
+     - 60 fps grade without its define, three read pointer stages
+     - 6.313 ns
+     - 6.313 / 6.313 ns, the bounds before release 3.2
+     - 38, which the self-test must see fail
+
+The grade's RTL without its define and with bounds of 1.5 ns gives 37, so
+both the two-stage read pointer synchronizer and the bounds are needed. With
+no delay the worst is 34 in the base revision and 35 in the grade. The count
+of the specification gives 36 at both clocks, since it takes the ``clk_out``
+phase at its worst both at the first read and at the last transfer, which
+one clock phase cannot give at once. The bench gives each pointer one delay
+for all its bits, so the spread of the bits' arrivals and metastability are
+not simulated, and the clocks' insertion delays enter only as a longer write
+pointer delay (runs with ``+write_delay_ps=3400`` for the grade and
+``+write_delay_ps=2700`` for the base gave 35). Each sequence is one frame after a reset, with one
+pixel pattern for each width, and the result values are not checked, since
+the sign-off testbench compares them.
+
 Scan and reset checks
 ---------------------
 
@@ -366,8 +437,10 @@ would not.
 Surviving mutants
 -----------------
 
-The base revision and the 60 fps grade share the RTL and the testbench, and
-sign-off's mutant check draws the same mutants for both. The draw follows the
+The base revision and the 60 fps grade share the testbench and, but for the
+grade's two read pointer stages, the RTL, and sign-off's mutant check draws
+the same mutants for both (release 3.2's sign-off of the grade leaves the
+same three survivors). The draw follows the
 text of each expression, so the RTL changes of release 2.0 renumbered it. On
 the release 2.0 RTL the check catches 29 of 30 mutants over all modules and
 18 of 20 in control logic, and sets one aside by its rule for RAM pins

@@ -1279,3 +1279,23 @@ router's final count of tracks over capacity.
      -
      -
      - reset_wait_scan_en.rst
+   * - output stall bench on the 60 fps grade's release 3.1 RTL, both pointers delayed 6.313 ns
+     - ef58797
+     - bench: 38 cycles after an output stall, 743 pixels above 36; 37 with 1.5 ns delays
+     -
+     -
+     -
+     -
+     -
+     -
+     - output_stall_latency.rst
+   * - 60 fps grade with two read pointer stages and 1.5 ns pointer bounds, laid out from synthesis, signoff run --record
+     - 6e70d56
+     - final, SIGNOFF PASS; output stall bench 35 cycles
+     - +0.390
+     - 0
+     - +0.137
+     - 0
+     - clean
+     - 1,600,559
+     - output_stall_latency.rst

@@ -18,19 +18,19 @@ dru,wire_length_um,3.00675e+06
 dru_60fps,bench_latency_cycles,30
 dru_60fps,bench_line_cycles,2720
 dru_60fps,bench_line_pixels,1280
-dru_60fps,cell_area_um2,651515
+dru_60fps,cell_area_um2,656337
 dru_60fps,core_area_um2,2.78833e+06
 dru_60fps,die_area_um2,2.91134e+06
-dru_60fps,excepted_endpoints,9872
+dru_60fps,excepted_endpoints,9862
 dru_60fps,exceptions,25
-dru_60fps,hold_slack_ns,0.138597
-dru_60fps,max_delays_ns,56.313
+dru_60fps,hold_slack_ns,0.137292
+dru_60fps,max_delays_ns,57.813
 dru_60fps,period_ns,6.313
-dru_60fps,power_mw,44.0091
-dru_60fps,setup_slack_ns,0.188187
-dru_60fps,synth_cells,32859
-dru_60fps,timed_endpoints,29850
-dru_60fps,wire_length_um,3.14793e+06
+dru_60fps,power_mw,44.9805
+dru_60fps,setup_slack_ns,0.390377
+dru_60fps,synth_cells,32857
+dru_60fps,timed_endpoints,29815
+dru_60fps,wire_length_um,3.16054e+06
 dru_compact,bench_latency_cycles,28
 dru_compact,bench_line_cycles,2720
 dru_compact,bench_line_pixels,1280

@@ -13,6 +13,19 @@ at 118.8 MHz for a 1280x800 stereo pair at 45 fps.
 
 ## Targets and results
 
+Release 3.2 changes the 60 fps grade alone (run record Output stall latency
+at the 60 fps grade). After an output stall that left the output FIFO full
+when the completing pixel was accepted, the grade's latency came to 37 to 39
+core cycles against the bound of 36, since its credits returned through
+three read pointer stages and its write pointer was bounded only by a core
+period. Its design description now passes `DRU_READ_POINTER_TWO_STAGES`,
+which gives the read pointer synchronizer two stages, and its constraints
+bound both Gray pointers by 1.5 ns. The count then gives 36, and the new
+output stall testbench, which delays each pointer up to its bound, sees at
+most 35 at both clocks where the grade as it was gives 38. The grade was laid
+out again and is a new mask set. The other seven revisions keep their
+netlists' checksums, their constraints and release 3.1's layouts.
+
 Release 3.1 signs off the eight revisions against two checks that release
 3.0's constraints left out (run record Output reset wait and scan_en
 timing). After a short output reset the read side waits until the fifth
@@ -41,35 +54,38 @@ testbench are unchanged.
 
 ![wide-line derivative](doc/images/routed_wide.png)
 
-The figures below come from the release 3.1 run (run record Output reset
-wait and scan_en timing): the eight layouts of commit 1d5ab2b, built from an
-empty build folder, `signoff run --record` of the wide-line derivative, its
-ECO and the 60 fps grade and `signoff run --only timing --record` of the
-other five, whose layouts are release 3.0's, then `signoff run --release`
-for each revision at commit 781039d, which holds the recorded figures
-(runs/signoff.csv), and `make -k signoff-scripts` on the same layouts.
-Peak power and its drop were not measured again and are release 2.2's.
+The 60 fps grade's column comes from the release 3.2 run: its layout of
+commit 6e70d56, `signoff run --record` on it and `signoff run --release` at
+the commit that holds the recorded figures (runs/signoff.csv), and
+`make signoff-scripts-60fps`. The other figures below come from the release
+3.1 run (run record Output reset wait and scan_en timing): the eight layouts
+of commit 1d5ab2b, built from an empty build folder, `signoff run --record`
+of the wide-line derivative, its ECO and the 60 fps grade and `signoff run
+--only timing --record` of the other five, whose layouts are release 3.0's,
+then `signoff run --release` for each revision at commit 781039d, and `make
+-k signoff-scripts` on the same layouts. Peak power and its drop were not
+measured again and are release 2.2's.
 
 | target | requirement | base revision | edge-replication ECO | 60 fps grade | metal-only ECO | compact derivative | compact ECO |
 |---|---|---|---|---|---|---|---|
-| setup, slow corner with OCV, sign-off's worst | met | +0.738 ns: the write pointer against its 1.5 ns bound; register paths +1.106 ns at 8.417 ns (release 3.0, same layout) | +0.377 ns at 8.417 ns | +0.188 ns at 6.313 ns | +0.738 ns: the write pointer; register paths +1.107 ns (release 3.0) | +0.762 ns: the write pointer; register paths +1.038 ns (release 3.0) | +0.762 ns: the write pointer; register paths +0.843 ns (release 3.0) |
-| hold, slow and fast corners, both modes | met | +0.067 ns (`scan_en`, scan shift, fast) | +0.067 ns (`scan_en`) | +0.139 ns | +0.068 ns (`scan_en`) | +0.080 ns (`scan_en`) | +0.080 ns (`scan_en`) |
-| output reset copy and write pointer against the read side's wait, slow corner (targets report) | within 6.332 ns at 118.8 MHz, 14.748 ns at 158.4 MHz | 2.341 + 0.765 ns (bounds 4.0 and 1.5 ns) | as the base | 4.599 + 0.805 ns (bounds 6.313 ns each) | as the base | 3.045 + 0.741 ns | as the compact derivative |
-| `scan_en` against its 16 ns budget on both tester clocks, shift and capture | met | met | met | met (hold repaired in scan shift) | met | met | met |
+| setup, slow corner with OCV, sign-off's worst | met | +0.738 ns: the write pointer against its 1.5 ns bound; register paths +1.106 ns at 8.417 ns (release 3.0, same layout) | +0.377 ns at 8.417 ns | +0.390 ns at 6.313 ns (release 3.2) | +0.738 ns: the write pointer; register paths +1.107 ns (release 3.0) | +0.762 ns: the write pointer; register paths +1.038 ns (release 3.0) | +0.762 ns: the write pointer; register paths +0.843 ns (release 3.0) |
+| hold, slow and fast corners, both modes | met | +0.067 ns (`scan_en`, scan shift, fast) | +0.067 ns (`scan_en`) | +0.137 ns | +0.068 ns (`scan_en`) | +0.080 ns (`scan_en`) | +0.080 ns (`scan_en`) |
+| output reset copy and write pointer against the read side's wait, slow corner (targets report) | within 6.332 ns at 118.8 MHz, 14.748 ns at 158.4 MHz | 2.341 + 0.765 ns (bounds 4.0 and 1.5 ns) | as the base | 4.892 + 0.709 ns (bounds 6.313 and 1.5 ns) | as the base | 3.045 + 0.741 ns | as the compact derivative |
+| `scan_en` against its 16 ns budget on both tester clocks, shift and capture | met | met | met | met (`scan_en` hold +0.179 ns, fast) | met | met | met |
 | `clk_out` 10 ns and scan shift and capture 40 ns | met | met | met | met | met | met | met |
 | line rate, 1,280-pixel line | at most 3,200 cycles | 2,720 | 2,720 (bench; sign-off takes no figure from a failing run) | 2,720 | 2,720 | 2,720 | 2,720 (bench) |
-| latency, output link ready from the completing pixel on | at most 36 cycles | 28 on the workload, at most 36 (after an output stall) | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 on the workload; 37 to 39 after an output stall (open, a miss) | 28 on the workload, at most 36 | 28 on the workload, at most 36 | as the edge-replication ECO (open, DR-3) |
-| power on the workload, typical corner | at most 50 mW | 33.84 mW | not measured (needs a passing workload) | 44.01 mW | 33.85 mW | 33.29 mW | not measured |
+| latency, output link ready from the completing pixel on | at most 36 cycles | 28 on the workload, at most 36 (after an output stall; 35 on the output stall bench) | rows 0 to H-3: 28; rows H-2 and H-1 over 36 (open, DR-3) | 30 on the workload, at most 36 (after an output stall; 35 on the output stall bench) | 28 on the workload, at most 36 | 28 on the workload, at most 36 | as the edge-replication ECO (open, DR-3) |
+| power on the workload, typical corner | at most 50 mW | 33.84 mW | not measured (needs a passing workload) | 44.98 mW | 33.85 mW | 33.29 mW | not measured |
 | peak power, full-rate stimulus, typical corner | | 67.82 mW (release 2.2, `make peak-power`) | | | | 67.20 mW (release 2.2, `make compact-peak-power`) | |
-| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.049% VSS / 0.076% VDD, 0.072% VSS (peak release 2.2) | not measured | 0.075% VDD, 0.058% VSS (workload) | 0.043% VDD, 0.049% VSS (workload) | 0.18% VDD, 0.18% VSS / 0.264% VDD, 0.256% VSS (peak release 2.2) | not measured |
+| static IR drop, workload / peak | 3% per rail | 0.043% VDD, 0.049% VSS / 0.076% VDD, 0.072% VSS (peak release 2.2) | not measured | 0.061% VDD, 0.109% VSS (workload) | 0.043% VDD, 0.049% VSS (workload) | 0.18% VDD, 0.18% VSS / 0.264% VDD, 0.256% VSS (peak release 2.2) | not measured |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean |
-| size, cells in the floorplan | about 33,500 at a window of 5 | 32,800 | the base's | 32,859 | the base's | 32,800 (the base's netlist) | the derivative's |
-| utilization at start and at the end | base 52% at start; derivative the slot | 51.8%, 57.6% | frozen | 51.9%, 57.2% | frozen | 65.7%, 72.5% | frozen |
-| SRAM lead over the registers, slow / fast, mean | kept for the grade's read path | 0.755 / 0.310 ns | 0.754 / 0.310 ns | 1.477 / 0.612 ns (bounds 1.156 to 2.783 / 0.300 to 4.940) | 0.755 / 0.310 ns | 0.343 / 0.123 ns | 0.342 / 0.122 ns |
-| clock tree, register insertion delay slow / fast, mean; skew slow / fast | | 1.746 / 0.741 ns; 0.212 / 0.086 ns | 1.745 / 0.741 ns | 2.318 / 0.982 ns; 0.192 / 0.088 ns | within 5 ps of the base's | 1.507 / 0.625 ns; 0.246 / 0.079 ns | 1.506 / 0.624 ns |
+| size, cells in the floorplan | about 33,500 at a window of 5 | 32,800 | the base's | 32,857 | the base's | 32,800 (the base's netlist) | the derivative's |
+| utilization at start and at the end | base 52% at start; derivative the slot | 51.8%, 57.6% | frozen | 51.8%, 57.4% | frozen | 65.7%, 72.5% | frozen |
+| SRAM lead over the registers, slow / fast, mean | kept for the grade's read path | 0.755 / 0.310 ns | 0.754 / 0.310 ns | 1.619 / 0.662 ns (bounds 1.184 to 3.015 / 0.326 to 5.036) | 0.755 / 0.310 ns | 0.343 / 0.123 ns | 0.342 / 0.122 ns |
+| clock tree, register insertion delay slow / fast, mean; skew slow / fast | | 1.746 / 0.741 ns; 0.212 / 0.086 ns | 1.745 / 0.741 ns | 2.460 / 1.030 ns; 0.191 / 0.089 ns | within 5 ps of the base's | 1.507 / 0.625 ns; 0.246 / 0.079 ns | 1.506 / 0.624 ns |
 | clock arrivals of existing registers against the base, slow / fast | at most 10 ps | | +9.22 / +4.23 ps | | +4.82 / +1.70 ps | | +6.29 / -2.44 ps |
 | clock nets on their rule's class (`make clock-rules`) | all | all 1,107 | all | all | all | all | all |
-| spare cells | 1 to 2% of the cells | 42 islands, 766 cells (1.78%), worst 167 um | the base's | 42 islands | 33 used | 27 islands, 445 cells (1.08%), worst 242 um | the derivative's |
+| spare cells | 1 to 2% of the cells | 42 islands, 766 cells (1.78%), worst 167 um | the base's | 42 islands, 766 cells (1.83%), worst 172 um | 33 used | 27 islands, 445 cells (1.08%), worst 242 um | the derivative's |
 | ECO cells added or moved | at most 300 | | 204 added, 1 antenna diode from the route, 3 resized in place by the repair (two of them the base's), 0 moved, 0 removed; 494 nets rerouted | | 0 added, moved, resized or removed; 115 nets rerouted, masks Metal1 to Metal5 and Via1 to Via4 | | 206 added, 0 moved, 0 removed; 517 nets rerouted |
 | outline | base about 1.5:1, held since release 1.2; derivative the slot | die 2,076.00 x 1,402.38 um, core 1.497:1 | frozen | the base's | frozen | die 1,860.00 x 1,239.84 um (2,306,102 um2) | frozen |
 
@@ -113,6 +129,10 @@ synthesis so that sign-off proves both ECO revisions (+0.94 mW).
 
 ## Status
 
+Release 3.2 is tag `v3.2`. The 60 fps grade's layout is that of commit
+6e70d56. No ECO or metal-change script was built for the grade's release 3.1
+layout, so none is left behind by the new one.
+
 Release 3.1 is tag `v3.1`. Its layouts are those of commit 1d5ab2b, built in a
 build folder of their own, and equal release 3.0's (rebuilt from tag `v3.0`
 on the same machine) byte for byte, synthesized netlists, placed and final
@@ -154,14 +174,6 @@ Open items, each with its reason in signoff/pending or below:
 - The three edge-replication ECOs' rows H-2 and H-1 miss the 36-cycle
   latency in raster order (DR-3), so their bench, coverage, mutants, netlist
   simulation, power, drop and the goals that need them are open.
-- The 60 fps grade misses the 36-cycle latency after an output stall that
-  leaves the output FIFO full at the completing pixel's acceptance: the
-  count gives 37 to 39 cycles, where the 118.8 MHz revisions keep 36
-  (specification, section Pipeline). The write pointer's crossing, its three
-  synchronizer stages, the output register and the transfer take five
-  `clk_out` periods, nine or ten of the grade's 6.313 ns cycles where seven
-  of 8.417 ns cover them. The grade's sign-off shows no failing item for it, since its
-  bench holds the output link ready throughout (30 cycles on the workload).
 
 Known weaknesses: no run clears the read reuse tag by reset alone, since
 every frame writes word 0 of rows 0 and 1 before its first launch (run record
@@ -211,17 +223,22 @@ copy's own branch (run record Output reset wait and scan_en timing); the
 is not compared with the skew of the flops concerned; `scan_en`'s hold in
 scan shift is +0.067 ns in the base and +0.080 ns in the compact
 derivative, under the flow's 0.1 ns hold margin, since the scan shift stage
-repairs it only where it misses; no bench run times the latency with
-`out_ready` rising at the completing pixel's acceptance after a stall, so
-its worst, 36 cycles at 118.8 MHz and 37 to 39 at 158.4 MHz, is a count of
-the RTL's cycles with the pointer crossings at their constraint bounds
-(specification, section Pipeline), with no bench run behind it.
+repairs it only where it misses; the output stall testbench gives each Gray
+pointer one delay for all its bits, simulates no metastability and takes the
+clocks' insertion delays only as a longer write pointer delay (verification
+plan, section Output stall bench); the 60 fps grade's read pointer
+synchronizer has two stages, and no MTBF is stated for it or for any other
+synchronizer, since the kit's cell models carry no metastability data; the
+grade's new clock tree is one level deeper than release 3.1's (953 buffers
+against 914), which added 0.14 ns to its register insertion delay and
+0.97 mW to its power on the workload.
 
 ## Building
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks, the read reuse checker bench
-and its self-test, synthesis, the layout flow through placement, the window
+and its self-test, the output stall bench of the base revision and of the
+60 fps grade and its self-test (about 2 minutes each), synthesis, the layout flow through placement, the window
 select check, the floorplan check, the check of the floorplan document's
 tables against the floorplan DEF, the early
 constraint check, the equivalence of the placed netlist with the RTL, the
