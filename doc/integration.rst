@@ -431,7 +431,8 @@ for the revision to within 5 ps.
    :alt: routed layout of the 60 fps grade
 
 The revision ``dru_60fps`` is the same design with ``clk_core`` at
-158.4 MHz (6.313 ns), for a stereo pair at 60 frames a second. Its ports,
+158.4 MHz (6.313 ns), for a stereo pair at 60 frames a second, and a read
+pointer synchronizer of two stages. Its ports,
 pins, outline, supply pins, scan chains and test settings are those of the
 base revision, and its sign-off compares the ports, pins, pin order and
 outline with the base's final database. Its power grid, macro placement,

@@ -411,13 +411,14 @@ lockup latch is needed. No chain ends on a synchronizer's first stage.
 60 fps speed grade
 ~~~~~~~~~~~~~~~~~~
 
-The revision ``dru_60fps`` runs the same RTL with ``clk_core`` at 158.4 MHz
-(6.313 ns), twice the sensors' 79.2 MHz pixel clock at 60 frames a second with
-the same blanking. The uncertainties, ``clk_out``, the output link, the scan
-shift budgets, the outline and the pins are those of the 118.8 MHz grade. The
-matcher link's delays are 65% of the core period (4.104 ns). At the slow
-corner a cycle leaves 6.063 ns after the setup uncertainty, and the 5% late
-and early derates apply to every path that does not share its clock.
+The revision ``dru_60fps`` runs the base's RTL, with one define (below), and
+``clk_core`` at 158.4 MHz (6.313 ns), twice the sensors' 79.2 MHz pixel
+clock at 60 frames a second with the same blanking. The uncertainties,
+``clk_out``, the output link, the scan shift budgets, the outline and the
+pins are those of the 118.8 MHz grade. The matcher link's delays are 65% of
+the core period (4.104 ns). At the slow corner a cycle leaves 6.063 ns after
+the setup uncertainty, and the 5% late and early derates apply to every path
+that does not share its clock.
 
 The grade's design description passes the define
 ``DRU_READ_POINTER_TWO_STAGES``, which gives the read pointer's synchronizer
