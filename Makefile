@@ -374,7 +374,7 @@ metal-eco-clock-rules-selftest: $(METAL_BUILD)/9_final.def tests/clock_rules.py
 NETLIST_RECORD := tests/netlist_checksums.txt
 NETLIST_SCRATCH := $(CHECKS_DIR)/netlists
 
-.PHONY: check-netlists check-netlists-selftest
+.PHONY: check-netlists check-netlists-selftest output-stall-checks
 
 check-netlists: $(NETLIST) $(ECO_NETLIST) $(METAL_NETLIST) $(NETLIST_RECORD) tests/netlist_checksums.py
 	$(MAKE) --no-print-directory synth $(GRADE_60FPS)
@@ -392,7 +392,11 @@ check-netlists-selftest: $(NETLIST) $(ECO_NETLIST) $(METAL_NETLIST) $(NETLIST_RE
 	  $(NETLIST_SCRATCH)
 
 # continuous integration
-CI_STEPS := bench mutants reuse-check reuse-check-selftest output-stall output-stall-60fps output-stall-selftest synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact check-netlists check-netlists-selftest ci-wide-bench ci-wide
+# the three output stall runs take about 2 minutes each and go side by side
+output-stall-checks:
+	$(MAKE) --no-print-directory -j3 output-stall output-stall-60fps output-stall-selftest
+
+CI_STEPS := bench mutants reuse-check reuse-check-selftest output-stall-checks synth check-selects place check-floorplan check-macro-table early equiv reset-state scan-shift ci-60fps ci-compact check-netlists check-netlists-selftest ci-wide-bench ci-wide
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -110,7 +110,11 @@ The grade was laid out again from synthesis at commit 6e70d56, with the
 release 3.1 flow and settings. The global route ends with no overflow and
 the router with no violation. The scan shift stage repaired hold in scan shift from -1.078 ns
 with 392 cells, and ``scan_en`` met hold in scan shift without a repair of
-its own (+0.179 ns at the fast corner, where release 3.1 needed one). ``signoff run --record`` on the layout ends in SIGNOFF PASS.
+its own (+0.179 ns at the fast corner, where release 3.1 needed one). ``signoff run --record`` on the layout ends in SIGNOFF PASS, and so does
+``signoff run --release`` at commit 5bbee74. At the same commit the other
+seven revisions end as in release 3.1: the base revision, the metal-only
+ECO and the compact and wide-line derivatives in SIGNOFF PASS, the three
+edge-replication ECOs in SIGNOFF FAIL on exactly their listed items.
 
 .. list-table::
    :header-rows: 1

@@ -1299,3 +1299,13 @@ router's final count of tracks over capacity.
      - clean
      - 1,600,559
      - output_stall_latency.rst
+   * - release 3.2 sign-off, --release for each revision
+     - 5bbee74
+     - five SIGNOFF PASS (the 60 fps grade among them); three edge-replication ECOs fail only on their listed DR-3 items
+     - +0.390 (60 fps)
+     - 0
+     - +0.067
+     - 0
+     - clean
+     -
+     - output_stall_latency.rst

@@ -56,7 +56,7 @@ testbench are unchanged.
 
 The 60 fps grade's column comes from the release 3.2 run: its layout of
 commit 6e70d56, `signoff run --record` on it and `signoff run --release` at
-the commit that holds the recorded figures (runs/signoff.csv), and
+commit 5bbee74, which holds the recorded figures (runs/signoff.csv), and
 `make signoff-scripts-60fps`. The other figures below come from the release
 3.1 run (run record Output reset wait and scan_en timing): the eight layouts
 of commit 1d5ab2b, built from an empty build folder, `signoff run --record`
@@ -130,8 +130,13 @@ synthesis so that sign-off proves both ECO revisions (+0.94 mW).
 ## Status
 
 Release 3.2 is tag `v3.2`. The 60 fps grade's layout is that of commit
-6e70d56. No ECO or metal-change script was built for the grade's release 3.1
-layout, so none is left behind by the new one.
+6e70d56, and the other seven are release 3.1's. Under `signoff run
+--release` at commit 5bbee74 the base revision, the 60 fps grade, the
+metal-only ECO, the compact derivative and the wide-line derivative end in
+SIGNOFF PASS, and the three edge-replication ECOs in SIGNOFF FAIL on exactly
+their listed items, as in release 3.1, so the shared RTL's new define
+reaches only the grade. No ECO or metal-change script was built for the
+grade's release 3.1 layout, so none is left behind by the new one.
 
 Release 3.1 is tag `v3.1`. Its layouts are those of commit 1d5ab2b, built in a
 build folder of their own, and equal release 3.0's (rebuilt from tag `v3.0`
@@ -238,7 +243,8 @@ against 914), which added 0.14 ns to its register insertion delay and
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks, the read reuse checker bench
 and its self-test, the output stall bench of the base revision and of the
-60 fps grade and its self-test (about 2 minutes each), synthesis, the layout flow through placement, the window
+60 fps grade and its self-test (`make output-stall-checks`, the three side by
+side in about 2.5 minutes), synthesis, the layout flow through placement, the window
 select check, the floorplan check, the check of the floorplan document's
 tables against the floorplan DEF, the early
 constraint check, the equivalence of the placed netlist with the RTL, the
