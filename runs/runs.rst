@@ -1309,3 +1309,13 @@ router's final count of tracks over capacity.
      - clean
      -
      - output_stall_latency.rst
+   * - CI from a fresh clone, empty HOME, own build folder
+     - 289357b
+     - 20 steps passed in 11 min 45 s (output stall benches side by side)
+     -
+     -
+     -
+     -
+     -
+     -
+     - output_stall_latency.rst

@@ -258,8 +258,8 @@ released revisions and holds each netlist to the md5 recorded from release
 which a netlist from a changed RTL fails), and it runs the wide-line
 derivative's own testbench, coverage and mutant checks and the self-test of
 its line rate rule (`make ci-wide-bench`). From an empty build folder it
-takes about 8 to 17 minutes, to which the wide-line derivative's checks add
-about 3. `make signoff` builds the eight revisions
+took 11 min 45 s in release 3.2's run, the wide-line derivative's checks and
+the output stall benches included (run table). `make signoff` builds the eight revisions
 to GDS and their hand-off views (`make views`, `make eco-views`,
 `make 60fps-views`, `make metal-eco-views`, `make compact-views`,
 `make compact-eco-views`, `make wide-views`, `make wide-eco-views`), runs
