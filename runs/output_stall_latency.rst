@@ -116,6 +116,25 @@ seven revisions end as in release 3.1: the base revision, the metal-only
 ECO and the compact and wide-line derivatives in SIGNOFF PASS, the three
 edge-replication ECOs in SIGNOFF FAIL on exactly their listed items.
 
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 171 s
+   PASS  slack        42 of 42 items passed, 202 s
+   PASS  lvs          11 of 11 items passed, 642 s
+   PASS  drc          3 of 3 items passed, 648 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS dru_60fps: 31 passed; not applicable: rebuilt, levels, faults
+
+The crossings check takes the read pointer as a synchronizer of two stages
+and the write pointer as one of three, and the targets report gives the
+arrivals against the new bounds:
+
+.. code-block:: text
+
+   group             corner  endpoints   bound   worst  spread  worst endpoint
+   write_pointer     slow            5   1.500   0.709   0.014  u_output.u_write_pointer_sync.stage[0][3]$_DFF_PP0_/D
+   read_pointer      slow            5   1.500   0.831   0.111  u_output.u_read_pointer_sync.stage[0][0]$_DFF_PP0_/D
+
 .. list-table::
    :header-rows: 1
 
