@@ -49,8 +49,8 @@ tree, and double spacing on the leaves (floorplan document, section Clock
 routing rules). The metal-only ECO moves register clock arrivals by at most
 +4.82 ps (slow) and +1.70 ps (fast) against its base, and the three
 edge-replication ECOs by at most +9.22 ps, all within the 10 ps bound
-(`make metal-eco-clocks`, `make eco-clocks`). The design, its RTL and the
-testbench are unchanged.
+(`make metal-eco-clocks`, `make eco-clocks`). Release 3.0 changed neither
+the design, its RTL nor the testbench.
 
 ![wide-line derivative](doc/images/routed_wide.png)
 
